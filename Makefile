@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, test and sign-off targets of manila-vma
+# -----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+THREADS ?= 8
+
+.PHONY: all bench lanes4 formal function mutants early-vma early-pair check-floorplan ci signoff clean
+
+all: place
+
+# ---------------------------------------------------------------- function
+bench:
+	scripts/run_bench.sh
+
+lanes4:
+	scripts/run_bench.sh --lanes 4 +test=workload +test=settle
+
+formal:
+	$(MAKE) -f formal/formal.mk
+
+function:
+	signoff run signoff/vma.toml --only lock,design,bench --out build/signoff/vma-function
+	signoff run signoff/vma_pair.toml --only lock,design,bench --out build/signoff/vma_pair-function
+
+mutants:
+	signoff run signoff/vma.toml --only mutants -j $(THREADS) --out build/signoff/vma-mutants
+
+# ---------------------------------------------------------------- implementation
+include Makefile.flow
+
+early-vma: place
+	signoff run signoff/vma.toml --early build/vma/4_place.odb --out build/signoff/vma-early
+
+early-pair: synth-pair
+	signoff run signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
+
+# ---------------------------------------------------------------- continuous integration
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/vma build/vma_pair build/signoff build/flow

@@ -1,0 +1,136 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+=========================
+manila-vma design review
+=========================
+
+The plan was reviewed before any design work, and again after its changes, by
+working concrete cases through it, and every fault shown is listed below with
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - N = 2 with ``sensor_valid`` 1, 0, 0, 1. The second sample's read is
+       latched on the edge that writes the first sum, and no forward source
+       still holds that sum, so the pixel ends wrong.
+     - serious
+     - Three forwarding entries (sum register and two history registers) with
+       address and valid bit, youngest match through a 4:1 select ahead of the
+       adder.
+     - ``+test=forward``, formal property at distances 1 to 4
+   * - R2
+     - Free-running 4 x 2 frames swap near cycle 533 and drain until about 545,
+       so every next start at 534 was refused. A strobe period under about
+       18,440 cycles dropped every other 2,048-pixel frame.
+     - serious
+     - A start is accepted whenever the raster is idle and the last swap has
+       happened. At a frame's end the swap waits for the previous drain, and
+       only a start during a frame or that wait is refused and flagged.
+     - ``+test=frames``
+   * - R3
+     - Two passes of N = 65,536 samples at -32,768 give -2^32, which wraps to
+       0 in the 32-bit sum.
+     - serious
+     - Passes removed. Each pixel is visited once a frame, so N = 65,536 fits
+       32 bits exactly.
+     - ``+test=extremes``
+   * - R4
+     - A matrix reload takes at least 384 core cycles over the bridge, so
+       about 15 updates used a mix of two matrices.
+     - minor
+     - Matrix and offset writes are refused with pslverr and change nothing
+       while the raster or the MAC is busy (and while CTRL.ENABLE is 1, see
+       C6). Static coordinates take effect at the next vector latch.
+     - ``+test=matrix``
+   * - R5
+     - The latency budget left out the broadcast register. Counting every
+       register gives 15 cycles at 8 lanes and 23 at 4, not 14 and 22.
+     - minor
+     - Budget corrected, with a cycle-numbered table of every register in the
+       specification.
+     - 24-cycle assertion in every run, workload run at ``LANES`` = 4 in CI
+   * - R6
+     - A read of ID 3 in a row of four leaves 2.4 ns inside the instance for
+       the response, ``apb_pclk`` insertion included. With the clock pin at
+       the south centre about 0.1 ns was left.
+     - minor
+     - ``apb_pclk`` and ``apb_presetn`` moved to the north edge at the west
+       end. The owner response registers are ungated and placed at the west
+       pins.
+     - project's APB timing script on the routed macro (not built yet)
+   * - R7
+     - With both stacks in R0 and MX, bit 0 of the west frame lies at the outer
+       edge, and the worst read-register to sum-register path is 1.35 to
+       1.9 mm, not about 1 mm. It still closes at about 5 ns.
+     - minor
+     - West stack mirrored (R180 below, MY above), so both frames have bit 0 at
+       the inner end. The sum register sits at mid-height between the
+       channels.
+     - placed slow-corner timing of these paths in the run records
+   * - C1
+     - At 8 lanes with settling 0 and N = 8, a pixel's DAC words leave in
+       cycle 15 after the step, but its samples were summed in cycles 0 to 7.
+       At 4 lanes the latency is 23 cycles.
+     - serious
+     - In binning frames the settling count starts 24 cycles after each step,
+       in hardware. The update rate is measured in DAC-only frames.
+     - ``+test=settle``, ``+test=workload``
+   * - C2
+     - 1 x 1 frames with N = 4 and samples of 100. The forwarding entries
+       survived the swap, and the second frame read 800 instead of 400.
+     - serious
+     - All three forwarding valid bits are cleared at every swap.
+     - ``+test=forward``, formal property across a swap
+   * - C3
+     - In ``vma_pair`` two pass-throughs are in series between 8 ns port
+       budgets. Two 3 ns hops give 8 + 3 + 3 + 8 = 22 ns against 19.4 ns.
+     - serious
+     - Each macro's pass-through is budgeted at 1.5 ns per direction at the
+       slow corner, which leaves 0.4 ns for the top's port buffers.
+     - placed timing report, project's pass-through timing script (not built
+       yet)
+   * - C4
+     - An APB reset alone after an odd number of accesses clears the request
+       toggle at 1. The core side's synchronizer output and previous-toggle
+       flop clear at different times and fake a register write.
+     - serious
+     - Each reset is synchronized into the other domain, where both its edges
+       block the bridge. The incoming toggle runs two stages behind the block,
+       and the minimum reset lengths are set to match.
+     - ``+test=resets`` (both seeds), assertion in the bridge
+   * - C5
+     - A 64 x 32 frame draining while 16 x 16 was written lost pixels, because
+       the readout used the current size.
+     - serious
+     - Every raster and binner setting is latched at frame start, and the
+       pixel count is passed to the readout at the swap.
+     - ``+test=resize``
+   * - C6
+     - No per-instance enable. A strobe for instance 0 starts instances 1 to 3,
+       and another instance's strobe can cut a matrix load short.
+     - serious
+     - CTRL.ENABLE gates strobe and free-running starts. Matrix and offset
+       writes are accepted only while it is 0 and the raster and the MAC are
+       idle.
+     - ``+test=matrix``
+   * - --
+     - All the cases above were found by working them through the plan on
+       paper. None came from a simulation or a layout.
+     - --
+     - --
+     - the runs named in each row
+
+Cases worked that held: rounding half up, the 36-bit MAC sum, unpopulated IDs,
+core reset during an access, the frame-start delays, the last address of a
+2,048-pixel frame, the SRAM read at the pin, the outline at 53%, the pins per
+edge, the APB pass-through at about 1.3 ns, and the IR split.

@@ -1,0 +1,724 @@
+.. ============================================================================
+.. specification.rst : manila-vma design specification and plan
+.. ============================================================================
+
+========================
+manila-vma specification
+========================
+
+1. Design
+=========
+
+manila-vma is the video-mode raster generator and charge-stability-map
+accumulator of a spin-qubit control chip. One instance steps eight gate DACs
+through a two-axis raster and bins one charge sensor into a map of up to 2,048
+pixel sums. The chip places four instances in one abutted row, so the block is
+hardened once as an IHP SG13G2 macro (``vma``) and used four times. The test
+top ``vma_pair`` places two macros abutted and proves the pin match, the row
+chains and the timing models.
+
+The main figures of the macro are listed below.
+
+==========================  ==================================================
+Parameter                   Value
+==========================  ==================================================
+Core clock                  120 MHz (8.333 ns)
+APB clock                   50 MHz (20 ns), asynchronous to the core clock
+MAC lanes (``LANES``)       8 delivered, 4 supported
+DAC update interval         64/LANES cycles (8 cycles, 15 MS/s)
+DAC latency                 7 + 64/LANES cycles (15), limit 24
+Pixels per frame            1 to 2,048
+Samples per pixel (N)       1 to 65,536
+Pixel sum                   32-bit signed
+Frame memory                eight RM_IHPSG13_2P_512x32_c2_bm_bist, two frames
+Standard cells              about 32,000 (estimate)
+Scan                        full scan, 8 chains, shift at 25 MHz
+==========================  ==================================================
+
+Samples enter at the south edge, are binned and summed into frame memory, and
+leave at the south edge as a 32-bit AXI4-Stream. DAC words are computed from
+the raster coordinates and leave at the north edge toward the DAC column.
+Configuration arrives over APB4 on its own clock, on a bus that passes through
+every instance from west to east.
+
+The ports, the register map, and everything else seen at the boundary are
+given in the manila-vma interface specification. This document refers to it by
+section and does not repeat its rules.
+
+The units are listed below in data-flow order.
+
+=================  ========  ===================================================
+Unit               Clock     Function
+=================  ========  ===================================================
+vma_apb_port       apb_pclk  pass-through, ID decode, response chain, APB slave
+vma_reg_bridge     both      request and acknowledge toggles, held request and
+                             read data
+vma_regs           core_clk  control, raster, binner and delay settings, status,
+                             matrix, offsets, static coordinates
+vma_frame_start    core_clk  strobe input register, east output, start delay
+vma_raster         core_clk  swept axes, settling, dwell, frame sequencing
+vma_mac            core_clk  coordinate vector, MAC lanes, offset, rounding,
+                             saturation, DAC output registers
+vma_binner         core_clk  sensor input register, settle discard, pixel tags
+vma_accum          core_clk  read-modify-write of pixel sums with forwarding
+vma_frame_mem      core_clk  SRAM wrappers, frame and bank select, read
+                             registers, initial clear
+vma_readout        core_clk  drain of the idle frame, clear-on-read, skid buffer
+=================  ========  ===================================================
+
+2. Operation
+============
+
+2.1 Raster and dwell
+--------------------
+
+The raster steps the fast axis X and the slow axis Y over the grid of the
+interface specification (section 5.1). Each axis has a start, a step, a count
+and a sawtooth or triangle mode. The coordinates are computed exactly and
+saturated to 16 bits, and the six static coordinates complete the vector.
+Pixel addresses follow the grid, so the return sweep of a triangle axis bins
+into reversed address order without a special case.
+
+The raster steps to a pixel in its step cycle s (interface specification,
+section 5.3). What follows depends on CTRL.BIN as shown below, where S is
+SETTLE_LINE for the first pixel of a line and SETTLE_PIXEL for the others.
+
+============  ========  =======================================  =====================
+Frame         CTRL.BIN  Samples after the step                   Next step cycle
+============  ========  =======================================  =====================
+binning       1         discarded in s to s + 23 + S, then the   e + 1, with e the
+                        next N valid samples are summed          cycle of the N-th
+                                                                 summed sample
+DAC-only      0         none summed, frame memory untouched      s + max(S, 64/LANES)
+============  ========  =======================================  =====================
+
+In a binning frame the settling count starts 24 cycles after the step. The DAC
+latency is 15 cycles at 8 lanes and 23 at 4 (section 2.3), so no sample is
+summed before its own pixel's DAC words have left, at any lane count and with
+any settling time, 0 included. The shortest binning dwell is therefore 25
+cycles (S = 0, N = 1, a valid sample in every cycle). The update interval of
+64/LANES cycles is reached only in DAC-only frames, and the sustained run
+measures it there.
+
+2.2 Frame start and enable
+--------------------------
+
+A frame starts on the frame-start strobe after START_DELAY cycles or, with
+CTRL.FREE_RUN set, by itself after the previous frame's swap (binning frame) or
+last dwell (DAC-only frame). CTRL.ENABLE gates both kinds of start. While it is
+0, strobes and free-running starts are ignored without a flag. The strobe runs
+along the whole row, so this is what keeps a strobe meant for one instance from
+starting the others. The acceptance rules, START_MISSED and CFG_ERR are given
+in section 5.4 of the interface specification.
+
+When a frame starts, it latches every raster and binner setting (X\_ and Y\_
+registers, SETTLE_PIXEL, SETTLE_LINE, SAMPLES, CTRL.BIN, X_TRI and Y_TRI). The
+running frame uses only these copies. Its pixel count P travels with it and is
+passed to the readout at the swap, so a size written during a frame or a drain
+changes neither of them.
+
+Matrix and offset writes are accepted only while CTRL.ENABLE is 0 and both the
+raster and the MAC are idle (interface specification, section 4.2). A write
+sequence to one instance therefore cannot be cut short by a strobe meant for
+another, and every DAC update uses one consistent set without shadow
+registers. Static coordinates may be written at any time and are taken at the
+next vector latch.
+
+2.3 Multiplier and DAC latency
+------------------------------
+
+The DAC word of gate g is computed as given in section 6 of the interface
+specification. The sum is kept exact in 36 bits, so rounding is half up. Lane
+l computes gate l, and at 4 lanes also gate l + 4, one product per cycle, which
+is 64/LANES products per update. The coordinate element of each product is sent
+to all lanes through one broadcast register, and each lane registers its
+coefficient from the matrix rows placed beside it in the same cycle. The 16 x 16
+multiply takes two stages (two partial products, then their sum).
+
+The table below numbers every register from the raster index to ``dac_data``
+for one step in cycle s. A range runs from the first product to the last.
+
+==============================  ===================  ===================
+Register                        LANES = 8            LANES = 4
+==============================  ===================  ===================
+raster index and coordinates    s                    s
+vector (static, v1, v0)         s + 1                s + 1
+broadcast v[j], coefficient     s + 2 to s + 9       s + 2 to s + 17
+multiplier stage 1              s + 3 to s + 10      s + 3 to s + 18
+multiplier stage 2 (product)    s + 4 to s + 11      s + 4 to s + 19
+lane sum                        s + 5 to s + 12      s + 5 to s + 20
+offset and rounding added       s + 13               s + 21
+saturated gate word             s + 14               s + 22
+``dac_data``, ``dac_update``    s + 15               s + 23
+==============================  ===================  ===================
+
+The latency is 1 (vector latch) + 64/LANES (one broadcast per product) + 2
+(multiplier) + 1 (lane sum) + 2 (rounding and saturation) + 1 (output), which
+is 15 cycles at 8 lanes and 23 at 4 against the limit of 24. No register can
+be added at 4 lanes. At 4 lanes each lane computes two gates in turn, so it
+holds the saturated word of its first gate until the second is done, and all
+eight words enter the output register together. Steps come at most every
+64/LANES cycles, so the broadcast register has taken the last element of one
+vector before the next vector is latched.
+
+2.4 Binner and accumulator
+--------------------------
+
+Each sample is registered once at the pin. The binner discards the samples of
+the settling window and tags the next N valid samples with the pixel address
+(interface specification, section 5.1). The accumulator takes one tagged
+sample in every cycle and never stalls. Its pipeline is shown below for a
+sample that enters S0 in cycle c.
+
+=====  =======  ===========================================================
+Stage  Cycle    Action
+=====  =======  ===========================================================
+S0     c        tagged sample registered
+S1     c + 1    read address at port A of the active frame's bank, latched
+                by the SRAM at the end of the cycle
+S2     c + 2    SRAM read data captured in the read register at its pins,
+                forward match resolved
+S3     c + 3    forward select, 32-bit add, result into the sum register
+S4     c + 4    sum at port B, written by the SRAM at the end of the cycle
+=====  =======  ===========================================================
+
+The read is latched at the end of S1 and the write at the end of S4. A later
+sample B of the same pixel as sample A, d cycles behind it, therefore reads the
+SRAM as listed below.
+
+=====  ================================================  =====================
+d      B's read of the pixel word                        B's operand
+=====  ================================================  =====================
+1      two cycles before A's write                       forwarded
+2      one cycle before A's write                        forwarded
+3      on the edge of A's write, undefined               forwarded
+4+     after A's write                                   read register
+=====  ================================================  =====================
+
+Forwarding keeps three written sums, each with its pixel address and a valid
+bit (the sum register and two history registers). With a sum in every cycle,
+A's sum sits in the sum register at d = 1 and in the two history registers at
+d = 2 and 3. The youngest entry whose address matches goes through a 4:1
+select ahead of the adder. The match is resolved in S2 against the entries
+that S3 will see, so S3 holds only the select and the add, which close in one
+cycle. Addresses are compared rather than cycles counted, because gaps in
+``sensor_valid`` put idle cycles between samples of one pixel. All three valid
+bits are cleared at every swap, so a sum of the old frame is never added into
+the new one, even with 1-pixel frames back to back.
+
+2.5 Frame memory, swap and drain
+--------------------------------
+
+Frame 0 is SRAMs 0 to 3 in the west stack and frame 1 is SRAMs 4 to 7 in the
+east stack. The bank is ``pixel[1:0]`` and the word is ``pixel[10:2]``. Port A
+only reads and port B only writes. The BIST inputs are tied off, ``A_DLY`` and
+``B_DLY`` are tied to 1 and the bit masks are all ones. After ``core_rst_n``
+ends, a sweep writes 0 to every word of all eight SRAMs in 512 cycles, and no
+frame starts before it has ended.
+
+A binning frame ends when its last sample has been handed to the accumulator.
+The raster then waits until the accumulator pipeline is empty and the previous
+drain has ended (STATUS.SWAP_WAIT), and swaps in one cycle. The swap clears the
+forwarding valid bits, changes the accumulating frame and passes the frame's
+pixel count P to the readout. The readout drains the idle frame in address
+order over AXI4-Stream and writes 0 to each word once its read data is
+registered, whatever ``axis_tready`` does (interface specification, section
+7.3). A start is accepted whenever the raster is idle and the last swap has
+happened.
+
+2.6 Configuration
+-----------------
+
+An instance owns an APB access when ``paddr[11:10]`` equals ``id_strap`` in the
+setup phase (interface specification, section 3). Every register lives in the
+core domain, and an access crosses by a request toggle and an acknowledge
+toggle, with the request and the read data held stable while they cross. The
+register map is given in section 4 of the interface specification and the error
+responses in section 3.3.
+
+3. Resets
+=========
+
+3.1 Reset of one domain
+-----------------------
+
+Each reset asserts asynchronously and ends synchronously in its own domain.
+What a reset of one domain alone does is shown below, as specified in section
+9 of the interface specification.
+
+============  ==========================================  =========================
+Reset         Cleared or abandoned                        Unaffected
+============  ==========================================  =========================
+core_rst_n    every core register, any frame, swap or     APB state apart from the
+              drain in progress, the DAC words, the       request toggle, the
+              readout stream, the start chain output.     pass-through
+              The initial clear runs again afterwards.
+apb_presetn   owner response registers, the APB side of   every core register, the
+              the bridge, an access in flight             raster, MAC, accumulator
+                                                          and readout, the
+                                                          pass-through
+============  ==========================================  =========================
+
+No port accepts a transfer while the logic behind it is in reset. The ports
+behave as listed below.
+
+=====================  ==================================  ==============================
+Port                   Core domain in reset                APB domain in reset
+=====================  ==================================  ==============================
+APB, owned access      ends at once with pslverr 1         not owned, answered from the
+                                                           east inputs, ends at the
+                                                           row's tie-off with pslverr 1
+APB pass-through       works                               works
+sensor_data, valid     ignored                             accepted
+w_frame_start          ignored, e_frame_start 0            accepted
+axis\_                 tvalid 0                            stream continues
+dac\_                  data 0, update 0                    updates continue
+=====================  ==================================  ==============================
+
+3.2 Bridge reset
+----------------
+
+After an odd number of accesses both toggles stand at 1. A reset of one
+domain alone clears that domain's toggle, and without a guard the other
+domain's synchronizer output and previous-toggle flop follow at different
+times and show a false toggle. A false request writes a core register. The
+bridge prevents this as follows.
+
+* Each reset is synchronized into the other domain, where both its start and
+  its end block the bridge.
+* The incoming toggle passes two register stages more than the blocking reset,
+  so the block arrives before the toggle's change and lifts after it has
+  passed.
+* Each side clears its outgoing toggle while it sees the other domain in reset.
+
+3.3 Minimum reset lengths
+-------------------------
+
+The minimum assertion of each reset is 100 ns (interface specification,
+section 9.4), and both clocks must run while either reset is asserted. The
+need behind each minimum is derived below.
+
+============  ============================================  =============  =======
+Reset         Other domain must                             Needs          Minimum
+============  ============================================  =============  =======
+core_rst_n    see it through two stages (up to 3 apb_pclk   5 apb_pclk     100 ns
+              edges), clear its request toggle (1 edge),    (100 ns)
+              with 1 edge of margin before the release
+apb_presetn   see it through two stages (up to 3 core_clk   4 core_clk     100 ns
+              edges) and clear its acknowledge toggle       (33 ns)
+              (1 edge)
+============  ============================================  =============  =======
+
+The first access after ``apb_presetn`` may start in the first ``apb_pclk``
+cycle after its end has been seen. After ``core_rst_n``, an access ends with
+pslverr 1 until the end of the core reset has reached the APB side.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The outline is a rectangle near 3:2, wider than tall, at 53% utilization,
+counted as standard cells plus macros over the core area. It is derived below
+from the planned cell area and is fixed at RTL freeze.
+
+==================================  ===========================================
+Item                                Value
+==================================  ===========================================
+SRAM (685.49 um x 219.77 um)        150,650 um2 each, 1.205 mm2 for eight
+standard cells                      about 0.50 mm2 (estimate)
+core area at 53%                    (1.205 + 0.50) / 0.53 = 3.22 mm2
+core at 3:2                         about 2,200 um x 1,465 um
+standard-cell density outside the   about 25%
+SRAMs
+==================================  ===========================================
+
+The figures below are left open until the first synthesis, and the outline is
+then fixed from them.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+standard-cell count               from the first synthesis
+standard-cell area                from the first synthesis
+flip-flop count                   from the first synthesis
+core area at 53%                  from the first synthesis
+core width x height               from the first synthesis
+die width x height                from the first synthesis
+row of four, width                from the first synthesis
+================================  ==========================================
+
+4.2 Placement
+-------------
+
+The floorplan follows the data flow. The SRAMs form two stacks of four in the
+southern 1,050 um, frame 0 against the west edge and frame 1 against the east
+edge. The SRAM pins all lie on one long edge, so the macros are paired pin
+edge to pin edge around a channel, with the orientations below. Both frames
+then have bit 0 at the inner end of each channel, and the far bits are the
+most significant, which feed the least adder logic.
+
+==========  ===========  ===========
+Stack       Lower SRAM   Upper SRAM
+==========  ===========  ===========
+west        R180         MY
+east        MX           R0
+==========  ===========  ===========
+
+Four SRAMs and two channels take 4 x 219.77 um + 2 x 70 um, about 1,020 um,
+which with the halos fills the southern 1,050 um and leaves the northern band
+about 415 um deep. The centre between the stacks is 2,200 - 2 x 685.49, about
+830 um wide. It holds the binner, the accumulator and the readout, with the sum
+register at mid-height between the two channels, and the core clock root. The northern band holds the eight MAC
+lanes under the DAC pins, each with its matrix rows, then the raster and the
+register file, and the APB logic in the north-west corner beside its clock
+pin. The west and east pins sit at matched heights in the northern band, so the
+pass-through never crosses an SRAM, whose obstructions cover Metal1 to Metal4.
+
+4.3 Channels
+------------
+
+Each channel between two SRAMs holds the read registers beside the ``A_DOUT``
+pins, the write-data and address drivers, and the bus to the centre. A channel
+carries about 140 wires toward the centre (two 32-bit read buses, the 32-bit
+write data, two pairs of 9-bit addresses and the enables). The horizontal
+layers Metal3 and Metal5 have a pitch of 0.42 um, so a 60 um channel offers
+about 285 tracks. The wires use about half of them, which leaves room for the
+Metal5 power straps, and the cell rows hold the 64 read registers and the
+drivers. The channels are 60 to 80 um wide for these reasons.
+
+4.4 Pins
+--------
+
+Every west pin has its east twin at the same height, layer and width, so that
+abutted neighbours connect pin to pin. The signal pins per edge are listed
+below.
+
+=====  =====  ==========================================================
+Edge   Pins   Contents
+=====  =====  ==========================================================
+west   89     w_apb\_ (54 in, 34 out), w_frame_start
+east   89     e_apb\_ (54 out, 34 in), e_frame_start
+north  131    dac_data, dac_update, apb_pclk and apb_presetn at the west end
+south  75     sensor\_ (17), axis\_ (36), id_strap (2), scan (18),
+              core_clk and core_rst_n at the centre
+=====  =====  ==========================================================
+
+4.5 Power grid and IR drop
+--------------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
+and TopMetal1 straps, with the ``VDD`` and ``VSS`` pins on TopMetal1. The
+Metal5 straps cross the Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes of
+each SRAM and connect them. TopMetal2 stays empty in ``vma`` for the chip.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The split is shown below.
+
+==========  =========  ======================
+Level       Share      At 1.2 V nominal
+==========  =========  ======================
+vma         2.0%       24 mV
+vma_pair    1.0%       12 mV
+==========  =========  ======================
+
+5. Clocks, gating and scan
+==========================
+
+5.1 Clock trees
+---------------
+
+The two clock trees are planned as listed below.
+
+========  ===================  ===============================================
+Clock     Pin                  Tree
+========  ===================  ===============================================
+core_clk  south edge, centre   balanced trunk from the pin, one level of clock
+                               gates at the register groups, the 16 SRAM clock
+                               pins as sinks, insertion at most 2.7 ns and skew
+                               at most 0.6 ns at the slow corner
+apb_pclk  north edge, west     short tree for the APB logic in the north-west
+          end                  corner and the owner response registers at the
+                               west pins
+========  ===================  ===============================================
+
+The farthest core sink, a corner of the northern band, is about 2.6 mm from
+the pin in Manhattan distance. A single gate level keeps the insertion below
+2.7 ns, which the chip needs in order to balance four instances from one tree.
+
+5.2 Clock gating
+----------------
+
+Gating is one level of integrated clock gates (``sg13g2_slgcp_1`` behind
+``vma_clock_gate``) at the register groups below. At least 90% of all flops sit
+behind a gate.
+
+==============================  ==============================================
+Group                           Clock runs while
+==============================  ==============================================
+matrix words                    the word is written
+offsets                         an offset is written
+raster state                    a frame runs or starts
+each MAC lane                   the MAC is busy
+accumulator                     a sample is in S0 to S4
+read registers, one per SRAM    that SRAM is read
+readout                         a drain runs
+APB slave                       an access is in progress
+==============================  ==============================================
+
+The ungated flops are the synchronizers, the reset synchronizers, the sensor
+and frame-start input registers, the bridge toggles and the owner response
+registers. They number about 70, fixed by the ports and the crossings, while
+the matrix alone holds 1,024 flops, so the 90% share holds with a wide margin.
+
+In the idle state (raster stopped, clocks running) only these flops, the clock
+trunk up to the gates, the gates themselves and the leakage draw power. The
+idle standard-cell power must stay below 15% of full load in the sustained
+run. Gating lower in the tree would save more but would add a level and
+insertion delay, so one level at the groups is the balance.
+
+5.3 Reset synchronizers
+-----------------------
+
+Each domain has one ``vma_reset_sync`` (asynchronous assertion, two-stage
+synchronous release). Flops behind a clock gate use the same reset as their
+domain. In ``scan_mode`` the synchronized resets are replaced by the port
+resets, so that the reset stays controllable during test.
+
+5.4 Scan
+--------
+
+The design has full scan with 8 chains. Chains 0 to 6 are on ``core_clk`` and
+chain 7 is on ``apb_pclk``, so every chain stays within one clock domain and no
+lockup latch is needed. No chain ends on the first stage of a synchronizer,
+whose value could be metastable at ``scan_out``. In shift mode both clocks run
+at 25 MHz (40 ns), ``scan_en`` enables every clock gate and ``scan_mode``
+bypasses the reset synchronizers. The chains are stitched in the layout flow,
+and ``scan_out`` is tied to 0 in the RTL.
+
+6. Timing budgets
+=================
+
+6.1 SRAM read
+-------------
+
+The read register sits at the SRAM pins with no logic before it, because the
+clock-to-output time of the SRAM takes most of the cycle. The budget below
+uses the slow-corner Liberty model of RM_IHPSG13_2P_512x32_c2_bm_bist (1.08 V,
+125 C) and the arc ``A_CLK`` to ``A_DOUT[31:0]`` (``rising_edge``).
+
+=============================================  ========================
+Item                                           ns
+=============================================  ========================
+clock period                                   8.333
+setup uncertainty                              0.25
+A_CLK to A_DOUT, cell_rise, 8 ps and 0.8 fF    6.555
+A_CLK to A_DOUT, cell_rise, 595 ps and 64 fF   6.864
+A_CLK to A_DOUT, cell_fall, same range         6.446 to 6.726
+read register setup (sg13g2_sdfrbp_1)          0.32
+left for the DOUT wire and clock skew          0.90 (worst table entry)
+=============================================  ========================
+
+The same arc is 3.84 to 4.10 ns at the typical corner and 2.35 to 2.51 ns at
+the fast corner, so hold at the read register is not at risk. The SRAM inputs
+are the opposite case. Their setup times are small or negative, but they
+need up to 1.38 ns of hold at the slow corner (``A_ADDR``, ``B_ADDR``) and up
+to 0.64 ns at the fast corner, which the flow's hold repair must meet at both
+corners. Note that the kit's fast SRAM model is characterized at -55 C while
+the standard cells' fast corner is -40 C.
+
+6.2 Read register to sum register
+---------------------------------
+
+The loop of S3 runs from a read register through the wire to the centre, the
+8:1 frame and bank select, the 4:1 forward select and the 32-bit adder into the
+sum register. The worst source is a most significant bit at the outer end of a
+channel, about 1.35 mm from the sum register in Manhattan distance and up to
+1.9 mm as routed. The path is estimated at about 5 ns of the 8.08 ns left after
+uncertainty, a margin of about 3 ns, and the placed slow-corner timing replaces
+this estimate. The write path of S4, from the sum register back to ``B_DIN``,
+crosses the same distance with no logic and a negative setup time at the pin.
+
+6.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion does not reduce them, but the registers on port paths must stay close
+to that mean. The external delays of the specification leave the internal
+budgets below at the slow corner, after 0.25 ns of uncertainty.
+
+==================  =====  ===========  ===========
+Port                Dir    External ns  Internal ns
+==================  =====  ===========  ===========
+sensor\_            in     3.3          4.78
+dac\_               out    3.8          4.28
+axis_tready         in     3.3          4.78
+axis\_              out    3.3          4.78
+w_frame_start       in     4.2          3.88
+e_frame_start       out    4.2          3.88
+==================  =====  ===========  ===========
+
+The sensor, DAC and stream registers sit at their pins. The frame-start
+register sits near the centre, so each side has about 1.1 mm of wire in
+3.88 ns, and between two abutted instances the two 4.2 ns delays split one
+cycle of 8.08 ns in two halves.
+
+6.4 APB
+-------
+
+The APB paths inside an instance must stay short because a four-instance row
+puts three pass-through hops between the master and the fourth instance. At
+the specification's limit of 3 ns per hop, the request and the response both
+leave 2.4 ns inside that instance, as derived below.
+
+==========================================  =======  ========
+Segment                                     Request  Response
+==========================================  =======  ========
+master, external delay                      8.0      8.0
+three pass-through hops at 3 ns             9.0      9.0
+inside the fourth instance                  2.4      2.4
+total, against 20 ns less 0.6 ns            19.4     19.4
+==========================================  =======  ========
+
+The 2.4 ns apply from a ``w_apb_`` input to the first register, and from an
+owner response register to the ``w_apb_`` outputs including the ``apb_pclk``
+insertion. This is why the response registers are ungated and placed at the
+west pins on the short ``apb_pclk`` tree.
+
+In ``vma_pair`` the pass-throughs of the two macros are in series between the
+top's 8 ns input and output delays. Each macro's pass-through is therefore
+budgeted at 1.5 ns per direction at the slow corner, tighter than the 3 ns
+limit, as shown below. The pass-through is estimated at about 1.3 ns over the
+2.2 mm of the northern band.
+
+==========================================  =====
+Segment                                     ns
+==========================================  =====
+top input delay                             8.0
+pass-through of the first macro             1.5
+port buffers of the top, in and out         0.4
+pass-through of the second macro            1.5
+top output delay                            8.0
+total, against 20 ns less 0.6 ns            19.4
+==========================================  =====
+
+6.5 Targets held by the project's scripts
+-----------------------------------------
+
+The targets that the sign-off command does not measure are listed below. Each
+is held by one of the project's scripts (section 7.5), and no figure has been
+measured yet.
+
+===============================================  ===========  ==========
+Target                                           Value        Measured
+===============================================  ===========  ==========
+core clock insertion delay, slow corner          2.7 ns       pending
+core clock skew, slow corner                     0.6 ns       pending
+APB pass-through, each direction, slow corner    1.5 ns       pending
+APB input to first register, slow corner         2.4 ns       pending
+owner register to w_apb\_ outputs, slow corner   2.4 ns       pending
+idle standard-cell power, share of full load     15%          pending
+flops behind a clock gate                        90% min.     pending
+Liberty port timing against the flat netlist     3% or 50 ps  pending
+===============================================  ===========  ==========
+
+7. Verification
+===============
+
+7.1 Reference model and testbench
+---------------------------------
+
+A SystemVerilog reference model computes the DAC words and the pixel sums from
+this specification and the interface specification. The self-checking
+testbench compares the design with it bit for bit and is written by someone
+other than the RTL's author. Every run asserts that each ``dac_update`` comes
+at most 24 cycles after its step, and checks the AXI4-Stream rules.
+
+7.2 Bench runs
+--------------
+
+The bench runs and what each covers are listed below. Together they must stay
+under 40 s of Verilator run time on the RTL. Their results are kept in the run
+records, not in this document.
+
+=========================  ====================================================
+Run                        Covers
+=========================  ====================================================
++test=workload             DAC-only segment at minimum dwell (update interval),
+                           binning frames at minimum dwell with a sample every
+                           cycle while the readout drains, then an idle window.
+                           Prints the figures and the power windows.
++test=forward              samples of one pixel 1 to 5 cycles apart, 1-, 2- and
+                           3-pixel frames back to back
++test=frames               back-to-back free-running frames, and tready held
+                           low for longer than a frame (the swap waits,
+                           START_MISSED sets, no sum lost)
++test=extremes             N = 65,536 at both sample limits, coordinate
+                           saturation, 1- and 2,048-pixel frames, CFG_ERR
++test=matrix               matrix and offset writes during and after a scan and
+                           while enabled, strobes ignored while not enabled
++test=sweeps               sawtooth and triangle on both axes, X_TRI and Y_TRI
++test=settle               no sample binned before its pixel's dac_update,
+                           exact settling windows, DAC-only frames bin nothing
++test=resize               size and binner settings changed during a frame and
+                           during a drain
++test=apb                  read-back, pstrb, unmapped addresses, pslverr,
+                           another instance's ID and an unpopulated ID
++test=resets +seed=1       each reset alone in mid-traffic, an access in the
+                           first cycle after it, both resets at minimum length
+                           alone and together in every cycle of a transfer
++test=resets +seed=2       the same with another seed
+=========================  ====================================================
+
+The sustained run prints the figures below, which the specification's goals
+read.
+
+==========================  ====================================================
+Figure                      Meaning
+==========================  ====================================================
+mac_lanes                   ``LANES`` of the design under test
+dac_update_cycles           cycles between updates at the minimum dwell
+dac_latency_cycles          largest count from a step to its ``dac_update``
+binned_sample_pct           samples summed, as a percentage of the valid
+                            samples offered inside binning windows
+==========================  ====================================================
+
+7.3 Formal property
+-------------------
+
+A formal property on ``vma_accum`` states that every pixel sum equals the sum
+of its samples. It uses an SRAM model whose read and write of one word on the
+same edge return an unknown value, and it covers samples of one pixel 1 to 4
+cycles apart and the swap, with 1- to 3-pixel frames back to back. The proof
+follows one freely chosen pixel of a 4-pixel address space, which is enough
+because forwarding depends only on whether two addresses are equal. It runs in
+SymbiYosys with smtbmc and z3.
+
+7.4 Mutants and the 4-lane build
+--------------------------------
+
+The sign-off command applies mutants to the RTL and runs the bench against
+them, and surviving mutants lead to better tests. CI repeats the workload and
+settle runs with the design built at ``LANES`` = 4, which holds its 23-cycle
+latency and the settling window at that lane count.
+
+7.5 Project scripts
+-------------------
+
+The checks that the sign-off command does not make are planned as the
+project's own scripts listed below. None of them is built yet.
+
+===============================================  ===============
+Script                                           Status
+===============================================  ===============
+scan shift simulation through every chain        not built yet
+four-state reset simulation (Icarus)             not built yet
+flat timing of vma_pair                          not built yet
+core clock insertion delay and skew              not built yet
+gated-flop share                                 not built yet
+idle against full standard-cell power            not built yet
+APB pass-through (1.5 ns) and 2.4 ns budgets     not built yet
+Liberty agreement with the flat netlist          not built yet
+utilization and floorplan targets                not built yet
+===============================================  ===============

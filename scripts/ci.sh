@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# ci.sh : continuous-integration checks of manila-vma
+# -----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to the end, so one report lists every failure.
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off verdicts are read from the last line, since OPEN and PARTIAL exit 0.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' <(tail -n 1 "$log")
+}
+
+# ---------------------------------------------------------------- tools
+for tool in signoff verilator yosys openroad sby make python3; do
+  command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
+done
+[ -d "${PDK_ROOT:-/nonexistent}/ihp-sg13g2" ] || { echo "missing IHP SG13G2 kit under PDK_ROOT"; exit 1; }
+[ -d "${FLOW_HOME:-/nonexistent}" ] || { echo "missing OpenROAD-flow-scripts under FLOW_HOME"; exit 1; }
+
+mkdir -p build/ci
+
+# ---------------------------------------------------------------- function
+step "signoff vma lock,design,bench" signoff_step build/ci/vma-function.log \
+  signoff/vma.toml --only lock,design,bench --out build/signoff/vma-function
+step "signoff vma_pair lock,design,bench" signoff_step build/ci/vma_pair-function.log \
+  signoff/vma_pair.toml --only lock,design,bench --out build/signoff/vma_pair-function
+step "signoff vma mutants" signoff_step build/ci/vma-mutants.log \
+  signoff/vma.toml --only mutants -j 8 --out build/signoff/vma-mutants
+step "bench at LANES=4" make lanes4
+step "accumulator proof" make formal
+
+# ---------------------------------------------------------------- implementation
+step "flow of vma to global placement" make place THREADS=8
+step "floorplan and scan targets" make check-floorplan
+step "signoff vma early" signoff_step build/ci/vma-early.log \
+  signoff/vma.toml --early build/vma/4_place.odb --out build/signoff/vma-early
+step "synthesis of vma_pair" make synth-pair
+step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
+  signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
+
+# ---------------------------------------------------------------- summary
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
