@@ -102,7 +102,8 @@ exactly one ``apb_pclk`` cycle in the access phase. Every register lives in the
 core clock domain, so the wait depends on the clock ratio and is not fixed. A
 master must not assume any fixed number of wait states. ``pstrb`` applies to
 writes: a byte lane whose strobe is 0 keeps its old value. ``pprot`` is ignored.
-Reads return 0 in bits that a register does not define.
+No register defines bits 31 to 16, so ``pstrb[3:2]`` has no effect and reads
+return 0 there and in every other bit that a register does not define.
 
 3.3 Error responses
 -------------------
@@ -201,9 +202,10 @@ The pixel address is ``y_index * (X_COUNT + 1) + x_index``.
 --------------
 
 Lines are visited in order of ``y_index``, ascending. With Y_TRI set, the
-direction of Y alternates from frame to frame. The direction is ascending after
-reset and whenever CTRL.ENABLE rises, and it reverses after each frame that
-latched Y_TRI = 1. A frame that latched Y_TRI = 0 ascends. Within a line ``x_index``
+direction of Y alternates from frame to frame. A frame that latched Y_TRI = 1
+descends when an odd number of frames, of any kind, have been accepted since
+CTRL.ENABLE last rose (or since reset), and ascends otherwise. A frame that
+latched Y_TRI = 0 ascends. Within a line ``x_index``
 ascends. With X_TRI set, the direction of X alternates from line to line in
 visiting order: the first line of every frame ascends, the second descends, and
 so on. Addresses follow the grid, so a return sweep bins its pixels in reversed
@@ -234,8 +236,10 @@ not touched, and the next pixel's step cycle is s + max(S, 64/LANES).
 -----------------------
 
 A start request comes from the frame-start strobe or, with CTRL.FREE_RUN set,
-from the swap of the previous binning frame or the end of the last dwell of the
-previous DAC-only frame. Such an internal request never sets START_MISSED. If ``w_frame_start`` is 1 in cycle t, then
+from the raster itself, which then requests a start in every cycle in which it
+is idle. The first free-running frame therefore starts at once, and each later
+one follows the swap of a binning frame, or the last dwell of a DAC-only frame,
+within 4 cycles. Such an internal request never sets START_MISSED. If ``w_frame_start`` is 1 in cycle t, then
 ``e_frame_start`` is 1 in cycle t + 1 and the delayed request is taken in
 cycle t + 1 + d, where d is START_DELAY. If it is accepted, the first step cycle
 is t + 3 + d. In free-running mode, the next frame's first step cycle follows
@@ -369,7 +373,9 @@ apb_presetn   100 ns (5 apb_pclk, 12 core_clk)     the core side must see it and
 ============  ===================================  ============================
 
 An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` has
-been seen to end. After ``core_rst_n`` ends, the first access completes
+been seen to end. Until the state of the core domain's reset has crossed into
+the restarted APB domain, such an access waits rather than failing, which adds
+one or two wait states. After ``core_rst_n`` ends, the first access completes
 normally once the core domain's end of reset has reached the APB side; one that
 comes earlier ends with pslverr 1.
 

@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// vma_icg_model.sv : behavioural clock gate cell for formal runs
+// -----------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
