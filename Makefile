@@ -14,7 +14,7 @@ bench:
 	scripts/run_bench.sh
 
 lanes4:
-	scripts/run_bench.sh --lanes 4 +test=workload +test=settle
+	scripts/run_bench.sh LANES=4 workload settle
 
 formal:
 	$(MAKE) -f formal/formal.mk

@@ -46,6 +46,7 @@
     "top": "vma_tb",
     "files": [
       "model/vma_model.sv",
+      "tb/vma_apb_master.sv",
       "tb/vma_tb.sv"
     ],
     "inc": [],

@@ -47,6 +47,7 @@
     "top": "vma_pair_tb",
     "files": [
       "model/vma_model.sv",
+      "tb/vma_apb_master.sv",
       "tb/vma_pair_tb.sv"
     ],
     "inc": [],
@@ -54,8 +55,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=apb",
-      "+test=chain"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

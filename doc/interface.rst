@@ -290,6 +290,8 @@ There are two frame buffers. After reset frame 0 accumulates and frame 1 is
 clean. When a binning frame ends, the accumulation pipeline empties and the
 buffers swap as soon as the previous drain has ended. Until the swap the frame
 is said to wait for its swap (STATUS.SWAP_WAIT), and no new frame starts. The
+swap cycle comes at most 8 cycles after the later of the frame's end and the
+acceptance of the previous drain's last beat. The
 swap passes the frame's pixel count P to the readout, which drains the frame
 just finished while the next one accumulates into the other buffer.
 
@@ -359,7 +361,9 @@ domain in reset.
 9.4 Minimum reset lengths
 -------------------------
 
-Both clocks must run while either reset is asserted. The minimum assertion of
+Both clocks must run while either reset is asserted. A domain leaves reset at
+the second rising edge of its own clock after its reset input rises, and its
+logic works from the cycle that follows. The minimum assertion of
 each reset is given below. It covers the synchronizers and delayed toggles of
 both domains.
 
