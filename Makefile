@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench lanes4 formal function mutants early-vma early-pair check-floorplan ci signoff clean
+.PHONY: all bench lanes4 formal function mutants synth-pair early-vma early-pair ci clean
 
 all: place
 
@@ -31,6 +31,9 @@ include Makefile.flow
 
 early-vma: place
 	signoff run signoff/vma.toml --early build/vma/4_place.odb --out build/signoff/vma-early
+
+synth-pair:
+	TMPDIR=/tmp yosys -q -c flow/vma_pair/synth.tcl
 
 early-pair: synth-pair
 	signoff run signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early

@@ -2,13 +2,7 @@
 // vma_pair.sv : two abutted vma instances
 // -----------------------------------------------------------------------------
 
-`ifndef VMA_LANES
-`define VMA_LANES 8
-`endif
-
-module vma_pair #(
-  parameter int LANES = `VMA_LANES
-) (
+module vma_pair (
   // clocks and resets
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -92,9 +86,7 @@ module vma_pair #(
   // West instance, ID 0
   // ---------------------------------------------------------------------------
 
-  vma #(
-    .LANES (LANES)
-  ) u_vma0 (
+  vma u_vma0 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .apb_pclk      (apb_pclk),
@@ -141,9 +133,7 @@ module vma_pair #(
   // East instance, ID 1
   // ---------------------------------------------------------------------------
 
-  vma #(
-    .LANES (LANES)
-  ) u_vma1 (
+  vma u_vma1 (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .apb_pclk      (apb_pclk),

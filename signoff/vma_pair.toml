@@ -13,6 +13,11 @@ gds   = "build/vma_pair/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The hardened macro. Its views are written from its routed layout, which
+# does not exist yet, so early runs see its RTL ports alone.
+[[macro]]
+name = "vma"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -1,0 +1,108 @@
+# -----------------------------------------------------------------------------
+# vma_pair_func.sdc : two-instance row, functional mode
+# -----------------------------------------------------------------------------
+
+set core_period 8.333
+set apb_period  20.0
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.6  [get_clocks apb_pclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk apb_pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional mode: scan shift and the reset bypass are off.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# On-chip variation, drive and load
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load         0.020                         [all_outputs]
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+# Crossings inside the macros use their bridges and synchronizers; each is
+# held to one core period, as in the macro's own constraints.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# =============================================================================
+# Ports, core_clk
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb  [at_mean_arrival apb_pclk]
+
+set sensors  [get_ports {sensor0_data[*] sensor0_valid sensor1_data[*] sensor1_valid}]
+set dacs     [get_ports {dac0_data[*] dac0_update dac1_data[*] dac1_update}]
+set readies [get_ports {axis0_tready axis1_tready}]
+set streams  [get_ports {axis0_tdata[*] axis0_tvalid axis0_tlast axis0_tuser
+                         axis1_tdata[*] axis1_tvalid axis1_tlast axis1_tuser}]
+
+set_input_delay  {*}$core -max 3.3 $sensors
+set_input_delay  {*}$core -min 0.0 $sensors
+set_output_delay {*}$core -max 3.8 $dacs
+set_output_delay {*}$core -min 0.0 $dacs
+set_input_delay  {*}$core -max 3.3 $readies
+set_input_delay  {*}$core -min 0.0 $readies
+set_output_delay {*}$core -max 3.3 $streams
+set_output_delay {*}$core -min 0.0 $streams
+
+# frame-start chain
+set_input_delay  {*}$core -max 4.2 [get_ports w_frame_start]
+set_input_delay  {*}$core -min 0.0 [get_ports w_frame_start]
+set_output_delay {*}$core -max 4.2 [get_ports e_frame_start]
+set_output_delay {*}$core -min 0.0 [get_ports e_frame_start]
+
+# reset and scan, half a period
+set core_half [expr {$core_period / 2.0}]
+set_input_delay  {*}$core -max $core_half [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core -min 0.0        [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$core -max $core_half [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0        [get_ports {scan_out[*]}]
+
+# =============================================================================
+# Ports, apb_pclk
+# =============================================================================
+
+set apb_inputs  [get_ports {w_apb_paddr[*] w_apb_psel w_apb_penable w_apb_pwrite
+                            w_apb_pwdata[*] w_apb_pstrb[*] w_apb_pprot[*]
+                            e_apb_prdata[*] e_apb_pready e_apb_pslverr}]
+set apb_outputs [get_ports {e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite
+                            e_apb_pwdata[*] e_apb_pstrb[*] e_apb_pprot[*]
+                            w_apb_prdata[*] w_apb_pready w_apb_pslverr}]
+
+set_input_delay  {*}$apb -max 8.0 $apb_inputs
+set_input_delay  {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 8.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+set apb_half [expr {$apb_period / 2.0}]
+set_input_delay  {*}$apb -max $apb_half [get_ports apb_presetn]
+set_input_delay  {*}$apb -min 0.0       [get_ports apb_presetn]
