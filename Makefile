@@ -30,7 +30,7 @@ mutants:
 include Makefile.flow
 
 early-vma: place
-	signoff run signoff/vma.toml --early build/vma/4_place.odb --out build/signoff/vma-early
+	signoff run signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
 
 synth-pair:
 	TMPDIR=/tmp yosys -q -c flow/vma_pair/synth.tcl

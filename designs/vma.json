@@ -11,6 +11,7 @@
     "rtl/vma_frame_start.sv",
     "rtl/vma_raster.sv",
     "rtl/vma_binner.sv",
+    "rtl/vma_mac_lane.sv",
     "rtl/vma_mac.sv",
     "rtl/vma_accum.sv",
     "rtl/vma_frame_mem.sv",

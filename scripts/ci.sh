@@ -58,7 +58,7 @@ step "accumulator proof" make formal
 step "flow of vma to global placement" make place THREADS=8
 step "floorplan and scan targets" make check-floorplan
 step "signoff vma early" signoff_step build/ci/vma-early.log \
-  signoff/vma.toml --early build/vma/4_place.odb --out build/signoff/vma-early
+  signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
 step "synthesis of vma_pair" make synth-pair
 step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
   signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early

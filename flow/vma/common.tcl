@@ -1,0 +1,235 @@
+# -----------------------------------------------------------------------------
+# common.tcl : libraries, constraints and stage checks for vma
+# -----------------------------------------------------------------------------
+
+set flow_root  [pwd]
+set build_dir  $flow_root/build/vma
+set sdc_func   $flow_root/constraints/vma_func.sdc
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_name    RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+proc read_libraries {} {
+  global platform_dir sram_dir sram_name
+
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib
+
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $sram_dir/lef/$sram_name.lef
+}
+
+# Wire parasitics for placement estimates, the platform's correlated values
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# =============================================================================
+# Stage input and output
+# =============================================================================
+
+proc load_stage {stage} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$stage.odb
+  read_constraints
+  set_wire_parasitics
+}
+
+proc save_stage {stage} {
+  global build_dir
+  check_supplies
+  check_macros
+  write_db $build_dir/$stage.odb
+  puts "saved $build_dir/$stage.odb"
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The flow leaves scan_en free, so that shift paths are timed and repaired.
+# A constraint that matches no object is an error here, where STA would only
+# warn.
+proc read_constraints {} {
+  global sdc_func
+  set ::flow_scan_en_free 1
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc_func} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "reading $sdc_func failed: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
+  if {$unmatched > 0} {
+    utl::error FLW 2 "$unmatched constraints in $sdc_func match no object"
+  }
+}
+
+# Scan data inputs are open until the chains are stitched after placement.
+# check_setup lists them as unconstrained endpoints, and they alone are let
+# pass while they have no net.
+proc check_constraints {} {
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data ne "NULL" && [$scan_data getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+
+  utl::redirectStringBegin
+  check_setup -verbose
+  set log [utl::redirectStringEnd]
+  set findings  0
+  set open_scan 0
+  set heading   ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: (.*)} $line -> heading]} {
+      continue
+    }
+    if {$heading eq "" || ![regexp {^\s+(\S+)} $line -> item]} {
+      continue
+    }
+    if {[string match "*unconstrained endpoints*" $heading] && [string match */SCD $item]} {
+      incr open_scan
+      continue
+    }
+    puts "check_setup: $heading $item"
+    incr findings
+  }
+  if {$open_scan > $open_pins} {
+    utl::error FLW 6 "check_setup lists [expr {$open_scan - $open_pins}] connected scan data inputs as unconstrained"
+  }
+  if {$findings > 0} {
+    utl::error FLW 3 "check_setup reports $findings problems (unconstrained endpoints, unclocked registers or loops)"
+  }
+  puts "check_setup: clean ($open_scan scan data inputs wait for stitching)"
+}
+
+# =============================================================================
+# Supplies and macros
+# =============================================================================
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+  add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+  global_connect
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 4 "$open supply pins are unconnected"
+  }
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Every macro is fixed inside the core, on the manufacturing grid and clear
+# of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set core  [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [macro_instances] {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {![$inst isFixed]} {
+      puts "macro $name is not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$ox % $grid != 0 || $oy % $grid != 0} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        puts "macros $name and $other_name overlap"
+        incr faults
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  if {$faults > 0} {
+    utl::error FLW 5 "$faults macro placement faults"
+  }
+}
+
+# =============================================================================
+# APB targets of the row
+# =============================================================================
+
+# The SDC gives the APB ports the specification's 8 ns outside. Inside, a row
+# of four needs 1.5 ns for each pass-through direction and 2.4 ns from a
+# request port to its first register and from the owner's response register
+# to the west port. The flow adds these bounds to steer repair and removes
+# them before any report, so that reports show the SDC alone. The timer
+# takes the clock uncertainty off a max_delay bound too, so it is added back.
+proc apb_targets {action} {
+  set request_in    [get_ports {w_apb_paddr[*] w_apb_psel w_apb_penable w_apb_pwrite w_apb_pwdata[*] w_apb_pstrb[*] w_apb_pprot[*]}]
+  set request_out   [get_ports {e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite e_apb_pwdata[*] e_apb_pstrb[*] e_apb_pprot[*]}]
+  set response_in   [get_ports {e_apb_prdata[*] e_apb_pready e_apb_pslverr}]
+  set response_out  [get_ports {w_apb_prdata[*] w_apb_pready w_apb_pslverr}]
+  set apb_registers [all_registers -clock apb_pclk]
+
+  set outside     8.0
+  set uncertainty 0.6
+  set targets [list \
+    $request_in    $request_out   [expr {2 * $outside + 1.5 + $uncertainty}] \
+    $response_in   $response_out  [expr {2 * $outside + 1.5 + $uncertainty}] \
+    $request_in    $apb_registers [expr {$outside + 2.4 + $uncertainty}] \
+    $apb_registers $response_out  [expr {$outside + 2.4 + $uncertainty}]]
+
+  foreach {from to limit} $targets {
+    if {$action eq "set"} {
+      set_max_delay $limit -from $from -to $to
+    } else {
+      unset_path_exceptions -setup -from $from -to $to
+    }
+  }
+}

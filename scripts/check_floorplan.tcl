@@ -1,0 +1,382 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : floorplan, pin and scan targets of vma
+# -----------------------------------------------------------------------------
+
+set placed_db    [expr {[info exists ::env(VMA_CHECK_DB)] ? $::env(VMA_CHECK_DB) : "build/vma/5_place.odb"}]
+set floorplan_db [expr {[info exists ::env(VMA_CHECK_FLOORPLAN_DB)] ? $::env(VMA_CHECK_FLOORPLAN_DB) : "build/vma/2_floorplan.odb"}]
+
+set sram_name   RM_IHPSG13_2P_512x32_c2_bm_bist
+set utilization {51.0 55.0}
+set aspect      {1.45 1.55}
+set channel     {60.0 80.0}
+set stack_limit 1100.0
+set halo        5.0
+set orient_west {lower R180 upper MY}
+set orient_east {lower MX upper R0}
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL  $message"
+  incr failures
+}
+proc pass {message} {
+  puts "pass  $message"
+}
+
+foreach file [list $placed_db $floorplan_db] {
+  if {![file readable $file]} {
+    puts "FAIL  cannot read $file"
+    exit 1
+  }
+}
+
+# =============================================================================
+# Utilization at the floorplan
+# =============================================================================
+
+set database [odb::dbDatabase_create]
+odb::read_db $database $floorplan_db
+set block [[$database getChip] getBlock]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set used  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set percent   [expr {100.0 * $used / $core_area}]
+lassign $utilization low high
+if {$percent < $low || $percent > $high} {
+  fail [format "utilization at the floorplan %.1f %% is outside %.0f to %.0f %%" $percent $low $high]
+} else {
+  pass [format "utilization at the floorplan %.1f %%" $percent]
+}
+odb::dbDatabase_destroy $database
+
+# =============================================================================
+# Outline and layers
+# =============================================================================
+
+read_db $placed_db
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+set ratio [expr {double([$core dx]) / [$core dy]}]
+lassign $aspect low high
+if {$ratio < $low || $ratio > $high} {
+  fail [format "core aspect ratio %.3f is outside %.2f to %.2f" $ratio $low $high]
+} else {
+  pass [format "core %.1f x %.1f um, aspect ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+}
+
+set metal5      [[$tech findLayer Metal5] getRoutingLevel]
+set top_routing [$block getMaxRoutingLayer]
+if {$top_routing == 0} {
+  fail "the database sets no signal routing layers"
+} elseif {$top_routing > $metal5} {
+  fail "signal routing reaches [[$tech findRoutingLayer $top_routing] getName], above Metal5"
+} else {
+  pass "signal routing from [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] to [[$tech findRoutingLayer $top_routing] getName]"
+}
+
+set topmetal2 [$tech findLayer TopMetal2]
+set shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $topmetal2} {
+        incr shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach box [$wire getShapes] {
+      if {[$box getTechLayer] eq $topmetal2} {
+        incr shapes
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $topmetal2} {
+        incr shapes
+      }
+    }
+  }
+}
+if {$shapes > 0} {
+  fail "$shapes shapes on TopMetal2"
+} else {
+  pass "TopMetal2 is empty"
+}
+
+# =============================================================================
+# SRAM stacks
+# =============================================================================
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+    fail "no bank index in [$inst getName]"
+    continue
+  }
+  lappend srams [list $index $inst]
+}
+set srams [lsort -integer -index 0 $srams]
+if {[llength $srams] != 8} {
+  fail "[llength $srams] SRAMs instead of 8"
+}
+
+set stack_top 0
+foreach entry $srams {
+  lassign $entry index inst
+  set frame [expr {$index / 4}]
+  set bank  [expr {$index % 4}]
+  set side  [expr {$bank % 2 ? "upper" : "lower"}]
+  set box   [$inst getBBox]
+  set stack_top [expr {max($stack_top, [$box yMax])}]
+  set box_of($index) $box
+
+  set expected [dict get [expr {$frame == 0 ? $orient_west : $orient_east}] $side]
+  if {[$inst getOrient] ne $expected} {
+    fail "SRAM $index (frame $frame, bank $bank) is [$inst getOrient], not $expected"
+  }
+  if {$frame == 0 && [$box xMin] != [$core xMin]} {
+    fail "SRAM $index is not against the west edge of the core"
+  }
+  if {$frame == 1 && [$core xMax] - [$box xMax] >= 0.48 * $dbu} {
+    fail "SRAM $index is not against the east edge of the core"
+  }
+}
+if {[um [expr {$stack_top - [$core yMin]}]] > $stack_limit} {
+  fail [format "SRAM stacks reach %.1f um above the core's bottom edge" [um [expr {$stack_top - [$core yMin]}]]]
+}
+
+lassign $channel low high
+foreach {lower upper} {0 1 2 3 4 5 6 7} {
+  if {![info exists box_of($lower)] || ![info exists box_of($upper)]} {
+    continue
+  }
+  set gap [um [expr {[$box_of($upper) yMin] - [$box_of($lower) yMax]}]]
+  if {$gap < $low || $gap > $high} {
+    fail [format "pin channel between SRAMs %d and %d is %.1f um" $lower $upper $gap]
+  }
+}
+if {$failures == 0} {
+  pass [format "SRAM stacks and channels, stacks end %.1f um above the core's bottom edge" \
+    [um [expr {$stack_top - [$core yMin]}]]]
+}
+
+# =============================================================================
+# Keep-outs
+# =============================================================================
+
+set keepouts {}
+foreach entry $srams {
+  set box [lindex $entry 1]
+  set box [[lindex $entry 1] getBBox]
+  set margin [expr {round($halo * $dbu)}]
+  lappend keepouts [list "halo of SRAM [lindex $entry 0]" \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keepouts [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout label x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      if {$intruders < 5} {
+        puts "      [$inst getName] lies in the $label"
+      }
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders > 0} {
+  fail "$intruders standard cells in keep-outs"
+} else {
+  pass "[llength $keepouts] keep-outs free of standard cells"
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+proc pin_shape {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    return {}
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc pin_edge {shape} {
+  global die
+  lassign $shape layer x0 y0 x1 y1
+  if {$x0 == [$die xMin]} { return west }
+  if {$x1 == [$die xMax]} { return east }
+  if {$y0 == [$die yMin]} { return south }
+  if {$y1 == [$die yMax]} { return north }
+  return inside
+}
+
+set rules {
+  {^dac_}                          north
+  {^(apb_pclk|apb_presetn)$}       north
+  {^(sensor_|axis_|id_strap|scan_)} south
+  {^(core_clk|core_rst_n)$}        south
+  {^(w_apb_|w_frame_start$)}       west
+  {^(e_apb_|e_frame_start$)}       east
+}
+
+set misplaced 0
+set layers_ok 1
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+          fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+        }
+        incr supply_pins
+      }
+    }
+    continue
+  }
+  set shape [pin_shape $bterm]
+  if {$shape eq ""} {
+    fail "pin $name has no single shape"
+    continue
+  }
+  set edge [pin_edge $shape]
+  set routing [[$tech findLayer [lindex $shape 0]] getRoutingLevel]
+  if {$routing == 0 || $routing > $metal5} {
+    fail "pin $name is on [lindex $shape 0]"
+  }
+  set wanted ""
+  foreach {pattern side} $rules {
+    if {[regexp $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  if {$wanted eq ""} {
+    fail "pin $name belongs to no edge"
+  } elseif {$edge ne $wanted} {
+    fail "pin $name is on the $edge edge, not the $wanted edge"
+    incr misplaced
+  }
+  set shape_of($name) $shape
+}
+
+set die_width [um [$die dx]]
+foreach name {core_clk core_rst_n} {
+  if {[info exists shape_of($name)]} {
+    set x [um [expr {([lindex $shape_of($name) 1] + [lindex $shape_of($name) 3]) / 2}]]
+    if {abs($x - $die_width / 2) > 0.1 * $die_width} {
+      fail [format "pin %s at x = %.1f um is not at the south centre" $name $x]
+    }
+  }
+}
+foreach name {apb_pclk apb_presetn} {
+  if {[info exists shape_of($name)]} {
+    set x [um [lindex $shape_of($name) 1]]
+    if {$x > 0.1 * $die_width} {
+      fail [format "pin %s at x = %.1f um is not at the west end" $name $x]
+    }
+  }
+}
+
+set twins 0
+foreach name [array names shape_of] {
+  if {![regexp {^w_(apb_.*|frame_start)$} $name -> field]} {
+    continue
+  }
+  set twin "e_$field"
+  if {![info exists shape_of($twin)]} {
+    fail "pin $name has no east twin"
+    continue
+  }
+  lassign $shape_of($name) west_layer wx0 wy0 wx1 wy1
+  lassign $shape_of($twin) east_layer ex0 ey0 ex1 ey1
+  if {$west_layer ne $east_layer || $wy0 != $ey0 || $wy1 != $ey1 || ($wx1 - $wx0) != ($ex1 - $ex0)} {
+    fail "pins $name and $twin differ in height, layer or size"
+    continue
+  }
+  if {$wy0 < $stack_top} {
+    fail "pin $name lies beside the SRAM stacks"
+    continue
+  }
+  incr twins
+}
+if {$supply_pins == 0} {
+  fail "no VDD or VSS pins"
+}
+if {$misplaced == 0} {
+  pass "[llength [array names shape_of]] signal pins on their edges, $twins west/east twins matched, $supply_pins supply pin shapes on TopMetal1"
+}
+
+# =============================================================================
+# Scan flip-flops
+# =============================================================================
+
+set flops   0
+set scanned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} {
+    continue
+  }
+  incr flops
+  if {[$master findMTerm SCE] ne "NULL"} {
+    incr scanned
+  }
+}
+if {$scanned == 0} {
+  puts "note  no scan flip-flops yet, scan not judged"
+} elseif {$scanned != $flops} {
+  fail "[expr {$flops - $scanned}] of $flops flip-flops are not scan flip-flops"
+} else {
+  pass "all $flops flip-flops are scan flip-flops"
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"
