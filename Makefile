@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench lanes4 formal function mutants synth-pair early-vma early-pair ci clean
+.PHONY: all bench lanes4 formal function mutants check-reset-x check-reset-x-bad check-scan synth-pair early-vma early-pair signoff ci clean
 
 all: place
 
@@ -26,8 +26,20 @@ function:
 mutants:
 	signoff run signoff/vma.toml --only mutants -j $(THREADS) --out build/signoff/vma-mutants
 
+# ---------------------------------------------------------------- own checks
+# Each has a companion that must fail on a damaged input.
+check-reset-x:
+	scripts/check_reset_x.sh
+
+check-reset-x-bad:
+	scripts/check_reset_x.sh bad
+
+check-scan:
+	scripts/check_scan_shift.sh
+
 # ---------------------------------------------------------------- implementation
 include Makefile.flow
+-include Makefile.pair
 
 early-vma: place
 	signoff run signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
@@ -37,6 +49,12 @@ synth-pair:
 
 early-pair: synth-pair
 	signoff run signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
+
+# ---------------------------------------------------------------- sign-off
+# Rebuilds both levels from the sources, then runs the sign-off command and
+# the project's own scripts. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff_all.sh
 
 # ---------------------------------------------------------------- continuous integration
 ci:

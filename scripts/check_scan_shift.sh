@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# check_scan_shift.sh : scan shift simulation through every chain
+# -----------------------------------------------------------------------------
+# Usage: scripts/check_scan_shift.sh [final|place|NETLIST.v]
+
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+work=$root/build/verif/scan_shift
+bench=$root/tests/cases/vma_scan_shift_tb.sv
+
+for tool in iverilog vvp python3 perl; do
+  command -v "$tool" >/dev/null || { echo "check_scan_shift: missing tool $tool"; exit 1; }
+done
+cells_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for file in "$cells_dir/sg13g2_stdcell.v" "$cells_dir/sg13g2_udp.v" "$bench" \
+            "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+            "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
+  [ -f "$file" ] || { echo "check_scan_shift: missing $file"; exit 1; }
+done
+
+target=${1:-}
+if [ -z "$target" ]; then
+  if [ -f build/vma/6_final.v ]; then
+    target=final
+  else
+    target=place
+  fi
+fi
+
+mkdir -p "$work"
+start=$SECONDS
+
+# ---------------------------------------------------------------- netlist
+case "$target" in
+  final)
+    netlist=$root/build/vma/6_final.v
+    ;;
+  place)
+    # The placed database has no netlist of its own, so one is written here.
+    command -v openroad >/dev/null || { echo "check_scan_shift: missing tool openroad"; exit 1; }
+    [ -f build/vma/5_place.odb ] || { echo "check_scan_shift: FAIL (no build/vma/5_place.odb)"; exit 1; }
+    netlist=$work/5_place.v
+    printf '%s\n' "read_db $root/build/vma/5_place.odb" "write_verilog $netlist" > "$work/write_place.tcl"
+    if ! openroad -exit -no_init -threads 1 "$work/write_place.tcl" > "$work/write_place.log" 2>&1; then
+      echo "check_scan_shift: FAIL (netlist from 5_place.odb, see $work/write_place.log)"
+      exit 1
+    fi
+    ;;
+  *.v)
+    netlist=$target
+    ;;
+  *)
+    echo "check_scan_shift: unknown target $target"
+    exit 1
+    ;;
+esac
+if [ ! -f "$netlist" ]; then
+  echo "check_scan_shift: FAIL (no netlist $netlist)"
+  exit 1
+fi
+echo "check_scan_shift: netlist $netlist"
+
+# ---------------------------------------------------------------- chains
+# The routed netlist is also held to the chain order that the flow reports.
+report=()
+chain_report=build/vma/reports/5_1_scan_chains.txt
+if [ "$target" = final ]; then
+  if [ -f "$chain_report" ]; then
+    report=(--report "$chain_report")
+  else
+    echo "check_scan_shift: no $chain_report, lengths from the trace alone"
+  fi
+fi
+
+traced=0
+python3 "$root/scripts/scan_chains.py" "$netlist" "$cells_dir/sg13g2_stdcell.v" \
+  --plusargs "$work/plusargs" "${report[@]}" | tee "$work/chains.txt"
+status=${PIPESTATUS[0]}
+if [ "$status" -eq 0 ]; then
+  traced=1
+elif [ ! -s "$work/plusargs" ]; then
+  echo "check_scan_shift: FAIL (the chain trace did not run)"
+  exit 1
+fi
+
+# ---------------------------------------------------------------- models
+# A zero-delay flop in the kit's models updates Q in the same time step as its
+# clock edge, so behind a clock tree the next flop takes the new value. The
+# copy gives each flop primitive 100 ps from clock to Q.
+perl -pe 's/^(\s*)(ihp_dff_\w+)\s*\(/$1$2 #0.1 (/' "$cells_dir/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_q_delay.v"
+if ! grep -q 'ihp_dff_[a-z_0-9]* #0.1' "$work/sg13g2_stdcell_q_delay.v"; then
+  echo "check_scan_shift: FAIL (no flop primitive found in the cell models)"
+  exit 1
+fi
+
+# ---------------------------------------------------------------- shift
+iverilog -g2012 -DFUNCTIONAL -s vma_scan_shift_tb -o "$work/sim.vvp" "$bench" \
+  "$cells_dir/sg13g2_udp.v" "$work/sg13g2_stdcell_q_delay.v" \
+  "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$netlist" > "$work/compile.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -v 'sorry: ifnone' "$work/compile.log" | head -20
+  echo "check_scan_shift: FAIL (compile, see $work/compile.log)"
+  exit 1
+fi
+
+timeout 1200 vvp -n "$work/sim.vvp" $(cat "$work/plusargs") > "$work/sim.log" 2>&1
+status=$?
+grep '^SCAN' "$work/sim.log" | head -40
+verdict=$(grep '^SCAN' "$work/sim.log" | tail -n 1)
+
+if [ $status -eq 0 ] && [ "$verdict" = "SCAN PASS" ] && [ $traced -eq 1 ]; then
+  echo "check_scan_shift: PASS ($((SECONDS - start)) s)"
+  exit 0
+fi
+echo "check_scan_shift: FAIL ($((SECONDS - start)) s, see $work)"
+exit 1
