@@ -62,11 +62,12 @@
   "spec": "doc/specification.rst",
   "model": "model/vma_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "vma"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/vma_pair/config.mk",
+    "config": "Makefile.pair",
     "sdc": [
       "constraints/vma_pair_func.sdc"
     ]

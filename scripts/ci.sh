@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 # ---------------------------------------------------------------- tools
-for tool in signoff verilator yosys openroad sby make python3; do
+for tool in signoff verilator yosys openroad sby iverilog klayout make python3; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 [ -d "${PDK_ROOT:-/nonexistent}/ihp-sg13g2" ] || { echo "missing IHP SG13G2 kit under PDK_ROOT"; exit 1; }
@@ -45,18 +45,21 @@ done
 mkdir -p build/ci
 
 # ---------------------------------------------------------------- function
-step "signoff vma lock,design,bench" signoff_step build/ci/vma-function.log \
-  signoff/vma.toml --only lock,design,bench --out build/signoff/vma-function
+step "signoff vma lock,design,bench,coverage" signoff_step build/ci/vma-function.log \
+  signoff/vma.toml --only lock,design,bench,coverage --out build/signoff/vma-function
 step "signoff vma_pair lock,design,bench" signoff_step build/ci/vma_pair-function.log \
   signoff/vma_pair.toml --only lock,design,bench --out build/signoff/vma_pair-function
 step "signoff vma mutants" signoff_step build/ci/vma-mutants.log \
   signoff/vma.toml --only mutants -j 8 --out build/signoff/vma-mutants
 step "bench at LANES=4" make lanes4
 step "accumulator proof" make formal
+step "four-state reset simulation" make check-reset-x
+step "four-state check fails on a damaged RTL" make check-reset-x-bad
 
 # ---------------------------------------------------------------- implementation
 step "flow of vma to global placement" make place THREADS=8
 step "floorplan and scan targets" make check-floorplan
+step "floorplan check fails on a rotated SRAM" make check-floorplan-bad
 step "signoff vma early" signoff_step build/ci/vma-early.log \
   signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
 step "synthesis of vma_pair" make synth-pair

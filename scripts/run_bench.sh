@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run_bench.sh : build the vma testbenches with Verilator and run them
+# -----------------------------------------------------------------------------
+# Usage: scripts/run_bench.sh [LANES=4|8] [PAIR=1] [run ...]
+# A run is a test name (workload, forward, ...) or "resets:SEED". With no run
+# named, every run of the bench is made. The script fails when any run fails.
+
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+
+lanes=8
+pair=0
+runs=()
+for arg in "$@"; do
+  case "$arg" in
+    LANES=*) lanes=${arg#LANES=} ;;
+    PAIR=*)  pair=${arg#PAIR=} ;;
+    *)       runs+=("$arg") ;;
+  esac
+done
+
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "run_bench: PDK_ROOT is not set" >&2
+  exit 1
+fi
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for f in "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
+  if [ ! -f "$f" ]; then
+    echo "run_bench: missing $f" >&2
+    exit 1
+  fi
+done
+
+# ------------------------------------------------------------------ sources
+rtl=()
+for f in rtl/*.sv; do
+  [ "$(basename "$f")" = "vma_pair.sv" ] && continue
+  rtl+=("$root/$f")
+done
+if [ "$pair" = "1" ]; then
+  if [ ! -f rtl/vma_pair.sv ]; then
+    echo "run_bench: rtl/vma_pair.sv does not exist" >&2
+    exit 1
+  fi
+  rtl+=("$root/rtl/vma_pair.sv")
+  top=vma_pair_tb
+  bench=("$root/tb/vma_pair_tb.sv")
+  all_runs=(apb)
+else
+  top=vma_tb
+  bench=("$root/tb/vma_tb.sv")
+  all_runs=(workload forward frames extremes matrix sweeps settle resize apb resets:1 resets:2)
+fi
+[ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
+
+work=$root/build/tb/$top-lanes$lanes
+mkdir -p "$work"
+
+# ------------------------------------------------------------------ build
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module "$top" -Mdir "$work/obj" \
+  -DFUNCTIONAL +define+VMA_LANES="$lanes" \
+  "$root/model/vma_model.sv" "$root/tb/vma_apb_master.sv" "${bench[@]}" \
+  "$root/tb/sg13g2_slgcp_1.sv" \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "${rtl[@]}" > "$work/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -E "%Error" "$work/build.log" | head -40
+  echo "run_bench: build failed, see $work/build.log" >&2
+  exit 1
+fi
+
+# ------------------------------------------------------------------ runs
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  test=${run%%:*}
+  args=("+test=$test")
+  name="test=$test"
+  if [ "$run" != "$test" ]; then
+    args+=("+seed=${run#*:}")
+    name="$name,seed=${run#*:}"
+  fi
+  args+=("+period_ns=8.333")
+  log=$work/$name.log
+  start=$(date +%s.%N)
+  timeout 120 "$work/obj/V$top" "${args[@]}" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
+     ! grep -qE "BENCH FAIL|%Error|Assertion failed|\\\$error" "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  printf '%-28s %s %6.2f s\n' "$name" "$verdict" "$seconds"
+  grep -E "^FIGURE" "$log" | sed 's/^/    /'
+  if [ "$verdict" = FAIL ]; then
+    grep -E "BENCH FAIL|%Error|Assertion" "$log" | head -8 | sed 's/^/    /'
+  fi
+done
+printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $failed
