@@ -774,7 +774,10 @@ package vma_model_pkg;
           reset_core_state();
         in_reset = 1;
         active = 1;
-        if (update !== 1'b0 || dac_data !== '0 || tvalid !== 1'b0 || e_frame_start !== 1'b0)
+        // Cell models take an asynchronous reset on its edge alone, so a
+        // netlist started from an arbitrary state rests only once the first
+        // core_clk edge has met the reset. Cycle 0 comes before that edge.
+        if (c > 0 && (update !== 1'b0 || dac_data !== '0 || tvalid !== 1'b0 || e_frame_start !== 1'b0))
           fail($sformatf("output not at rest during core reset: update %b tvalid %b e_frame_start %b dac_data %h",
                          update, tvalid, e_frame_start, dac_data));
         record_status(c);
@@ -991,14 +994,16 @@ package vma_model_pkg;
     // -------------------------------------------------------------- APB side
 
     // rise_cycle is the cycle in which core_rst_n rose; close to a clock edge
-    // the synchronizer may take one cycle more
-    function void core_reset_edge(bit level, realtime now, longint rise_cycle, bit exact);
+    // the synchronizer may take one cycle more. In scan mode the port reset
+    // bypasses the synchronizer, so the domain works in the cycle of the
+    // rise, which the bench places before its falling-edge sample.
+    function void core_reset_edge(bit level, realtime now, longint rise_cycle, bit exact, bit bypass = 0);
       if (!level)
         reset_assert_ns = now;
       else begin
         reset_release_ns = now;
-        works_from = rise_cycle + (exact ? 2 : 3);
-        works_exact = exact;
+        works_from = bypass ? rise_cycle : rise_cycle + (exact ? 2 : 3);
+        works_exact = exact || bypass;
       end
     endfunction
 

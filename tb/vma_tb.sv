@@ -92,6 +92,8 @@ module vma_tb;
   logic         axis_tuser;
   logic         axis_tready;
   logic [1:0]   id_strap;
+  logic         scan_en;
+  logic         scan_mode;
   logic [7:0]   scan_out;
 
   vma dut (
@@ -131,8 +133,8 @@ module vma_tb;
     .axis_tuser    (axis_tuser),
     .axis_tready   (axis_tready),
     .id_strap      (id_strap),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -221,8 +223,11 @@ module vma_tb;
     apb_errors = 0;
   end
 
-  always @(negedge apb_presetn)
-    apb_reset_seen = 1;
+  // Cell models take an asynchronous reset on its edge alone, so responses
+  // are judged only once an apb_pclk edge has met the reset.
+  always @(posedge apb_pclk)
+    if (apb_presetn === 1'b0)
+      apb_reset_seen = 1;
 
   task automatic apb_fail(string message);
     apb_errors++;
@@ -343,7 +348,8 @@ module vma_tb;
   always @(core_rst_n)
     if (model != null)
       model.core_reset_edge(core_rst_n, $realtime, longint'(cycle),
-                            $realtime - core_edge_ns > 0.05 && core_edge_ns + core_period - $realtime > 0.05);
+                            $realtime - core_edge_ns > 0.05 && core_edge_ns + core_period - $realtime > 0.05,
+                            scan_mode === 1'b1);
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -1544,6 +1550,40 @@ module vma_tb;
     set_raster(-40, 20, 3, 40, -20, 3);
     counted_write(REG_CTRL, 32'h5);
     run_frame(4000);
+
+    // In scan mode the port reset bypasses the synchronizer, so a strobe in
+    // the cycle of the rise already reaches e_frame_start in the next cycle.
+    sense_mode = SENSE_OFF;
+    counted_write(REG_CTRL, 32'h0);
+    cycles(20);
+    scan_mode = 1;
+    cycles(4);
+    @(posedge core_clk);
+    #(core_period * $ceil(reset_min / core_period) - reset_min + core_period / 4.0);
+    core_rst_n = 0;
+    strobe_hold = 1;
+    #(reset_min);
+    core_rst_n = 1;
+    @(cycle_done);
+    strobe_hold = 0;
+    if (w_frame_start !== 1'b1 || e_frame_start !== 1'b0)
+      model.fail($sformatf("scan mode: w_frame_start %b, e_frame_start %b in the cycle of the reset rise",
+                           w_frame_start, e_frame_start));
+    @(cycle_done);
+    if (e_frame_start !== 1'b1)
+      model.fail("scan mode: e_frame_start not 1 in the cycle after the reset rise");
+    cycles(20);
+    scan_mode = 0;
+    cycles(4);
+
+    // functional mode again, from both resets
+    reset_both(reset_min);
+    apb_owned_count = 0;
+    after_apb_release();
+    for (int tries = 0; tries < 6; tries++)
+      counted_read(REG_STATUS);
+    read_short();
+    wait_init();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1555,6 +1595,8 @@ module vma_tb;
   initial begin
     core_rst_n = 0;
     apb_presetn = 0;
+    scan_en = 0;
+    scan_mode = 0;
     test = "workload";
     seed = 1;
     core_period = 8.333;
