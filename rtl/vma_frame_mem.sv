@@ -149,9 +149,19 @@ module vma_frame_mem #(
   for (genvar i = 0; i < 8; i++) begin : g_bank
     logic [31:0] dout;
     logic        read_gclk;
+    logic        sram_gclk;
+
+    // The macro's clock runs only in cycles with an access on either port,
+    // so an idle frame buffer adds no load to the free-running clock tree.
+    vma_clock_gate u_sram_gate (
+      .clk     (clk),
+      .enable  (sram_rd_en[i] | sram_wr_en[i]),
+      .scan_en (scan_en),
+      .gclk    (sram_gclk)
+    );
 
     vma_sram u_sram (
-      .clk     (clk),
+      .clk     (sram_gclk),
       .rd_en   (sram_rd_en[i]),
       .rd_addr (9'(frame_rd_word[i / 4])),
       .rd_data (dout),
