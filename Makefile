@@ -40,6 +40,7 @@ check-scan:
 # ---------------------------------------------------------------- implementation
 include Makefile.flow
 -include Makefile.pair
+include Makefile.checks
 
 early-vma: place
 	signoff run signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_flat_timing.py : flat timing of vma_pair from both levels
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = ["slow", "typ", "fast"]
+WORK = ROOT / "build/checks/pair"
+
+
+def fail(name, message):
+    print(f"CHECK {name} - - FAIL")
+    print(f"{name}: {message}")
+    sys.exit(1)
+
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+# Routed inputs, one set of files for each corner ({corner} in a name).
+FINAL = {
+    "PAIR_NETLIST": "build/vma_pair/6_final.v",
+    "PAIR_SPEF":    "build/vma_pair/6_final_{corner}.spef",
+    "VMA_NETLIST":  "build/vma/6_final.v",
+    "VMA_SPEF":     "build/vma/views/vma_{corner}.spef",
+    "VMA_LIB":      "build/vma/views/vma_{corner}.lib",
+}
+
+
+def final_inputs(name, corner):
+    files = {}
+    for key, pattern in FINAL.items():
+        files[key] = ROOT / pattern.format(corner=corner)
+        if key not in os.environ and not files[key].exists():
+            fail(name, f"cannot read {files[key]} ({key})")
+    return files
+
+
+# Until the views are routed, the top's final database stands on the interim
+# abstract of a vma database. The macro's netlist and parasitics are then
+# taken from that same database, estimated from placement.
+INTERIM = {
+    "vma database": "build/flow_pair/vma_source.odb",
+    "vma abstract": "build/flow_pair/views/vma.lef",
+    "vma views":    "build/flow_pair/views/vma_{corner}.lib",
+    "pair netlist": "build/vma_pair/6_final.v",
+    "pair database": "build/vma_pair/6_final.odb",
+}
+
+
+def interim_inputs(name, corner):
+    for label, pattern in INTERIM.items():
+        for each in CORNERS if "{corner}" in pattern else [corner]:
+            file = ROOT / pattern.format(corner=each)
+            if not file.exists():
+                fail(name, f"cannot read {file} ({label})")
+    directory = WORK / "interim"
+    sources = [ROOT / INTERIM["vma database"], ROOT / INTERIM["pair database"], ROOT / INTERIM["vma abstract"]]
+    newest = max(file.stat().st_mtime for file in sources)
+    products = {"vma": directory / "vma.spef", "pair": directory / "vma_pair.spef"}
+    for part, product in products.items():
+        if product.exists() and product.stat().st_mtime >= newest:
+            continue
+        settings = dict(os.environ, INTERIM_DIR=str(directory), INTERIM_PART=part,
+                        INTERIM_VMA_DB=str(sources[0]), INTERIM_PAIR_DB=str(sources[1]),
+                        INTERIM_VMA_LEF=str(sources[2]),
+                        INTERIM_VMA_LIB=str(ROOT / INTERIM["vma views"].format(corner="slow")))
+        directory.mkdir(parents=True, exist_ok=True)
+        log = directory / f"{part}.log"
+        with open(log, "w") as handle:
+            status = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "3", "scripts/pair_interim_inputs.tcl"],
+                                    cwd=ROOT, env=settings, stdout=handle, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not product.exists():
+            fail(name, f"interim inputs for {part} failed, see {log}")
+    return {
+        "PAIR_NETLIST": ROOT / INTERIM["pair netlist"],
+        "PAIR_SPEF":    products["pair"],
+        "VMA_NETLIST":  directory / "vma.v",
+        "VMA_SPEF":     products["vma"],
+        "VMA_LIB":      ROOT / INTERIM["vma views"].format(corner=corner),
+    }
+
+
+# An environment variable of a file's name replaces it in either case.
+def inputs(name, corner, interim):
+    files = interim_inputs(name, corner) if interim else final_inputs(name, corner)
+    for key in list(files) + ["PAIR_SRAM_LIB"]:
+        if key in os.environ:
+            files[key] = ROOT / os.environ[key].format(corner=corner)
+            if not files[key].exists():
+                fail(name, f"cannot read {files[key]} ({key})")
+    return files
+
+
+# =============================================================================
+# One sta session
+# =============================================================================
+
+def session(name, corner, mode, files, label, with_ports):
+    WORK.mkdir(parents=True, exist_ok=True)
+    ports = WORK / f"{label}_{mode}_{corner}.ports"
+    log = WORK / f"{label}_{mode}_{corner}.log"
+    settings = dict(os.environ, PAIR_CORNER=corner, PAIR_MODE=mode, PAIR_PORTS=str(ports) if with_ports else "",
+                    **{key: str(value) for key, value in files.items()})
+    if ports.exists():
+        ports.unlink()
+    with open(log, "w") as handle:
+        status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "3", "scripts/pair_timing.tcl"],
+                                cwd=ROOT, env=settings, stdout=handle, stderr=subprocess.STDOUT).returncode
+    text = log.read_text()
+    results = dict(re.findall(r"^RESULT (\w+) (\S+)$", text, re.M))
+    if status != 0 or "setup" not in results or "hold" not in results or (with_ports and not ports.exists()):
+        fail(name, f"the {mode} session at the {corner} corner failed, see {log}")
+    if results.get("unannotated") != "0":
+        fail(name, f"{results.get('unannotated')} drivers without parasitics in the {mode} session at {corner}, see {log}")
+    figures = {}
+    for line in ports.read_text().split("\n") if with_ports else []:
+        if line.strip():
+            port, kind, side, value = line.split()
+            figures[(port, kind, side)] = float(value)
+    return float(results["setup"]), float(results["hold"]), figures
+
+
+def arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--interim", action="store_true", help="time the interim top and macro database")
+    parser.add_argument("--label", default="run", help="prefix of the session files")
+    return parser.parse_args()
+
+
+# =============================================================================
+# Check
+# =============================================================================
+
+def main():
+    options = arguments()
+    failed = False
+    for corner in CORNERS:
+        files = inputs("flat_timing", corner, options.interim)
+        setup, hold, figures = session("flat_timing", corner, "flat", files, options.label, False)
+        for side, slack in (("setup", setup), ("hold", hold)):
+            verdict = "PASS" if slack >= 0.0 else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"CHECK flat_{side}_slack_{corner}_ns {slack:.3f} 0.0 {verdict}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
