@@ -44,12 +44,9 @@ set_load         0.020                         [all_outputs]
 # Clock-domain crossings
 # =============================================================================
 
-# Crossings inside the macros use their bridges and synchronizers; each is
-# held to one core period, as in the macro's own constraints.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# Every crossing between core_clk and apb_pclk lies inside a macro and is
+# bounded by the macro's own constraints. The macros' Liberty models hold
+# no arc from one clock to the other, so this level sets no bound.
 
 # =============================================================================
 # Ports, core_clk
@@ -81,11 +78,20 @@ set_output_delay {*}$core -max 4.2 [get_ports e_frame_start]
 set_output_delay {*}$core -min 0.0 [get_ports e_frame_start]
 
 # reset and scan, half a period
-set core_half [expr {$core_period / 2.0}]
-set_input_delay  {*}$core -max $core_half [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
-set_input_delay  {*}$core -min 0.0        [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core -max $core_half [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0        [get_ports {scan_out[*]}]
+# Chains 0 to 6 of each macro (scan_in[0:6] and [8:14]) run on core_clk,
+# chain 7 (scan_in[7] and [15]) on apb_pclk.
+set core_half      [expr {$core_period / 2.0}]
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                               scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set core_controls  [get_ports {core_rst_n scan_en scan_mode}]
+set_input_delay  {*}$core -max $core_half $core_controls
+set_input_delay  {*}$core -min 0.0        $core_controls
+set_input_delay  {*}$core -max $core_half $core_scan_in
+set_input_delay  {*}$core -min 0.0        $core_scan_in
+set_output_delay {*}$core -max $core_half $core_scan_out
+set_output_delay {*}$core -min 0.0        $core_scan_out
 
 # =============================================================================
 # Ports, apb_pclk
@@ -103,6 +109,9 @@ set_input_delay  {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 8.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
+# reset and the APB scan chains, half a period
 set apb_half [expr {$apb_period / 2.0}]
-set_input_delay  {*}$apb -max $apb_half [get_ports apb_presetn]
-set_input_delay  {*}$apb -min 0.0       [get_ports apb_presetn]
+set_input_delay  {*}$apb -max $apb_half [get_ports {apb_presetn scan_in[7] scan_in[15]}]
+set_input_delay  {*}$apb -min 0.0       [get_ports {apb_presetn scan_in[7] scan_in[15]}]
+set_output_delay {*}$apb -max $apb_half [get_ports {scan_out[7] scan_out[15]}]
+set_output_delay {*}$apb -min 0.0       [get_ports {scan_out[7] scan_out[15]}]

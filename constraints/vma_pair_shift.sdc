@@ -48,13 +48,9 @@ set_load         0.020                         [all_outputs]
 # Clock-domain crossings
 # =============================================================================
 
-# Chains stay inside one domain, so only capture paths into the clock gates
-# and the bridge cross. They keep the functional mode's bound of one core
-# period, here the shift period.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# Every crossing between core_clk and apb_pclk lies inside a macro and is
+# bounded by the macro's own constraints. The macros' Liberty models hold
+# no arc from one clock to the other, so this level sets no bound.
 
 # =============================================================================
 # Ports
@@ -64,15 +60,22 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb  [at_mean_arrival apb_pclk]
 
-set core_inputs  [get_ports {core_rst_n scan_en scan_mode scan_in[*] w_frame_start
-                             sensor*_data[*] sensor*_valid axis*_tready}]
-set core_outputs [get_ports {scan_out[*] e_frame_start dac*_data[*] dac*_update
-                             axis*_tdata[*] axis*_tvalid axis*_tlast axis*_tuser}]
-set apb_inputs   [get_ports {apb_presetn
+# Chains 0 to 6 of each macro (scan_in[0:6] and [8:14]) run on core_clk,
+# chain 7 (scan_in[7] and [15]) on apb_pclk.
+set core_inputs  [get_ports {core_rst_n scan_en scan_mode w_frame_start
+                             sensor*_data[*] sensor*_valid axis*_tready
+                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {e_frame_start dac*_data[*] dac*_update
+                             axis*_tdata[*] axis*_tvalid axis*_tlast axis*_tuser
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set apb_inputs   [get_ports {apb_presetn scan_in[7] scan_in[15]
                              w_apb_paddr[*] w_apb_psel w_apb_penable w_apb_pwrite
                              w_apb_pwdata[*] w_apb_pstrb[*] w_apb_pprot[*]
                              e_apb_prdata[*] e_apb_pready e_apb_pslverr}]
-set apb_outputs  [get_ports {e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite
+set apb_outputs  [get_ports {scan_out[7] scan_out[15]
+                             e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite
                              e_apb_pwdata[*] e_apb_pstrb[*] e_apb_pprot[*]
                              w_apb_prdata[*] w_apb_pready w_apb_pslverr}]
 

@@ -5,6 +5,9 @@
 include = "signoff/vma_pair.limits.toml"
 design  = "designs/vma_pair.json"
 
+[vars]
+views = "build/vma/views"
+
 [files]
 synth = "build/vma_pair/1_synth.v"
 odb   = "build/vma_pair/6_final.odb"
@@ -13,10 +16,14 @@ gds   = "build/vma_pair/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened macro. Its views are written from its routed layout, which
-# does not exist yet, so early runs see its RTL ports alone.
+# The hardened macro, by the views written from its routed layout. Until
+# they exist, -D views=build/flow_pair/views names the interim abstract of
+# an unrouted vma database, which has no GDS.
 [[macro]]
 name = "vma"
+lef  = "$views/vma.lef"
+gds  = "$views/vma.gds"
+lib  = { slow = "$views/vma_slow.lib", typical = "$views/vma_typ.lib", fast = "$views/vma_fast.lib" }
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# hold.tcl : vma_pair timing repair on the extracted routed layout
+# -----------------------------------------------------------------------------
+
+source flow/vma_pair/common.tcl
+
+read_libraries
+read_db $build_dir/6_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+
+set threads [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
+set_thread_count $threads
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# =============================================================================
+# Timing repair on extracted parasitics
+# =============================================================================
+
+# The estimates of the earlier stages misjudge the last clock stage into a
+# macro pin by up to 1 ns, so hold is repaired once more on the extracted
+# layout, with each corner's own parasitics, in a session that has held no
+# estimate.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $scratch/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $scratch/6_route.spef
+}
+report_worst_slack -min
+
+# Every signal and clock net is routed again from scratch by route.tcl, in
+# a session of its own, so the wires are removed before the repair. The
+# extracted parasitics stay with the timer.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# The resizer reports every change to the global router, which needs an
+# incremental routing open for it. That routing is never closed, since the
+# whole design is routed again in the next stage.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_buffer_percent 80
+
+# The resizer leaves a few macro inputs short of hold (RSZ-0064) where it
+# finds no buffer to add. Each gets a short delay cell at its pin where the
+# setup paths through the pin, the APB pass-through among them, keep 0.3 ns
+# for it, for up to four rounds.
+set delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] >= 0} {
+      lappend endpoints $name
+    }
+  }
+  set short {}
+  foreach name $endpoints {
+    set setup_slack [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $name]] 0] slack]
+    if {$setup_slack > 0.3} {
+      lappend short [get_pins $name]
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+      -buffer_name hold_delay_$delay_cells -net_name hold_delay_$delay_cells
+    incr delay_cells
+  }
+}
+puts "delay cells at macro inputs: $delay_cells"
+detailed_placement
+report_worst_slack -max
+report_worst_slack -min
+
+# =============================================================================
+# Checks and database
+# =============================================================================
+
+global_connect
+save_stage 6_hold_place
