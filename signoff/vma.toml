@@ -5,10 +5,13 @@
 include = "signoff/vma.limits.toml"
 design  = "designs/vma.json"
 
+[vars]
+build = "build/vma"
+
 [files]
-synth = "build/vma/1_synth.v"
-odb   = "build/vma/6_final.odb"
-gds   = "build/vma/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -50,7 +53,7 @@ reason = "request and acknowledge toggles of the register bridge, and each domai
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
-          "u_bridge.reply_data", "u_bridge.reply_error"]
+          "u_bridge.apb_rdata", "u_bridge.apb_error"]
 reason = "held request and read data stay stable while the toggle crosses, and are captured only on the synchronized toggle's edge"
 
 [[crossing]]
