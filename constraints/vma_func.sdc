@@ -47,7 +47,12 @@ set_timing_derate -late  1.05 -net_delay
 # Drive and load
 # =============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without the input driver, which the
+# Liberty writer would otherwise count into every arc. The integrator's own
+# constraints give the driver.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load         0.020                         [all_outputs]
 
 # =============================================================================
@@ -61,6 +66,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# id_strap is tied at the chip and never changes while the clocks run. Its
+# paths into the APB domain run from the south edge to the north-west corner
+# and are held to one APB period instead of the core period.
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports {id_strap[*]}] -to [get_clocks apb_pclk]
 
 # =============================================================================
 # Port delay reference
@@ -100,10 +110,17 @@ set_output_delay {*}$core -min 0.0 [get_ports e_frame_start]
 # id_strap is static and read in both domains. It is timed against core_clk,
 # and the crossing bound above covers its paths into the APB domain.
 set core_half [expr {$core_period / 2.0}]
-set_input_delay  {*}$core -max $core_half [get_ports {core_rst_n scan_en scan_mode scan_in[*] id_strap[*]}]
-set_input_delay  {*}$core -min 0.0        [get_ports {core_rst_n scan_en scan_mode scan_in[*] id_strap[*]}]
-set_output_delay {*}$core -max $core_half [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0        [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max $core_half [get_ports {core_rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] id_strap[*]}]
+set_input_delay  {*}$core -min 0.0        [get_ports {core_rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] id_strap[*]}]
+set_output_delay {*}$core -max $core_half [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min 0.0        [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# scan_en switches between shift and capture with the clocks slow or stopped.
+# The flow leaves it free only to give the shift paths hold repair, so its own
+# setup paths, into every scan flop of both domains, are not repaired.
+if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # =============================================================================
 # Ports, apb_pclk
@@ -122,7 +139,9 @@ set_input_delay  {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 8.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
-# reset, half a period
+# reset and the APB scan chain, half a period
 set apb_half [expr {$apb_period / 2.0}]
-set_input_delay  {*}$apb -max $apb_half [get_ports apb_presetn]
-set_input_delay  {*}$apb -min 0.0       [get_ports apb_presetn]
+set_input_delay  {*}$apb -max $apb_half [get_ports {apb_presetn scan_in[7]}]
+set_input_delay  {*}$apb -min 0.0       [get_ports {apb_presetn scan_in[7]}]
+set_output_delay {*}$apb -max $apb_half [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0.0       [get_ports {scan_out[7]}]

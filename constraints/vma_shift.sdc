@@ -66,15 +66,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb  [at_mean_arrival apb_pclk]
 
-set core_inputs  [get_ports {core_rst_n scan_en scan_mode scan_in[*] id_strap[*]
+# Chains 0 to 6 shift on core_clk and chain 7 on apb_pclk.
+set core_inputs  [get_ports {core_rst_n scan_en scan_mode id_strap[*]
+                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                              sensor_data[*] sensor_valid axis_tready w_frame_start}]
-set core_outputs [get_ports {scan_out[*] dac_data[*] dac_update
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             dac_data[*] dac_update
                              axis_tdata[*] axis_tvalid axis_tlast axis_tuser e_frame_start}]
-set apb_inputs   [get_ports {apb_presetn
+set apb_inputs   [get_ports {apb_presetn scan_in[7]
                              w_apb_paddr[*] w_apb_psel w_apb_penable w_apb_pwrite
                              w_apb_pwdata[*] w_apb_pstrb[*] w_apb_pprot[*]
                              e_apb_prdata[*] e_apb_pready e_apb_pslverr}]
-set apb_outputs  [get_ports {e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite
+set apb_outputs  [get_ports {scan_out[7] e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite
                              e_apb_pwdata[*] e_apb_pstrb[*] e_apb_pprot[*]
                              w_apb_prdata[*] w_apb_pready w_apb_pslverr}]
 

@@ -4,3 +4,16 @@ place-dpl-channel-blockage,place,,,,0.099,,,862 cells not legalized under partia
 place-id-strap-crossing,place,-4.085,-8.024,,0.099,,,id_strap timed against apb_pclk into core registers
 place-apb-targets,place,0.172,0.000,,0.099,,,APB bounds and repair_timing; response pass-through 1.528 ns
 place-apb-port-buffers,place,0.141,0.000,0.052,0.099,,604395,all four APB budgets met; hold with ideal clocks; no slew or cap violations
+pair-first-route,route,0.127,0.000,-0.338,0,0,9306,vma_pair on the placed-database abstract; diodes on the wrong macro edge; 4 rail shorts; 89 abutted nets without parasitics
+pair-diode-edges,route,0.241,0.000,-0.536,0,0,9148,diodes at their own macro edge and abutment patches; hold repaired on estimates only
+pair-hold-extracted,route,0.019,0.000,0.018,0,0,10895,hold repaired on extracted parasitics after the first routing; placed-database abstract
+pair-cts-abstract,route,-0.932,-3.299,-1.033,0,0,13154,clock-tree abstract of vma; balanced top tree put 0.90 ns on u_vma0 apb_pclk
+pair-clock-roots,route,-0.812,-2.528,-0.027,0,0,13252,one root buffer a clock and a separate far apb_pclk branch; scan_out and e_frame_start carry the macro insertion
+scan-chains,scan_chains,,,,,,,8 chains by placement: 603 or 604 core_clk flops in chains 0-6 and 60 apb_pclk flops in chain 7; 103.7 mm of scan wire
+cts-apb-corner,cts,-0.468,-18.142,0.100,,,,APB registers placed mid-die; apb_pclk insertion 1.261 ns and owner register to w_apb_ 3.08 ns
+cts-trunk-spacing,cts,0.174,0.000,0.100,,,,trunk repeaters 300 um; core_clk insertion 2.324 ns and skew 0.351 ns at the slow corner (placement parasitics)
+grt-sram-clock-clusters,grt,-0.549,-0.549,-0.219,0,,,SRAM clock leaves across the channels; A_CLK slew 0.418 ns; hold missed at g_bank[2] A_ADDR
+grt-apb-targets,grt,-0.108,-0.108,0.097,0,,675483,pass-through repair bound counted the mean APB arrival; fixed
+signoff-layout-first,signoff,0.204,0.000,-0.036,0,0,675657,timing and layout: 12 checks pass; hold at SRAM A_ADDR (fast and typ) and clock fanout 32 and clock-pin slew 167 ps and SRAM B_DIN slew fail
+pair-routed-views,route,-0.758,-1.025,0.088,0,0,12599,routed vma views; e_frame_start arc of vma alone 4.07 ns against 3.88 ns; power and drop leave out the macros
+signoff-layout-second,signoff,0.313,0.000,0.025,0,0,677802,timing and layout: 14 of 15 checks pass; electrical fails on 13 slew and 4 capacitance pins of long data nets

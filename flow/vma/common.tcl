@@ -14,14 +14,21 @@ set sram_name    RM_IHPSG13_2P_512x32_c2_bm_bist
 # Libraries
 # =============================================================================
 
-proc read_libraries {} {
-  global platform_dir sram_dir sram_name
+# Corner names follow the kit's Liberty files. The flow repairs at the slow
+# and the fast corner; reports and views can load any of the three.
+set corner_names(slow) {slow_1p08V_125C slow_1p08V_125C}
+set corner_names(typ)  {typ_1p20V_25C   typ_1p20V_25C}
+set corner_names(fast) {fast_1p32V_m40C fast_1p32V_m55C}
 
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner slow $sram_dir/lib/${sram_name}_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty -corner fast $sram_dir/lib/${sram_name}_fast_1p32V_m55C.lib
+proc read_libraries {{corners {slow fast}}} {
+  global platform_dir sram_dir sram_name corner_names
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign $corner_names($corner) cell_corner sram_corner
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+    read_liberty -corner $corner $sram_dir/lib/${sram_name}_$sram_corner.lib
+  }
 
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -38,9 +45,9 @@ proc set_wire_parasitics {} {
 # Stage input and output
 # =============================================================================
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {slow fast}}} {
   global build_dir
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$stage.odb
   read_constraints
   set_wire_parasitics
@@ -210,6 +217,10 @@ proc check_macros {} {
 # to the west port. The flow adds these bounds to steer repair and removes
 # them before any report, so that reports show the SDC alone. The timer
 # takes the clock uncertainty off a max_delay bound too, so it is added back.
+# Once the tree is built, the input delays count from the mean apb_pclk
+# arrival, which the timer adds to the start of a max_delay bound from an
+# input port. A bound to a register gets the register's own arrival back,
+# but a bound between two ports does not, so that one is widened by it.
 proc apb_targets {action} {
   set request_in    [get_ports {w_apb_paddr[*] w_apb_psel w_apb_penable w_apb_pwrite w_apb_pwdata[*] w_apb_pstrb[*] w_apb_pprot[*]}]
   set request_out   [get_ports {e_apb_paddr[*] e_apb_psel e_apb_penable e_apb_pwrite e_apb_pwdata[*] e_apb_pstrb[*] e_apb_pprot[*]}]
@@ -219,9 +230,10 @@ proc apb_targets {action} {
 
   set outside     8.0
   set uncertainty 0.6
+  set arrival     [mean_clock_arrival apb_pclk slow]
   set targets [list \
-    $request_in    $request_out   [expr {2 * $outside + 1.5 + $uncertainty}] \
-    $response_in   $response_out  [expr {2 * $outside + 1.5 + $uncertainty}] \
+    $request_in    $request_out   [expr {2 * $outside + $arrival + 1.5 + $uncertainty}] \
+    $response_in   $response_out  [expr {2 * $outside + $arrival + 1.5 + $uncertainty}] \
     $request_in    $apb_registers [expr {$outside + 2.4 + $uncertainty}] \
     $apb_registers $response_out  [expr {$outside + 2.4 + $uncertainty}]]
 

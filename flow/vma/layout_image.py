@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# layout_image.py : placement picture of a vma DEF (klayout -zz)
+# layout_image.py : placement or routing picture of a vma DEF
 # -----------------------------------------------------------------------------
 
 import os
@@ -9,13 +9,15 @@ import pya
 platform_lef = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2/lef/"
 sram_lef = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
-# Cells from their LEF views, without wiring or labels
+# Cells from their LEF views, without labels. A routed picture adds the
+# signal wiring and the power grid.
+routed = os.environ.get("VMA_IMAGE_ROUTED", "0") == "1"
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [platform_lef + "sg13g2_tech.lef", platform_lef + "sg13g2_stdcell.lef", sram_lef]
 config.macro_resolution_mode = 1
-config.produce_special_routing = False
-config.produce_routing = False
+config.produce_special_routing = routed
+config.produce_routing = routed
 config.produce_labels = False
 config.produce_lef_labels = False
 options.lefdef_config = config
@@ -32,6 +34,14 @@ colors = {
     "Metal3.PIN ": 0xd04030,
     "Metal4.PIN ": 0xd04030,
 }
+if routed:
+    colors.update({
+        "Metal2 ": 0x60a060,
+        "Metal3 ": 0xc8a030,
+        "Metal4 ": 0xa050b0,
+        "Metal5 ": 0x40a0a0,
+        "TopMetal1 ": 0x808080,
+    })
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current().dup()

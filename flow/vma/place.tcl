@@ -56,10 +56,107 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers at their pins: [llength $port_buffers]"
 
+# =============================================================================
+# Read registers and APB corner
+# =============================================================================
+
+# Cells held in place through global placement, like the port buffers, and
+# legalized with the rest afterwards
+set anchored $port_buffers
+set dbu      [$block getDbUnitsPerMicron]
+set site     [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc row_at {y} {
+  global core row_height
+  return [expr {[$core yMin] + $row_height * (($y - [$core yMin]) / $row_height)}]
+}
+
+proc anchor {inst x y} {
+  global anchored site
+  $inst setLocation [expr {$site * ($x / $site)}] [row_at $y]
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+}
+
+# Each read register goes to the first row beside its A_DOUT pin, in the
+# channel that the pin faces. The SRAM's clock-to-output time leaves 0.9 ns
+# for the wire and the clock skew.
+set halo        5.0
+set read_regs   0
+foreach sram [macro_instances] {
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y   [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set row_y [expr {[$box yMin] - int($halo * $dbu) - $row_height}]
+    } else {
+      set row_y [expr {[$box yMax] + int($halo * $dbu) + $row_height}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop ne $sram && [[$load getMTerm] getName] eq "D" && [[$flop getMaster] isSequential]} {
+        anchor $flop [expr {$x - [[$flop getMaster] getWidth] / 2}] $row_y
+        incr read_regs
+      }
+    }
+  }
+}
+puts "read registers at their A_DOUT pins: $read_regs"
+
+# The apb_pclk registers, their clock gate and the response logic in front
+# of the w_apb_ outputs are packed into the north-west corner, at the height
+# of the w_apb_ response pins and beside the APB clock pin. The APB tree then
+# stays short, and the owner's response reaches the west pins within 2.4 ns
+# including the clock insertion.
+set response_out [get_ports {w_apb_prdata[*] w_apb_pready w_apb_pslverr}]
+set corner_cells [concat [all_registers -clock apb_pclk] [get_fanin -to $response_out -flat -only_cells]]
+foreach cell [all_registers -clock apb_pclk -clock_pins] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $cell] -filter "direction==output"] {
+    lappend corner_cells [get_cells -of_objects $driver]
+  }
+}
+
+set corner_insts {}
+foreach cell $corner_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  dict set corner_insts [$inst getName] $inst
+}
+
+# Every other row from the top of the response pins down, 150 um wide and
+# clear of the west port buffers
+set response_top 0
+foreach port $response_out {
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set response_top [expr {max($response_top, [$box yMax])}]
+}
+set corner_x0 [expr {[$core xMin] + int(15.0 * $dbu)}]
+set corner_x1 [expr {$corner_x0 + int(150.0 * $dbu)}]
+set x $corner_x0
+set y [row_at [expr {$response_top + 4 * $row_height}]]
+foreach name [lsort -dictionary [dict keys $corner_insts]] {
+  set inst  [dict get $corner_insts $name]
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $corner_x1} {
+    set x $corner_x0
+    set y [expr {$y - 2 * $row_height}]
+  }
+  anchor $inst $x $y
+  set x [expr {$x + $width + 2 * $site}]
+}
+puts [format "APB corner: %d cells down to %.1f um" [dict size $corner_insts] [expr {double($y) / $dbu}]]
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus PLACED
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }
 
 # The detailed placer takes a partial blockage for a full one and cannot

@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl : clock insertion and skew from sink arrivals
+# -----------------------------------------------------------------------------
+
+# Insertion is the latest rising arrival at a sink, from the clock port. Skew
+# is the spread of those arrivals over every sink of the clock: flop clock
+# pins and SRAM clock pins, not the clock gates. Each line holds one corner,
+# so the session loads one corner for exact figures.
+proc clock_tree_figures {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set first [lindex $arrivals 0]
+  set last  [lindex $arrivals end]
+  return [list [llength $arrivals] [lindex $first 0] [expr {$sum / [llength $arrivals]}] [lindex $last 0] \
+    [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $first 1] [lindex $last 1]]
+}
+
+proc report_clock_trees {corner file} {
+  set lines {}
+  foreach clock {core_clk apb_pclk} {
+    lassign [clock_tree_figures $clock] sinks earliest mean latest skew early_pin late_pin
+    lappend lines [format "%-8s %-5s sinks %5d  earliest %6.3f  mean %6.3f  insertion %6.3f  skew %6.3f ns" \
+      $clock $corner $sinks $earliest $mean $latest $skew]
+    lappend lines [format "         earliest %s" $early_pin]
+    lappend lines [format "         latest   %s" $late_pin]
+  }
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
