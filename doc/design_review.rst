@@ -67,7 +67,7 @@ its fix and the test or run that covers it.
      - ``apb_pclk`` and ``apb_presetn`` moved to the north edge at the west
        end. The owner response registers are ungated and placed at the west
        pins.
-     - project's APB timing script on the routed macro (not built yet)
+     - ``make check-apb-budgets`` on the routed macro
    * - R7
      - With both stacks in R0 and MX, bit 0 of the west frame lies at the outer
        edge, and the worst read-register to sum-register path is 1.35 to
@@ -89,16 +89,18 @@ its fix and the test or run that covers it.
      - 1 x 1 frames with N = 4 and samples of 100. The forwarding entries
        survived the swap, and the second frame read 800 instead of 400.
      - serious
-     - All three forwarding valid bits are cleared at every swap.
-     - ``+test=forward``, formal property across a swap
+     - All three forwarding valid bits are cleared at every swap. The entries
+       also age out in every cycle, so a sum of the old frame lapses even
+       without the clear.
+     - ``+test=forward``, formal property across a swap. The property also
+       passes with the clear removed, so it does not test the clear itself.
    * - C3
      - In ``vma_pair`` two pass-throughs are in series between 8 ns port
        budgets. Two 3 ns hops give 8 + 3 + 3 + 8 = 22 ns against 19.4 ns.
      - serious
      - Each macro's pass-through is budgeted at 1.5 ns per direction at the
        slow corner, which leaves 0.4 ns for the top's port buffers.
-     - placed timing report, project's pass-through timing script (not built
-       yet)
+     - ``make check-apb-budgets`` on the routed macro
    * - C4
      - An APB reset alone after an odd number of accesses clears the request
        toggle at 1. The core side's synchronizer output and previous-toggle
@@ -123,9 +125,37 @@ its fix and the test or run that covers it.
        writes are accepted only while it is 0 and the raster and the MAC are
        idle.
      - ``+test=matrix``
+   * - L1
+     - Idle power was 38% of full load against 15%, measured by
+       ``make check-power-idle`` on the clock-tree database. With the raster
+       stopped, the SRAM clock branches and every clock buffer upstream of
+       the gates were still free-running.
+     - serious
+     - One clock gate per SRAM, enabled by an access on either port, and
+       smaller clock buffers.
+     - ``make check-power-idle``
+   * - L2
+     - At the two-instance top the macro's arc from ``core_clk`` to
+       ``e_frame_start`` was 4.07 ns against 3.88 ns, and ``scan_out`` missed
+       by up to 0.14 ns (run pair-routed-views). The top has no registers
+       of its own, so its port
+       budgets count from the clock port and the macro's output arcs carry
+       its clock insertion.
+     - serious
+     - Frame-start register placed at the ``e_frame_start`` pin. Each scan
+       chain ends at the flop nearest its ``scan_out`` pin.
+     - sign-off timing of ``vma_pair``, ``make check-flat-timing``
+   * - L3
+     - Under one reading of the specification, free-running mode needed a
+       strobe to start its first frame.
+     - minor
+     - With CTRL.FREE_RUN set the raster requests a start in every idle
+       cycle, so the first frame starts at once.
+     - ``+test=frames``
    * - --
-     - All the cases above were found by working them through the plan on
-       paper. None came from a simulation or a layout.
+     - The cases R1 to R7 and C1 to C6 were found by working them through the
+       plan on paper, before any design work. L1 to L3 are later changes of
+       the architecture.
      - --
      - --
      - the runs named in each row

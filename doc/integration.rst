@@ -68,7 +68,7 @@ w_apb\_, e_apb\_    in, out  8 ns    at the west end of the row
 
 ``core_clk`` (120 MHz) enters at the centre of the south edge. Its insertion
 delay inside the macro is at most 2.7 ns and its skew at most 0.6 ns at the
-slow corner, and the Liberty models will give this latency. The chip balances the
+slow corner, and the Liberty models give this latency. The chip balances the
 ``core_clk`` pins of the row from one tree, which the frame-start hop between
 neighbours relies on. ``apb_pclk`` (50 MHz, asynchronous to ``core_clk``)
 enters at the west end of the north edge, beside the APB logic.
@@ -90,17 +90,18 @@ listed below. In shift mode both clocks run at 25 MHz.
 =====================  ===================================================
 Port                   Use
 =====================  ===================================================
-scan_in[6:0]           chains 0 to 6, on ``core_clk``
-scan_in[7]             chain 7, on ``apb_pclk``
+scan_in[6:0]           chains 0 to 6, on ``core_clk``, 603 or 604 flops
+                       each
+scan_in[7]             chain 7, on ``apb_pclk``, 60 flops
 scan_out[7:0]          outputs of the same chains
 scan_en                1 during shift, enables every clock gate
 scan_mode              1 during test, the port resets then drive the flops
                        directly in place of the synchronized resets
 =====================  ===================================================
 
-In functional mode ``scan_en`` and ``scan_mode`` are tied to 0. The chain
-lengths are given in the pin map. The SRAMs are not in the chains, and their
-BIST ports are tied off inside the macro.
+In functional mode ``scan_en`` and ``scan_mode`` are tied to 0. The SRAMs are
+not in the chains, and their BIST ports are tied off inside the macro. Each
+chain ends at the flop nearest its ``scan_out`` pin.
 
 5. Power
 ========
@@ -119,23 +120,36 @@ which ``vma_pair`` checks for two abutted macros.
 6. Hand-off views
 =================
 
-The views delivered with the macro are listed below. Only the constraints
-exist so far, and the other views are built from the routed database.
+``make views`` builds the views from the routed database into
+``build/vma/views/``. They are listed below.
 
-========================  ================================================  =============
-View                      Content                                           Status
-========================  ================================================  =============
-GDS                       layout of ``vma``                                 to be built
-LEF                       outline, pins and obstructions                    to be built
-Liberty, slow             1.08 V, 125 C                                     to be built
-Liberty, typical          1.20 V, 25 C                                      to be built
-Liberty, fast             1.32 V, -40 C (SRAM model at -55 C)               to be built
-netlist                   gate-level Verilog with scan chains               to be built
-SPEF                      extracted parasitics, per corner                  to be built
-SDC                       constraints of the ``func`` and ``shift`` modes   written
-pin map                   name, edge, layer and position of each pin,       to be built
-                          scan chain clocks and lengths
-========================  ================================================  =============
+=================  =====================  ===============================================
+View               File                   Content
+=================  =====================  ===============================================
+GDS                vma.gds                layout of ``vma``
+LEF                vma.lef                outline, pins and obstructions
+Liberty, slow      vma_slow.lib           1.08 V, 125 C
+Liberty, typical   vma_typ.lib            1.20 V, 25 C
+Liberty, fast      vma_fast.lib           1.32 V, -40 C (SRAM model at -55 C)
+netlist            vma.v                  gate-level Verilog with the scan chains,
+                                          without filler cells
+SPEF               vma_slow.spef,         extracted parasitics, one file per corner
+                   vma_typ.spef,
+                   vma_fast.spef
+SDC                vma_func.sdc           constraints of the functional mode
+pin map            vma_pins.txt           name, edge, layer and centre of each pin
+=================  =====================  ===============================================
+
+The kit ships one set of extraction rules, so the three SPEF files carry the
+same nominal RC.
+
+The Liberty models are written one corner per session, from the functional
+constraints with ``scan_en`` held at 0 and without ``set_driving_cell`` on
+the inputs. Shift-mode paths through the scan ports are therefore not in
+them, and the chip must time scan shift on the netlist and SPEF. The models
+count from the ``core_clk`` pin, so every output arc includes the macro's
+clock insertion (manila-vma specification, section 6.3).
 
 The Liberty models must agree with the flat netlist's port timing in
-``vma_pair`` within 3% or 50 ps, whichever is larger. That check is pending.
+``vma_pair`` within 3% or 50 ps, whichever is larger, which
+``make check-liberty-agreement`` checks.

@@ -31,7 +31,7 @@ Pixels per frame            1 to 2,048
 Samples per pixel (N)       1 to 65,536
 Pixel sum                   32-bit signed
 Frame memory                eight RM_IHPSG13_2P_512x32_c2_bm_bist, two frames
-Standard cells              about 32,000 (estimate)
+Standard cells              33,109 at 8 lanes (section 4.1)
 Scan                        full scan, 8 chains, shift at 25 MHz
 ==========================  ==================================================
 
@@ -104,11 +104,13 @@ measures it there.
 --------------------------
 
 A frame starts on the frame-start strobe after START_DELAY cycles or, with
-CTRL.FREE_RUN set, by itself after the previous frame's swap (binning frame) or
-last dwell (DAC-only frame). CTRL.ENABLE gates both kinds of start. While it is
-0, strobes and free-running starts are ignored without a flag. The strobe runs
-along the whole row, so this is what keeps a strobe meant for one instance from
-starting the others. The acceptance rules, START_MISSED and CFG_ERR are given
+CTRL.FREE_RUN set, by itself. In free-running mode the raster requests a start
+in every cycle in which it is idle (interface specification, section 5.4), so
+the first frame needs no strobe and each later one follows the previous
+frame's swap (binning frame) or last dwell (DAC-only frame). CTRL.ENABLE gates
+both kinds of start. While it is 0, strobes and free-running starts are
+ignored without a flag. The strobe runs along the whole row, so this is what
+keeps a strobe meant for one instance from starting the others. The acceptance rules, START_MISSED and CFG_ERR are given
 in section 5.4 of the interface specification.
 
 When a frame starts, it latches every raster and binner setting (X\_ and Y\_
@@ -204,7 +206,9 @@ that S3 will see, so S3 holds only the select and the add, which close in one
 cycle. Addresses are compared rather than cycles counted, because gaps in
 ``sensor_valid`` put idle cycles between samples of one pixel. All three valid
 bits are cleared at every swap, so a sum of the old frame is never added into
-the new one, even with 1-pixel frames back to back.
+the new one, even with 1-pixel frames back to back. The valid bits also move
+down the history with their sums in every cycle, so an entry lapses by itself
+once it has left the second history register.
 
 2.5 Frame memory, swap and drain
 --------------------------------
@@ -334,20 +338,29 @@ standard-cell density outside the   about 25%
 SRAMs
 ==================================  ===========================================
 
-The figures below are left open until the first synthesis, and the outline is
-then fixed from them.
+The first synthesis and floorplan replaced these estimates with the figures
+below, and the outline was fixed from them. Cell counts leave out the buffers
+that ABC inserts, except where stated.
 
-================================  ==========================================
-Figure                            Value
-================================  ==========================================
-standard-cell count               from the first synthesis
-standard-cell area                from the first synthesis
-flip-flop count                   from the first synthesis
-core area at 53%                  from the first synthesis
-core width x height               from the first synthesis
-die width x height                from the first synthesis
-row of four, width                from the first synthesis
-================================  ==========================================
+===================================  ================================  ====================
+Figure                               Value                             Source
+===================================  ================================  ====================
+standard cells, 8 lanes              33,109                            ``make cell-count``
+standard cells, 8 lanes, with the    41,799                            ``make cell-count``
+ABC buffers
+standard cells, 4 lanes              23,537                            ``make cell-count``
+standard-cell area, 8 lanes          481,843 um2                       ``make cell-count``
+flip-flops                           4,282                             ``make cell-count``
+clock gates                          212, and 8 SRAM clock gates       ``make cell-count``
+                                     added since (section 5.2)
+core width x height                  2,194.08 um x 1,462.86 um         ``make floorplan``
+die width x height                   2,234.40 um x 1,508.22 um         ``make floorplan``
+                                     (3,369,967 um2)
+utilization at the floorplan         53.0% (496,772 um2 of cells and   ``make floorplan``
+                                     1,205,201 um2 of SRAM over the
+                                     core)
+row of four, width                   8,937.6 um                        ``make floorplan``
+===================================  ================================  ====================
 
 4.2 Placement
 -------------
@@ -429,15 +442,16 @@ vma_pair    1.0%       12 mV
 5.1 Clock trees
 ---------------
 
-The two clock trees are planned as listed below.
+The two clock trees are listed below.
 
 ========  ===================  ===============================================
 Clock     Pin                  Tree
 ========  ===================  ===============================================
 core_clk  south edge, centre   balanced trunk from the pin, one level of clock
-                               gates at the register groups, the 16 SRAM clock
-                               pins as sinks, insertion at most 2.7 ns and skew
-                               at most 0.6 ns at the slow corner
+                               gates at the register groups and at each SRAM,
+                               the 16 SRAM clock pins as sinks behind their
+                               8 gates, insertion at most 2.7 ns and skew at
+                               most 0.6 ns at the slow corner
 apb_pclk  north edge, west     short tree for the APB logic in the north-west
           end                  corner and the owner response registers at the
                                west pins
@@ -463,6 +477,8 @@ raster state                    a frame runs or starts
 each MAC lane                   the MAC is busy
 accumulator                     a sample is in S0 to S4
 read registers, one per SRAM    that SRAM is read
+clock pins, one per SRAM        that SRAM is read on port A or written on
+                                port B
 readout                         a drain runs
 APB slave                       an access is in progress
 ==============================  ==============================================
@@ -478,6 +494,13 @@ idle standard-cell power must stay below 15% of full load in the sustained
 run. Gating lower in the tree would save more but would add a level and
 insertion delay, so one level at the groups is the balance.
 
+The plan left the SRAM clock pins ungated. With the SRAM branches and every
+clock buffer upstream of the gates running freely, ``make check-power-idle``
+measured the idle power on the clock-tree database at 38% of full load. The
+two clock pins of each SRAM were therefore put behind one gate of their own,
+enabled by an access on either port, and the tree was rebuilt with smaller
+buffers. The SRAM gates sit in the same single level as the other gates.
+
 5.3 Reset synchronizers
 -----------------------
 
@@ -489,13 +512,26 @@ resets, so that the reset stays controllable during test.
 5.4 Scan
 --------
 
-The design has full scan with 8 chains. Chains 0 to 6 are on ``core_clk`` and
-chain 7 is on ``apb_pclk``, so every chain stays within one clock domain and no
-lockup latch is needed. No chain ends on the first stage of a synchronizer,
-whose value could be metastable at ``scan_out``. In shift mode both clocks run
-at 25 MHz (40 ns), ``scan_en`` enables every clock gate and ``scan_mode``
-bypasses the reset synchronizers. The chains are stitched in the layout flow,
-and ``scan_out`` is tied to 0 in the RTL.
+The design has full scan with 8 chains. Every chain stays within one clock
+domain, so no lockup latch is needed. No chain ends on the first stage of a
+synchronizer, whose value could be metastable at ``scan_out``. In shift mode
+both clocks run at 25 MHz (40 ns), ``scan_en`` enables every clock gate and
+``scan_mode`` bypasses the reset synchronizers.
+
+The RTL ties ``scan_out`` to 0. The flow swaps in the scan flip-flops before
+the power grid and stitches the chains by location after detailed placement,
+as listed below (run scan-chains).
+
+=======  =========  ==========  ===================================================
+Chains   Clock      Flops       Order
+=======  =========  ==========  ===================================================
+0 to 6   core_clk   603 or 604  one of seven vertical strips of equal count, north
+                    each        through its west half and back south through its
+                                east half
+7        apb_pclk   60          the APB registers in the north-west corner
+=======  =========  ==========  ===================================================
+
+Each chain ends at the flop nearest its ``scan_out`` pin (section 6.3).
 
 6. Timing budgets
 =================
@@ -559,10 +595,19 @@ w_frame_start       in     4.2          3.88
 e_frame_start       out    4.2          3.88
 ==================  =====  ===========  ===========
 
-The sensor, DAC and stream registers sit at their pins. The frame-start
-register sits near the centre, so each side has about 1.1 mm of wire in
-3.88 ns, and between two abutted instances the two 4.2 ns delays split one
-cycle of 8.08 ns in two halves.
+The sensor, DAC and stream registers sit at their pins. Between two abutted
+instances the two 4.2 ns delays of the frame-start chain split one cycle of
+8.08 ns in two halves.
+
+These budgets hold in the macro's own sign-off. At the two-instance top, which
+has no registers of its own, the port budgets count from the clock port
+instead, so each output arc of the macro includes its clock insertion, while
+each input arc gains it. With the frame-start register near the centre, the
+arc from ``core_clk`` to ``e_frame_start`` was 4.07 ns against 3.88 ns, and
+``scan_out`` missed by up to 0.14 ns (run pair-routed-views). The frame-start
+register is therefore placed next to the ``e_frame_start`` pin, and the long
+wire lies on the input side from ``w_frame_start``. The scan chains end beside
+their ``scan_out`` pins for the same reason.
 
 6.4 APB
 -------
@@ -603,25 +648,34 @@ top output delay                            8.0
 total, against 20 ns less 0.6 ns            19.4
 ==========================================  =====
 
-6.5 Targets held by the project's scripts
------------------------------------------
+6.5 Targets and their checks
+----------------------------
 
-The targets that the sign-off command does not measure are listed below. Each
-is held by one of the project's scripts (section 7.5), and no figure has been
-measured yet.
+The targets of the macro and the test top are listed below with the check that
+measures each. The checks named by a make target are the project's own
+(section 7.5), and the others are made by the sign-off command. The measured
+figures are kept with the runs, not in this document.
 
-===============================================  ===========  ==========
-Target                                           Value        Measured
-===============================================  ===========  ==========
-core clock insertion delay, slow corner          2.7 ns       pending
-core clock skew, slow corner                     0.6 ns       pending
-APB pass-through, each direction, slow corner    1.5 ns       pending
-APB input to first register, slow corner         2.4 ns       pending
-owner register to w_apb\_ outputs, slow corner   2.4 ns       pending
-idle standard-cell power, share of full load     15%          pending
-flops behind a clock gate                        90% min.     pending
-Liberty port timing against the flat netlist     3% or 50 ps  pending
-===============================================  ===========  ==========
+===============================================  =============  ===========================
+Target                                           Value          Check
+===============================================  =============  ===========================
+core clock insertion delay, slow corner          2.7 ns max.    ``make check-clock-tree``
+core clock skew, slow corner                     0.6 ns max.    ``make check-clock-tree``
+APB pass-through, each direction, slow corner    1.5 ns max.    ``make check-apb-budgets``
+APB input to first register, slow corner         2.4 ns max.    ``make check-apb-budgets``
+owner register to w_apb\_ outputs, slow corner   2.4 ns max.    ``make check-apb-budgets``
+read register to sum register, slow corner       slack >= 0     ``make check-r7-paths``
+idle standard-cell power, share of full load     15% max.       ``make check-power-idle``
+flops behind a clock gate                        90% min.       ``make check-gated-flops``
+utilization at the floorplan                     53%            ``make check-utilization``
+outline, SRAM stacks, channels and pins          section 4      ``make check-floorplan``
+vma_pair timing, flat across the hierarchy       slack >= 0     ``make check-flat-timing``
+Liberty port timing against the flat netlist     3% or 50 ps    ``make check-liberty-agreement``
+scan shift through every chain                   every chain    ``make check-scan``
+control outputs known after reset                no X           ``make check-reset-x``
+TopMetal2 spacing in vma_pair (TM2.bR)           5 um           ``make pair-tm2``
+static IR drop per rail                          section 4.5    sign-off, drop
+===============================================  =============  ===========================
 
 7. Verification
 ===============
@@ -651,9 +705,10 @@ Run                        Covers
                            Prints the figures and the power windows.
 +test=forward              samples of one pixel 1 to 5 cycles apart, 1-, 2- and
                            3-pixel frames back to back
-+test=frames               back-to-back free-running frames, and tready held
-                           low for longer than a frame (the swap waits,
-                           START_MISSED sets, no sum lost)
++test=frames               back-to-back free-running frames, the first one
+                           without a strobe, and tready held low for longer
+                           than a frame (the swap waits, START_MISSED sets, no
+                           sum lost)
 +test=extremes             N = 65,536 at both sample limits, coordinate
                            saturation, 1- and 2,048-pixel frames, CFG_ERR
 +test=matrix               matrix and offset writes during and after a scan and
@@ -693,7 +748,9 @@ same edge return an unknown value, and it covers samples of one pixel 1 to 4
 cycles apart and the swap, with 1- to 3-pixel frames back to back. The proof
 follows one freely chosen pixel of a 4-pixel address space, which is enough
 because forwarding depends only on whether two addresses are equal. It runs in
-SymbiYosys with smtbmc and z3.
+SymbiYosys with smtbmc and z3. Note that the entries lapse by themselves
+(section 2.4), so the property also passes with the clear at the swap removed
+and would not catch a missing clear.
 
 7.4 Mutants and the 4-lane build
 --------------------------------
@@ -706,19 +763,41 @@ latency and the settling window at that lane count.
 7.5 Project scripts
 -------------------
 
-The checks that the sign-off command does not make are planned as the
-project's own scripts listed below. None of them is built yet.
+The checks that the sign-off command does not make are the project's own
+scripts listed below. Every check but the scan shift has a companion target
+that damages its input and passes only if the check fails on it. The scan
+shift check is shown to fail on the placed netlist, whose chains are not yet
+stitched.
 
-===============================================  ===============
-Script                                           Status
-===============================================  ===============
-scan shift simulation through every chain        not built yet
-four-state reset simulation (Icarus)             not built yet
-flat timing of vma_pair                          not built yet
-core clock insertion delay and skew              not built yet
-gated-flop share                                 not built yet
-idle against full standard-cell power            not built yet
-APB pass-through (1.5 ns) and 2.4 ns budgets     not built yet
-Liberty agreement with the flat netlist          not built yet
-utilization and floorplan targets                not built yet
-===============================================  ===============
+=========================================  ===============================  =========================================
+Script                                     Target                           Damaged input
+=========================================  ===============================  =========================================
+scan shift simulation through every chain  ``check-scan``                   placed netlist before stitching, by
+                                                                            ``scripts/check_scan_shift.sh place``
+four-state reset simulation (Icarus)       ``check-reset-x``,               RTL without the reset of the readout's
+                                           ``check-reset-x-bad``            valid flop
+core clock insertion delay and skew        ``check-clock-tree``,            three delay cells ahead of one
+                                           ``check-clock-tree-bad``         accumulator flop's clock pin
+gated-flop share                           ``check-gated-flops``,           register file's clock gates replaced
+                                           ``check-gated-flops-bad``        by buffers
+APB pass-through and 2.4 ns budgets        ``check-apb-budgets``,           one delay cell ahead of an
+                                           ``check-apb-budgets-bad``        ``e_apb_pwdata`` output buffer
+read register to sum register              ``check-r7-paths``,              three delay cells ahead of one bit of
+                                           ``check-r7-paths-bad``           the sum register
+utilization                                ``check-utilization``,           floorplan without two of its SRAMs
+                                           ``check-utilization-bad``
+floorplan, pin and scan targets            ``check-floorplan``,             one SRAM of the east stack turned to
+                                           ``check-floorplan-bad``          R180
+idle against full standard-cell power      ``check-power-idle``,            clock buffer's internal power scaled
+                                           ``check-power-idle-bad``         by five
+flat timing of vma_pair                    ``check-flat-timing``,           SRAM clock-to-output arc doubled at
+                                           ``check-flat-timing-bad``        every corner
+Liberty agreement with the flat netlist    ``check-liberty-agreement``,     one prdata arc of the macro's model
+                                           ``check-liberty-agreement-bad``  scaled by 1.5
+TopMetal2 spacing of vma_pair              ``pair-tm2``,                    two 10 um straps 3 um apart over 200 um
+                                           ``pair-tm2-bad``
+=========================================  ===============================  =========================================
+
+``make checks`` runs the eight checks from ``check-clock-tree`` down to
+``check-liberty-agreement`` apart from ``check-floorplan``, and
+``make checks-bad`` runs their companions.
