@@ -53,12 +53,12 @@ step "signoff vma mutants" signoff_step build/ci/vma-mutants.log \
   signoff/vma.toml --only mutants -j 8 --out build/signoff/vma-mutants
 step "bench at LANES=4" make lanes4
 step "accumulator proof" make formal
-step "four-state reset simulation" make check-reset-x
-step "four-state check fails on a damaged RTL" make check-reset-x-bad
 
 # ---------------------------------------------------------------- implementation
 step "flow of vma to global placement" make place THREADS=8
 step "floorplan and scan targets" make check-floorplan
+step "four-state reset simulation" make check-reset-x
+step "four-state check fails on a damaged RTL" make check-reset-x-bad
 step "floorplan check fails on a rotated SRAM" make check-floorplan-bad
 step "signoff vma early" signoff_step build/ci/vma-early.log \
   signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
