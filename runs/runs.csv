@@ -17,3 +17,4 @@ grt-apb-targets,grt,-0.108,-0.108,0.097,0,,675483,pass-through repair bound coun
 signoff-layout-first,signoff,0.204,0.000,-0.036,0,0,675657,timing and layout: 12 checks pass; hold at SRAM A_ADDR (fast and typ) and clock fanout 32 and clock-pin slew 167 ps and SRAM B_DIN slew fail
 pair-routed-views,route,-0.758,-1.025,0.088,0,0,12599,routed vma views; e_frame_start arc of vma alone 4.07 ns against 3.88 ns; power and drop leave out the macros
 signoff-layout-second,signoff,0.313,0.000,0.025,0,0,677802,timing and layout: 14 of 15 checks pass; electrical fails on 13 slew and 4 capacitance pins of long data nets
+final-pass,signoff,-0.505,-0.742,0.015,0,0,644087,SRAM clocks gated; free tree 185 buffers; idle 18.6% (19.6% at the tree); 1 capacitance pin; bridge read path misses setup

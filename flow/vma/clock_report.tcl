@@ -36,3 +36,62 @@ proc report_clock_trees {corner file} {
   close $handle
   puts [join $lines "\n"]
 }
+
+# Buffers of a clock's tree, each with the part it belongs to: free-running
+# between the clock port and the first clock gate, or gated
+proc clock_buffers {clock} {
+  set block   [ord::get_db_block]
+  set buffers {}
+  set nets    [list [list [[$block findBTerm $clock] getNet] free]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets entry]
+    lassign $entry net part
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend buffers [list $inst $part]
+        set output [list [[$inst findITerm X] getNet] $part]
+      } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [list [[$inst findITerm GCLK] getNet] gated]
+      } else {
+        continue
+      }
+      if {[lindex $output 0] ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $buffers
+}
+
+proc clock_buffer_mix {clock} {
+  set counts [dict create]
+  foreach entry [clock_buffers $clock] {
+    lassign $entry inst part
+    dict incr counts "$part [[$inst getMaster] getName]"
+  }
+  return $counts
+}
+
+proc report_clock_buffers {file} {
+  set lines [list [format "%-8s %-6s %-16s %6s" clock part cell count]]
+  foreach clock {core_clk apb_pclk} {
+    set counts [clock_buffer_mix $clock]
+    foreach part {free gated} {
+      set total 0
+      foreach key [lsort [dict keys $counts "$part *"]] {
+        lappend lines [format "%-8s %-6s %-16s %6d" $clock $part [lindex $key 1] [dict get $counts $key]]
+        incr total [dict get $counts $key]
+      }
+      lappend lines [format "%-8s %-6s %-16s %6d" $clock $part total $total]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}

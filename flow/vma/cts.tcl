@@ -17,19 +17,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # most 8 sinks. The core tree starts at the south-centre pin and its trunk
 # spans the whole core, with repeaters every 300 um. The clock gates are
 # sinks of the trunk and roots of their own subtrees, and the trunk is
-# balanced to the subtrees' insertion delay. An SRAM's two clock pins share a
-# leaf buffer, and no leaf reaches across a channel to the facing SRAM.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# balanced to the subtrees' insertion delay. The tree builder takes the
+# gates for macros: they are clustered by eight within 150 um, and every SRAM
+# has a gate of its own.
+# Most of the ungated tree toggles in idle too, so its buffers stay small:
+# sg13g2_buf_16 draws about 40 uW each at 120 MHz.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 clock_tree_synthesis \
-  -root_buf                      sg13g2_buf_16 \
+  -root_buf                      sg13g2_buf_8 \
   -buf_list                      $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size          8 \
   -sink_clustering_max_diameter  60 \
   -distance_between_buffers      300 \
-  -macro_clustering_size         2 \
-  -macro_clustering_max_diameter 40 \
+  -macro_clustering_size         8 \
+  -macro_clustering_max_diameter 150 \
   -repair_clock_nets
 
 # =============================================================================
@@ -44,7 +47,7 @@ set dbu_per_um     [[ord::get_db_block] getDbUnitsPerMicron]
 set clock_fanout   8
 set far_load       [expr {250 * $dbu_per_um}]
 set group_diameter [expr {100 * $dbu_per_um}]
-set split_buffer   [[ord::get_db] findMaster sg13g2_buf_16]
+set split_buffer   [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc pin_point {iterm} {
   set box [$iterm getBBox]
@@ -169,12 +172,11 @@ estimate_parasitics -placement
 # SRAM clock pins
 # =============================================================================
 
-# The tree builder balances the ungated SRAM clock pins to the gated read
-# registers with chains of delay buffers, and the SRAMs come out as the
-# latest sinks. Each SRAM pin moves up its chain while the arrival there
-# stays above the mean sink arrival less 0.1 ns. The read path from A_CLK to
-# the read registers gains that time, and so does the hold of the SRAM inputs
-# (up to 1.38 ns needed), whose setup has over 5 ns to spare.
+# An SRAM clock pin that the tree builder puts behind a chain of delay
+# buffers moves up the chain while the arrival there stays above the mean
+# sink arrival less 0.1 ns. The read path from A_CLK to the read registers
+# gains that time, and so does the hold of the SRAM inputs (up to 1.38 ns
+# needed). With each SRAM behind a gate of its own, no pin has such a chain.
 lassign [clock_tree_figures core_clk] sinks earliest mean_arrival
 set earliest_sram [expr {$mean_arrival - 0.1}]
 
@@ -222,16 +224,126 @@ foreach sram [macro_instances] {
   }
 }
 
-# Delay buffers left without a load are removed
+puts "SRAM clock pins moved up their delay chains: $moved_pins"
+
+# =============================================================================
+# Ungated registers
+# =============================================================================
+
+# The few ungated registers (synchronizers, the frame-start register at the
+# east pin) get a sparse tree of their own, which the tree builder delays to
+# the gated subtrees with a chain of sg13g2_buf_8 and which reaches single far
+# registers 0.5 ns late. Instead, each group of them within 100 um hangs on
+# the nearest leaf net of the clock gates' tree, through a chain of
+# sg13g2_buf_2 that brings it to the mean sink arrival. The old tree is left
+# without loads and removed below.
+set ungated {}
+foreach entry [clock_buffers core_clk] {
+  lassign $entry inst part
+  set output [[$inst findITerm X] getNet]
+  if {$part ne "free" || $output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match sg13g2_*lgcp_* [$master getName]]} {
+      lappend ungated [pin_point $iterm]
+    }
+  }
+}
+
+# Leaf nets of the gates' tree, with their spare fanout
+set taps {}
+foreach entry [clock_buffers core_clk] {
+  lassign $entry inst part
+  set output [[$inst findITerm X] getNet]
+  if {$part ne "free" || $output eq "NULL"} {
+    continue
+  }
+  set gates 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates > 0 && [chain_loads $output] < $clock_fanout} {
+    lassign [pin_point [$inst findITerm X]] x y
+    dict set taps [$output getName] [list $x $y $output [expr {$clock_fanout - [chain_loads $output]}]]
+  }
+}
+
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set block        [ord::get_db_block]
+set chains       0
+set chain_cells  0
+foreach group [bisect $ungated $clock_fanout $group_diameter] {
+  lassign [centroid $group] gx gy
+  set best ""
+  dict for {name tap} $taps {
+    lassign $tap x y net spare
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$spare > 0 && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $name $net]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 51 "no clock-gate leaf net with a spare load for [llength $group] ungated registers"
+  }
+  lassign $best distance tap_name net
+  dict set taps $tap_name [lreplace [dict get $taps $tap_name] 3 3 [expr {[lindex [dict get $taps $tap_name] 3] - 1}]]
+
+  # Delay buffers are added at the group until it reaches the mean arrival.
+  # After the first, the count is estimated from 0.09 ns a stage and then
+  # corrected one at a time.
+  incr chains
+  set stage 0
+  set add   1
+  while {1} {
+    for {set count 0} {$count < $add} {incr count} {
+      set buffer [odb::dbInst_create $block $delay_master "clkbuf_ungated_${chains}_[incr stage]"]
+      set output [odb::dbNet_create $block "clknet_ungated_${chains}_$stage"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$gx - $stage * [$delay_master getWidth]}] $gy
+      $buffer setPlacementStatus PLACED
+      incr chain_cells
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set net $output
+    }
+    estimate_parasitics -placement
+    set arrival 0.0
+    foreach point $group {
+      set iterm [lindex $point 2]
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    if {$arrival >= $mean_arrival - 0.1 || $stage >= 10} {
+      break
+    }
+    set add [expr {$stage == 1 ? max(1, int(($mean_arrival - 0.1 - $arrival) / 0.09)) : 1}]
+  }
+  puts [format "ungated group %2d: %d registers on %s at %.0f um, %d delay buffers, arrival %.3f ns" \
+    $chains [llength $group] $tap_name [expr {double($distance) / $dbu_per_um}] $stage $arrival]
+}
+puts [format "ungated registers: %d in %d groups, %d delay buffers, mean sink arrival %.3f ns" \
+  [llength $ungated] $chains $chain_cells $mean_arrival]
+
+# Buffers left without a load, on the tree or on its long wires, are removed
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [chain_loads $output] == 0} {
+    if {$output eq "NULL" || ([chain_loads $output] == 0 && [llength [$output getBTerms]] == 0)} {
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output
       }
@@ -240,7 +352,27 @@ while {$removed} {
     }
   }
 }
-puts "SRAM clock pins moved up their delay chains: $moved_pins"
+
+# Inside a chain of delay buffers each drives only the next one, which
+# sg13g2_buf_2 does at about the same delay and a fifth of the power.
+set downsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
+    $inst swapMaster $delay_master
+    incr downsized
+  }
+}
+puts "delay buffers inside chains set to [$delay_master getName]: $downsized"
 estimate_parasitics -placement
 
 report_clock_trees "slow+fast" $build_dir/reports/5_2_cts_clock_estimate.rpt
@@ -267,6 +399,7 @@ apb_targets reset
 
 set report_stage 5_2_cts
 source flow/vma/place_reports.tcl
+report_clock_buffers $build_dir/reports/5_2_cts_clock_buffers.rpt
 
 # =============================================================================
 # Checks and database

@@ -41,11 +41,13 @@ puts [format "at global route: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)
 
 # Each repair is followed by legalization, and the nets that it moved are
 # routed again incrementally.
-# Extraction at the slow corner reads up to 20% more slew and capacitance on
-# long nets than the global routes, so repair keeps that margin.
+# Extraction at the slow corner reads up to 50% more slew and capacitance
+# than the global routes on long nets over the SRAM channels (the B_DIN
+# write data and the read registers' outputs). Repair keeps 35% here, and
+# the routing stage repairs what remains on extracted parasitics.
 apb_targets set
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 35
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_3_grt_congestion_design.rpt
 

@@ -153,6 +153,32 @@ foreach name [lsort -dictionary [dict keys $corner_insts]] {
 }
 puts [format "APB corner: %d cells down to %.1f um" [dict size $corner_insts] [expr {double($y) / $dbu}]]
 
+# =============================================================================
+# Frame-start register
+# =============================================================================
+
+# The strobe register drives e_frame_start directly. At the top level the
+# output budget counts from the clock port, so the register sits in the row of
+# the east pin, beside its port buffer. Its input path from w_frame_start has
+# the clock insertion to spare.
+set strobe_port [$block findBTerm e_frame_start]
+set strobe_box  [$strobe_port getBBox]
+set strobe_y    [expr {([$strobe_box yMin] + [$strobe_box yMax]) / 2}]
+set strobe_x    [expr {[$core xMax] - int(12.0 * $dbu)}]
+set strobe_regs {}
+foreach cell [get_fanin -to [get_ports e_frame_start] -startpoints_only -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    lappend strobe_regs $inst
+  }
+}
+if {[llength $strobe_regs] != 1} {
+  utl::error FLW 14 "e_frame_start has [llength $strobe_regs] registers in its fan-in, expected one"
+}
+set strobe_reg [lindex $strobe_regs 0]
+anchor $strobe_reg [expr {$strobe_x - [[$strobe_reg getMaster] getWidth]}] $strobe_y
+puts "frame-start register [$strobe_reg getName] beside e_frame_start"
+
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 foreach inst $anchored {

@@ -106,26 +106,59 @@ proc serpentine {flops upward} {
   return $order
 }
 
+proc pin_centre {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {flops point skip_first_stages} {
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {$skip_first_stages && [first_stage $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # A chain runs north through the west half of its area and back south
 # through the east half, so it starts and ends near the south-edge scan pins.
-proc order_chain {flops} {
+# The flop nearest the scan_in pin then moves to the start.
+proc order_chain {flops chain} {
   set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
   set half [expr {[llength $by_x] / 2}]
   set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
   set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
   set order [concat [serpentine $west 1] [serpentine $east 0]]
 
-  # Move the last flop that is no synchronizer first stage to the end
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $order $index]]} {
-      break
-    }
-  }
-  set last  [lindex $order $index]
-  set order [lreplace $order $index $index]
-  lappend order $last
-  return $order
+  set first [nearest $order [pin_centre "scan_in\[$chain\]"] 0]
+  set order [lsearch -all -inline -not -exact $order $first]
+  return [concat [list $first] $order]
 }
+
+# At the top level the scan_out budget counts from the clock port, so no
+# chain may end on a long wire. Each chain ends on the flop of its domain
+# nearest its scan_out pin, taken out of the pool before the strips are cut,
+# and the long hop to it lies on a shift path instead. No chain ends on a
+# synchronizer first stage.
+set chain_ends {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set last [nearest $core_flops [pin_centre "scan_out\[$chain\]"] 1]
+  set core_flops [lsearch -all -inline -not -exact $core_flops $last]
+  dict set chain_ends $chain $last
+}
+set last [nearest $apb_flops [pin_centre "scan_out\[$apb_chain\]"] 1]
+set apb_flops [lsearch -all -inline -not -exact $apb_flops $last]
+dict set chain_ends $apb_chain $last
 
 # The core flops are cut into vertical strips of equal count, west to east.
 set chains {}
@@ -135,9 +168,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last  [expr {($chain + 1) * $count / $core_chains - 1}]
   set strip [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
-  dict set chains $chain [list core_clk [order_chain $strip]]
+  dict set chains $chain [list core_clk [concat [order_chain $strip $chain] [list [dict get $chain_ends $chain]]]]
 }
-dict set chains $apb_chain [list apb_pclk [order_chain $apb_flops]]
+dict set chains $apb_chain [list apb_pclk [concat [order_chain $apb_flops $apb_chain] [list [dict get $chain_ends $apb_chain]]]]
 
 # =============================================================================
 # Stitching
@@ -224,11 +257,13 @@ check_placement -verbose
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set lines [list [format "%-5s %-8s %6s %9s  %-48s %s" chain clock length "wire um" "first flop" "last flop"]]
+set lines [list [format "%-5s %-8s %6s %9s %7s  %-48s %s" chain clock length "wire um" "end um" "first flop" "last flop"]]
 dict for {chain entry} $chains {
   lassign $entry clock flops wire
-  lappend lines [format "%-5d %-8s %6d %9.0f  %-48s %s" $chain $clock [llength $flops] $wire \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  lassign [pin_centre "scan_out\[$chain\]"] px py
+  lassign [centre [lindex $flops end]] x y
+  lappend lines [format "%-5d %-8s %6d %9.0f %7.0f  %-48s %s" $chain $clock [llength $flops] $wire \
+    [expr {double(abs($x - $px) + abs($y - $py)) / $dbu}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   if {[first_stage [lindex $flops end]]} {
     utl::error FLW 33 "chain $chain ends on the synchronizer first stage [[lindex $flops end] getName]"
   }

@@ -1,0 +1,19 @@
+# -----------------------------------------------------------------------------
+# extract.tcl : routed parasitics at maximum RC, in a session of its own
+# -----------------------------------------------------------------------------
+
+source flow/vma/common.tcl
+
+# Extraction rewrites the database's wires, which the detailed router then
+# rejects (DRT-1010), so it runs on a copy in its own session.
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/$sram_name.lef
+read_db $::env(VMA_EXTRACT_DB)
+
+# Sign-off times the slow corner with the kit's maximum RC, about 11% above
+# the nominal rules, so the extracted values are scaled up by as much.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $::env(VMA_EXTRACT_SPEF)
