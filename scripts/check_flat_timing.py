@@ -26,19 +26,22 @@ def fail(name, message):
 # =============================================================================
 
 # Routed inputs, one set of files for each corner ({corner} in a name).
+# The parasitics are those that sign-off extracts at each corner's RC, from
+# `make parasitics-vma parasitics-pair`.
 FINAL = {
     "PAIR_NETLIST": "build/vma_pair/6_final.v",
-    "PAIR_SPEF":    "build/vma_pair/6_final_{corner}.spef",
+    "PAIR_SPEF":    "build/signoff/vma_pair-parasitics/parasitics/{kit_corner}.spef",
     "VMA_NETLIST":  "build/vma/6_final.v",
-    "VMA_SPEF":     "build/vma/views/vma_{corner}.spef",
+    "VMA_SPEF":     "build/signoff/vma-parasitics/parasitics/{kit_corner}.spef",
     "VMA_LIB":      "build/vma/views/vma_{corner}.lib",
 }
+KIT_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def final_inputs(name, corner):
     files = {}
     for key, pattern in FINAL.items():
-        files[key] = ROOT / pattern.format(corner=corner)
+        files[key] = ROOT / pattern.format(corner=corner, kit_corner=KIT_CORNERS[corner])
         if key not in os.environ and not files[key].exists():
             fail(name, f"cannot read {files[key]} ({key})")
     return files

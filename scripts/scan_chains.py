@@ -216,7 +216,8 @@ def main():
         # The flow's chain report must list the same flops in the same order.
         if args.report:
             names = [name.lstrip("\\") for name in chain]
-            listed = [name for _, name in reported.get(index, [])]
+            # The flow writes names as OpenROAD prints them, with bus brackets escaped.
+            listed = [re.sub(r"\\([\[\]])", r"\1", name) for _, name in reported.get(index, [])]
             if names != listed:
                 differ = next((i for i, pair in enumerate(zip(names, listed)) if pair[0] != pair[1]),
                               min(len(names), len(listed)))

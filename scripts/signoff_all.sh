@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff_all.sh : both levels to GDS, sign-off and the own checks
+# -----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+failed=()
+
+# Each step runs to the end, so one pass lists every miss.
+run() {
+  echo "=== $*"
+  "$@" || failed+=("$*")
+}
+
+# ---------------------------------------------------------------- vma
+run make gds views THREADS=8
+run signoff run signoff/vma.toml -j 8 --out build/signoff/vma
+run make parasitics-vma
+
+# ---------------------------------------------------------------- vma_pair
+run make synth-pair pair-gds
+run signoff run signoff/vma_pair.toml -j 8 --out build/signoff/vma_pair
+run make parasitics-pair
+
+# ---------------------------------------------------------------- own checks
+run make check-scan check-reset-x check-floorplan pair-tm2
+run make checks
+
+for step in "${failed[@]}"; do
+  echo "failed: $step"
+done
+echo "signoff_all: ${#failed[@]} steps failed"
+[ ${#failed[@]} -eq 0 ]
