@@ -52,7 +52,7 @@ check that gave each.
 | Samples binned | 100% | 100% | bench `+test=workload` |
 | Mutants caught | 85% / 70% | 100% / 100% | `signoff run --only mutants` |
 | RTL coverage | 90% lines and branches | 100% / 100% | `signoff run --only coverage` |
-| Standard cells | about 32,000 | 33,109 at LANES=8 without ABC buffers (23,537 at LANES=4) | `make cell-count` |
+| Standard cells | about 32,000 | 33,109 at LANES=8 without ABC buffers in the first synthesis (23,537 at LANES=4); 34,732 in the final one | `make cell-count`, `runs/final_pass.rst` |
 | Utilization | 53% at the floorplan | 53.0%; 57.6% routed | `make check-utilization`, sign-off placement |
 | Setup, slow corner | 0 ns | -0.505 ns (2 endpoints); +0.265 ns at placement | sign-off slack, `runs/final_pass.rst` |
 | Hold, every corner | 0 ns | +0.015 ns (fast) | sign-off slack |
