@@ -56,7 +56,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=apb"
+      "+test=workload",
+      "+test=apb",
+      "+test=frames",
+      "+test=forward",
+      "+test=sweeps",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
