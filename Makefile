@@ -11,7 +11,7 @@ all: place
 
 # ---------------------------------------------------------------- function
 bench:
-	scripts/run_bench.sh
+	scripts/run_bench.sh $(strip $(if $(LANES),LANES=$(LANES)) $(if $(PAIR),PAIR=$(PAIR)))
 
 lanes4:
 	scripts/run_bench.sh LANES=4 workload settle

@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 # Usage: scripts/run_bench.sh [LANES=4|8] [PAIR=1] [run ...]
 # A run is a test name (workload, forward, ...) or "resets:SEED". With no run
-# named, every run of the bench is made. The script fails when any run fails.
+# named, every plusargs entry of the bench in designs/vma.json (vma_pair.json
+# with PAIR=1) is run. The script fails when any run fails.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -21,6 +22,10 @@ for arg in "$@"; do
   esac
 done
 
+if ! command -v jq > /dev/null; then
+  echo "run_bench: jq is not installed" >&2
+  exit 1
+fi
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "run_bench: PDK_ROOT is not set" >&2
   exit 1
@@ -34,26 +39,38 @@ for f in "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_beh
 done
 
 # ------------------------------------------------------------------ sources
-rtl=()
-for f in rtl/*.sv; do
-  [ "$(basename "$f")" = "vma_pair.sv" ] && continue
-  rtl+=("$root/$f")
-done
 if [ "$pair" = "1" ]; then
-  if [ ! -f rtl/vma_pair.sv ]; then
-    echo "run_bench: rtl/vma_pair.sv does not exist" >&2
-    exit 1
-  fi
-  rtl+=("$root/rtl/vma_pair.sv")
-  top=vma_pair_tb
-  bench=("$root/tb/vma_pair_tb.sv")
-  all_runs=(apb)
+  design=designs/vma_pair.json
 else
-  top=vma_tb
-  bench=("$root/tb/vma_tb.sv")
-  all_runs=(workload forward frames extremes matrix sweeps settle resize apb resets:1 resets:2)
+  design=designs/vma.json
 fi
-[ ${#runs[@]} -eq 0 ] && runs=("${all_runs[@]}")
+if [ ! -f "$design" ]; then
+  echo "run_bench: $design does not exist" >&2
+  exit 1
+fi
+
+# named runs, else the bench's own list
+top=$(jq -r '.bench.top' "$design")
+period=$(jq -r '.clocks[0].period_ns' "$design")
+mapfile -t rtl < <(jq -r '.files[]' "$design")
+mapfile -t bench < <(jq -r '.bench.files[]' "$design")
+plusargs=()
+if [ ${#runs[@]} -eq 0 ]; then
+  mapfile -t plusargs < <(jq -r '.bench.plusargs[]' "$design")
+else
+  for run in "${runs[@]}"; do
+    if [ "$run" != "${run%%:*}" ]; then
+      plusargs+=("+test=${run%%:*} +seed=${run#*:}")
+    else
+      plusargs+=("+test=$run")
+    fi
+  done
+fi
+if [ -z "$top" ] || [ "$top" = null ] || [ "$period" = null ] || [ ${#rtl[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ] || \
+   [ ${#plusargs[@]} -eq 0 ]; then
+  echo "run_bench: $design has no bench top, sources or runs" >&2
+  exit 1
+fi
 
 work=$root/build/tb/$top-lanes$lanes
 mkdir -p "$work"
@@ -62,8 +79,7 @@ mkdir -p "$work"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" -Mdir "$work/obj" \
   -DFUNCTIONAL +define+VMA_LANES="$lanes" \
-  "$root/model/vma_model.sv" "$root/tb/vma_apb_master.sv" "${bench[@]}" \
-  "$root/tb/sg13g2_slgcp_1.sv" \
+  "${bench[@]}" tb/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "${rtl[@]}" > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -75,15 +91,10 @@ fi
 # ------------------------------------------------------------------ runs
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
-  test=${run%%:*}
-  args=("+test=$test")
-  name="test=$test"
-  if [ "$run" != "$test" ]; then
-    args+=("+seed=${run#*:}")
-    name="$name,seed=${run#*:}"
-  fi
-  args+=("+period_ns=8.333")
+for entry in "${plusargs[@]}"; do
+  read -r -a args <<< "$entry"
+  name=$(echo "$entry" | sed -e 's/^+//' -e 's/ +/,/g')
+  args+=("+period_ns=$period")
   log=$work/$name.log
   start=$(date +%s.%N)
   timeout 120 "$work/obj/V$top" "${args[@]}" > "$log" 2>&1

@@ -344,9 +344,13 @@ module vma_tb;
   always @(posedge core_clk)
     core_edge_ns = $realtime;
 
-  // a rise within 50 ps of a clock edge may take the synchronizer a cycle more
+  // A rise within 50 ps of a clock edge may take the synchronizer a cycle
+  // more. Edges are passed on only from power-on, because the value that
+  // core_rst_n takes at time 0 is not a release.
+  bit powered;
+
   always @(core_rst_n)
-    if (model != null)
+    if (model != null && powered)
       model.core_reset_edge(core_rst_n, $realtime, longint'(cycle),
                             $realtime - core_edge_ns > 0.05 && core_edge_ns + core_period - $realtime > 0.05,
                             scan_mode === 1'b1);
@@ -1593,8 +1597,9 @@ module vma_tb;
   realtime watchdog_ns;
 
   initial begin
-    core_rst_n = 0;
-    apb_presetn = 0;
+    powered = 0;
+    core_rst_n = 1;
+    apb_presetn = 1;
     scan_en = 0;
     scan_mode = 0;
     test = "workload";
@@ -1619,6 +1624,12 @@ module vma_tb;
     $display("vma_tb: test %s seed %0d core period %.3f ns APB period %.1f ns offset %.2f ns ID %0d", test, seed,
              core_period, apb_period, apb_offset, strap);
 
+    // Both resets start high and fall once each clock has run two edges, so
+    // that the synchronized resets fall too. From a zero or random start, an
+    // RTL flop behind a closed clock gate (the initial clear) takes its
+    // asynchronous reset only on that falling edge.
+    #(80.0);
+    powered = 1;
     reset_both((test == "resets") ? reset_min : 200.0);
     after_apb_release();
     begin
