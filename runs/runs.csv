@@ -18,3 +18,6 @@ signoff-layout-first,signoff,0.204,0.000,-0.036,0,0,675657,timing and layout: 12
 pair-routed-views,route,-0.758,-1.025,0.088,0,0,12599,routed vma views; e_frame_start arc of vma alone 4.07 ns against 3.88 ns; power and drop leave out the macros
 signoff-layout-second,signoff,0.313,0.000,0.025,0,0,677802,timing and layout: 14 of 15 checks pass; electrical fails on 13 slew and 4 capacitance pins of long data nets
 final-pass,signoff,-0.505,-0.742,0.015,0,0,644087,SRAM clocks gated; free tree 185 buffers; idle 18.6% (19.6% at the tree); 1 capacitance pin; bridge read path misses setup
+signoff-whole-first,signoff,-0.505,,0.015,0,0,644157,first whole vma run: OPEN on slack and electrical (1 capacitance pin) and the missing record; vma_pair FAIL on its bench (gatesim; coverage 69.9%; mutants 22 of 30)
+eco-routed-incremental,eco,0.109,,,,,,repair on extracted parasitics met; incremental detailed route stopped on DRT-1231 at untouched pins and degenerated on retries
+eco-routed,eco,0.003,0.000,0.015,0,0,,5 cells resized and 1 buffer removed on the bridge read path; 7 buffers on fanout and load; whole design routed again along the global routes in 21 min

@@ -3,7 +3,12 @@
 # -----------------------------------------------------------------------------
 
 set flow_root  [pwd]
-set build_dir  $flow_root/build/vma
+# A trial can run in a folder of its own (VMA_BUILD_DIR), beside the flow's
+if {[info exists ::env(VMA_BUILD_DIR)]} {
+  set build_dir [file normalize $::env(VMA_BUILD_DIR)]
+} else {
+  set build_dir $flow_root/build/vma
+}
 set sdc_func   $flow_root/constraints/vma_func.sdc
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -12,8 +12,12 @@ read_lef $sram_dir/lef/$sram_name.lef
 read_db $::env(VMA_EXTRACT_DB)
 
 # Sign-off times the slow corner with the kit's maximum RC, about 11% above
-# the nominal rules, so the extracted values are scaled up by as much.
+# the nominal rules, so the extracted values are scaled up by as much. The
+# nominal values can be written first, for the fast corner.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {[info exists ::env(VMA_EXTRACT_SPEF_NOMINAL)]} {
+  write_spef $::env(VMA_EXTRACT_SPEF_NOMINAL)
+}
 adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
 write_spef $::env(VMA_EXTRACT_SPEF)

@@ -30,7 +30,6 @@ set route_args [list \
 detailed_route {*}$route_args
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-source flow/vma/route_eco.tcl
 
 # A diode added now costs another routing pass, which reuses the routes.
 set rounds 0
