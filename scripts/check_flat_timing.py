@@ -92,9 +92,14 @@ def interim_inputs(name, corner):
     }
 
 
-# An environment variable of a file's name replaces it in either case.
-def inputs(name, corner, interim):
+# A views folder replaces the macro's Liberty, and an environment variable of
+# a file's name replaces that file, in either case.
+def inputs(name, corner, interim, views=None):
     files = interim_inputs(name, corner) if interim else final_inputs(name, corner)
+    if views:
+        files["VMA_LIB"] = ROOT / views / f"vma_{corner}.lib"
+        if not files["VMA_LIB"].exists():
+            fail(name, f"cannot read {files['VMA_LIB']} (--views)")
     for key in list(files) + ["PAIR_SRAM_LIB"]:
         if key in os.environ:
             files[key] = ROOT / os.environ[key].format(corner=corner)
@@ -107,10 +112,11 @@ def inputs(name, corner, interim):
 # One sta session
 # =============================================================================
 
+# Each check has its own session files, so that both can run at once.
 def session(name, corner, mode, files, label, with_ports):
     WORK.mkdir(parents=True, exist_ok=True)
-    ports = WORK / f"{label}_{mode}_{corner}.ports"
-    log = WORK / f"{label}_{mode}_{corner}.log"
+    ports = WORK / f"{name}_{label}_{mode}_{corner}.ports"
+    log = WORK / f"{name}_{label}_{mode}_{corner}.log"
     settings = dict(os.environ, PAIR_CORNER=corner, PAIR_MODE=mode, PAIR_PORTS=str(ports) if with_ports else "",
                     **{key: str(value) for key, value in files.items()})
     if ports.exists():
@@ -132,11 +138,15 @@ def session(name, corner, mode, files, label, with_ports):
     return float(results["setup"]), float(results["hold"]), figures
 
 
+def parser():
+    options = argparse.ArgumentParser()
+    options.add_argument("--interim", action="store_true", help="time the interim top and macro database")
+    options.add_argument("--label", default="run", help="prefix of the session files")
+    return options
+
+
 def arguments():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--interim", action="store_true", help="time the interim top and macro database")
-    parser.add_argument("--label", default="run", help="prefix of the session files")
-    return parser.parse_args()
+    return parser().parse_args()
 
 
 # =============================================================================

@@ -5,7 +5,7 @@
 
 import sys
 
-from check_flat_timing import CORNERS, arguments, fail, inputs, session
+from check_flat_timing import CORNERS, fail, inputs, parser, session
 
 PERCENT = 3.0
 FLOOR_NS = 0.050
@@ -14,10 +14,12 @@ FLOOR_NS = 0.050
 # Every port figure of the top, flat and by model, at each corner. A figure
 # that only one of the two has is a disagreement too.
 def main():
-    options = arguments()
+    arguments = parser()
+    arguments.add_argument("--views", help="folder of vma_{slow,typ,fast}.lib in place of the routed views")
+    options = arguments.parse_args()
     failed = False
     for corner in CORNERS:
-        files = inputs("liberty_agreement", corner, options.interim)
+        files = inputs("liberty_agreement", corner, options.interim, options.views)
         _, _, flat = session("liberty_agreement", corner, "flat", files, options.label, True)
         _, _, model = session("liberty_agreement", corner, "model", files, options.label, True)
         if not flat:
