@@ -52,9 +52,12 @@ set_load         0.020                         [all_outputs]
 # Ports, core_clk
 # =============================================================================
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set apb  [at_mean_arrival apb_pclk]
+# The row has no register of its own, and the mean clock arrival leaves the
+# hardened macros out, so port delays count from the clock ports. Timing
+# tools that would count the macros' registers (a flat netlist, or a session
+# without the database) then keep the same reference.
+set core {-clock core_clk}
+set apb  {-clock apb_pclk}
 
 set sensors  [get_ports {sensor0_data[*] sensor0_valid sensor1_data[*] sensor1_valid}]
 set dacs     [get_ports {dac0_data[*] dac0_update dac1_data[*] dac1_update}]

@@ -56,9 +56,10 @@ set_load         0.020                         [all_outputs]
 # Ports
 # =============================================================================
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set apb  [at_mean_arrival apb_pclk]
+# The row has no register of its own, and the mean clock arrival leaves the
+# hardened macros out, so port delays count from the clock ports.
+set core {-clock core_clk}
+set apb  {-clock apb_pclk}
 
 # Chains 0 to 6 of each macro (scan_in[0:6] and [8:14]) run on core_clk,
 # chain 7 (scan_in[7] and [15]) on apb_pclk.

@@ -21,3 +21,4 @@ final-pass,signoff,-0.505,-0.742,0.015,0,0,644087,SRAM clocks gated; free tree 1
 signoff-whole-first,signoff,-0.505,,0.015,0,0,644157,first whole vma run: OPEN on slack and electrical (1 capacitance pin) and the missing record; vma_pair FAIL on its bench (gatesim; coverage 69.9%; mutants 22 of 30)
 eco-routed-incremental,eco,0.109,,,,,,repair on extracted parasitics met; incremental detailed route stopped on DRT-1231 at untouched pins and degenerated on retries
 eco-routed,eco,0.003,0.000,0.015,0,0,,5 cells resized and 1 buffer removed on the bridge read path; 7 buffers on fanout and load; whole design routed again along the global routes in 21 min
+pair-views-second,route,0.340,0.000,0.105,0,0,12026,vma_pair on the repaired views; port delays from the clock ports in every session; flat timing passes (0.003 ns slow); Liberty figures out 147/82/53
