@@ -1,0 +1,61 @@
+.. ============================================================================
+.. signoff_whole.rst : whole sign-off runs of vma and vma_pair
+.. ============================================================================
+
+===========================================
+Runs signoff-whole-first and -second
+===========================================
+
+1. vma
+======
+
+The first whole run (``signoff run signoff/vma.toml``, on the database of
+run final-pass) ended SIGNOFF OPEN: 27 checks passed, and slack,
+electrical and record were open. After the ECO stage of run eco-routed the
+second whole run, with ``--record``, ended SIGNOFF PASS, and its figures are
+in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 171 s
+   PASS  electrical   19 of 19 items passed, 171 s
+   PASS  lvs          10 of 10 items passed, 442 s
+   PASS  gatesim      22 of 22 items passed, 629 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   PASS  drc          3 of 3 items passed, 1411 s
+   SIGNOFF PASS vma: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The main figures of the passing run are listed below.
+
+=================================  ================================
+Figure                             Value
+=================================  ================================
+setup, slow corner (func)          +0.003 ns
+hold, fast corner (func)           +0.015 ns
+setup / hold, shift mode           +18.141 / +0.015 ns
+core clock latency (mean, slow)    1.906 ns
+clock skew (sign-off's figure)     0.874 ns
+clock-pin slew, typical            74.9 ps
+IR drop                            0.084%
+power (workload)                   14.36 mW
+placed cells, cell area            42,000, 644,281 um2
+utilization                        57.6%
+wire length                        2.634 m
+=================================  ================================
+
+The DRC and LVS decks treat the kit's SRAM as a black box, and density was
+not checked. The whole run took about 25 minutes on six threads, most of it
+in the DRC deck.
+
+2. vma_pair
+===========
+
+The first whole run of the row, on its previous layout, failed on its
+testbench: gatesim (a reset that never fell from a random start), coverage
+(69.9% of lines) and mutants (22 of 30). LVS stayed open, since the macro
+had no passing run of its own. The other 21 checks that had finished passed.
+That run was stopped during its DRC deck once the layout it judged had been
+replaced; its front, back, well and five of its six extra rule groups had
+reported no violation.
+
+The second whole run of the row is recorded in section 3 once it ends.
