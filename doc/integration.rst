@@ -140,8 +140,9 @@ SDC                vma_func.sdc           constraints of the functional mode
 pin map            vma_pins.txt           name, edge, layer and centre of each pin
 =================  =====================  ===============================================
 
-The kit ships one set of extraction rules, so the three SPEF files carry the
-same nominal RC.
+The kit ships one set of extraction rules. As in sign-off, their
+capacitance is scaled by 1.12 in the slow SPEF and by 0.88 in the fast one,
+and resistance is left as it is.
 
 The Liberty models are written one corner per session, from the functional
 constraints with ``scan_en`` held at 0 and without ``set_driving_cell`` on
@@ -150,6 +151,22 @@ them, and the chip must time scan shift on the netlist and SPEF. The models
 count from the ``core_clk`` pin, so every output arc includes the macro's
 clock insertion (manila-vma specification, section 6.3).
 
+The models' delay arcs carry no derate, since the chip applies its own.
+Their setup and hold arcs include the macro's on-chip variation, which the
+chip does not apply to them.
+
+Each arc is written at an ideal input edge, with tables over the output
+load only. The APB pass-through inputs carry about 0.125 pF, most of it
+wire to the first repeater inside the macro, so a weak driver at the chip
+makes them slower than the model says (about 0.16 ns per instance behind an
+``sg13g2_buf_2``). The chip should drive them with strong buffers.
+
 The Liberty models must agree with the flat netlist's port timing in
 ``vma_pair`` within 3% or 50 ps, whichever is larger, which
-``make check-liberty-agreement`` checks.
+``make check-liberty-agreement`` checks. They do not yet (run
+pair-views-second).
+
+At a top without registers of its own, as ``vma_pair``, port delays count
+from the clock ports, because the mean clock arrival leaves hardened macros
+out. Such a top must delay the macro inputs by about the macro's clock
+insertion to meet hold (0.71 ns at the fast corner in ``vma_pair``).

@@ -58,4 +58,28 @@ That run was stopped during its DRC deck once the layout it judged had been
 replaced; its front, back, well and five of its six extra rule groups had
 reported no violation.
 
-The second whole run of the row is recorded in section 3 once it ends.
+The second whole run, on the layout of run pair-views-second with the
+new testbench and ``--record``, ended SIGNOFF PASS. With ``vma`` signed off,
+DRC and LVS take the macro as a black box that passed its own run, and
+``levels`` passes.
+
+.. code-block:: text
+
+   PASS  slack        24 of 24 items passed, 31 s
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  gatesim      14 of 14 items passed, 255 s
+   PASS  lvs          10 of 10 items passed, 270 s
+   PASS  drc          3 of 3 items passed, 472 s
+   PASS  mutants      2 of 2 items passed, 472 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS vma_pair: 29 passed; not applicable: frozen, rebuilt, goals, faults, record
+
+Setup is +0.340 ns and hold +0.105 ns. The power figure (29.06 mW) counts
+the macros by their Liberty models only.
+
+3. Not covered
+==============
+
+Both decks leave the kit's SRAM unchecked inside, and density is not checked
+at either level. Sign-off does not judge idle power or the Liberty agreement,
+which the own checks measure (``signoff/pending``).
