@@ -17,29 +17,25 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The macro is **not signed off**. Both levels are routed to GDS, the hand-off
-views are built, and every sign-off group has been run on the final `vma`
-layout. Four misses remain on `vma` and two own targets are missed at the
-row; each stands in `signoff/pending` with its figure and cause:
+Both levels are **signed off**: the last whole runs of `signoff run` ended
+SIGNOFF PASS on `vma` (29 checks) and on `vma_pair` (29 checks), and their
+figures are in `runs/signoff.csv` (runs/signoff_whole.rst). Two targets of
+the specification that sign-off does not judge are still missed, and stand
+in `signoff/pending` with their figures and causes:
 
-- setup at the slow corner, -0.505 ns on two paths of the register bridge's
-  read (`u_bridge.reg_addr[3]` to `u_bridge.apb_rdata[9]`);
-- one capacitance pin, 312.7 fF against 300 fF;
-- idle standard-cell power at 18.6% of full load against 15%;
-- flat timing of `vma_pair` at the slow corner (-1.348 ns) and its Liberty
-  agreement (251 figures at slow outside 3% or 50 ps);
-- `runs/signoff.csv` is not recorded yet, and `vma_pair` has no whole run.
+- idle standard-cell power, 18.6% of full load against 15%;
+- agreement of the Liberty models with flat timing of `vma_pair`, 147
+  figures at slow, 82 at typical and 53 at fast outside 3% or 50 ps.
 
 **RTL freeze** is declared at commit `36e34c8` (one clock gate for each SRAM).
 The outline is fixed from then on: die 2,234.40 x 1,508.22 um (3,369,967 um2),
 core 2,194.08 x 1,462.86 um, 53.0% utilization at the floorplan. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test; none was
+made since.
 
-The figures below come from commit `59b2b52`, the final pass of the flow
-(`runs/final_pass.rst`), and from the sign-off runs on its database. Sign-off
-of `vma` was run group by group on that database: timing and layout
-(`vma-layout3`), decks, size, structure, crossings, equivalence, RTL match and
-gate-level simulation, plus function checks on the sources in CI.
+The figures below come from commit `4680bac`. The `vma` layout is that of
+run eco-routed (the final pass of commit `59b2b52` with the ECO stage of
+commit `323736c`), and `vma_pair` is run pair-views-second on its views.
 
 The targets are listed below against the measured results and the run or
 check that gave each.
@@ -47,34 +43,34 @@ check that gave each.
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
 | MAC lanes | 4 to 8 | 8 | bench `+test=workload` |
-| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | bench `+test=workload`, `make lanes4` |
-| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | bench `+test=workload`, `make lanes4` |
+| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | bench `+test=workload`, `make bench LANES=4` |
+| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | bench `+test=workload`, `make bench LANES=4` |
 | Samples binned | 100% | 100% | bench `+test=workload` |
-| Mutants caught | 85% / 70% | 100% / 100% | `signoff run --only mutants` |
-| RTL coverage | 90% lines and branches | 100% / 100% | `signoff run --only coverage` |
-| Standard cells | about 32,000 | 33,109 at LANES=8 without ABC buffers in the first synthesis (23,537 at LANES=4); 34,732 in the final one | `make cell-count`, `runs/final_pass.rst` |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | 30 / 20 | sign-off mutants |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 28 / 19 | sign-off mutants |
+| RTL coverage, `vma` / `vma_pair` | 90% lines and branches | 100% and 100% / 100% and 99.5% | sign-off coverage |
+| Standard cells | about 32,000 | 33,109 at LANES=8 without ABC buffers in the first synthesis (23,537 at LANES=4); 34,732 in the final one; 42,000 placed with tree, repair and tie cells | `make cell-count`, sign-off placement |
 | Utilization | 53% at the floorplan | 53.0%; 57.6% routed | `make check-utilization`, sign-off placement |
-| Setup, slow corner | 0 ns | -0.505 ns (2 endpoints); +0.265 ns at placement | sign-off slack, `runs/final_pass.rst` |
-| Hold, every corner | 0 ns | +0.015 ns (fast) | sign-off slack |
+| Setup, slow corner | 0 ns | +0.003 ns (`vma`), +0.340 ns (`vma_pair`) | sign-off slack, run eco-routed |
+| Hold, every corner | 0 ns | +0.015 ns at fast (`vma`), +0.105 ns (`vma_pair`) | sign-off slack |
 | Core insertion / skew, slow | 2.7 ns / 0.6 ns | 1.524 ns / 0.421 ns (0.265 typ, 0.182 fast) | `make check-clock-tree` |
 | APB pass-through, each direction | 1.5 ns (share of 3 ns) | 0.577 ns request, 0.696 ns response | `make check-apb-budgets` |
 | APB port to first register | 2.4 ns | 1.153 ns | `make check-apb-budgets` |
 | Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.411 ns | `make check-apb-budgets` |
 | Gated flops | at least 90% | 98.6% | `make check-gated-flops` |
 | Idle power against full load | at most 15% | 18.6% (2.349 of 12.638 mW) | `make check-power-idle` |
-| Static IR drop, `vma` | 2.0% | 0.085% | sign-off ir |
-| DRC and LVS, `vma` | no marker | none (kit deck, density not checked) | sign-off decks |
+| Static IR drop, `vma` | 2.0% | 0.084% | sign-off ir |
+| DRC and LVS | no marker | none at either level (kit deck, SRAM a black box, density not checked) | sign-off drc, lvs |
 | Router violations, antennas | none | none | sign-off routing, antenna |
-| `vma_pair` timing and layout | sign-off | all 15 checks pass, setup +0.552 ns, hold +0.120 ns | sign-off timing, layout |
 | TopMetal2 spacing in `vma_pair` | 5 um beside wide lines | no violation | `make pair-tm2` |
-| Flat timing of `vma_pair` | 0 ns | -1.348 ns at slow, +0.991 typ, +2.098 fast | `make check-flat-timing` |
-| Liberty against flat timing | 3% or 50 ps | 251 figures out at slow, 126 at typical | `make check-liberty-agreement` |
+| Flat timing of `vma_pair` | 0 ns | setup +0.003 / +1.462 / +2.083 ns, hold +0.134 / +0.075 / +0.015 ns (slow, typ, fast) | `make check-flat-timing` |
+| Liberty against flat timing | 3% or 50 ps | 147 / 82 / 53 figures out (slow, typ, fast) | `make check-liberty-agreement` |
 | Scan shift through every chain | exact length | 7 x 603/604 and 60 flops | `make check-scan` |
 | No unknown control output after reset | none | none (RTL and final netlist) | `make check-reset-x` |
 
-Sign-off's own figure for core skew reads 0.878 ns, against 0.421 ns from
+Sign-off's own figure for core skew reads 0.874 ns, against 0.421 ns from
 `make check-clock-tree`, which takes the latest arrival at every sink. The
-two definitions are not reconciled yet, and the sign-off clocks check passes.
+two definitions are not reconciled, and the sign-off clocks check passes.
 
 ## Tools
 
@@ -103,7 +99,7 @@ Other targets are listed below.
 | `make place` | `vma` from synthesis to placement in `build/vma/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make formal` | the accumulator forwarding proof |
-| `make gds views` | `vma` to GDS and its hand-off views in `build/vma/views/` |
+| `make gds views` | `vma` to GDS, through the ECO stage on the routed layout, and its hand-off views in `build/vma/views/` |
 | `make pair-gds` | `vma_pair` to GDS on those views |
 | `make checks` | the own checks of Makefile.checks; `make checks-bad` shows each failing on a damaged input |
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command and the own scripts |
