@@ -22,3 +22,4 @@ signoff-whole-first,signoff,-0.505,,0.015,0,0,644157,first whole vma run: OPEN o
 eco-routed-incremental,eco,0.109,,,,,,repair on extracted parasitics met; incremental detailed route stopped on DRT-1231 at untouched pins and degenerated on retries
 eco-routed,eco,0.003,0.000,0.015,0,0,,5 cells resized and 1 buffer removed on the bridge read path; 7 buffers on fanout and load; whole design routed again along the global routes in 21 min
 pair-views-second,route,0.340,0.000,0.105,0,0,12026,vma_pair on the repaired views; port delays from the clock ports in every session; flat timing passes (0.003 ns slow); Liberty figures out 147/82/53
+own-checks-parasitics,signoff,,,,,,,own checks timed the routed macro without wires; with extracted SPEF read back: core skew 0.918 ns at slow (fail), idle 20.0% (fail), APB 1.020/1.259/1.526/1.772 ns, R7 +0.364 ns

@@ -94,10 +94,24 @@ proc load_database {database corners} {
   set ::flow_scan_en_free 0
   read_sdc $sdc_func
 
+  # Extraction fills the database, not the timer, which timed the wires as
+  # absent until the parasitics were read back from a SPEF. Each corner gets
+  # sign-off's capacitance scaling.
   if {[is_routed]} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set ::check_parasitics extracted
+    array set cap_factor {slow 1.12 typ 1.00 fast 0.88}
+    file mkdir build/checks/spef
+    foreach corner $corners {
+      set factor $cap_factor($corner)
+      set spef build/checks/spef/[pid]_$corner.spef
+      adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+      write_spef $spef
+      adjust_rc -res_factor 1.0 -cc_factor [expr {1.0 / $factor}] -gndc_factor [expr {1.0 / $factor}]
+      read_spef -corner $corner $spef
+      file delete $spef
+    }
+    set ::check_parasitics "extracted, read back per corner"
   } else {
     set_wire_parasitics
     estimate_parasitics -placement

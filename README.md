@@ -19,13 +19,19 @@ notes for chip integration in `doc/integration.rst`.
 
 Both levels are **signed off**: the last whole runs of `signoff run` ended
 SIGNOFF PASS on `vma` (29 checks) and on `vma_pair` (29 checks), and their
-figures are in `runs/signoff.csv` (runs/signoff_whole.rst). Two targets of
-the specification that sign-off does not judge are still missed, and stand
+figures are in `runs/signoff.csv` (runs/signoff_whole.rst). Three targets
+of the specification that sign-off does not judge are still missed, and stand
 in `signoff/pending` with their figures and causes:
 
-- idle standard-cell power, 18.6% of full load against 15%;
+- core clock skew at the slow corner, 0.918 ns against 0.6 ns (typical and
+  fast pass);
+- idle standard-cell power, 20.0% of full load against 15%;
 - agreement of the Liberty models with flat timing of `vma_pair`, 147
   figures at slow, 82 at typical and 53 at fast outside 3% or 50 ps.
+
+The own checks that time the routed macro read no wire parasitics until
+run own-checks-parasitics, so their earlier figures (skew 0.421 ns, idle
+18.6%) were too low.
 
 **RTL freeze** is declared at commit `36e34c8` (one clock gate for each SRAM).
 The outline is fixed from then on: die 2,234.40 x 1,508.22 um (3,369,967 um2),
@@ -53,12 +59,13 @@ check that gave each.
 | Utilization | 53% at the floorplan | 53.0%; 57.6% routed | `make check-utilization`, sign-off placement |
 | Setup, slow corner | 0 ns | +0.003 ns (`vma`), +0.340 ns (`vma_pair`) | sign-off slack, run eco-routed |
 | Hold, every corner | 0 ns | +0.015 ns at fast (`vma`), +0.105 ns (`vma_pair`) | sign-off slack |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 1.524 ns / 0.421 ns (0.265 typ, 0.182 fast) | `make check-clock-tree` |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 0.577 ns request, 0.696 ns response | `make check-apb-budgets` |
-| APB port to first register | 2.4 ns | 1.153 ns | `make check-apb-budgets` |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.411 ns | `make check-apb-budgets` |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.664 ns / **0.918 ns** (typical 1.608 / 0.522, fast 1.021 / 0.310) | `make check-clock-tree`, run own-checks-parasitics |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.020 ns request, 1.259 ns response | `make check-apb-budgets` |
+| APB port to first register | 2.4 ns | 1.526 ns | `make check-apb-budgets` |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.772 ns | `make check-apb-budgets` |
+| Read register to sum register (R7) | 0 ns slack | +0.364 ns worst (bank 2) | `make check-r7-paths` |
 | Gated flops | at least 90% | 98.6% | `make check-gated-flops` |
-| Idle power against full load | at most 15% | 18.6% (2.349 of 12.638 mW) | `make check-power-idle` |
+| Idle power against full load | at most 15% | **20.0%** (3.023 of 15.105 mW) | `make check-power-idle` |
 | Static IR drop, `vma` | 2.0% | 0.084% | sign-off ir |
 | DRC and LVS | no marker | none at either level (kit deck, SRAM a black box, density not checked) | sign-off drc, lvs |
 | Router violations, antennas | none | none | sign-off routing, antenna |
@@ -68,9 +75,10 @@ check that gave each.
 | Scan shift through every chain | exact length | 7 x 603/604 and 60 flops | `make check-scan` |
 | No unknown control output after reset | none | none (RTL and final netlist) | `make check-reset-x` |
 
-Sign-off's own figure for core skew reads 0.874 ns, against 0.421 ns from
-`make check-clock-tree`, which takes the latest arrival at every sink. The
-two definitions are not reconciled, and the sign-off clocks check passes.
+Sign-off's own figure for core skew reads 0.874 ns, close to the 0.918 ns
+of `make check-clock-tree`, which takes the latest arrival at every sink.
+The sign-off clocks check, which holds the registers on port paths to their
+mean arrival, passes.
 
 ## Tools
 
