@@ -122,10 +122,114 @@ utl::redirectFileEnd
 set before [snapshot]
 global_route -start_incremental
 
+# -----------------------------------------------------------------------------
+# Clock balance
+# -----------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates. On the extracted layout the
+# register file's byte gates arrive last and the accumulator and readout
+# leaves up to 0.9 ns earlier at the slow corner. Each gated subtree that is
+# early gets delay cells right behind its clock gate, where they stop with
+# the gate in idle, until its earliest sink is within the goal of the
+# latest sink of the tree, and never beyond it. Ungated registers get them
+# ahead of their leaf buffer.
+set balance_goal  0.45
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# Clock gate behind a sink, found through the buffers of the tree. A sink
+# without a gate reaches the clock port, and its group is then the leaf
+# buffer that drives it.
+proc sink_group {pin} {
+  set leaf ""
+  while {1} {
+    set net    [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 0} {
+      return [list leaf $leaf]
+    }
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [list gate $cell]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return {}
+    }
+    if {$leaf eq ""} {
+      set leaf $cell
+    }
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+}
+
+proc sink_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $arrivals]
+}
+
+set sinks [all_registers -clock core_clk -clock_pins -edge_triggered]
+set latest [lindex [sink_arrivals $sinks] end]
+set subtrees [dict create]
+foreach pin $sinks {
+  set group [sink_group $pin]
+  if {[llength $group] == 2 && [lindex $group 1] ne ""} {
+    dict lappend subtrees $group $pin
+  }
+}
+puts [format "clock balance: %d sinks, latest %.3f ns, %d gated subtrees and ungated leaves" \
+  [llength $sinks] $latest [dict size $subtrees]]
+
+# A cell that would push the subtree past the latest sink is swapped for the
+# next smaller one. No cell goes in where less than 0.15 ns is left, about
+# the smallest one's delay.
+set balance_count 0
+dict for {group pins} $subtrees {
+  lassign $group kind anchor
+  set arrivals [sink_arrivals $pins]
+  set early [lindex $arrivals 0]
+  set added 0.0
+  while {$early < $latest - $balance_goal && [lindex $arrivals end] < $latest - 0.15} {
+    if {$kind eq "gate"} {
+      set gclk [get_nets -of_objects [get_pins -of_objects $anchor -filter "direction==output"]]
+      set inst [insert_buffer -buffer_cell [lindex $balance_cells 0] -net $gclk \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
+    } else {
+      set input [get_pins -of_objects $anchor -filter "direction==input"]
+      set inst [insert_buffer -buffer_cell [lindex $balance_cells 0] -net [get_nets -of_objects $input] \
+        -load_pins $input -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]
+    }
+    foreach cell $balance_cells {
+      if {$cell ne [lindex $balance_cells 0]} {
+        replace_cell $inst $cell
+      }
+      set arrivals [sink_arrivals $pins]
+      if {[lindex $arrivals end] <= $latest} {
+        break
+      }
+    }
+    set added [expr {$added + [lindex $arrivals 0] - $early}]
+    set early [lindex $arrivals 0]
+    incr balance_count
+  }
+  if {$added > 0} {
+    puts [format "clock balance: %-48s %4d sinks, earliest %.3f ns, latest %.3f ns, %.3f ns added" \
+      [get_full_name $anchor] [llength $pins] $early [lindex $arrivals end] $added]
+  }
+}
+set arrivals [sink_arrivals $sinks]
+puts [format "clock balance: %d cells, sinks from %.3f to %.3f ns at the slow corner" \
+  $balance_count [lindex $arrivals 0] [lindex $arrivals end]]
+
 apb_targets set
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
-repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 2
+repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5
 apb_targets reset
 
 # Only the new and resized cells move: the rest are locked while they are
