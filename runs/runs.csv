@@ -25,3 +25,5 @@ pair-views-second,route,0.340,0.000,0.105,0,0,12026,vma_pair on the repaired vie
 own-checks-parasitics,signoff,,,,,,,own checks timed the routed macro without wires; with extracted SPEF read back: core skew 0.918 ns at slow (fail), idle 20.0% (fail), APB 1.020/1.259/1.526/1.772 ns, R7 +0.364 ns
 eco-clock-balance,eco,0.055,0.000,0.007,0,0,,194 delay cells behind early clock gates and ungated leaves on extracted parasitics; core skew at slow 0.918 -> 0.501 ns, insertion 2.689 ns; 129 hold buffers
 passthrough-buffers-trial,place,0.344,0.000,,,,,buffers at 73 feed-through pins after global placement; kept cells broke hold repair after the tree (RSZ-3009); stopped
+signoff-whole-third,signoff,0.055,0.000,0.007,0,0,649350,vma SIGNOFF PASS after the clock balance; sign-off skew 0.477 ns
+pair-whole-third,signoff,0.193,0.000,0.105,0,0,12842,vma_pair SIGNOFF PASS on the views of eco-clock-balance

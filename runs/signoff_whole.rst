@@ -2,9 +2,9 @@
 .. signoff_whole.rst : whole sign-off runs of vma and vma_pair
 .. ============================================================================
 
-===========================================
-Runs signoff-whole-first and -second
-===========================================
+=====================================================
+Runs signoff-whole-first, -second and -third
+=====================================================
 
 1. vma
 ======
@@ -43,6 +43,13 @@ utilization                        57.6%
 wire length                        2.634 m
 =================================  ================================
 
+After the clock balance of run eco-clock-balance, the third whole run, again
+with ``--record``, ended SIGNOFF PASS with 29 checks, and replaced the
+figures in ``runs/signoff.csv``: setup +0.055 ns, hold +0.007 ns, mean
+core clock latency 2.308 ns at slow, sign-off's skew figure 0.477 ns
+(0.874 ns before), clock-pin slew 77.6 ps, power 14.44 mW, 42,323 placed
+cells and 57.8% utilization.
+
 The DRC and LVS decks treat the kit's SRAM as a black box, and density was
 not checked. The whole run took about 25 minutes on six threads, most of it
 in the DRC deck.
@@ -76,6 +83,10 @@ DRC and LVS take the macro as a black box that passed its own run, and
 
 Setup is +0.340 ns and hold +0.105 ns. The power figure (29.06 mW) counts
 the macros by their Liberty models only.
+
+The row was rebuilt on the views of run eco-clock-balance, and its third
+whole run with ``--record`` ended SIGNOFF PASS with 29 checks again (setup
++0.193 ns, hold +0.105 ns).
 
 3. Not covered
 ==============
