@@ -122,6 +122,9 @@ utl::redirectFileEnd
 set before [snapshot]
 global_route -start_incremental
 
+# Free-running clock tree sized for idle power
+source flow/vma/clock_power.tcl
+
 # -----------------------------------------------------------------------------
 # Clock balance
 # -----------------------------------------------------------------------------
