@@ -59,3 +59,10 @@ follows needed only 15 delay cells.
 Idle power is 15.1% (15.06%) against 15%. What remains is the free-running
 tree at the slew limit on the accumulator and readout branches and the
 latches of the 220 clock gates. The figure stands in ``signoff/pending``.
+
+On the row rebuilt from these views, flat timing passes at every corner
+(setup +0.065 ns at slow, hold +0.039 ns at fast). The Liberty agreement
+reads 171, 107 and 53 figures out at slow, typical and fast (147, 83 and 53
+before), in the classes of run pair-views-second: APB pass-through arcs,
+APB captures, and the ``sensor0_data`` and scan captures behind the top's
+hold delay cells.

@@ -28,3 +28,5 @@ passthrough-buffers-trial,place,0.344,0.000,,,,,buffers at 73 feed-through pins 
 signoff-whole-third,signoff,0.055,0.000,0.007,0,0,649350,vma SIGNOFF PASS after the clock balance; sign-off skew 0.477 ns
 pair-whole-third,signoff,0.193,0.000,0.105,0,0,12842,vma_pair SIGNOFF PASS on the views of eco-clock-balance
 eco-clock-power,eco,0.065,0.000,0.039,0,0,,free-running core_clk tree sized on the extracted layout (175 cells) before the clock balance (15 cells); idle 15.1%, skew 0.468 ns, insertion 2.578 ns
+signoff-whole-fourth,signoff,0.065,0.000,0.039,0,0,642829,vma SIGNOFF PASS after the clock-tree sizing; sign-off skew 0.435 ns, clock-pin slew 144.8 ps at typical
+pair-whole-fourth,signoff,0.340,0.000,0.105,0,0,,vma_pair SIGNOFF PASS on the views of eco-clock-power

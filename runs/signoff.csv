@@ -7,33 +7,33 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,518366
 vma,bench_idle_start_ns,468362
 vma,bench_mac_lanes,8
-vma,cell_area_um2,649350
+vma,cell_area_um2,642829
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,202
 vma,exceptions,13
-vma,hold_slack_ns,0.006522
+vma,hold_slack_ns,0.038964
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,14.4449
-vma,setup_slack_ns,0.054828
+vma,power_mw,13.4893
+vma,setup_slack_ns,0.064672
 vma,synth_cells,41213
 vma,timed_endpoints,27512
-vma,wire_length_um,2.63791e+06
+vma,wire_length_um,2.63181e+06
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
 vma_pair,bench_mac_lanes,8
-vma_pair,cell_area_um2,12842.3
+vma_pair,cell_area_um2,12711.7
 vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.105189
+vma_pair,hold_slack_ns,0.105034
 vma_pair,period_ns,8.333
-vma_pair,power_mw,29.2581
-vma_pair,setup_slack_ns,0.192559
+vma_pair,power_mw,27.3376
+vma_pair,setup_slack_ns,0.340239
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,53887.6
+vma_pair,wire_length_um,53790.4

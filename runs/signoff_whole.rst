@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-Runs signoff-whole-first, -second and -third
+Runs signoff-whole-first to -fourth
 =====================================================
 
 1. vma
@@ -50,6 +50,13 @@ core clock latency 2.308 ns at slow, sign-off's skew figure 0.477 ns
 (0.874 ns before), clock-pin slew 77.6 ps, power 14.44 mW, 42,323 placed
 cells and 57.8% utilization.
 
+After the clock-tree sizing of run eco-clock-power, the fourth whole run,
+with ``--record``, ended SIGNOFF PASS with 29 checks, and its figures are
+now those of ``runs/signoff.csv``: setup +0.065 ns, hold +0.039 ns, mean
+core clock latency 2.198 ns at slow, sign-off's skew figure 0.435 ns,
+clock-pin slew 144.8 ps at typical (limit 150 ps), power 13.49 mW, IR drop
+0.087%, 41,984 placed cells and 57.6% utilization. DRC took 1,460 s.
+
 The DRC and LVS decks treat the kit's SRAM as a black box, and density was
 not checked. The whole run took about 25 minutes on six threads, most of it
 in the DRC deck.
@@ -86,7 +93,10 @@ the macros by their Liberty models only.
 
 The row was rebuilt on the views of run eco-clock-balance, and its third
 whole run with ``--record`` ended SIGNOFF PASS with 29 checks again (setup
-+0.193 ns, hold +0.105 ns).
++0.193 ns, hold +0.105 ns). Rebuilt once more on the views of run
+eco-clock-power, its fourth whole run ended SIGNOFF PASS with 29 checks
+(setup +0.340 ns, hold +0.105 ns), and its figures are those of
+``runs/signoff.csv``.
 
 3. Not covered
 ==============
