@@ -101,3 +101,9 @@ max = 24
 [[goal]]
 figure = "bench_binned_sample_pct" # one sample every core cycle, no stall
 min = 100
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"            # die 2,234.40 x 1,508.22 um, 3:2, from 53% utilization
+min = 3369000
+max = 3371000
