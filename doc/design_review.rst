@@ -152,10 +152,49 @@ its fix and the test or run that covers it.
      - With CTRL.FREE_RUN set the raster requests a start in every idle
        cycle, so the first frame starts at once.
      - ``+test=frames``
+   * - L4
+     - Idle standard-cell power was 15.06% of full load against 15% in
+       ``make check-power-idle`` (2.143 of 14.234 mW, run eco-clock-power).
+       All 220 gates sat in one level, so the trunk ran freely to every one
+       of them and drew 1.448 mW in idle, and the closed gates' latches
+       another 0.385 mW (run idle-breakdown).
+     - serious
+     - RTL change after freeze. A branch gate near the clock root in front of
+       the register file, the frame memory, the MAC and the raster, enabled
+       by the exact OR of the gate enables below it. All four are closed in
+       idle.
+     - ``make check-power-idle`` and ``make check-gated-flops`` on the
+       rebuilt layout, the bench with the enable-cover assertions of
+       ``vma_regs`` and ``vma_raster``
+   * - L5
+     - The register read path, from the bridge's captured address through
+       the read multiplexer of ``vma_regs`` to the bridge's reply register,
+       missed setup at the slow corner by 0.505 ns on the routed layout (run
+       final-pass) and closed only in the post-route ECO, at +0.065 ns (run
+       eco-routed).
+     - serious
+     - RTL change after freeze. The read multiplexer and the error decision
+       are registered in the register file at the end of the access cycle,
+       and the bridge takes the reply and flips the acknowledge one core
+       cycle later. The APB access time grows by that cycle (interface
+       specification, section 3.2).
+     - the bench's APB access-time test against section 3.2 of the interface
+       specification, sign-off slack on the rebuilt layout
+   * - L6
+     - A core reset that starts while the acknowledge of an access is crossing
+       to the APB side cleared the held reply first, so the access ended with
+       read data 0 and pslverr 0, and a refused write with pslverr 0
+       (``+test=reset_access``, with the reset stepped through the access in
+       4 ns steps).
+     - serious
+     - RTL change after freeze. The reply registers have no reset, and the
+       interface specification (section 9.1) gives the window at the end of
+       an access in which a core reset may let the access complete normally.
+     - ``+test=reset_access`` in both benches
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
-       plan on paper, before any design work. L1 to L3 are later changes of
-       the architecture.
+       plan on paper, before any design work. L1 to L6 are later changes of
+       the architecture, and L4 to L6 change the RTL after its freeze.
      - --
      - --
      - the runs named in each row

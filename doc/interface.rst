@@ -99,11 +99,40 @@ instance ends at the east tie-off with pslverr 1.
 
 An owned access has at least one wait state. The owner asserts pready for
 exactly one ``apb_pclk`` cycle in the access phase. Every register lives in the
-core clock domain, so the wait depends on the clock ratio and is not fixed. A
-master must not assume any fixed number of wait states. ``pstrb`` applies to
-writes: a byte lane whose strobe is 0 keeps its old value. ``pprot`` is ignored.
-No register defines bits 31 to 16, so ``pstrb[3:2]`` has no effect and reads
-return 0 there and in every other bit that a register does not define.
+core clock domain, so the number of wait states depends on the two clock
+periods and their phase, and a master must not assume a fixed number.
+``pstrb`` applies to writes: a byte lane whose strobe is 0 keeps its old
+value. ``pprot`` is ignored. No register defines bits 31 to 16, so
+``pstrb[3:2]`` has no effect and reads return 0 there and in every other bit
+that a register does not define.
+
+The access time L is the number of ``apb_pclk`` cycles from the setup phase to
+the cycle in which pready is 1, both included, so an access with W wait states
+has L = W + 2. The request toggle flips at the end of the first access-phase
+cycle, crosses to ``core_clk`` through a two-stage synchronizer and two delay
+stages, and is then captured. The register file performs the access in the
+cycle after the capture and registers its read multiplexer at the end of that
+cycle, and the reply and the acknowledge toggle follow one core cycle later.
+From the first ``core_clk`` edge that samples the request toggle to the edge
+that flips the acknowledge toggle there are 6 core cycles. The acknowledge
+crosses back through a two-stage synchronizer and two delay stages to the
+owner's pready register.
+
+For an owned access that meets no reset, L is given below for the periods
+T_core and T_apb, where floor() rounds down. In the RTL each synchronizer
+takes exactly two edges of its clock. In silicon each synchronizer may take one
+edge more, and each crossing path may take up to one core period, as the
+constraints allow. The silicon row includes both.
+
+==============  ===========================  ============================  ========================
+Case            Minimum L                    Maximum L                     At 50 MHz / 120 MHz
+==============  ===========================  ============================  ========================
+RTL simulation  floor(6 T_core / T_apb) + 8  floor(7 T_core / T_apb) + 8   10 (200 ns)
+silicon         floor(6 T_core / T_apb) + 8  floor(10 T_core / T_apb) + 9  10 to 13 (200 to 260 ns)
+==============  ===========================  ============================  ========================
+
+An access while the core domain is in reset takes L = 3 (section 3.3). The
+first access after an APB reset can take up to two cycles more (section 9.4).
 
 3.3 Error responses
 -------------------
@@ -335,6 +364,17 @@ drain in progress is abandoned and its data is lost, and the initial clear runs
 again after the reset. An APB access that is in progress, or that starts, while
 the core domain is in reset, ends with pslverr 1 after one wait state. The APB
 domain keeps its state, apart from the bridge's request toggle (section 9.3).
+
+The core domain's reply to an access is held in registers that the core reset
+does not clear, because the APB side may take it while the reset is crossing.
+A core reset that starts within the last four ``apb_pclk`` cycles before the
+rising ``apb_pclk`` edge at which pready would be sampled high can therefore
+end the access either way: with pslverr 1 and read data 0, or normally, with
+the read data and pslverr of the access as if no reset had come. Which of the
+two happens depends on where the reset and the acknowledge fall in their
+synchronizers. No other outcome is allowed. A core reset that starts earlier in
+the access always ends it with pslverr 1, and a write that the core domain
+took before the reset is then cleared by the reset like every other register.
 
 9.2 Reset of the APB domain
 ---------------------------

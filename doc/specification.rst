@@ -240,6 +240,13 @@ toggle, with the request and the read data held stable while they cross. The
 register map is given in section 4 of the interface specification and the error
 responses in section 3.3.
 
+The register file registers its read multiplexer, and the error decision, at
+the end of the access cycle, and the bridge captures the reply and flips the
+acknowledge toggle one core cycle later. The path from the captured address
+through the multiplexer therefore ends at the read register beside the
+multiplexer instead of at the bridge's reply register. The access takes one
+core cycle longer, as given in section 3.2 of the interface specification.
+
 3. Resets
 =========
 
@@ -447,7 +454,9 @@ The two clock trees are listed below.
 ========  ===================  ===============================================
 Clock     Pin                  Tree
 ========  ===================  ===============================================
-core_clk  south edge, centre   balanced trunk from the pin, one level of clock
+core_clk  south edge, centre   balanced trunk from the pin to four branch
+                               gates placed near it, to the gates outside the
+                               branches and to the ungated flops, then the
                                gates at the register groups and at each SRAM,
                                the 16 SRAM clock pins as sinks behind their
                                8 gates, insertion at most 2.7 ns and skew at
@@ -458,13 +467,17 @@ apb_pclk  north edge, west     short tree for the APB logic in the north-west
 ========  ===================  ===============================================
 
 The farthest core sink, a corner of the northern band, is about 2.6 mm from
-the pin in Manhattan distance. A single gate level keeps the insertion below
-2.7 ns, which the chip needs in order to balance four instances from one tree.
+the pin in Manhattan distance. The insertion must stay below 2.7 ns, which the
+chip needs in order to balance four instances from one tree. A sink behind a
+branch gate passes two gate cells. At the slow corner, with a 0.174 ns input
+slew and 39 fF of load, ``sg13g2_slgcp_1`` takes 0.355 ns from ``CLK`` to
+``GCLK`` where an ``sg13g2_buf_8`` takes 0.184 ns, so each branch gate adds
+about 0.17 ns to the trunk stage that it replaces.
 
 5.2 Clock gating
 ----------------
 
-Gating is one level of integrated clock gates (``sg13g2_slgcp_1`` behind
+Gating uses integrated clock gates (``sg13g2_slgcp_1`` behind
 ``vma_clock_gate``) at the register groups below. At least 90% of all flops sit
 behind a gate.
 
@@ -480,6 +493,7 @@ read registers, one per SRAM    that SRAM is read
 clock pins, one per SRAM        that SRAM is read on port A or written on
                                 port B
 readout                         a drain runs
+register file read register     an access is taken
 APB slave                       an access is in progress
 ==============================  ==============================================
 
@@ -491,15 +505,54 @@ the matrix alone holds 1,024 flops, so the 90% share holds with a wide margin.
 In the idle state (raster stopped, clocks running) only these flops, the clock
 trunk up to the gates, the gates themselves and the leakage draw power. The
 idle standard-cell power must stay below 15% of full load in the sustained
-run. Gating lower in the tree would save more but would add a level and
-insertion delay, so one level at the groups is the balance.
+run.
 
 The plan left the SRAM clock pins ungated. With the SRAM branches and every
 clock buffer upstream of the gates running freely, ``make check-power-idle``
 measured the idle power on the clock-tree database at 38% of full load. The
 two clock pins of each SRAM were therefore put behind one gate of their own,
 enabled by an access on either port, and the tree was rebuilt with smaller
-buffers. The SRAM gates sit in the same single level as the other gates.
+buffers.
+
+With one gate level, the trunk still ran from the pin to all 220 gates. It drew
+1.448 mW of the 2.143 mW idle power, and the gate latches another 0.385 mW
+(run idle-breakdown). No gate opened in the idle window. The large branches
+therefore have a branch gate each, placed near the clock root, whose output
+clocks the gates of that branch. Its enable is the exact OR of the enables of
+the gates below it, so every register group still sees exactly the edges
+that its own gate passes, and in idle all four branch gates are closed. The
+branches are listed below.
+
+=================  =======================  ============================================
+Branch             Gates behind it          Branch enable
+=================  =======================  ============================================
+register file      174 byte lanes, CTRL,    ``reg_access``, start_missed or
+(vma_regs)         START_DELAY, sticky      config_error, since every write enable
+                   bits, read register      contains ``reg_access``
+frame memory       8 SRAM, 8 read           ``init_busy``, the control gate's enable, or
+(vma_frame_mem)    register, control and    any SRAM read or write enable
+                   initial clear gates
+MAC (vma_mac)      vector and 8 lane        ``step``, a product in the lanes or
+                   gates; the sequencer     ``dac_update``
+                   registers directly
+raster             count, settings,         a count change or the control gate's
+(vma_raster)       control, X, Y and        enable, which covers the other five
+                   address gates
+=================  =======================  ============================================
+
+Each branch gate is ``u_branch_gate`` in its unit. The enables of the register
+file and the raster rely on one enable covering others, and an assertion in
+each unit checks that cover in every cycle of the bench. The binner,
+accumulator, readout, bridge and frame-start gates stay on the trunk. The
+ungated flops of the binner, the bridge and the frame-start unit keep the
+trunk running to them anyway, and the accumulator and the readout have a
+single gate each in the centre, near the clock root.
+
+A branch gate takes its clock 1 to 1.5 ns before the gates it drives, so its
+enable has that much less time. The worst branch enable in synthesis is the
+raster's, which runs from ``sensor_valid`` through the binner's pixel-done
+decision, with 3.70 ns of slack at the slow corner with ideal clocks, against
+3.50 ns for the worst register-group gate (run idle-breakdown).
 
 5.3 Reset synchronizers
 -----------------------

@@ -31,6 +31,20 @@ module vma_frame_mem #(
   localparam int WORDS = 1 << WORD_BITS;
 
   // ---------------------------------------------------------------------------
+  // Branch clock gate
+  // ---------------------------------------------------------------------------
+
+  logic branch_enable;
+  logic branch_clk;
+
+  vma_clock_gate u_branch_gate (
+    .clk     (clk),
+    .enable  (branch_enable),
+    .scan_en (scan_en),
+    .gclk    (branch_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Initial clear
   // ---------------------------------------------------------------------------
 
@@ -38,7 +52,7 @@ module vma_frame_mem #(
   logic [WORD_BITS-1:0] init_word;
 
   vma_clock_gate u_init_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (init_busy),
     .scan_en (scan_en),
     .gclk    (init_gclk)
@@ -120,11 +134,17 @@ module vma_frame_mem #(
                         | (|drain_select);
 
   vma_clock_gate u_control_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (control_active),
     .scan_en (scan_en),
     .gclk    (control_gclk)
   );
+
+  // The read register enables are part of control_active.
+  assign branch_enable = init_busy
+                       | control_active
+                       | (|sram_rd_en)
+                       | (|sram_wr_en);
 
   always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +174,7 @@ module vma_frame_mem #(
     // The macro's clock runs only in cycles with an access on either port,
     // so an idle frame buffer adds no load to the free-running clock tree.
     vma_clock_gate u_sram_gate (
-      .clk     (clk),
+      .clk     (branch_clk),
       .enable  (sram_rd_en[i] | sram_wr_en[i]),
       .scan_en (scan_en),
       .gclk    (sram_gclk)
@@ -171,7 +191,7 @@ module vma_frame_mem #(
     );
 
     vma_clock_gate u_read_gate (
-      .clk     (clk),
+      .clk     (branch_clk),
       .enable  (dout_valid[i]),
       .scan_en (scan_en),
       .gclk    (read_gclk)

@@ -31,6 +31,26 @@ module vma_mac #(
   localparam int STAGES     = 6;
 
   // ---------------------------------------------------------------------------
+  // Branch clock gate
+  // ---------------------------------------------------------------------------
+
+  // The sequencer, the broadcast and the update strobe run on the branch
+  // clock itself, whose enable is also a superset of the vector and lane
+  // enables. It is therefore the exact OR of every enable in the multiplier.
+  logic lanes_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign branch_enable = step | lanes_work | dac_update;
+
+  vma_clock_gate u_branch_gate (
+    .clk     (clk),
+    .enable  (branch_enable),
+    .scan_en (scan_en),
+    .gclk    (branch_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Vector latch
   // ---------------------------------------------------------------------------
 
@@ -38,7 +58,7 @@ module vma_mac #(
   logic [127:0] vector;
 
   vma_clock_gate u_vector_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (step),
     .scan_en (scan_en),
     .gclk    (vector_gclk)
@@ -68,8 +88,6 @@ module vma_mac #(
   logic                  stage_update_last [1:STAGES];
   logic [GATE_BITS-1:0]  stage_gate        [1:STAGES];
   logic [GATE_BITS-1:0]  issue_gate;
-  logic                  lanes_work;
-  logic                  control_gclk;
 
   always_comb begin
     lanes_work = issue_valid;
@@ -78,20 +96,13 @@ module vma_mac #(
     end
   end
 
-  vma_clock_gate u_control_gate (
-    .clk     (clk),
-    .enable  (step | lanes_work | dac_update),
-    .scan_en (scan_en),
-    .gclk    (control_gclk)
-  );
-
   if (GATES > 1) begin : g_gate_index
     assign issue_gate = issue_index[INDEX_BITS-1:3];
   end else begin : g_single_gate
     assign issue_gate = 1'b0;
   end
 
-  always_ff @(posedge control_gclk or negedge rst_n) begin
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_index <= '0;
@@ -108,7 +119,7 @@ module vma_mac #(
     end
   end
 
-  always_ff @(posedge control_gclk or negedge rst_n) begin
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 1; n <= STAGES; n++) begin
         stage_valid[n]       <= 1'b0;
@@ -139,7 +150,7 @@ module vma_mac #(
 
   logic [15:0] coordinate;
 
-  always_ff @(posedge control_gclk or negedge rst_n) begin
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       coordinate <= '0;
     end else begin
@@ -168,7 +179,7 @@ module vma_mac #(
       .INDEX_BITS (INDEX_BITS),
       .GATE_BITS  (GATE_BITS)
     ) u_lane (
-      .clk              (clk),
+      .clk              (branch_clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .work             (lanes_work),
@@ -189,7 +200,7 @@ module vma_mac #(
   // Update strobe and status
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge control_gclk or negedge rst_n) begin
+  always_ff @(posedge branch_clk or negedge rst_n) begin
     if (!rst_n) begin
       dac_update <= 1'b0;
       mac_busy   <= 1'b0;

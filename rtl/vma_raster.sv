@@ -75,6 +75,20 @@ module vma_raster (
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Branch clock gate
+  // ---------------------------------------------------------------------------
+
+  logic branch_enable;
+  logic branch_clk;
+
+  vma_clock_gate u_branch_gate (
+    .clk     (clk),
+    .enable  (branch_enable),
+    .scan_en (scan_en),
+    .gclk    (branch_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Pixel count of the live settings
   // ---------------------------------------------------------------------------
 
@@ -93,7 +107,7 @@ module vma_raster (
   assign count_enable  = (x_count != count_x_q) | (y_count != count_y_q);
 
   vma_clock_gate u_count_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (count_enable),
     .scan_en (scan_en),
     .gclk    (count_clk)
@@ -151,7 +165,7 @@ module vma_raster (
   assign y_span_product = $signed({1'b0, count_y_q}) * $signed(y_step);
 
   vma_clock_gate u_settings_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (accept),
     .scan_en (scan_en),
     .gclk    (settings_clk)
@@ -223,10 +237,18 @@ module vma_raster (
                         | (frame_odd & !ctrl_enable);
 
   vma_clock_gate u_control_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (control_enable),
     .scan_en (scan_en),
     .gclk    (control_clk)
+  );
+
+  // The control enable covers every other gate on branch_clk but the count
+  // gate, so the branch opens on the exact OR of the fine enables.
+  assign branch_enable = count_enable | control_enable;
+
+  branch_covers_gates : assert property (
+    @(posedge clk) !((accept | starting | next_pixel | line_step | step) & !control_enable)
   );
 
   // A binning frame swaps once the binner and the accumulator are empty and
@@ -281,7 +303,7 @@ module vma_raster (
   assign x_acc_step   = x_desc ? x_acc - extend(frame_x_step) : x_acc + extend(frame_x_step);
 
   vma_clock_gate u_x_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (starting | next_pixel),
     .scan_en (scan_en),
     .gclk    (x_clk)
@@ -342,7 +364,7 @@ module vma_raster (
 
   // Y_START is taken at acceptance, and the span is added in the next cycle.
   vma_clock_gate u_y_acc_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (accept | starting | line_step),
     .scan_en (scan_en),
     .gclk    (y_acc_clk)
@@ -361,7 +383,7 @@ module vma_raster (
   end
 
   vma_clock_gate u_y_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (starting | line_step),
     .scan_en (scan_en),
     .gclk    (y_clk)
@@ -392,7 +414,7 @@ module vma_raster (
   // Loaded in the cycle after the step. The last sample of the previous pixel
   // is still in the binner's input register in the step cycle.
   vma_clock_gate u_address_gate (
-    .clk     (clk),
+    .clk     (branch_clk),
     .enable  (step),
     .scan_en (scan_en),
     .gclk    (address_clk)

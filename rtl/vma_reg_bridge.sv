@@ -57,6 +57,7 @@ module vma_reg_bridge (
   logic        request_seen;
   logic        request_edge;
   logic        access_q;
+  logic        reply_valid;
   logic        ack_toggle;
   logic        capture_clk;
   logic        reply_clk;
@@ -179,10 +180,12 @@ module vma_reg_bridge (
       request_delay <= '0;
       request_seen  <= 1'b0;
       access_q      <= 1'b0;
+      reply_valid   <= 1'b0;
     end else begin
       request_delay <= {request_delay[0], request_sync};
       request_seen  <= request_delay[1];
       access_q      <= request_edge;
+      reply_valid   <= reg_access;
     end
   end
 
@@ -214,21 +217,20 @@ module vma_reg_bridge (
   assign reg_access = access_q & !core_blocked;
 
   // held reply
+  // The register file answers from its read register in the cycle after the
+  // access, so the reply and the acknowledge follow reply_valid.
   vma_clock_gate u_reply_gate (
     .clk     (core_clk),
-    .enable  (reg_access),
+    .enable  (reply_valid),
     .scan_en (scan_en),
     .gclk    (reply_clk)
   );
 
-  always_ff @(posedge reply_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      reply_data  <= '0;
-      reply_error <= 1'b0;
-    end else begin
-      reply_data  <= reg_write ? 16'd0 : reg_rdata;
-      reply_error <= reg_error;
-    end
+  // The reply has no reset. A core reset that starts while the acknowledge
+  // is crossing must not change the data that the APB side is about to take.
+  always_ff @(posedge reply_clk) begin
+    reply_data  <= reg_rdata;
+    reply_error <= reg_error;
   end
 
   assign apb_rdata = reply_data;
@@ -241,7 +243,7 @@ module vma_reg_bridge (
     end else if (core_blocked) begin
       ack_toggle <= 1'b0;
     end else begin
-      ack_toggle <= ack_toggle ^ reg_access;
+      ack_toggle <= ack_toggle ^ reply_valid;
     end
   end
 

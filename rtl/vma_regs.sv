@@ -107,6 +107,20 @@ module vma_regs #(
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Branch clock gate
+  // ---------------------------------------------------------------------------
+
+  logic branch_enable;
+  logic branch_clk;
+
+  vma_clock_gate u_branch_gate (
+    .clk     (clk),
+    .enable  (branch_enable),
+    .scan_en (scan_en),
+    .gclk    (branch_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Decode
   // ---------------------------------------------------------------------------
 
@@ -121,15 +135,15 @@ module vma_regs #(
   assign offset_hit   = (reg_addr[7:3] == 5'b00011);
 
   // Coefficients are refused while any update could still read them.
-  assign refused   = (matrix_hit | offset_hit) & (ctrl_enable | frame_busy | swap_wait | mac_busy);
-  assign reg_error = reg_write & refused;
-  assign write_ok  = write_access & !refused;
+  assign refused  = (matrix_hit | offset_hit) & (ctrl_enable | frame_busy | swap_wait | mac_busy);
+  assign write_ok = write_access & !refused;
 
   // ---------------------------------------------------------------------------
   // 16-bit registers, one clock gate a byte lane
   // ---------------------------------------------------------------------------
 
-  logic [15:0] word_q [WORDS];
+  logic [15:0]        word_q [WORDS];
+  logic [2*WORDS-1:0] byte_write;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     localparam logic [15:0] MASK = word_mask(w);
@@ -142,9 +156,11 @@ module vma_regs #(
       logic       byte_clk;
       logic [7:0] byte_q;
 
+      assign byte_write[2*w + b] = word_hit & reg_strb[b];
+
       vma_clock_gate u_gate (
-        .clk     (clk),
-        .enable  (word_hit & reg_strb[b]),
+        .clk     (branch_clk),
+        .enable  (byte_write[2*w + b]),
         .scan_en (scan_en),
         .gclk    (byte_clk)
       );
@@ -187,14 +203,19 @@ module vma_regs #(
   // CTRL and START_DELAY
   // ---------------------------------------------------------------------------
 
+  logic       ctrl_write;
+  logic       delay_write;
   logic       ctrl_clk;
   logic       delay_clk;
   logic [4:0] ctrl_q;
   logic [2:0] delay_q;
 
+  assign ctrl_write  = write_ok & (reg_addr == ADDR_CTRL) & reg_strb[0];
+  assign delay_write = write_ok & (reg_addr == ADDR_START_DELAY) & reg_strb[0];
+
   vma_clock_gate u_ctrl_gate (
-    .clk     (clk),
-    .enable  (write_ok & (reg_addr == ADDR_CTRL) & reg_strb[0]),
+    .clk     (branch_clk),
+    .enable  (ctrl_write),
     .scan_en (scan_en),
     .gclk    (ctrl_clk)
   );
@@ -208,8 +229,8 @@ module vma_regs #(
   end
 
   vma_clock_gate u_delay_gate (
-    .clk     (clk),
-    .enable  (write_ok & (reg_addr == ADDR_START_DELAY) & reg_strb[0]),
+    .clk     (branch_clk),
+    .enable  (delay_write),
     .scan_en (scan_en),
     .gclk    (delay_clk)
   );
@@ -236,17 +257,19 @@ module vma_regs #(
   logic status_write;
   logic clear_missed;
   logic clear_config;
+  logic sticky_enable;
   logic sticky_clk;
   logic start_missed_q;
   logic config_error_q;
 
-  assign status_write = write_access & (reg_addr == ADDR_STATUS) & reg_strb[1];
-  assign clear_missed = status_write & reg_wdata[8];
-  assign clear_config = status_write & reg_wdata[9];
+  assign status_write  = write_access & (reg_addr == ADDR_STATUS) & reg_strb[1];
+  assign clear_missed  = status_write & reg_wdata[8];
+  assign clear_config  = status_write & reg_wdata[9];
+  assign sticky_enable = start_missed | config_error | status_write;
 
   vma_clock_gate u_sticky_gate (
-    .clk     (clk),
-    .enable  (start_missed | config_error | status_write),
+    .clk     (branch_clk),
+    .enable  (sticky_enable),
     .scan_en (scan_en),
     .gclk    (sticky_clk)
   );
@@ -269,6 +292,7 @@ module vma_regs #(
   logic [15:0] status_word;
   logic [15:0] info_word;
   logic [15:0] word_read;
+  logic [15:0] read_word;
 
   assign status_word = {6'd0, config_error_q, start_missed_q, 3'd0,
                         init_busy, drain_busy, swap_wait, mac_busy, frame_busy};
@@ -283,13 +307,46 @@ module vma_regs #(
 
   always_comb begin
     case (reg_addr)
-      ADDR_CTRL:        reg_rdata = {11'd0, ctrl_q};
-      ADDR_STATUS:      reg_rdata = status_word;
-      ADDR_FRAME_COUNT: reg_rdata = frame_count;
-      ADDR_START_DELAY: reg_rdata = {13'd0, delay_q};
-      ADDR_INFO:        reg_rdata = info_word;
-      default:          reg_rdata = word_read;
+      ADDR_CTRL:        read_word = {11'd0, ctrl_q};
+      ADDR_STATUS:      read_word = status_word;
+      ADDR_FRAME_COUNT: read_word = frame_count;
+      ADDR_START_DELAY: read_word = {13'd0, delay_q};
+      ADDR_INFO:        read_word = info_word;
+      default:          read_word = word_read;
     endcase
   end
+
+  // The multiplexer is registered in the access cycle, so the bridge takes
+  // the reply one cycle later. A write replies 0.
+  logic read_clk;
+
+  vma_clock_gate u_read_gate (
+    .clk     (branch_clk),
+    .enable  (reg_access),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      reg_rdata <= reg_write ? 16'd0 : read_word;
+      reg_error <= reg_write & refused;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Branch enable
+  // ---------------------------------------------------------------------------
+
+  // Every write enable and the read register's enable contain reg_access, so
+  // this is the exact OR of the enables of the gates on branch_clk.
+  assign branch_enable = reg_access | sticky_enable;
+
+  branch_covers_gates : assert property (
+    @(posedge clk) !((|byte_write | ctrl_write | delay_write) & !reg_access)
+  );
 
 endmodule
