@@ -65,7 +65,8 @@
       "+test=resize",
       "+test=apb",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,7 +62,8 @@
       "+test=forward",
       "+test=sweeps",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",

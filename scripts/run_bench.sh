@@ -5,7 +5,9 @@
 # Usage: scripts/run_bench.sh [LANES=4|8] [PAIR=1] [run ...]
 # A run is a test name (workload, forward, ...) or "resets:SEED". With no run
 # named, every plusargs entry of the bench in designs/vma.json (vma_pair.json
-# with PAIR=1) is run. The script fails when any run fails.
+# with PAIR=1) is run. The script fails when any run fails. BENCH_DIR moves
+# the work folder from build/tb, and BENCH_RTL takes the rtl/ files from
+# another folder (a patched copy).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -53,6 +55,15 @@ fi
 top=$(jq -r '.bench.top' "$design")
 period=$(jq -r '.clocks[0].period_ns' "$design")
 mapfile -t rtl < <(jq -r '.files[]' "$design")
+if [ -n "${BENCH_RTL:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$BENCH_RTL/}")
+  for f in "${rtl[@]}"; do
+    if [ ! -f "$f" ]; then
+      echo "run_bench: missing $f" >&2
+      exit 1
+    fi
+  done
+fi
 mapfile -t bench < <(jq -r '.bench.files[]' "$design")
 plusargs=()
 if [ ${#runs[@]} -eq 0 ]; then
@@ -72,7 +83,7 @@ if [ -z "$top" ] || [ "$top" = null ] || [ "$period" = null ] || [ ${#rtl[@]} -e
   exit 1
 fi
 
-work=$root/build/tb/$top-lanes$lanes
+work=${BENCH_DIR:-$root/build/tb}/$top-lanes$lanes
 mkdir -p "$work"
 
 # ------------------------------------------------------------------ build

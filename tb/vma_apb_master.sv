@@ -20,6 +20,61 @@ module vma_apb_master (
   input  logic        pslverr
 );
 
+  // ---------------------------------------------------------------------------
+  // Access length
+  // ---------------------------------------------------------------------------
+
+  // An owned access that meets no reset takes from floor(ACCESS_CORE_MIN *
+  // T_core / T_apb) + ACCESS_APB to floor(ACCESS_CORE_MAX * T_core / T_apb) +
+  // ACCESS_APB apb_pclk cycles in RTL simulation, counted from the setup
+  // phase to the cycle in which pready is 1 (interface specification,
+  // section 3.2). The bench sets the periods before its first access, and
+  // until it does, every access fails the check.
+  parameter int ACCESS_CORE_MIN = 6;
+  parameter int ACCESS_CORE_MAX = 7;
+  parameter int ACCESS_APB      = 8;
+
+  int access_min;
+  int access_max;
+  int shortest_access;
+  int longest_access;
+
+  function automatic void set_clocks(real core_ns, real apb_ns);
+    access_min = int'($floor(ACCESS_CORE_MIN * core_ns / apb_ns)) + ACCESS_APB;
+    access_max = int'($floor(ACCESS_CORE_MAX * core_ns / apb_ns)) + ACCESS_APB;
+    $display("vma_apb_master: owned access of %0d to %0d apb_pclk cycles", access_min, access_max);
+  endfunction
+
+  // reset_kind follows the model: 0 for an access clear of any core reset,
+  // 1 for one that starts and ends inside a core reset, 2 for one that meets
+  // a core reset's start or end. The first access after an APB reset may
+  // wait up to two cycles more for the core domain's state. One inside a
+  // core reset ends after exactly one wait state, and one that meets a reset
+  // edge ends after one wait state at the earliest and never later than a
+  // normal access.
+  function automatic string length_error(int waits, bit after_apb_reset, int reset_kind);
+    int length;
+    int low;
+    int high;
+    string condition;
+    length = waits + 2;
+    low = (reset_kind == 0) ? access_min : 3;
+    high = (reset_kind == 1) ? 3 : (after_apb_reset ? access_max + 2 : access_max);
+    if (reset_kind == 0 && !after_apb_reset) begin
+      shortest_access = (shortest_access == 0 || length < shortest_access) ? length : shortest_access;
+      longest_access = (length > longest_access) ? length : longest_access;
+    end
+    if (length >= low && length <= high)
+      return "";
+    if (reset_kind == 1)
+      condition = " inside a core reset";
+    else if (reset_kind == 2)
+      condition = " across a core reset edge";
+    else if (after_apb_reset)
+      condition = " as the first after an APB reset";
+    return $sformatf("owned access took %0d apb_pclk cycles, specified %0d to %0d%s", length, low, high, condition);
+  endfunction
+
   // state seen by the response monitor
   bit        in_access;
   bit [11:0] access_addr;
@@ -40,6 +95,8 @@ module vma_apb_master (
     access_write = 0;
     pclk_count = 0;
     noise = 32'h1234_5678;
+    shortest_access = 0;
+    longest_access = 0;
   end
 
   always @(posedge pclk)

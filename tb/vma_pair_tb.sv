@@ -473,6 +473,12 @@ module vma_pair_tb;
       reset_kind = model[target].reset_class(setup_ns, done_ns, core_rst_n);
       model[target].access_end(int'(server_address[9:0]), server_write, server_wdata, server_strb, rdata, err,
                                setup_cycle, done_cycle, refused, reset_kind, waits, setup_ns);
+      begin
+        string length_message;
+        length_message = apb.length_error(waits, fresh, reset_kind);
+        if (length_message != "")
+          apb_fail(length_message);
+      end
       // the first access after an APB reset waits for the core state, by
       // one or two wait states more than usual
       if (reset_kind == 0 && fresh && waits > normal_waits + 2)
@@ -687,6 +693,18 @@ module vma_pair_tb;
         foreach (settings[i])
           check_read(id, settings[i]);
     end
+
+    // each byte lane of every register written alone, with the other lane's
+    // data the complement of what that lane holds
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int id = 0; id < 2; id++)
+        foreach (settings[i])
+          write_strb(id, settings[i], ~model[id].reg_value(settings[i]), 4'(1 << lane));
+      for (int id = 0; id < 2; id++)
+        foreach (settings[i])
+          check_read(id, settings[i]);
+    end
+
     for (int id = 0; id < 2; id++) begin
       write(id, REG_CTRL, 32'hFFFF_FFFE);
       check_read(id, REG_CTRL);
@@ -1443,6 +1461,96 @@ module vma_pair_tb;
     wait_init();
   endtask
 
+  // ------------------------------------------------------------ reset_access
+  // A core reset that starts while an owned access is in flight ends it with
+  // pslverr 1 and read data 0. Within the last four apb_pclk cycles before
+  // the edge that samples pready, the access may instead end as if no reset
+  // had come. The reset falls every 4 ns from the setup phase to past the
+  // response, on a read of INFO and on a MATRIX write that ENABLE refuses,
+  // in either instance.
+  task automatic test_reset_access();
+    bit [31:0] info;
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    bit write_access;
+    int id;
+    longint setup_cycle;
+    longint done_cycle;
+    realtime setup_ns;
+    realtime done_ns;
+    realtime reset_ns;
+    realtime sample_ns;
+    bit error_end;
+    bit normal_end;
+    int waits;
+    string what;
+    string message;
+    watchdog_ns = 1.0e6;
+    for (int i = 0; i < 2; i++) begin
+      ready_mode[i] = READY_HIGH;
+      sense_mode[i] = SENSE_OFF;
+    end
+
+    for (int step = 0; step < 248; step++) begin
+      write_access = step[0];
+      id = step[1];
+      info = {20'h0, 4'(model[id].lanes), 6'h0, 2'(id)};
+      if (write_access) begin
+        err = 1;
+        for (int tries = 0; tries < 6 && err; tries++)
+          access(address_of(id, REG_CTRL), 1, 32'h1, 4'hF, rdata, err);
+      end
+
+      fork
+        apb.access(address_of(id, write_access ? REG_MATRIX + 4 * (step % 64) : REG_INFO), write_access, 32'h1234,
+                   4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
+        begin
+          @(posedge w_apb_psel);
+          #(4.0 * (step / 4));
+          core_rst_n = 0;
+          reset_ns = $realtime;
+          #(reset_min);
+          core_rst_n = 1;
+        end
+      join
+
+      // The master sees pready at the falling edge, half a cycle before the
+      // rising edge that samples it.
+      sample_ns = done_ns + apb_period / 2.0;
+      what = write_access ? "refused MATRIX write" : "read of INFO";
+      what = $sformatf("%s in ID%0d", what, id);
+      if (aborted)
+        apb_fail($sformatf("%s abandoned without an APB reset", what));
+      else if (reset_ns > sample_ns + 0.5) begin
+        if (err !== write_access || (!write_access && rdata !== info))
+          apb_fail($sformatf("%s before the core reset returned %h with pslverr %b", what, rdata, err));
+      end
+      else if (reset_ns < sample_ns - 0.5) begin
+        error_end = err === 1'b1 && (write_access || rdata === 32'h0);
+        normal_end = !write_access && err === 1'b0 && rdata === info;
+        if (normal_end && reset_ns < sample_ns - 4.0 * apb_period - 0.5)
+          apb_fail($sformatf("%s ended normally although the core reset started %0.1f ns before pready was sampled",
+                             what, sample_ns - reset_ns));
+        if (!error_end && !normal_end)
+          apb_fail($sformatf("%s met by the core reset %0.1f ns before pready was sampled returned %h with pslverr %b",
+                             what, sample_ns - reset_ns, rdata, err));
+      end
+      message = apb.length_error(waits, 0, 2);
+      if (message != "")
+        apb_fail(message);
+      cycles(40);
+    end
+
+    wait_init();
+    configure_after_core_reset();
+    for (int i = 0; i < 2; i++) begin
+      sense_mode[i] = SENSE_FULL;
+      set_ctrl(i, 1, 0, 1, 0, 0);
+    end
+    run_frame();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
@@ -1466,6 +1574,7 @@ module vma_pair_tb;
     model[1].trace = model[0].trace;
     reset_min = 100.0;
     watchdog_ns = 1.0e6;
+    apb.set_clocks(core_period, apb_period);
     clocks_on = 1;
     $display("vma_pair_tb: test %s seed %0d core period %.3f ns APB offset %.2f ns", test, seed, core_period,
              apb_offset);
@@ -1498,13 +1607,14 @@ module vma_pair_tb;
     wait_init();
 
     case (test)
-      "apb":      test_apb();
-      "frames":   test_frames();
-      "forward":  test_forward();
-      "sweeps":   test_sweeps();
-      "workload": test_workload();
-      "resets":   test_resets();
-      default:    model[0].fail($sformatf("unknown test %s", test));
+      "apb":          test_apb();
+      "frames":       test_frames();
+      "forward":      test_forward();
+      "sweeps":       test_sweeps();
+      "workload":     test_workload();
+      "resets":       test_resets();
+      "reset_access": test_reset_access();
+      default:        model[0].fail($sformatf("unknown test %s", test));
     endcase
 
     wait_quiet(200000);
@@ -1518,6 +1628,8 @@ module vma_pair_tb;
       if (model[id].updates_seen == 0)
         model[id].fail("no DAC update was seen in the run");
     errors = model[0].errors + model[1].errors + apb_errors;
+    $display("FIGURE apb_access_min_cycles %0d", apb.shortest_access);
+    $display("FIGURE apb_access_max_cycles %0d", apb.longest_access);
     $display("vma_pair_tb: %0d and %0d DAC updates, %0d and %0d beats, %0d and %0d binning frames",
              model[0].updates_seen, model[1].updates_seen, model[0].beats, model[1].beats, model[0].binned_frames,
              model[1].binned_frames);

@@ -481,6 +481,12 @@ module vma_tb;
       reset_kind = model.reset_class(setup_ns, done_ns, core_rst_n);
       model.access_end(int'(server_address[9:0]), server_write, server_wdata, server_strb, rdata, err, setup_cycle,
                        done_cycle, refused, reset_kind, waits, setup_ns);
+      begin
+        string length_message;
+        length_message = apb.length_error(waits, fresh, reset_kind);
+        if (length_message != "")
+          apb_fail(length_message);
+      end
       // the first access after an APB reset waits for the core state, by
       // one or two wait states more than usual
       if (reset_kind == 0 && fresh && waits > normal_waits + 2)
@@ -1226,6 +1232,7 @@ module vma_tb;
     bit [31:0] data;
     bit [31:0] rdata;
     bit err;
+    int settings[$];
     int unmapped[] = '{'h01C, 'h02C, 'h058, 'h05C, 'h080, 'h09C, 'h0FC, 'h200, 'h2A4, 'h3FC};
     int mapped[] = '{REG_CTRL, REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP,
                      REG_Y_COUNT, REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES, REG_STATIC, REG_STATIC + 20,
@@ -1253,6 +1260,23 @@ module vma_tb;
     write_strb(REG_CTRL, 32'h0, 4'hE);
     check_read(REG_CTRL);
     write(REG_CTRL, 32'h0);
+
+    // Each byte lane of every register is written alone, with the other
+    // lane's data the complement of what that lane holds.
+    settings = '{REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP, REG_Y_COUNT,
+                 REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES};
+    for (int i = 0; i < 6; i++)
+      settings.push_back(REG_STATIC + 4 * i);
+    for (int i = 0; i < 8; i++)
+      settings.push_back(REG_OFFSET + 4 * i);
+    for (int i = 0; i < 64; i++)
+      settings.push_back(REG_MATRIX + 4 * i);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (settings[i])
+        write_strb(settings[i], ~model.reg_value(settings[i]), 4'(1 << lane));
+      foreach (settings[i])
+        check_read(settings[i]);
+    end
 
     // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
@@ -1590,6 +1614,88 @@ module vma_tb;
     wait_init();
   endtask
 
+  // ------------------------------------------------------------ reset_access
+  // A core reset that starts while an owned access is in flight ends it with
+  // pslverr 1 and read data 0. Within the last four apb_pclk cycles before
+  // the edge that samples pready, the access may instead end as if no reset
+  // had come. The reset falls every 4 ns from the setup phase to past the
+  // response, on a read of INFO and on a MATRIX write that ENABLE refuses.
+  task automatic test_reset_access();
+    bit [31:0] info;
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    bit write_access;
+    longint setup_cycle;
+    longint done_cycle;
+    realtime setup_ns;
+    realtime done_ns;
+    realtime reset_ns;
+    realtime sample_ns;
+    bit error_end;
+    bit normal_end;
+    int waits;
+    string what;
+    string message;
+    watchdog_ns = 1.0e6;
+    ready_mode = READY_HIGH;
+    sense_mode = SENSE_OFF;
+    info = {20'h0, 4'(model.lanes), 6'h0, 2'(strap)};
+
+    for (int step = 0; step < 124; step++) begin
+      write_access = step[0];
+      if (write_access) begin
+        err = 1;
+        for (int tries = 0; tries < 6 && err; tries++)
+          access(own_address(REG_CTRL), 1, 32'h1, 4'hF, rdata, err);
+      end
+
+      fork
+        apb.access(write_access ? own_address(REG_MATRIX + 4 * (step % 64)) : own_address(REG_INFO), write_access,
+                   32'h1234, 4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
+        begin
+          @(posedge w_apb_psel);
+          #(4.0 * (step / 2));
+          core_rst_n = 0;
+          reset_ns = $realtime;
+          #(reset_min);
+          core_rst_n = 1;
+        end
+      join
+
+      // The master sees pready at the falling edge, half a cycle before the
+      // rising edge that samples it.
+      sample_ns = done_ns + apb_period / 2.0;
+      what = write_access ? "refused MATRIX write" : "read of INFO";
+      if (aborted)
+        apb_fail($sformatf("%s abandoned without an APB reset", what));
+      else if (reset_ns > sample_ns + 0.5) begin
+        if (err !== write_access || (!write_access && rdata !== info))
+          apb_fail($sformatf("%s before the core reset returned %h with pslverr %b", what, rdata, err));
+      end
+      else if (reset_ns < sample_ns - 0.5) begin
+        error_end = err === 1'b1 && (write_access || rdata === 32'h0);
+        normal_end = !write_access && err === 1'b0 && rdata === info;
+        if (normal_end && reset_ns < sample_ns - 4.0 * apb_period - 0.5)
+          apb_fail($sformatf("%s ended normally although the core reset started %0.1f ns before pready was sampled",
+                             what, sample_ns - reset_ns));
+        if (!error_end && !normal_end)
+          apb_fail($sformatf("%s met by the core reset %0.1f ns before pready was sampled returned %h with pslverr %b",
+                             what, sample_ns - reset_ns, rdata, err));
+      end
+      message = apb.length_error(waits, 0, 2);
+      if (message != "")
+        apb_fail(message);
+      cycles(40);
+    end
+
+    wait_init();
+    configure_after_core_reset();
+    sense_mode = SENSE_FULL;
+    set_ctrl(1, 0, 1, 0, 0);
+    run_frame(4000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
@@ -1620,6 +1726,7 @@ module vma_tb;
     model.trace = $test$plusargs("trace");
     reset_min = 100.0;
     watchdog_ns = 4.0e6;
+    apb.set_clocks(core_period, apb_period);
     clocks_on = 1;
     $display("vma_tb: test %s seed %0d core period %.3f ns APB period %.1f ns offset %.2f ns ID %0d", test, seed,
              core_period, apb_period, apb_offset, strap);
@@ -1653,17 +1760,18 @@ module vma_tb;
     wait_init();
 
     case (test)
-      "workload": test_workload();
-      "forward":  test_forward();
-      "frames":   test_frames();
-      "extremes": test_extremes();
-      "matrix":   test_matrix();
-      "sweeps":   test_sweeps();
-      "settle":   test_settle();
-      "resize":   test_resize();
-      "apb":      test_apb();
-      "resets":   test_resets();
-      default:    model.fail($sformatf("unknown test %s", test));
+      "workload":     test_workload();
+      "forward":      test_forward();
+      "frames":       test_frames();
+      "extremes":     test_extremes();
+      "matrix":       test_matrix();
+      "sweeps":       test_sweeps();
+      "settle":       test_settle();
+      "resize":       test_resize();
+      "apb":          test_apb();
+      "resets":       test_resets();
+      "reset_access": test_reset_access();
+      default:        model.fail($sformatf("unknown test %s", test));
     endcase
 
     wait_quiet(200000);
@@ -1676,6 +1784,8 @@ module vma_tb;
       model.fail("no DAC update was seen in the run");
     $display("vma_tb: %0d DAC updates, %0d beats, %0d binning and %0d DAC-only frames, largest latency %0d",
              model.updates_seen, model.beats, model.binned_frames, model.dac_frames, model.max_latency);
+    $display("FIGURE apb_access_min_cycles %0d", apb.shortest_access);
+    $display("FIGURE apb_access_max_cycles %0d", apb.longest_access);
     if (model.errors == 0 && apb_errors == 0)
       $display("BENCH PASS");
     else
