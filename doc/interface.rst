@@ -372,7 +372,9 @@ rising ``apb_pclk`` edge at which pready would be sampled high can therefore
 end the access either way: with pslverr 1 and read data 0, or normally, with
 the read data and pslverr of the access as if no reset had come. Which of the
 two happens depends on where the reset and the acknowledge fall in their
-synchronizers. No other outcome is allowed. A core reset that starts earlier in
+synchronizers. No other outcome is allowed. An access that meets the start
+or the end of a core reset takes no fewer cycles than one that starts in reset
+and no more than the longest access of section 3.2. A core reset that starts earlier in
 the access always ends it with pslverr 1, and a write that the core domain
 took before the reset is then cleared by the reset like every other register.
 
