@@ -19,6 +19,8 @@ run signoff run signoff/vma.toml -j 8 --out build/signoff/vma
 run make parasitics-vma
 
 # ---------------------------------------------------------------- vma_pair
+# A make of its own, because the pair takes the macro's routed views only if
+# they exist when make reads its makefiles.
 run make synth-pair pair-gds
 run signoff run signoff/vma_pair.toml -j 8 --out build/signoff/vma_pair
 run make parasitics-pair
