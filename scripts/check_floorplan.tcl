@@ -2,10 +2,13 @@
 # check_floorplan.tcl : floorplan, pin and scan targets of vma
 # -----------------------------------------------------------------------------
 
-set placed_db    [expr {[info exists ::env(VMA_CHECK_DB)] ? $::env(VMA_CHECK_DB) : "build/vma/5_place.odb"}]
-set floorplan_db [expr {[info exists ::env(VMA_CHECK_FLOORPLAN_DB)] ? $::env(VMA_CHECK_FLOORPLAN_DB) : "build/vma/2_floorplan.odb"}]
+source flow/vma/common.tcl
 
-set sram_name   RM_IHPSG13_2P_512x32_c2_bm_bist
+set placed_db    [expr {[info exists ::env(VMA_CHECK_DB)] ? $::env(VMA_CHECK_DB) : "build/vma/5_place.odb"}]
+set floorplan_db [expr {[info exists ::env(VMA_CHECK_FLOORPLAN_DB)] ? $::env(VMA_CHECK_FLOORPLAN_DB) : "[file dirname $placed_db]/2_floorplan.odb"}]
+
+set die_um      {2234.40 1508.22}
+set core_um     {20.16 22.68 2214.24 1485.54}
 set utilization {51.0 55.0}
 set aspect      {1.45 1.55}
 set channel     {60.0 80.0}
@@ -59,6 +62,7 @@ odb::dbDatabase_destroy $database
 # Outline and layers
 # =============================================================================
 
+read_libraries
 read_db $placed_db
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -69,6 +73,21 @@ set core  [$block getCoreArea]
 proc um {value} {
   global dbu
   return [expr {double($value) / $dbu}]
+}
+
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+                 [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set fixed   [concat 0 0 $die_um $core_um]
+set differs 0
+foreach value $outline wanted $fixed {
+  if {abs($value - $wanted) > 0.001} {
+    set differs 1
+  }
+}
+if {$differs} {
+  fail "die and core ($outline um) are not the fixed outline ($fixed um)"
+} else {
+  pass [format "fixed outline, die %.2f x %.2f um" {*}$die_um]
 }
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
@@ -90,7 +109,8 @@ if {$top_routing == 0} {
 }
 
 set topmetal2 [$tech findLayer TopMetal2]
-set shapes 0
+set decoder   [odb::dbWireDecoder]
+set shapes    0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -101,8 +121,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach box [$wire getShapes] {
-      if {[$box getTechLayer] eq $topmetal2} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[$decoder getLayer] eq $topmetal2} {
         incr shapes
       }
     }
@@ -345,6 +366,31 @@ if {$supply_pins == 0} {
 }
 if {$misplaced == 0} {
   pass "[llength [array names shape_of]] signal pins on their edges, $twins west/east twins matched, $supply_pins supply pin shapes on TopMetal1"
+}
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Every switching signal port reaches exactly one cell, antenna diodes aside:
+# a buffer within 15 um of the pin, counted from the core edge. Clock ports
+# count once the tree is built, which leaves each with a few loads.
+set ::clock_tree_built 0
+read_constraints
+set tree_built 1
+foreach name [clock_ports] {
+  if {[llength [[[$block findBTerm $name] getNet] getITerms]] > 8} {
+    set tree_built 0
+  }
+}
+set ::clock_tree_built $tree_built
+
+set faults [port_buffer_faults 15.0]
+foreach fault $faults {
+  fail "port [[lindex $fault 0] getName] [lindex $fault 2]"
+}
+if {[llength $faults] == 0} {
+  pass "[llength [switching_ports]] switching ports each reach one buffer within 15 um[expr {$tree_built ? "" : ", clock ports left until the tree is built"}]"
 }
 
 # =============================================================================

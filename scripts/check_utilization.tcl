@@ -45,10 +45,20 @@ check_line utilization_floorplan_pct [format %.1f $percent] $low-$high \
   [expr {$percent >= $low && $percent <= $high ? "PASS" : "FAIL"}]
 
 # =============================================================================
-# Latest stage, reported only
+# Later stages, reported only
 # =============================================================================
 
-set latest [latest_database utilization_final_pct {6_final 5_4_route 5_3_grt 5_2_cts 5_place}]
-puts [format "REPORT utilization_final_pct %.1f (%s)" [utilization $latest] [file tail $latest]]
+# The outline is fixed, so utilization grows with each stage's cells (port,
+# repair, tree, hold and antenna cells). A stage older than the one before it
+# is left from an earlier run and not reported.
+set previous [file mtime $floorplan]
+foreach stage {5_place 5_2_cts 5_3_grt 5_4_route 5_5_eco 6_final} {
+  set file $build_dir/$stage.odb
+  if {![file exists $file] || [file mtime $file] < $previous} {
+    continue
+  }
+  set previous [file mtime $file]
+  puts [format "REPORT utilization_%s_pct %.1f" $stage [utilization $file]]
+}
 
 check_exit

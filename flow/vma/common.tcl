@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# common.tcl : libraries, constraints and stage checks for vma
+# common.tcl : libraries, constraints, stage checks and port buffers for vma
 # -----------------------------------------------------------------------------
 
 set flow_root  [pwd]
@@ -249,4 +249,283 @@ proc apb_targets {action} {
       unset_path_exceptions -setup -from $from -to $to
     }
   }
+}
+
+# =============================================================================
+# Legalization and routing
+# =============================================================================
+
+# Legalizes the given cells with every other placed cell locked, so that
+# only they move
+proc legalize_only {insts} {
+  set moving [dict create]
+  foreach inst $insts {
+    dict set moving $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}
+
+# Each round of diodes costs another detailed routing pass, which reuses the
+# routes.
+proc route_with_antennas {route_args report_file} {
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $report_file
+}
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# A tie cell has an output and no input.
+proc is_tie_cell {master} {
+  if {[$master isBlock]} {
+    return 0
+  }
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+    incr outputs
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc is_buffer_cell {master} {
+  set cells [get_lib_cells -quiet */[$master getName]]
+  return [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+}
+
+proc is_antenna_cell {master} {
+  return [expr {[$master getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc clock_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
+
+# Signal ports that switch: an input with a load, an output with a driver
+# other than a tie cell. Clock ports count once the tree is built, since
+# before that they drive every sink directly.
+proc switching_ports {} {
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set clocks     [clock_ports]
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {!$tree_built && [$bterm getName] in $clocks} {
+      continue
+    }
+    set connections [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$connections == 0} {
+      continue
+    }
+    set constant 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_tie_cell [[$iterm getInst] getMaster]]} {
+        set constant 1
+      }
+    }
+    if {!$constant} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Core row site next to a pin, for a cell of the given master
+proc pin_site {bterm master} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set site   [[lindex [$block getRows] 0] getSite]
+  set row    [$site getHeight]
+  set column [$site getWidth]
+  set width  [$master getWidth]
+  set box    [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row)}]
+  set x [expr {[$core xMin] + $column * (($x - [$core xMin]) / $column)}]
+  set y [expr {[$core yMin] + $row * (($y - [$core yMin]) / $row)}]
+  return [list $x $y]
+}
+
+# Distance from a pin, taken at the core edge, to the nearest point of a cell
+proc pin_distance {bterm inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin  [$bterm getBBox]
+  set cell [$inst getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set dx [expr {max(0, [$cell xMin] - $x, $x - [$cell xMax])}]
+  set dy [expr {max(0, [$cell yMin] - $y, $y - [$cell yMax])}]
+  return [expr {$dx + $dy}]
+}
+
+# The one buffer that a port reaches, or the reason why there is none.
+# Antenna diodes on the port net are left out.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {[llength [$net getBTerms]] > 1} {
+    return [list "" "shares its net with another port"]
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![is_antenna_cell [[$iterm getInst] getMaster]]} {
+      lappend cells $iterm
+    }
+  }
+  if {[llength $cells] != 1} {
+    return [list "" "connects to [llength $cells] cells"]
+  }
+  set iterm  [lindex $cells 0]
+  set inst   [$iterm getInst]
+  set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+  if {![is_buffer_cell [$inst getMaster]] || !$facing} {
+    return [list "" "connects to [$inst getName] ([[$inst getMaster] getName]), not a buffer"]
+  }
+  return [list $inst ""]
+}
+
+# Ports that break the rule, each with its buffer (if any) and the reason
+proc port_buffer_faults {reach} {
+  set faults {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach bterm [switching_ports] {
+    lassign [port_buffer $bterm] inst reason
+    if {$inst ne "" && ![$inst isPlaced]} {
+      set reason "has its buffer [$inst getName] unplaced"
+    } elseif {$inst ne "" && [pin_distance $bterm $inst] > $reach * $dbu} {
+      set reason [format "has its buffer [$inst getName] %.1f um away" \
+        [expr {double([pin_distance $bterm $inst]) / $dbu}]]
+    }
+    if {$reason ne ""} {
+      lappend faults [list $bterm $inst $reason]
+    }
+  }
+  return $faults
+}
+
+proc new_name {kind base} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block find$kind ${base}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${base}_$index
+}
+
+# A new buffer at the pin takes the port's place on its net. An input port
+# keeps the buffer and its antenna diodes, and the buffer drives the rest. An
+# output port keeps the buffer's output and its diodes.
+proc insert_port_buffer {bterm master} {
+  set block  [ord::get_db_block]
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master [new_name Inst port_buffer]]
+  set inside [odb::dbNet_create $block [new_name Net port_buffer_net]]
+  foreach iterm [$net getITerms] {
+    if {![is_antenna_cell [[$iterm getInst] getMaster]]} {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+  }
+  foreach other [$net getBTerms] {
+    if {$other ne $bterm} {
+      $other disconnect
+      $other connect $inside
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $net
+  }
+  $buffer setLocation {*}[pin_site $bterm $master]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Call after every repair and legalization, at any stage: every switching
+# port keeps exactly one buffer within 15 um of its pin. A buffer up to 60 um
+# away goes back to the pin, and a port whose buffer was removed gets a new
+# one. Clock ports are only checked, since their first buffer belongs to the
+# tree. Before the first legalization, pass 0 to leave the cells unlegalized.
+proc hold_port_buffers {{legalize 1}} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  15.0
+  set nudged 60.0
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set clocks [clock_ports]
+  set moved  {}
+  set added  {}
+  foreach fault [port_buffer_faults $reach] {
+    set bterm [lindex $fault 0]
+    if {[$bterm getName] in $clocks} {
+      continue
+    }
+    # An earlier port of the loop may have changed this one's net.
+    set inst [lindex [port_buffer $bterm] 0]
+    if {$inst ne "" && (![$inst isPlaced] || [pin_distance $bterm $inst] <= $nudged * $dbu)} {
+      $inst setLocation {*}[pin_site $bterm [$inst getMaster]]
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+    } else {
+      lappend added [insert_port_buffer $bterm $master]
+    }
+  }
+  if {$legalize && [llength $moved] + [llength $added] > 0} {
+    legalize_only [concat $moved $added]
+  }
+
+  set faults [port_buffer_faults $reach]
+  foreach fault [lrange $faults 0 9] {
+    puts "port [[lindex $fault 0] getName] [lindex $fault 2]"
+  }
+  if {[llength $faults] > 0} {
+    utl::error FLW 60 "[llength $faults] ports have no buffer of their own within $reach um of the pin"
+  }
+
+  set buffers  {}
+  set farthest 0
+  foreach bterm [switching_ports] {
+    set inst [lindex [port_buffer $bterm] 0]
+    lappend buffers $inst
+    set farthest [expr {max($farthest, [pin_distance $bterm $inst])}]
+  }
+  puts [format "port buffers: %d within %.1f um of their pins, %d put back, %d added" \
+    [llength $buffers] [expr {double($farthest) / $dbu}] [llength $moved] [llength $added]]
+  return $buffers
 }

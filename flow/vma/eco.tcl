@@ -46,23 +46,6 @@ proc extract_routed {tag} {
   est::set_parasitics_src placement
 }
 
-proc timing_summary {label} {
-  puts [format "%s: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow)" \
-    $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
-}
-
-# Pins over a Liberty slew or capacitance limit at any loaded corner
-proc electrical_violations {file} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set limits [utl::redirectStringEnd]
-  utl::redirectFileBegin $file
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  utl::redirectFileEnd
-  return [regexp -all {\(VIOLATED\)} $limits]
-}
-
 # Place and cell of every instance, so that new, moved and resized ones are
 # found
 proc snapshot {} {
@@ -83,6 +66,29 @@ proc changed_instances {before} {
     }
   }
   return $changed
+}
+
+# Extracted timing, the worst setup paths and the pins over a Liberty slew or
+# capacitance limit at any loaded corner
+proc report_extracted {tag label} {
+  global report_dir
+  extract_routed $tag
+  puts [format "%s: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow)" \
+    $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+
+  utl::redirectFileBegin $report_dir/5_5_eco_setup_$tag.rpt
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3
+  utl::redirectFileEnd
+
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set limits [utl::redirectStringEnd]
+  utl::redirectFileBegin $report_dir/5_5_eco_electrical_$tag.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::redirectFileEnd
+  puts "$label: [regexp -all {\(VIOLATED\)} $limits] electrical violations"
 }
 
 # Signal nets with two or more pins and no wire
@@ -106,20 +112,15 @@ proc unrouted_nets {} {
 # Extracted timing before the repair
 # =============================================================================
 
-extract_routed before
-timing_summary "routed, extracted"
-set violations [electrical_violations $report_dir/5_5_eco_electrical_before.rpt]
-puts "electrical violations before the repair: $violations"
-utl::redirectFileBegin $report_dir/5_5_eco_setup_before.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3
-utl::redirectFileEnd
+report_extracted before "before the repair"
 
 # =============================================================================
 # Repair
 # =============================================================================
 
-set before [snapshot]
+# The snapshot has a name of its own, since clock_power.tcl, which is sourced
+# here, sets a variable named before.
+set routed_cells [snapshot]
 global_route -start_incremental
 
 # Free-running clock tree sized for idle power
@@ -231,25 +232,15 @@ puts [format "clock balance: %d cells, sinks from %.3f to %.3f ns at the slow co
 
 apb_targets set
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning
-repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5 -skip_buffer_removal
 apb_targets reset
 
-# Only the new and resized cells move: the rest are locked while they are
-# legalized.
-set changed [changed_instances $before]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: [llength $changed] new or resized cells, [llength $locked] locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only the new and resized cells move.
+set changed [changed_instances $routed_cells]
+set locked  [legalize_only $changed]
+puts "ECO: [llength $changed] new or resized cells legalized, $locked locked"
+hold_port_buffers
 check_placement -verbose
 
 # Every signal net loses its detailed wires and keeps its global route. An
@@ -267,22 +258,14 @@ foreach net [[ord::get_db_block] getNets] {
     incr cleared
   }
 }
-puts "ECO: [llength [changed_instances $before]] cells changed, wires of $cleared nets cleared"
+puts "ECO: [llength [changed_instances $routed_cells]] cells changed, wires of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $report_dir/5_5_eco_congestion.rpt
 
 # Diodes go in on the global routes, before the detailed router's pass.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-detailed_route {*}$route_args
-
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $report_dir/5_5_eco_antennas.rpt
+route_with_antennas $route_args $report_dir/5_5_eco_antennas.rpt
 
 set open [unrouted_nets]
 if {[llength $open] > 0} {
@@ -294,14 +277,7 @@ if {[llength $open] > 0} {
 # Extracted timing after the repair
 # =============================================================================
 
-extract_routed after
-timing_summary "after the ECO, extracted"
-set violations [electrical_violations $report_dir/5_5_eco_electrical_after.rpt]
-puts "electrical violations after the repair: $violations"
-utl::redirectFileBegin $report_dir/5_5_eco_setup_after.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3
-utl::redirectFileEnd
+report_extracted after "after the repair"
 
 global_connect
 save_stage 5_5_eco

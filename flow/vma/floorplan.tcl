@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : vma outline, SRAM stacks, keep-outs and pins
+# floorplan.tcl : vma outline, tie cells, SRAM stacks, keep-outs and pins
 # -----------------------------------------------------------------------------
 
 source flow/vma/common.tcl
@@ -20,8 +20,85 @@ set dbu   [$block getDbUnitsPerMicron]
 # ABC's buffers are sized for a wire model that placement replaces.
 remove_buffers
 
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+# =============================================================================
+# Tie cells
+# =============================================================================
+
+# Synthesis drives every constant from one tie cell of each kind. Most
+# constant pins are SRAM inputs (bit masks, BIST inputs, the unused write side
+# of port A), which lie along the pin edge. One tie cell serves up to 8
+# neighbouring pins of one SRAM within 40 um, since the Liberty fanout limit of
+# 8 binds tie cells too. Any other constant load, such as a scan output before
+# stitching, keeps a tie cell of its own.
+set tie_fanout 8
+set tie_span   [expr {40 * $dbu}]
+
+set tie_loads [dict create]
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_tie_cell $master]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        set box [[$iterm getMTerm] getBBox]
+        dict lappend tie_loads [list $master [$output getMTerm] [$load getName]] \
+          [list [$box xMin] [$box yMin] $iterm]
+      } else {
+        dict lappend tie_loads [list $master [$output getMTerm] [$load getName]/[[$iterm getMTerm] getName]] \
+          [list 0 0 $iterm]
+      }
+    }
+    # A port is taken off the net first, since the net takes its ports along
+    # when it is destroyed.
+    foreach bterm [$net getBTerms] {
+      dict lappend tie_loads [list $master [$output getMTerm] [$bterm getName]] [list 0 0 $bterm]
+      $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr tie_cells
+}
+
+set tie_index 0
+set tie_pins  0
+dict for {key loads} $tie_loads {
+  lassign $key master output
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  set group {}
+  foreach load [concat $loads [list {}]] {
+    if {[llength $group] > 0 && ($load eq "" || [llength $group] == $tie_fanout
+        || [lindex $load 0] - [lindex $group 0 0] > $tie_span)} {
+      set tie [odb::dbInst_create $block $master tie_$tie_index]
+      set net [odb::dbNet_create $block tie_net_$tie_index]
+      [$tie getITerm $output] connect $net
+      foreach entry $group {
+        [lindex $entry 2] connect $net
+        incr tie_pins
+      }
+      incr tie_index
+      set group {}
+    }
+    if {$load ne ""} {
+      lappend group $load
+    }
+  }
+}
+puts [format "tie cells             %8d for %d constant pins, in place of %d" $tie_index $tie_pins $tie_cells]
 
 # =============================================================================
 # Outline
@@ -41,32 +118,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization counts standard cells and macros over the core. The core is
-# 3:2, its height a whole number of rows, its width a whole number of sites,
-# and the margins, which hold the power ring, keep the rows on the die's grid.
-set utilization 0.53
-set aspect      1.5
-set site_width  0.48
-set row_height  3.78
+# The outline is fixed since RTL freeze. It was derived from 53% utilization
+# (standard cells and macros over the core) at an aspect ratio of 3:2, with
+# the core a whole number of rows high and of sites wide. The margins hold
+# the power ring and keep the rows on the die's grid. The core that the same
+# derivation gives for the present netlist is printed beside it.
+set die_width   2234.40
+set die_height  1508.22
 set margin_x    20.16
 set margin_y    22.68
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set site_width  0.48
+set row_height  3.78
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site      CoreSite
 
+set derived_area   [expr {($cell_area + $macro_area) / 0.53}]
+set derived_height [expr {$row_height * round(sqrt($derived_area / 1.5) / $row_height)}]
+set derived_width  [expr {$site_width * round(1.5 * $derived_height / $site_width)}]
+
 puts [format "standard cells        %8d  %12.0f um2" $cell_count $cell_area]
 puts [format "macros                %8d  %12.0f um2" [llength [macro_instances]] $macro_area]
 puts [format "core                  %8.2f x %8.2f um  %12.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts [format "die                   %8.2f x %8.2f um" $die_width $die_height]
+puts [format "die                   %8.2f x %8.2f um  %12.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "utilization           %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core at 53%%           %8.2f x %8.2f um" $derived_width $derived_height]
 
 # Routing tracks on the cells' own grid; the platform's are offset from it.
 make_tracks Metal1    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42

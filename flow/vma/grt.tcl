@@ -49,13 +49,15 @@ apb_targets set
 global_route -start_incremental
 repair_design -slew_margin 35 -cap_margin 35
 detailed_placement
+hold_port_buffers
 global_route -end_incremental -congestion_report_file $report_dir/5_3_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold  -hold_margin  0.1 -max_buffer_percent 30
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold  -hold_margin  0.1 -max_buffer_percent 30 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
+hold_port_buffers
 global_route -end_incremental -congestion_report_file $report_dir/5_3_grt_congestion_timing.rpt
 apb_targets reset
 

@@ -13,48 +13,20 @@ apb_targets set
 # Global placement
 # =============================================================================
 
-buffer_ports
+# Every switching port gets a buffer at its pin, held there through global
+# placement. buffer_ports leaves out a port wired straight to another port
+# and an input under case analysis, and hold_port_buffers adds those. Left
+# free, a buffer on a pin-to-pin path settles halfway across the macro, and
+# the port itself drives a millimetre of wire.
+buffer_ports -buffer_cell sg13g2_buf_4
+set port_buffers [hold_port_buffers 0]
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
-# Port buffers are put at their pins and held there through global
-# placement. Left free, a buffer on a pin-to-pin path settles halfway across
-# the macro, and the port itself drives a millimetre of wire.
 set block      [ord::get_db_block]
 set core       [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    continue
-  }
-  set buffer [[lindex $iterms 0] getInst]
-  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set px  [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py  [expr {([$box yMin] + [$box yMax]) / 2}]
-  set width [[$buffer getMaster] getWidth]
-  set row_y [expr {[$core yMin] + $row_height * (($py - [$core yMin]) / $row_height)}]
-  if {$px <= [$core xMin]} {
-    set location [list [$core xMin] $row_y]
-  } elseif {$px >= [$core xMax]} {
-    set location [list [expr {[$core xMax] - $width}] $row_y]
-  } elseif {$py <= [$core yMin]} {
-    set location [list [expr {$px - $width / 2}] [$core yMin]]
-  } else {
-    set location [list [expr {$px - $width / 2}] [expr {[$core yMax] - $row_height}]]
-  }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus FIRM
-  lappend port_buffers $buffer
-}
-puts "port buffers at their pins: [llength $port_buffers]"
 
 # =============================================================================
 # Read registers and APB corner
@@ -185,6 +157,10 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 
+# The placer's own buffering rebuilds the nets between two ports and takes
+# their port buffers off. They are put back before the repair.
+hold_port_buffers 0
+
 # The detailed placer takes a partial blockage for a full one and cannot
 # legalize the SRAM tie cells in the pin channels. The channel density
 # limits have served global placement and are removed here.
@@ -208,12 +184,13 @@ detailed_placement
 # =============================================================================
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 
 # Timing repair can leave a few slews just over the limit at SRAM inputs.
 repair_design
 
 detailed_placement
+hold_port_buffers
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -27,18 +27,8 @@ set route_args [list \
   -drc_report_iter_step 10 \
   -verbose              1]
 
-detailed_route {*}$route_args
-
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# A diode added now costs another routing pass, which reuses the routes.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $report_dir/5_4_route_antennas.rpt
+route_with_antennas $route_args $report_dir/5_4_route_antennas.rpt
 
 if {![design_is_routed]} {
   utl::error FLW 41 "the design has unrouted nets"
