@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_corner.tcl : clock insertion and skew of a stage at one corner
+# clock_corner.tcl : clock insertion, skew and slew of a stage at one corner
 # -----------------------------------------------------------------------------
 
 source flow/vma/common.tcl
@@ -9,17 +9,20 @@ set stage  $::env(VMA_STAGE)
 set corner $::env(VMA_CORNER)
 
 set ::clock_tree_built 1
-load_stage $stage [list $corner]
 
-# Routed stages are extracted, globally routed ones estimated from their
-# routes, earlier ones from placement
-if {[string match 5_4_* $stage] || [string match 6_* $stage]} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Routed stages are extracted and read back as the own checks read them,
+# since the timer sees no wires until the parasitics come back from a SPEF.
+# Globally routed stages are estimated from their routes, earlier ones from
+# placement.
+if {[string match 5_4_* $stage] || [string match 5_5_* $stage] || [string match 6_* $stage]} {
+  source scripts/check_common.tcl
+  load_database $build_dir/$stage.odb [list $corner]
 } elseif {[string match 5_3_* $stage]} {
+  load_stage $stage [list $corner]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   estimate_parasitics -global_routing
 } else {
+  load_stage $stage [list $corner]
   estimate_parasitics -placement
 }
 

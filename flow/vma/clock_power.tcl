@@ -11,16 +11,20 @@
 # Targets
 # =============================================================================
 
-# The specification allows 2.7 ns of insertion and 0.6 ns of skew. The margins
-# are left for the legalization and routing of the resized cells.
+# The specification allows 2.7 ns of insertion and 0.6 ns of skew. Smaller
+# buffers may bring the latest sink up to 2.40 ns at the slow corner, and the
+# rest is margin for the legalization and routing of the resized cells and
+# for the clock balance that follows.
 set clock_power_clock     core_clk
-set clock_power_insertion 2.60
+set clock_power_insertion 2.40
 set clock_power_skew      0.55
 
-# Clock slew is held to 0.25 ns, a little above what the core_clk port itself
-# gives at the slow corner, so that the gates' latches see the edges that
-# they were timed with.
-set clock_power_slew      0.25
+# Sign-off holds the clock pins to 150 ps at the typical corner. A short
+# net's slew follows its driver and reads 1.6 times higher at the slow
+# corner. A long net's slew follows the wire and reads about the same at
+# every corner. A smaller buffer may therefore take a net of the tree up to
+# 0.15 ns at the slow and fast corners, and no further.
+set clock_power_slew      0.15
 
 # A delay stage is taken out of its chain only where both of its nets are
 # shorter than 30 um. The timer drops the routed parasitics of a net whose

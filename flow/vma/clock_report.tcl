@@ -22,14 +22,54 @@ proc clock_tree_figures {clock} {
     [expr {[lindex $last 0] - [lindex $first 0]}] [lindex $first 1] [lindex $last 1]]
 }
 
+# Worst slew, rising or falling, over the pins of a clock's tree: the port's
+# loads and every pin on the nets of its buffers and clock gates
+proc clock_tree_slew {clock} {
+  set block [ord::get_db_block]
+  set worst 0.0
+  set worst_pin ""
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew > $worst} {
+          set worst     $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
 proc report_clock_trees {corner file} {
   set lines {}
   foreach clock {core_clk apb_pclk} {
     lassign [clock_tree_figures $clock] sinks earliest mean latest skew early_pin late_pin
+    lassign [clock_tree_slew $clock] slew slew_pin
     lappend lines [format "%-8s %-5s sinks %5d  earliest %6.3f  mean %6.3f  insertion %6.3f  skew %6.3f ns" \
       $clock $corner $sinks $earliest $mean $latest $skew]
     lappend lines [format "         earliest %s" $early_pin]
     lappend lines [format "         latest   %s" $late_pin]
+    lappend lines [format "         slew     %.3f ns at %s" $slew $slew_pin]
   }
   set handle [open $file w]
   puts $handle [join $lines "\n"]
@@ -94,4 +134,38 @@ proc report_clock_buffers {file} {
   puts $handle [join $lines "\n"]
   close $handle
   puts [join $lines "\n"]
+}
+
+# Free-running part of a clock's tree: buffers, the clock gates whose latches
+# it clocks, and the capacitance that it switches (port net included)
+proc clock_free_load {clock} {
+  set block [ord::get_db_block]
+  set nets  [list [[$block findBTerm $clock] getNet]]
+  set count 0
+  foreach entry [clock_buffers $clock] {
+    lassign $entry inst part
+    if {$part eq "free"} {
+      incr count
+      if {[set output [[$inst findITerm X] getNet]] ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  set latches 0
+  set load    0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        incr latches
+      }
+    }
+    utl::redirectStringBegin
+    report_net -digits 4 [$net getName]
+    set report [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: (?:\S+-)?(\S+)} $report -> capacitance]} {
+      utl::error FLW 55 "no capacitance in the report of clock net [$net getName]"
+    }
+    set load [expr {$load + $capacitance}]
+  }
+  return [list $count $latches [expr {$load / 1000.0}]]
 }

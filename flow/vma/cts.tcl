@@ -9,6 +9,130 @@ load_stage 5_1_scan_chains
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+set block        [ord::get_db_block]
+set dbu_per_um   [$block getDbUnitsPerMicron]
+set clock_fanout 8
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$block findBTerm [get_full_name $source]] ne "NULL"} {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
+
+proc is_clock_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock gates that a net reaches through buffers
+proc gates_reached {net} {
+  set gates {}
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    } elseif {[is_buffer $inst] && [set output [output_net $inst]] ne "NULL"} {
+      lappend gates {*}[gates_reached $output]
+    }
+  }
+  return $gates
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A new buffer on a clock net, at (x, y), drives the given loads
+proc add_clock_buffer {net loads master name output_name x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# =============================================================================
+# Branch clock gates
+# =============================================================================
+
+# A gate whose gated clock reaches other gates heads a branch. Built with the
+# branch gates in place, the tree builder balanced every other sink to the
+# deepest branch with delay chains of up to 17 buffers (3.2 ns insertion at
+# the slow corner). Each branch gate is therefore taken off the clock before
+# the tree is built, and its loads hang on its input clock net. The gate
+# returns below, at the top of every subtree of the built tree that feeds
+# that branch alone.
+set branch_gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [output_net $inst] ne "NULL" && [llength [gates_reached [output_net $inst]]] > 0} {
+    lappend branch_gates $inst
+  }
+}
+
+set branch_of  [dict create]
+set branch_net [dict create]
+foreach gate $branch_gates {
+  set clock_net [[$gate findITerm CLK] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads     [load_iterms $gated_net]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      utl::error FLW 53 "branch clock [$gated_net getName] is buffered ([$inst getName]) before the tree is built"
+    }
+    dict set branch_of [$inst getName] [$gate getName]
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm GCLK] disconnect
+  dict set branch_net [$gate getName] $gated_net
+  puts [format "branch gate %s: %d loads moved onto %s" [$gate getName] [llength $loads] [$clock_net getName]]
+}
+
 # =============================================================================
 # Clock trees
 # =============================================================================
@@ -43,8 +167,6 @@ clock_tree_synthesis \
 # its cluster buffers (up to 32), over the fanout limit of 8, and a leaf of the
 # sparse ungated tree can sit 800 um from its flops. Such loads are split by
 # bisection and driven by new buffers beside them.
-set dbu_per_um     [[ord::get_db_block] getDbUnitsPerMicron]
-set clock_fanout   8
 set far_load       [expr {250 * $dbu_per_um}]
 set group_diameter [expr {100 * $dbu_per_um}]
 set split_buffer   [[ord::get_db] findMaster sg13g2_buf_4]
@@ -82,21 +204,9 @@ proc centroid {points} {
 
 proc drive_group {net points index} {
   global split_buffer
-  set block  [ord::get_db_block]
-  set name   "[$net getName]_split_$index"
-  set buffer [odb::dbInst_create $block $split_buffer "clkbuf_split_[incr ::split_buffers]"]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach point $points {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
   lassign [centroid $points] x y
-  $buffer setLocation [expr {$x - [$split_buffer getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
+  add_clock_buffer $net [lmap point $points {lindex $point 2}] $split_buffer \
+    "clkbuf_split_[incr ::split_buffers]" "[$net getName]_split_$index" $x $y
 }
 
 set ::split_buffers 0
@@ -159,6 +269,127 @@ foreach net [lsort -unique $clock_nets] {
 puts "clock nets split for fanout or far sinks: $split_nets, $::split_buffers buffers"
 
 # =============================================================================
+# Branch gates on the built tree
+# =============================================================================
+
+# Every buffer of the core_clk tree is labelled with the branches of the
+# sinks below it, or "trunk" for a sink outside the branches. Dummy loads
+# count for nothing. Walking from the root, the loads of a net that feed one
+# branch alone get one gate of that branch, beside them: the original gate
+# first, then copies with the same enable and scan enable. A single sink pin
+# keeps no gate, since a copy's latch would draw what the gated pin saves.
+proc is_open_load {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc load_branches {iterm} {
+  global branch_of branch_labels
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $branch_labels $name]} {
+    return [dict get $branch_labels $name]
+  }
+  if {[is_buffer $inst]} {
+    set labels {}
+    set output [output_net $inst]
+    if {$output ne "NULL"} {
+      foreach load [load_iterms $output] {
+        lappend labels {*}[load_branches $load]
+      }
+    }
+    set labels [lsort -unique $labels]
+  } elseif {[is_open_load $inst]} {
+    set labels {}
+  } elseif {[dict exists $branch_of $name]} {
+    set labels [list [dict get $branch_of $name]]
+  } else {
+    set labels trunk
+  }
+  dict set branch_labels $name $labels
+  return $labels
+}
+
+proc gate_branch {net gate_name loads} {
+  global block branch_net branch_points
+  set gate [$block findInst $gate_name]
+  set count [dict incr branch_points $gate_name]
+  if {$count == 1} {
+    set inst   $gate
+    set output [dict get $branch_net $gate_name]
+  } else {
+    set inst [odb::dbInst_create $block [$gate getMaster] "${gate_name}_$count"]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+        [$inst findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    set output [odb::dbNet_create $block "[[dict get $branch_net $gate_name] getName]_$count"]
+  }
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm CLK] connect $net
+  [$inst findITerm GCLK] connect $output
+  lassign [centroid [lmap iterm $loads {pin_point $iterm}]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+proc place_branch_gates {net} {
+  global ungated_pins
+  set groups [dict create]
+  foreach iterm [load_iterms $net] {
+    set inst   [$iterm getInst]
+    set labels [load_branches $iterm]
+    if {[llength $labels] == 1 && $labels ne "trunk"} {
+      dict lappend groups $labels $iterm
+    } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+      place_branch_gates [output_net $inst]
+    }
+  }
+  dict for {gate_name loads} $groups {
+    if {[llength $loads] == 1 && ![is_buffer [[lindex $loads 0] getInst]]} {
+      dict incr ungated_pins $gate_name
+    } else {
+      gate_branch $net $gate_name $loads
+    }
+  }
+}
+
+estimate_parasitics -placement
+set free_before [clock_free_load core_clk]
+
+set branch_labels [dict create]
+set branch_points [dict create]
+set ungated_pins  [dict create]
+place_branch_gates [[$block findBTerm core_clk] getNet]
+foreach gate $branch_gates {
+  set name [$gate getName]
+  if {![dict exists $branch_points $name]} {
+    utl::error FLW 54 "no subtree of the core_clk tree feeds branch $name alone"
+  }
+  puts [format "branch gate %s: %d gates on the tree, %d sink pins left ungated" $name \
+    [dict get $branch_points $name] [expr {[dict exists $ungated_pins $name] ? [dict get $ungated_pins $name] : 0}]]
+}
+
+estimate_parasitics -placement
+set free_after [clock_free_load core_clk]
+puts [format "free-running core_clk tree: %d buffers and %d gate latches on %.1f pF before the branch gates, %d and %d on %.1f pF after" \
+  {*}$free_before {*}$free_after]
+
+# =============================================================================
 # Propagated clocks
 # =============================================================================
 
@@ -193,13 +424,7 @@ proc chain_driver {net} {
 }
 
 proc chain_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
+  return [llength [load_iterms $net]]
 }
 
 set moved_pins 0
@@ -274,7 +499,6 @@ foreach entry [clock_buffers core_clk] {
 }
 
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
-set block        [ord::get_db_block]
 set chains       0
 set chain_cells  0
 foreach group [bisect $ungated $clock_fanout $group_diameter] {
@@ -334,50 +558,514 @@ foreach group [bisect $ungated $clock_fanout $group_diameter] {
 puts [format "ungated registers: %d in %d groups, %d delay buffers, mean sink arrival %.3f ns" \
   [llength $ungated] $chains $chain_cells $mean_arrival]
 
-# Buffers left without a load, on the tree or on its long wires, are removed
+# =============================================================================
+# Branches without sinks
+# =============================================================================
+
+# A cell whose outputs are all open is a dummy load that the tree builder put
+# on a net to slow it down.
+proc is_dummy_load {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Buffers whose loads are gone, or are dummy loads alone, are removed with
+# those loads, from the leaves up. This takes out the old ungated tree and
+# the long wires of the split nets.
+set removed_cells 0
 set removed 1
 while {$removed} {
   set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  set doomed {}
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} {
       continue
     }
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || ([chain_loads $output] == 0 && [llength [$output getBTerms]] == 0)} {
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
+    set output [output_net $inst]
+    if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set live  0
+    if {$output ne "NULL"} {
+      foreach iterm [load_iterms $output] {
+        lappend loads [$iterm getInst]
+        if {![is_dummy_load [$iterm getInst]] || [[$iterm getInst] isDoNotTouch]} {
+          incr live
+        }
       }
-      odb::dbInst_destroy $inst
-      set removed 1
+    }
+    if {$live == 0} {
+      lappend doomed [list $inst $output $loads]
     }
   }
+  foreach entry $doomed {
+    lassign $entry inst output loads
+    foreach load $loads {
+      odb::dbInst_destroy $load
+      incr removed_cells
+    }
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+    set removed 1
+  }
 }
+puts "cells removed from branches without sinks: $removed_cells"
 
 # Inside a chain of delay buffers each drives only the next one, which
 # sg13g2_buf_2 does at about the same delay and a fifth of the power.
 set downsized 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
     continue
   }
-  set output [[$inst findITerm X] getNet]
-  set loads  {}
-  foreach iterm [$output getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
+  set loads [lmap iterm [load_iterms [output_net $inst]] {$iterm getInst}]
   if {[llength $loads] == 1 && [string match delaybuf_* [[lindex $loads 0] getName]]} {
     $inst swapMaster $delay_master
     incr downsized
   }
 }
 puts "delay buffers inside chains set to [$delay_master getName]: $downsized"
+
+# =============================================================================
+# Clock port buffers
+# =============================================================================
+
+# Each clock port drives one buffer at its pin, which drives the wire to the
+# tree's root. A macro clock pin of the row then sees one cell input, and the
+# core_clk root no longer hangs on 0.8 mm of wire from the port's driver.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set port_reach         [expr {15 * $dbu_per_um}]
+set core               [$block getCoreArea]
+set row_height         [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width         [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Pin centre, taken onto the core's edge
+proc port_point {bterm} {
+  global core
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
+proc port_distance {bterm inst} {
+  lassign [port_point $bterm] x y
+  set box [$inst getBBox]
+  return [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+}
+
+set port_buffers {}
+foreach name $clock_ports {
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  lassign [port_point $bterm] x y
+  set x [expr {min(max($x, [$core xMin] + [$port_buffer_master getWidth]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {[$core yMin] + $row_height * ((min($y, [$core yMax] - $row_height) - [$core yMin]) / $row_height)}]
+  set x [expr {[$core xMin] + $site_width * (($x - [$core xMin]) / $site_width)}]
+  lappend port_buffers [add_clock_buffer $net [load_iterms $net] $port_buffer_master \
+    clkbuf_port_$name clknet_port_$name $x $y]
+}
+puts "clock port buffers: [llength $port_buffers]"
 estimate_parasitics -placement
 
-report_clock_trees "slow+fast" $build_dir/reports/5_2_cts_clock_estimate.rpt
+# =============================================================================
+# Clock slew
+# =============================================================================
+
+# Sign-off holds the clock pins to 150 ps at the typical corner. On a short
+# net the slew follows the driver, and the slow corner reads 1.6 times the
+# typical figure. On a long net it follows the wire, and all three corners
+# read about the same. Every net of the trees is therefore held to 0.13 ns
+# at both loaded corners, on placement estimates.
+# A buffer over the target takes the next size up, up to sg13g2_buf_8 on a
+# net that reaches farther than 300 um and sg13g2_buf_16 on a shorter one.
+# Past that, the loads within 100 um of the farthest one get a repeater
+# halfway to them. A clock gate has one size only, so a gate over the target
+# gets a buffer beside it.
+set clock_slew_target 0.13
+set clock_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set long_net_size     [lsearch -exact $clock_sizes sg13g2_buf_8]
+set long_net          [expr {300 * $dbu_per_um}]
+set gate_driver       [[ord::get_db] findMaster sg13g2_buf_8]
+set repeater          [[ord::get_db] findMaster sg13g2_buf_8]
+set repeater_group    [expr {100 * $dbu_per_um}]
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [get_property $pin slew_max_$edge])}]
+    }
+  }
+  return $worst
+}
+
+# Buffers and gates of every clock tree, from the ports down
+proc tree_drivers {} {
+  global block clock_ports
+  set drivers {}
+  set nets [lmap name $clock_ports {[$block findBTerm $name] getNet}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [load_iterms $net] {
+      set inst [$iterm getInst]
+      if {([is_buffer $inst] || [is_clock_gate $inst]) && [set output [output_net $inst]] ne "NULL"} {
+        lappend drivers $inst
+        lappend nets $output
+      }
+    }
+  }
+  return $drivers
+}
+
+proc distance {point x y} {
+  return [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+}
+
+proc farthest_load {net} {
+  lassign [pin_point [driver_iterm $net]] driver_x driver_y
+  set points [lmap iterm [load_iterms $net] {pin_point $iterm}]
+  set far [lindex $points 0]
+  foreach point $points {
+    if {[distance $point $driver_x $driver_y] > [distance $far $driver_x $driver_y]} {
+      set far $point
+    }
+  }
+  return [list $far [distance $far $driver_x $driver_y]]
+}
+
+proc add_repeater {net} {
+  global repeater repeater_group
+  lassign [pin_point [driver_iterm $net]] driver_x driver_y
+  set points [lmap iterm [load_iterms $net] {pin_point $iterm}]
+  set far [lindex [farthest_load $net] 0]
+  set group {}
+  foreach point $points {
+    if {[distance $point {*}[lrange $far 0 1]] <= $repeater_group} {
+      lappend group $point
+    }
+  }
+  lassign [centroid $group] x y
+  set index [incr ::repeaters]
+  add_clock_buffer $net [lmap point $group {lindex $point 2}] $repeater "clkbuf_repeater_$index" \
+    "clknet_repeater_$index" [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+}
+
+proc repair_clock_slew {} {
+  global clock_slew_target clock_sizes gate_driver long_net_size long_net
+  set upsized 0
+  set gates   0
+  set added   0
+  estimate_parasitics -placement
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set changed 0
+    foreach inst [tree_drivers] {
+      set output [output_net $inst]
+      if {[llength [load_iterms $output]] == 0 || [net_slew $output] <= $clock_slew_target} {
+        continue
+      }
+      set size    [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+      set largest [expr {[lindex [farthest_load $output] 1] > $long_net ? $long_net_size : [llength $clock_sizes] - 1}]
+      if {[is_clock_gate $inst]} {
+        lassign [inst_centre $inst] x y
+        set index [incr ::gate_drivers]
+        add_clock_buffer $output [load_iterms $output] $gate_driver "clkbuf_gate_$index" "clknet_gate_$index" $x $y
+        incr gates
+      } elseif {$size >= 0 && $size < $largest} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+        incr upsized
+      } else {
+        add_repeater $output
+        incr added
+      }
+      incr changed
+    }
+    estimate_parasitics -placement
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  set worst_net  ""
+  set worst_slew 0.0
+  foreach inst [tree_drivers] {
+    set slew [net_slew [output_net $inst]]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_net  [[output_net $inst] getName]
+    }
+  }
+  puts [format "clock slew: %d buffers upsized, %d gates buffered, %d repeaters, worst %.3f ns on %s" \
+    $upsized $gates $added $worst_slew $worst_net]
+}
+
+set ::repeaters    0
+set ::gate_drivers 0
+repair_clock_slew
+
+# =============================================================================
+# Insertion delay
+# =============================================================================
+
+# The tree builder pads shallow branches with chains of delay buffers to the
+# deepest one and overshoots on some: the register file bytes arrived 0.2 ns
+# after the MAC lanes at the slow corner, and behind nested clock gates the
+# chains grew to 15 buffers. In the core_clk tree, whose insertion the
+# specification bounds, a delay buffer goes when every sink behind it stays
+# within 0.40 ns of the latest sink without it. Each round takes out,
+# on every branch, the buffer nearest the root that may go, and is undone if
+# the latest sink ends later or the skew wider than the goal. The ECO stage
+# balances the early subtrees on the extracted layout. The nets that lost a
+# buffer are held to the slew target again.
+set trim_skew 0.40
+
+proc arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Delay buffers between a sink and its clock port, nearest the root first:
+# the tree builder's and those of the ungated registers' chains
+proc path_delay_buffers {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {[set driver [driver_iterm $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      if {[string match delaybuf_* [$inst getName]] || [string match clkbuf_ungated_* [$inst getName]]} {
+        set buffers [linsert $buffers 0 $inst]
+      }
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+proc bypass {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  set loads  [load_iterms $output]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$inst findITerm A] disconnect
+  return [list $inst $input $output $loads]
+}
+
+proc restore {entry} {
+  lassign $entry inst input output loads
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input
+}
+
+proc sink_times {sinks} {
+  set times [lmap iterm $sinks {arrival $iterm}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $times]
+}
+
+set sinks    [lmap pin [all_registers -clock core_clk -clock_pins -edge_triggered] {sta::sta_to_db_pin $pin}]
+set trimmed  0
+set rejected [dict create]
+estimate_parasitics -placement
+lassign [sink_times $sinks] earliest latest times
+set before $latest
+for {set round 0} {$round < 40} {incr round} {
+  # Earliest and latest sink behind each delay buffer
+  set floor  [expr {$latest - $trim_skew}]
+  set early  [dict create]
+  set late   [dict create]
+  set paths  {}
+  foreach iterm $sinks time $times {
+    set path [path_delay_buffers $iterm]
+    lappend paths $path
+    foreach inst $path {
+      if {![dict exists $early $inst] || $time < [dict get $early $inst]} {
+        dict set early $inst $time
+      }
+      if {![dict exists $late $inst] || $time > [dict get $late $inst]} {
+        dict set late $inst $time
+      }
+    }
+  }
+
+  set chosen {}
+  set taken  [dict create]
+  foreach path $paths {
+    foreach inst $path {
+      if {[dict exists $taken $inst]} {
+        break
+      }
+      if {[dict exists $rejected $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set delay [expr {[arrival [$inst findITerm X]] - [arrival [$inst findITerm A]]}]
+      set input [[$inst findITerm A] getNet]
+      if {[dict get $early $inst] - $delay >= $floor
+          && [chain_loads $input] - 1 + [chain_loads [output_net $inst]] <= $clock_fanout} {
+        dict set taken $inst 1
+        lappend chosen [list [dict get $late $inst] $inst]
+        break
+      }
+    }
+  }
+
+  # Buffers on one net are taken out one at a time, since each adds its
+  # loads to the fanout of that net. Those in front of the latest sinks go
+  # first. A batch that fails is halved, and a single buffer that fails is
+  # left in.
+  set batch {}
+  set nets  [dict create]
+  foreach entry [lsort -real -decreasing -index 0 $chosen] {
+    set inst  [lindex $entry 1]
+    set input [[$inst findITerm A] getNet]
+    if {![dict exists $nets $input]} {
+      dict set nets $input 1
+      lappend batch $inst
+    }
+  }
+  if {[llength $batch] == 0} {
+    break
+  }
+  while {[llength $batch] > 0} {
+    set entries [lmap inst $batch {bypass $inst}]
+    estimate_parasitics -placement
+    lassign [sink_times $sinks] new_earliest new_latest new_times
+    if {$new_latest <= $latest + 0.002
+        && $new_latest - $new_earliest <= max($trim_skew, $latest - $earliest) + 0.002} {
+      foreach entry $entries {
+        lassign $entry inst input output loads
+        odb::dbNet_destroy $output
+        odb::dbInst_destroy $inst
+        incr trimmed
+      }
+      lassign [list $new_earliest $new_latest $new_times] earliest latest times
+      puts [format "insertion: round %d, %d delay buffers out, sinks %.3f to %.3f ns" \
+        [expr {$round + 1}] [llength $entries] $earliest $latest]
+      break
+    }
+    foreach entry [lreverse $entries] {
+      restore $entry
+    }
+    if {[llength $batch] == 1} {
+      dict set rejected [lindex $batch 0] 1
+    }
+    set batch [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
+  }
+}
+estimate_parasitics -placement
+lassign [sink_times $sinks] earliest latest times
+puts [format "insertion: latest sink %.3f ns before and %.3f ns after, skew %.3f ns" \
+  $before $latest [expr {$latest - $earliest}]]
+puts "delay buffers taken out for insertion: $trimmed"
+repair_clock_slew
+
+# Clock arrival at the branch gates
+foreach gate $branch_gates {
+  set name     [$gate getName]
+  set arrivals {}
+  for {set index 1} {$index <= [dict get $branch_points $name]} {incr index} {
+    set copy [expr {$index == 1 ? $name : "${name}_$index"}]
+    if {[$block findInst $copy] ne "NULL"} {
+      lappend arrivals [get_property [get_pins $copy/CLK] arrival_max_rise]
+    }
+  }
+  puts [format "branch gate %s: %d gates, clock arrival %.3f to %.3f ns" $name [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 detailed_placement
+
+# Legalization moves a few new tree buffers off blockages, by up to 180 um.
+repair_clock_slew
+
+# =============================================================================
+# Late branches
+# =============================================================================
+
+# While the latest core_clk sink lies past 2.35 ns at the slow corner, the
+# buffer behind a clock gate on its path whose next size up gains the most
+# takes that size. Gated buffers stop with their gate in idle, so this costs
+# no idle power, and the ECO stage speeds up the free-running tree itself.
+set late_target 2.35
+
+# Buffers between a sink and the nearest clock gate above it, none if the
+# sink has no gate
+proc gated_buffers {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {[set driver [driver_iterm $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return $buffers
+    }
+    if {![is_buffer $inst]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set upsized_late 0
+for {set round 0} {$round < 15} {incr round} {
+  estimate_parasitics -placement
+  lassign [sink_times $sinks] earliest latest times
+  if {$latest <= $late_target} {
+    break
+  }
+  set late_sink [lindex $sinks [lsearch -exact -real $times $latest]]
+  set best ""
+  foreach inst [gated_buffers $late_sink] {
+    set master [$inst getMaster]
+    set size   [lsearch -exact $clock_sizes [$master getName]]
+    if {$size < 0 || $size >= [llength $clock_sizes] - 1} {
+      continue
+    }
+    set larger [lindex $clock_sizes [expr {$size + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    estimate_parasitics -placement
+    lassign [sink_times $sinks] new_earliest new_latest
+    $inst swapMaster $master
+    set gain [expr {$latest - $new_latest}]
+    if {$new_latest - $new_earliest <= max($trim_skew, $latest - $earliest) && ($best eq "" || $gain > [lindex $best 0])} {
+      set best [list $gain $inst $larger]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] < 0.005} {
+    break
+  }
+  [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+  incr upsized_late
+}
+estimate_parasitics -placement
+lassign [sink_times $sinks] earliest latest times
+puts [format "late branches: %d gated buffers upsized, sinks %.3f to %.3f ns" $upsized_late $earliest $latest]
+
+detailed_placement
+estimate_parasitics -placement
+
+file mkdir $build_dir/reports
+report_clock_trees "slow+fast" $build_dir/reports/5_2_cts_clock_estimate.rpt
 
 # =============================================================================
 # Timing repair
@@ -388,14 +1076,26 @@ detailed_placement
 apb_targets set
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
-repair_timing -hold  -hold_margin  0.1 -max_buffer_percent 30
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold  -hold_margin  0.1 -max_buffer_percent 30 -skip_buffer_removal
 
 detailed_placement
+if {[llength [info procs hold_port_buffers]]} {
+  hold_port_buffers
+}
 check_placement -verbose
 
 estimate_parasitics -placement
 apb_targets reset
+
+# Every clock port buffer must stay at its pin through legalization
+foreach buffer $port_buffers name $clock_ports {
+  set distance [port_distance [$block findBTerm $name] $buffer]
+  puts [format "clock port %s: buffer %s %.1f um from the pin" $name [$buffer getName] [expr {double($distance) / $dbu_per_um}]]
+  if {$distance > $port_reach} {
+    utl::error FLW 52 "the buffer of clock port $name is not within 15 um of its pin"
+  }
+}
 
 set report_stage 5_2_cts
 source flow/vma/place_reports.tcl
