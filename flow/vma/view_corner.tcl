@@ -4,10 +4,18 @@
 
 source flow/vma/common.tcl
 
-# One corner a session, so that the model holds only that corner's delays
+# One corner and one mode a session, so that the model holds only that
+# corner's delays and that mode's arcs
 set corner    $::env(VMA_CORNER)
+set mode      [expr {[info exists ::env(VMA_MODE)] ? $::env(VMA_MODE) : "func"}]
 set views_dir [expr {[info exists ::env(VMA_VIEWS_DIR)] ? [file normalize $::env(VMA_VIEWS_DIR)] : "$build_dir/views"}]
 file mkdir $views_dir
+
+array set mode_sdc [list func $sdc_func shift $flow_root/constraints/vma_shift.sdc]
+array set mode_tag {func "" shift _shift}
+if {![info exists mode_sdc($mode)]} {
+  utl::error FLW 71 "VMA_MODE must be func or shift, not $mode"
+}
 
 read_libraries [list $corner]
 read_db $build_dir/6_final.odb
@@ -26,31 +34,45 @@ array set cap_factor {
   fast 0.88
 }
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
-write_spef $views_dir/vma_$corner.spef
-read_spef $views_dir/vma_$corner.spef
+# The shift view reads the parasitics that the functional view of the same
+# corner wrote.
+set spef $views_dir/vma_$corner.spef
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
+  write_spef $spef
+} elseif {![file exists $spef]} {
+  utl::error FLW 72 "$spef is missing, the functional view of $corner comes first"
+}
+read_spef $spef
 
 # =============================================================================
-# Functional constraints without the input driver
+# Constraints of the mode without the input driver
 # =============================================================================
 
+# The shift constraints have no switch for the driver, so set_driving_cell
+# is ignored while either mode's constraints are read.
 set ::clock_tree_built      1
 set ::flow_scan_en_free     0
 set ::views_without_driver  1
-read_sdc $sdc_func
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $mode_sdc($mode)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 
-puts [format "%s: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+puts [format "%s %s: setup WNS %.3f ns, hold WNS %.3f ns" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # =============================================================================
-# On-chip variation in the check arcs
+# On-chip variation in the check and clock insertion arcs
 # =============================================================================
 
 # write_timing_model leaves the timing derates out. The top derates the
-# model's delay arcs itself but never its setup and hold arcs, so the derated
-# share of each check arc is measured here and added to the model.
+# model's delay arcs itself but never its setup and hold arcs, nor the
+# internal clock latency of its clock pins, so the derated share of each is
+# measured here and added to the model.
 
 # Largest setup or hold margin of every input, by capture clock, side and
 # data edge, as write_timing_model takes it: data delay from the port, plus
@@ -87,16 +109,38 @@ proc check_margins {} {
   return $margins
 }
 
+# Earliest and latest register clock arrival of each clock port, by edge
+proc clock_latencies {} {
+  set latencies {}
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 5
+    set report [sta::redirect_string_end]
+    foreach edge {rise fall} {
+      if {![regexp "$edge -> $edge\n.*?\n\\s*(\[-0-9.\]+)\\s+(\[-0-9.\]+) latency\n" $report -> earliest latest]} {
+        utl::error FLW 73 "no $edge latency of $port in report_clock_latency"
+      }
+      dict set latencies [list $port min_clock_tree_path $edge] $earliest
+      dict set latencies [list $port max_clock_tree_path $edge] $latest
+    }
+  }
+  return $latencies
+}
+
 set derated [check_margins]
+set derated_latencies [clock_latencies]
 unset_timing_derate
 set plain [check_margins]
+set plain_latencies [clock_latencies]
 
 # =============================================================================
 # Liberty model
 # =============================================================================
 
-set lib_file $views_dir/vma_$corner.lib
-write_timing_model -library_name vma_$corner -cell_name vma $lib_file
+set library vma$mode_tag($mode)_$corner
+set lib_file $views_dir/$library.lib
+write_timing_model -library_name $library -cell_name vma $lib_file
 
 # Paths under an exception (the id_strap bound) have no check path end, so
 # their arcs keep the value written.
@@ -108,17 +152,22 @@ set sides   {setup_rising max hold_rising min}
 set pin     ""
 set related ""
 set side    ""
+set tree    ""
 set edge    ""
 set patched 0
+set trees   0
 set result  {}
 foreach line $lines {
   if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
     set side ""
+    set tree ""
   } elseif {[regexp {related_pin : "(.+)";} $line -> related]} {
     set side ""
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     set side [expr {[dict exists $sides $type] ? [dict get $sides $type] : ""}]
-  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    set tree [expr {$type in {min_clock_tree_path max_clock_tree_path} ? $type : ""}]
+  } elseif {[regexp {(?:(rise|fall)_constraint|cell_(rise|fall))\(scalar\)} $line -> check_edge delay_edge]} {
+    set edge "$check_edge$delay_edge"
   } elseif {$side ne "" && [regexp {^(\s+values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
     set key [list $pin $related $side $edge]
     if {[dict exists $derated $key] && [dict exists $plain $key]} {
@@ -126,6 +175,14 @@ foreach line $lines {
       set line  [format "%s%.5f%s" $head $value $tail]
       incr patched
     }
+  } elseif {$tree ne "" && [regexp {^(\s+values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+    set key [list $pin $tree $edge]
+    if {![dict exists $derated_latencies $key]} {
+      utl::error FLW 74 "$mode $corner: no clock latency measured for $key"
+    }
+    set value [expr {$value + [dict get $derated_latencies $key] - [dict get $plain_latencies $key]}]
+    set line  [format "%s%.5f%s" $head $value $tail]
+    incr trees
   }
   lappend result $line
 }
@@ -137,10 +194,13 @@ dict for {key value} $derated {
   }
 }
 if {$patched != $measured} {
-  utl::error FLW 70 "$corner: $measured check margins measured, $patched found in $lib_file"
+  utl::error FLW 70 "$mode $corner: $measured check margins measured, $patched found in $lib_file"
+}
+if {$trees != [dict size $derated_latencies]} {
+  utl::error FLW 75 "$mode $corner: [dict size $derated_latencies] clock latencies measured, $trees found in $lib_file"
 }
 
 set handle [open $lib_file w]
 puts $handle [join $result "\n"]
 close $handle
-puts "$corner: on-chip variation added to $patched check arc values"
+puts "$mode $corner: on-chip variation added to $patched check arc values and $trees clock insertion values"

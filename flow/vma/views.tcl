@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.tcl : vma abstract, netlist, constraints and pin map
+# views.tcl : vma abstract, netlist and pin map
 # -----------------------------------------------------------------------------
 
 source flow/vma/common.tcl
@@ -7,23 +7,19 @@ source flow/vma/common.tcl
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-set ::clock_tree_built 1
 read_libraries
 read_db $build_dir/6_final.odb
-
-set ::flow_scan_en_free 0
-read_sdc $sdc_func
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
-# Abstract, netlist and constraints
+# Abstract and netlist
 # =============================================================================
 
+# The constraints of both modes are written by view_sdc.tcl.
 write_abstract_lef -bloat_occupied_layers $views_dir/vma.lef
 write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $views_dir/vma.v
-write_sdc -no_timestamp $views_dir/vma_func.sdc
 
 # =============================================================================
 # Pin map

@@ -3,9 +3,17 @@
 # -----------------------------------------------------------------------------
 
 set flow_root  [pwd]
+set sdc_func   $flow_root/constraints/vma_pair_func.sdc
+
+# A trial runs in folders of its own (PAIR_BUILD_DIR, PAIR_SCRATCH_DIR)
 set build_dir  $flow_root/build/vma_pair
 set scratch    $flow_root/build/flow_pair
-set sdc_func   $flow_root/constraints/vma_pair_func.sdc
+if {[info exists ::env(PAIR_BUILD_DIR)]} {
+  set build_dir [file normalize $::env(PAIR_BUILD_DIR)]
+}
+if {[info exists ::env(PAIR_SCRATCH_DIR)]} {
+  set scratch [file normalize $::env(PAIR_SCRATCH_DIR)]
+}
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

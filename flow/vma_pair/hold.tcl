@@ -26,6 +26,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # layout, with each corner's own parasitics, in a session that has held no
 # estimate.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+file mkdir $scratch
 write_spef $scratch/6_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $scratch/6_route.spef
@@ -81,6 +82,85 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "delay cells at macro inputs: $delay_cells"
+
+# =============================================================================
+# Hold chains at macro pins
+# =============================================================================
+
+# A delay cell has a slow output edge, and the macro's models are written
+# at an ideal input edge, so a hold chain that ends on a macro pin times
+# faster by model than flat. The model's pin capacitance can also be far
+# below the load that the flat netlist puts behind the pin. Every delay cell
+# that drives a macro pin therefore hands over to a buffer placed at the
+# pin, outside the macro edge that the pin lies on.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set end_master [[ord::get_db] findMaster sg13g2_buf_4]
+set dbu        [$block getDbUnitsPerMicron]
+set chain_ends 0
+set chain_tails {}
+foreach inst [macro_instances] {
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $chain_tails $driver] < 0} {
+      lappend chain_tails $driver
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] == [$macro_box xMin]} {
+      set x [expr {[$macro_box xMin] - [$end_master getWidth]}]
+    } elseif {[$pin xMax] == [$macro_box xMax]} {
+      set x [$macro_box xMax]
+    } elseif {[$pin yMin] == [$macro_box yMin]} {
+      set y [expr {[$macro_box yMin] - 2 * $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $row_height}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name hold_end_$chain_ends -net_name hold_end_$chain_ends \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr chain_ends
+  }
+}
+puts "buffers ending hold chains at macro pins: $chain_ends"
+
+# A delay cell whose loads lie more than 200 um away, such as the one that
+# feeds core_rst_n to both macros, gets a buffer beside it to drive the
+# wire. Left to drive 2 mm itself, it took 2.6 ns at the slow corner.
+set far_limit [expr {200 * $dbu}]
+set chain_drivers 0
+foreach tail $chain_tails {
+  lassign [$tail getLocation] tail_x tail_y
+  set net [[$tail findITerm X] getNet]
+  set farthest 0
+  foreach load [$net getITerms] {
+    lassign [[$load getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $tail_x) + abs($y - $tail_y))}]
+  }
+  if {$farthest <= $far_limit} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+    -buffer_name hold_drive_$chain_drivers -net_name hold_drive_$chain_drivers \
+    -location [list [expr {double($tail_x) / $dbu}] [expr {double($tail_y) / $dbu}]]
+  incr chain_drivers
+}
+puts "buffers driving long hold chain wires: $chain_drivers"
+
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min
