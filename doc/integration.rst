@@ -1,172 +1,522 @@
 .. ============================================================================
-.. integration.rst : notes for placing vma in the chip
+.. integration.rst : placing four vma macros in the chip
 .. ============================================================================
 
 ============================
 manila-vma integration notes
 ============================
 
-1. Row of instances
-===================
+1. Macro and row
+================
 
-The chip places four ``vma`` macros in one row, abutted from west to east.
-Every west pin has its east twin at the same height, layer and width, so the
-APB bus and the frame-start chain connect pin to pin by abutment, with no
-routing between the macros. The position of each macro in the row, counted
-from the west end, must equal its instance ID, which is tied on the
-``id_strap`` pins at the south edge.
+The chip places four ``vma`` macros in one row, abutted from west to east, all
+in orientation R0. Each macro steps eight gate DACs and bins one charge
+sensor. The APB bus and the frame-start strobe pass through every macro and
+connect from one macro to the next by abutment, with no routing between them.
+``vma_pair``, the two-instance test top, is built in the same way and proves
+the abutment, the chains and the timing models.
 
-Each instance answers the APB window selected by ``paddr[11:10]`` and is given
-a start delay of R - 1 - ID, where R is the number of instances in the row.
-The settings for a row of four are listed below.
+1.1 Outline and pins
+--------------------
 
-========  ========  ===========  ============================
-Position  id_strap  START_DELAY  APB window (byte addresses)
-========  ========  ===========  ============================
-west end  0         3            0x000 to 0x3FF
-second    1         2            0x400 to 0x7FF
-third     2         1            0x800 to 0xBFF
-east end  3         0            0xC00 to 0xFFF
-========  ========  ===========  ============================
+The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
+8,937.60 um x 1,508.22 um (LEF of run eco-clock-power). Every west pin has its
+east twin at the same height, layer and size. The signal pins are listed
+below by edge, with positions from the macro's lower-left corner.
 
-The frame-start strobe enters ``w_frame_start`` of the west-end instance. Each
-instance registers it once before passing it east, and the delays take out
-these hops, so every enabled instance steps its first pixel in the same cycle,
-R + 2 cycles after the strobe at the west end (interface specification,
-section 8). An instance with CTRL.ENABLE at 0 ignores the strobe.
+=====  =========  ====  ========================================================
+Edge   Layer      Pins  Signals
+=====  =========  ====  ========================================================
+west   Metal3     89    ``w_apb_`` (54 in, 34 out) and ``w_frame_start``, from
+                        y = 1,448.16 um (``w_apb_psel``) down to 1,226.40 um
+                        (``w_frame_start``) at a 2.52 um pitch
+east   Metal3     89    ``e_apb_`` and ``e_frame_start``, twins of the west pins
+north  Metal4     131   ``apb_pclk`` (x = 39.84 um), ``apb_presetn``
+                        (x = 45.12 um), ``dac_data`` (word g above MAC lane g),
+                        ``dac_update``
+south  Metal4     75    ``core_clk`` (x = 1,117.44 um), ``core_rst_n``,
+                        ``sensor_``, ``axis_``, ``id_strap``, scan ports
+=====  =========  ====  ========================================================
 
-The APB master drives the west edge of the west-end instance. At the east end
-the chip ties ``e_apb_prdata`` to 0, ``e_apb_pready`` to 1 and
-``e_apb_pslverr`` to 1, so an access to an ID that has no instance ends with an
-error and never hangs. The east request outputs and ``e_frame_start`` of the
-last instance are left open. A master must not assume a fixed number of wait
-states (interface specification, section 3.2).
+West and east pins are 1.0 um x 0.2 um and north and south pins 0.2 um x
+1.0 um, all on the routing tracks. The pin map (``vma_pins.txt``) gives the
+centre of every pin. ``VDD`` and ``VSS`` are TopMetal1 straps (section 6.1).
 
-2. Signals toward the chip
-==========================
+1.2 Order and instance ID
+-------------------------
 
-DAC words leave at the north edge toward the DAC column. Sensor samples, the
-readout stream, the ID straps, the scan ports and the core clock and reset are
-on the south edge. Signal pins are on Metal3 at the west and east edges and on
-Metal4 at the north and south edges. The macro is timed against the external
-delays below, counted from the mean clock arrival at its registers, and the
-chip's paths to and from the pins must meet them at the slow corner.
+The position of a macro in the row, counted from the west end, must equal its
+instance ID, which the chip ties on the ``id_strap`` pins. Each instance owns
+the APB window selected by ``paddr[11:10]`` and gets a start delay of
+R - 1 - ID, where R is the number of instances. The settings for a row of four
+are listed below.
 
-==================  =======  ======  ==========================================
-Ports               Dir      Delay   Note
-==================  =======  ======  ==========================================
-sensor\_            in       3.3 ns  never stalled, one sample per cycle at most
-dac\_               out      3.8 ns  ``dac_update`` one cycle, all words new
-axis\_              in, out  3.3 ns  AXI4-Stream
-w_frame_start,      in, out  4.2 ns  met between abutted neighbours
-e_frame_start
-w_apb\_, e_apb\_    in, out  8 ns    at the west end of the row
-==================  =======  ======  ==========================================
+========  ============  =============  ===========  ===========================
+Position  Origin x, um  id_strap[1:0]  START_DELAY  APB window (byte address)
+========  ============  =============  ===========  ===========================
+0 (west)  0.00          00             3            0x000 to 0x3FF
+1         2,234.40      01             2            0x400 to 0x7FF
+2         4,468.80      10             1            0x800 to 0xBFF
+3 (east)  6,703.20      11             0            0xC00 to 0xFFF
+========  ============  =============  ===========  ===========================
 
-3. Clocks and resets
+``id_strap[0]`` and ``id_strap[1]`` are at x = 1,021.44 um and 1,026.24 um on
+the south edge. ``vma_pair`` ties each with its own tie cell beside the pin.
+The constraints time ``id_strap`` as a ``core_clk`` input with half a core
+period (4.167 ns) of external delay, and hold its paths into the
+``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
+ignored). The Liberty writer drops that bound and gives the pins ordinary
+setup and hold arcs to both clocks (setup up to 1.725 ns to ``apb_pclk`` at
+the slow corner in the views of run eco-clock-power). This is harmless
+because the pins are tied and never switch.
+
+2. APB chain
+============
+
+2.1 Connection
+--------------
+
+The APB master drives the west pins of position 0. Each instance passes every
+request signal east through buffers only, and ORs its read data onto the
+response coming from the east (interface specification, section 3.1). At the
+east end of position 3 the chip ties ``e_apb_prdata`` to 0, ``e_apb_pready``
+to 1 and ``e_apb_pslverr`` to 1, so an access to an ID without an instance
+ends at once with an error and never hangs. The east request outputs of
+position 3 are left open.
+
+2.2 Response time
+-----------------
+
+The pass-through has no register, so an instance adds no wait state to an
+access that it passes on. An access to position 3 therefore takes as many
+``apb_pclk`` cycles as one to position 0. Its wait states are those of the
+owner's register bridge (interface specification, section 3.2), which crosses
+to ``core_clk`` and back through a fixed number of register stages. The most
+wait states of an owned access, and the longest access with its setup phase,
+are given below.
+
+.. code-block:: text
+
+   W_max    = ceil((N_core + 4) x T_core / T_apb) + N_apb + 1
+   t_access = (W_max + 2) x T_apb
+
+The four core periods added to ``N_core`` cover the wait for the first edge
+that samples the request, one late synchronizer decision and the two crossing
+paths, which the constraints hold to one core period each. The final 1 is a
+late synchronizer decision in the APB domain. The terms, taken from the RTL of
+the bridge and the APB port, are listed below.
+
+========  ========  ==========================================================
+Term      Value     Meaning
+========  ========  ==========================================================
+T_core    8.333 ns  ``core_clk`` period
+T_apb     20 ns     ``apb_pclk`` period
+N_core    6         ``core_clk`` cycles from the edge that first samples the
+                    request toggle to the edge that flips the acknowledge
+                    toggle (second synchronizer stage, two delay stages, the
+                    captured request, the register file's read register, the
+                    held read data with the acknowledge)
+N_apb     5         ``apb_pclk`` cycles from the edge that first samples the
+                    acknowledge toggle to the edge that completes the access
+                    (second synchronizer stage, two delay stages, the owner's
+                    response register, the cycle in which the master sees
+                    pready)
+W_max     11        wait states
+t_access  260 ns    longest access to any position in the row
+========  ========  ==========================================================
+
+Within each cycle the request and the response cross the instances between
+the master and the owner. The delays are listed below against their limits
+for an owner at position 3, measured on the slow corner of the macro by
+``make check-apb-budgets`` (run eco-clock-power).
+
+================================================  ==========  ==========
+Segment (slow corner)                             Limit, ns   Actual, ns
+================================================  ==========  ==========
+request pass-through, per instance                3.0         1.020
+``w_apb_`` input to the owner's first register    2.4         1.528
+request at the owner, three instances crossed     11.4        4.588
+owner register to ``w_apb_`` outputs, with the    2.4         1.789
+``apb_pclk`` insertion
+response pass-through, per instance               3.0         1.259
+response at the master, three instances crossed   11.4        5.566
+================================================  ==========  ==========
+
+Together with the master's own 8 ns (the APB port delays), either direction
+fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
+uncertainty (manila-vma specification, section 6.4). The pass-through inputs
+are heavy pins (section 5.3), and in the flat layout of ``vma_pair`` each hop
+was about 0.16 ns slower than its model (run pair-views-second).
+
+3. Frame-start chain
 ====================
 
-``core_clk`` (120 MHz) enters at the centre of the south edge. Its insertion
-delay inside the macro is at most 2.7 ns and its skew at most 0.6 ns at the
-slow corner, and the Liberty models give this latency. The chip balances the
-``core_clk`` pins of the row from one tree, which the frame-start hop between
-neighbours relies on. ``apb_pclk`` (50 MHz, asynchronous to ``core_clk``)
-enters at the west end of the north edge, beside the APB logic.
+The chip drives ``w_frame_start`` of position 0, and ``e_frame_start`` of each
+position drives ``w_frame_start`` of the next by abutment. ``e_frame_start``
+of position 3 is left open. Each instance registers the strobe once before
+passing it on, and its start delay takes out the hops. The cycles for a strobe
+at position 0 in cycle t are listed below (interface specification, sections
+5.4 and 8).
 
-``core_rst_n`` and ``apb_presetn`` are active low, assert asynchronously and
-are synchronized inside each instance. Each must be asserted for at least
-100 ns, and both clocks must run while either reset is asserted (interface
-specification, section 9.4). After ``core_rst_n`` ends, each instance clears
-its frame memory in 512 cycles (STATUS.INIT_BUSY) before a frame can start,
-and an APB access ends with pslverr 1 until the end of the core reset has
-reached the APB side.
+========  ===========  =======================  ======================
+Position  START_DELAY  Strobe at w_frame_start  First step cycle
+========  ===========  =======================  ======================
+0         3            t                        t + 6
+1         2            t + 1                    t + 6
+2         1            t + 2                    t + 6
+3         0            t + 3                    t + 6
+========  ===========  =======================  ======================
 
-4. Scan
-=======
+Every enabled instance therefore steps its first pixel in cycle t + R + 2. An
+instance with CTRL.ENABLE at 0 ignores the strobe and still passes it on. An
+instance whose core domain is in reset passes no strobe, so the instances east
+of it miss that start.
 
-The scan ports are on the south edge. The macro has full scan with 8 chains,
-listed below. In shift mode both clocks run at 25 MHz.
+The hop between neighbours is one ``core_clk`` cycle from the register beside
+``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
+models, and its slack after the clock uncertainty with both ``core_clk`` pins
+at one arrival, are listed below (views of run eco-clock-power).
 
-=====================  ===================================================
-Port                   Use
-=====================  ===================================================
-scan_in[6:0]           chains 0 to 6, on ``core_clk``, 603 or 604 flops
-                       each
-scan_in[7]             chain 7, on ``apb_pclk``, 60 flops
-scan_out[7:0]          outputs of the same chains
-scan_en                1 during shift, enables every clock gate
-scan_mode              1 during test, the port resets then drive the flops
-                       directly in place of the synchronized resets
-=====================  ===================================================
+=========================================  =======  =======  =======
+Figure, ns                                 Slow     Typical  Fast
+=========================================  =======  =======  =======
+``core_clk`` to ``e_frame_start``, 4 fF    2.57     1.59     1.03
+``w_frame_start`` setup                    -0.47    -0.32    -0.21
+``w_frame_start`` hold                     0.95     0.60     0.39
+setup slack of the hop                     5.98     6.81     7.26
+hold slack of the hop                      1.55     0.93     0.59
+=========================================  =======  =======  =======
 
-In functional mode ``scan_en`` and ``scan_mode`` are tied to 0. The SRAMs are
-not in the chains, and their BIST ports are tied off inside the macro. Each
-chain ends at the flop nearest its ``scan_out`` pin.
+The hold slack is the most by which the east neighbour's ``core_clk`` pin may
+lag the west one's, including the chip's own on-chip variation. At the fast
+corner it is 0.59 ns.
 
-5. Power
+4. Clocks and resets
+====================
+
+4.1 Insertion and skew
+----------------------
+
+``core_clk`` (120 MHz) enters at the centre of the south edge and feeds a
+balanced, gated tree. ``apb_pclk`` (50 MHz,
+asynchronous to ``core_clk``) enters at the west end of the north edge and
+feeds a short tree in the north-west corner. The arrivals inside the macro
+are listed below. The sink columns come from ``make check-clock-tree``
+(latest arrival at every sink, with the 5% late derate of the constraints),
+the mean register arrival from sign-off, which applies no derate to it, and
+the last column from the clock-tree path of the Liberty models, which count
+from an ideal edge at the pin without derate. All figures belong to one
+layout, run eco-clock-power, and its sign-off, run signoff-whole-fourth. A
+rebuild replaces the table as a whole.
+
+========  =======  ========  ========  ======  =============  ===============
+Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
+                   sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
+========  =======  ========  ========  ======  =============  ===============
+core_clk  slow     2.110     2.578     0.468   2.198          1.813 / 2.259
+core_clk  typical  1.288     1.568     0.280   1.350          1.117 / 1.384
+core_clk  fast     0.826     0.996     0.170   0.862          0.729 / 0.891
+apb_pclk  slow     0.750     0.761     0.011   0.719          0.616 / 0.626
+apb_pclk  typical  0.466     0.471     0.005   0.446          0.389 / 0.394
+apb_pclk  fast     0.307     0.315     0.008   0.296          0.262 / 0.270
+========  =======  ========  ========  ======  =============  ===============
+
+The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
+to 0.6 ns at the slow corner.
+
+4.2 Balancing the row
+---------------------
+
+The four ``core_clk`` pins lie on the south edge of the row at
+x = 1,117.44 + 2,234.40 k um for position k. One tree serves them from a root
+at the centre of the row (x = 4,468.80 um, where positions 1 and 2 meet), with
+two equal branches to the lines where positions 0 and 1 and positions 2 and 3
+meet, and two equal branches of 1,117.44 um from each of those to the pins.
+The macros are identical, so equal arrival at the pins gives equal arrival at
+their registers. ``vma_pair`` builds the same tree for two macros, with its
+root on the line where the macros meet and a ``sg13g2_buf_16`` halfway along
+each branch, which keeps the edge at the pins fast (section 4.3).
+
+Against the chip's own registers, each ``core_clk`` pin is a sink with the
+macro's insertion as its pin delay (the Liberty clock-tree path, or the mean
+register arrival of section 4.1). The chip's registers that exchange data
+with the macro are then clocked close to the macro's own, which is what the
+port budgets of section 5 assume.
+
+No path runs between registers of two instances on ``apb_pclk``, because the
+pass-through has no register and each owner answers from its own registers.
+The four ``apb_pclk`` pins therefore need no balance among themselves, and
+``vma_pair`` leaves its far branch unbalanced (run pair-clock-roots). Each pin
+is timed against the APB master through the models.
+
+4.3 Clock-pin edge
+------------------
+
+The models count from an ideal edge at the clock pins. The macro was signed
+off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
+below at the pin (20% to 80%, pin capacitance from the views of run
+eco-clock-power).
+
+========  =======  ===========  ==================
+Clock     Corner   Pin, fF      Rise transition
+========  =======  ===========  ==================
+core_clk  slow     96.6         0.17 ns
+core_clk  typical  87.0         0.10 ns
+core_clk  fast     77.5         0.06 ns
+apb_pclk  slow     40.7         0.09 ns
+apb_pclk  typical  38.2         0.05 ns
+apb_pclk  fast     35.8         0.03 ns
+========  =======  ===========  ==================
+
+The chip must deliver an edge no slower than these. A slower edge adds to the
+insertion and to every clock-to-output arc beyond what the models state, and
+the slew at the macro's own clock pins is 144.8 ps against sign-off's limit
+of 150 ps at the typical corner (run signoff-whole-fourth).
+
+4.4 Resets
+----------
+
+``core_rst_n`` (south edge) and ``apb_presetn`` (north edge, west end) are
+active low, assert asynchronously and are synchronized inside each instance.
+Each must be asserted for at least 100 ns, and both clocks must run while
+either reset is asserted (interface specification, section 9.4). After
+``core_rst_n`` ends, each instance clears its frame memory in 512 cycles
+(STATUS.INIT_BUSY) before a frame can start. Until the end of the core reset
+has reached the APB side, an owned access ends with pslverr 1.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+The functional constraints (``vma_func.sdc``) give the external delays below.
+Each counts from the mean clock arrival at the macro's registers (section
+4.1), not from the clock pin, so the macro's insertion does not reduce the
+budget. The internal budget is the period less the setup uncertainty and the
+external delay.
+
+==============================================  ========  ===========  ===========
+Ports                                           Clock     External,    Internal at
+                                                          ns (max)     slow, ns
+==============================================  ========  ===========  ===========
+``sensor_data``, ``sensor_valid``               core_clk  3.3          4.78
+``dac_data``, ``dac_update``                    core_clk  3.8          4.28
+``axis_tready``                                 core_clk  3.3          4.78
+``axis_tdata``, ``tvalid``, ``tlast``,          core_clk  3.3          4.78
+``tuser``
+``w_frame_start``, ``e_frame_start``            core_clk  4.2          3.88
+``core_rst_n``, ``scan_en``, ``scan_mode``,     core_clk  4.167        3.92
+``id_strap``, ``scan_in[6:0]``,
+``scan_out[6:0]``
+every ``w_apb_`` and ``e_apb_`` port            apb_pclk  8.0          11.4
+``apb_presetn``, ``scan_in[7]``,                apb_pclk  10.0         9.4
+``scan_out[7]``
+==============================================  ========  ===========  ===========
+
+Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
+``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
+The sensor, DAC and stream registers sit at their pins, and sign-off holds
+every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
+the mean arrival. The worst is 0.239 ns at the slow corner (run
+signoff-whole-fourth). The two 4.2 ns delays of the frame-start chain split
+one cycle between abutted neighbours.
+
+5.2 Hold at the inputs
+----------------------
+
+The minimum external delay of 0 also counts from the mean register arrival.
+The capture clock of an input register therefore reaches it about the
+macro's insertion after the edge at the clock pin, and data launched at the
+pin's edge must stay stable that long. The Liberty hold arcs give the time,
+after the edge at the macro's clock pin, for which each input must stay
+stable. They are listed below for the worst bit (views of run
+eco-clock-power).
+
+================================  ========  =======  =======  =======
+Inputs                            Clock     Slow     Typical  Fast
+================================  ========  =======  =======  =======
+``sensor_data``                   core_clk  1.228    0.757    0.483
+``sensor_valid``                  core_clk  1.148    0.702    0.454
+``axis_tready``                   core_clk  1.158    0.726    0.474
+``w_frame_start``                 core_clk  0.949    0.596    0.387
+``core_rst_n``                    core_clk  1.088    0.682    0.433
+``scan_in[6:0]``                  core_clk  1.451    0.936    0.636
+``w_apb_`` request                apb_pclk  0.121    0.079    0.063
+``apb_presetn``                   apb_pclk  0.187    0.139    0.107
+================================  ========  =======  =======  =======
+
+Clocked as in section 4.2, the chip's port registers launch about the
+insertion after the pin's edge and meet these arcs with ordinary paths. A top
+without registers of its own, as ``vma_pair``, counts its port delays from its
+clock ports and must delay the macro inputs instead. Its hold cells add
+0.711 ns at the fast corner, and 1.785 ns at the slow corner on
+``sensor1_valid`` (run pair-views-second).
+
+5.3 Input edge and loads
+------------------------
+
+The Liberty models are written at an ideal input edge, with tables over the
+output load only, and without an input driver, since the model writer would
+count the driver into every arc. The macro's own sign-off drove every input
+with ``sg13g2_buf_4`` and loaded every output with 20 fF. Most inputs are a
+single cell input of 2 fF to 6 fF. The exceptions at the slow corner (views
+of run eco-clock-power) are ``scan_mode`` with 316 fF, which feeds the reset
+bypass of both domains, and the APB pass-through pins, which carry the wire
+to a repeater deep inside the macro. ``w_apb_pwdata`` takes up to 235 fF,
+``w_apb_pprot`` up to 135 fF and ``e_apb_prdata`` up to 315 fF. The chip
+should drive these with strong buffers, because a weak driver makes them
+slower than the models state (section 2.2).
+
+6. Power
 ========
 
-The ``VDD`` and ``VSS`` pins are TopMetal1 straps. The SRAM array supply is
-connected to ``VDD`` inside the macro, so the macro has one supply. TopMetal2
-is left free over the whole macro for the chip's grid, which connects to the
-TopMetal1 pins. Where the chip's TopMetal2 lines are wider than 5 um and run
-side by side for more than 50 um, they must be 5 um apart (the kit's rule
-TM2.bR).
+6.1 Supply pins
+---------------
 
-The static IR drop limit of 3% per rail is shared. The macro takes 2.0%, and
-the chip's grid down to the TopMetal1 pins must stay within the remaining 1.0%,
-which ``vma_pair`` checks for two abutted macros.
+The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
+The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
+1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
+of run eco-clock-power).
 
-6. Hand-off views
-=================
+=====  ===============================================  =====================
+Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
+=====  ===============================================  =====================
+VDD    29, x = 70.46 um to 2,187.26 um                  x = 3.66, 2,225.74 um
+VSS    29, x = 32.66 um to 2,149.46 um                  x = 10.66, 2,218.74 um
+=====  ===============================================  =====================
 
-``make views`` builds the views from the routed database into
-``build/vma/views/``. They are listed below.
+The supplies of neighbouring macros are not joined across the abutment. The
+chip's TopMetal2 grid joins them.
 
-=================  =====================  ===============================================
-View               File                   Content
-=================  =====================  ===============================================
-GDS                vma.gds                layout of ``vma``
-LEF                vma.lef                outline, pins and obstructions
-Liberty, slow      vma_slow.lib           1.08 V, 125 C
-Liberty, typical   vma_typ.lib            1.20 V, 25 C
-Liberty, fast      vma_fast.lib           1.32 V, -40 C (SRAM model at -55 C)
-netlist            vma.v                  gate-level Verilog with the scan chains,
-                                          without filler cells
-SPEF               vma_slow.spef,         extracted parasitics, one file per corner
-                   vma_typ.spef,
-                   vma_fast.spef
-SDC                vma_func.sdc           constraints of the functional mode
-pin map            vma_pins.txt           name, edge, layer and centre of each pin
-=================  =====================  ===============================================
+6.2 Chip grid
+-------------
 
-The kit ships one set of extraction rules. As in sign-off, their
-capacitance is scaled by 1.12 in the slow SPEF and by 0.88 in the fast one,
-and resistance is left as it is.
+TopMetal2 is left free over the whole macro for the chip. The chip's grid
+runs horizontal TopMetal2 straps across the macro and joins each TopMetal1
+strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
+60 um pitch with 20 um between a ``VDD`` and a ``VSS`` strap, and a 10 um
+ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
+side for more than 50 um, they must be at least 5 um apart (the kit's rule
+TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation in
+``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-tm2-spacing).
 
-The Liberty models are written one corner per session, from the functional
-constraints with ``scan_en`` held at 0 and without ``set_driving_cell`` on
-the inputs. Shift-mode paths through the scan ports are therefore not in
-them, and the chip must time scan shift on the netlist and SPEF. The models
-count from the ``core_clk`` pin, so every output arc includes the macro's
-clock insertion (manila-vma specification, section 6.3).
+6.3 IR drop
+-----------
 
-The models' delay arcs carry no derate, since the chip applies its own.
-Their setup and hold arcs include the macro's on-chip variation, which the
-chip does not apply to them.
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares and the figures of the last sign-off runs are
+listed below (1.2 V nominal).
 
-Each arc is written at an ideal input edge, with tables over the output
-load only. The APB pass-through inputs carry about 0.125 pF, most of it
-wire to the first repeater inside the macro, so a weak driver at the chip
-makes them slower than the model says (about 0.16 ns per instance behind an
-``sg13g2_buf_2``). The chip should drive them with strong buffers.
+==========================  =====  ======  ====================  ====================
+Level                       Share  Limit   Worst drop            Run
+==========================  =====  ======  ====================  ====================
+``vma``, inside the macro   2.0%   24 mV   0.087% (1.05 mV)      signoff-whole-fourth
+chip grid to the TopMetal1  1.0%   12 mV   0.029% (0.35 mV) in   pair-whole-fourth
+pins                                       ``vma_pair``
+==========================  =====  ======  ====================  ====================
 
-The Liberty models must agree with the flat netlist's port timing in
-``vma_pair`` within 3% or 50 ps, whichever is larger, which
-``make check-liberty-agreement`` checks. They do not yet (run
-pair-views-second).
+In ``vma_pair`` each macro draws its own workload power (13.49 mW). The
+chip's grid must hold the 1.0% share with four macros.
 
-At a top without registers of its own, as ``vma_pair``, port delays count
-from the clock ports, because the mean clock arrival leaves hardened macros
-out. Such a top must delay the macro inputs by about the macro's clock
-insertion to meet hold (0.71 ns at the fast corner in ``vma_pair``).
+6.4 Consumption
+---------------
+
+The power of one instance at the typical corner is listed below. Full load
+is the sustained run of the testbench. Idle keeps the clocks running with
+the raster stopped.
+
+======================================  ==========  ===============================
+Figure                                  Power       Source
+======================================  ==========  ===============================
+whole macro, sustained run              13.49 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-whole-fourth
+standard cells, busy window             14.234 mW   ``make check-power-idle``, run
+                                                    eco-clock-power
+standard cells, idle                    2.143 mW    same, 15.1% of the busy window
+======================================  ==========  ===============================
+
+Most instances sit idle while one scans. For a row of four with one instance
+busy and three idle, the standard cells then draw 14.234 + 3 x 2.143 =
+20.66 mW.
+
+7. Scan
+=======
+
+Each instance has full scan with eight chains of its own, stitched by
+placement within one clock domain. No chain ends on the first stage of a
+synchronizer. The chains are listed below (run scan-chains).
+
+=======  =============  ========  =========================================
+Chain    Pins           Flops     Clock and order
+=======  =============  ========  =========================================
+0 to 5   scan_in[0:5],  603 each  ``core_clk``, one of seven vertical
+         scan_out[0:5]            strips of equal count, north through its
+                                  west half and back south through its east
+                                  half
+6        scan_in[6],    604       ``core_clk``, the seventh strip
+         scan_out[6]
+7        scan_in[7],    60        ``apb_pclk``, the APB registers in the
+         scan_out[7]              north-west corner
+=======  =============  ========  =========================================
+
+On the layout of run eco-clock-power, chains 0 to 6 end within 106 um of
+their ``scan_out`` pins. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its
+half-period budget of 10 ns covers. The flow writes the order of every flop
+to ``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
+shifts a pattern through every chain of the final netlist and passes (run
+signoff-final).
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+25 MHz. ``scan_en`` opens every clock gate, and ``scan_mode`` replaces the
+synchronized resets by the port resets. The shift constraints
+(``vma_shift.sdc``) put 10 ns of external delay on every port, counted from
+the mean register arrival. The shift-mode Liberty views are written from
+them with the same parasitics as the functional views. In functional mode
+the chip ties ``scan_en`` and ``scan_mode`` to 0. The SRAMs are not in the
+chains, and their BIST ports are tied off inside the macro.
+
+8. Limits and open items
+========================
+
+8.1 Not included or not checked
+-------------------------------
+
+The items below were not checked, or are left to the chip.
+
+* The DRC deck of sign-off ran without the density rules at both levels, and
+  the kit's SRAM is a black box, unchecked inside, in DRC and LVS.
+* The row was built and checked with two instances (``vma_pair``), not four.
+  The APB response time of section 2.2 is derived from the RTL and not
+  measured by a testbench, and the IR share of the chip grid is checked for
+  two macros only.
+* The Liberty models leave out every path inside the macro, which the
+  macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
+  corner (setup +0.065 ns at slow, hold +0.039 ns at fast, run
+  eco-clock-power).
+* The views carry one set of extraction rules, the kit's only one, with the
+  capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+  The kit's fast SRAM model is characterized at -55 C, the standard cells at
+  -40 C.
+* Idle power is measured on the standard cells only.
+
+8.2 Open items
+--------------
+
+The items below stand open with their figures. The first two are in
+``signoff/pending``, and the others pass with a narrow margin.
+
+=========================================  ==================  ===========  ====================
+Item                                       Figure              Limit        Run
+=========================================  ==================  ===========  ====================
+idle standard-cell power                   15.06% of full      15%          eco-clock-power
+                                           load
+Liberty port timing against the flat       171 / 107 / 53      3% or 50 ps  eco-clock-power
+netlist of ``vma_pair``, figures out       (slow, typ, fast)
+(APB pass-through pins, APB captures,
+inputs behind the top's hold cells)
+slew at the macro's clock pins, typical    144.8 ps            150 ps       signoff-whole-fourth
+``core_clk`` insertion, slow               2.578 ns            2.7 ns       eco-clock-power
+setup, slow (bridge read path)             +0.065 ns           0            signoff-whole-fourth
+hold, fast                                 +0.039 ns           0            signoff-whole-fourth
+=========================================  ==================  ===========  ====================
