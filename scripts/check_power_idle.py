@@ -95,8 +95,9 @@ def build(netlist, work):
         work / "cells.log")
 
     # One build for each set of inputs, kept for the next run
+    # The benches' include files count too, though Verilator finds them itself.
     digest = hashlib.sha256()
-    for file in inputs:
+    for file in inputs + sorted(ROOT.glob("tb/*.svh")):
         digest.update(file.read_bytes())
     objects = work / ("obj_" + digest.hexdigest()[:12])
     binary = objects / "Vvma_power_tb"

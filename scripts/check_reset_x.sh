@@ -3,23 +3,12 @@
 # check_reset_x.sh : four-state reset simulation in Icarus Verilog
 # -----------------------------------------------------------------------------
 # Usage: scripts/check_reset_x.sh [rtl|synth|final|bad|NETLIST.v ...]
+# VERIF_DIR moves the work folder from build/verif.
 
-set -u
-cd "$(dirname "$0")/.."
-root=$(pwd)
-work=$root/build/verif/reset_x
-bench=$root/tests/cases/vma_reset_x_tb.sv
-
-for tool in iverilog vvp python3 perl; do
-  command -v "$tool" >/dev/null || { echo "check_reset_x: missing tool $tool"; exit 1; }
-done
-cells_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in "$cells_dir/sg13g2_stdcell.v" "$cells_dir/sg13g2_udp.v" "$bench" \
-            "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-            "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
-  [ -f "$file" ] || { echo "check_reset_x: missing $file"; exit 1; }
-done
+check=check_reset_x
+bench=tests/cases/vma_reset_x_tb.sv
+source "$(dirname "$0")/icarus_common.sh"
+work=$verif_dir/reset_x
 
 targets=("$@")
 if [ ${#targets[@]} -eq 0 ]; then
@@ -34,17 +23,8 @@ fi
 mkdir -p "$work"
 
 # ---------------------------------------------------------------- models
-# A zero-delay flop in the kit's models updates Q in the same time step as its
-# clock edge, so a flop behind a buffered or gated clock takes the new value.
-# The copy gives each flop primitive 100 ps from clock to Q.
-perl -pe 's/^(\s*)(ihp_dff_\w+)\s*\(/$1$2 #0.1 (/' "$cells_dir/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_q_delay.v"
-if ! grep -q 'ihp_dff_[a-z_0-9]* #0.1' "$work/sg13g2_stdcell_q_delay.v"; then
-  echo "check_reset_x: no flop primitive found in the cell models"
-  exit 1
-fi
-models=("$cells_dir/sg13g2_udp.v" "$work/sg13g2_stdcell_q_delay.v"
-        "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-        "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+delayed_cell_models "$work"
+models=("${cell_models[@]}" "${sram_models[@]}")
 
 # ---------------------------------------------------------------- RTL copy
 # Icarus 13 has no array parameters, so the copy turns each unpacked localparam
@@ -71,7 +51,7 @@ run() {
   mkdir -p "$dir"
   local start=$SECONDS
 
-  iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s vma_reset_x_tb \
+  iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -I "$root" -s vma_reset_x_tb \
     -o "$dir/sim.vvp" "$bench" "${models[@]}" "$@" > "$dir/compile.log" 2>&1
   if [ $? -ne 0 ]; then
     grep -v -e 'sorry: ifnone' -e 'sorry: constant selects' "$dir/compile.log" | head -20

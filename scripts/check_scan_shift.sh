@@ -3,23 +3,12 @@
 # check_scan_shift.sh : scan shift simulation through every chain
 # -----------------------------------------------------------------------------
 # Usage: scripts/check_scan_shift.sh [final|place|NETLIST.v]
+# VERIF_DIR moves the work folder from build/verif.
 
-set -u
-cd "$(dirname "$0")/.."
-root=$(pwd)
-work=$root/build/verif/scan_shift
-bench=$root/tests/cases/vma_scan_shift_tb.sv
-
-for tool in iverilog vvp python3 perl; do
-  command -v "$tool" >/dev/null || { echo "check_scan_shift: missing tool $tool"; exit 1; }
-done
-cells_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram_dir=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in "$cells_dir/sg13g2_stdcell.v" "$cells_dir/sg13g2_udp.v" "$bench" \
-            "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-            "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
-  [ -f "$file" ] || { echo "check_scan_shift: missing $file"; exit 1; }
-done
+check=check_scan_shift
+bench=tests/cases/vma_scan_shift_tb.sv
+source "$(dirname "$0")/icarus_common.sh"
+work=$verif_dir/scan_shift
 
 target=${1:-}
 if [ -z "$target" ]; then
@@ -87,21 +76,11 @@ elif [ ! -s "$work/plusargs" ]; then
 fi
 
 # ---------------------------------------------------------------- models
-# A zero-delay flop in the kit's models updates Q in the same time step as its
-# clock edge, so behind a clock tree the next flop takes the new value. The
-# copy gives each flop primitive 100 ps from clock to Q.
-perl -pe 's/^(\s*)(ihp_dff_\w+)\s*\(/$1$2 #0.1 (/' "$cells_dir/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_q_delay.v"
-if ! grep -q 'ihp_dff_[a-z_0-9]* #0.1' "$work/sg13g2_stdcell_q_delay.v"; then
-  echo "check_scan_shift: FAIL (no flop primitive found in the cell models)"
-  exit 1
-fi
+delayed_cell_models "$work"
 
 # ---------------------------------------------------------------- shift
-iverilog -g2012 -DFUNCTIONAL -s vma_scan_shift_tb -o "$work/sim.vvp" "$bench" \
-  "$cells_dir/sg13g2_udp.v" "$work/sg13g2_stdcell_q_delay.v" \
-  "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$netlist" > "$work/compile.log" 2>&1
+iverilog -g2012 -DFUNCTIONAL -I "$root" -s vma_scan_shift_tb -o "$work/sim.vvp" "$bench" \
+  "${cell_models[@]}" "${sram_models[@]}" "$netlist" > "$work/compile.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -v 'sorry: ifnone' "$work/compile.log" | head -20
   echo "check_scan_shift: FAIL (compile, see $work/compile.log)"

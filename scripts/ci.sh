@@ -52,7 +52,7 @@ step "signoff vma_pair lock,design,bench" signoff_step build/ci/vma_pair-functio
 step "signoff vma mutants" signoff_step build/ci/vma-mutants.log \
   signoff/vma.toml --only mutants -j 8 --out build/signoff/vma-mutants
 step "bench at LANES=4" make lanes4
-step "accumulator proof" make formal
+step "formal proofs (accumulator, mutant miters)" make formal
 
 # ---------------------------------------------------------------- implementation
 step "flow of vma to global placement" make place THREADS=8

@@ -8,78 +8,14 @@ module vma_pair_tb;
 
   import vma_model_pkg::*;
 
-  // ---------------------------------------------------------------------------
-  // Run options
-  // ---------------------------------------------------------------------------
-
-  string    test;
-  int       seed;
-  real      core_period;
-  real      apb_period;
-  real      apb_offset;
-  realtime  reset_min;
-  realtime  watchdog_ns;
-  bench_rng rng;
   vma_model model[2];
-
-  // ---------------------------------------------------------------------------
-  // Clocks and core cycle count
-  // ---------------------------------------------------------------------------
-
-  logic        core_clk;
-  logic        apb_pclk;
-  logic        core_rst_n;
-  logic        apb_presetn;
-  logic [63:0] cycle;
-  bit          clocks_on;
-
-  initial begin
-    core_clk = 0;
-    apb_pclk = 0;
-    cycle = 0;
-    clocks_on = 0;
-    wait (clocks_on);
-    fork
-      forever begin
-        #(core_period / 2.0);
-        core_clk = ~core_clk;
-      end
-      begin
-        #(apb_offset);
-        forever begin
-          #(apb_period / 2.0);
-          apb_pclk = ~apb_pclk;
-        end
-      end
-    join
-  end
-
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
 
-  logic [11:0]  w_apb_paddr;
-  logic         w_apb_psel;
-  logic         w_apb_penable;
-  logic         w_apb_pwrite;
-  logic [31:0]  w_apb_pwdata;
-  logic [3:0]   w_apb_pstrb;
-  logic [2:0]   w_apb_pprot;
-  logic [31:0]  w_apb_prdata;
-  logic         w_apb_pready;
-  logic         w_apb_pslverr;
-  logic [11:0]  e_apb_paddr;
-  logic         e_apb_psel;
-  logic         e_apb_penable;
-  logic         e_apb_pwrite;
-  logic [31:0]  e_apb_pwdata;
-  logic [3:0]   e_apb_pstrb;
-  logic [2:0]   e_apb_pprot;
-  logic         w_frame_start;
-  logic         e_frame_start;
+  `include "tb/vma_row_nets.svh"
+
   logic [127:0] dac_data[2];
   logic         dac_update[2];
   logic [15:0]  sensor_data[2];
@@ -93,32 +29,10 @@ module vma_pair_tb;
 
   // east end of the row: the chip's tie-off
   vma_pair dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .apb_pclk      (apb_pclk),
-    .apb_presetn   (apb_presetn),
-    .w_apb_paddr   (w_apb_paddr),
-    .w_apb_psel    (w_apb_psel),
-    .w_apb_penable (w_apb_penable),
-    .w_apb_pwrite  (w_apb_pwrite),
-    .w_apb_pwdata  (w_apb_pwdata),
-    .w_apb_pstrb   (w_apb_pstrb),
-    .w_apb_pprot   (w_apb_pprot),
-    .w_apb_prdata  (w_apb_prdata),
-    .w_apb_pready  (w_apb_pready),
-    .w_apb_pslverr (w_apb_pslverr),
-    .e_apb_paddr   (e_apb_paddr),
-    .e_apb_psel    (e_apb_psel),
-    .e_apb_penable (e_apb_penable),
-    .e_apb_pwrite  (e_apb_pwrite),
-    .e_apb_pwdata  (e_apb_pwdata),
-    .e_apb_pstrb   (e_apb_pstrb),
-    .e_apb_pprot   (e_apb_pprot),
+    .*,
     .e_apb_prdata  (32'h0),
     .e_apb_pready  (1'b1),
     .e_apb_pslverr (1'b1),
-    .w_frame_start (w_frame_start),
-    .e_frame_start (e_frame_start),
     .dac0_data     (dac_data[0]),
     .dac0_update   (dac_update[0]),
     .sensor0_data  (sensor_data[0]),
@@ -139,47 +53,14 @@ module vma_pair_tb;
     .axis1_tready  (axis_tready[1]),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (16'h0000),
-    .scan_out      (scan_out)
+    .scan_in       (16'h0000)
   );
 
-  vma_apb_master apb (
-    .pclk       (apb_pclk),
-    .presetn    (apb_presetn),
-    .core_cycle (cycle),
-    .paddr      (w_apb_paddr),
-    .psel       (w_apb_psel),
-    .penable    (w_apb_penable),
-    .pwrite     (w_apb_pwrite),
-    .pwdata     (w_apb_pwdata),
-    .pstrb      (w_apb_pstrb),
-    .pprot      (w_apb_pprot),
-    .prdata     (w_apb_prdata),
-    .pready     (w_apb_pready),
-    .pslverr    (w_apb_pslverr)
-  );
+  `include "tb/vma_bench_common.svh"
 
   // ---------------------------------------------------------------------------
-  // APB pass-through and response monitor
+  // APB pass-through check
   // ---------------------------------------------------------------------------
-
-  bit apb_reset_seen;
-  int apb_errors;
-
-  initial begin
-    apb_reset_seen = 0;
-    apb_errors = 0;
-  end
-
-  always @(posedge apb_pclk)
-    if (apb_presetn === 1'b0)
-      apb_reset_seen = 1;
-
-  task automatic apb_fail(string message);
-    apb_errors++;
-    if (apb_errors < 20)
-      $display("BENCH FAIL apb at %0.1f ns: %s", $realtime, message);
-  endtask
 
   // Outside an access owned by ID0 or ID1 the row answers with the east
   // tie-off, and read data is 0 except in an owned read's ready cycle.
@@ -203,10 +84,6 @@ module vma_pair_tb;
   // Core-side stimulus and models
   // ---------------------------------------------------------------------------
 
-  typedef enum int { SENSE_OFF, SENSE_FULL, SENSE_RANDOM, SENSE_GAP, SENSE_RANDOM_GAP, SENSE_CONSTANT }
-    sense_mode_t;
-  typedef enum int { READY_HIGH, READY_RANDOM, READY_LOW, READY_SLOW } ready_mode_t;
-
   sense_mode_t sense_mode[2];
   int          sense_percent[2];
   int          sense_gap[2];
@@ -214,11 +91,8 @@ module vma_pair_tb;
   int          sense_idle[2];
   ready_mode_t ready_mode[2];
   int          ready_percent[2];
-  bit          strobe_request;
-  bit          strobe_hold;
   bit          mid_strobe_next;
   longint      first_update[2];
-  event        cycle_done;
 
   initial begin
     for (int i = 0; i < 2; i++) begin
@@ -234,10 +108,7 @@ module vma_pair_tb;
       sensor_valid[i] = 0;
       axis_tready[i] = 0;
     end
-    strobe_request = 0;
-    strobe_hold = 0;
     mid_strobe_next = 0;
-    w_frame_start = 0;
   end
 
   // The strobe reaches ID1 through ID0's input register, so ID1 sees it one
@@ -249,36 +120,11 @@ module vma_pair_tb;
     for (int i = 0; i < 2; i++) begin
       bit valid;
       int data;
-      valid = 0;
-      data = sample_hash(2 * longint'(cycle) + i);
-      case (sense_mode[i])
-        SENSE_OFF:      data = 0;
-        SENSE_FULL:     valid = 1;
-        SENSE_RANDOM:   valid = rng.chance(sense_percent[i]);
-        SENSE_GAP: begin
-          valid = sense_idle[i] == 0;
-          sense_idle[i] = valid ? sense_gap[i] : sense_idle[i] - 1;
-        end
-        SENSE_RANDOM_GAP: begin
-          valid = sense_idle[i] == 0;
-          sense_idle[i] = valid ? rng.range(0, 4) : sense_idle[i] - 1;
-        end
-        SENSE_CONSTANT: begin
-          valid = 1;
-          data = sense_value[i];
-        end
-        default: valid = 0;
-      endcase
+      sense_cycle(sense_mode[i], sense_percent[i], sense_gap[i], sense_value[i], sample_hash(2 * longint'(cycle) + i),
+                  sense_idle[i], sense_idle[i], valid, data);
       sensor_valid[i] = valid;
       sensor_data[i] = 16'(data);
-
-      case (ready_mode[i])
-        READY_HIGH:   axis_tready[i] = 1;
-        READY_RANDOM: axis_tready[i] = rng.chance(ready_percent[i]);
-        READY_LOW:    axis_tready[i] = 0;
-        READY_SLOW:   axis_tready[i] = cycle[1:0] == 2'(3 - i);
-        default:      axis_tready[i] = 1;
-      endcase
+      axis_tready[i] = ready_cycle(ready_mode[i], ready_percent[i], 2'(3 - i));
     end
 
     w_frame_start = strobe_request | strobe_hold;
@@ -299,38 +145,17 @@ module vma_pair_tb;
     -> cycle_done;
   end
 
-  realtime core_edge_ns;
-  realtime apb_edge_ns;
-
-  always @(posedge core_clk)
-    core_edge_ns = $realtime;
-
-  always @(posedge apb_pclk)
-    apb_edge_ns = $realtime;
-
-  // A rise within 50 ps of a clock edge may take the synchronizer a cycle
-  // more. The value that core_rst_n settles to at time 0 is not a release.
+  // The value that core_rst_n settles to at time 0 is not a release.
   bit powered;
 
   always @(core_rst_n)
     for (int i = 0; i < 2; i++)
       if (model[i] != null && powered)
-        model[i].core_reset_edge(core_rst_n, $realtime, longint'(cycle),
-                                 $realtime - core_edge_ns > 0.05 && core_edge_ns + core_period - $realtime > 0.05);
+        model[i].core_reset_edge(core_rst_n, $realtime, longint'(cycle), clear_of_core_edge());
 
   // ---------------------------------------------------------------------------
   // Waiting
   // ---------------------------------------------------------------------------
-
-  task automatic cycles(int count);
-    repeat (count) @(cycle_done);
-  endtask
-
-  task automatic strobe();
-    @(cycle_done);
-    strobe_request = 1;
-    @(cycle_done);
-  endtask
 
   function automatic bit row_idle();
     return model[0].idle() && model[1].idle();
@@ -372,50 +197,18 @@ module vma_pair_tb;
   // Accesses
   // ---------------------------------------------------------------------------
 
-  // One process makes every access, so that the access code is built once.
-  bit [11:0] server_address;
-  bit        server_write;
-  bit [31:0] server_wdata;
-  bit [3:0]  server_strb;
-  bit [31:0] server_rdata;
-  bit        server_err;
-  bit        server_go;
-  event      server_done;
-
-  // apb_fresh marks an access set up in the first cycle after the APB domain
-  // left reset, early_access one set up in the cycle before
-  bit apb_fresh;
-  bit early_access;
-  int normal_waits;
-
   // Each owned access that crosses the bridge flips the instance's request
   // toggle, and either reset clears it.
   int owned_count[2];
 
-  always @(negedge core_rst_n or negedge apb_presetn) begin
+  initial begin
     owned_count[0] = 0;
     owned_count[1] = 0;
   end
 
-  initial begin
-    server_go = 0;
-    server_address = 0;
-    server_write = 0;
-    server_wdata = 0;
-    server_strb = 0;
-    server_rdata = 0;
-    server_err = 0;
-    apb_fresh = 0;
-    early_access = 0;
-    normal_waits = 0;
+  always @(negedge core_rst_n or negedge apb_presetn) begin
     owned_count[0] = 0;
     owned_count[1] = 0;
-    forever begin
-      wait (server_go);
-      serve();
-      server_go = 0;
-      -> server_done;
-    end
   end
 
   task automatic serve();
@@ -436,17 +229,8 @@ module vma_pair_tb;
     fresh = apb_fresh;
     apb_fresh = 0;
 
-    // The owner flags are still in reset when this setup phase is sampled,
-    // so the access meets the east tie-off at once and writes nothing.
     if (early_access) begin
-      early_access = 0;
-      apb.access(server_address, server_write, server_wdata, server_strb, rdata, err, aborted, setup_cycle,
-                 done_cycle, setup_ns, done_ns, waits);
-      server_rdata = rdata;
-      server_err = err;
-      if (aborted || err !== 1'b1 || waits != 0)
-        apb_fail($sformatf("access set up before the APB domain left reset: pslverr %b after %0d wait states, %s",
-                           err, waits, "expected the east tie-off at once"));
+      serve_early();
       return;
     end
 
@@ -456,9 +240,7 @@ module vma_pair_tb;
     apb.access(server_address, server_write, server_wdata, server_strb, rdata, err, aborted, setup_cycle, done_cycle,
                setup_ns, done_ns, waits);
     if (model[0].trace)
-      $display("trace %0d: APB %s %03h data %h %h pslverr %b%s, cycles %0d..%0d", cycle,
-               server_write ? "write" : "read", server_address, server_wdata, rdata, err,
-               aborted ? " abandoned" : "", setup_cycle, done_cycle);
+      trace_access(rdata, err, aborted, setup_cycle, done_cycle);
     server_rdata = rdata;
     server_err = err;
     if (aborted) begin
@@ -473,95 +255,16 @@ module vma_pair_tb;
       reset_kind = model[target].reset_class(setup_ns, done_ns, core_rst_n);
       model[target].access_end(int'(server_address[9:0]), server_write, server_wdata, server_strb, rdata, err,
                                setup_cycle, done_cycle, refused, reset_kind, waits, setup_ns);
-      begin
-        string length_message;
-        length_message = apb.length_error(waits, fresh, reset_kind);
-        if (length_message != "")
-          apb_fail(length_message);
-      end
-      // the first access after an APB reset waits for the core state, by
-      // one or two wait states more than usual
-      if (reset_kind == 0 && fresh && waits > normal_waits + 2)
-        apb_fail($sformatf("first access after the APB reset took %0d wait states, usual at most %0d", waits,
-                           normal_waits));
-      if (reset_kind == 0 && !fresh && err === 1'b0 && waits > normal_waits)
-        normal_waits = waits;
+      check_waits(waits, fresh, reset_kind, err);
     end
     else if (err !== 1'b1 || rdata !== 32'h0 || waits != 0)
       apb_fail($sformatf("access to unpopulated ID %0d: pslverr %b data %h after %0d wait states", target, err,
                          rdata, waits));
   endtask
 
-  task automatic access(bit [11:0] address, bit write, bit [31:0] wdata, bit [3:0] strb,
-                        output bit [31:0] rdata, output bit err);
-    server_address = address;
-    server_write = write;
-    server_wdata = wdata;
-    server_strb = strb;
-    server_go = 1;
-    @(server_done);
-    rdata = server_rdata;
-    err = server_err;
-  endtask
-
-  function automatic bit [11:0] address_of(int id, int offset);
-    return {2'(id), 10'(offset)};
-  endfunction
-
-  task automatic write(int id, int offset, bit [31:0] data);
-    bit [31:0] rdata;
-    bit err;
-    access(address_of(id, offset), 1, data, 4'hF, rdata, err);
-  endtask
-
-  task automatic write_strb(int id, int offset, bit [31:0] data, bit [3:0] strb);
-    bit [31:0] rdata;
-    bit err;
-    access(address_of(id, offset), 1, data, strb, rdata, err);
-  endtask
-
-  task automatic check_read(int id, int offset);
-    bit [31:0] rdata;
-    bit err;
-    access(address_of(id, offset), 0, 32'h0, 4'h0, rdata, err);
-  endtask
-
   // ---------------------------------------------------------------------------
   // Configuration
   // ---------------------------------------------------------------------------
-
-  task automatic set_ctrl(int id, bit enable, bit free_run, bit bin, bit x_tri, bit y_tri);
-    write(id, REG_CTRL, {27'h0, y_tri, x_tri, bin, free_run, enable});
-  endtask
-
-  task automatic set_raster(int id, int x_start, int x_step, int x_count, int y_start, int y_step, int y_count);
-    write(id, REG_X_START, 32'(x_start));
-    write(id, REG_X_STEP, 32'(x_step));
-    write(id, REG_X_COUNT, 32'(x_count));
-    write(id, REG_Y_START, 32'(y_start));
-    write(id, REG_Y_STEP, 32'(y_step));
-    write(id, REG_Y_COUNT, 32'(y_count));
-  endtask
-
-  task automatic set_dwell(int id, int settle_pixel, int settle_line, int samples);
-    write(id, REG_SETTLE_PIXEL, 32'(settle_pixel));
-    write(id, REG_SETTLE_LINE, 32'(settle_line));
-    write(id, REG_SAMPLES, 32'(samples - 1));
-  endtask
-
-  task automatic set_statics(int id, int spread);
-    for (int i = 0; i < 6; i++)
-      write(id, REG_STATIC + 4 * i, 32'(rng.range(-spread, spread)));
-  endtask
-
-  // coefficients within +-limit, offsets within +-offset_limit
-  task automatic load_matrix(int id, int limit, int offset_limit);
-    for (int g = 0; g < 8; g++)
-      for (int j = 0; j < 8; j++)
-        write(id, REG_MATRIX + 32 * g + 4 * j, 32'(rng.range(-limit, limit)));
-    for (int g = 0; g < 8; g++)
-      write(id, REG_OFFSET + 4 * g, 32'(rng.range(-offset_limit, offset_limit)));
-  endtask
 
   // two coefficients a gate, for the short reloads after a core reset
   task automatic load_sparse(int id);
@@ -570,21 +273,6 @@ module vma_pair_tb;
       write(id, REG_MATRIX + 32 * g + 4 * ((g + 3) % 8), 32'(rng.range(-16384, 16384)));
       write(id, REG_OFFSET + 4 * g, 32'(rng.range(-1000, 1000)));
     end
-  endtask
-
-  task automatic read_all(int id);
-    check_read(id, REG_CTRL);
-    check_read(id, REG_STATUS);
-    check_read(id, REG_FRAME_COUNT);
-    check_read(id, REG_START_DELAY);
-    for (int a = REG_X_START; a <= REG_INFO; a += 4)
-      check_read(id, a);
-    for (int i = 0; i < 6; i++)
-      check_read(id, REG_STATIC + 4 * i);
-    for (int i = 0; i < 8; i++)
-      check_read(id, REG_OFFSET + 4 * i);
-    for (int i = 0; i < 64; i++)
-      check_read(id, REG_MATRIX + 4 * i);
   endtask
 
   task automatic read_short(int id);
@@ -656,21 +344,14 @@ module vma_pair_tb;
   task automatic test_apb();
     bit [31:0] rdata;
     bit err;
-    int settings[$];
+    offset_list_t settings;
     int unmapped[] = '{'h01C, 'h02C, 'h058, 'h05C, 'h080, 'h09C, 'h0FC, 'h200, 'h2A4, 'h3FC};
     int sampled[] = '{REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP, REG_Y_COUNT,
                       REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES, REG_STATIC + 12, REG_OFFSET + 20,
                       REG_MATRIX + 4 * 9, REG_MATRIX + 4 * 58};
     watchdog_ns = 1.5e6;
 
-    settings = '{REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP, REG_Y_COUNT,
-                 REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES};
-    for (int i = 0; i < 6; i++)
-      settings.push_back(REG_STATIC + 4 * i);
-    for (int i = 0; i < 8; i++)
-      settings.push_back(REG_OFFSET + 4 * i);
-    for (int i = 0; i < 64; i++)
-      settings.push_back(REG_MATRIX + 4 * i);
+    settings = setting_registers();
 
     // reset values
     read_all(0);
@@ -1190,21 +871,6 @@ module vma_pair_tb;
   endtask
 
   // ------------------------------------------------------------ resets
-  task automatic reset_both(realtime length);
-    core_rst_n = 0;
-    apb_presetn = 0;
-    #(length);
-    core_rst_n = 1;
-    apb_presetn = 1;
-  endtask
-
-  // first apb_pclk cycle in which the synchronized APB reset has ended
-  task automatic after_apb_release();
-    @(posedge apb_pclk);
-    @(posedge apb_pclk);
-    apb_fresh = 1;
-  endtask
-
   task automatic configure_after_core_reset();
     for (int id = 0; id < 2; id++) begin
       load_sparse(id);
@@ -1250,12 +916,8 @@ module vma_pair_tb;
       end
       strobe();
       cycles(10);
-      @(posedge core_clk);
-      #(core_period * phase / 8.0 + 0.01);
-      apb_presetn = 0;
-      #(reset_min + real'(rng.range(0, 1999)) / 100.0);
-      apb_presetn = 1;
-      if (phase[0] && $realtime - apb_edge_ns > 0.05 && apb_edge_ns + apb_period - $realtime > 0.05) begin
+      apb_reset_at_phase(phase);
+      if (phase[0] && clear_of_apb_edge()) begin
         @(posedge apb_pclk);
         early_access = 1;
         write(phase / 4, REG_X_STEP, rng.next());
@@ -1312,13 +974,7 @@ module vma_pair_tb;
         core_hit = kind != 1;
         id = rng.range(0, 1);
         start = rng.range(0, 2);
-        case (rng.range(0, 4))
-          0:       target = REG_X_START;
-          1:       target = REG_X_STEP;
-          2:       target = REG_Y_START;
-          3:       target = REG_Y_STEP;
-          default: target = REG_STATIC + 4 * rng.range(0, 5);
-        endcase
+        target = reset_target();
         for (int i = 0; i < 2; i++)
           ready_mode[i] = READY_HIGH;
         if (start != 0 && model[0].init_done_certain(longint'(cycle))) begin
@@ -1333,19 +989,7 @@ module vma_pair_tb;
                    kind, k, start, id, target);
         fork
           write(id, target, rng.next());
-          begin
-            @(posedge w_apb_psel);
-            repeat (k)
-              @(posedge core_clk);
-            #(real'(rng.range(0, 800)) / 100.0);
-            if (kind != 1)
-              core_rst_n = 0;
-            if (kind != 0)
-              apb_presetn = 0;
-            #(reset_min);
-            core_rst_n = 1;
-            apb_presetn = 1;
-          end
+          reset_in_transfer(kind, k);
         join
         wait (core_rst_n === 1'b1 && apb_presetn === 1'b1);
         if (kind != 0)
@@ -1417,14 +1061,7 @@ module vma_pair_tb;
 
     // A strobe held across the end of a core reset reaches ID1 and the
     // row's output only from the cycles after the row has left reset.
-    core_rst_n = 0;
-    strobe_hold = 1;
-    #(reset_min);
-    @(posedge core_clk);
-    #(core_period / 4.0);
-    core_rst_n = 1;
-    cycles(6);
-    strobe_hold = 0;
+    strobe_across_core_reset();
 
     // a strobe during the initial clear starts nothing and sets START_MISSED
     for (int tries = 0; tries < 3; tries++)
@@ -1462,10 +1099,7 @@ module vma_pair_tb;
   endtask
 
   // ------------------------------------------------------------ reset_access
-  // A core reset that starts while an owned access is in flight ends it with
-  // pslverr 1 and read data 0. Within the last four apb_pclk cycles before
-  // the edge that samples pready, the access may instead end as if no reset
-  // had come. The reset falls every 4 ns from the setup phase to past the
+  // The core reset falls every 4 ns from the setup phase to past the
   // response, on a read of INFO and on a MATRIX write that ENABLE refuses,
   // in either instance.
   task automatic test_reset_access();
@@ -1480,12 +1114,8 @@ module vma_pair_tb;
     realtime setup_ns;
     realtime done_ns;
     realtime reset_ns;
-    realtime sample_ns;
-    bit error_end;
-    bit normal_end;
     int waits;
     string what;
-    string message;
     watchdog_ns = 1.0e6;
     for (int i = 0; i < 2; i++) begin
       ready_mode[i] = READY_HIGH;
@@ -1505,40 +1135,12 @@ module vma_pair_tb;
       fork
         apb.access(address_of(id, write_access ? REG_MATRIX + 4 * (step % 64) : REG_INFO), write_access, 32'h1234,
                    4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
-        begin
-          @(posedge w_apb_psel);
-          #(4.0 * (step / 4));
-          core_rst_n = 0;
-          reset_ns = $realtime;
-          #(reset_min);
-          core_rst_n = 1;
-        end
+        core_reset_in_access(4.0 * (step / 4), reset_ns);
       join
 
-      // The master sees pready at the falling edge, half a cycle before the
-      // rising edge that samples it.
-      sample_ns = done_ns + apb_period / 2.0;
       what = write_access ? "refused MATRIX write" : "read of INFO";
-      what = $sformatf("%s in ID%0d", what, id);
-      if (aborted)
-        apb_fail($sformatf("%s abandoned without an APB reset", what));
-      else if (reset_ns > sample_ns + 0.5) begin
-        if (err !== write_access || (!write_access && rdata !== info))
-          apb_fail($sformatf("%s before the core reset returned %h with pslverr %b", what, rdata, err));
-      end
-      else if (reset_ns < sample_ns - 0.5) begin
-        error_end = err === 1'b1 && (write_access || rdata === 32'h0);
-        normal_end = !write_access && err === 1'b0 && rdata === info;
-        if (normal_end && reset_ns < sample_ns - 4.0 * apb_period - 0.5)
-          apb_fail($sformatf("%s ended normally although the core reset started %0.1f ns before pready was sampled",
-                             what, sample_ns - reset_ns));
-        if (!error_end && !normal_end)
-          apb_fail($sformatf("%s met by the core reset %0.1f ns before pready was sampled returned %h with pslverr %b",
-                             what, sample_ns - reset_ns, rdata, err));
-      end
-      message = apb.length_error(waits, 0, 2);
-      if (message != "")
-        apb_fail(message);
+      check_reset_access($sformatf("%s in ID%0d", what, id), write_access, info, rdata, err, aborted, done_ns,
+                         reset_ns, waits);
       cycles(40);
     end
 
@@ -1559,14 +1161,7 @@ module vma_pair_tb;
     powered = 0;
     core_rst_n = 1;
     apb_presetn = 1;
-    test = "apb";
-    seed = 1;
-    core_period = 8.333;
-    apb_period = 20.0;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period));
-    rng = new(seed);
+    read_options("apb");
     apb_offset = (test == "resets") ? 1.0 + real'(rng.range(0, 1900)) / 100.0 : 4.7;
     model[0] = new("vma_pair ID0", 0);
     model[1] = new("vma_pair ID1", 1);
@@ -1587,22 +1182,8 @@ module vma_pair_tb;
     powered = 1;
     reset_both((test == "resets") ? reset_min : 200.0);
     after_apb_release();
-    for (int id = 0; id < 2; id++) begin
-      bit [31:0] info;
-      bit err;
-      err = 1;
-      for (int tries = 0; tries < 20 && err; tries++) begin
-        access(address_of(id, REG_INFO), 0, 0, 0, info, err);
-        if (!err) begin
-          if (info[11:8] != 4 && info[11:8] != 8)
-            model[id].fail($sformatf("INFO.LANES %0d is not a supported lane count", info[11:8]));
-          else
-            model[id].set_lanes(int'(info[11:8]));
-        end
-      end
-      if (err)
-        model[id].fail("INFO could not be read after reset");
-    end
+    for (int id = 0; id < 2; id++)
+      read_lanes(id, model[id]);
     $display("FIGURE mac_lanes %0d", model[0].lanes);
     wait_init();
 
@@ -1622,6 +1203,10 @@ module vma_pair_tb;
     finish();
   end
 
+  function automatic int model_errors();
+    return model[0].errors + model[1].errors;
+  endfunction
+
   task automatic finish();
     int errors;
     for (int id = 0; id < 2; id++)
@@ -1639,19 +1224,5 @@ module vma_pair_tb;
       $display("BENCH FAIL %0d errors", errors);
     $finish;
   endtask
-
-  initial begin
-    #1;
-    while ($realtime < watchdog_ns)
-      #(10000.0);
-    $display("BENCH FAIL watchdog at %0t in test %s", $realtime, test);
-    $finish;
-  end
-
-  always @(cycle_done)
-    if (model[0].errors + model[1].errors > 200 || apb_errors > 200) begin
-      $display("BENCH FAIL too many errors, stopping");
-      $finish;
-    end
 
 endmodule

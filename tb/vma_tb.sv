@@ -8,152 +8,20 @@ module vma_tb;
 
   import vma_model_pkg::*;
 
-  // ---------------------------------------------------------------------------
-  // Run options
-  // ---------------------------------------------------------------------------
-
-  string   test;
-  int      seed;
-  real     core_period;
-  real     apb_period;
-  real     apb_offset;
-  int      strap;
-  bench_rng rng;
+  int       strap;
   vma_model model;
-
-  // ---------------------------------------------------------------------------
-  // Clocks, resets and core cycle count
-  // ---------------------------------------------------------------------------
-
-  logic        core_clk;
-  logic        apb_pclk;
-  logic        core_rst_n;
-  logic        apb_presetn;
-  logic [63:0] cycle;
-  bit          clocks_on;
-
-  initial begin
-    core_clk = 0;
-    apb_pclk = 0;
-    cycle = 0;
-    clocks_on = 0;
-    wait (clocks_on);
-    fork
-      forever begin
-        #(core_period / 2.0);
-        core_clk = ~core_clk;
-      end
-      begin
-        #(apb_offset);
-        forever begin
-          #(apb_period / 2.0);
-          apb_pclk = ~apb_pclk;
-        end
-      end
-    join
-  end
-
-  always @(posedge core_clk)
-    cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
 
-  logic [11:0]  w_apb_paddr;
-  logic         w_apb_psel;
-  logic         w_apb_penable;
-  logic         w_apb_pwrite;
-  logic [31:0]  w_apb_pwdata;
-  logic [3:0]   w_apb_pstrb;
-  logic [2:0]   w_apb_pprot;
-  logic [31:0]  w_apb_prdata;
-  logic         w_apb_pready;
-  logic         w_apb_pslverr;
-  logic [11:0]  e_apb_paddr;
-  logic         e_apb_psel;
-  logic         e_apb_penable;
-  logic         e_apb_pwrite;
-  logic [31:0]  e_apb_pwdata;
-  logic [3:0]   e_apb_pstrb;
-  logic [2:0]   e_apb_pprot;
-  logic [31:0]  e_apb_prdata;
-  logic         e_apb_pready;
-  logic         e_apb_pslverr;
-  logic         w_frame_start;
-  logic         e_frame_start;
-  logic [127:0] dac_data;
-  logic         dac_update;
-  logic [15:0]  sensor_data;
-  logic         sensor_valid;
-  logic [31:0]  axis_tdata;
-  logic         axis_tvalid;
-  logic         axis_tlast;
-  logic         axis_tuser;
-  logic         axis_tready;
-  logic [1:0]   id_strap;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [7:0]   scan_out;
+  `include "tb/vma_nets.svh"
 
-  vma dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .apb_pclk      (apb_pclk),
-    .apb_presetn   (apb_presetn),
-    .w_apb_paddr   (w_apb_paddr),
-    .w_apb_psel    (w_apb_psel),
-    .w_apb_penable (w_apb_penable),
-    .w_apb_pwrite  (w_apb_pwrite),
-    .w_apb_pwdata  (w_apb_pwdata),
-    .w_apb_pstrb   (w_apb_pstrb),
-    .w_apb_pprot   (w_apb_pprot),
-    .w_apb_prdata  (w_apb_prdata),
-    .w_apb_pready  (w_apb_pready),
-    .w_apb_pslverr (w_apb_pslverr),
-    .e_apb_paddr   (e_apb_paddr),
-    .e_apb_psel    (e_apb_psel),
-    .e_apb_penable (e_apb_penable),
-    .e_apb_pwrite  (e_apb_pwrite),
-    .e_apb_pwdata  (e_apb_pwdata),
-    .e_apb_pstrb   (e_apb_pstrb),
-    .e_apb_pprot   (e_apb_pprot),
-    .e_apb_prdata  (e_apb_prdata),
-    .e_apb_pready  (e_apb_pready),
-    .e_apb_pslverr (e_apb_pslverr),
-    .w_frame_start (w_frame_start),
-    .e_frame_start (e_frame_start),
-    .dac_data      (dac_data),
-    .dac_update    (dac_update),
-    .sensor_data   (sensor_data),
-    .sensor_valid  (sensor_valid),
-    .axis_tdata    (axis_tdata),
-    .axis_tvalid   (axis_tvalid),
-    .axis_tlast    (axis_tlast),
-    .axis_tuser    (axis_tuser),
-    .axis_tready   (axis_tready),
-    .id_strap      (id_strap),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .scan_in       (8'h00),
-    .scan_out      (scan_out)
-  );
+  vma dut (.*);
 
-  vma_apb_master apb (
-    .pclk       (apb_pclk),
-    .presetn    (apb_presetn),
-    .core_cycle (cycle),
-    .paddr      (w_apb_paddr),
-    .psel       (w_apb_psel),
-    .penable    (w_apb_penable),
-    .pwrite     (w_apb_pwrite),
-    .pwdata     (w_apb_pwdata),
-    .pstrb      (w_apb_pstrb),
-    .pprot      (w_apb_pprot),
-    .prdata     (w_apb_prdata),
-    .pready     (w_apb_pready),
-    .pslverr    (w_apb_pslverr)
-  );
+  assign scan_in = 8'h00;
+
+  `include "tb/vma_bench_common.svh"
 
   // ---------------------------------------------------------------------------
   // East neighbour
@@ -212,28 +80,8 @@ module vma_tb;
                          (east_own ? 32'h0 : east_noise_word);
 
   // ---------------------------------------------------------------------------
-  // APB pass-through and response monitor
+  // APB pass-through check
   // ---------------------------------------------------------------------------
-
-  bit apb_reset_seen;
-  int apb_errors;
-
-  initial begin
-    apb_reset_seen = 0;
-    apb_errors = 0;
-  end
-
-  // Cell models take an asynchronous reset on its edge alone, so responses
-  // are judged only once an apb_pclk edge has met the reset.
-  always @(posedge apb_pclk)
-    if (apb_presetn === 1'b0)
-      apb_reset_seen = 1;
-
-  task automatic apb_fail(string message);
-    apb_errors++;
-    if (apb_errors < 20)
-      $display("BENCH FAIL apb at %0.1f ns: %s", $realtime, message);
-  endtask
 
   always @(negedge apb_pclk) begin
     #1;
@@ -258,10 +106,6 @@ module vma_tb;
   // Core-side stimulus and model
   // ---------------------------------------------------------------------------
 
-  typedef enum int { SENSE_OFF, SENSE_FULL, SENSE_RANDOM, SENSE_GAP, SENSE_RANDOM_GAP, SENSE_CONSTANT,
-                     SENSE_PIXEL } sense_mode_t;
-  typedef enum int { READY_HIGH, READY_RANDOM, READY_LOW, READY_SLOW } ready_mode_t;
-
   sense_mode_t sense_mode;
   int          sense_percent;
   int          sense_gap;
@@ -269,10 +113,6 @@ module vma_tb;
   int          sense_idle;
   ready_mode_t ready_mode;
   int          ready_percent;
-  bit          strobe_request;
-  bit          strobe_hold;
-  longint      strobe_cycle;
-  event        cycle_done;
 
   initial begin
     sense_mode = SENSE_OFF;
@@ -282,56 +122,25 @@ module vma_tb;
     sense_idle = 0;
     ready_mode = READY_HIGH;
     ready_percent = 50;
-    strobe_request = 0;
-    strobe_hold = 0;
-    strobe_cycle = 0;
-    w_frame_start = 0;
     sensor_data = 0;
     sensor_valid = 0;
     axis_tready = 0;
   end
 
+  // SENSE_PIXEL sends full scale, negative in pixel 0 and positive elsewhere
   always @(negedge core_clk) begin
     bit valid;
     int data;
-    valid = 0;
-    data = sample_hash(cycle);
-    case (sense_mode)
-      SENSE_OFF:      data = 0;
-      SENSE_FULL:     valid = 1;
-      SENSE_RANDOM:   valid = rng.chance(sense_percent);
-      SENSE_GAP: begin
-        valid = sense_idle == 0;
-        sense_idle = valid ? sense_gap : sense_idle - 1;
-      end
-      SENSE_RANDOM_GAP: begin
-        valid = sense_idle == 0;
-        sense_idle = valid ? rng.range(0, 4) : sense_idle - 1;
-      end
-      SENSE_CONSTANT: begin
-        valid = 1;
-        data = sense_value;
-      end
-      SENSE_PIXEL: begin
-        valid = 1;
-        data = (model.pixel_addr == 0) ? -32768 : 32767;
-      end
-      default: valid = 0;
-    endcase
+    int level;
+    level = sense_value;
+    if (sense_mode == SENSE_PIXEL)
+      level = (model.pixel_addr == 0) ? -32768 : 32767;
+    sense_cycle(sense_mode, sense_percent, sense_gap, level, sample_hash(cycle), sense_idle, sense_idle, valid, data);
     sensor_valid = valid;
     sensor_data = 16'(data);
-
-    case (ready_mode)
-      READY_HIGH:   axis_tready = 1;
-      READY_RANDOM: axis_tready = rng.chance(ready_percent);
-      READY_LOW:    axis_tready = 0;
-      READY_SLOW:   axis_tready = cycle[1:0] == 2'b11;
-      default:      axis_tready = 1;
-    endcase
+    axis_tready = ready_cycle(ready_mode, ready_percent, 2'b11);
 
     w_frame_start = strobe_request | strobe_hold;
-    if (strobe_request)
-      strobe_cycle = longint'(cycle);
     strobe_request = 0;
 
     model.core_cycle(longint'(cycle), core_rst_n, w_frame_start, sensor_valid, $signed(sensor_data), dac_update,
@@ -339,35 +148,17 @@ module vma_tb;
     -> cycle_done;
   end
 
-  realtime core_edge_ns;
-
-  always @(posedge core_clk)
-    core_edge_ns = $realtime;
-
-  // A rise within 50 ps of a clock edge may take the synchronizer a cycle
-  // more. Edges are passed on only from power-on, because the value that
+  // Edges are passed on only from power-on, because the value that
   // core_rst_n takes at time 0 is not a release.
   bit powered;
 
   always @(core_rst_n)
     if (model != null && powered)
-      model.core_reset_edge(core_rst_n, $realtime, longint'(cycle),
-                            $realtime - core_edge_ns > 0.05 && core_edge_ns + core_period - $realtime > 0.05,
-                            scan_mode === 1'b1);
+      model.core_reset_edge(core_rst_n, $realtime, longint'(cycle), clear_of_core_edge(), scan_mode === 1'b1);
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Waiting
   // ---------------------------------------------------------------------------
-
-  task automatic cycles(int count);
-    repeat (count) @(cycle_done);
-  endtask
-
-  task automatic strobe();
-    @(cycle_done);
-    strobe_request = 1;
-    @(cycle_done);
-  endtask
 
   task automatic wait_idle(int limit);
     int waited;
@@ -392,43 +183,29 @@ module vma_tb;
     cycles(PIPE_SLACK + 4);
   endtask
 
-  // One process makes every access, so that the access code is built once.
-  bit [11:0] server_address;
-  bit        server_write;
-  bit [31:0] server_wdata;
-  bit [3:0]  server_strb;
-  bit [31:0] server_rdata;
-  bit        server_err;
-  bit        server_go;
-  event      server_done;
-
-  initial begin
-    server_go = 0;
-    server_address = 0;
-    server_write = 0;
-    server_wdata = 0;
-    server_strb = 0;
-    server_rdata = 0;
-    server_err = 0;
-    forever begin
-      wait (server_go);
-      serve();
-      server_go = 0;
-      -> server_done;
+  task automatic wait_stepping(int limit);
+    int waited;
+    waited = 0;
+    while (!model.stepping() && waited < limit) begin
+      @(cycle_done);
+      waited++;
     end
-  end
+    if (!model.stepping())
+      model.fail($sformatf("no frame stepped within %0d cycles", limit));
+  endtask
 
-  // apb_fresh marks an access set up in the first cycle after the APB domain
-  // left reset, early_access one set up in the cycle before
-  bit apb_fresh;
-  bit early_access;
-  int normal_waits;
+  task automatic wait_init();
+    while (!model.init_done_certain(longint'(cycle)))
+      @(cycle_done);
+  endtask
 
-  initial begin
-    apb_fresh = 0;
-    early_access = 0;
-    normal_waits = 0;
-  end
+  // ---------------------------------------------------------------------------
+  // Accesses
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [11:0] own_address(int offset);
+    return address_of(strap, offset);
+  endfunction
 
   // owned or foreign access, checked against the model or the east neighbour
   task automatic serve();
@@ -449,17 +226,8 @@ module vma_tb;
     fresh = apb_fresh;
     apb_fresh = 0;
 
-    // The owner flag is still in reset when this setup phase is sampled, so
-    // the access meets the east tie-off at once and writes nothing.
     if (early_access) begin
-      early_access = 0;
-      apb.access(server_address, server_write, server_wdata, server_strb, rdata, err, aborted, setup_cycle, done_cycle,
-                 setup_ns, done_ns, waits);
-      server_rdata = rdata;
-      server_err = err;
-      if (aborted || err !== 1'b1 || waits != 0)
-        apb_fail($sformatf("access set up before the APB domain left reset: pslverr %b after %0d wait states, %s",
-                           err, waits, "expected the east tie-off at once"));
+      serve_early();
       return;
     end
 
@@ -468,8 +236,7 @@ module vma_tb;
     apb.access(server_address, server_write, server_wdata, server_strb, rdata, err, aborted, setup_cycle, done_cycle,
                setup_ns, done_ns, waits);
     if (model.trace)
-      $display("trace %0d: APB %s %03h data %h %h pslverr %b%s, cycles %0d..%0d", cycle, server_write ? "write" : "read",
-               server_address, server_wdata, rdata, err, aborted ? " abandoned" : "", setup_cycle, done_cycle);
+      trace_access(rdata, err, aborted, setup_cycle, done_cycle);
     server_rdata = rdata;
     server_err = err;
     if (aborted) begin
@@ -481,19 +248,7 @@ module vma_tb;
       reset_kind = model.reset_class(setup_ns, done_ns, core_rst_n);
       model.access_end(int'(server_address[9:0]), server_write, server_wdata, server_strb, rdata, err, setup_cycle,
                        done_cycle, refused, reset_kind, waits, setup_ns);
-      begin
-        string length_message;
-        length_message = apb.length_error(waits, fresh, reset_kind);
-        if (length_message != "")
-          apb_fail(length_message);
-      end
-      // the first access after an APB reset waits for the core state, by
-      // one or two wait states more than usual
-      if (reset_kind == 0 && fresh && waits > normal_waits + 2)
-        apb_fail($sformatf("first access after the APB reset took %0d wait states, usual at most %0d", waits,
-                           normal_waits));
-      if (reset_kind == 0 && !fresh && err === 1'b0 && waits > normal_waits)
-        normal_waits = waits;
+      check_waits(waits, fresh, reset_kind, err);
     end
     else if (int'(server_address[11:10]) == east_id) begin
       if (err !== 1'b0 || (!server_write && rdata !== east_word(server_address)))
@@ -506,91 +261,9 @@ module vma_tb;
     end
   endtask
 
-  task automatic access(bit [11:0] address, bit write, bit [31:0] wdata, bit [3:0] strb,
-                        output bit [31:0] rdata, output bit err);
-    server_address = address;
-    server_write = write;
-    server_wdata = wdata;
-    server_strb = strb;
-    server_go = 1;
-    @(server_done);
-    rdata = server_rdata;
-    err = server_err;
-  endtask
-
-  function automatic bit [11:0] own_address(int offset);
-    return {2'(strap), 10'(offset)};
-  endfunction
-
-  task automatic write(int offset, bit [31:0] data);
-    bit [31:0] rdata;
-    bit err;
-    access(own_address(offset), 1, data, 4'hF, rdata, err);
-  endtask
-
-  task automatic write_strb(int offset, bit [31:0] data, bit [3:0] strb);
-    bit [31:0] rdata;
-    bit err;
-    access(own_address(offset), 1, data, strb, rdata, err);
-  endtask
-
-  task automatic read(int offset, output bit [31:0] data);
-    bit err;
-    access(own_address(offset), 0, 32'h0, 4'h0, data, err);
-  endtask
-
-  task automatic check_read(int offset);
-    bit [31:0] data;
-    read(offset, data);
-  endtask
-
-  task automatic set_ctrl(bit enable, bit free_run, bit bin, bit x_tri, bit y_tri);
-    write(REG_CTRL, {27'h0, y_tri, x_tri, bin, free_run, enable});
-  endtask
-
-  task automatic set_raster(int x_start, int x_step, int x_count, int y_start, int y_step, int y_count);
-    write(REG_X_START, 32'(x_start));
-    write(REG_X_STEP, 32'(x_step));
-    write(REG_X_COUNT, 32'(x_count));
-    write(REG_Y_START, 32'(y_start));
-    write(REG_Y_STEP, 32'(y_step));
-    write(REG_Y_COUNT, 32'(y_count));
-  endtask
-
-  task automatic set_dwell(int settle_pixel, int settle_line, int samples);
-    write(REG_SETTLE_PIXEL, 32'(settle_pixel));
-    write(REG_SETTLE_LINE, 32'(settle_line));
-    write(REG_SAMPLES, 32'(samples - 1));
-  endtask
-
-  task automatic set_statics(int spread);
-    for (int i = 0; i < 6; i++)
-      write(REG_STATIC + 4 * i, 32'(rng.range(-spread, spread)));
-  endtask
-
-  // coefficients within +-limit, offsets within +-offset_limit
-  task automatic load_matrix(int limit, int offset_limit);
-    for (int g = 0; g < 8; g++)
-      for (int j = 0; j < 8; j++)
-        write(REG_MATRIX + 32 * g + 4 * j, 32'(rng.range(-limit, limit)));
-    for (int g = 0; g < 8; g++)
-      write(REG_OFFSET + 4 * g, 32'(rng.range(-offset_limit, offset_limit)));
-  endtask
-
-  task automatic read_all();
-    check_read(REG_CTRL);
-    check_read(REG_STATUS);
-    check_read(REG_FRAME_COUNT);
-    check_read(REG_START_DELAY);
-    for (int a = REG_X_START; a <= REG_INFO; a += 4)
-      check_read(a);
-    for (int i = 0; i < 6; i++)
-      check_read(REG_STATIC + 4 * i);
-    for (int i = 0; i < 8; i++)
-      check_read(REG_OFFSET + 4 * i);
-    for (int i = 0; i < 64; i++)
-      check_read(REG_MATRIX + 4 * i);
-  endtask
+  // ---------------------------------------------------------------------------
+  // Frames
+  // ---------------------------------------------------------------------------
 
   // frame with a strobe, run to the end of its drain
   task automatic run_frame(int limit);
@@ -606,17 +279,6 @@ module vma_tb;
                                         int'(model.reg_value(REG_SETTLE_LINE))) + 20000;
   endtask
 
-  task automatic wait_stepping(int limit);
-    int waited;
-    waited = 0;
-    while (!model.stepping() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
-    if (!model.stepping())
-      model.fail($sformatf("no frame stepped within %0d cycles", limit));
-  endtask
-
   // FREE_RUN set on the idle raster starts the first frame at once. With
   // by_strobe the first frame comes from a strobe instead and runs with a
   // longer line settle, so that FREE_RUN is set while it runs.
@@ -630,56 +292,25 @@ module vma_tb;
     frame_cycles_bound(bound);
     target = model.binned_frames + model.dac_frames + frames;
     if (by_strobe) begin
-      write(REG_SETTLE_LINE, settle_line + 300);
-      write(REG_CTRL, control | 32'h1);
+      write(strap, REG_SETTLE_LINE, settle_line + 300);
+      write(strap, REG_CTRL, control | 32'h1);
       wait_idle(bound);
       strobe();
       wait_stepping(bound);
-      write(REG_SETTLE_LINE, settle_line);
-      write(REG_CTRL, control | 32'h3);
+      write(strap, REG_SETTLE_LINE, settle_line);
+      write(strap, REG_CTRL, control | 32'h3);
     end
     else begin
       wait_idle(bound);
-      write(REG_CTRL, control | 32'h3);
+      write(strap, REG_CTRL, control | 32'h3);
     end
     while (model.binned_frames + model.dac_frames < target - 1)
       @(cycle_done);
     // stop in the middle of the last frame
     while (!model.stepping())
       @(cycle_done);
-    write(REG_CTRL, control | 32'h1);
+    write(strap, REG_CTRL, control | 32'h1);
     wait_quiet(bound);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------
-
-  realtime reset_min;
-
-  task automatic reset_both(realtime length);
-    core_rst_n = 0;
-    apb_presetn = 0;
-    #(length);
-    core_rst_n = 1;
-    apb_presetn = 1;
-  endtask
-
-  // first apb_pclk cycle in which the synchronized APB reset has ended
-  task automatic after_apb_release();
-    @(posedge apb_pclk);
-    @(posedge apb_pclk);
-    apb_fresh = 1;
-  endtask
-
-  realtime apb_edge_ns;
-
-  always @(posedge apb_pclk)
-    apb_edge_ns = $realtime;
-
-  task automatic wait_init();
-    while (!model.init_done_certain(longint'(cycle)))
-      @(cycle_done);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -697,25 +328,25 @@ module vma_tb;
     watchdog_ns = 2.0e6;
     sense_mode = SENSE_FULL;
     ready_mode = READY_HIGH;
-    load_matrix(20000, 3000);
-    set_statics(20000);
+    load_matrix(strap, 20000, 3000);
+    set_statics(strap, 20000);
 
-    set_raster(-20000, 700, 15, 15000, -900, 7);
-    set_dwell(0, 0, 1);
-    set_ctrl(1, 0, 0, 0, 0);
+    set_raster(strap, -20000, 700, 15, 15000, -900, 7);
+    set_dwell(strap, 0, 0, 1);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     model.spacing_on = 1;
     model.spacing_serial = model.serial + 2;
     run_frames_free(3);
     model.spacing_on = 0;
 
-    set_raster(-16000, 1000, 31, -8000, 1000, 15);
-    set_dwell(0, 0, 8);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, -16000, 1000, 31, -8000, 1000, 15);
+    set_dwell(strap, 0, 0, 8);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     busy_start = $realtime;
     run_frames_free(3);
     busy_end = $realtime;
 
-    set_ctrl(0, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
     sense_mode = SENSE_OFF;
     cycles(200);
     idle_start = $realtime;
@@ -741,13 +372,13 @@ module vma_tb;
     int bound;
     watchdog_ns = 2.0e6;
     ready_mode = READY_HIGH;
-    load_matrix(16384, 500);
-    set_statics(3000);
+    load_matrix(strap, 16384, 500);
+    set_statics(strap, 3000);
 
     // same-pixel samples 1 to 5 cycles apart
-    set_raster(100, -3, 3, -50, 7, 1);
-    set_dwell(1, 2, 6);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, 100, -3, 3, -50, 7, 1);
+    set_dwell(strap, 1, 2, 6);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     sense_mode = SENSE_GAP;
     for (int gap = 0; gap <= 4; gap++) begin
       sense_gap = gap;
@@ -755,25 +386,25 @@ module vma_tb;
       run_frame(bound);
     end
     sense_mode = SENSE_RANDOM_GAP;
-    set_raster(0, 11, 7, 0, -13, 3);
-    set_dwell(0, 1, 16);
+    set_raster(strap, 0, 11, 7, 0, -13, 3);
+    set_dwell(strap, 0, 1, 16);
     frame_cycles_bound(bound);
     run_frame(bound);
 
     // 1-, 2- and 3-pixel frames back to back, every sample 100
     sense_mode = SENSE_CONSTANT;
     sense_value = 100;
-    set_dwell(0, 0, 4);
+    set_dwell(strap, 0, 0, 4);
     for (int pixels = 1; pixels <= 3; pixels++) begin
-      set_raster(-5, 5, pixels - 1, 9, 0, 0);
-      set_ctrl(1, 0, 1, 0, 0);
+      set_raster(strap, -5, 5, pixels - 1, 9, 0, 0);
+      set_ctrl(strap, 1, 0, 1, 0, 0);
       run_frames_free(4, pixels == 2);
     end
 
     // the same pixels with strobes as soon as each swap has happened
     sense_mode = SENSE_FULL;
-    set_raster(0, 1, 1, 0, 0, 0);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, 0, 1, 1, 0, 0, 0);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     for (int i = 0; i < 3; i++) begin
       wait_idle(2000);
       strobe();
@@ -787,51 +418,51 @@ module vma_tb;
     longint first;
     longint mark;
     watchdog_ns = 2.0e6;
-    load_matrix(12000, 800);
-    set_statics(9000);
-    write(REG_STATUS, 32'h300);
+    load_matrix(strap, 12000, 800);
+    set_statics(strap, 9000);
+    write(strap, REG_STATUS, 32'h300);
 
     // free-running frames with tready high: no missed start
     ready_mode = READY_HIGH;
     sense_mode = SENSE_RANDOM;
     sense_percent = 80;
-    set_raster(-300, 40, 7, 200, -25, 3);
-    set_dwell(1, 3, 2);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, -300, 40, 7, 200, -25, 3);
+    set_dwell(strap, 1, 3, 2);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frames_free(6, 1);
-    check_read(REG_STATUS);
-    check_read(REG_FRAME_COUNT);
+    check_read(strap, REG_STATUS);
+    check_read(strap, REG_FRAME_COUNT);
 
     // strobes into back-to-back free-running frames, in mid-frame and in
     // the swap wait, set START_MISSED
-    write(REG_CTRL, 32'h7);
+    write(strap, REG_CTRL, 32'h7);
     for (int i = 0; i < 3; i++) begin
       first = model.serial;
       while (model.serial == first || !model.stepping() || model.pixel < 5 + 8 * i)
         @(cycle_done);
       strobe();
       cycles(3);
-      check_read(REG_STATUS);
-      write(REG_STATUS, 32'h100);
-      check_read(REG_STATUS);
+      check_read(strap, REG_STATUS);
+      write(strap, REG_STATUS, 32'h100);
+      check_read(strap, REG_STATUS);
     end
     mark = model.frame_end;
     while (model.frame_end == mark)
       @(cycle_done);
     strobe();
     cycles(40);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h100);
-    write(REG_CTRL, 32'h5);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h100);
+    write(strap, REG_CTRL, 32'h5);
     frame_cycles_bound(bound);
     wait_quiet(bound);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // strobes while the previous drain still runs are accepted
     ready_mode = READY_RANDOM;
     ready_percent = 8;
-    set_raster(0, 3, 15, 0, 5, 15);
-    set_dwell(0, 0, 1);
+    set_raster(strap, 0, 3, 15, 0, 5, 15);
+    set_dwell(strap, 0, 0, 1);
     sense_mode = SENSE_FULL;
     for (int i = 0; i < 3; i++) begin
       wait_idle(40000);
@@ -839,11 +470,11 @@ module vma_tb;
       cycles(30);
     end
     wait_quiet(60000);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // tready low for longer than a frame: the swap waits, no sum is lost
-    set_raster(10, 10, 7, -10, 10, 7);
-    set_dwell(0, 0, 2);
+    set_raster(strap, 10, 10, 7, -10, 10, 7);
+    set_dwell(strap, 0, 0, 2);
     ready_mode = READY_LOW;
     strobe();
     wait_idle(10000);
@@ -852,12 +483,12 @@ module vma_tb;
     while (!model.waiting())
       @(cycle_done);
     cycles(20);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
     strobe();
     cycles(20);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
     cycles(2500);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // The swap comes at most 8 cycles after the drain's last beat, so a
     // strobe taken in the cycle after that bound starts a frame.
@@ -871,10 +502,10 @@ module vma_tb;
     if (!model.running())
       model.fail("strobe in the cycle after the swap bound was not accepted");
     wait_quiet(10000);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h100);
-    check_read(REG_STATUS);
-    check_read(REG_FRAME_COUNT);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h100);
+    check_read(strap, REG_STATUS);
+    check_read(strap, REG_FRAME_COUNT);
 
     // the same bound counted from the frame's end, the drain being over
     strobe();
@@ -890,61 +521,61 @@ module vma_tb;
     if (!model.running())
       model.fail("strobe in the cycle after the swap bound was not accepted");
     wait_quiet(10000);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // the same with free-running frames, and a strobe during the swap wait
     ready_mode = READY_LOW;
     first = model.binned_frames;
     strobe();
     wait_stepping(100);
-    write(REG_CTRL, 32'h7);
+    write(strap, REG_CTRL, 32'h7);
     while (model.binned_frames < first + 2 || !model.waiting())
       @(cycle_done);
     cycles(20);
     strobe();
     cycles(20);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h100);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h100);
+    check_read(strap, REG_STATUS);
     cycles(2500);
     ready_mode = READY_HIGH;
     while (!model.stepping())
       @(cycle_done);
     cycles(200);
-    check_read(REG_STATUS);
-    write(REG_CTRL, 32'h5);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_CTRL, 32'h5);
     frame_cycles_bound(bound);
     wait_quiet(bound);
-    check_read(REG_STATUS);
-    check_read(REG_FRAME_COUNT);
+    check_read(strap, REG_STATUS);
+    check_read(strap, REG_FRAME_COUNT);
 
     // FREE_RUN set on the idle raster starts a frame at once, a DAC-only
     // one as well
-    write(REG_CTRL, 32'h7);
+    write(strap, REG_CTRL, 32'h7);
     wait_stepping(100);
-    write(REG_CTRL, 32'h5);
+    write(strap, REG_CTRL, 32'h5);
     wait_quiet(bound);
-    write(REG_CTRL, 32'h3);
+    write(strap, REG_CTRL, 32'h3);
     wait_stepping(100);
-    write(REG_CTRL, 32'h1);
+    write(strap, REG_CTRL, 32'h1);
     wait_quiet(bound);
 
     // an oversize frame with FREE_RUN sets CFG_ERR but never START_MISSED,
     // and the frame starts once the size is legal
-    write(REG_STATUS, 32'h300);
-    write(REG_X_COUNT, 63);
-    write(REG_Y_COUNT, 32);
-    write(REG_CTRL, 32'h7);
+    write(strap, REG_STATUS, 32'h300);
+    write(strap, REG_X_COUNT, 63);
+    write(strap, REG_Y_COUNT, 32);
+    write(strap, REG_CTRL, 32'h7);
     cycles(50);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h200);
-    write(REG_Y_COUNT, 1);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h200);
+    write(strap, REG_Y_COUNT, 1);
     wait_stepping(100);
-    write(REG_CTRL, 32'h5);
-    check_read(REG_STATUS);
+    write(strap, REG_CTRL, 32'h5);
+    check_read(strap, REG_STATUS);
     wait_quiet(bound);
-    check_read(REG_STATUS);
-    check_read(REG_FRAME_COUNT);
+    check_read(strap, REG_STATUS);
+    check_read(strap, REG_FRAME_COUNT);
   endtask
 
   // ------------------------------------------------------------ extremes
@@ -952,73 +583,73 @@ module vma_tb;
     int bound;
     watchdog_ns = 3.5e6;
     ready_mode = READY_HIGH;
-    load_matrix(16384, 100);
+    load_matrix(strap, 16384, 100);
 
     // N = 65,536 at full scale, pixel 0 at -32,768 and pixel 1 at +32,767
-    set_raster(0, 1, 1, 0, 0, 0);
-    set_dwell(0, 0, 65536);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, 0, 1, 1, 0, 0, 0);
+    set_dwell(strap, 0, 0, 65536);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     sense_mode = SENSE_PIXEL;
     run_frame(200000);
 
     // coordinate and DAC word saturation
     for (int g = 0; g < 8; g++)
       for (int j = 0; j < 8; j++)
-        write(REG_MATRIX + 32 * g + 4 * j, 32'((g + j) % 3 == 0 ? -32768 : ((g + j) % 3 == 1 ? 32767 : rng.range(-32768, 32767))));
+        write(strap, REG_MATRIX + 32 * g + 4 * j, 32'((g + j) % 3 == 0 ? -32768 : ((g + j) % 3 == 1 ? 32767 : rng.range(-32768, 32767))));
     for (int g = 0; g < 8; g++)
-      write(REG_OFFSET + 4 * g, 32'(g[0] ? -32768 : 32767));
+      write(strap, REG_OFFSET + 4 * g, 32'(g[0] ? -32768 : 32767));
     for (int i = 0; i < 6; i++)
-      write(REG_STATIC + 4 * i, 32'(i[0] ? -32768 : 32767));
-    set_raster(30000, 9000, 7, -32768, -20000, 3);
-    set_dwell(0, 0, 1);
-    set_ctrl(1, 0, 0, 0, 0);
+      write(strap, REG_STATIC + 4 * i, 32'(i[0] ? -32768 : 32767));
+    set_raster(strap, 30000, 9000, 7, -32768, -20000, 3);
+    set_dwell(strap, 0, 0, 1);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     sense_mode = SENSE_FULL;
     run_frame(5000);
-    set_ctrl(0, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
     for (int g = 0; g < 8; g++)
-      write(REG_OFFSET + 4 * g, 32'(rng.range(-300, 300)));
+      write(strap, REG_OFFSET + 4 * g, 32'(rng.range(-300, 300)));
     for (int i = 0; i < 6; i++)
-      write(REG_STATIC + 4 * i, 32'(rng.range(-2000, 2000)));
-    set_raster(-32768, 32767, 2047, 32767, -32768, 0);
-    set_ctrl(1, 0, 0, 0, 0);
+      write(strap, REG_STATIC + 4 * i, 32'(rng.range(-2000, 2000)));
+    set_raster(strap, -32768, 32767, 2047, 32767, -32768, 0);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     run_frame(40000);
 
     // every gate through both DAC word limits
-    set_ctrl(0, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
     for (int g = 0; g < 8; g++)
       for (int j = 0; j < 8; j++)
-        write(REG_MATRIX + 32 * g + 4 * j, (j != 0) ? 32'h0 : (g[0] ? 32'h8000 : 32'h7FFF));
+        write(strap, REG_MATRIX + 32 * g + 4 * j, (j != 0) ? 32'h0 : (g[0] ? 32'h8000 : 32'h7FFF));
     for (int g = 0; g < 8; g++)
-      write(REG_OFFSET + 4 * g, 32'h0);
-    set_raster(-32768, 16384, 4, 0, 0, 0);
-    set_ctrl(1, 0, 0, 0, 0);
+      write(strap, REG_OFFSET + 4 * g, 32'h0);
+    set_raster(strap, -32768, 16384, 4, 0, 0, 0);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     run_frame(4000);
 
     // 1-pixel frame and a 2,048-pixel binning frame
-    set_ctrl(0, 0, 0, 0, 0);
-    load_matrix(16384, 1000);
-    set_raster(7, 0, 0, -7, 0, 0);
-    set_dwell(3, 4, 3);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    load_matrix(strap, 16384, 1000);
+    set_raster(strap, 7, 0, 0, -7, 0, 0);
+    set_dwell(strap, 3, 4, 3);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(2000);
-    set_raster(-6400, 200, 63, 3200, -200, 31);
-    set_dwell(0, 0, 1);
+    set_raster(strap, -6400, 200, 63, 3200, -200, 31);
+    set_dwell(strap, 0, 0, 1);
     run_frame(80000);
 
     // oversize frames set CFG_ERR and start nothing
-    write(REG_STATUS, 32'h300);
-    set_raster(0, 1, 63, 0, 1, 32);
+    write(strap, REG_STATUS, 32'h300);
+    set_raster(strap, 0, 1, 63, 0, 1, 32);
     strobe();
     cycles(60);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h200);
-    check_read(REG_STATUS);
-    set_raster(0, 1, 2047, 0, 1, 2047);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h200);
+    check_read(strap, REG_STATUS);
+    set_raster(strap, 0, 1, 2047, 0, 1, 2047);
     strobe();
     cycles(60);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h200);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h200);
+    check_read(strap, REG_STATUS);
   endtask
 
   // ------------------------------------------------------------ matrix
@@ -1026,66 +657,66 @@ module vma_tb;
     watchdog_ns = 1.5e6;
     ready_mode = READY_HIGH;
     sense_mode = SENSE_FULL;
-    set_statics(12000);
-    set_raster(-900, 150, 15, 800, -120, 15);
-    set_dwell(20, 30, 1);
+    set_statics(strap, 12000);
+    set_raster(strap, -900, 150, 15, 800, -120, 15);
+    set_dwell(strap, 20, 30, 1);
 
     // strobes are ignored while ENABLE is 0
-    set_ctrl(0, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
     strobe();
     cycles(60);
-    write(REG_START_DELAY, 3);
+    write(strap, REG_START_DELAY, 3);
     strobe();
     cycles(60);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // full set loaded while disabled
-    load_matrix(32767, 32767);
+    load_matrix(strap, 32767, 32767);
     for (int i = 0; i < 64; i += 5)
-      check_read(REG_MATRIX + 4 * i);
+      check_read(strap, REG_MATRIX + 4 * i);
 
     // refused while enabled, even with the raster idle
-    set_ctrl(1, 0, 0, 0, 0);
-    write(REG_MATRIX + 4 * 29, 32'h1234);
-    write(REG_OFFSET + 4 * 6, 32'h4321);
-    check_read(REG_MATRIX + 4 * 29);
-    check_read(REG_OFFSET + 4 * 6);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    write(strap, REG_MATRIX + 4 * 29, 32'h1234);
+    write(strap, REG_OFFSET + 4 * 6, 32'h4321);
+    check_read(strap, REG_MATRIX + 4 * 29);
+    check_read(strap, REG_OFFSET + 4 * 6);
     run_frame(8000);
 
     // MAC_BUSY holds while a DAC-only frame steps at the minimum dwell
-    set_dwell(0, 0, 1);
+    set_dwell(strap, 0, 0, 1);
     strobe();
     cycles(60);
-    check_read(REG_STATUS);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
+    check_read(strap, REG_STATUS);
     wait_idle(8000);
-    set_dwell(20, 30, 1);
+    set_dwell(strap, 20, 30, 1);
 
     // refused during a scan, also after ENABLE has been cleared
     strobe();
     cycles(200);
-    write(REG_MATRIX + 4 * 3, 32'h7FFF);
-    write(REG_OFFSET + 4 * 1, 32'h8000);
-    set_ctrl(0, 0, 0, 0, 0);
+    write(strap, REG_MATRIX + 4 * 3, 32'h7FFF);
+    write(strap, REG_OFFSET + 4 * 1, 32'h8000);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
     strobe();
     cycles(20);
-    write(REG_MATRIX + 4 * 60, 32'h0001);
-    write(REG_OFFSET + 4 * 7, 32'h0001);
-    write(REG_STATIC + 4 * 2, 32'(rng.range(-30000, 30000)));
-    check_read(REG_MATRIX + 4 * 3);
-    check_read(REG_MATRIX + 4 * 60);
-    check_read(REG_STATUS);
+    write(strap, REG_MATRIX + 4 * 60, 32'h0001);
+    write(strap, REG_OFFSET + 4 * 7, 32'h0001);
+    write(strap, REG_STATIC + 4 * 2, 32'(rng.range(-30000, 30000)));
+    check_read(strap, REG_MATRIX + 4 * 3);
+    check_read(strap, REG_MATRIX + 4 * 60);
+    check_read(strap, REG_STATUS);
     wait_idle(8000);
     cycles(40);
 
     // after the stop: a new set is taken at the next update
-    write(REG_MATRIX + 4 * 9, 32'h2000);
-    load_matrix(16384, 4000);
-    set_ctrl(1, 0, 0, 0, 0);
+    write(strap, REG_MATRIX + 4 * 9, 32'h2000);
+    load_matrix(strap, 16384, 4000);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     run_frame(8000);
-    set_ctrl(1, 0, 1, 0, 0);
-    set_raster(-900, 150, 5, 800, -120, 3);
-    set_dwell(2, 3, 3);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
+    set_raster(strap, -900, 150, 5, 800, -120, 3);
+    set_dwell(strap, 2, 3, 3);
     run_frame(8000);
   endtask
 
@@ -1096,45 +727,45 @@ module vma_tb;
     ready_percent = 60;
     sense_mode = SENSE_RANDOM;
     sense_percent = 75;
-    load_matrix(16384, 2000);
-    set_statics(5000);
+    load_matrix(strap, 16384, 2000);
+    set_statics(strap, 5000);
     for (int mode = 0; mode < 4; mode++) begin
       bit x_tri;
       bit y_tri;
       x_tri = mode[0];
       y_tri = mode[1];
-      set_ctrl(0, 0, 0, 0, 0);
-      set_raster(-2000 + 300 * mode, 450, 4, 1500, -333, 3);
-      set_dwell(2, 5, 2);
-      set_ctrl(1, 0, 1, x_tri, y_tri);
+      set_ctrl(strap, 0, 0, 0, 0, 0);
+      set_raster(strap, -2000 + 300 * mode, 450, 4, 1500, -333, 3);
+      set_dwell(strap, 2, 5, 2);
+      set_ctrl(strap, 1, 0, 1, x_tri, y_tri);
       run_frames_free(3);
-      set_ctrl(0, 0, 0, 0, 0);
-      set_raster(20000, -3001, 6, -25000, 9000, 4);
-      set_dwell(0, 9, 1);
-      set_ctrl(1, 0, 0, x_tri, y_tri);
+      set_ctrl(strap, 0, 0, 0, 0, 0);
+      set_raster(strap, 20000, -3001, 6, -25000, 9000, 4);
+      set_dwell(strap, 0, 9, 1);
+      set_ctrl(strap, 1, 0, 0, x_tri, y_tri);
       run_frames_free(3);
     end
 
     // Y direction by the parity of frames of any kind accepted since
     // ENABLE rose, Y_TRI frames or not
-    set_ctrl(0, 0, 0, 0, 0);
-    set_raster(-1500, 400, 3, 2000, -700, 4);
-    set_dwell(1, 4, 2);
-    set_ctrl(1, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    set_raster(strap, -1500, 400, 3, 2000, -700, 4);
+    set_dwell(strap, 1, 4, 2);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     run_frame(4000);
-    set_ctrl(1, 0, 1, 0, 1);
+    set_ctrl(strap, 1, 0, 1, 0, 1);
     run_frame(8000);
     run_frame(8000);
-    set_ctrl(1, 0, 0, 1, 1);
+    set_ctrl(strap, 1, 0, 0, 1, 1);
     run_frame(4000);
-    set_ctrl(1, 0, 1, 1, 0);
+    set_ctrl(strap, 1, 0, 1, 1, 0);
     run_frame(8000);
-    set_ctrl(1, 0, 1, 0, 1);
+    set_ctrl(strap, 1, 0, 1, 0, 1);
     run_frame(8000);
-    set_ctrl(0, 0, 1, 0, 1);
-    set_ctrl(1, 0, 1, 0, 1);
+    set_ctrl(strap, 0, 0, 1, 0, 1);
+    set_ctrl(strap, 1, 0, 1, 0, 1);
     run_frame(8000);
-    set_ctrl(1, 0, 0, 0, 1);
+    set_ctrl(strap, 1, 0, 0, 0, 1);
     run_frames_free(2);
   endtask
 
@@ -1143,14 +774,14 @@ module vma_tb;
     int bound;
     watchdog_ns = 1.5e6;
     ready_mode = READY_HIGH;
-    load_matrix(16384, 1000);
-    set_statics(4000);
+    load_matrix(strap, 16384, 1000);
+    set_statics(strap, 4000);
 
     // settle 0 and N = 8 with a sample every cycle
     sense_mode = SENSE_FULL;
-    set_raster(-70, 10, 7, 40, -10, 3);
-    set_dwell(0, 0, 8);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, -70, 10, 7, 40, -10, 3);
+    set_dwell(strap, 0, 0, 8);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     frame_cycles_bound(bound);
     run_frame(bound);
     if (model.first_sample_gap < SETTLE_FIXED)
@@ -1159,80 +790,79 @@ module vma_tb;
     // SETTLE_PIXEL and SETTLE_LINE windows
     sense_mode = SENSE_RANDOM;
     sense_percent = 60;
-    set_raster(0, 100, 5, 0, 100, 2);
-    set_dwell(5, 37, 3);
+    set_raster(strap, 0, 100, 5, 0, 100, 2);
+    set_dwell(strap, 5, 37, 3);
     frame_cycles_bound(bound);
     run_frame(bound);
-    set_raster(0, 100, 2, 0, 100, 2);
-    set_dwell(0, 300, 2);
+    set_raster(strap, 0, 100, 2, 0, 100, 2);
+    set_dwell(strap, 0, 300, 2);
     frame_cycles_bound(bound);
     run_frame(bound);
-    set_dwell(65535, 1, 1);
-    set_raster(0, 100, 1, 0, 100, 0);
+    set_dwell(strap, 65535, 1, 1);
+    set_raster(strap, 0, 100, 1, 0, 100, 0);
     frame_cycles_bound(bound);
     run_frame(bound);
 
     // DAC-only frames bin nothing
     sense_mode = SENSE_FULL;
-    set_raster(-500, 100, 5, 300, -100, 2);
-    set_dwell(13, 29, 4);
-    set_ctrl(1, 0, 0, 0, 0);
+    set_raster(strap, -500, 100, 5, 300, -100, 2);
+    set_dwell(strap, 13, 29, 4);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
     run_frame(4000);
-    set_dwell(3, 0, 4);
+    set_dwell(strap, 3, 0, 4);
     run_frame(4000);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(4000);
   endtask
 
   // ------------------------------------------------------------ resize
   task automatic test_resize();
     watchdog_ns = 2.5e6;
-    load_matrix(16384, 1000);
-    set_statics(4000);
+    load_matrix(strap, 16384, 1000);
+    set_statics(strap, 4000);
     sense_mode = SENSE_FULL;
 
     // a 64x32 frame drains against a slow tready while 16x16 frames start
     ready_mode = READY_SLOW;
-    set_raster(-3200, 100, 63, 1600, -100, 31);
-    set_dwell(0, 0, 1);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, -3200, 100, 63, 1600, -100, 31);
+    set_dwell(strap, 0, 0, 1);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     strobe();
     cycles(3000);
-    set_raster(-800, 100, 15, 800, -100, 15);
-    set_dwell(3, 5, 3);
-    set_ctrl(1, 0, 1, 1, 0);
-    check_read(REG_STATUS);
+    set_raster(strap, -800, 100, 15, 800, -100, 15);
+    set_dwell(strap, 3, 5, 3);
+    set_ctrl(strap, 1, 0, 1, 1, 0);
+    check_read(strap, REG_STATUS);
     wait_idle(80000);
     cycles(30);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
     strobe();
     cycles(500);
-    set_raster(-100, 100, 3, 100, -100, 1);
-    set_dwell(1, 1, 1);
+    set_raster(strap, -100, 100, 3, 100, -100, 1);
+    set_dwell(strap, 1, 1, 1);
     wait_idle(80000);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
     cycles(30);
     strobe();
     wait_quiet(80000);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
 
     // A 1-pixel frame takes the other buffer, so the next 2,048-pixel frame
     // lands in the one that drained slowly and shows any word left uncleared.
     ready_mode = READY_HIGH;
-    set_raster(0, 0, 0, 0, 0, 0);
+    set_raster(strap, 0, 0, 0, 0, 0, 0);
     run_frame(4000);
-    set_raster(-3200, 100, 63, 1600, -100, 31);
-    set_dwell(0, 0, 1);
-    set_ctrl(1, 0, 1, 0, 0);
+    set_raster(strap, -3200, 100, 63, 1600, -100, 31);
+    set_dwell(strap, 0, 0, 1);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(80000);
   endtask
 
   // ------------------------------------------------------------ apb
   task automatic test_apb();
-    bit [31:0] data;
     bit [31:0] rdata;
     bit err;
-    int settings[$];
+    offset_list_t settings;
     int unmapped[] = '{'h01C, 'h02C, 'h058, 'h05C, 'h080, 'h09C, 'h0FC, 'h200, 'h2A4, 'h3FC};
     int mapped[] = '{REG_CTRL, REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP,
                      REG_Y_COUNT, REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES, REG_STATIC, REG_STATIC + 20,
@@ -1242,62 +872,55 @@ module vma_tb;
     sense_mode = SENSE_RANDOM;
 
     // reset values
-    read_all();
+    read_all(strap);
 
     // read-back and byte strobes
     foreach (mapped[i]) begin
       if (mapped[i] == REG_CTRL)
         continue;
-      write(mapped[i], rng.next());
-      check_read(mapped[i]);
-      write_strb(mapped[i], rng.next(), 4'(rng.range(0, 15)));
-      check_read(mapped[i]);
-      write_strb(mapped[i] + rng.range(1, 3), rng.next(), 4'hF);
-      check_read(mapped[i] + rng.range(0, 3));
+      write(strap, mapped[i], rng.next());
+      check_read(strap, mapped[i]);
+      write_strb(strap, mapped[i], rng.next(), 4'(rng.range(0, 15)));
+      check_read(strap, mapped[i]);
+      write_strb(strap, mapped[i] + rng.range(1, 3), rng.next(), 4'hF);
+      check_read(strap, mapped[i] + rng.range(0, 3));
     end
-    write_strb(REG_CTRL, 32'hFFFF_FFFE, 4'h1);
-    check_read(REG_CTRL);
-    write_strb(REG_CTRL, 32'h0, 4'hE);
-    check_read(REG_CTRL);
-    write(REG_CTRL, 32'h0);
+    write_strb(strap, REG_CTRL, 32'hFFFF_FFFE, 4'h1);
+    check_read(strap, REG_CTRL);
+    write_strb(strap, REG_CTRL, 32'h0, 4'hE);
+    check_read(strap, REG_CTRL);
+    write(strap, REG_CTRL, 32'h0);
 
     // Each byte lane of every register is written alone, with the other
     // lane's data the complement of what that lane holds.
-    settings = '{REG_START_DELAY, REG_X_START, REG_X_STEP, REG_X_COUNT, REG_Y_START, REG_Y_STEP, REG_Y_COUNT,
-                 REG_SETTLE_PIXEL, REG_SETTLE_LINE, REG_SAMPLES};
-    for (int i = 0; i < 6; i++)
-      settings.push_back(REG_STATIC + 4 * i);
-    for (int i = 0; i < 8; i++)
-      settings.push_back(REG_OFFSET + 4 * i);
-    for (int i = 0; i < 64; i++)
-      settings.push_back(REG_MATRIX + 4 * i);
+    settings = setting_registers();
     for (int lane = 0; lane < 2; lane++) begin
       foreach (settings[i])
-        write_strb(settings[i], ~model.reg_value(settings[i]), 4'(1 << lane));
+        write_strb(strap, settings[i], ~model.reg_value(settings[i]), 4'(1 << lane));
       foreach (settings[i])
-        check_read(settings[i]);
+        check_read(strap, settings[i]);
     end
 
     // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
-      write(unmapped[i], rng.next());
-      check_read(unmapped[i]);
+      write(strap, unmapped[i], rng.next());
+      check_read(strap, unmapped[i]);
     end
-    write(REG_FRAME_COUNT, 32'hFFFF);
-    write(REG_INFO, 32'hFFFF_FFFF);
-    write(REG_STATUS, 32'hFFFF_FCFF);
-    check_read(REG_FRAME_COUNT);
-    check_read(REG_INFO);
-    check_read(REG_STATUS);
+    write(strap, REG_FRAME_COUNT, 32'hFFFF);
+    write(strap, REG_INFO, 32'hFFFF_FFFF);
+    write(strap, REG_STATUS, 32'hFFFF_FCFF);
+    check_read(strap, REG_FRAME_COUNT);
+    check_read(strap, REG_INFO);
+    check_read(strap, REG_STATUS);
     foreach (mapped[i])
-      check_read(mapped[i]);
+      check_read(strap, mapped[i]);
 
     // accesses for other IDs
     east_noise = 1;
     for (int waits = 0; waits < 4; waits++) begin
       east_waits = waits;
       access({2'(east_id), 10'(rng.next())}, 1, rng.next(), 4'hF, rdata, err);
-      write(REG_X_STEP, rng.next());
+      write(strap, REG_X_STEP, rng.next());
       for (int other = 0; other < 4; other++)
         if (other != strap && other != east_id)
           access({2'(other), 10'(rng.next())}, 1, rng.next(), 4'hF, rdata, err);
@@ -1310,61 +933,61 @@ module vma_tb;
       for (int other = 0; other < 4; other++)
         if (other != strap && other != east_id)
           access({2'(other), 10'(rng.next())}, 0, 0, 0, rdata, err);
-      check_read(REG_X_STEP);
+      check_read(strap, REG_X_STEP);
     end
 
     // pslverr rules for MATRIX and OFFSET
-    set_raster(-100, 40, 7, 100, -40, 7);
-    set_dwell(6, 11, 1);
-    write(REG_MATRIX + 4 * 18, 32'h3000);
-    write(REG_OFFSET + 4 * 2, 32'hFF00);
-    set_ctrl(1, 0, 0, 0, 0);
-    write(REG_MATRIX + 4 * 18, 32'h1000);
-    write(REG_OFFSET + 4 * 2, 32'h0100);
-    check_read(REG_MATRIX + 4 * 18);
-    check_read(REG_OFFSET + 4 * 2);
+    set_raster(strap, -100, 40, 7, 100, -40, 7);
+    set_dwell(strap, 6, 11, 1);
+    write(strap, REG_MATRIX + 4 * 18, 32'h3000);
+    write(strap, REG_OFFSET + 4 * 2, 32'hFF00);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    write(strap, REG_MATRIX + 4 * 18, 32'h1000);
+    write(strap, REG_OFFSET + 4 * 2, 32'h0100);
+    check_read(strap, REG_MATRIX + 4 * 18);
+    check_read(strap, REG_OFFSET + 4 * 2);
 
     // sticky bits, byte strobes on W1C, and the start delay
-    write(REG_START_DELAY, 5);
+    write(strap, REG_START_DELAY, 5);
     strobe();
     cycles(30);
     strobe();
     cycles(20);
-    check_read(REG_STATUS);
-    write_strb(REG_STATUS, 32'h300, 4'hD);
-    write(REG_STATUS, 32'h0);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h100);
-    check_read(REG_STATUS);
+    check_read(strap, REG_STATUS);
+    write_strb(strap, REG_STATUS, 32'h300, 4'hD);
+    write(strap, REG_STATUS, 32'h0);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h100);
+    check_read(strap, REG_STATUS);
     wait_quiet(4000);
-    write(REG_START_DELAY, 7);
-    write(REG_X_COUNT, 63);
-    write(REG_Y_COUNT, 63);
+    write(strap, REG_START_DELAY, 7);
+    write(strap, REG_X_COUNT, 63);
+    write(strap, REG_Y_COUNT, 63);
     strobe();
     cycles(30);
-    check_read(REG_STATUS);
-    write(REG_STATUS, 32'h200);
-    check_read(REG_STATUS);
-    write(REG_X_COUNT, 3);
-    write(REG_Y_COUNT, 2);
-    set_ctrl(1, 0, 1, 0, 0);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_STATUS, 32'h200);
+    check_read(strap, REG_STATUS);
+    write(strap, REG_X_COUNT, 3);
+    write(strap, REG_Y_COUNT, 2);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(4000);
-    check_read(REG_FRAME_COUNT);
-    write(REG_START_DELAY, 0);
+    check_read(strap, REG_FRAME_COUNT);
+    write(strap, REG_START_DELAY, 0);
     run_frame(4000);
-    check_read(REG_FRAME_COUNT);
+    check_read(strap, REG_FRAME_COUNT);
   endtask
 
   // ------------------------------------------------------------ resets
   int apb_owned_count;
 
   task automatic counted_write(int offset, bit [31:0] data);
-    write(offset, data);
+    write(strap, offset, data);
     apb_owned_count++;
   endtask
 
   task automatic counted_read(int offset);
-    check_read(offset);
+    check_read(strap, offset);
     apb_owned_count++;
   endtask
 
@@ -1381,10 +1004,10 @@ module vma_tb;
   endtask
 
   task automatic configure_after_core_reset();
-    load_matrix(16384, 1000);
-    set_statics(3000);
-    set_raster(-40, 20, 1, 40, -20, 1);
-    set_dwell(1, 2, 4);
+    load_matrix(strap, 16384, 1000);
+    set_statics(strap, 3000);
+    set_raster(strap, -40, 20, 1, 40, -20, 1);
+    set_dwell(strap, 1, 2, 4);
   endtask
 
   task automatic test_resets();
@@ -1400,8 +1023,8 @@ module vma_tb;
     // APB reset alone while the core runs, in every phase of core_clk, with
     // the request toggle at 1; the last access is a W1C that a replayed
     // transfer would repeat
-    set_raster(-1000, 37, 15, 500, -11, 15);
-    set_dwell(5, 9, 1);
+    set_raster(strap, -1000, 37, 15, 500, -11, 15);
+    set_dwell(strap, 5, 9, 1);
     for (int phase = 0; phase < 8; phase++) begin
       counted_write(REG_CTRL, 32'h1);
       wait_idle(8000);
@@ -1413,22 +1036,18 @@ module vma_tb;
       counted_write(REG_STATUS, 32'h100);
       strobe();
       cycles(10);
-      @(posedge core_clk);
-      #(core_period * phase / 8.0 + 0.01);
-      apb_presetn = 0;
-      #(reset_min + real'(rng.range(0, 1999)) / 100.0);
-      apb_presetn = 1;
+      apb_reset_at_phase(phase);
       apb_owned_count = 0;
-      if (phase[0] && $realtime - apb_edge_ns > 0.05 && apb_edge_ns + apb_period - $realtime > 0.05) begin
+      if (phase[0] && clear_of_apb_edge()) begin
         @(posedge apb_pclk);
         early_access = 1;
-        write(REG_X_STEP, rng.next());
+        write(strap, REG_X_STEP, rng.next());
       end
       else
         after_apb_release();
       read_short();
       if (phase == 0)
-        read_all();
+        read_all(strap);
       wait_quiet(8000);
     end
 
@@ -1453,13 +1072,7 @@ module vma_tb;
         bit core_hit;
         core_hit = kind != 1;
         start = rng.range(0, 2);
-        case (rng.range(0, 4))
-          0:       target = REG_X_START;
-          1:       target = REG_X_STEP;
-          2:       target = REG_Y_START;
-          3:       target = REG_Y_STEP;
-          default: target = REG_STATIC + 4 * rng.range(0, 5);
-        endcase
+        target = reset_target();
         ready_mode = READY_HIGH;
         if (start != 0 && model.init_done_certain(longint'(cycle))) begin
           counted_write(REG_CTRL, start == 1 ? 32'h1 : 32'h5);
@@ -1476,19 +1089,7 @@ module vma_tb;
             wdata = rng.next();
             access(own_address(target), 1, wdata, 4'hF, rdata, err);
           end
-          begin
-            @(posedge w_apb_psel);
-            repeat (k)
-              @(posedge core_clk);
-            #(real'(rng.range(0, 800)) / 100.0);
-            if (kind != 1)
-              core_rst_n = 0;
-            if (kind != 0)
-              apb_presetn = 0;
-            #(reset_min);
-            core_rst_n = 1;
-            apb_presetn = 1;
-          end
+          reset_in_transfer(kind, k);
         join
         wait (core_rst_n === 1'b1 && apb_presetn === 1'b1);
         if (kind != 0) begin
@@ -1552,14 +1153,7 @@ module vma_tb;
 
     // A strobe held across the end of a core reset reaches e_frame_start
     // only from the cycle after the domain has left reset.
-    core_rst_n = 0;
-    strobe_hold = 1;
-    #(reset_min);
-    @(posedge core_clk);
-    #(core_period / 4.0);
-    core_rst_n = 1;
-    cycles(6);
-    strobe_hold = 0;
+    strobe_across_core_reset();
 
     // a strobe during the initial clear starts nothing and sets START_MISSED
     for (int tries = 0; tries < 3; tries++)
@@ -1575,7 +1169,7 @@ module vma_tb;
     // every word read back as 0 before the first frame adds into it
     ready_mode = READY_HIGH;
     configure_after_core_reset();
-    set_raster(-40, 20, 3, 40, -20, 3);
+    set_raster(strap, -40, 20, 3, 40, -20, 3);
     counted_write(REG_CTRL, 32'h5);
     run_frame(4000);
 
@@ -1615,10 +1209,7 @@ module vma_tb;
   endtask
 
   // ------------------------------------------------------------ reset_access
-  // A core reset that starts while an owned access is in flight ends it with
-  // pslverr 1 and read data 0. Within the last four apb_pclk cycles before
-  // the edge that samples pready, the access may instead end as if no reset
-  // had come. The reset falls every 4 ns from the setup phase to past the
+  // The core reset falls every 4 ns from the setup phase to past the
   // response, on a read of INFO and on a MATRIX write that ENABLE refuses.
   task automatic test_reset_access();
     bit [31:0] info;
@@ -1631,12 +1222,7 @@ module vma_tb;
     realtime setup_ns;
     realtime done_ns;
     realtime reset_ns;
-    realtime sample_ns;
-    bit error_end;
-    bit normal_end;
     int waits;
-    string what;
-    string message;
     watchdog_ns = 1.0e6;
     ready_mode = READY_HIGH;
     sense_mode = SENSE_OFF;
@@ -1653,46 +1239,18 @@ module vma_tb;
       fork
         apb.access(write_access ? own_address(REG_MATRIX + 4 * (step % 64)) : own_address(REG_INFO), write_access,
                    32'h1234, 4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
-        begin
-          @(posedge w_apb_psel);
-          #(4.0 * (step / 2));
-          core_rst_n = 0;
-          reset_ns = $realtime;
-          #(reset_min);
-          core_rst_n = 1;
-        end
+        core_reset_in_access(4.0 * (step / 2), reset_ns);
       join
 
-      // The master sees pready at the falling edge, half a cycle before the
-      // rising edge that samples it.
-      sample_ns = done_ns + apb_period / 2.0;
-      what = write_access ? "refused MATRIX write" : "read of INFO";
-      if (aborted)
-        apb_fail($sformatf("%s abandoned without an APB reset", what));
-      else if (reset_ns > sample_ns + 0.5) begin
-        if (err !== write_access || (!write_access && rdata !== info))
-          apb_fail($sformatf("%s before the core reset returned %h with pslverr %b", what, rdata, err));
-      end
-      else if (reset_ns < sample_ns - 0.5) begin
-        error_end = err === 1'b1 && (write_access || rdata === 32'h0);
-        normal_end = !write_access && err === 1'b0 && rdata === info;
-        if (normal_end && reset_ns < sample_ns - 4.0 * apb_period - 0.5)
-          apb_fail($sformatf("%s ended normally although the core reset started %0.1f ns before pready was sampled",
-                             what, sample_ns - reset_ns));
-        if (!error_end && !normal_end)
-          apb_fail($sformatf("%s met by the core reset %0.1f ns before pready was sampled returned %h with pslverr %b",
-                             what, sample_ns - reset_ns, rdata, err));
-      end
-      message = apb.length_error(waits, 0, 2);
-      if (message != "")
-        apb_fail(message);
+      check_reset_access(write_access ? "refused MATRIX write" : "read of INFO", write_access, info, rdata, err,
+                         aborted, done_ns, reset_ns, waits);
       cycles(40);
     end
 
     wait_init();
     configure_after_core_reset();
     sense_mode = SENSE_FULL;
-    set_ctrl(1, 0, 1, 0, 0);
+    set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(4000);
   endtask
 
@@ -1700,23 +1258,14 @@ module vma_tb;
   // Run control
   // ---------------------------------------------------------------------------
 
-  realtime watchdog_ns;
-
   initial begin
     powered = 0;
     core_rst_n = 1;
     apb_presetn = 1;
     scan_en = 0;
     scan_mode = 0;
-    test = "workload";
-    seed = 1;
-    core_period = 8.333;
-    apb_period = 20.0;
+    read_options("workload");
     strap = 1;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period));
-    rng = new(seed);
     if (test == "resets")
       strap = seed % 4;
     apb_offset = (test == "resets") ? 1.0 + real'(rng.range(0, 1900)) / 100.0 : 3.1;
@@ -1739,23 +1288,8 @@ module vma_tb;
     powered = 1;
     reset_both((test == "resets") ? reset_min : 200.0);
     after_apb_release();
-    begin
-      bit [31:0] info;
-      bit err;
-      err = 1;
-      for (int tries = 0; tries < 20 && err; tries++) begin
-        access(own_address(REG_INFO), 0, 0, 0, info, err);
-        if (!err) begin
-          if (info[11:8] != 4 && info[11:8] != 8)
-            model.fail($sformatf("INFO.LANES %0d is not a supported lane count", info[11:8]));
-          else
-            model.set_lanes(int'(info[11:8]));
-        end
-      end
-      if (err)
-        model.fail("INFO could not be read after reset");
-      read(REG_INFO, info);
-    end
+    read_lanes(strap, model);
+    check_read(strap, REG_INFO);
     $display("FIGURE mac_lanes %0d", model.lanes);
     wait_init();
 
@@ -1779,6 +1313,10 @@ module vma_tb;
     finish();
   end
 
+  function automatic int model_errors();
+    return model.errors;
+  endfunction
+
   task automatic finish();
     if (model.updates_seen == 0 && test != "apb")
       model.fail("no DAC update was seen in the run");
@@ -1792,19 +1330,5 @@ module vma_tb;
       $display("BENCH FAIL %0d model and %0d APB errors", model.errors, apb_errors);
     $finish;
   endtask
-
-  initial begin
-    #1;
-    while ($realtime < watchdog_ns)
-      #(10000.0);
-    $display("BENCH FAIL watchdog at %0t ns in test %s", $realtime, test);
-    $finish;
-  end
-
-  always @(cycle_done)
-    if (model.errors > 200 || apb_errors > 200) begin
-      $display("BENCH FAIL too many errors, stopping");
-      $finish;
-    end
 
 endmodule

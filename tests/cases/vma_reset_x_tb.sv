@@ -14,89 +14,9 @@ module vma_reset_x_tb;
   localparam logic [1:0] OWN_ID   = 2'd2;
   localparam logic [1:0] OTHER_ID = 2'd3;
 
-  logic         core_clk;
-  logic         core_rst_n;
-  logic         apb_pclk;
-  logic         apb_presetn;
-  logic [11:0]  w_apb_paddr;
-  logic         w_apb_psel;
-  logic         w_apb_penable;
-  logic         w_apb_pwrite;
-  logic [31:0]  w_apb_pwdata;
-  logic [3:0]   w_apb_pstrb;
-  logic [2:0]   w_apb_pprot;
-  wire  [31:0]  w_apb_prdata;
-  wire          w_apb_pready;
-  wire          w_apb_pslverr;
-  wire  [11:0]  e_apb_paddr;
-  wire          e_apb_psel;
-  wire          e_apb_penable;
-  wire          e_apb_pwrite;
-  wire  [31:0]  e_apb_pwdata;
-  wire  [3:0]   e_apb_pstrb;
-  wire  [2:0]   e_apb_pprot;
-  logic [31:0]  e_apb_prdata;
-  logic         e_apb_pready;
-  logic         e_apb_pslverr;
-  logic         w_frame_start;
-  wire          e_frame_start;
-  wire  [127:0] dac_data;
-  wire          dac_update;
-  logic [15:0]  sensor_data;
-  logic         sensor_valid;
-  wire  [31:0]  axis_tdata;
-  wire          axis_tvalid;
-  wire          axis_tlast;
-  wire          axis_tuser;
-  logic         axis_tready;
-  logic [1:0]   id_strap;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [7:0]   scan_in;
-  wire  [7:0]   scan_out;
+  `include "tb/vma_nets.svh"
 
-  vma dut (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .apb_pclk      (apb_pclk),
-    .apb_presetn   (apb_presetn),
-    .w_apb_paddr   (w_apb_paddr),
-    .w_apb_psel    (w_apb_psel),
-    .w_apb_penable (w_apb_penable),
-    .w_apb_pwrite  (w_apb_pwrite),
-    .w_apb_pwdata  (w_apb_pwdata),
-    .w_apb_pstrb   (w_apb_pstrb),
-    .w_apb_pprot   (w_apb_pprot),
-    .w_apb_prdata  (w_apb_prdata),
-    .w_apb_pready  (w_apb_pready),
-    .w_apb_pslverr (w_apb_pslverr),
-    .e_apb_paddr   (e_apb_paddr),
-    .e_apb_psel    (e_apb_psel),
-    .e_apb_penable (e_apb_penable),
-    .e_apb_pwrite  (e_apb_pwrite),
-    .e_apb_pwdata  (e_apb_pwdata),
-    .e_apb_pstrb   (e_apb_pstrb),
-    .e_apb_pprot   (e_apb_pprot),
-    .e_apb_prdata  (e_apb_prdata),
-    .e_apb_pready  (e_apb_pready),
-    .e_apb_pslverr (e_apb_pslverr),
-    .w_frame_start (w_frame_start),
-    .e_frame_start (e_frame_start),
-    .dac_data      (dac_data),
-    .dac_update    (dac_update),
-    .sensor_data   (sensor_data),
-    .sensor_valid  (sensor_valid),
-    .axis_tdata    (axis_tdata),
-    .axis_tvalid   (axis_tvalid),
-    .axis_tlast    (axis_tlast),
-    .axis_tuser    (axis_tuser),
-    .axis_tready   (axis_tready),
-    .id_strap      (id_strap),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  vma dut (.*);
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -127,8 +47,6 @@ module vma_reset_x_tb;
   int     first_beats;
   int     last_beats;
 
-  wire [6:0] control = {dac_update, axis_tvalid, axis_tlast, axis_tuser,
-                        w_apb_pready, w_apb_pslverr, e_frame_start};
   wire [54:0] pass_through = {e_apb_paddr, e_apb_psel, e_apb_penable, e_apb_pwrite,
                               e_apb_pwdata, e_apb_pstrb, e_apb_pprot};
 

@@ -11,70 +11,34 @@ module vma_scan_shift_tb;
   localparam int  MAX_SHIFT = 8192;
   localparam real HALF_NS   = 20.0;
 
-  logic         shift_clk;
-  logic [7:0]   scan_in;
-  wire  [7:0]   scan_out;
-  wire  [31:0]  w_apb_prdata;
-  wire          w_apb_pready;
-  wire          w_apb_pslverr;
-  wire  [11:0]  e_apb_paddr;
-  wire          e_apb_psel;
-  wire          e_apb_penable;
-  wire          e_apb_pwrite;
-  wire  [31:0]  e_apb_pwdata;
-  wire  [3:0]   e_apb_pstrb;
-  wire  [2:0]   e_apb_pprot;
-  wire          e_frame_start;
-  wire  [127:0] dac_data;
-  wire          dac_update;
-  wire  [31:0]  axis_tdata;
-  wire          axis_tvalid;
-  wire          axis_tlast;
-  wire          axis_tuser;
+  logic shift_clk;
+
+  `include "tb/vma_nets.svh"
+
+  vma dut (.*);
 
   // Shift mode: both clocks at 25 MHz, resets inactive, functional inputs held.
-  vma dut (
-    .core_clk      (shift_clk),
-    .core_rst_n    (1'b1),
-    .apb_pclk      (shift_clk),
-    .apb_presetn   (1'b1),
-    .w_apb_paddr   (12'd0),
-    .w_apb_psel    (1'b0),
-    .w_apb_penable (1'b0),
-    .w_apb_pwrite  (1'b0),
-    .w_apb_pwdata  (32'd0),
-    .w_apb_pstrb   (4'd0),
-    .w_apb_pprot   (3'd0),
-    .w_apb_prdata  (w_apb_prdata),
-    .w_apb_pready  (w_apb_pready),
-    .w_apb_pslverr (w_apb_pslverr),
-    .e_apb_paddr   (e_apb_paddr),
-    .e_apb_psel    (e_apb_psel),
-    .e_apb_penable (e_apb_penable),
-    .e_apb_pwrite  (e_apb_pwrite),
-    .e_apb_pwdata  (e_apb_pwdata),
-    .e_apb_pstrb   (e_apb_pstrb),
-    .e_apb_pprot   (e_apb_pprot),
-    .e_apb_prdata  (32'd0),
-    .e_apb_pready  (1'b1),
-    .e_apb_pslverr (1'b1),
-    .w_frame_start (1'b0),
-    .e_frame_start (e_frame_start),
-    .dac_data      (dac_data),
-    .dac_update    (dac_update),
-    .sensor_data   (16'd0),
-    .sensor_valid  (1'b0),
-    .axis_tdata    (axis_tdata),
-    .axis_tvalid   (axis_tvalid),
-    .axis_tlast    (axis_tlast),
-    .axis_tuser    (axis_tuser),
-    .axis_tready   (1'b1),
-    .id_strap      (2'd0),
-    .scan_en       (1'b1),
-    .scan_mode     (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  assign core_clk      = shift_clk;
+  assign apb_pclk      = shift_clk;
+  assign core_rst_n    = 1'b1;
+  assign apb_presetn   = 1'b1;
+  assign w_apb_paddr   = 12'd0;
+  assign w_apb_psel    = 1'b0;
+  assign w_apb_penable = 1'b0;
+  assign w_apb_pwrite  = 1'b0;
+  assign w_apb_pwdata  = 32'd0;
+  assign w_apb_pstrb   = 4'd0;
+  assign w_apb_pprot   = 3'd0;
+  assign e_apb_prdata  = 32'd0;
+  assign e_apb_pready  = 1'b1;
+  assign e_apb_pslverr = 1'b1;
+  assign w_frame_start = 1'b0;
+  assign sensor_data   = 16'd0;
+  assign sensor_valid  = 1'b0;
+  assign axis_tready   = 1'b1;
+  assign id_strap      = 2'd0;
+  assign scan_en       = 1'b1;
+  assign scan_mode     = 1'b1;
 
   initial begin
     shift_clk = 1'b0;
