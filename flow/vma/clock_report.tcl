@@ -167,5 +167,5 @@ proc clock_free_load {clock} {
     }
     set load [expr {$load + $capacitance}]
   }
-  return [list $count $latches [expr {$load / 1000.0}]]
+  return [list $count $latches $load]
 }

@@ -129,7 +129,7 @@ foreach gate $branch_gates {
   }
   [$gate findITerm CLK] disconnect
   [$gate findITerm GCLK] disconnect
-  dict set branch_net [$gate getName] $gated_net
+  dict set branch_net [$gate getName] [$gated_net getName]
   puts [format "branch gate %s: %d loads moved onto %s" [$gate getName] [llength $loads] [$clock_net getName]]
 }
 
@@ -276,8 +276,10 @@ puts "clock nets split for fanout or far sinks: $split_nets, $::split_buffers bu
 # sinks below it, or "trunk" for a sink outside the branches. Dummy loads
 # count for nothing. Walking from the root, the loads of a net that feed one
 # branch alone get one gate of that branch, beside them: the original gate
-# first, then copies with the same enable and scan enable. A single sink pin
-# keeps no gate, since a copy's latch would draw what the gated pin saves.
+# first, then copies with the same enable and scan enable. Sink pins that
+# hang on such a net without a buffer among them stay on the free-running
+# tree. A gate there would sit at a leaf, where it saves little and adds its
+# delay to sinks that are already among the latest.
 proc is_open_load {inst} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master isSequential]} {
@@ -321,10 +323,15 @@ proc load_branches {iterm} {
 proc gate_branch {net gate_name loads} {
   global block branch_net branch_points
   set gate [$block findInst $gate_name]
-  set count [dict incr branch_points $gate_name]
+  dict incr branch_points $gate_name
+  set count [dict get $branch_points $gate_name]
+  set output_name [dict get $branch_net $gate_name]
   if {$count == 1} {
     set inst   $gate
-    set output [dict get $branch_net $gate_name]
+    set output [$block findNet $output_name]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block $output_name]
+    }
   } else {
     set inst [odb::dbInst_create $block [$gate getMaster] "${gate_name}_$count"]
     foreach iterm [$gate getITerms] {
@@ -333,7 +340,7 @@ proc gate_branch {net gate_name loads} {
         [$inst findITerm $pin] connect [$iterm getNet]
       }
     }
-    set output [odb::dbNet_create $block "[[dict get $branch_net $gate_name] getName]_$count"]
+    set output [odb::dbNet_create $block "${output_name}_$count"]
   }
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -347,8 +354,31 @@ proc gate_branch {net gate_name loads} {
   $inst setPlacementStatus PLACED
 }
 
+# Latest clock arrival at a register or SRAM clock pin behind a load
+proc latest_sink {iterm} {
+  global latest_below
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $latest_below $name]} {
+    return [dict get $latest_below $name]
+  }
+  set latest 0.0
+  if {[is_buffer $inst] || [is_clock_gate $inst]} {
+    set output [output_net $inst]
+    if {$output ne "NULL"} {
+      foreach load [load_iterms $output] {
+        set latest [expr {max($latest, [latest_sink $load])}]
+      }
+    }
+  } elseif {![is_open_load $inst]} {
+    set latest [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+  dict set latest_below $name $latest
+  return $latest
+}
+
 proc place_branch_gates {net} {
-  global ungated_pins
+  global ungated_pins branch_gate_delay branch_latest branch_only
   set groups [dict create]
   foreach iterm [load_iterms $net] {
     set inst   [$iterm getInst]
@@ -360,21 +390,63 @@ proc place_branch_gates {net} {
     }
   }
   dict for {gate_name loads} $groups {
-    if {[llength $loads] == 1 && ![is_buffer [[lindex $loads 0] getInst]]} {
-      dict incr ungated_pins $gate_name
-    } else {
+    if {$branch_only ne "" && $gate_name ne $branch_only} {
+      continue
+    }
+    set buffers 0
+    set latest  0.0
+    foreach iterm $loads {
+      incr buffers [is_buffer [$iterm getInst]]
+      set latest [expr {max($latest, [latest_sink $iterm])}]
+    }
+    if {$buffers == 0} {
+      dict incr ungated_pins $gate_name [llength $loads]
+    } elseif {$latest + $branch_gate_delay <= $branch_latest} {
       gate_branch $net $gate_name $loads
+    } else {
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          place_branch_gates [output_net $inst]
+        } else {
+          dict incr ungated_pins $gate_name
+        }
+      }
     }
   }
 }
 
+# A gate adds about 0.18 ns at the slow corner. Where the latest sink of a
+# subtree has no room for that below 2.5 ns, the gates go one level down.
+set branch_gate_delay 0.18
+set branch_latest     2.50
+set ::clock_tree_built 1
+read_constraints
 estimate_parasitics -placement
 set free_before [clock_free_load core_clk]
 
 set branch_labels [dict create]
+set latest_below  [dict create]
 set branch_points [dict create]
 set ungated_pins  [dict create]
+set branch_only   ""
 place_branch_gates [[$block findBTerm core_clk] getNet]
+
+# A branch whose subtrees are all late still gets its gate, at the highest
+# points, and the late-branch step below takes the delay back.
+set late_limit $branch_latest
+foreach gate $branch_gates {
+  set name [$gate getName]
+  if {![dict exists $branch_points $name]} {
+    set branch_only   $name
+    set branch_latest 1e9
+    dict set ungated_pins $name 0
+    place_branch_gates [[$block findBTerm core_clk] getNet]
+    set branch_only   ""
+    set branch_latest $late_limit
+  }
+}
+
 foreach gate $branch_gates {
   set name [$gate getName]
   if {![dict exists $branch_points $name]} {
@@ -386,8 +458,12 @@ foreach gate $branch_gates {
 
 estimate_parasitics -placement
 set free_after [clock_free_load core_clk]
-puts [format "free-running core_clk tree: %d buffers and %d gate latches on %.1f pF before the branch gates, %d and %d on %.1f pF after" \
-  {*}$free_before {*}$free_after]
+# Switched power is C V^2 f at 1.2 V and 120 MHz, so 1 pF is 0.173 mW.
+foreach figures [list $free_before $free_after] when {before after} {
+  lassign $figures buffers latches load
+  puts [format "free-running core_clk tree %-6s the branch gates: %3d buffers, %3d gate latches, %.3f pF (%.3f mW)" \
+    $when $buffers $latches $load [expr {$load * 1.2 * 1.2 * 0.120}]]
+}
 
 # =============================================================================
 # Propagated clocks
@@ -589,8 +665,11 @@ while {$removed} {
     if {![is_buffer $inst] || [$inst isDoNotTouch]} {
       continue
     }
+    # A buffer with an open output is a dummy load and goes with its driver
+    # only. Destroyed on its own, it left a stale driver in the resizer, and
+    # repair_design crashed (signal 11 in RepairDesign::repairDriver).
     set output [output_net $inst]
-    if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
       continue
     }
     set loads {}
@@ -607,9 +686,15 @@ while {$removed} {
       lappend doomed [list $inst $output $loads]
     }
   }
+  # A buffer without an output net is doomed itself and may also be the
+  # dummy load of the buffer in front of it. It is destroyed once only.
+  set doomed_names [lmap entry $doomed {[lindex $entry 0] getName}]
   foreach entry $doomed {
     lassign $entry inst output loads
     foreach load $loads {
+      if {[lsearch -exact $doomed_names [$load getName]] >= 0} {
+        continue
+      }
       odb::dbInst_destroy $load
       incr removed_cells
     }
@@ -1003,19 +1088,25 @@ repair_clock_slew
 
 # While the latest core_clk sink lies past 2.35 ns at the slow corner, the
 # buffer behind a clock gate on its path whose next size up gains the most
-# takes that size. Gated buffers stop with their gate in idle, so this costs
-# no idle power, and the ECO stage speeds up the free-running tree itself.
+# takes that size. A branch gate adds about 0.18 ns to the subtree that it
+# heads, and this takes most of it back. Gated buffers stop with their gate
+# in idle, so this costs no idle power, and the ECO stage speeds up the
+# free-running tree itself.
 set late_target 2.35
 
-# Buffers between a sink and the nearest clock gate above it, none if the
-# sink has no gate
+# Buffers between a sink and the highest clock gate above it, none if the
+# sink has no gate. Behind a branch gate this takes in the branch's part of
+# the trunk.
 proc gated_buffers {iterm} {
   set buffers {}
+  set gated   {}
   set net [$iterm getNet]
   while {[set driver [driver_iterm $net]] ne "NULL"} {
     set inst [$driver getInst]
     if {[is_clock_gate $inst]} {
-      return $buffers
+      set gated $buffers
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     if {![is_buffer $inst]} {
       break
@@ -1023,11 +1114,11 @@ proc gated_buffers {iterm} {
     lappend buffers $inst
     set net [[$inst findITerm A] getNet]
   }
-  return {}
+  return $gated
 }
 
 set upsized_late 0
-for {set round 0} {$round < 15} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
   lassign [sink_times $sinks] earliest latest times
   if {$latest <= $late_target} {
