@@ -454,10 +454,11 @@ The two clock trees are listed below.
 ========  ===================  ===============================================
 Clock     Pin                  Tree
 ========  ===================  ===============================================
-core_clk  south edge, centre   balanced trunk from the pin to four branch
-                               gates placed near it, to the gates outside the
-                               branches and to the ungated flops, then the
-                               gates at the register groups and at each SRAM,
+core_clk  south edge, centre   one buffer at the pin, a balanced trunk to
+                               the gates and the ungated flops, copies of the
+                               four branch gates where a trunk branch feeds one
+                               branch alone, then the gates at the register
+                               groups and at each SRAM,
                                the 16 SRAM clock pins as sinks behind their
                                8 gates, insertion at most 2.7 ns and skew at
                                most 0.6 ns at the slow corner
@@ -517,8 +518,8 @@ buffers.
 With one gate level, the trunk still ran from the pin to all 220 gates. It drew
 1.448 mW of the 2.143 mW idle power, and the gate latches another 0.385 mW
 (run idle-breakdown). No gate opened in the idle window. The large branches
-therefore have a branch gate each, placed near the clock root, whose output
-clocks the gates of that branch. Its enable is the exact OR of the enables of
+therefore have a branch gate each, whose output clocks the gates of that
+branch. Its enable is the exact OR of the enables of
 the gates below it, so every register group still sees exactly the edges
 that its own gate passes, and in idle all four branch gates are closed. The
 branches are listed below.
@@ -547,6 +548,17 @@ accumulator, readout, bridge and frame-start gates stay on the trunk. The
 ungated flops of the binner, the bridge and the frame-start unit keep the
 trunk running to them anyway, and the accumulator and the readout have a
 single gate each in the centre, near the clock root.
+
+The layout does not keep one branch gate per branch. The tree is built with
+the branch gates taken off the clock, so that the tree builder sees the same
+sinks as with one gate level. Then, walking from the pin, each group of tree
+loads that feeds one branch alone gets a gate of that branch: the original
+cell first, then copies on the same enable and scan-enable nets. A group is
+split one level further down when its latest sink plus the gate's 0.18 ns
+would pass 2.50 ns at the slow corner, to keep the insertion within its
+limit, and sink pins without a buffer between them and a mixed net stay on
+the free-running trunk. Every copy passes exactly the edges of the original,
+and in shift mode the scan enable holds all of them open.
 
 A branch gate takes its clock 1 to 1.5 ns before the gates it drives, so its
 enable has that much less time. The worst branch enable in synthesis is the
