@@ -231,9 +231,14 @@ puts [format "clock balance: %d cells, sinks from %.3f to %.3f ns at the slow co
   $balance_count [lindex $arrivals 0] [lindex $arrivals end]]
 
 apb_targets set
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+# Every net is routed again below, which moved extracted SRAM input slews by
+# up to 17% and setup by up to 0.15 ns in the closure rebuild, so the repair
+# keeps margins above that. A second load repair catches nets that the hold
+# buffers changed.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5 -skip_buffer_removal
+repair_design -slew_margin 25 -cap_margin 25
 apb_targets reset
 
 # Only the new and resized cells move.
