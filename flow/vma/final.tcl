@@ -18,6 +18,31 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # =============================================================================
+# Net names
+# =============================================================================
+
+# A pin-to-pin net keeps the name of its input port after the input buffer
+# takes that port onto a new net, and a Verilog netlist then joins the two
+# ports by that name. Such a net takes the name of the port that it reaches.
+set block   [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  if {[$block findBTerm [$net getName]] eq "NULL"} {
+    continue
+  }
+  if {[$block findNet [$bterm getName]] ne "NULL"} {
+    utl::error FLW 70 "net [$net getName] on port [$bterm getName] cannot take the port's name"
+  }
+  $net rename [$bterm getName]
+  incr renamed
+}
+puts "nets renamed after their own port: $renamed"
+
+# =============================================================================
 # Supplies
 # =============================================================================
 
