@@ -21,26 +21,35 @@ check_placement -verbose
 # Net names
 # =============================================================================
 
-# A pin-to-pin net keeps the name of its input port after the input buffer
-# takes that port onto a new net, and a Verilog netlist then joins the two
-# ports by that name. Such a net takes the name of the port that it reaches.
-set block   [ord::get_db_block]
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
-    continue
+# The input buffer of a pin-to-pin path takes its port onto a new net and
+# leaves the old net, named after that port, on the output side. A Verilog
+# netlist written from the database then joins the two ports by that name
+# and leaves the new net unconnected. Nets named after a port they do not
+# reach are renamed first, then every port's net takes the port's name.
+set block [ord::get_db_block]
+
+proc rename_port_nets {block foreign} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    if {$foreign && [$block findBTerm [$net getName]] eq "NULL"} {
+      continue
+    }
+    if {[$block findNet $name] ne "NULL"} {
+      utl::error FLW 70 "net [$net getName] on port $name cannot take the port's name"
+    }
+    $net rename $name
+    incr renamed
   }
-  if {[$block findBTerm [$net getName]] eq "NULL"} {
-    continue
-  }
-  if {[$block findNet [$bterm getName]] ne "NULL"} {
-    utl::error FLW 70 "net [$net getName] on port [$bterm getName] cannot take the port's name"
-  }
-  $net rename [$bterm getName]
-  incr renamed
+  return $renamed
 }
-puts "nets renamed after their own port: $renamed"
+
+puts "nets named after another port, renamed: [rename_port_nets $block 1]"
+puts "port nets renamed after their port: [rename_port_nets $block 0]"
 
 # =============================================================================
 # Supplies
