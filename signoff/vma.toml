@@ -60,3 +60,21 @@ reason = "held request and read data stay stable while the toggle crosses, and a
 scheme = "static"
 from   = ["id_strap"]
 reason = "the instance ID is strapped in the row and never changes while the clocks run"
+
+# ---------------------------------------------------------------- released views
+# The committed views equal the ones just built by make views.
+[[rebuilt]]
+committed = "views/vma.lef"
+built     = "$build/views/vma.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "$build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/vma_pins.txt"
+built     = "$build/views/vma_pins.txt"
