@@ -30,3 +30,12 @@ pair-whole-third,signoff,0.193,0.000,0.105,0,0,12842,vma_pair SIGNOFF PASS on th
 eco-clock-power,eco,0.065,0.000,0.039,0,0,,free-running core_clk tree sized on the extracted layout (175 cells) before the clock balance (15 cells); idle 15.1%, skew 0.468 ns, insertion 2.578 ns
 signoff-whole-fourth,signoff,0.065,0.000,0.039,0,0,642829,vma SIGNOFF PASS after the clock-tree sizing; sign-off skew 0.435 ns, clock-pin slew 144.8 ps at typical
 pair-whole-fourth,signoff,0.340,0.000,0.105,0,0,,vma_pair SIGNOFF PASS on the views of eco-clock-power
+idle-breakdown,signoff,,,,,,,idle power of eco-clock-power by clock group: trunk 1.448 mW (67.5%) and gate latches 0.385 mW of 2.143 mW; no gate opens in idle
+clock-tree-margin,cts,0.124,0.000,,,,,trial on the earlier netlist: a buffer at each clock port and slew repair; insertion 2.589 -> 2.457 ns and skew 0.594 -> 0.452 ns at slow; tree slew 296 -> 115.7 ps at typical
+port-buffers,eco,0.020,,0.027,0,0,,trial on the earlier netlist: one buffer within 15 um of each port through every repair; 2059 -> 315 tie cells; 0 DRC after the ECO; 3 pins over a load limit
+branch-gate-tree,cts,0.091,0.000,0.100,,,633999,branch gates put back at single-branch points of the built tree (11 gates); insertion 2.664 ns and skew 0.593 ns at slow on estimates; free tree 192 -> 138 buffers
+closure-place,place,0.148,0.000,0.081,,,592772,new RTL with branch gates; frozen outline 52.6% at the floorplan; 332 tie cells; 366 port buffers within 10.9 um
+closure-grt,grt,0.028,0.000,0.101,0,,638164,no overflow; pass-through 1.321 / 1.009 ns
+closure-route,route,-1.037,-1.416,-0.012,,0,,extracted: register-file read path u_bridge.reg_addr to u_regs.reg_rdata; 0 DRC and 0 antenna violations
+closure-eco-first,eco,-0.043,-0.048,0.042,,0,,repair reached +0.119 ns in its own reading; the full reroute left -0.043 ns and 11 pins over a limit
+closure-rebuild,eco,-0.025,-0.025,0.037,,0,,margins of 25% and 0.2 ns; -0.025 ns on u_raster.y_span[26] and 9 SRAM B_DIN slews after the reroute; core insertion 2.390 ns and skew 0.446 ns at slow, tree slew 100.4 ps at typical
