@@ -72,7 +72,65 @@ driving 0.105 pF) and nine SRAM ``B_DIN`` pins over the 0.60 ns slew limit
 from one ``sg13g2_buf_4``. The repair estimates unchanged nets from placement,
 which reads these slews below the limit, so no margin reaches them.
 
-4. Next
+4. Sign-off and own checks
+==========================
+
+The final stage names every port's net after its port. Without that, the
+written netlist joined two ports of 23 pin-to-pin paths by name and left
+their input buffers on an unconnected wire, and sign-off's structure check
+failed (23 undriven buffer inputs, 23 outputs with fighting drivers). With
+it, structure passes.
+
+The whole ``signoff run`` of ``vma`` on this layout (run signoff-closure)
+fails slack, electrical, rtl and equiv:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 9 pins over; worst u_frame_mem.g_bank[2].u_sram.u_macro/B_DIN[14] 0.7073 ns (at most 0.5952)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.055257 ns ... to u_raster.y_span[26]$_DFF_PN0_/D
+   FAIL  rtl          4 of 6 items passed
+   FAIL  equiv        4 of 6 items passed
+         fail registers: 10 of 4311 registers' next states differ from the synthesised netlist:
+              u_frame_mem.g_bank[2].u_sram_gate.u_icg, u_frame_mem.g_bank[3].u_sram_gate.u_icg, u_mac.coordinate[0], ...
+
+The equivalence miss is a fault of the clock-tree stage of run
+branch-gate-tree. A branch gate's direct sinks with no buffer between them
+and a mixed tree net stay on the free-running clock. For a fine gate that is
+harmless, but ``u_mac.mac_busy`` and ``u_mac.coordinate``, which the RTL
+clocks straight from the MAC branch gate, reach ``core_clk`` through the
+ungated registers' tap chain (``clkbuf_ungated_9_*``) and lose their gating.
+The bench and the gate-level simulation passed, so no run drove the
+difference to a port. Only registers may never leave their gate. The stage
+must give such sinks a gate copy of their own, and the layout must be
+rebuilt from the clock tree.
+
+Structure, placement, crossings, grid, routing, antennas, clocks, sdc,
+constrained, exceptions, power, IR, LVS, gate-level simulation and the bench
+pass. The own checks on this layout are listed below.
+
+==============================  ================================  ==========
+Check                           Figure                            Limit
+==============================  ================================  ==========
+core insertion / skew, slow     2.390 / 0.446 ns                  2.7 / 0.6
+clock-tree slew, typical        100.4 ps (slow 160.7, fast 63.2)  150 ps
+gated flops                     98.3%                             90%
+APB pass-through                1.180 / 1.242 ns                  1.5 ns
+APB to register, register out   1.473 / 1.896 ns                  2.4 ns
+R7 worst slack                  +0.614 ns (bank 1)                0
+idle against full load          15.6% (2.309 / 14.818 mW)         15%
+flat setup, slow / typ / fast   -0.055 / +1.229 / +1.909 ns       0
+flat hold, slow / typ / fast    +0.118 / +0.078 / +0.022 ns       0
+==============================  ================================  ==========
+
+The idle figure rose from 15.06%. By clock group (``scripts/power_breakdown.tcl``),
+the gate latches fell from 385 to 289 uW, but the free-running trunk rose from
+1,448 to 1,655 uW and the ungated registers from 148 to 195 uW: the tree is
+now built to 0.13 ns slew and 2.39 ns insertion, and the 2.50 ns rule of the
+branch-gate placement left 124 of the register file's gate pins on the trunk.
+
+5. Next
 =======
 
 The read multiplexer needs a real pipeline stage (a registered group select
@@ -81,3 +139,6 @@ The ECO stage needs to repair what extraction shows, then route only what it
 changed: destroying the wires of the nets that stop the router with DRT-1231
 and routing again, as the tool notes advise, in place of the full reroute
 that moves every other net.
+The clock-tree stage must keep every register behind its branch gate. The
+idle figure needs the register file's branch gated high in the tree, at a
+cost in insertion that the present margin (2.390 against 2.7 ns) can carry.
