@@ -503,20 +503,25 @@ The items below were not checked, or are left to the chip.
 8.2 Open items
 --------------
 
-The items below stand open with their figures. The first two are in
-``signoff/pending``, and the others pass with a narrow margin.
+The figures in these notes come from the signed-off layout of runs
+eco-clock-power and signoff-whole-fourth, whose RTL predates the branch clock
+gates and the registered register-file read path. The macro was rebuilt with
+those changes (run closure-rebuild), and that layout is not signed off: it
+fails equivalence, setup at slow and the slew limit of nine SRAM inputs (run
+signoff-closure). Its views under ``views/`` must not be used for a chip until
+a rebuild signs off. The open items of the rebuilt layout are listed below,
+as ``signoff/pending`` holds them.
 
 =========================================  ==================  ===========  ====================
 Item                                       Figure              Limit        Run
 =========================================  ==================  ===========  ====================
-idle standard-cell power                   15.06% of full      15%          eco-clock-power
-                                           load
-Liberty port timing against the flat       171 / 107 / 53      3% or 50 ps  eco-clock-power
-netlist of ``vma_pair``, figures out       (slow, typ, fast)
-(APB pass-through pins, APB captures,
-inputs behind the top's hold cells)
-slew at the macro's clock pins, typical    144.8 ps            150 ps       signoff-whole-fourth
-``core_clk`` insertion, slow               2.578 ns            2.7 ns       eco-clock-power
-setup, slow (bridge read path)             +0.065 ns           0            signoff-whole-fourth
-hold, fast                                 +0.039 ns           0            signoff-whole-fourth
+equivalence with the synthesized netlist   10 registers and    every point  signoff-closure
+                                           4 SRAM clock pins
+                                           differ
+setup, slow                                -0.055 ns           0            signoff-closure
+slew at SRAM ``B_DIN`` pins, slow          0.61 to 0.71 ns     0.595 ns     signoff-closure
+idle standard-cell power                   15.6% of full load  15%          closure-rebuild
+Liberty port timing against the flat       counted for every   3% or 50 ps  liberty-every-figure
+netlist of ``vma_pair``                    figure in both
+                                           modes
 =========================================  ==================  ===========  ====================
