@@ -122,7 +122,15 @@ R7 worst slack                  +0.614 ns (bank 1)                0
 idle against full load          15.6% (2.309 / 14.818 mW)         15%
 flat setup, slow / typ / fast   -0.055 / +1.229 / +1.909 ns       0
 flat hold, slow / typ / fast    +0.118 / +0.078 / +0.022 ns       0
+Liberty figures out, func       79 / 65 / 7 of 2,148 each         0
+Liberty figures out, shift      86 / 71 / 13 of 2,156 each        0
 ==============================  ================================  ==========
+
+The Liberty agreement improved from 1,484 figures out on the earlier layout
+(run liberty-every-figure) to 321. No pass-through figure is out (166 at slow
+before). What remains is mostly input capture at slow (62: the
+``w_apb_paddr[10:11]`` owner decode and ``apb_presetn``, up to 285 ps), the
+minimum launch of ``w_apb_pready``, and reset and scan captures.
 
 The idle figure rose from 15.06%. By clock group (``scripts/power_breakdown.tcl``),
 the gate latches fell from 385 to 289 uW, but the free-running trunk rose from

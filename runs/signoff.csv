@@ -1,4 +1,6 @@
 name,figure,value
+vma,bench_apb_access_max_cycles,10
+vma,bench_apb_access_min_cycles,10
 vma,bench_binned_sample_pct,100
 vma,bench_busy_end_ns,466487
 vma,bench_busy_start_ns,52123
@@ -7,20 +9,20 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,518366
 vma,bench_idle_start_ns,468362
 vma,bench_mac_lanes,8
-vma,cell_area_um2,642829
+vma,cell_area_um2,638353
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,202
 vma,exceptions,13
-vma,hold_slack_ns,0.038964
+vma,hold_slack_ns,0.022384
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.4893
-vma,setup_slack_ns,0.064672
-vma,synth_cells,41213
-vma,timed_endpoints,27512
-vma,wire_length_um,2.63181e+06
+vma,power_mw,14.0276
+vma,setup_slack_ns,-0.055257
+vma,synth_cells,41483
+vma,timed_endpoints,27608
+vma,wire_length_um,2.6411e+06
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8

@@ -48,8 +48,9 @@ Two targets that sign-off does not judge are still missed:
   attempts. The branch gates cut the gate latches' share, but the tree
   built for slew and insertion margin draws more (run closure-rebuild);
 - agreement of the Liberty models with flat timing of `vma_pair`, now
-  counted for every figure in both modes (runs liberty-every-figure and
-  closure-rebuild).
+  counted for every figure in both modes: 321 of 12,912 figures out, none
+  of them on the pass-through, against 1,484 on the earlier layout (runs
+  liberty-every-figure and closure-rebuild).
 
 The register-file read path gained nothing from the registered multiplexer,
 since the whole multiplexer still sits in one cycle (-1.037 ns before the
@@ -104,7 +105,7 @@ check that gave each.
 | DRC and LVS | no marker | LVS passes (SRAM a black box); DRC as the run records | sign-off drc, lvs, run signoff-closure |
 | Router violations, antennas | none | none | sign-off routing, antenna |
 | Flat timing of `vma_pair` | 0 ns | setup **-0.055** / +1.229 / +1.909 ns, hold +0.118 / +0.078 / +0.022 ns (slow, typ, fast); shift mode passes | `make check-flat-timing` |
-| Liberty against flat timing | 3% or 50 ps | see run closure-rebuild | `make check-liberty-agreement` |
+| Liberty against flat timing | 3% or 50 ps | **321 of 12,912 figures out** (func 79 / 65 / 7, shift 86 / 71 / 13 at slow / typ / fast); pass-through 0 | `make check-liberty-agreement` |
 | Scan shift through every chain | exact length | 7 x 603/604 and 60 flops, on the earlier layout | `make check-scan`, run signoff-whole-fourth |
 | No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x` |
 
