@@ -138,6 +138,12 @@ the gate latches fell from 385 to 289 uW, but the free-running trunk rose from
 now built to 0.13 ns slew and 2.39 ns insertion, and the 2.50 ns rule of the
 branch-gate placement left 124 of the register file's gate pins on the trunk.
 
+The row was rebuilt on the new views and its whole ``signoff run`` (run
+pair-closure) passed 26 checks, slack, electrical, structure, equivalence,
+bench and gate-level simulation among them. It was stopped after 63 minutes
+in DRC, so drc, lvs, levels, goals, faults and record were not judged; levels
+would fail, since the macro is not signed off.
+
 5. Next
 =======
 

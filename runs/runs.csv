@@ -40,3 +40,4 @@ closure-route,route,-1.037,-1.416,-0.012,,0,,extracted: register-file read path 
 closure-eco-first,eco,-0.043,-0.048,0.042,,0,,repair reached +0.119 ns in its own reading; the full reroute left -0.043 ns and 11 pins over a limit
 closure-rebuild,eco,-0.025,-0.025,0.037,,0,,margins of 25% and 0.2 ns; -0.025 ns on u_raster.y_span[26] and 9 SRAM B_DIN slews after the reroute; core insertion 2.390 ns and skew 0.446 ns at slow, tree slew 100.4 ps at typical
 signoff-closure,signoff,-0.055,,0.037,0,0,,vma SIGNOFF FAIL on the closure rebuild: equiv and rtl (10 registers and 4 SRAM clock pins left off their branch gate), slack (-0.055 ns), electrical (9 SRAM B_DIN slews); 25 checks pass, DRC and LVS among them
+pair-closure,signoff,,,,,,,vma_pair whole run on the rebuilt views: 26 checks passed (slack, electrical, structure, equiv and bench among them); stopped after 63 min in DRC, which now reads the macro flat since vma is not signed off; drc, lvs, levels, goals, faults and record not judged

@@ -39,6 +39,9 @@ stand in `signoff/pending`:
 - slew at nine SRAM `B_DIN` pins, 0.61 to 0.71 ns against 0.595 ns, on nets
   that join three or four SRAMs of a stack from one buffer.
 
+The row `vma_pair`, rebuilt on the new views, passed 26 checks of its whole
+run (run pair-closure), which was stopped in DRC before it ended.
+
 The earlier layout of commit `5e64073` signed off at both levels (runs
 signoff-whole-fourth and pair-whole-fourth) but no longer matches the RTL.
 
