@@ -173,11 +173,14 @@ its fix and the test or run that covers it.
        final-pass) and closed only in the post-route ECO, at +0.065 ns (run
        eco-routed).
      - serious
-     - RTL change after freeze. The read multiplexer and the error decision
-       are registered in the register file at the end of the access cycle,
-       and the bridge takes the reply and flips the acknowledge one core
-       cycle later. The APB access time grows by that cycle (interface
-       specification, section 3.2).
+     - RTL change after freeze. The read multiplexer has two register
+       stages. At the end of the access cycle each group of 16 addresses
+       registers its word, and one cycle later the six groups are ORed into
+       the read register. A single registered stage did not shorten the
+       path, which was -1.037 ns once routed (run closure-route). The bridge
+       takes the reply and flips the acknowledge one core cycle after the
+       second stage, and the APB access time grows by two core cycles in all
+       (interface specification, section 3.2).
      - the bench's APB access-time test against section 3.2 of the interface
        specification, sign-off slack on the rebuilt layout
    * - L6

@@ -111,11 +111,11 @@ Term      Value     Meaning
 ========  ========  ==========================================================
 T_core    8.333 ns  ``core_clk`` period
 T_apb     20 ns     ``apb_pclk`` period
-N_core    6         ``core_clk`` cycles from the edge that first samples the
+N_core    7         ``core_clk`` cycles from the edge that first samples the
                     request toggle to the edge that flips the acknowledge
                     toggle (second synchronizer stage, two delay stages, the
-                    captured request, the register file's read register, the
-                    held read data with the acknowledge)
+                    captured request, the register file's two read stages,
+                    the held read data with the acknowledge)
 N_apb     5         ``apb_pclk`` cycles from the edge that first samples the
                     acknowledge toggle to the edge that completes the access
                     (second synchronizer stage, two delay stages, the owner's

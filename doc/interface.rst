@@ -111,10 +111,11 @@ the cycle in which pready is 1, both included, so an access with W wait states
 has L = W + 2. The request toggle flips at the end of the first access-phase
 cycle, crosses to ``core_clk`` through a two-stage synchronizer and two delay
 stages, and is then captured. The register file performs the access in the
-cycle after the capture and registers its read multiplexer at the end of that
-cycle, and the reply and the acknowledge toggle follow one core cycle later.
-From the first ``core_clk`` edge that samples the request toggle to the edge
-that flips the acknowledge toggle there are 6 core cycles. The acknowledge
+cycle after the capture. Its read multiplexer has two register stages, so the
+read data is ready two core cycles after the access, and the reply and the
+acknowledge toggle follow one core cycle later. From the first ``core_clk``
+edge that samples the request toggle to the edge that flips the acknowledge
+toggle there are 7 core cycles. The acknowledge
 crosses back through a two-stage synchronizer and two delay stages to the
 owner's pready register.
 
@@ -127,8 +128,8 @@ constraints allow. The silicon row includes both.
 ==============  ===========================  ============================  ========================
 Case            Minimum L                    Maximum L                     At 50 MHz / 120 MHz
 ==============  ===========================  ============================  ========================
-RTL simulation  floor(6 T_core / T_apb) + 8  floor(7 T_core / T_apb) + 8   10 (200 ns)
-silicon         floor(6 T_core / T_apb) + 8  floor(10 T_core / T_apb) + 9  10 to 13 (200 to 260 ns)
+RTL simulation  floor(7 T_core / T_apb) + 8  floor(8 T_core / T_apb) + 8   10 to 11 (200 to 220 ns)
+silicon         floor(7 T_core / T_apb) + 8  floor(11 T_core / T_apb) + 9  10 to 13 (200 to 260 ns)
 ==============  ===========================  ============================  ========================
 
 An access while the core domain is in reset takes L = 3 (section 3.3). The

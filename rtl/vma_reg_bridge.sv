@@ -57,6 +57,7 @@ module vma_reg_bridge (
   logic        request_seen;
   logic        request_edge;
   logic        access_q;
+  logic        reply_wait;
   logic        reply_valid;
   logic        ack_toggle;
   logic        capture_clk;
@@ -180,12 +181,14 @@ module vma_reg_bridge (
       request_delay <= '0;
       request_seen  <= 1'b0;
       access_q      <= 1'b0;
+      reply_wait    <= 1'b0;
       reply_valid   <= 1'b0;
     end else begin
       request_delay <= {request_delay[0], request_sync};
       request_seen  <= request_delay[1];
       access_q      <= request_edge;
-      reply_valid   <= reg_access;
+      reply_wait    <= reg_access;
+      reply_valid   <= reply_wait;
     end
   end
 
@@ -217,8 +220,9 @@ module vma_reg_bridge (
   assign reg_access = access_q & !core_blocked;
 
   // held reply
-  // The register file answers from its read register in the cycle after the
-  // access, so the reply and the acknowledge follow reply_valid.
+  // The register file answers two cycles after the access, from the second
+  // stage of its read multiplexer, so the reply and the acknowledge follow
+  // reply_valid.
   vma_clock_gate u_reply_gate (
     .clk     (core_clk),
     .enable  (reply_valid),

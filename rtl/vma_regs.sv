@@ -291,33 +291,50 @@ module vma_regs #(
 
   logic [15:0] status_word;
   logic [15:0] info_word;
-  logic [15:0] word_read;
-  logic [15:0] read_word;
 
   assign status_word = {6'd0, config_error_q, start_missed_q, 3'd0,
                         init_busy, drain_busy, swap_wait, mac_busy, frame_busy};
   assign info_word   = {4'd0, 4'(LANES), 6'd0, id_strap};
 
+  // The read multiplexer takes two cycles. At the end of the access cycle
+  // each group of 16 addresses registers its word, 0 unless addressed, and
+  // one cycle later the groups are ORed into reg_rdata. A write replies 0.
+  localparam int GROUPS = 6;
+
+  function automatic int address_group(input logic [7:0] address);
+    if (address[7:4] == 4'h0) begin
+      return 0;
+    end else if (address[7:4] == 4'h1) begin
+      return 1;
+    end else begin
+      return 2 + int'(address[5:4]);
+    end
+  endfunction
+
+  logic [15:0] group_word [GROUPS];
+  logic [15:0] group_q    [GROUPS];
+  logic        error_q;
+  logic        read_pending;
+
   always_comb begin
-    word_read = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word[g] = '0;
+    end
+    case (reg_addr)
+      ADDR_CTRL:        group_word[0] = {11'd0, ctrl_q};
+      ADDR_STATUS:      group_word[0] = status_word;
+      ADDR_FRAME_COUNT: group_word[0] = frame_count;
+      ADDR_START_DELAY: group_word[0] = {13'd0, delay_q};
+      ADDR_INFO:        group_word[0] = info_word;
+      default:          ;
+    endcase
     for (int w = 0; w < WORDS; w++) begin
-      word_read = word_read | (reg_addr == word_address(w) ? word_q[w] : 16'd0);
+      if (reg_addr == word_address(w)) begin
+        group_word[address_group(word_address(w))] = word_q[w];
+      end
     end
   end
 
-  always_comb begin
-    case (reg_addr)
-      ADDR_CTRL:        read_word = {11'd0, ctrl_q};
-      ADDR_STATUS:      read_word = status_word;
-      ADDR_FRAME_COUNT: read_word = frame_count;
-      ADDR_START_DELAY: read_word = {13'd0, delay_q};
-      ADDR_INFO:        read_word = info_word;
-      default:          read_word = word_read;
-    endcase
-  end
-
-  // The multiplexer is registered in the access cycle, so the bridge takes
-  // the reply one cycle later. A write replies 0.
   logic read_clk;
 
   vma_clock_gate u_read_gate (
@@ -329,11 +346,42 @@ module vma_regs #(
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_q[g] <= '0;
+      end
+      error_q <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_q[g] <= reg_write ? 16'd0 : group_word[g];
+      end
+      error_q <= reg_write & refused;
+    end
+  end
+
+  always_ff @(posedge branch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= reg_access;
+    end
+  end
+
+  logic reply_clk;
+
+  vma_clock_gate u_reply_gate (
+    .clk     (branch_clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= '0;
       reg_error <= 1'b0;
     end else begin
-      reg_rdata <= reg_write ? 16'd0 : read_word;
-      reg_error <= reg_write & refused;
+      reg_rdata <= group_q[0] | group_q[1] | group_q[2] | group_q[3] | group_q[4] | group_q[5];
+      reg_error <= error_q;
     end
   end
 
@@ -341,9 +389,10 @@ module vma_regs #(
   // Branch enable
   // ---------------------------------------------------------------------------
 
-  // Every write enable and the read register's enable contain reg_access, so
-  // this is the exact OR of the enables of the gates on branch_clk.
-  assign branch_enable = reg_access | sticky_enable;
+  // Every write enable and the group registers' enable contain reg_access, so
+  // this is the exact OR of the enables of the gates on branch_clk and of
+  // read_pending's own update.
+  assign branch_enable = reg_access | read_pending | sticky_enable;
 
   branch_covers_gates : assert property (
     @(posedge clk) !((|byte_write | ctrl_write | delay_write) & !reg_access)

@@ -30,8 +30,8 @@ module vma_apb_master (
   // phase to the cycle in which pready is 1 (interface specification,
   // section 3.2). The bench sets the periods before its first access, and
   // until it does, every access fails the check.
-  parameter int ACCESS_CORE_MIN = 6;
-  parameter int ACCESS_CORE_MAX = 7;
+  parameter int ACCESS_CORE_MIN = 7;
+  parameter int ACCESS_CORE_MAX = 8;
   parameter int ACCESS_APB      = 8;
 
   int access_min;
