@@ -65,6 +65,29 @@ if {$level eq "flat"} {
 set ::clock_tree_built 1
 read_sdc constraints/vma_pair_$mode.sdc
 
+# One view serves every instance ID, and its writer leaves id_strap free. For
+# the port figures the row's tie cells come off the straps, so that the
+# comparators are timed for any ID in both sessions, not only for the two IDs
+# of this row. A tie cell taken off after the first timing update keeps its
+# constant in the timer, so this comes before it.
+if {$::env(PAIR_PORTS) ne ""} {
+  set straps 0
+  foreach tie [get_cells -quiet -filter "ref_name =~ sg13g2_tie*"] {
+    foreach pin [get_pins -of_objects $tie -filter "direction == output"] {
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -quiet -of_objects $net -filter "full_name =~ u_vma*/id_strap*"]] > 0} {
+        disconnect_pin $net $pin
+        incr straps
+      }
+    }
+  }
+  if {$straps == 0} {
+    puts "Error: no tie cell drives an id_strap pin"
+    exit 1
+  }
+  puts "RESULT straps $straps"
+}
+
 # The crossings inside each macro keep the bounds of the macro's own
 # constraints, which the top's constraints leave to the macro.
 proc crossing_bounds {action} {

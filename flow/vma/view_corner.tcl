@@ -128,6 +128,17 @@ proc clock_latencies {} {
   return $latencies
 }
 
+# write_timing_model writes the arcs of bounded paths as plain checks, with
+# or without the bounds, so the crossing and id_strap bounds are lifted while
+# the margins are measured. Under a bound a path ends on the bound, or for
+# hold not at all, and its arc would miss the on-chip variation.
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+}
+if {$mode eq "func"} {
+  unset_path_exceptions -from [get_ports {id_strap[*]}] -to [get_clocks apb_pclk]
+}
+
 set derated [check_margins]
 set derated_latencies [clock_latencies]
 unset_timing_derate
@@ -142,8 +153,6 @@ set library vma$mode_tag($mode)_$corner
 set lib_file $views_dir/$library.lib
 write_timing_model -library_name $library -cell_name vma $lib_file
 
-# Paths under an exception (the id_strap bound) have no check path end, so
-# their arcs keep the value written.
 set handle [open $lib_file]
 set lines [split [read -nonewline $handle] "\n"]
 close $handle
