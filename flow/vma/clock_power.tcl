@@ -7,6 +7,8 @@
 # after the incremental global route has started, since nets that lose a pin
 # here lose their wires too and are routed again with the repair's.
 
+source flow/vma/clock_nets.tcl
+
 # =============================================================================
 # Targets
 # =============================================================================
@@ -42,15 +44,6 @@ proc clock_power_is_buffer {inst} {
   return [expr {[[$inst getMaster] getName] in $::clock_power_buffers}]
 }
 
-proc clock_power_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 proc clock_power_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -70,21 +63,6 @@ proc clock_power_loads {net} {
   return $loads
 }
 
-# A combinational cell whose outputs are all open is a dummy load that the
-# tree builder placed to slow a net down.
-proc clock_power_is_dummy {inst} {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Buffers from the clock port down to the first clock gate or register, in
 # breadth-first order, and the dummy loads on their nets. Any other load
 # ends the tree.
@@ -97,10 +75,10 @@ proc clock_power_free_tree {clock} {
     foreach inst [clock_power_loads $net] {
       if {[clock_power_is_buffer $inst]} {
         lappend buffers $inst
-        if {[set output [clock_power_output $inst]] ne "NULL"} {
+        if {[set output [output_net $inst]] ne "NULL"} {
           lappend nets $output
         }
-      } elseif {[clock_power_is_dummy $inst]} {
+      } elseif {[is_dummy_load $inst]} {
         lappend dummies $inst
       }
     }
@@ -111,7 +89,7 @@ proc clock_power_free_tree {clock} {
 # Clock pins that a buffer feeds, other than those of dummy loads and
 # antenna diodes
 proc clock_power_reach {inst} {
-  set output [clock_power_output $inst]
+  set output [output_net $inst]
   if {$output eq "NULL"} {
     return 0
   }
@@ -119,7 +97,7 @@ proc clock_power_reach {inst} {
   foreach load [clock_power_loads $output] {
     if {[clock_power_is_buffer $load]} {
       incr count [clock_power_reach $load]
-    } elseif {[[$load getMaster] getType] eq "CORE" && ![clock_power_is_dummy $load]} {
+    } elseif {[[$load getMaster] getType] eq "CORE" && ![is_dummy_load $load]} {
       incr count
     }
   }
@@ -254,7 +232,7 @@ proc clock_power_record {inst before after reason slew new_slew} {
     dict unset ::clock_power_changes $name
     return
   }
-  set net  [clock_power_output $inst]
+  set net  [output_net $inst]
   set load [expr {$net eq "NULL" || $after eq "removed" ? 0.0 : [clock_power_net_load $net]}]
   dict set ::clock_power_changes $name [list $before $after $reason $load $slew $new_slew]
 }
@@ -327,7 +305,7 @@ foreach inst [lreverse $clock_power_tree] {
   if {[clock_power_reach $inst] > 0} {
     continue
   }
-  set output [clock_power_output $inst]
+  set output [output_net $inst]
   if {$output ne "NULL"} {
     foreach load [clock_power_loads $output] {
       clock_power_record $load [[$load getMaster] getName] removed "no sink" 0 0
@@ -426,7 +404,7 @@ proc clock_power_net_length {net} {
 # buffer that drives it alone.
 proc clock_power_is_stage {inst} {
   set input  [[$inst findITerm A] getNet]
-  set output [clock_power_output $inst]
+  set output [output_net $inst]
   if {$input eq "NULL" || $output eq "NULL"} {
     return 0
   }
@@ -445,7 +423,7 @@ proc clock_power_bypass {inst} {
   global clock_power_window
   set input     [$inst findITerm A]
   set input_net [$input getNet]
-  set output    [clock_power_output $inst]
+  set output    [output_net $inst]
   set next      [[lindex [clock_power_loads $output] 0] findITerm A]
 
   $next disconnect

@@ -4,6 +4,8 @@
 
 source flow/vma/common.tcl
 source flow/vma/clock_report.tcl
+source flow/vma/clock_nets.tcl
+source flow/vma/branch_check.tcl
 
 load_stage 5_1_scan_chains
 
@@ -20,42 +22,6 @@ foreach clock [all_clocks] {
       lappend clock_ports [get_full_name $source]
     }
   }
-}
-
-proc is_clock_gate {inst} {
-  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc load_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Clock gates that a net reaches through buffers
@@ -105,6 +71,7 @@ proc add_clock_buffer {net loads master name output_name x y} {
 # the tree is built, and its loads hang on its input clock net. The gate
 # returns below, at the top of every subtree of the built tree that feeds
 # that branch alone.
+set branch_sink_pins [branch_sinks $block]
 set branch_gates {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst] && [output_net $inst] ne "NULL" && [llength [gates_reached [output_net $inst]]] > 0} {
@@ -276,22 +243,10 @@ puts "clock nets split for fanout or far sinks: $split_nets, $::split_buffers bu
 # sinks below it, or "trunk" for a sink outside the branches. Dummy loads
 # count for nothing. Walking from the root, the loads of a net that feed one
 # branch alone get one gate of that branch, beside them: the original gate
-# first, then copies with the same enable and scan enable. Sink pins that
-# hang on such a net without a buffer among them stay on the free-running
-# tree. A gate there would sit at a leaf, where it saves little and adds its
-# delay to sinks that are already among the latest.
-proc is_open_load {inst} {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
+# first, then copies with the same enable and scan enable. Sink pins of a
+# branch that hang on a leaf net among other sinks get a copy of their own,
+# since registers and SRAMs clocked from the branch gate itself lose their
+# gating on the free-running clock (run signoff-closure).
 
 proc load_branches {iterm} {
   global branch_of branch_labels
@@ -309,7 +264,7 @@ proc load_branches {iterm} {
       }
     }
     set labels [lsort -unique $labels]
-  } elseif {[is_open_load $inst]} {
+  } elseif {[is_dummy_load $inst]} {
     set labels {}
   } elseif {[dict exists $branch_of $name]} {
     set labels [list [dict get $branch_of $name]]
@@ -354,6 +309,42 @@ proc gate_branch {net gate_name loads} {
   $inst setPlacementStatus PLACED
 }
 
+# The copy for sinks on a leaf net takes its clock from a net nearer the
+# root, the first one up the tree with a spare load that is early by at least
+# the gate's delay, so that the copy stands in for buffers rather than adding
+# its delay to sinks that are already among the latest. With none early
+# enough, the highest net with a spare load serves, and the clock balance of
+# the ECO stage delays the subtree behind the copy.
+proc net_arrival {net} {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc gate_leaf_sinks {net gate_name loads} {
+  global clock_fanout leaf_gates branch_gate_delay
+  set target [expr {[net_arrival $net] - $branch_gate_delay}]
+  set source $net
+  set upper  $net
+  while {[set driver [driver_iterm $upper]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      break
+    }
+    if {[llength [load_iterms $upper]] < $clock_fanout} {
+      set source $upper
+      if {[net_arrival $upper] <= $target} {
+        break
+      }
+    }
+  }
+  dict incr leaf_gates $gate_name
+  gate_branch $source $gate_name $loads
+}
+
 # Latest clock arrival at a register or SRAM clock pin behind a load
 proc latest_sink {iterm} {
   global latest_below
@@ -370,7 +361,7 @@ proc latest_sink {iterm} {
         set latest [expr {max($latest, [latest_sink $load])}]
       }
     }
-  } elseif {![is_open_load $inst]} {
+  } elseif {![is_dummy_load $inst]} {
     set latest [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
   }
   dict set latest_below $name $latest
@@ -378,7 +369,7 @@ proc latest_sink {iterm} {
 }
 
 proc place_branch_gates {net} {
-  global ungated_pins branch_gate_delay branch_latest branch_only
+  global branch_gate_delay branch_latest branch_only
   set groups [dict create]
   foreach iterm [load_iterms $net] {
     set inst   [$iterm getInst]
@@ -400,17 +391,21 @@ proc place_branch_gates {net} {
       set latest [expr {max($latest, [latest_sink $iterm])}]
     }
     if {$buffers == 0} {
-      dict incr ungated_pins $gate_name [llength $loads]
+      gate_leaf_sinks $net $gate_name $loads
     } elseif {$latest + $branch_gate_delay <= $branch_latest} {
       gate_branch $net $gate_name $loads
     } else {
+      set sinks {}
       foreach iterm $loads {
         set inst [$iterm getInst]
         if {[is_buffer $inst]} {
           place_branch_gates [output_net $inst]
         } else {
-          dict incr ungated_pins $gate_name
+          lappend sinks $iterm
         }
+      }
+      if {[llength $sinks] > 0} {
+        gate_leaf_sinks $net $gate_name $sinks
       }
     }
   }
@@ -428,7 +423,7 @@ set free_before [clock_free_load core_clk]
 set branch_labels [dict create]
 set latest_below  [dict create]
 set branch_points [dict create]
-set ungated_pins  [dict create]
+set leaf_gates    [dict create]
 set branch_only   ""
 place_branch_gates [[$block findBTerm core_clk] getNet]
 
@@ -440,7 +435,6 @@ foreach gate $branch_gates {
   if {![dict exists $branch_points $name]} {
     set branch_only   $name
     set branch_latest 1e9
-    dict set ungated_pins $name 0
     place_branch_gates [[$block findBTerm core_clk] getNet]
     set branch_only   ""
     set branch_latest $late_limit
@@ -452,8 +446,8 @@ foreach gate $branch_gates {
   if {![dict exists $branch_points $name]} {
     utl::error FLW 54 "no subtree of the core_clk tree feeds branch $name alone"
   }
-  puts [format "branch gate %s: %d gates on the tree, %d sink pins left ungated" $name \
-    [dict get $branch_points $name] [expr {[dict exists $ungated_pins $name] ? [dict get $ungated_pins $name] : 0}]]
+  puts [format "branch gate %s: %d gates on the tree, %d of them for leaf sinks" $name \
+    [dict get $branch_points $name] [expr {[dict exists $leaf_gates $name] ? [dict get $leaf_gates $name] : 0}]]
 }
 
 estimate_parasitics -placement
@@ -637,21 +631,6 @@ puts [format "ungated registers: %d in %d groups, %d delay buffers, mean sink ar
 # =============================================================================
 # Branches without sinks
 # =============================================================================
-
-# A cell whose outputs are all open is a dummy load that the tree builder put
-# on a net to slow it down.
-proc is_dummy_load {inst} {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
 
 # Buffers whose loads are gone, or are dummy loads alone, are removed with
 # those loads, from the leaves up. This takes out the old ungated tree and
@@ -1195,6 +1174,16 @@ report_clock_buffers $build_dir/reports/5_2_cts_clock_buffers.rpt
 # =============================================================================
 # Checks and database
 # =============================================================================
+
+# Every sink of a branch must be clocked from a gate of that branch
+set faults [branch_gate_faults $block $branch_sink_pins]
+puts "branch sinks: [llength $branch_sink_pins], clocked from another gate: [llength $faults]"
+foreach fault [lrange $faults 0 19] {
+  puts "  $fault"
+}
+if {[llength $faults] > 0} {
+  utl::error FLW 55 "[llength $faults] branch sinks are not clocked from their branch gate"
+}
 
 global_connect
 check_constraints
