@@ -42,3 +42,4 @@ closure-rebuild,eco,-0.025,-0.025,0.037,,0,,margins of 25% and 0.2 ns; -0.025 ns
 signoff-closure,signoff,-0.055,,0.037,0,0,,vma SIGNOFF FAIL on the closure rebuild: equiv and rtl (10 registers and 4 SRAM clock pins left off their branch gate), slack (-0.055 ns), electrical (9 SRAM B_DIN slews); 25 checks pass, DRC and LVS among them
 pair-closure,signoff,,,,,,,vma_pair whole run on the rebuilt views: 26 checks passed (slack, electrical, structure, equiv and bench among them); stopped after 63 min in DRC, which now reads the macro flat since vma is not signed off; drc, lvs, levels, goals, faults and record not judged
 liberty-capture-diagnosis,views,,,,,,,causes of the 321 Liberty figures out: slow edges at u_vma1 apb_pclk and apb_presetn pins of the row (58 captures and the reset class); id_strap tied in the row; crossing arcs without derate (fixed in the view writer); one launch table for two pready branches; 321 -> 297 with the view-writer and strap changes
+pair-pin-edges,pair,0.015,,0.089,,0,,row pin buffers at every far-driven or shared macro input and clock pin: worst edge 0.041 ns at slow (1.15 before); Liberty figures out 305 -> 34 (16 with lifted bounds)

@@ -69,6 +69,18 @@ proc set_wire_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
+# Each corner reads the extracted parasitics from a SPEF of its own. Taken
+# straight from extract_parasitics, the timer left the wires out.
+proc read_extracted_parasitics {name} {
+  global platform_dir scratch
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  file mkdir $scratch
+  write_spef $scratch/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $scratch/$name.spef
+  }
+}
+
 # =============================================================================
 # Stage input and output
 # =============================================================================
@@ -174,4 +186,147 @@ proc macro_instances {} {
     }
   }
   return $macros
+}
+
+# =============================================================================
+# Macro pin drivers
+# =============================================================================
+
+# The macro's models are written at an ideal input edge, so a pin whose
+# driver is far away or shared with the other macro times slower flat than
+# by model. Such a pin gets a buffer of its own just outside the macro edge
+# that the pin lies on.
+set far_driver_um 50.0
+
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc beside_macro_pin {iterm master} {
+  set block      [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macro_box  [[$iterm getInst] getBBox]
+  set pin        [$iterm getBBox]
+  lassign [pin_centre $iterm] x y
+  set x [expr {$x - [$master getWidth] / 2}]
+  if {[$pin xMin] == [$macro_box xMin]} {
+    set x [expr {[$macro_box xMin] - [$master getWidth]}]
+  } elseif {[$pin xMax] == [$macro_box xMax]} {
+    set x [$macro_box xMax]
+  } elseif {[$pin yMin] == [$macro_box yMin]} {
+    set y [expr {[$macro_box yMin] - 2 * $row_height}]
+  } else {
+    set y [expr {[$macro_box yMax] + $row_height}]
+  }
+  return [list $x $y]
+}
+
+# Manhattan distance in um from the driving cell to the pin
+proc driver_distance {iterm driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$driver getInst] getBBox]
+  lassign [pin_centre $iterm] x y
+  set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+  set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+  return [expr {double($dx + $dy) / $dbu}]
+}
+
+# Macro inputs driven by a standard cell more than far_driver_um away, or
+# on a net that also reaches the other macro. Tie cells are left out.
+proc far_driven_macro_inputs {} {
+  global far_driver_um
+  set pins {}
+  foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [pin_driver $iterm]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+          || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set macro_loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] isBlock]} {
+          incr macro_loads
+        }
+      }
+      if {$macro_loads > 1 || [driver_distance $iterm $driver] > $far_driver_um} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc buffer_macro_pin {iterm cell prefix} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  lassign [beside_macro_pin $iterm $master] x y
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set tag  [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+    -buffer_name ${prefix}_$tag -net_name ${prefix}_$tag \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return [[pin_driver $iterm] getInst]
+}
+
+# Worst slew of both corners at the macros' clock and reset pins, and at
+# their other inputs driven from the row
+proc report_macro_pin_edges {stage} {
+  set groups {
+    clock {core_clk apb_pclk}
+    reset {core_rst_n apb_presetn}
+  }
+  set named {}
+  foreach {group pins} $groups {
+    set worst -1.0
+    set where ""
+    foreach inst [macro_instances] {
+      foreach pin $pins {
+        set name  [$inst getName]/$pin
+        set slew  [get_property [get_pins $name] slew_max]
+        puts [format "macro pin edge  %-22s %-18s %6.3f ns" $stage $name $slew]
+        if {$slew > $worst} {
+          set worst $slew
+          set where $name
+        }
+        lappend named $name
+      }
+    }
+    puts [format "worst %s edge at macro pins, %s: %.3f ns (%s)" $group $stage $worst $where]
+  }
+  set worst -1.0
+  set where ""
+  foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set driver [pin_driver $iterm]
+      if {![$iterm isInputSignal] || $driver eq "" || [[[$driver getInst] getMaster] isBlock]
+          || [lsearch -exact $named $name] >= 0} {
+        continue
+      }
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set where $name
+      }
+    }
+  }
+  puts [format "worst other input edge at macro pins, %s: %.3f ns (%s)" $stage $worst $where]
 }

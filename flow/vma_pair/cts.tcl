@@ -22,19 +22,22 @@ set block [ord::get_db_block]
 # apb_pclk, so its far branch to u_vma1 is not balanced: a balanced tree
 # would delay u_vma0's clock by the 2.2 mm branch and cost as much hold
 # margin at u_vma0's APB inputs.
-set core       [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set root_width [[[ord::get_db] findMaster sg13g2_buf_16] getWidth]
-set dbu        [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set root_width  [$root_master getWidth]
+set dbu         [$block getDbUnitsPerMicron]
+
+# The core_clk root sits in the outer south row at its port. The apb_pclk
+# root is placed beside u_vma0's pin, where it serves as that pin's buffer.
+# Another stage there would delay u_vma0's APB clock and cost hold margin at
+# its APB inputs, whose pass-through has no setup to spare.
+set box [[$block findBTerm core_clk] getBBox]
+set roots(core_clk) [list [expr {([$box xMin] + [$box xMax]) / 2 - $root_width / 2}] [$core yMin]]
+set roots(apb_pclk) [beside_macro_pin [[$block findInst u_vma0] findITerm apb_pclk] $root_master]
 
 foreach clock {core_clk apb_pclk} {
-  set box [[$block findBTerm $clock] getBBox]
-  set x   [expr {([$box xMin] + [$box xMax]) / 2 - $root_width / 2}]
-  if {[$box yMin] <= [$core yMin]} {
-    set y [$core yMin]
-  } else {
-    set y [expr {[$core yMax] - $row_height}]
-  }
+  lassign $roots($clock) x y
   insert_buffer -buffer_cell sg13g2_buf_16 -net $clock \
     -buffer_name ${clock}_root -net_name ${clock}_root \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -68,6 +71,20 @@ foreach inst [macro_instances] {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [$root_net getName] -load_pins [get_pins $name/core_clk] \
     -buffer_name core_clk_$name -net_name core_clk_$name \
     -location [list [expr {double($x) / $dbu}] [expr {double($root_y) / $dbu}]]
+}
+
+# Every other macro clock pin gets a buffer just outside it, so that the
+# edge at the pin stays sharp whatever branch runs up to it. The macro's
+# models are written at an ideal clock edge, and a slow one delays every
+# register behind the pin. The core_clk pair stays alike.
+set near_driver_um 10.0
+foreach inst [macro_instances] {
+  foreach clock {core_clk apb_pclk} {
+    set iterm [$inst findITerm $clock]
+    if {[driver_distance $iterm [pin_driver $iterm]] > $near_driver_um} {
+      buffer_macro_pin $iterm sg13g2_buf_16 clock_pin
+    }
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -133,6 +150,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -clocks {core_clk apb_pclk}
 report_clock_skew
+report_macro_pin_edges 5_cts
 report_tns
 report_wns
 report_worst_slack -max

@@ -62,7 +62,7 @@ puts "saved $build_dir/6_final.odb"
 # Timing with extracted parasitics
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+read_extracted_parasitics 6_final
 
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
@@ -70,5 +70,6 @@ foreach corner {slow fast} {
 }
 report_tns
 report_clock_latency -clocks {core_clk apb_pclk}
+report_macro_pin_edges 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

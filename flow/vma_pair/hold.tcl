@@ -25,12 +25,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # macro pin by up to 1 ns, so hold is repaired once more on the extracted
 # layout, with each corner's own parasitics, in a session that has held no
 # estimate.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-file mkdir $scratch
-write_spef $scratch/6_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $scratch/6_route.spef
-}
+read_extracted_parasitics 6_route
 report_worst_slack -min
 
 # Every signal and clock net is routed again from scratch by route.tcl, in
@@ -93,54 +88,28 @@ puts "delay cells at macro inputs: $delay_cells"
 # below the load that the flat netlist puts behind the pin. Every delay cell
 # that drives a macro pin therefore hands over to a buffer placed at the
 # pin, outside the macro edge that the pin lies on.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set end_master [[ord::get_db] findMaster sg13g2_buf_4]
-set dbu        [$block getDbUnitsPerMicron]
 set chain_ends 0
 set chain_tails {}
 foreach inst [macro_instances] {
-  set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
+    set driver [pin_driver $iterm]
+    if {![$iterm isInputSignal] || $driver eq ""
+        || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
+    if {[lsearch -exact $chain_tails [$driver getInst]] < 0} {
+      lappend chain_tails [$driver getInst]
     }
-    if {$driver eq "" || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
-      continue
-    }
-    if {[lsearch -exact $chain_tails $driver] < 0} {
-      lappend chain_tails $driver
-    }
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    if {[$pin xMin] == [$macro_box xMin]} {
-      set x [expr {[$macro_box xMin] - [$end_master getWidth]}]
-    } elseif {[$pin xMax] == [$macro_box xMax]} {
-      set x [$macro_box xMax]
-    } elseif {[$pin yMin] == [$macro_box yMin]} {
-      set y [expr {[$macro_box yMin] - 2 * $row_height}]
-    } else {
-      set y [expr {[$macro_box yMax] + $row_height}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 \
-      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-      -buffer_name hold_end_$chain_ends -net_name hold_end_$chain_ends \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    buffer_macro_pin $iterm sg13g2_buf_4 hold_end
     incr chain_ends
   }
 }
 puts "buffers ending hold chains at macro pins: $chain_ends"
 
-# A delay cell whose loads lie more than 200 um away, such as the one that
-# feeds core_rst_n to both macros, gets a buffer beside it to drive the
-# wire. Left to drive 2 mm itself, it took 2.6 ns at the slow corner.
+# A delay cell whose loads lie more than 200 um away gets a buffer beside
+# it to drive the wire. Left to drive 2 mm itself, one took 2.6 ns at the
+# slow corner.
+set dbu       [$block getDbUnitsPerMicron]
 set far_limit [expr {200 * $dbu}]
 set chain_drivers 0
 foreach tail $chain_tails {
@@ -161,9 +130,22 @@ foreach tail $chain_tails {
 }
 puts "buffers driving long hold chain wires: $chain_drivers"
 
+# Hold repair can also leave a macro pin on a cell far from it, ahead of
+# the pin buffer of the placement stage. Such a pin gets a buffer of its
+# own again.
+set pin_buffers 0
+foreach iterm [far_driven_macro_inputs] {
+  buffer_macro_pin $iterm sg13g2_buf_8 pin_drive
+  incr pin_buffers
+}
+puts "buffers at far-driven macro inputs after hold repair: $pin_buffers"
+
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min
+
+estimate_parasitics -placement
+report_macro_pin_edges 6_hold_place
 
 # =============================================================================
 # Checks and database

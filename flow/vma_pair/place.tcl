@@ -77,6 +77,20 @@ foreach bterm [$block getBTerms] {
 puts "port buffers at their pins: $port_buffers"
 
 # =============================================================================
+# Macro pin buffers
+# =============================================================================
+
+# The resets and scan controls reach both macros from one port buffer, so
+# each of their macro pins gets a buffer of its own. Design repair below
+# then buffers the wire up to it.
+set pin_buffers 0
+foreach iterm [far_driven_macro_inputs] {
+  buffer_macro_pin $iterm sg13g2_buf_8 pin_drive
+  incr pin_buffers
+}
+puts "buffers at shared or far-driven macro inputs: $pin_buffers"
+
+# =============================================================================
 # Antenna diodes
 # =============================================================================
 
@@ -95,11 +109,6 @@ proc add_diode {net x y} {
   $diode setLocation [expr {int($x)}] [expr {int($y)}]
   $diode setPlacementStatus PLACED
   incr diodes
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # A macro pin lies on one edge of its macro; its diode goes just outside
@@ -159,6 +168,12 @@ detailed_placement
 # repair, because each drives both macros, over a millimetre of wire.
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
+
+# The wires from the reset and scan ports to the macro pin buffers run up to
+# 2.2 mm, and the library's slew limit leaves them unbuffered. A 0.4 ns limit
+# gives them repeaters, so that the edge into each pin buffer, and with it
+# the buffer's own, stays short.
+set_max_transition 0.4 [current_design]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_controls
@@ -186,6 +201,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+report_macro_pin_edges 4_place
 
 # =============================================================================
 # Checks and database

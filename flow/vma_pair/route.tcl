@@ -60,3 +60,12 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 save_stage $route_to
+
+# =============================================================================
+# Edges at the macro pins
+# =============================================================================
+
+# Extracted after the database is written, which keeps the router's wires
+# as they are.
+read_extracted_parasitics $route_to
+report_macro_pin_edges $route_to
