@@ -556,9 +556,14 @@ loads that feeds one branch alone gets a gate of that branch: the original
 cell first, then copies on the same enable and scan-enable nets. A group is
 split one level further down when its latest sink plus the gate's 0.18 ns
 would pass 2.50 ns at the slow corner, to keep the insertion within its
-limit, and sink pins without a buffer between them and a mixed net stay on
-the free-running trunk. Every copy passes exactly the edges of the original,
-and in shift mode the scan enable holds all of them open.
+limit. Sink pins of a branch that hang on a mixed leaf net get a copy of
+their own, clocked from the first net nearer the root that has a spare load
+and is early by the gate's delay, so that no register, SRAM or gate of a
+branch is left on the free-running trunk. The clock-tree stage stops if any
+sink of a branch is clocked from another gate, and ``make
+check-branch-gates`` repeats that check on the final layout. Every copy
+passes exactly the edges of the original, and in shift mode the scan enable
+holds all of them open.
 
 A branch gate takes its clock 1 to 1.5 ns before the gates it drives, so its
 enable has that much less time. The worst branch enable in synthesis is the
@@ -843,6 +848,8 @@ four-state reset simulation (Icarus)       ``check-reset-x``,               RTL 
                                            ``check-reset-x-bad``            valid flop
 core clock insertion delay and skew        ``check-clock-tree``,            three delay cells ahead of one
                                            ``check-clock-tree-bad``         accumulator flop's clock pin
+branch sinks behind their branch gate      ``check-branch-gates``,          the MAC's busy register moved onto
+                                           ``check-branch-gates-bad``       the ``core_clk`` port net
 gated-flop share                           ``check-gated-flops``,           register file's clock gates replaced
                                            ``check-gated-flops-bad``        by buffers
 APB pass-through and 2.4 ns budgets        ``check-apb-budgets``,           one delay cell ahead of an
@@ -863,6 +870,6 @@ TopMetal2 spacing of vma_pair              ``pair-tm2``,                    two 
                                            ``pair-tm2-bad``
 =========================================  ===============================  =========================================
 
-``make checks`` runs the eight checks from ``check-clock-tree`` down to
+``make checks`` runs the nine checks from ``check-clock-tree`` down to
 ``check-liberty-agreement`` apart from ``check-floorplan``, and
 ``make checks-bad`` runs their companions.

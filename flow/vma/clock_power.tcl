@@ -492,13 +492,11 @@ proc clock_power_shrink {} {
 
 clock_power_shrink
 
-# Where the skew is still too wide, the late branches are sped up and the
-# rest shrunk once more.
-if {[lindex [clock_power_excess $clock_power_window 1] 0] > 0.0} {
-  clock_power_speed_up 1
-  puts "clock power: late branches, [clock_power_format $clock_power_window]"
-  clock_power_shrink
-}
+# A skew still too wide is left to the clock balance that follows, which
+# delays the early gated subtrees. With the branch gates' copies, subtrees
+# start up to 0.9 ns before the latest sink, and speeding up the late
+# branches instead weighs thousands of sinks for every buffer (run
+# closure-second).
 
 # =============================================================================
 # Changes

@@ -230,6 +230,121 @@ set arrivals [sink_arrivals $sinks]
 puts [format "clock balance: %d cells, sinks from %.3f to %.3f ns at the slow corner" \
   $balance_count [lindex $arrivals 0] [lindex $arrivals end]]
 
+# -----------------------------------------------------------------------------
+# SRAM inputs
+# -----------------------------------------------------------------------------
+
+# A net that reaches two or more SRAMs of a stack runs along the stack, and
+# placement estimates read it well below the routed slew (0.71 ns at the far
+# B_DIN pins against the 0.595 ns limit). Each such net, and each SRAM input
+# net whose extracted slew exceeds 0.45 ns, therefore gets a buffer at every
+# SRAM's pins. The smallest buffer whose Liberty maximum capacitance is
+# twenty times the load is used, the load being the SRAM pins and about
+# 20 um of wire.
+set sram_slew_limit 0.45
+set sram_wire_load  0.004
+set sram_buffers    {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2}
+
+set sram_loads [dict create]
+set sram_nets  [dict create]
+foreach sram [get_cells -filter "ref_name == $sram_name"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [string match *CLK [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    dict lappend sram_loads [get_full_name $net] [list $sram $pin]
+    dict set sram_nets [get_full_name $net] $net
+  }
+}
+
+set pin_capacitance [dict create]
+proc sram_pin_capacitance {pin} {
+  global pin_capacitance sram_name
+  set name [get_property $pin lib_pin_name]
+  if {![dict exists $pin_capacitance $name]} {
+    set largest 0.0
+    foreach lib_pin [get_lib_pins */$sram_name/$name] {
+      set largest [expr {max($largest, [get_property $lib_pin capacitance])}]
+    }
+    dict set pin_capacitance $name $largest
+  }
+  return [dict get $pin_capacitance $name]
+}
+
+# A point about 3 um outside the SRAM edge nearest to the pins, in um
+proc sram_pin_site {sram pins} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [sta::sta_to_db_inst $sram]
+  set box  [$inst getBBox]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [expr {$x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set outside [expr {3.0 * $dbu}]
+  set edges [list \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $outside}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $outside}]] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $outside}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $outside}] $y]]
+  set nearest ""
+  foreach {distance point} $edges {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set site $point
+    }
+  }
+  lassign $site x y
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+set sram_buffer_count 0
+set sram_buffer_nets  0
+dict for {net_name loads} $sram_loads {
+  set net    [dict get $sram_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set by_sram [dict create]
+  set slew 0.0
+  foreach load $loads {
+    lassign $load sram pin
+    dict lappend by_sram $sram $pin
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {[dict size $by_sram] < 2 && $slew <= $sram_slew_limit} {
+    continue
+  }
+
+  dict for {sram pins} $by_sram {
+    set load $sram_wire_load
+    foreach pin $pins {
+      set load [expr {$load + [sram_pin_capacitance $pin]}]
+    }
+    foreach {cell limit} $sram_buffers {
+      if {20 * $load <= $limit} {
+        break
+      }
+    }
+    set site [sram_pin_site $sram $pins]
+    set net_argument [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+    insert_buffer -buffer_cell $cell {*}$net_argument -load_pins $pins -location $site \
+      -buffer_name sram_input -net_name sram_input_net
+    incr sram_buffer_count
+  }
+  incr sram_buffer_nets
+  puts [format "SRAM inputs: %-40s %d SRAMs, %.3f ns extracted slew" $net_name [dict size $by_sram] $slew]
+}
+puts "SRAM inputs: $sram_buffer_count buffers on $sram_buffer_nets nets"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
 apb_targets set
 # Every net is routed again below, which moved extracted SRAM input slews by
 # up to 17% and setup by up to 0.15 ns in the closure rebuild, so the repair
@@ -240,6 +355,9 @@ repair_timing -setup -setup_margin 0.2 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5 -skip_buffer_removal
 repair_design -slew_margin 25 -cap_margin 25
 apb_targets reset
+
+# Owner response branches padded to the owner-flag branch
+source flow/vma/pad_launch.tcl
 
 # Only the new and resized cells move.
 set changed [changed_instances $routed_cells]
