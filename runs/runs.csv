@@ -43,3 +43,5 @@ signoff-closure,signoff,-0.055,,0.037,0,0,,vma SIGNOFF FAIL on the closure rebui
 pair-closure,signoff,,,,,,,vma_pair whole run on the rebuilt views: 26 checks passed (slack, electrical, structure, equiv and bench among them); stopped after 63 min in DRC, which now reads the macro flat since vma is not signed off; drc, lvs, levels, goals, faults and record not judged
 liberty-capture-diagnosis,views,,,,,,,causes of the 321 Liberty figures out: slow edges at u_vma1 apb_pclk and apb_presetn pins of the row (58 captures and the reset class); id_strap tied in the row; crossing arcs without derate (fixed in the view writer); one launch table for two pready branches; 321 -> 297 with the view-writer and strap changes
 pair-pin-edges,pair,0.015,,0.089,,0,,row pin buffers at every far-driven or shared macro input and clock pin: worst edge 0.041 ns at slow (1.15 before); Liberty figures out 305 -> 34 (16 with lifted bounds)
+closure-second,eco,0.128,0.000,0.035,,0,,rebuild with the two-stage read multiplexer and every branch sink gated (57 gate copies): routed +0.340 ns before the ECO; 358 SRAM input buffers; core insertion 2.598 ns and skew 0.489 ns at slow; idle 13.0%; one tree pin at 214.3 ps typical
+signoff-second,signoff,0.128,,0.035,0,0,,vma SIGNOFF PASS on run closure-second (30 checks); Liberty agreement 14 of 12,912 out (minimum launch of w_apb_pready and w_apb_pslverr); flat setup of vma_pair -0.154 ns on e_frame_start

@@ -1,28 +1,28 @@
 name,figure,value
-vma,bench_apb_access_max_cycles,10
+vma,bench_apb_access_max_cycles,11
 vma,bench_apb_access_min_cycles,10
 vma,bench_binned_sample_pct,100
-vma,bench_busy_end_ns,466487
-vma,bench_busy_start_ns,52123
+vma,bench_busy_end_ns,467771
+vma,bench_busy_start_ns,53403
 vma,bench_dac_latency_cycles,15
 vma,bench_dac_update_cycles,8
-vma,bench_idle_end_ns,518366
-vma,bench_idle_start_ns,468362
+vma,bench_idle_end_ns,519667
+vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,638353
+vma,cell_area_um2,650301
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,202
 vma,exceptions,13
-vma,hold_slack_ns,0.022384
+vma,hold_slack_ns,0.030845
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,14.0276
-vma,setup_slack_ns,-0.055257
-vma,synth_cells,41483
-vma,timed_endpoints,27608
-vma,wire_length_um,2.6411e+06
+vma,power_mw,13.311
+vma,setup_slack_ns,0.096271
+vma,synth_cells,41422
+vma,timed_endpoints,28296
+vma,wire_length_um,2.45007e+06
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
