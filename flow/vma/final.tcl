@@ -5,7 +5,7 @@
 source flow/vma/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_5_eco
+load_stage 5_6_eco_clock
 
 # =============================================================================
 # Filler cells

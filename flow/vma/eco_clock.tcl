@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# eco_clock.tcl : frame-start clock tap and long clock nets, routed
+# -----------------------------------------------------------------------------
+
+source flow/vma/common.tcl
+source flow/vma/clock_report.tcl
+source flow/vma/clock_nets.tcl
+
+set ::clock_tree_built 1
+load_stage 5_5_eco
+
+set report_dir $build_dir/reports
+set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+
+# The ECO stage's last extraction is of this database.
+read_spef -corner slow $build_dir/5_5_eco_after_max.spef
+read_spef -corner fast $build_dir/5_5_eco_after_nom.spef
+est::set_parasitics_src placement
+
+set routed_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed_cells [$inst getName] 1
+}
+set touched_nets [dict create]
+global_route -start_incremental
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc touch {net} {
+  dict set ::touched_nets [$net getName] 1
+}
+
+# =============================================================================
+# Frame-start register
+# =============================================================================
+
+# The frame-start register drives e_frame_start, whose budget counts from
+# the mean clock arrival. The tree left it on the register tree behind a
+# seven-buffer delay chain and a far-sink repeater, 0.4 ns after the mean
+# sink, and the row missed setup at its output by 0.165 ns (run
+# signoff-second). The register sits at its east pin, more than 400 um from
+# any free-running tree net with a spare load, so its repeater moves instead:
+# to the free-running net within 500 um of the repeater whose arrival, with
+# 0.05 ns for each 100 um of wire, brings the register nearest the mean sink
+# arrival less 0.1 ns. The repeater takes sg13g2_buf_8 for the longer wire.
+lassign [clock_tree_figures core_clk] sinks earliest mean_arrival latest
+set target [expr {$mean_arrival - 0.1}]
+set reach  [expr {500 * $dbu}]
+
+set register  [sta::sta_to_db_inst [get_cells {u_frame_start.e_frame_start*}]]
+set clock_pin [$register findITerm CLK]
+set before    [pin_arrival $clock_pin]
+set repeater  [[driver_iterm [$clock_pin getNet]] getInst]
+if {![is_buffer $repeater] || [llength [load_iterms [$clock_pin getNet]]] != 1} {
+  utl::error FLW 64 "[$register getName] has no repeater of its own"
+}
+set input   [$repeater findITerm A]
+set old_net [$input getNet]
+set own     [expr {$before - [pin_arrival $input]}]
+lassign [centre $input] rx ry
+
+set best ""
+foreach entry [clock_buffers core_clk] {
+  lassign $entry inst part
+  set net [output_net $inst]
+  if {$part ne "free" || $net eq "NULL" || $net eq $old_net || $inst eq $repeater
+      || [llength [load_iterms $net]] >= 8} {
+    continue
+  }
+  lassign [centre [$inst findITerm X]] x y
+  set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+  if {$distance > $reach} {
+    continue
+  }
+  set arrival [expr {[pin_arrival [$inst findITerm X]] + 0.05 * $distance / (100.0 * $dbu) + $own}]
+  puts [format "frame start: candidate %s, %.0f um, register at about %.3f ns" \
+    [$inst getName] [expr {double($distance) / $dbu}] $arrival]
+  if {$best eq "" || abs($arrival - $target) < [lindex $best 0]} {
+    set best [list [expr {abs($arrival - $target)}] $net $inst $distance]
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 63 "no free-running clock net with a spare load within 500 um of [$repeater getName]"
+}
+lassign $best error new_net tap distance
+
+touch $old_net
+touch $new_net
+touch [$clock_pin getNet]
+$input disconnect
+$input connect $new_net
+$repeater swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+dict unset routed_cells [$repeater getName]
+puts [format "frame start: repeater %s on %s (%.0f um), register arrival %.3f -> %.3f ns, mean sink %.3f ns" \
+  [$repeater getName] [$tap getName] [expr {double($distance) / $dbu}] $before [pin_arrival $clock_pin] $mean_arrival]
+
+# =============================================================================
+# Long clock nets
+# =============================================================================
+
+# Sign-off holds the clock pins to 150 ps at the typical corner, and the own
+# check every pin of the tree. A net read above 0.22 ns at the slow corner
+# (about 140 ps at typical) gets a repeater halfway to its loads farther than
+# 200 um from the driver.
+set slew_goal 0.22
+set far       [expr {200 * $dbu}]
+set repeaters 0
+foreach entry [clock_buffers core_clk] {
+  set inst [lindex $entry 0]
+  set net  [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set slew 0.0
+  foreach load [load_iterms $net] {
+    set pin  [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew <= $slew_goal} {
+    continue
+  }
+  lassign [centre [$inst findITerm X]] dx dy
+  set loads {}
+  set sx 0
+  set sy 0
+  foreach load [load_iterms $net] {
+    lassign [centre $load] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far} {
+      lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      incr sx $x
+      incr sy $y
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set mx [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+  set my [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+  set name [$net getName]
+  touch $net
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads -location [list $mx $my] \
+    -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters
+  incr repeaters
+  puts [format "long clock net %s: %.3f ns at slow, repeater at (%.0f, %.0f) um for %d loads" \
+    $name $slew $mx $my [llength $loads]]
+}
+puts "long clock nets: $repeaters repeaters"
+
+# =============================================================================
+# Placement and routing
+# =============================================================================
+
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $routed_cells [$inst getName]]} {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+}
+legalize_only $added
+hold_port_buffers
+check_placement -verbose
+
+set cleared 0
+foreach name [dict keys $touched_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "clock ECO: [llength $added] new cells, wires of $cleared nets cleared"
+global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_clock_congestion.rpt
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+route_with_antennas [list -output_drc $report_dir/5_6_eco_clock_drc.rpt -drc_report_iter_step 10 -verbose 1] \
+  $report_dir/5_6_eco_clock_antennas.rpt
+
+global_connect
+save_stage 5_6_eco_clock
