@@ -45,3 +45,5 @@ liberty-capture-diagnosis,views,,,,,,,causes of the 321 Liberty figures out: slo
 pair-pin-edges,pair,0.015,,0.089,,0,,row pin buffers at every far-driven or shared macro input and clock pin: worst edge 0.041 ns at slow (1.15 before); Liberty figures out 305 -> 34 (16 with lifted bounds)
 closure-second,eco,0.128,0.000,0.035,,0,,rebuild with the two-stage read multiplexer and every branch sink gated (57 gate copies): routed +0.340 ns before the ECO; 358 SRAM input buffers; core insertion 2.598 ns and skew 0.489 ns at slow; idle 13.0%; one tree pin at 214.3 ps typical
 signoff-second,signoff,0.128,,0.035,0,0,,vma SIGNOFF PASS on run closure-second (30 checks); Liberty agreement 14 of 12,912 out (minimum launch of w_apb_pready and w_apb_pslverr); flat setup of vma_pair -0.154 ns on e_frame_start
+closure-third,eco,0.088,0.000,0.032,,0,,clock ECO on the routed layout: frame-start repeater on an earlier tree net (register 2.477 -> 2.226 ns) and a repeater on clknet_gate_3; insertion 2.662 ns and skew 0.597 ns at slow; tree pin 164.9 ps typical; flat setup of vma_pair +0.015 ns; idle 13.1%; Liberty 14 of 12,912
+signoff-third,signoff,0.088,,0.032,0,0,,vma SIGNOFF PASS on run closure-third (30 checks); power 13.33 mW at typical, IR drop 0.056%

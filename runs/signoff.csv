@@ -9,20 +9,20 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,519667
 vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,650301
+vma,cell_area_um2,650339
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,202
 vma,exceptions,13
-vma,hold_slack_ns,0.030845
+vma,hold_slack_ns,0.032484
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.311
-vma,setup_slack_ns,0.096271
+vma,power_mw,13.3269
+vma,setup_slack_ns,0.08796
 vma,synth_cells,41422
 vma,timed_endpoints,28296
-vma,wire_length_um,2.45007e+06
+vma,wire_length_um,2.45047e+06
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
