@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run eco-clock-power). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run closure-third). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -66,8 +66,8 @@ The constraints time ``id_strap`` as a ``core_clk`` input with half a core
 period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
-setup and hold arcs to both clocks (setup up to 1.725 ns to ``apb_pclk`` at
-the slow corner in the views of run eco-clock-power). This is harmless
+setup and hold arcs to both clocks (setup up to 1.519 ns to ``apb_pclk`` at
+the slow corner in the views of run closure-third). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -128,25 +128,27 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run eco-clock-power).
+``make check-apb-budgets`` (run closure-third).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
 ================================================  ==========  ==========
-request pass-through, per instance                3.0         1.020
-``w_apb_`` input to the owner's first register    2.4         1.528
-request at the owner, three instances crossed     11.4        4.588
-owner register to ``w_apb_`` outputs, with the    2.4         1.789
+request pass-through, per instance                3.0         1.049
+``w_apb_`` input to the owner's first register    2.4         1.394
+request at the owner, three instances crossed     11.4        4.541
+owner register to ``w_apb_`` outputs, with the    2.4         1.978
 ``apb_pclk`` insertion
-response pass-through, per instance               3.0         1.259
-response at the master, three instances crossed   11.4        5.566
+response pass-through, per instance               3.0         1.228
+response at the master, three instances crossed   11.4        5.662
 ================================================  ==========  ==========
 
 Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
-uncertainty (manila-vma specification, section 6.4). The pass-through inputs
-are heavy pins (section 5.3), and in the flat layout of ``vma_pair`` each hop
-was about 0.16 ns slower than its model (run pair-views-second).
+uncertainty (manila-vma specification, section 6.4). In the row built on the
+views of run closure-third, every pass-through figure of the models agrees
+with the flat layout of ``vma_pair`` (section 8.2). On the earlier views of
+run eco-routed, whose pass-through inputs carried long wires, each hop was
+about 0.16 ns slower than its model (run pair-views-second).
 
 3. Frame-start chain
 ====================
@@ -175,21 +177,22 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run eco-clock-power).
+at one arrival, are listed below (views of run closure-third). The load is the
+neighbour's ``w_frame_start`` pin.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``, 4 fF    2.57     1.59     1.03
-``w_frame_start`` setup                    -0.47    -0.32    -0.21
-``w_frame_start`` hold                     0.95     0.60     0.39
-setup slack of the hop                     5.98     6.81     7.26
-hold slack of the hop                      1.55     0.93     0.59
+``core_clk`` to ``e_frame_start``, 5.7 fF  3.08     1.88     1.22
+``w_frame_start`` setup                    -0.73    -0.48    -0.33
+``w_frame_start`` hold                     1.22     0.76     0.51
+setup slack of the hop                     5.74     6.68     7.19
+hold slack of the hop                      1.72     1.01     0.63
 =========================================  =======  =======  =======
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
-corner it is 0.59 ns.
+corner it is 0.63 ns.
 
 4. Clocks and resets
 ====================
@@ -206,23 +209,23 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run eco-clock-power, and its sign-off, run signoff-whole-fourth. A
-rebuild replaces the table as a whole.
+layout, run closure-third, and its sign-off, run signoff-third. A rebuild
+replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     2.110     2.578     0.468   2.198          1.813 / 2.259
-core_clk  typical  1.288     1.568     0.280   1.350          1.117 / 1.384
-core_clk  fast     0.826     0.996     0.170   0.862          0.729 / 0.891
-apb_pclk  slow     0.750     0.761     0.011   0.719          0.616 / 0.626
-apb_pclk  typical  0.466     0.471     0.005   0.446          0.389 / 0.394
-apb_pclk  fast     0.307     0.315     0.008   0.296          0.262 / 0.270
+core_clk  slow     2.065     2.662     0.597   2.248          1.814 / 2.602
+core_clk  typical  1.318     1.656     0.338   1.412          1.160 / 1.620
+core_clk  fast     0.887     1.136     0.249   0.944          0.783 / 1.114
+apb_pclk  slow     0.838     0.854     0.016   0.806          0.722 / 0.814
+apb_pclk  typical  0.524     0.530     0.006   0.503          0.453 / 0.506
+apb_pclk  fast     0.348     0.357     0.010   0.337          0.302 / 0.343
 ========  =======  ========  ========  ======  =============  ===============
 
 The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner.
+to 0.6 ns at the slow corner, so the tree has 38 ps and 3 ps of margin.
 
 4.2 Balancing the row
 ---------------------
@@ -235,7 +238,9 @@ meet, and two equal branches of 1,117.44 um from each of those to the pins.
 The macros are identical, so equal arrival at the pins gives equal arrival at
 their registers. ``vma_pair`` builds the same tree for two macros, with its
 root on the line where the macros meet and a ``sg13g2_buf_16`` halfway along
-each branch, which keeps the edge at the pins fast (section 4.3).
+each branch. A further ``sg13g2_buf_16`` sits just outside every macro clock
+pin that its branch reaches from more than 10 um away, which keeps the edge at
+the pins fast (section 4.3).
 
 Against the chip's own registers, each ``core_clk`` pin is a sink with the
 macro's insertion as its pin delay (the Liberty clock-tree path, or the mean
@@ -255,23 +260,25 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-eco-clock-power).
+closure-third). Each clock pin drives a buffer placed beside it, so the pin
+capacitance is small.
 
 ========  =======  ===========  ==================
 Clock     Corner   Pin, fF      Rise transition
 ========  =======  ===========  ==================
-core_clk  slow     96.6         0.17 ns
-core_clk  typical  87.0         0.10 ns
-core_clk  fast     77.5         0.06 ns
-apb_pclk  slow     40.7         0.09 ns
-apb_pclk  typical  38.2         0.05 ns
-apb_pclk  fast     35.8         0.03 ns
+core_clk  slow     20.1         0.06 ns
+core_clk  typical  20.8         0.04 ns
+core_clk  fast     21.7         0.03 ns
+apb_pclk  slow     10.8         0.04 ns
+apb_pclk  typical  11.1         0.03 ns
+apb_pclk  fast     11.5         0.02 ns
 ========  =======  ===========  ==================
 
 The chip must deliver an edge no slower than these. A slower edge adds to the
-insertion and to every clock-to-output arc beyond what the models state, and
-the slew at the macro's own clock pins is 144.8 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-whole-fourth).
+insertion and to every clock-to-output arc beyond what the models state. The
+slew at the macro's register clock pins is 91.6 ps against sign-off's limit
+of 150 ps at the typical corner (run signoff-third). One pin inside the tree
+is over that limit (section 8.2).
 
 4.4 Resets
 ----------
@@ -318,9 +325,8 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.239 ns at the slow corner (run
-signoff-whole-fourth). The two 4.2 ns delays of the frame-start chain split
-one cycle between abutted neighbours.
+the mean arrival. The worst is 0.287 ns (run signoff-third). The two 4.2 ns
+delays of the frame-start chain split one cycle between abutted neighbours.
 
 5.2 Hold at the inputs
 ----------------------
@@ -330,28 +336,30 @@ The capture clock of an input register therefore reaches it about the
 macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
-stable. They are listed below for the worst bit (views of run
-eco-clock-power).
+stable. They are listed below for the worst bit and edge (views of run
+closure-third). A negative figure allows the input to change before the
+edge.
 
 ================================  ========  =======  =======  =======
 Inputs                            Clock     Slow     Typical  Fast
 ================================  ========  =======  =======  =======
-``sensor_data``                   core_clk  1.228    0.757    0.483
-``sensor_valid``                  core_clk  1.148    0.702    0.454
-``axis_tready``                   core_clk  1.158    0.726    0.474
-``w_frame_start``                 core_clk  0.949    0.596    0.387
-``core_rst_n``                    core_clk  1.088    0.682    0.433
-``scan_in[6:0]``                  core_clk  1.451    0.936    0.636
-``w_apb_`` request                apb_pclk  0.121    0.079    0.063
-``apb_presetn``                   apb_pclk  0.187    0.139    0.107
+``sensor_data``                   core_clk  1.616    1.008    0.677
+``sensor_valid``                  core_clk  1.347    0.827    0.553
+``axis_tready``                   core_clk  1.340    0.844    0.578
+``w_frame_start``                 core_clk  1.219    0.762    0.513
+``core_rst_n``                    core_clk  1.379    0.861    0.560
+``scan_in[6:0]``                  core_clk  1.490    0.948    0.635
+``w_apb_`` request                apb_pclk  0.247    0.156    0.112
+``apb_presetn``                   apb_pclk  -0.072   -0.042   -0.033
 ================================  ========  =======  =======  =======
 
 Clocked as in section 4.2, the chip's port registers launch about the
 insertion after the pin's edge and meet these arcs with ordinary paths. A top
 without registers of its own, as ``vma_pair``, counts its port delays from its
-clock ports and must delay the macro inputs instead. Its hold cells add
-0.711 ns at the fast corner, and 1.785 ns at the slow corner on
-``sensor1_valid`` (run pair-views-second).
+clock ports and must delay the macro inputs instead. On the views of run
+eco-routed its hold cells added 0.711 ns at the fast corner, and 1.785 ns at
+the slow corner on ``sensor1_valid`` (run pair-views-second). The hold
+cells of the row built on the current views were not counted.
 
 5.3 Input edge and loads
 ------------------------
@@ -359,14 +367,14 @@ clock ports and must delay the macro inputs instead. Its hold cells add
 The Liberty models are written at an ideal input edge, with tables over the
 output load only, and without an input driver, since the model writer would
 count the driver into every arc. The macro's own sign-off drove every input
-with ``sg13g2_buf_4`` and loaded every output with 20 fF. Most inputs are a
-single cell input of 2 fF to 6 fF. The exceptions at the slow corner (views
-of run eco-clock-power) are ``scan_mode`` with 316 fF, which feeds the reset
-bypass of both domains, and the APB pass-through pins, which carry the wire
-to a repeater deep inside the macro. ``w_apb_pwdata`` takes up to 235 fF,
-``w_apb_pprot`` up to 135 fF and ``e_apb_prdata`` up to 315 fF. The chip
-should drive these with strong buffers, because a weak driver makes them
-slower than the models state (section 2.2).
+with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
+input drives a buffer placed within 15 um of its pin, so each pin is a single
+cell input with a short wire. The largest at the slow corner (views of run
+closure-third) are the response inputs from the east (``e_apb_prdata`` up to
+23.0 fF, ``e_apb_pslverr`` 20.0 fF), ``core_clk`` with 20.1 fF and
+``w_apb_pwdata`` with up to 12.5 fF. Every other input takes 3.9 fF to
+11.8 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
+``sg13g2_buf_4`` makes an input slower than the models state.
 
 6. Power
 ========
@@ -377,7 +385,7 @@ slower than the models state (section 2.2).
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run eco-clock-power).
+of run closure-third).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
@@ -399,7 +407,9 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
 TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation in
-``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-tm2-spacing).
+``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-tm2-spacing,
+a row built on an early abstract of the macro). The row's grid has not
+changed since, and the check was not repeated on the later layouts.
 
 6.3 IR drop
 -----------
@@ -411,12 +421,13 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.087% (1.05 mV)      signoff-whole-fourth
+``vma``, inside the macro   2.0%   24 mV   0.056% (0.67 mV)      signoff-third
 chip grid to the TopMetal1  1.0%   12 mV   0.029% (0.35 mV) in   pair-whole-fourth
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-In ``vma_pair`` each macro draws its own workload power (13.49 mW). The
+The chip grid figure is of the row built on the views of run eco-clock-power,
+in which each macro drew the workload power of that layout (13.49 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
@@ -429,43 +440,45 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.49 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-whole-fourth
-standard cells, busy window             14.234 mW   ``make check-power-idle``, run
-                                                    eco-clock-power
-standard cells, idle                    2.143 mW    same, 15.1% of the busy window
+whole macro, sustained run              13.33 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-third
+standard cells, busy window             14.144 mW   ``make check-power-idle``, run
+                                                    closure-third
+standard cells, idle                    1.854 mW    same, 13.1% of the busy window
 ======================================  ==========  ===============================
 
 Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.234 + 3 x 2.143 =
-20.66 mW.
+busy and three idle, the standard cells then draw 14.144 + 3 x 1.854 =
+19.71 mW.
 
 7. Scan
 =======
 
 Each instance has full scan with eight chains of its own, stitched by
-placement within one clock domain. No chain ends on the first stage of a
-synchronizer. The chains are listed below (run scan-chains).
+placement within one clock domain, by the method of run scan-chains. No chain
+ends on the first stage of a synchronizer. The chains are listed below (run
+closure-second).
 
 =======  =============  ========  =========================================
 Chain    Pins           Flops     Clock and order
 =======  =============  ========  =========================================
-0 to 5   scan_in[0:5],  603 each  ``core_clk``, one of seven vertical
-         scan_out[0:5]            strips of equal count, north through its
+0        scan_in[0],    619       ``core_clk``, one of seven vertical
+         scan_out[0]              strips of equal count, north through its
                                   west half and back south through its east
                                   half
-6        scan_in[6],    604       ``core_clk``, the seventh strip
-         scan_out[6]
+1 to 6   scan_in[1:6],  620 each  ``core_clk``, the other six strips
+         scan_out[1:6]
 7        scan_in[7],    60        ``apb_pclk``, the APB registers in the
          scan_out[7]              north-west corner
 =======  =============  ========  =========================================
 
-On the layout of run eco-clock-power, chains 0 to 6 end within 106 um of
-their ``scan_out`` pins. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its
-half-period budget of 10 ns covers. The flow writes the order of every flop
-to ``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
-shifts a pattern through every chain of the final netlist and passes (run
-signoff-final).
+On the layout of run closure-third, chains 0 to 6 end within 82 um of their
+``scan_out`` pins, measured from the centre of the last flop to the centre of
+the pin. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its half-period
+budget of 10 ns covers. The flow writes the order of every flop to
+``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
+shifts a pattern through every chain of the final netlist of run
+closure-third, and each pattern comes out after exactly the chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 25 MHz. ``scan_en`` opens every clock gate, and ``scan_mode`` replaces the
@@ -487,13 +500,13 @@ The items below were not checked, or are left to the chip.
 * The DRC deck of sign-off ran without the density rules at both levels, and
   the kit's SRAM is a black box, unchecked inside, in DRC and LVS.
 * The row was built and checked with two instances (``vma_pair``), not four.
-  The APB response time of section 2.2 is derived from the RTL and not
-  measured by a testbench, and the IR share of the chip grid is checked for
-  two macros only.
+  The longest APB access of section 2.2 is derived from the RTL. The
+  testbench measures the access length in RTL simulation only, and the IR
+  share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
-  corner (setup +0.065 ns at slow, hold +0.039 ns at fast, run
-  eco-clock-power).
+  corner (setup +0.015 ns at slow, hold +0.033 ns at fast, in the row of run
+  pair-third built on the views of run closure-third).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -503,25 +516,33 @@ The items below were not checked, or are left to the chip.
 8.2 Open items
 --------------
 
-The figures in these notes come from the signed-off layout of runs
-eco-clock-power and signoff-whole-fourth, whose RTL predates the branch clock
-gates and the registered register-file read path. The macro was rebuilt with
-those changes (run closure-rebuild), and that layout is not signed off: it
-fails equivalence, setup at slow and the slew limit of nine SRAM inputs (run
-signoff-closure). Its views under ``views/`` must not be used for a chip until
-a rebuild signs off. The open items of the rebuilt layout are listed below,
-as ``signoff/pending`` holds them.
+The figures in these notes come from the layout built in runs closure-second
+and closure-third and from its sign-off, run signoff-third, unless a figure
+names another run. The whole sign-off of that layout ended SIGNOFF PASS, and
+the views under ``views/`` are of this signed-off layout. The open items of
+the layout are listed below, as ``signoff/pending`` holds them. Both are
+measured by the project's own checks, not by sign-off.
 
-=========================================  ==================  ===========  ====================
+=========================================  ==================  ===========  ==============
 Item                                       Figure              Limit        Run
-=========================================  ==================  ===========  ====================
-equivalence with the synthesized netlist   10 registers and    every point  signoff-closure
-                                           4 SRAM clock pins
-                                           differ
-setup, slow                                -0.055 ns           0            signoff-closure
-slew at SRAM ``B_DIN`` pins, slow          0.61 to 0.71 ns     0.595 ns     signoff-closure
-idle standard-cell power                   15.6% of full load  15%          closure-rebuild
-Liberty port timing against the flat       counted for every   3% or 50 ps  liberty-every-figure
-netlist of ``vma_pair``                    figure in both
-                                           modes
-=========================================  ==================  ===========  ====================
+=========================================  ==================  ===========  ==============
+clock-tree slew, typical, at one pin       164.9 ps            150 ps       closure-third
+inside the tree, ``clkbuf_repeater_16/A``
+Liberty port timing against the flat       14 of 12,912        3% or 50 ps  closure-third
+netlist of ``vma_pair``                    figures out
+=========================================  ==================  ===========  ==============
+
+The slew miss is measured by ``make check-clock-tree`` at every pin of the
+tree. Sign-off's own clock-pin slew passes, because the pin is inside the
+tree, and the same pin is 221.7 ps at the slow corner against the Liberty
+limit of 595 ps. The clock ECO of run closure-third put a repeater halfway
+along the net, which lowered the pin from 214.3 ps, but not enough.
+
+All 14 figures are the minimum launch of ``w_apb_pready`` (both edges, at
+every corner) and of ``w_apb_pslverr`` (falling, at the slow corner), alike in
+both modes, and the largest is 168.5 ps at the slow corner. The model keeps
+one launch table for each edge, written from the longest path of the
+owner-flag branch, while the response branch is padded only to that branch's
+shortest path. The model therefore states a minimum launch later than the
+layout's, and a chip that times hold at ``w_apb_pready`` or ``w_apb_pslverr``
+with the model must add up to 0.17 ns of margin.

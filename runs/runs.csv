@@ -47,3 +47,4 @@ closure-second,eco,0.128,0.000,0.035,,0,,rebuild with the two-stage read multipl
 signoff-second,signoff,0.128,,0.035,0,0,,vma SIGNOFF PASS on run closure-second (30 checks); Liberty agreement 14 of 12,912 out (minimum launch of w_apb_pready and w_apb_pslverr); flat setup of vma_pair -0.154 ns on e_frame_start
 closure-third,eco,0.088,0.000,0.032,,0,,clock ECO on the routed layout: frame-start repeater on an earlier tree net (register 2.477 -> 2.226 ns) and a repeater on clknet_gate_3; insertion 2.662 ns and skew 0.597 ns at slow; tree pin 164.9 ps typical; flat setup of vma_pair +0.015 ns; idle 13.1%; Liberty 14 of 12,912
 signoff-third,signoff,0.088,,0.032,0,0,,vma SIGNOFF PASS on run closure-third (30 checks); power 13.33 mW at typical, IR drop 0.056%
+pair-third,signoff,0.006,,0.184,0,0,,vma_pair SIGNOFF PASS on the views of run closure-third with the row's pin buffers (29 checks); mutants 96.7% / 95.0%

@@ -23,19 +23,21 @@ vma,setup_slack_ns,0.08796
 vma,synth_cells,41422
 vma,timed_endpoints,28296
 vma,wire_length_um,2.45047e+06
+vma_pair,bench_apb_access_max_cycles,11
+vma_pair,bench_apb_access_min_cycles,10
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
 vma_pair,bench_mac_lanes,8
-vma_pair,cell_area_um2,12711.7
+vma_pair,cell_area_um2,14429.9
 vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.105034
+vma_pair,hold_slack_ns,0.183743
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.3376
-vma_pair,setup_slack_ns,0.340239
+vma_pair,power_mw,27.0452
+vma_pair,setup_slack_ns,0.006433
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,53790.4
+vma_pair,wire_length_um,51671.9

@@ -17,63 +17,45 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The macro was rebuilt from synthesis at commit `c106f73` with every closure
-change: branch clock gates and a registered register-file read path in the
-RTL (changes after freeze, review rows L4 to L6), the frozen outline, a
-buffer at every port pin through every repair, a buffer at each clock port,
-shared SRAM tie cells, and a clock tree with margin (run closure-rebuild).
-The rebuilt layout is **not signed off** and must not be used. The whole
-`signoff run` of `vma` (run signoff-closure) fails on three checks, which
-stand in `signoff/pending`:
+The macro was rebuilt from synthesis with a two-stage register-file read
+multiplexer, a clock-tree stage that keeps every sink of a branch behind a
+gate of its branch, and an ECO stage that buffers shared SRAM inputs at each
+SRAM (run closure-second). A scripted clock ECO on the routed layout then
+moved the frame-start register's clock tap and put a repeater on one long
+clock net (run closure-third). The whole `signoff run` of `vma` on that
+layout ended **SIGNOFF PASS** (run signoff-third). The row `vma_pair`, rebuilt on the
+views of that layout with a buffer at every far-driven macro input and clock
+pin (run pair-pin-edges), also ended **SIGNOFF PASS** (run pair-third). Both
+levels are signed off on the rebuilt layouts.
 
-- equivalence: 10 registers and 4 SRAM clock pins differ from the
-  synthesized netlist. The clock-tree stage leaves a branch gate's direct
-  sinks on the free-running clock when no buffer lies between them and a
-  mixed net. That is harmless for a fine gate, but the MAC sequencer's
-  registers, which the RTL clocks from the branch gate itself, lose their
-  gating. This is a fault of the flow, and only a rebuild from the clock
-  tree mends it;
-- setup at slow, -0.055 ns on one raster path. The ECO stage repairs on
-  extracted parasitics and then routes every net again, which moves the
-  figures back by up to 0.15 ns;
-- slew at nine SRAM `B_DIN` pins, 0.61 to 0.71 ns against 0.595 ns, on nets
-  that join three or four SRAMs of a stack from one buffer.
+Release 1.0 has not been made: the rebuild of both levels from a clean clone
+with `make signoff` and `signoff run --release` are still to be run.
 
-The row `vma_pair`, rebuilt on the new views, passed 26 checks of its whole
-run (run pair-closure), which was stopped in DRC before it ended.
+Open, and in `signoff/pending`:
 
-The earlier layout of commit `5e64073` signed off at both levels (runs
-signoff-whole-fourth and pair-whole-fourth) but no longer matches the RTL.
+- one clock-tree pin inside the tree, `clkbuf_repeater_16/A`, at 164.9 ps at
+  typical against the 150 ps goal (`make check-clock-tree`). Sign-off's
+  clock-pin slew passes. The repeater added by the clock ECO halved the net
+  but not enough;
+- 14 of 12,912 figures of the Liberty models outside 3% or 50 ps, all the
+  minimum launch of `w_apb_pready` and `w_apb_pslverr`. The model keeps one
+  launch table per edge, from the owner-flag branch's longest path, and the
+  ECO pads the response branch only to that branch's shortest path.
 
-Two targets that sign-off does not judge are still missed:
+Insertion and skew of `core_clk` at slow are 2.662 ns and 0.597 ns against
+2.7 ns and 0.6 ns, so the tree has little margin left. Idle power is 13.1%
+of full load, within the 15% target for the first time, because the copies of
+the branch gates took 98 gate latches off the free-running tree.
 
-- idle standard-cell power, 15.6% of full load against 15% after four
-  attempts. The branch gates cut the gate latches' share, but the tree
-  built for slew and insertion margin draws more (run closure-rebuild);
-- agreement of the Liberty models with flat timing of `vma_pair`, now
-  counted for every figure in both modes: 321 of 12,912 figures out, none
-  of them on the pass-through, against 1,484 on the earlier layout (runs
-  liberty-every-figure and closure-rebuild).
+**RTL freeze** was declared at commit `36e34c8`. The RTL changed after it at
+commits `5165eac` and `6cf3724` for the reasons in rows L4 to L6 of the
+review table. The outline is fixed: die 2,234.40 x 1,508.22 um
+(3,369,967 um2), core 2,194.08 x 1,462.86 um, 52.8% utilization at the
+floorplan.
 
-The register-file read path gained nothing from the registered multiplexer,
-since the whole multiplexer still sits in one cycle (-1.037 ns before the
-ECO). A group select in its own cycle is the next RTL change.
-
-Closed in this rebuild: clock margins (insertion 2.390 ns against 2.7,
-tree slew 100.4 ps against 150), one buffer within 15 um of every port, 332
-tie cells in place of 2,059, the agreement check over every figure, shift-mode
-and stand-alone views committed under `views/` and checked by sign-off, make
-deciding rebuilds by content (run make-content-stamps), and the mutant
-survivors (a new bench run and two decided proofs).
-
-**RTL freeze** was declared at commit `36e34c8`; the RTL changed after it at
-commit `5165eac` for the reasons in rows L4 to L6 of the review table. The
-outline is fixed: die 2,234.40 x 1,508.22 um (3,369,967 um2), core 2,194.08 x
-1,462.86 um, 52.6% utilization at the floorplan.
-
-The figures below come from the layout built by commit `c106f73` and the runs
-on it (runs closure-rebuild, signoff-closure and pair-closure), unless the
-row names another run.
+The figures below come from the layout built by commit `e6d11ac` and the
+runs on it (runs closure-second, closure-third, signoff-third and
+pair-third), unless the row names another run.
 
 The targets are listed below against the measured results and the run or
 check that gave each.
@@ -84,32 +66,35 @@ check that gave each.
 | DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | bench `+test=workload`, `make bench LANES=4` |
 | DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | bench `+test=workload`, `make bench LANES=4` |
 | Samples binned | 100% | 100% | bench `+test=workload` |
-| APB access, owned | as the interface specification states | 10 `apb_pclk` cycles in every run | bench access-length check |
-| Mutants caught, `vma` | 26 of 30 / 14 of 20 | 30 / 20 | sign-off mutants |
-| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 29 / 19, the two left proved equivalent by `make formal` | sign-off mutants |
-| RTL coverage, `vma` / `vma_pair` | 90% lines and branches | 100% and 100% / 100% and 99.5% | sign-off coverage |
-| Standard cells | about 32,000 | 33,196 at the floorplan; 40,359 placed with tree, repair and tie cells | floorplan log, run closure-rebuild |
+| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | passes | sign-off mutants, run signoff-third |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-third |
+| RTL coverage, `vma` | 90% lines and branches | passes | sign-off coverage, run signoff-third |
+| Standard cells | about 32,000 | 33,178 at the floorplan; 40,724 instances routed with tree, repair and tie cells | floorplan log, `make check-utilization` |
 | Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals |
-| Utilization | 53% at the floorplan | 52.6%; 57.4% routed | `make check-utilization` |
-| Setup, slow corner | 0 ns | **-0.055 ns** (`vma`) | sign-off slack, run signoff-closure |
-| Hold, every corner | 0 ns | +0.037 ns at fast (ECO's reading) | run closure-rebuild |
-| Equivalence with the synthesized netlist | every point | **10 registers and 4 SRAM clock pins differ** | sign-off equiv, run signoff-closure |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.390 ns / 0.446 ns (typical 1.496 / 0.267, fast 1.004 / 0.186) | `make check-clock-tree` |
-| Clock-tree slew, every pin | 150 ps at typical | 100.4 ps (slow 160.7 against the Liberty 595, fast 63.2) | `make check-clock-tree` |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.180 ns request, 1.242 ns response | `make check-apb-budgets` |
-| APB port to first register | 2.4 ns | 1.473 ns | `make check-apb-budgets` |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.896 ns | `make check-apb-budgets` |
-| Read register to sum register (R7) | 0 ns slack | +0.614 ns worst (bank 1) | `make check-r7-paths` |
-| Gated flops | at least 90% | 98.3% | `make check-gated-flops` |
-| Idle power against full load | at most 15% | **15.6%** (2.309 of 14.818 mW) | `make check-power-idle` |
-| Port buffers | one buffer within 15 um of each switching port | 384 ports within 14.7 um | `make check-floorplan` |
-| SRAM pin slew | 0.595 ns at slow | **0.61 to 0.71 ns at 9 `B_DIN` pins** | sign-off electrical, run signoff-closure |
-| Static IR drop, `vma` | 2.0% | passes | sign-off ir, run signoff-closure |
-| DRC and LVS | no marker | LVS passes (SRAM a black box); DRC as the run records | sign-off drc, lvs, run signoff-closure |
+| Utilization | 53% at the floorplan | 52.8%; 57.8% routed | `make check-utilization` |
+| Setup, slow corner | 0 ns | +0.088 ns | sign-off slack, run signoff-third |
+| Hold, every corner | 0 ns | +0.032 ns at fast (+0.164 slow, +0.085 typical) | sign-off slack, run signoff-third |
+| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-third |
+| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates` |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.662 ns / 0.597 ns (typical 1.656 / 0.338, fast 1.136 / 0.249) | `make check-clock-tree` |
+| Clock-tree slew, every pin | 150 ps at typical | **164.9 ps** at one pin (slow 221.7 against the Liberty 595, fast 126.9) | `make check-clock-tree` |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.049 ns request, 1.228 ns response | `make check-apb-budgets` |
+| APB port to first register | 2.4 ns | 1.394 ns | `make check-apb-budgets` |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.978 ns | `make check-apb-budgets` |
+| Read register to sum register (R7) | 0 ns slack | +0.996 ns worst (bank 2) | `make check-r7-paths` |
+| Gated flops | at least 90% | 98.5% | `make check-gated-flops` |
+| Idle power against full load | at most 15% | 13.1% (1.854 of 14.144 mW) | `make check-power-idle` |
+| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.7 um | clock-tree stage log |
+| SRAM pin slew | 0.595 ns at slow | passes | sign-off electrical, run signoff-third |
+| Static IR drop, `vma` | 2.0% | 0.056% (0.67 mV) | sign-off ir, run signoff-third |
+| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-third |
+| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.006 ns at slow, hold +0.184 ns at fast | sign-off slack, run pair-third |
+| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-third |
 | Router violations, antennas | none | none | sign-off routing, antenna |
-| Flat timing of `vma_pair` | 0 ns | setup **-0.055** / +1.229 / +1.909 ns, hold +0.118 / +0.078 / +0.022 ns (slow, typ, fast); shift mode passes | `make check-flat-timing` |
-| Liberty against flat timing | 3% or 50 ps | **321 of 12,912 figures out** (func 79 / 65 / 7, shift 86 / 71 / 13 at slow / typ / fast); pass-through 0 | `make check-liberty-agreement` |
-| Scan shift through every chain | exact length | 7 x 603/604 and 60 flops, on the earlier layout | `make check-scan`, run signoff-whole-fourth |
+| Flat timing of `vma_pair` | 0 ns | setup +0.015 / +1.198 / +1.877 ns, hold +0.164 / +0.085 / +0.033 ns (slow, typ, fast); shift mode passes | `make check-flat-timing` |
+| Liberty against flat timing | 3% or 50 ps | **14 of 12,912 figures out** (func 3 / 2 / 2, shift 3 / 2 / 2 at slow / typ / fast), all `w_apb_pready` and `w_apb_pslverr` minimum launch | `make check-liberty-agreement` |
+| Scan shift through every chain | exact length | chains 0 to 6 of 619 and 620 flops, chain 7 of 60, each out after exactly its length | `make check-scan` |
 | No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x` |
 
 ## Tools
