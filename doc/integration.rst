@@ -541,8 +541,9 @@ along the net, which lowered the pin from 214.3 ps, but not enough.
 All 14 figures are the minimum launch of ``w_apb_pready`` (both edges, at
 every corner) and of ``w_apb_pslverr`` (falling, at the slow corner), alike in
 both modes, and the largest is 168.5 ps at the slow corner. The model keeps
-one launch table for each edge, written from the longest path of the
-owner-flag branch, while the response branch is padded only to that branch's
-shortest path. The model therefore states a minimum launch later than the
-layout's, and a chip that times hold at ``w_apb_pready`` or ``w_apb_pslverr``
-with the model must add up to 0.17 ns of margin.
+one launch table for each edge and states a minimum launch close to the
+maximum one, while flat timing finds the owner-flag branch at its minimum
+delays. Padding the response branch did not change the count, and the cause
+in the model writer is not yet found. A chip that times hold at
+``w_apb_pready`` or ``w_apb_pslverr`` with the model must add up to 0.17 ns
+of margin.

@@ -118,9 +118,13 @@ frame-start register of ``u_vma1``, which now hangs on the register tree
 behind the seven-buffer delay chain and a far-sink repeater, so its clock
 arrives about 2.65 ns after the port, among the latest sinks. The 14 Liberty
 figures are all the minimum launch of ``w_apb_pready`` (both edges) and
-``w_apb_pslverr`` (falling). The ECO padded the response branch to the owner
-branch's shortest path (two cells on ``w_apb_pready``), but the model's
-launch table follows that branch's longest path, 169 ps later at slow.
+``w_apb_pslverr`` (falling), where the model reads up to 169 ps later than
+flat timing at slow. The ECO padded the response branch to the owner
+branch's shortest path (two cells on ``w_apb_pready``), which did not change
+the count. On the layout of run closure-third the response branch's minimum
+arrival at the pin (1.720 ns) already lies above the owner branch's longest
+path at minimum delays (1.627 ns), while the model's minimum lies near the
+maximum launch (1.879 ns), so the cause is in how the writer forms this arc.
 
 The clock slew miss is one net: the frame memory's branch-gate copy drives an
 ``sg13g2_buf_8`` (``clkbuf_gate_3``), which reaches its repeater

@@ -38,9 +38,10 @@ Open, and in `signoff/pending`:
   clock-pin slew passes. The repeater added by the clock ECO halved the net
   but not enough;
 - 14 of 12,912 figures of the Liberty models outside 3% or 50 ps, all the
-  minimum launch of `w_apb_pready` and `w_apb_pslverr`. The model keeps one
-  launch table per edge, from the owner-flag branch's longest path, and the
-  ECO pads the response branch only to that branch's shortest path.
+  minimum launch of `w_apb_pready` and `w_apb_pslverr`. The model states a
+  minimum launch close to the maximum one, up to 169 ps later than flat
+  timing. Padding the response branch in the ECO did not change the count,
+  and the cause in the model writer is not yet found.
 
 Insertion and skew of `core_clk` at slow are 2.662 ns and 0.597 ns against
 2.7 ns and 0.6 ns, so the tree has little margin left. Idle power is 13.1%
