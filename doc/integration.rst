@@ -535,8 +535,9 @@ netlist of ``vma_pair``                    figures out
 The slew miss is measured by ``make check-clock-tree`` at every pin of the
 tree. Sign-off's own clock-pin slew passes, because the pin is inside the
 tree, and the same pin is 221.7 ps at the slow corner against the Liberty
-limit of 595 ps. The clock ECO of run closure-third put a repeater halfway
-along the net, which lowered the pin from 214.3 ps, but not enough.
+limit of 595 ps. The clock ECO of run closure-third meant to put a repeater
+halfway along the net, but the repeater stands beside the driver, so the pin
+went only from 214.3 ps to 164.9 ps.
 
 All 14 figures are the minimum launch of ``w_apb_pready`` (both edges, at
 every corner) and of ``w_apb_pslverr`` (falling, at the slow corner), alike in

@@ -63,9 +63,12 @@ The repeater's tap also feeds the copy of the MAC branch gate that clocks
 the ``coordinate`` registers, which now arrive 0.064 ns later and set the
 insertion. The earliest sink is an SRAM clock pin of bank 7 at 2.065 ns,
 which leaves 3 ps of the 0.6 ns skew limit. The tree pin over 150 ps is the
-same one, now 240 um from its new repeater. A repeater nearer its load, or a
-second one, was not tried, because each change of the macro needs both
-whole sign-off runs again.
+same one. The repeater meant for the middle of its net stands beside the
+driver, at (1862.9, 782.5) um, since ``insert_buffer`` did not place it at the
+location it was given, so the pin still hangs on 480 um of wire and gained only
+the stronger driver. Placing the repeater explicitly before legalization was
+not tried, because each change of the macro needs both whole sign-off runs
+again, and the skew has 3 ps left.
 
 4. Not checked
 ==============

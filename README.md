@@ -35,8 +35,8 @@ Open, and in `signoff/pending`:
 
 - one clock-tree pin inside the tree, `clkbuf_repeater_16/A`, at 164.9 ps at
   typical against the 150 ps goal (`make check-clock-tree`). Sign-off's
-  clock-pin slew passes. The repeater added by the clock ECO halved the net
-  but not enough;
+  clock-pin slew passes. The repeater meant for the middle of that 480 um
+  net was placed beside its driver, so the wire remains;
 - 14 of 12,912 figures of the Liberty models outside 3% or 50 ps, all the
   minimum launch of `w_apb_pready` and `w_apb_pslverr`. The model states a
   minimum launch close to the maximum one, up to 169 ps later than flat
