@@ -66,9 +66,12 @@ which leaves 3 ps of the 0.6 ns skew limit. The tree pin over 150 ps is the
 same one. The repeater meant for the middle of its net stands beside the
 driver, at (1862.9, 782.5) um, since ``insert_buffer`` did not place it at the
 location it was given, so the pin still hangs on 480 um of wire and gained only
-the stronger driver. Placing the repeater explicitly before legalization was
-not tried, because each change of the macro needs both whole sign-off runs
-again, and the skew has 3 ps left.
+the stronger driver. The net runs from the channel above SRAM bank 6
+(y 782 um) to the channel below bank 5 (y 302 um) across the east stack, and
+its midpoint lies in the 15 um gap between banks 5 and 6. Placing the
+repeater there explicitly, or clocking the bank-5 subtree from the south,
+was not tried, because each change of the macro needs both whole sign-off
+runs again, and the skew has 3 ps left.
 
 4. Not checked
 ==============
