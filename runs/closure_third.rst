@@ -68,10 +68,12 @@ driver, at (1862.9, 782.5) um, since ``insert_buffer`` did not place it at the
 location it was given, so the pin still hangs on 480 um of wire and gained only
 the stronger driver. The net runs from the channel above SRAM bank 6
 (y 782 um) to the channel below bank 5 (y 302 um) across the east stack, and
-its midpoint lies in the 15 um gap between banks 5 and 6. Placing the
-repeater there explicitly, or clocking the bank-5 subtree from the south,
-was not tried, because each change of the macro needs both whole sign-off
-runs again, and the skew has 3 ps left.
+its midpoint lies in the 15 um gap between banks 5 and 6. A trial of the
+stage that set the repeater's location there explicitly stopped on a check
+of its own: legalization had moved the repeater 246 um, since the gap holds
+no legal site. That trial was not kept. Clocking the bank-5 subtree from the
+south, in the clock-tree stage, was not tried, because each change of the
+macro needs both whole sign-off runs again, and the skew has 3 ps left.
 
 4. Not checked
 ==============
