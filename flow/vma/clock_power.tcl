@@ -45,22 +45,15 @@ proc clock_power_is_buffer {inst} {
 }
 
 proc clock_power_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    return NULL
   }
-  return NULL
+  return [$driver getInst]
 }
 
 proc clock_power_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
+  return [lmap iterm [load_iterms $net] {$iterm getInst}]
 }
 
 # Buffers from the clock port down to the first clock gate or register, in

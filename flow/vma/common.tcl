@@ -15,6 +15,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name    RM_IHPSG13_2P_512x32_c2_bm_bist
 
+source flow/common_procs.tcl
+
 # =============================================================================
 # Libraries
 # =============================================================================
@@ -38,12 +40,6 @@ proc read_libraries {{corners {slow fast}}} {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   read_lef $sram_dir/lef/$sram_name.lef
-}
-
-# Wire parasitics for placement estimates, the platform's correlated values
-proc set_wire_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
 }
 
 # =============================================================================
@@ -71,21 +67,10 @@ proc save_stage {stage} {
 # =============================================================================
 
 # The flow leaves scan_en free, so that shift paths are timed and repaired.
-# A constraint that matches no object is an error here, where STA would only
-# warn.
 proc read_constraints {} {
   global sdc_func
   set ::flow_scan_en_free 1
-  utl::teeStringBegin
-  set failed [catch {read_sdc $sdc_func} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    utl::error FLW 1 "reading $sdc_func failed: $message"
-  }
-  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
-  if {$unmatched > 0} {
-    utl::error FLW 2 "$unmatched constraints in $sdc_func match no object"
-  }
+  read_checked_sdc $sdc_func FLW
 }
 
 # Scan data inputs are open until the chains are stitched after placement.
@@ -161,16 +146,6 @@ proc check_supplies {} {
   if {$open > 0} {
     utl::error FLW 4 "$open supply pins are unconnected"
   }
-}
-
-proc macro_instances {} {
-  set macros {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-  }
-  return $macros
 }
 
 # Every macro is fixed inside the core, on the manufacturing grid and clear

@@ -19,6 +19,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_name    RM_IHPSG13_2P_512x32_c2_bm_bist
 
+source flow/common_procs.tcl
+
 # =============================================================================
 # Macro views
 # =============================================================================
@@ -64,11 +66,6 @@ proc read_libraries {} {
   read_lef [vma_lef]
 }
 
-proc set_wire_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
-}
-
 # Each corner reads the extracted parasitics from a SPEF of its own. Taken
 # straight from extract_parasitics, the timer left the wires out.
 proc read_extracted_parasitics {name} {
@@ -100,20 +97,9 @@ proc save_stage {stage} {
   puts "saved $build_dir/$stage.odb"
 }
 
-# A constraint that matches no object stops the stage, where STA would only
-# warn.
 proc read_constraints {} {
   global sdc_func
-  utl::teeStringBegin
-  set failed [catch {read_sdc $sdc_func} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    utl::error PAIR 1 "reading $sdc_func failed: $message"
-  }
-  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
-  if {$unmatched > 0} {
-    utl::error PAIR 2 "$unmatched constraints in $sdc_func match no object"
-  }
+  read_checked_sdc $sdc_func PAIR
 }
 
 # The interim abstract comes from a database whose scan chains are not yet
@@ -176,16 +162,6 @@ proc check_supplies {} {
   if {$open > 0} {
     utl::error PAIR 4 "$open supply pins are unconnected"
   }
-}
-
-proc macro_instances {} {
-  set macros {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-  }
-  return $macros
 }
 
 # =============================================================================
