@@ -454,6 +454,20 @@
     strobe_hold = 0;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------------
+
+  // Polls a model condition once a core cycle, for at most limit cycles. A
+  // macro, because a task cannot take the condition as an argument.
+  `define VMA_WAIT_CYCLES(condition, limit) \
+    for (int waited = 0; !(condition) && waited < (limit); waited++) \
+      @(cycle_done);
+
+  // ---------------------------------------------------------------------------
+  // Core reset in an access
+  // ---------------------------------------------------------------------------
+
   // minimum-length core reset, delay after the setup phase of the next access
   task automatic core_reset_in_access(realtime delay, output realtime reset_ns);
     @(posedge w_apb_psel);
@@ -497,6 +511,36 @@
     message = apb.length_error(waits, 0, 2);
     if (message != "")
       apb_fail(message);
+  endtask
+
+  // One access of instance id met by a minimum-length core reset delay ns
+  // after its setup phase: a MATRIX write that ENABLE refuses, else a read of
+  // INFO, which returns info
+  task automatic access_in_core_reset(int id, bit write_access, int matrix_word, realtime delay, string what,
+                                      bit [31:0] info);
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    longint setup_cycle;
+    longint done_cycle;
+    realtime setup_ns;
+    realtime done_ns;
+    realtime reset_ns;
+    int waits;
+    if (write_access) begin
+      err = 1;
+      for (int tries = 0; tries < 6 && err; tries++)
+        access(address_of(id, REG_CTRL), 1, 32'h1, 4'hF, rdata, err);
+    end
+
+    fork
+      apb.access(address_of(id, write_access ? REG_MATRIX + 4 * matrix_word : REG_INFO), write_access, 32'h1234, 4'hF,
+                 rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
+      core_reset_in_access(delay, reset_ns);
+    join
+
+    check_reset_access(what, write_access, info, rdata, err, aborted, done_ns, reset_ns, waits);
+    cycles(40);
   endtask
 
   // ---------------------------------------------------------------------------

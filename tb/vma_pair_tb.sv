@@ -166,23 +166,13 @@ module vma_pair_tb;
   endfunction
 
   task automatic wait_idle(int limit);
-    int waited;
-    waited = 0;
-    while (!row_idle() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
+    `VMA_WAIT_CYCLES(row_idle(), limit)
     if (!row_idle())
       model[model[0].idle() ? 1 : 0].fail($sformatf("raster still busy after %0d cycles", limit));
   endtask
 
   task automatic wait_quiet(int limit);
-    int waited;
-    waited = 0;
-    while (!row_quiet() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
+    `VMA_WAIT_CYCLES(row_quiet(), limit)
     if (!row_quiet())
       model[model[0].quiet() ? 1 : 0].fail($sformatf("frames still running or draining after %0d cycles", limit));
     cycles(PIPE_SLACK + 4);
@@ -1104,17 +1094,8 @@ module vma_pair_tb;
   // in either instance.
   task automatic test_reset_access();
     bit [31:0] info;
-    bit [31:0] rdata;
-    bit err;
-    bit aborted;
     bit write_access;
     int id;
-    longint setup_cycle;
-    longint done_cycle;
-    realtime setup_ns;
-    realtime done_ns;
-    realtime reset_ns;
-    int waits;
     string what;
     watchdog_ns = 1.0e6;
     for (int i = 0; i < 2; i++) begin
@@ -1126,22 +1107,8 @@ module vma_pair_tb;
       write_access = step[0];
       id = step[1];
       info = {20'h0, 4'(model[id].lanes), 6'h0, 2'(id)};
-      if (write_access) begin
-        err = 1;
-        for (int tries = 0; tries < 6 && err; tries++)
-          access(address_of(id, REG_CTRL), 1, 32'h1, 4'hF, rdata, err);
-      end
-
-      fork
-        apb.access(address_of(id, write_access ? REG_MATRIX + 4 * (step % 64) : REG_INFO), write_access, 32'h1234,
-                   4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
-        core_reset_in_access(4.0 * (step / 4), reset_ns);
-      join
-
       what = write_access ? "refused MATRIX write" : "read of INFO";
-      check_reset_access($sformatf("%s in ID%0d", what, id), write_access, info, rdata, err, aborted, done_ns,
-                         reset_ns, waits);
-      cycles(40);
+      access_in_core_reset(id, write_access, step % 64, 4.0 * (step / 4), $sformatf("%s in ID%0d", what, id), info);
     end
 
     wait_init();

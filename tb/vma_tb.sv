@@ -161,35 +161,20 @@ module vma_tb;
   // ---------------------------------------------------------------------------
 
   task automatic wait_idle(int limit);
-    int waited;
-    waited = 0;
-    while (!model.idle() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
+    `VMA_WAIT_CYCLES(model.idle(), limit)
     if (!model.idle())
       model.fail($sformatf("raster still busy after %0d cycles", limit));
   endtask
 
   task automatic wait_quiet(int limit);
-    int waited;
-    waited = 0;
-    while (!model.quiet() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
+    `VMA_WAIT_CYCLES(model.quiet(), limit)
     if (!model.quiet())
       model.fail($sformatf("frames still running or draining after %0d cycles", limit));
     cycles(PIPE_SLACK + 4);
   endtask
 
   task automatic wait_stepping(int limit);
-    int waited;
-    waited = 0;
-    while (!model.stepping() && waited < limit) begin
-      @(cycle_done);
-      waited++;
-    end
+    `VMA_WAIT_CYCLES(model.stepping(), limit)
     if (!model.stepping())
       model.fail($sformatf("no frame stepped within %0d cycles", limit));
   endtask
@@ -1213,16 +1198,7 @@ module vma_tb;
   // response, on a read of INFO and on a MATRIX write that ENABLE refuses.
   task automatic test_reset_access();
     bit [31:0] info;
-    bit [31:0] rdata;
-    bit err;
-    bit aborted;
     bit write_access;
-    longint setup_cycle;
-    longint done_cycle;
-    realtime setup_ns;
-    realtime done_ns;
-    realtime reset_ns;
-    int waits;
     watchdog_ns = 1.0e6;
     ready_mode = READY_HIGH;
     sense_mode = SENSE_OFF;
@@ -1230,21 +1206,8 @@ module vma_tb;
 
     for (int step = 0; step < 124; step++) begin
       write_access = step[0];
-      if (write_access) begin
-        err = 1;
-        for (int tries = 0; tries < 6 && err; tries++)
-          access(own_address(REG_CTRL), 1, 32'h1, 4'hF, rdata, err);
-      end
-
-      fork
-        apb.access(write_access ? own_address(REG_MATRIX + 4 * (step % 64)) : own_address(REG_INFO), write_access,
-                   32'h1234, 4'hF, rdata, err, aborted, setup_cycle, done_cycle, setup_ns, done_ns, waits);
-        core_reset_in_access(4.0 * (step / 2), reset_ns);
-      join
-
-      check_reset_access(write_access ? "refused MATRIX write" : "read of INFO", write_access, info, rdata, err,
-                         aborted, done_ns, reset_ns, waits);
-      cycles(40);
+      access_in_core_reset(strap, write_access, step % 64, 4.0 * (step / 2),
+                           write_access ? "refused MATRIX write" : "read of INFO", info);
     end
 
     wait_init();
