@@ -18,7 +18,9 @@
     "rtl/vma_readout.sv",
     "rtl/vma.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -19,7 +19,9 @@
     "rtl/vma.sv",
     "rtl/vma_pair.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -51,7 +51,7 @@ run() {
   mkdir -p "$dir"
   local start=$SECONDS
 
-  iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -I "$root" -s vma_reset_x_tb \
+  iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -I "$root" -I "$root/rtl" -s vma_reset_x_tb \
     -o "$dir/sim.vvp" "$bench" "${models[@]}" "$@" > "$dir/compile.log" 2>&1
   if [ $? -ne 0 ]; then
     grep -v -e 'sorry: ifnone' -e 'sorry: constant selects' "$dir/compile.log" | head -20

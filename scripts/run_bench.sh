@@ -55,8 +55,10 @@ fi
 top=$(jq -r '.bench.top' "$design")
 period=$(jq -r '.clocks[0].period_ns' "$design")
 mapfile -t rtl < <(jq -r '.files[]' "$design")
+mapfile -t include_dirs < <(jq -r '.inc[]' "$design")
 if [ -n "${BENCH_RTL:-}" ]; then
   rtl=("${rtl[@]/#rtl\//$BENCH_RTL/}")
+  include_dirs=("${include_dirs[@]/#rtl/$BENCH_RTL}")
   for f in "${rtl[@]}"; do
     if [ ! -f "$f" ]; then
       echo "run_bench: missing $f" >&2
@@ -89,7 +91,7 @@ mkdir -p "$work"
 # ------------------------------------------------------------------ build
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" -Mdir "$work/obj" \
-  -DFUNCTIONAL +define+VMA_LANES="$lanes" \
+  -DFUNCTIONAL +define+VMA_LANES="$lanes" "${include_dirs[@]/#/-I}" \
   "${bench[@]}" tb/sg13g2_slgcp_1.sv \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "${rtl[@]}" > "$work/build.log" 2>&1

@@ -11,6 +11,7 @@ if {[info exists ::env(PAIR_BUILD_DIR)]} {
 file mkdir $build_dir
 
 # The macro is hardened on its own, so the top reads only its port list.
+# The copy stands in the build folder, so its include is found through -I.
 set source [open rtl/vma.sv]
 set text [read $source]
 close $source
@@ -20,7 +21,7 @@ set stub [open $build_dir/vma_ports.sv w]
 puts $stub "$header\nendmodule"
 close $stub
 
-read_slang --empty-blackboxes --top vma_pair $build_dir/vma_ports.sv rtl/vma_pair.sv
+read_slang --empty-blackboxes -I rtl --top vma_pair $build_dir/vma_ports.sv rtl/vma_pair.sv
 yosys hierarchy -top vma_pair
 yosys proc
 opt_clean
