@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 
 failed=()
 
+# SIGNOFF_FLAGS passes options such as --record to both sign-off runs.
+read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
+
 # Each step runs to the end, so one pass lists every miss.
 run() {
   echo "=== $*"
@@ -15,14 +18,14 @@ run() {
 
 # ---------------------------------------------------------------- vma
 run make gds views THREADS=8
-run signoff run signoff/vma.toml -j 8 --out build/signoff/vma
+run signoff run signoff/vma.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma
 run make parasitics-vma
 
 # ---------------------------------------------------------------- vma_pair
 # A make of its own, because the pair takes the macro's routed views only if
 # they exist when make reads its makefiles.
 run make synth-pair pair-gds
-run signoff run signoff/vma_pair.toml -j 8 --out build/signoff/vma_pair
+run signoff run signoff/vma_pair.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma_pair
 run make parasitics-pair
 
 # ---------------------------------------------------------------- own checks

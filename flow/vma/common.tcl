@@ -232,6 +232,19 @@ proc apb_targets {action} {
 
 # Legalizes the given cells with every other placed cell locked, so that
 # only they move
+# Detailed wires of the nets given are destroyed, their global routes kept
+proc clear_wires {nets} {
+  set cleared 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc legalize_only {insts} {
   set moving [dict create]
   foreach inst $insts {

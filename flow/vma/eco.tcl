@@ -367,17 +367,13 @@ check_placement -verbose
 # incremental detailed route on the routed database stopped on pins of
 # untouched nets that found no access point beside the old wires (DRT-1231),
 # and each retry left more violations.
-set cleared 0
+set signal_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    lappend signal_nets $net
   }
 }
+set cleared [clear_wires $signal_nets]
 puts "ECO: [llength [changed_instances $routed_cells]] cells changed, wires of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $report_dir/5_5_eco_congestion.rpt
 

@@ -107,11 +107,22 @@ puts [format "frame start: repeater %s on %s (%.0f um), register arrival %.3f ->
 
 # Sign-off holds the clock pins to 150 ps at the typical corner, and the own
 # check every pin of the tree. A net read above 0.22 ns at the slow corner
-# (about 140 ps at typical) gets a repeater halfway to its loads farther than
-# 200 um from the driver.
+# (about 140 ps at typical) gets a repeater for its loads farther than 200 um
+# from the driver, placed beside the driver. insert_buffer places a buffer
+# where it sees fit, whatever location it is given, so each repeater's place
+# is set by hand before legalization, which must not move it more than 40 um.
+#
+# Where the straight line from the driver to those loads crosses SRAMs, the
+# router goes round them: clknet_gate_3 ran 1,160 um round the east stack on
+# Metal2 and Metal3 (853 ohm, 175 fF at typical), from the channel above bank
+# 6 to the one below bank 5, and read 164.9 ps at typical with the repeater
+# beside its driver (run closure-third). A second repeater then stands at the
+# side of the crossed SRAMs that lies inside the core, level with the middle
+# of the line, so that each half of the detour has a driver.
 set slew_goal 0.22
 set far       [expr {200 * $dbu}]
 set repeaters 0
+set detour_repeaters {}
 foreach entry [clock_buffers core_clk] {
   set inst [lindex $entry 0]
   set net  [output_net $inst]
@@ -141,15 +152,60 @@ foreach entry [clock_buffers core_clk] {
   if {[llength $loads] == 0} {
     continue
   }
-  set mx [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
-  set my [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
   set name [$net getName]
   touch $net
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads -location [list $mx $my] \
-    -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters
+  set first [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads \
+               -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters]
   incr repeaters
-  puts [format "long clock net %s: %.3f ns at slow, repeater at (%.0f, %.0f) um for %d loads" \
-    $name $slew $mx $my [llength $loads]]
+  set placed [sta::sta_to_db_inst $first]
+  $placed setLocation [expr {int($dx)}] [expr {int($dy)}]
+  $placed setPlacementStatus PLACED
+  lappend detour_repeaters [list $placed [expr {int($dx)}] [expr {int($dy)}]]
+  puts [format "long clock net %s: %.3f ns at slow, repeater %s for %d loads" \
+    $name $slew [get_full_name $first] [llength $loads]]
+
+  # SRAMs that the line from the driver to the loads' centre crosses
+  set lx [expr {double($sx) / [llength $loads]}]
+  set ly [expr {double($sy) / [llength $loads]}]
+  set crossed {}
+  foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    for {set step 1} {$step < 100} {incr step} {
+      set px [expr {$dx + ($lx - $dx) * $step / 100.0}]
+      set py [expr {$dy + ($ly - $dy) * $step / 100.0}]
+      if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} {
+        lappend crossed $box
+        break
+      }
+    }
+  }
+  if {[llength $crossed] == 0} {
+    continue
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $crossed {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $crossed {$box xMax}]]
+  set core [[ord::get_db_block] getCoreArea]
+  set side [expr {20 * $dbu}]
+  if {$east + $side < [$core xMax] - 10 * $dbu} {
+    set px [expr {$east + $side}]
+  } elseif {$west - $side > [$core xMin] + 10 * $dbu} {
+    set px [expr {$west - $side}]
+  } else {
+    utl::error FLW 65 "no side of the SRAMs that $name crosses lies inside the core"
+  }
+  set py [expr {int(($dy + $ly) / 2)}]
+  set loads [lmap iterm [load_iterms [output_net [sta::sta_to_db_inst $first]]] {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  set second [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+                -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters]
+  incr repeaters
+  set placed [sta::sta_to_db_inst $second]
+  $placed setLocation [expr {int($px)}] $py
+  $placed setPlacementStatus PLACED
+  lappend detour_repeaters [list $placed [expr {int($px)}] $py]
+  puts [format "long clock net %s: crosses %d SRAMs, second repeater %s at (%.0f, %.0f) um" \
+    $name [llength $crossed] [get_full_name $second] [expr {$px / $dbu}] [expr {double($py) / $dbu}]]
 }
 puts "long clock nets: $repeaters repeaters"
 
@@ -171,19 +227,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 legalize_only $added
 hold_port_buffers
 check_placement -verbose
-
-set cleared 0
-foreach name [dict keys $touched_nets] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+foreach entry $detour_repeaters {
+  lassign $entry inst px py
+  set moved [expr {(abs([lindex [$inst getLocation] 0] - $px) + abs([lindex [$inst getLocation] 1] - $py)) / double($dbu)}]
+  puts [format "repeater %s: %.1f um from its place" [$inst getName] $moved]
+  if {$moved > 40} {
+    utl::error FLW 66 "[$inst getName] was legalized [format %.0f $moved] um from its place"
   }
 }
+
+set nets {}
+foreach name [dict keys $touched_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+set cleared [clear_wires $nets]
 puts "clock ECO: [llength $added] new cells, wires of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_clock_congestion.rpt
 
