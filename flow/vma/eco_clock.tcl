@@ -107,22 +107,24 @@ puts [format "frame start: repeater %s on %s (%.0f um), register arrival %.3f ->
 
 # Sign-off holds the clock pins to 150 ps at the typical corner, and the own
 # check every pin of the tree. A net read above 0.22 ns at the slow corner
-# (about 140 ps at typical) gets a repeater for its loads farther than 200 um
-# from the driver, placed beside the driver. insert_buffer places a buffer
-# where it sees fit, whatever location it is given, so each repeater's place
-# is set by hand before legalization, which must not move it more than 40 um.
+# (about 140 ps at typical) gets one repeater for its loads farther than
+# 200 um from the driver, halfway along the wire. insert_buffer places a
+# buffer where it sees fit, whatever location it is given, so the repeater's
+# place is set by hand before legalization, which must not move it more than
+# 40 um.
 #
 # Where the straight line from the driver to those loads crosses SRAMs, the
 # router goes round them: clknet_gate_3 ran 1,160 um round the east stack on
 # Metal2 and Metal3 (853 ohm, 175 fF at typical), from the channel above bank
-# 6 to the one below bank 5, and read 164.9 ps at typical with the repeater
-# beside its driver (run closure-third). A second repeater then stands at the
-# side of the crossed SRAMs that lies inside the core, level with the middle
-# of the line, so that each half of the detour has a driver.
+# 6 to the one below bank 5, and read 164.9 ps at typical with a repeater
+# beside its driver (run closure-third). The repeater then stands at the side
+# of the crossed SRAMs that lies inside the core, level with the middle of
+# the line. A second repeater beside the driver made that subtree the latest
+# of the tree, 0.622 ns of skew at slow (run clock-detour).
 set slew_goal 0.22
 set far       [expr {200 * $dbu}]
 set repeaters 0
-set detour_repeaters {}
+set placed_repeaters {}
 foreach entry [clock_buffers core_clk] {
   set inst [lindex $entry 0]
   set net  [output_net $inst]
@@ -152,21 +154,10 @@ foreach entry [clock_buffers core_clk] {
   if {[llength $loads] == 0} {
     continue
   }
-  set name [$net getName]
-  touch $net
-  set first [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads \
-               -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters]
-  incr repeaters
-  set placed [sta::sta_to_db_inst $first]
-  $placed setLocation [expr {int($dx)}] [expr {int($dy)}]
-  $placed setPlacementStatus PLACED
-  lappend detour_repeaters [list $placed [expr {int($dx)}] [expr {int($dy)}]]
-  puts [format "long clock net %s: %.3f ns at slow, repeater %s for %d loads" \
-    $name $slew [get_full_name $first] [llength $loads]]
-
-  # SRAMs that the line from the driver to the loads' centre crosses
   set lx [expr {double($sx) / [llength $loads]}]
   set ly [expr {double($sy) / [llength $loads]}]
+
+  # SRAMs that the line from the driver to the loads' centre crosses
   set crossed {}
   foreach macro [macro_instances] {
     set box [$macro getBBox]
@@ -179,33 +170,37 @@ foreach entry [clock_buffers core_clk] {
       }
     }
   }
-  if {[llength $crossed] == 0} {
-    continue
+
+  set px [expr {($dx + $lx) / 2}]
+  set py [expr {($dy + $ly) / 2}]
+  if {[llength $crossed] > 0} {
+    set west [tcl::mathfunc::min {*}[lmap box $crossed {$box xMin}]]
+    set east [tcl::mathfunc::max {*}[lmap box $crossed {$box xMax}]]
+    set core [[ord::get_db_block] getCoreArea]
+    set side [expr {20 * $dbu}]
+    if {$east + $side < [$core xMax] - 10 * $dbu} {
+      set px [expr {$east + $side}]
+    } elseif {$west - $side > [$core xMin] + 10 * $dbu} {
+      set px [expr {$west - $side}]
+    } else {
+      utl::error FLW 65 "no side of the SRAMs that [$net getName] crosses lies inside the core"
+    }
   }
-  set west [tcl::mathfunc::min {*}[lmap box $crossed {$box xMin}]]
-  set east [tcl::mathfunc::max {*}[lmap box $crossed {$box xMax}]]
-  set core [[ord::get_db_block] getCoreArea]
-  set side [expr {20 * $dbu}]
-  if {$east + $side < [$core xMax] - 10 * $dbu} {
-    set px [expr {$east + $side}]
-  } elseif {$west - $side > [$core xMin] + 10 * $dbu} {
-    set px [expr {$west - $side}]
-  } else {
-    utl::error FLW 65 "no side of the SRAMs that $name crosses lies inside the core"
-  }
-  set py [expr {int(($dy + $ly) / 2)}]
-  set loads [lmap iterm [load_iterms [output_net [sta::sta_to_db_inst $first]]] {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }]
-  set second [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-                -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters]
+  set px [expr {int($px)}]
+  set py [expr {int($py)}]
+
+  set name [$net getName]
+  touch $net
+  set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads \
+                  -buffer_name clock_repeater_eco_$repeaters -net_name clock_repeater_eco_net_$repeaters]
   incr repeaters
-  set placed [sta::sta_to_db_inst $second]
-  $placed setLocation [expr {int($px)}] $py
+  set placed [sta::sta_to_db_inst $repeater]
+  $placed setLocation $px $py
   $placed setPlacementStatus PLACED
-  lappend detour_repeaters [list $placed [expr {int($px)}] $py]
-  puts [format "long clock net %s: crosses %d SRAMs, second repeater %s at (%.0f, %.0f) um" \
-    $name [llength $crossed] [get_full_name $second] [expr {$px / $dbu}] [expr {double($py) / $dbu}]]
+  lappend placed_repeaters [list $placed $px $py]
+  puts [format "long clock net %s: %.3f ns at slow, %d loads, %d SRAMs crossed, repeater %s at (%.0f, %.0f) um" \
+    $name $slew [llength $loads] [llength $crossed] [get_full_name $repeater] \
+    [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 puts "long clock nets: $repeaters repeaters"
 
@@ -227,7 +222,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 legalize_only $added
 hold_port_buffers
 check_placement -verbose
-foreach entry $detour_repeaters {
+foreach entry $placed_repeaters {
   lassign $entry inst px py
   set moved [expr {(abs([lindex [$inst getLocation] 0] - $px) + abs([lindex [$inst getLocation] 1] - $py)) / double($dbu)}]
   puts [format "repeater %s: %.1f um from its place" [$inst getName] $moved]
