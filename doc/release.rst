@@ -105,12 +105,12 @@ IHP SG13G2 PDK            ``$PDK_ROOT/ihp-sg13g2``,    standard cells, SRAM, ext
 The limits below hold for the release. Their figures and runs are in the
 integration notes, sections 8.1 and 8.2.
 
-* Idle standard-cell power is above its limit of 15% of full load.
 * The Liberty models do not agree with the flat netlist of ``vma_pair``
-  within 3% or 50 ps at every port. They are written at an ideal input edge,
-  and the APB pass-through pins are heavy loads.
-* The slew at the macro's clock pins, the ``core_clk`` insertion, and setup
-  and hold pass with narrow margins.
+  within 3% or 50 ps at the earliest launch of ``w_apb_pready`` and
+  ``w_apb_pslverr``. A model keeps one clock-to-output table for each output
+  edge, and the register paths to these outputs differ by more than that.
+* The ``core_clk`` skew and insertion, and setup at the row, pass with narrow
+  margins.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.

@@ -48,3 +48,5 @@ signoff-second,signoff,0.128,,0.035,0,0,,vma SIGNOFF PASS on run closure-second 
 closure-third,eco,0.088,0.000,0.032,,0,,clock ECO on the routed layout: frame-start repeater on an earlier tree net (register 2.477 -> 2.226 ns) and a repeater on clknet_gate_3; insertion 2.662 ns and skew 0.597 ns at slow; tree pin 164.9 ps typical; flat setup of vma_pair +0.015 ns; idle 13.1%; Liberty 14 of 12,912
 signoff-third,signoff,0.088,,0.032,0,0,,vma SIGNOFF PASS on run closure-third (30 checks); power 13.33 mW at typical, IR drop 0.056%
 pair-third,signoff,0.006,,0.184,0,0,,vma_pair SIGNOFF PASS on the views of run closure-third with the row's pin buffers (29 checks); mutants 96.7% / 95.0%
+launch-balance,eco,,,,,,,delay cells on the register launch paths to w_apb_pready and w_apb_pslverr: spread 169 -> 68 ps on extracted parasitics but no trial narrowed it on the ECO's estimates; the spread left is between the two edges of one path; not kept
+clock-detour,eco,,,,,,,clknet_gate_3 ran 1160 um round the east SRAM stack; one repeater west of the stack level with the middle: tree slew 164.9 -> 92.0 ps typical and skew 0.597 -> 0.574 ns slow on the closure-third layout; two repeaters gave 0.622 ns

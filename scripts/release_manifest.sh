@@ -24,8 +24,8 @@ for tool in sha256sum stat; do
 done
 
 # ------------------------------------------------------------------ files
-# The tool logs of the views stage sit in the same folder and are no view.
-mapfile -t files < <(cd "$views" && LC_ALL=C find . -maxdepth 1 -type f ! -name '*.log' -printf '%f\n' | LC_ALL=C sort)
+# The tool logs and make's content stamps sit in the same folder and are no view.
+mapfile -t files < <(cd "$views" && LC_ALL=C find . -maxdepth 1 -type f ! -name '*.log' ! -name '*.stamp' -printf '%f\n' | LC_ALL=C sort)
 if [ ${#files[@]} -eq 0 ]; then
   echo "release_manifest: no views in $views" >&2
   exit 1
