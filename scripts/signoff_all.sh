@@ -7,6 +7,11 @@ cd "$(dirname "$0")/.."
 
 failed=()
 
+# Makefile.pair exports PAIR_VIEWS as it stood when the calling make read it.
+# Run from 'make signoff' on an empty build, that is the interim abstract,
+# and the row would be built on it although the routed views exist by then.
+unset PAIR_VIEWS
+
 # SIGNOFF_FLAGS passes options such as --record to both sign-off runs.
 read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 
