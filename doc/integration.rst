@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run closure-third). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run release-1.0). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -66,8 +66,8 @@ The constraints time ``id_strap`` as a ``core_clk`` input with half a core
 period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
-setup and hold arcs to both clocks (setup up to 1.519 ns to ``apb_pclk`` at
-the slow corner in the views of run closure-third). This is harmless
+setup and hold arcs to both clocks (setup up to 1.511 ns to ``apb_pclk`` at
+the slow corner in the views of run release-1.0). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -128,24 +128,24 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run closure-third).
+``make check-apb-budgets`` (run release-1.0).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
 ================================================  ==========  ==========
 request pass-through, per instance                3.0         1.049
-``w_apb_`` input to the owner's first register    2.4         1.394
-request at the owner, three instances crossed     11.4        4.541
-owner register to ``w_apb_`` outputs, with the    2.4         1.978
+``w_apb_`` input to the owner's first register    2.4         1.404
+request at the owner, three instances crossed     11.4        4.551
+owner register to ``w_apb_`` outputs, with the    2.4         1.888
 ``apb_pclk`` insertion
-response pass-through, per instance               3.0         1.228
-response at the master, three instances crossed   11.4        5.662
+response pass-through, per instance               3.0         1.232
+response at the master, three instances crossed   11.4        5.584
 ================================================  ==========  ==========
 
 Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
-views of run closure-third, every pass-through figure of the models agrees
+views of run release-1.0, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair`` (section 8.2). On the earlier views of
 run eco-routed, whose pass-through inputs carried long wires, each hop was
 about 0.16 ns slower than its model (run pair-views-second).
@@ -177,15 +177,15 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run closure-third). The load is the
+at one arrival, are listed below (views of run release-1.0). The load is the
 neighbour's ``w_frame_start`` pin.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``, 5.7 fF  3.08     1.88     1.22
-``w_frame_start`` setup                    -0.73    -0.48    -0.33
-``w_frame_start`` hold                     1.22     0.76     0.51
+``core_clk`` to ``e_frame_start``, 5.7 fF  3.10     1.90     1.24
+``w_frame_start`` setup                    -0.76    -0.50    -0.35
+``w_frame_start`` hold                     1.25     0.79     0.53
 setup slack of the hop                     5.74     6.68     7.19
 hold slack of the hop                      1.72     1.01     0.63
 =========================================  =======  =======  =======
@@ -209,23 +209,23 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run closure-third, and its sign-off, run signoff-third. A rebuild
+layout, run release-1.0, and its sign-off, run signoff-release. A rebuild
 replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     2.065     2.662     0.597   2.248          1.814 / 2.602
-core_clk  typical  1.318     1.656     0.338   1.412          1.160 / 1.620
-core_clk  fast     0.887     1.136     0.249   0.944          0.783 / 1.114
-apb_pclk  slow     0.838     0.854     0.016   0.806          0.722 / 0.814
-apb_pclk  typical  0.524     0.530     0.006   0.503          0.453 / 0.506
-apb_pclk  fast     0.348     0.357     0.010   0.337          0.302 / 0.343
+core_clk  slow     2.107     2.690     0.583   2.249          1.852 / 2.629
+core_clk  typical  1.335     1.681     0.346   1.411          1.175 / 1.645
+core_clk  fast     0.901     1.143     0.242   0.942          0.796 / 1.122
+apb_pclk  slow     0.841     0.857     0.016   0.808          0.724 / 0.816
+apb_pclk  typical  0.526     0.531     0.006   0.504          0.454 / 0.508
+apb_pclk  fast     0.349     0.358     0.009   0.337          0.303 / 0.344
 ========  =======  ========  ========  ======  =============  ===============
 
 The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner, so the tree has 38 ps and 3 ps of margin.
+to 0.6 ns at the slow corner, so the tree has 10 ps and 17 ps of margin.
 
 4.2 Balancing the row
 ---------------------
@@ -260,7 +260,7 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-closure-third). Each clock pin drives a buffer placed beside it, so the pin
+release-1.0). Each clock pin drives a buffer placed beside it, so the pin
 capacitance is small.
 
 ========  =======  ===========  ==================
@@ -276,9 +276,10 @@ apb_pclk  fast     11.5         0.02 ns
 
 The chip must deliver an edge no slower than these. A slower edge adds to the
 insertion and to every clock-to-output arc beyond what the models state. The
-slew at the macro's register clock pins is 91.6 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-third). One pin inside the tree
-is over that limit (section 8.2).
+slew at the macro's register clock pins is 95.5 ps against sign-off's limit
+of 150 ps at the typical corner (run signoff-release). No pin inside the tree
+is over that limit, and the worst is 99.3 ps (``make check-clock-tree``, run
+release-1.0).
 
 4.4 Resets
 ----------
@@ -325,7 +326,7 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.287 ns (run signoff-third). The two 4.2 ns
+the mean arrival. The worst is 0.312 ns (run signoff-release). The two 4.2 ns
 delays of the frame-start chain split one cycle between abutted neighbours.
 
 5.2 Hold at the inputs
@@ -337,20 +338,20 @@ macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
 stable. They are listed below for the worst bit and edge (views of run
-closure-third). A negative figure allows the input to change before the
+release-1.0). A negative figure allows the input to change before the
 edge.
 
 ================================  ========  =======  =======  =======
 Inputs                            Clock     Slow     Typical  Fast
 ================================  ========  =======  =======  =======
-``sensor_data``                   core_clk  1.616    1.008    0.677
-``sensor_valid``                  core_clk  1.347    0.827    0.553
-``axis_tready``                   core_clk  1.340    0.844    0.578
-``w_frame_start``                 core_clk  1.219    0.762    0.513
-``core_rst_n``                    core_clk  1.379    0.861    0.560
-``scan_in[6:0]``                  core_clk  1.490    0.948    0.635
-``w_apb_`` request                apb_pclk  0.247    0.156    0.112
-``apb_presetn``                   apb_pclk  -0.072   -0.042   -0.033
+``sensor_data``                   core_clk  1.599    0.997    0.670
+``sensor_valid``                  core_clk  1.401    0.862    0.576
+``axis_tready``                   core_clk  1.324    0.834    0.571
+``w_frame_start``                 core_clk  1.251    0.788    0.533
+``core_rst_n``                    core_clk  1.368    0.852    0.555
+``scan_in[6:0]``                  core_clk  1.482    0.941    0.630
+``w_apb_`` request                apb_pclk  0.251    0.158    0.114
+``apb_presetn``                   apb_pclk  -0.070   -0.041   -0.032
 ================================  ========  =======  =======  =======
 
 Clocked as in section 4.2, the chip's port registers launch about the
@@ -370,7 +371,7 @@ count the driver into every arc. The macro's own sign-off drove every input
 with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
 input drives a buffer placed within 15 um of its pin, so each pin is a single
 cell input with a short wire. The largest at the slow corner (views of run
-closure-third) are the response inputs from the east (``e_apb_prdata`` up to
+release-1.0) are the response inputs from the east (``e_apb_prdata`` up to
 23.0 fF, ``e_apb_pslverr`` 20.0 fF), ``core_clk`` with 20.1 fF and
 ``w_apb_pwdata`` with up to 12.5 fF. Every other input takes 3.9 fF to
 11.8 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
@@ -385,7 +386,7 @@ closure-third) are the response inputs from the east (``e_apb_prdata`` up to
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run closure-third).
+of run release-1.0).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
@@ -407,9 +408,7 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
 TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation in
-``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-tm2-spacing,
-a row built on an early abstract of the macro). The row's grid has not
-changed since, and the check was not repeated on the later layouts.
+``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-release).
 
 6.3 IR drop
 -----------
@@ -421,13 +420,13 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.056% (0.67 mV)      signoff-third
-chip grid to the TopMetal1  1.0%   12 mV   0.029% (0.35 mV) in   pair-whole-fourth
+``vma``, inside the macro   2.0%   24 mV   0.059% (0.70 mV)      signoff-release
+chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-The chip grid figure is of the row built on the views of run eco-clock-power,
-in which each macro drew the workload power of that layout (13.49 mW). The
+The chip grid figure is of the row built on the views of run release-1.0, in
+which each macro drew the workload power of that layout (13.35 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
@@ -440,16 +439,16 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.33 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-third
-standard cells, busy window             14.144 mW   ``make check-power-idle``, run
-                                                    closure-third
-standard cells, idle                    1.854 mW    same, 13.1% of the busy window
+whole macro, sustained run              13.35 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-release
+standard cells, busy window             14.165 mW   ``make check-power-idle``, run
+                                                    release-1.0
+standard cells, idle                    1.871 mW    same, 13.2% of the busy window
 ======================================  ==========  ===============================
 
 Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.144 + 3 x 1.854 =
-19.71 mW.
+busy and three idle, the standard cells then draw 14.165 + 3 x 1.871 =
+19.78 mW.
 
 7. Scan
 =======
@@ -457,7 +456,7 @@ busy and three idle, the standard cells then draw 14.144 + 3 x 1.854 =
 Each instance has full scan with eight chains of its own, stitched by
 placement within one clock domain, by the method of run scan-chains. No chain
 ends on the first stage of a synchronizer. The chains are listed below (run
-closure-second).
+release-1.0).
 
 =======  =============  ========  =========================================
 Chain    Pins           Flops     Clock and order
@@ -472,13 +471,13 @@ Chain    Pins           Flops     Clock and order
          scan_out[7]              north-west corner
 =======  =============  ========  =========================================
 
-On the layout of run closure-third, chains 0 to 6 end within 82 um of their
+On the layout of run release-1.0, chains 0 to 6 end within 82 um of their
 ``scan_out`` pins, measured from the centre of the last flop to the centre of
 the pin. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its half-period
 budget of 10 ns covers. The flow writes the order of every flop to
 ``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
 shifts a pattern through every chain of the final netlist of run
-closure-third, and each pattern comes out after exactly the chain's length.
+release-1.0, and each pattern comes out after exactly the chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 25 MHz. ``scan_en`` opens every clock gate, and ``scan_mode`` replaces the
@@ -505,8 +504,8 @@ The items below were not checked, or are left to the chip.
   share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
-  corner (setup +0.015 ns at slow, hold +0.033 ns at fast, in the row of run
-  pair-third built on the views of run closure-third).
+  corner (setup +0.010 ns at slow, hold +0.028 ns at fast, in the row of run
+  pair-release built on the views of run release-1.0).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -516,35 +515,30 @@ The items below were not checked, or are left to the chip.
 8.2 Open items
 --------------
 
-The figures in these notes come from the layout built in runs closure-second
-and closure-third and from its sign-off, run signoff-third, unless a figure
-names another run. The whole sign-off of that layout ended SIGNOFF PASS, and
-the views under ``views/`` are of this signed-off layout. The open items of
-the layout are listed below, as ``signoff/pending`` holds them. Both are
-measured by the project's own checks, not by sign-off.
+The figures in these notes come from the layout of run release-1.0 and from
+its sign-off, run signoff-release, unless a figure names another run. The
+whole sign-off of that layout ended SIGNOFF PASS, and the views under
+``views/`` are of this signed-off layout. One item of the layout is open, as
+``signoff/pending`` holds it. It is measured by the project's own checks, not
+by sign-off.
 
-=========================================  ==================  ===========  ==============
+=========================================  ==================  ===========  ===========
 Item                                       Figure              Limit        Run
-=========================================  ==================  ===========  ==============
-clock-tree slew, typical, at one pin       164.9 ps            150 ps       closure-third
-inside the tree, ``clkbuf_repeater_16/A``
-Liberty port timing against the flat       14 of 12,912        3% or 50 ps  closure-third
+=========================================  ==================  ===========  ===========
+Liberty port timing against the flat       14 of 12,912        3% or 50 ps  release-1.0
 netlist of ``vma_pair``                    figures out
-=========================================  ==================  ===========  ==============
-
-The slew miss is measured by ``make check-clock-tree`` at every pin of the
-tree. Sign-off's own clock-pin slew passes, because the pin is inside the
-tree, and the same pin is 221.7 ps at the slow corner against the Liberty
-limit of 595 ps. The clock ECO of run closure-third meant to put a repeater
-halfway along the net, but the repeater stands beside the driver, so the pin
-went only from 214.3 ps to 164.9 ps.
+=========================================  ==================  ===========  ===========
 
 All 14 figures are the minimum launch of ``w_apb_pready`` (both edges, at
 every corner) and of ``w_apb_pslverr`` (falling, at the slow corner), alike in
-both modes, and the largest is 168.5 ps at the slow corner. The model keeps
-one launch table for each edge and states a minimum launch close to the
-maximum one, while flat timing finds the owner-flag branch at its minimum
-delays. Padding the response branch did not change the count, and the cause
-in the model writer is not yet found. A chip that times hold at
-``w_apb_pready`` or ``w_apb_pslverr`` with the model must add up to 0.17 ns
-of margin.
+both modes, and the largest is 116.7 ps at the slow corner. The model keeps
+one clock-to-output table for each output edge, and the top reads it for the
+earliest launch and the latest alike. The register paths to these outputs
+differ by more than the tolerance, because the owner flag's rising and
+falling edges reach the output up to 52 ps apart through the same gates, and
+delay cells add to both (run launch-balance). A chip that times hold at
+``w_apb_pready`` or ``w_apb_pslverr`` with the model must add 0.12 ns of
+margin.
+
+A rebuild does not reproduce the views bit for bit, because the clock-tree
+stage gives a different database from the same input (run release-1.0).

@@ -126,8 +126,48 @@ rebuilds the macro and its views.
 6. Release record
 =================
 
-The release run fills in this section from its own build: the commit, the
-verdict of ``signoff run`` for ``vma`` and ``vma_pair``, and the table of
-views printed by ``scripts/release_manifest.sh build/vma/views``, which gives
-the name, size in bytes and SHA-256 checksum of every file in the views
-folder apart from the tool logs.
+The release was built by ``make signoff`` in a clean clone with an empty
+build folder, at 8 flow threads (run release-1.0). The clone started at
+commit ``c1bc993``. The clock ECO of commit ``8ceb45e`` was pulled in before
+the stage that reads it, the views of the run were committed as ``09a39a7``,
+and the second invocation of ``make signoff`` ran at ``1edd4de``. The macro
+took 91.6 minutes from an empty folder to its views. The verdicts are listed
+below.
+
+==========================================  ============================
+Run                                         Verdict
+==========================================  ============================
+``signoff run`` of ``vma``                  SIGNOFF PASS, 30 checks
+``signoff run --release`` of ``vma``        SIGNOFF PASS, 31 checks
+``signoff run`` of ``vma_pair``             SIGNOFF PASS, 29 checks
+``signoff run --release`` of ``vma_pair``   SIGNOFF PASS, 30 checks
+own checks                                  every check passes but the
+                                            Liberty agreement (14 out)
+==========================================  ============================
+
+The views of the release, as ``scripts/release_manifest.sh build/vma/views``
+printed them in the release run, are listed below.
+
+==================  ========  ================================================================
+File                   Bytes  SHA-256
+==================  ========  ================================================================
+vma.gds             49192010  1670db04a66baf7907e6eb7c54432290ba9f2f0aa6cb67ac45e7aa4a18899b5c
+vma.lef                65092  d18dcec825514d7be17bdb2d429575db623039fdd7f176df8356d9fbbb04d5a6
+vma.v                4966090  12139b2aa9f08a098ae964b03c20ec94755d2112f3aaf350ab6b130ffb723f86
+vma_fast.lib          337294  5cb18fca398a722bf0fa13bd7e5108711eb6bad63b0dbdf71b4d3657b89408d3
+vma_fast.spef       40144942  90919e058844de1062d714ba4fa24e9c7ebecf1f5349e215e70491e4a4fb561c
+vma_func.sdc            7871  e88bae6b307628e37b1f5c1cfcbe86b92ddf268490917d426a147da20772bcea
+vma_pins.txt           28161  343cdac70157426d15c1854778b8c2a92385555a5a3b2cdd025b836d719f0d25
+vma_shift.sdc           7006  41830d95860a88a63a728acba0fe0486990d67e0bed03f0272fcb390a62832f8
+vma_shift_fast.lib    338263  36b10e4862794502670d5a5399b57ec664acc98c25d463789c766073ff49f0f9
+vma_shift_slow.lib    338264  04359cae4bb3cf94cc7ac35f85c1fbc403df3b6b9c3681e1a498479538ee6316
+vma_shift_typ.lib     338262  1e26c8fe00939f053a3cdf8b0b04944ffe599a18b37290aade26c95c9770e5fe
+vma_slow.lib          337295  308d5163aa553bc2eb2479292a3cff998294e378d2cd04b0185d5c7829459509
+vma_slow.spef       40121327  905538837d00e4c18438c72bc7913deac76df02e86ba1c5fd8ac3d0c06661f96
+vma_typ.lib           337293  a7f49f54d2e500c10192fd4abb03f621b594af153b95832e6898a16342da125a
+vma_typ.spef        40131067  545ecb8e2aa36fef2fad52f3c1a997d9e4c8bdb00dd79a3e660acd65c4f4deb3
+==================  ========  ================================================================
+
+A rebuild does not reproduce these files bit for bit, because the clock-tree
+stage gives a different database from the same input (run release-1.0,
+section 4).

@@ -29,13 +29,13 @@ response branch, which was already the longest.
 
 The register launch paths without derates are listed below.
 
-==============================================  ===============  ===============
-Path to ``w_apb_pready``                        Shortest (ns)    Longest (ns)
-==============================================  ===============  ===============
-owner flag, inverter, AND input                 1.642            1.711
-owner flag, inverter, NOR, OR input             1.767            1.786
-response register, 2 delay cells, NOR, OR input 1.860            1.883
-==============================================  ===============  ===============
+================================================  =============  ============
+Path to ``w_apb_pready``                          Shortest (ns)  Longest (ns)
+================================================  =============  ============
+owner flag, inverter, AND input                   1.642          1.711
+owner flag, inverter, NOR, OR input               1.767          1.786
+response register, 2 delay cells, NOR, OR input   1.860          1.883
+================================================  =============  ============
 
 The model states 1.843 ns at the lightest load, close to the longest path,
 and the shortest path lies 0.24 ns below it.

@@ -50,3 +50,7 @@ signoff-third,signoff,0.088,,0.032,0,0,,vma SIGNOFF PASS on run closure-third (3
 pair-third,signoff,0.006,,0.184,0,0,,vma_pair SIGNOFF PASS on the views of run closure-third with the row's pin buffers (29 checks); mutants 96.7% / 95.0%
 launch-balance,eco,,,,,,,delay cells on the register launch paths to w_apb_pready and w_apb_pslverr: spread 169 -> 68 ps on extracted parasitics but no trial narrowed it on the ECO's estimates; the spread left is between the two edges of one path; not kept
 clock-detour,eco,,,,,,,clknet_gate_3 ran 1160 um round the east SRAM stack; one repeater west of the stack level with the middle: tree slew 164.9 -> 92.0 ps typical and skew 0.597 -> 0.574 ns slow on the closure-third layout; two repeaters gave 0.622 ns
+release-1.0,flow,0.010,,0.028,,0,650350,clean-clone make signoff at 8 threads: vma to views in 91.6 min; first invocation built vma_pair on the interim abstract (inherited PAIR_VIEWS) and its vma sign-off failed only on rebuilt (views of closure-third); second invocation after 1edd4de; tree slew 99.3 ps typical; insertion 2.690 ns and skew 0.583 ns slow; idle 13.2%; clock-tree stage not reproducible from the same input
+signoff-release,signoff,0.010,,0.028,0,0,,vma SIGNOFF PASS on run release-1.0 (30 checks); worst setup u_bridge.reg_write to a branch clock-gate enable; power 13.35 mW; IR drop 0.059%
+pair-release,signoff,0.021,,0.183,0,0,,vma_pair SIGNOFF PASS on the views of run release-1.0 (29 checks); mutants 96.7% / 95.0%; IR drop 0.021%
+release-bars,signoff,,,,,,,signoff run --release: vma SIGNOFF PASS (31 checks), vma_pair SIGNOFF PASS (30 checks)

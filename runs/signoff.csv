@@ -9,20 +9,20 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,519667
 vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,650339
+vma,cell_area_um2,650350
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,202
 vma,exceptions,13
-vma,hold_slack_ns,0.032484
+vma,hold_slack_ns,0.02825
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.3269
-vma,setup_slack_ns,0.08796
+vma,power_mw,13.3471
+vma,setup_slack_ns,0.010283
 vma,synth_cells,41422
 vma,timed_endpoints,28296
-vma,wire_length_um,2.45047e+06
+vma,wire_length_um,2.45137e+06
 vma_pair,bench_apb_access_max_cycles,11
 vma_pair,bench_apb_access_min_cycles,10
 vma_pair,bench_binned_sample_pct,100
@@ -34,10 +34,10 @@ vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.183743
+vma_pair,hold_slack_ns,0.183203
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.0452
-vma_pair,setup_slack_ns,0.006433
+vma_pair,power_mw,27.0856
+vma_pair,setup_slack_ns,0.021414
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
 vma_pair,wire_length_um,51671.9

@@ -15,48 +15,50 @@ The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 notes for chip integration in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-The macro was rebuilt from synthesis with a two-stage register-file read
-multiplexer, a clock-tree stage that keeps every sink of a branch behind a
-gate of its branch, and an ECO stage that buffers shared SRAM inputs at each
-SRAM (run closure-second). A scripted clock ECO on the routed layout then
-moved the frame-start register's clock tap and put a repeater on one long
-clock net (run closure-third). The whole `signoff run` of `vma` on that
-layout ended **SIGNOFF PASS** (run signoff-third). The row `vma_pair`, rebuilt on the
-views of that layout with a buffer at every far-driven macro input and clock
-pin (run pair-pin-edges), also ended **SIGNOFF PASS** (run pair-third). Both
-levels are signed off on the rebuilt layouts.
+Release 1.0 is the layout built from a clean clone by `make signoff` (run
+release-1.0, `runs/release_run.rst`). The macro's views under `views/` and the
+figures below come from that run, on the commits named in its record, the
+last of them `1edd4de`. Both levels are signed off on it:
 
-Release 1.0 has not been made: the rebuild of both levels from a clean clone
-with `make signoff` and `signoff run --release` are still to be run.
+- `signoff run` on `vma` ended **SIGNOFF PASS**, 30 checks, and
+  `signoff run --release` **SIGNOFF PASS**, 31 checks (runs signoff-release
+  and release-bars).
+- `signoff run` on `vma_pair`, built on the released views, ended
+  **SIGNOFF PASS**, 29 checks, and `signoff run --release` **SIGNOFF PASS**,
+  30 checks (runs pair-release and release-bars).
+
+The release run needed two invocations. The first built the row on the
+interim abstract of the macro, because `make signoff` passed its own
+`PAIR_VIEWS` on. The second, after the fix, reused every macro stage by its
+content stamps and rebuilt the row. The clock-tree stage does not give the
+same database twice from one input, so a later clean rebuild will not
+reproduce `views/` bit for bit (run release-1.0, section 4).
+
+Closed in this release: the long clock net round the east SRAM stack now has
+a repeater halfway along its detour, and every clock-tree pin is within
+150 ps at typical (run clock-detour).
 
 Open, and in `signoff/pending`:
 
-- one clock-tree pin inside the tree, `clkbuf_repeater_16/A`, at 164.9 ps at
-  typical against the 150 ps goal (`make check-clock-tree`). Sign-off's
-  clock-pin slew passes. The repeater meant for the middle of that 480 um
-  net was placed beside its driver, so the wire remains;
 - 14 of 12,912 figures of the Liberty models outside 3% or 50 ps, all the
-  minimum launch of `w_apb_pready` and `w_apb_pslverr`. The model states a
-  minimum launch close to the maximum one, up to 169 ps later than flat
-  timing. Padding the response branch in the ECO did not change the count,
-  and the cause in the model writer is not yet found.
+  minimum launch of `w_apb_pready` and `w_apb_pslverr`, up to 116.7 ps at
+  slow (run release-1.0). A model keeps one clock-to-output table for each
+  output edge, and the register paths to these outputs are further apart than
+  that. Delay cells cannot close the gap, since it lies between the two edges
+  of one path (run launch-balance). An output launched by one register
+  through one arc needs an RTL change, which was not made.
 
-Insertion and skew of `core_clk` at slow are 2.662 ns and 0.597 ns against
-2.7 ns and 0.6 ns, so the tree has little margin left. Idle power is 13.1%
-of full load, within the 15% target for the first time, because the copies of
-the branch gates took 98 gate latches off the free-running tree.
+Margins are thin: setup +0.010 ns at slow (a register-bridge write flag into
+a branch clock-gate enable), `core_clk` insertion 2.690 of 2.7 ns at slow,
+and row setup +0.021 ns.
 
 **RTL freeze** was declared at commit `36e34c8`. The RTL changed after it at
 commits `5165eac` and `6cf3724` for the reasons in rows L4 to L6 of the
 review table. The outline is fixed: die 2,234.40 x 1,508.22 um
 (3,369,967 um2), core 2,194.08 x 1,462.86 um, 52.8% utilization at the
 floorplan.
-
-The figures below come from the layout built by commit `e6d11ac` and the
-runs on it (runs closure-second, closure-third, signoff-third and
-pair-third), unless the row names another run.
 
 The targets are listed below against the measured results and the run or
 check that gave each.
@@ -68,35 +70,35 @@ check that gave each.
 | DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | bench `+test=workload`, `make bench LANES=4` |
 | Samples binned | 100% | 100% | bench `+test=workload` |
 | APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check |
-| Mutants caught, `vma` | 26 of 30 / 14 of 20 | passes | sign-off mutants, run signoff-third |
-| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-third |
-| RTL coverage, `vma` | 90% lines and branches | passes | sign-off coverage, run signoff-third |
-| Standard cells | about 32,000 | 33,178 at the floorplan; 40,724 instances routed with tree, repair and tie cells | floorplan log, `make check-utilization` |
-| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals |
-| Utilization | 53% at the floorplan | 52.8%; 57.8% routed | `make check-utilization` |
-| Setup, slow corner | 0 ns | +0.088 ns | sign-off slack, run signoff-third |
-| Hold, every corner | 0 ns | +0.032 ns at fast (+0.164 slow, +0.085 typical) | sign-off slack, run signoff-third |
-| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-third |
-| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates` |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.662 ns / 0.597 ns (typical 1.656 / 0.338, fast 1.136 / 0.249) | `make check-clock-tree` |
-| Clock-tree slew, every pin | 150 ps at typical | **164.9 ps** at one pin (slow 221.7 against the Liberty 595, fast 126.9) | `make check-clock-tree` |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.049 ns request, 1.228 ns response | `make check-apb-budgets` |
-| APB port to first register | 2.4 ns | 1.394 ns | `make check-apb-budgets` |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.978 ns | `make check-apb-budgets` |
-| Read register to sum register (R7) | 0 ns slack | +0.996 ns worst (bank 2) | `make check-r7-paths` |
-| Gated flops | at least 90% | 98.5% | `make check-gated-flops` |
-| Idle power against full load | at most 15% | 13.1% (1.854 of 14.144 mW) | `make check-power-idle` |
-| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.7 um | clock-tree stage log |
-| SRAM pin slew | 0.595 ns at slow | passes | sign-off electrical, run signoff-third |
-| Static IR drop, `vma` | 2.0% | 0.056% (0.67 mV) | sign-off ir, run signoff-third |
-| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-third |
-| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.006 ns at slow, hold +0.184 ns at fast | sign-off slack, run pair-third |
-| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-third |
-| Router violations, antennas | none | none | sign-off routing, antenna |
-| Flat timing of `vma_pair` | 0 ns | setup +0.015 / +1.198 / +1.877 ns, hold +0.164 / +0.085 / +0.033 ns (slow, typ, fast); shift mode passes | `make check-flat-timing` |
-| Liberty against flat timing | 3% or 50 ps | **14 of 12,912 figures out** (func 3 / 2 / 2, shift 3 / 2 / 2 at slow / typ / fast), all `w_apb_pready` and `w_apb_pslverr` minimum launch | `make check-liberty-agreement` |
-| Scan shift through every chain | exact length | chains 0 to 6 of 619 and 620 flops, chain 7 of 60, each out after exactly its length | `make check-scan` |
-| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x` |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | passes | sign-off mutants, run signoff-release |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-release |
+| RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-release |
+| Standard cells | about 32,000 | 33,178 at the floorplan; 40,725 instances routed with tree, repair and tie cells | floorplan log, `make check-utilization`, run release-1.0 |
+| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release |
+| Utilization | 53% at the floorplan | 52.8%; 57.8% routed | `make check-utilization`, run release-1.0 |
+| Setup, slow corner | 0 ns | +0.010 ns | sign-off slack, run signoff-release |
+| Hold, every corner | 0 ns | +0.028 ns at fast (+0.164 slow, +0.084 typical) | sign-off slack, run signoff-release |
+| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-release |
+| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates`, run release-1.0 |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.690 ns / 0.583 ns (typical 1.681 / 0.346, fast 1.143 / 0.242) | `make check-clock-tree`, run release-1.0 |
+| Clock-tree slew, every pin | 150 ps at typical | 99.3 ps (slow 150.5 against the Liberty 595, fast 71.2) | `make check-clock-tree`, run release-1.0 |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.049 ns request, 1.232 ns response | `make check-apb-budgets`, run release-1.0 |
+| APB port to first register | 2.4 ns | 1.404 ns | `make check-apb-budgets`, run release-1.0 |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.888 ns | `make check-apb-budgets`, run release-1.0 |
+| Read register to sum register (R7) | 0 ns slack | +0.978 ns worst (bank 2) | `make check-r7-paths`, run release-1.0 |
+| Gated flops | at least 90% | 98.5% | `make check-gated-flops`, run release-1.0 |
+| Idle power against full load | at most 15% | 13.2% (1.871 of 14.165 mW) | `make check-power-idle`, run release-1.0 |
+| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.7 um | clock ECO stage log, run release-1.0 |
+| SRAM pin slew | 0.595 ns at slow | passes | sign-off electrical, run signoff-release |
+| Static IR drop, `vma` | 2.0% | 0.059% (0.70 mV) | sign-off ir, run signoff-release |
+| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-release |
+| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.021 ns at slow, hold +0.183 ns at fast | sign-off slack, run pair-release |
+| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-release |
+| Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-release and pair-release |
+| Flat timing of `vma_pair` | 0 ns | setup +0.010 / +1.208 / +1.879 ns, hold +0.164 / +0.084 / +0.028 ns (slow, typ, fast); shift mode passes | `make check-flat-timing`, run release-1.0 |
+| Liberty against flat timing | 3% or 50 ps | **14 of 12,912 figures out** (func 3 / 2 / 2, shift 3 / 2 / 2 at slow / typ / fast), all `w_apb_pready` and `w_apb_pslverr` minimum launch, up to 116.7 ps | `make check-liberty-agreement`, run release-1.0 |
+| Scan shift through every chain | exact length | chains 0 to 6 of 619 and 620 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.0 |
+| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.0 |
 
 ## Tools
 
@@ -148,5 +150,5 @@ make-content-stamps).
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | own checks and CI |
 | `runs/` | run table, run records and layout pictures |
-| `doc/` | specification, interface, review, integration notes and release-note draft |
+| `doc/` | specification, interface, review, integration notes and release note |
 | `views/` | released views of `vma`, generated |
