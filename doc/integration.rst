@@ -540,5 +540,12 @@ delay cells add to both (run launch-balance). A chip that times hold at
 ``w_apb_pready`` or ``w_apb_pslverr`` with the model must add 0.12 ns of
 margin.
 
+A trial rebuild formed both outputs from the east input under a forward flag
+ORed with a response register, through two-input gates, and matched the
+branches with delay cells. Its models were 6 figures out, all
+``w_apb_pready``, up to 36.4 ps, and ``w_apb_pslverr`` agreed at every
+corner. Its ``vma`` sign-off failed on one SRAM read register output, so the
+release keeps the layout of run release-1.0 (run apb-response-arc).
+
 A rebuild does not reproduce the views bit for bit, because the clock-tree
 stage gives a different database from the same input (run release-1.0).

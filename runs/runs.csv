@@ -54,3 +54,5 @@ release-1.0,flow,0.010,,0.028,,0,650350,clean-clone make signoff at 8 threads: v
 signoff-release,signoff,0.010,,0.028,0,0,,vma SIGNOFF PASS on run release-1.0 (30 checks); worst setup u_bridge.reg_write to a branch clock-gate enable; power 13.35 mW; IR drop 0.059%
 pair-release,signoff,0.021,,0.183,0,0,,vma_pair SIGNOFF PASS on the views of run release-1.0 (29 checks); mutants 96.7% / 95.0%; IR drop 0.021%
 release-bars,signoff,,,,,,,signoff run --release: vma SIGNOFF PASS (31 checks), vma_pair SIGNOFF PASS (30 checks)
+apb-response-arc,flow,0.097,,0.034,,,,trial rebuild with the APB response outputs through unate two-input gates (not released): ECO delay-cell pass and clock-ECO hold and tap fixes; Liberty 6 of 12912 out (all w_apb_pready; largest 36.4 ps); views hold +0.034 ns fast
+signoff-arc,signoff,,,,,,,vma sign-off of the trial layout: first views failed clocks (frame-start port skew 1.008 ns) and electrical; last views failed electrical only (u_frame_mem.g_bank[1].data_q[8]/Q 305.5 fF against 300 fF); stopped before drc lvs ir and the levels

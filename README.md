@@ -47,8 +47,11 @@ Open, and in `signoff/pending`:
   slow (run release-1.0). A model keeps one clock-to-output table for each
   output edge, and the register paths to these outputs are further apart than
   that. Delay cells cannot close the gap, since it lies between the two edges
-  of one path (run launch-balance). An output launched by one register
-  through one arc needs an RTL change, which was not made.
+  of one path (run launch-balance). A trial rebuild with the outputs formed
+  through unate two-input gates brought the count to 6, all `w_apb_pready`,
+  up to 36.4 ps, but its `vma` sign-off failed on one SRAM read register
+  output at 305.5 fF against 300 fF, so it is not released (run
+  apb-response-arc).
 
 Margins are thin: setup +0.010 ns at slow (a register-bridge write flag into
 a branch clock-gate enable), `core_clk` insertion 2.690 of 2.7 ns at slow,
