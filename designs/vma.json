@@ -5,6 +5,7 @@
     "rtl/vma_sync.sv",
     "rtl/vma_reset_sync.sv",
     "rtl/vma_sram.sv",
+    "rtl/vma_response_gate.sv",
     "rtl/vma_apb_port.sv",
     "rtl/vma_reg_bridge.sv",
     "rtl/vma_regs.sv",

@@ -194,10 +194,29 @@ its fix and the test or run that covers it.
        interface specification (section 9.1) gives the window at the end of
        an access in which a core reset may let the access complete normally.
      - ``+test=reset_access`` in both benches
+   * - L7
+     - The Liberty agreement check counted 14 of 12,912 figures out on the
+       release layout (run release-1.0), all the earliest launch of
+       ``w_apb_pready`` and ``w_apb_pslverr``. Both left through a selection
+       whose select was the owner flag, so the flag's rising and falling edges
+       reached each output through the same pins up to 52 ps apart, and no
+       delay cell could bring them within the model's single table (run
+       launch-balance).
+     - serious
+     - RTL change after freeze. Each output is the east input ANDed with the
+       forward flag and ORed with a response register that already holds 0
+       when the instance does not own the access, the OR being a two-input
+       cell behind the wrapper ``vma_response_gate``. The outputs are the same
+       in every cycle, and every register path to them is unate through an
+       input of its own with one delay per arc, so the ECO can match the
+       branches with delay cells.
+     - a k-induction proof that the new port gives the same outputs as the old
+       one in every cycle (run apb-response-arc), both benches,
+       ``make check-liberty-agreement`` on the rebuilt layout
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
-       plan on paper, before any design work. L1 to L6 are later changes of
-       the architecture, and L4 to L6 change the RTL after its freeze.
+       plan on paper, before any design work. L1 to L7 are later changes of
+       the architecture, and L4 to L7 change the RTL after its freeze.
      - --
      - --
      - the runs named in each row

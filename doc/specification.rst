@@ -51,6 +51,8 @@ The units are listed below in data-flow order.
 Unit               Clock     Function
 =================  ========  ===================================================
 vma_apb_port       apb_pclk  pass-through, ID decode, response chain, APB slave
+                             side of the register bridge; two-input OR cells of
+                             the response outputs (vma_response_gate)
 vma_reg_bridge     both      request and acknowledge toggles, held request and
                              read data
 vma_regs           core_clk  control, raster, binner and delay settings, status,
@@ -246,6 +248,19 @@ acknowledge toggle one core cycle later. The path from the captured address
 through the multiplexer therefore ends at the read register beside the
 multiplexer instead of at the bridge's reply register. The access takes one
 core cycle longer, as given in section 3.2 of the interface specification.
+
+``w_apb_pready`` and ``w_apb_pslverr`` are each the east input ANDed with the
+forward flag, which is the inverted owner flag, and ORed with one response
+register. The response registers take the owner flag's next value into
+account, so they hold 0 in every cycle in which the instance does not own the
+access, and the outputs are the same in every cycle as a selection by the owner
+flag between the response registers and the east inputs. The OR is a two-input
+cell behind the wrapper ``vma_response_gate``. Every register path to these
+outputs then enters a gate at an input of its own, is unate, and passes only
+arcs with one delay each, so a timing model's single clock-to-output table for
+each output edge can describe all of them. The ECO matches the response
+register's branch to the owner flag's branch with delay cells at the OR input
+(``flow/vma/pad_launch.tcl``).
 
 3. Resets
 =========

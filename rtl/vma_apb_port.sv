@@ -53,8 +53,12 @@ module vma_apb_port (
   logic        respond;
   logic        respond_error;
   logic [15:0] respond_data;
-  logic        pready_q;
-  logic        pslverr_q;
+  logic        owner_next;
+  logic        forward;
+  logic        pass_ready;
+  logic        pass_error;
+  logic        ready_q;
+  logic        error_q;
   logic [15:0] prdata_q;
 
   // ---------------------------------------------------------------------------
@@ -80,6 +84,15 @@ module vma_apb_port (
   // response cycle. launch marks the first access cycle, which is always a
   // wait state, so the request is taken from the pins that the master holds.
   // Right after an APB reset, launch holds until the core state is known.
+  always_comb begin
+    owner_next = owner;
+    if (setup) begin
+      owner_next = claim;
+    end else if (ready_q) begin
+      owner_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner  <= 1'b0;
@@ -91,11 +104,7 @@ module vma_apb_port (
         launch <= 1'b0;
       end
 
-      if (setup) begin
-        owner <= claim;
-      end else if (pready_q) begin
-        owner <= 1'b0;
-      end
+      owner <= owner_next;
     end
   end
 
@@ -129,24 +138,42 @@ module vma_apb_port (
   // Owner response
   // ---------------------------------------------------------------------------
 
+  // ready_q and error_q hold the owner's pready and pslverr, already cleared
+  // in any cycle in which this instance does not own the access, so each
+  // response output is the east input under the forward flag ORed with one
+  // response register. Every register path to these outputs is unate through
+  // a gate input of its own, and none passes a select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
-      prdata_q  <= '0;
+      ready_q  <= 1'b0;
+      error_q  <= 1'b0;
+      prdata_q <= '0;
     end else if (respond) begin
-      pready_q  <= 1'b1;
-      pslverr_q <= respond_error;
-      prdata_q  <= respond_data;
+      ready_q  <= owner_next;
+      error_q  <= owner_next & respond_error;
+      prdata_q <= respond_data;
     end else begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
-      prdata_q  <= '0;
+      ready_q  <= 1'b0;
+      error_q  <= 1'b0;
+      prdata_q <= '0;
     end
   end
 
+  assign forward       = !owner;
   assign w_apb_prdata  = e_apb_prdata | {16'd0, prdata_q};
-  assign w_apb_pready  = owner ? pready_q : e_apb_pready;
-  assign w_apb_pslverr = owner ? pslverr_q : e_apb_pslverr;
+  assign pass_ready    = forward & e_apb_pready;
+  assign pass_error    = forward & e_apb_pslverr;
+
+  vma_response_gate u_ready_gate (
+    .response  (ready_q),
+    .forwarded (pass_ready),
+    .out       (w_apb_pready)
+  );
+
+  vma_response_gate u_error_gate (
+    .response  (error_q),
+    .forwarded (pass_error),
+    .out       (w_apb_pslverr)
+  );
 
 endmodule

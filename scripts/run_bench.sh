@@ -92,7 +92,7 @@ mkdir -p "$work"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "$top" -Mdir "$work/obj" \
   -DFUNCTIONAL +define+VMA_LANES="$lanes" "${include_dirs[@]/#/-I}" \
-  "${bench[@]}" tb/sg13g2_slgcp_1.sv \
+  "${bench[@]}" tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "${rtl[@]}" > "$work/build.log" 2>&1
 if [ $? -ne 0 ]; then

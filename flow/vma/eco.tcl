@@ -356,6 +356,9 @@ repair_timing -hold  -hold_margin  0.03 -max_buffer_percent 5 -skip_buffer_remov
 repair_design -slew_margin 25 -cap_margin 25
 apb_targets reset
 
+# Response branches matched to the owner flag's branch for the timing model
+source flow/vma/pad_launch.tcl
+
 # Only the new and resized cells move.
 set changed [changed_instances $routed_cells]
 set locked  [legalize_only $changed]

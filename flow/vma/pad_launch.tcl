@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# pad_launch.tcl : response branches matched to the owner flag's branch
+# -----------------------------------------------------------------------------
+
+# w_apb_pready and w_apb_pslverr are each an AND-OR of the east input under
+# the forward flag (the inverted owner flag) and one response register, so
+# every register path to them is unate and enters the gate at a pin of its
+# own. A timing model keeps one clock-to-output table for each output edge,
+# written from the latest register path, and the top reads that table for
+# the earliest launch as well. The owner flag's path passes an inverter and
+# the AND input, the response register's only the OR input, so the response
+# register launches earlier. Delay cells go on the earlier branch, at the
+# gate input where it meets the latest one, while they narrow the spread
+# between the latest and the earliest launch of either edge, slow corner,
+# without derates, as the model is written.
+
+set pad_goal  0.020
+set pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+set pad_limit 4
+
+# The register launch path through a pin to a port, for one analysis and
+# one output edge at the slow corner
+proc pad_path {through port delay edge} {
+  set paths [find_timing_paths -through [get_pins $through] -${edge}_to [get_ports $port] \
+               -path_delay $delay -corner slow]
+  if {[llength $paths] != 1} {
+    utl::error FLW 61 "no $delay $edge path from $through to $port"
+  }
+  return [lindex $paths 0]
+}
+
+proc pad_arrival {path} {
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+# The registers whose output reaches the port
+proc pad_registers {port} {
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set found {}
+  foreach cell [get_fanin -to [get_ports $port] -flat -only_cells] {
+    if {[dict exists $registers [get_full_name $cell]]} {
+      lappend found [get_full_name $cell]
+    }
+  }
+  if {[llength $found] < 2} {
+    utl::error FLW 62 "$port has [llength $found] launch registers, not an AND-OR of two or more"
+  }
+  return $found
+}
+
+# Earliest and latest launch of each register for each edge, and the spread
+# of each edge: latest launch of any register less earliest launch of any
+proc pad_launches {port registers} {
+  set launches [dict create]
+  foreach edge {rise fall} {
+    set latest   ""
+    set earliest ""
+    foreach register $registers {
+      set min [pad_arrival [pad_path $register/Q $port min $edge]]
+      set max [pad_arrival [pad_path $register/Q $port max $edge]]
+      dict set launches $register $edge [list $min $max]
+      if {$latest eq "" || $max > $latest} {
+        set latest $max
+      }
+      if {$earliest eq "" || $min < $earliest} {
+        set earliest $min
+      }
+    }
+    dict set launches spread $edge [expr {$latest - $earliest}]
+    dict set launches latest $edge $latest
+  }
+  return $launches
+}
+
+proc pad_spread {launches} {
+  return [expr {max([dict get $launches spread rise], [dict get $launches spread fall])}]
+}
+
+# The register that launches earliest against the latest launch of its edge
+proc pad_earliest {launches registers} {
+  set worst    ""
+  set deficit  ""
+  foreach register $registers {
+    foreach edge {rise fall} {
+      set gap [expr {[dict get $launches latest $edge] - [lindex [dict get $launches $register $edge] 0]}]
+      if {$deficit eq "" || $gap > $deficit} {
+        set deficit $gap
+        set worst   $register
+      }
+    }
+  }
+  return [list $worst $deficit]
+}
+
+# The input pin at which a register's path meets the latest register's path
+proc pad_branch_pin {register latest port} {
+  set latest_pins [dict create]
+  foreach point [get_property [pad_path $latest/Q $port max rise] points] {
+    dict set latest_pins [get_full_name [get_property $point pin]] 1
+  }
+  set previous ""
+  foreach point [get_property [pad_path $register/Q $port min rise] points] {
+    set pin [get_property $point pin]
+    if {[dict exists $latest_pins [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
+      return $previous
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set previous $pin
+    }
+  }
+  utl::error FLW 63 "the paths from $register and $latest to $port do not meet"
+}
+
+proc pad_latest_register {launches registers} {
+  set latest ""
+  set value  ""
+  foreach register $registers {
+    set max [lindex [dict get $launches $register rise] 1]
+    if {$value eq "" || $max > $value} {
+      set value  $max
+      set latest $register
+    }
+  }
+  return $latest
+}
+
+# The model is written without the timing derates, so the launches are
+# compared without them, and the constraints are read again at the end.
+unset_timing_derate
+
+set pad_count 0
+foreach port {w_apb_pready w_apb_pslverr} {
+  set registers [pad_registers $port]
+  set launches  [pad_launches $port $registers]
+  set before    [pad_spread $launches]
+  set added     0
+  while {$added < $pad_limit} {
+    lassign [pad_earliest $launches $registers] register deficit
+    if {$deficit <= $pad_goal} {
+      break
+    }
+    set latest [pad_latest_register $launches $registers]
+    if {$register eq $latest} {
+      break
+    }
+    set load [pad_branch_pin $register $latest $port]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set pad [insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins $load -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+               -buffer_name launch_pad -net_name launch_pad_net]
+    set current [pad_spread $launches]
+    set best_cell ""
+    set best      $current
+    foreach cell $pad_cells {
+      replace_cell $pad $cell
+      set trial [pad_spread [pad_launches $port $registers]]
+      puts [format "launch pad %-14s %-22s at %-28s %s: spread %.3f -> %.3f ns" \
+        $port $register [get_full_name $load] $cell $current $trial]
+      if {$trial < $best} {
+        set best      $trial
+        set best_cell $cell
+      }
+    }
+    if {$best_cell eq ""} {
+      remove_buffers [list $pad]
+      break
+    }
+    replace_cell $pad $best_cell
+    set launches [pad_launches $port $registers]
+    incr added
+    incr pad_count
+  }
+  foreach edge {rise fall} {
+    foreach register $registers {
+      lassign [dict get $launches $register $edge] min max
+      puts [format "launch %-14s %-4s %-28s %.3f to %.3f ns" $port $edge $register $min $max]
+    }
+  }
+  puts [format "launch pad %-14s spread %.3f -> %.3f ns (slow, both edges), %d cells" \
+    $port $before [pad_spread $launches] $added]
+}
+puts "launch pads: $pad_count cells"
+read_constraints
