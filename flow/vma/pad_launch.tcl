@@ -2,27 +2,27 @@
 # pad_launch.tcl : response branches matched to the owner flag's branch
 # -----------------------------------------------------------------------------
 
-# w_apb_pready and w_apb_pslverr are each an AND-OR of the east input under
-# the forward flag (the inverted owner flag) and one response register, so
-# every register path to them is unate and enters the gate at a pin of its
+# w_apb_pready and w_apb_pslverr are each the east input under the forward
+# flag (the inverted owner flag) ORed with one response register, so every
+# register path to them is unate and enters the OR gate at an input of its
 # own. A timing model keeps one clock-to-output table for each output edge,
 # written from the latest register path, and the top reads that table for
-# the earliest launch as well. The owner flag's path passes an inverter and
-# the AND input, the response register's only the OR input, so the response
-# register launches earlier. Delay cells go on the earlier branch, at the
-# gate input where it meets the latest one, while they narrow the spread
-# between the latest and the earliest launch of either edge, slow corner,
-# without derates, as the model is written.
+# the earliest launch as well. The owner flag's path passes the gate that
+# forwards the east input before the OR gate, the response register's only
+# the OR gate, so the response register launches earlier. Delay cells go on
+# the earlier branch, at the gate input where it meets the latest one, while
+# they narrow the spread between the latest and the earliest launch of
+# either edge, slow corner, without derates, as the model is written.
 
 set pad_goal  0.020
 set pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 set pad_limit 4
 
 # The register launch path through a pin to a port, for one analysis and
-# one output edge at the slow corner
-proc pad_path {through port delay edge} {
+# one output edge, at the slow corner unless another is named
+proc pad_path {through port delay edge {corner slow}} {
   set paths [find_timing_paths -through [get_pins $through] -${edge}_to [get_ports $port] \
-               -path_delay $delay -corner slow]
+               -path_delay $delay -corner $corner]
   if {[llength $paths] != 1} {
     utl::error FLW 61 "no $delay $edge path from $through to $port"
   }
@@ -53,14 +53,14 @@ proc pad_registers {port} {
 
 # Earliest and latest launch of each register for each edge, and the spread
 # of each edge: latest launch of any register less earliest launch of any
-proc pad_launches {port registers} {
+proc pad_launches {port registers {corner slow}} {
   set launches [dict create]
   foreach edge {rise fall} {
     set latest   ""
     set earliest ""
     foreach register $registers {
-      set min [pad_arrival [pad_path $register/Q $port min $edge]]
-      set max [pad_arrival [pad_path $register/Q $port max $edge]]
+      set min [pad_arrival [pad_path $register/Q $port min $edge $corner]]
+      set max [pad_arrival [pad_path $register/Q $port max $edge $corner]]
       dict set launches $register $edge [list $min $max]
       if {$latest eq "" || $max > $latest} {
         set latest $max
@@ -131,6 +131,19 @@ proc pad_latest_register {launches registers} {
 # compared without them, and the constraints are read again at the end.
 unset_timing_derate
 
+# A delay cell that narrows nothing is taken out again, and the gate input
+# goes back on the net it came from.
+proc pad_remove {pad load branch_net} {
+  set pad_name [get_full_name $pad]
+  set pad_net  [get_full_name [get_nets -of_objects [get_pins $pad_name/X]]]
+  disconnect_pin $pad_net $load
+  disconnect_pin $branch_net [get_pins $pad_name/A]
+  connect_pin $branch_net $load
+  delete_instance $pad
+  delete_net $pad_net
+  puts "launch pad $pad_name taken out"
+}
+
 set pad_count 0
 foreach port {w_apb_pready w_apb_pslverr} {
   set registers [pad_registers $port]
@@ -147,6 +160,7 @@ foreach port {w_apb_pready w_apb_pslverr} {
       break
     }
     set load [pad_branch_pin $register $latest $port]
+    set branch_net [get_full_name [get_nets -of_objects $load]]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
     set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
@@ -166,7 +180,8 @@ foreach port {w_apb_pready w_apb_pslverr} {
       }
     }
     if {$best_cell eq ""} {
-      remove_buffers [list $pad]
+      pad_remove $pad $load $branch_net
+      set launches [pad_launches $port $registers]
       break
     }
     replace_cell $pad $best_cell
@@ -180,8 +195,8 @@ foreach port {w_apb_pready w_apb_pslverr} {
       puts [format "launch %-14s %-4s %-28s %.3f to %.3f ns" $port $edge $register $min $max]
     }
   }
-  puts [format "launch pad %-14s spread %.3f -> %.3f ns (slow, both edges), %d cells" \
-    $port $before [pad_spread $launches] $added]
+  puts [format "launch pad %-14s spread %.3f -> %.3f ns (slow, both edges), %d cells; fast corner %.3f ns" \
+    $port $before [pad_spread $launches] $added [pad_spread [pad_launches $port $registers fast]]]
 }
 puts "launch pads: $pad_count cells"
 read_constraints
