@@ -14,9 +14,16 @@
 # they narrow the spread between the latest and the earliest launch of
 # either edge, slow corner, without derates, as the model is written.
 
+# The forwarding gate before the OR input drives the wire between the two
+# when the placer keeps them apart (74 um and 25 fF on the routed layout of
+# run apb-response-arc), and its rising output is then 58 ps slower than its
+# falling one, while the response register's branch has no such stage. The
+# gate therefore moves beside the OR cell first. The delay cells are
+# buffers, whose rise and fall delays are alike; a delay gate's fall is
+# about 30 ps slower than its rise and would widen the gap between the edges.
 set pad_goal  0.020
-set pad_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
-set pad_limit 4
+set pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set pad_limit 6
 
 # The register launch path through a pin to a port, for one analysis and
 # one output edge, at the slow corner unless another is named
@@ -95,6 +102,37 @@ proc pad_earliest {launches registers} {
   return [list $worst $deficit]
 }
 
+# The cell in front of the merge pin on the latest register's path, when it
+# drives that pin alone, moves beside the cell of the merge pin.
+proc pad_gather {latest register port} {
+  set merge [pad_branch_pin $register $latest $port]
+  set previous ""
+  foreach point [get_property [pad_path $latest/Q $port max rise] points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "input" && [get_cells -of_objects $pin] eq [get_cells -of_objects $merge]} {
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set previous $pin
+    }
+  }
+  if {$previous eq "" || [llength [get_pins -of_objects [get_nets -of_objects $previous] -filter "direction == input"]] != 1} {
+    return
+  }
+  set mover  [sta::sta_to_db_inst [get_cells -of_objects $previous]]
+  set target [sta::sta_to_db_inst [get_cells -of_objects $merge]]
+  if {[$mover isFixed] || [$mover getName] eq [$target getName]} {
+    return
+  }
+  lassign [$mover getLocation] x0 y0
+  lassign [$target getLocation] x y
+  set width [[$target getMaster] getWidth]
+  $mover setLocation [expr {$x + $width}] $y
+  puts [format "launch gather %s (%s) moved %.1f um to the side of %s" [$mover getName] \
+    [[$mover getMaster] getName] [expr {(abs($x + $width - $x0) + abs($y - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}] \
+    [$target getName]]
+}
+
 # The input pin at which a register's path meets the latest register's path
 proc pad_branch_pin {register latest port} {
   set latest_pins [dict create]
@@ -149,6 +187,14 @@ foreach port {w_apb_pready w_apb_pslverr} {
   set registers [pad_registers $port]
   set launches  [pad_launches $port $registers]
   set before    [pad_spread $launches]
+  set latest    [pad_latest_register $launches $registers]
+  foreach register $registers {
+    if {$register ne $latest} {
+      pad_gather $latest $register $port
+      set launches [pad_launches $port $registers]
+      break
+    }
+  }
   set added     0
   while {$added < $pad_limit} {
     lassign [pad_earliest $launches $registers] register deficit
