@@ -128,6 +128,7 @@ proc pad_gather {latest register port} {
   lassign [$target getLocation] x y
   set width [[$target getMaster] getWidth]
   $mover setLocation [expr {$x + $width}] $y
+  estimate_parasitics -placement
   puts [format "launch gather %s (%s) moved %.1f um to the side of %s" [$mover getName] \
     [[$mover getMaster] getName] [expr {(abs($x + $width - $x0) + abs($y - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}] \
     [$target getName]]
@@ -168,6 +169,14 @@ proc pad_latest_register {launches registers} {
 # The model is written without the timing derates, so the launches are
 # compared without them, and the constraints are read again at the end.
 unset_timing_derate
+
+# The routed nets carry extracted parasitics here and the nets that the
+# repair or a delay cell changes carry placement estimates. Mixed, they put
+# the delay cells' share at a third of what the extracted layout then showed,
+# and the pads overshot by up to 0.2 ns (run apb-response-arc). Every net is
+# therefore estimated from placement for this pass, which on the routed
+# layouts of that run came within 32 ps of the extracted spread.
+estimate_parasitics -placement
 
 # A delay cell that narrows nothing is taken out again, and the gate input
 # goes back on the net it came from.
@@ -217,6 +226,7 @@ foreach port {w_apb_pready w_apb_pslverr} {
     set best      $current
     foreach cell $pad_cells {
       replace_cell $pad $cell
+      estimate_parasitics -placement
       set trial [pad_spread [pad_launches $port $registers]]
       puts [format "launch pad %-14s %-22s at %-28s %s: spread %.3f -> %.3f ns" \
         $port $register [get_full_name $load] $cell $current $trial]
@@ -227,10 +237,12 @@ foreach port {w_apb_pready w_apb_pslverr} {
     }
     if {$best_cell eq ""} {
       pad_remove $pad $load $branch_net
+      estimate_parasitics -placement
       set launches [pad_launches $port $registers]
       break
     }
     replace_cell $pad $best_cell
+    estimate_parasitics -placement
     set launches [pad_launches $port $registers]
     incr added
     incr pad_count
