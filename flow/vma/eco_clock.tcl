@@ -205,6 +205,37 @@ foreach entry [clock_buffers core_clk] {
 puts "long clock nets: $repeaters repeaters"
 
 # =============================================================================
+# Hold on the moved tap
+# =============================================================================
+
+# The ECO stage repaired hold before the tap moved. Where no free-running
+# net near the target has a spare load, the tap can clock the frame-start
+# register well ahead of the registers it feeds (1.1 ns before the mean sink
+# on the layout of run apb-response-arc, -0.19 ns hold at e_frame_start), so
+# hold is repaired again on the moved tap.
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1 -skip_buffer_removal
+
+# The repair leaves a scan data input that the register reaches through
+# the scan chain (u_mac lane sum, -0.023 ns) and inserts nothing there, so
+# such a pin gets a delay gate of its own.
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.03 -group_path_count 20 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SCD" || [get_property $path slack] >= 0.03} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold -net_name scan_hold_net
+    puts [format "frame start: delay gate at %s, hold slack %.3f ns (%s)" [get_full_name $pin] [get_property $path slack] $corner]
+  }
+}
+puts [format "frame start: hold WNS %.3f ns (fast) %.3f ns (slow) after the repair" \
+  [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+
+# =============================================================================
 # Placement and routing
 # =============================================================================
 
