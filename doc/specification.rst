@@ -258,9 +258,9 @@ flag between the response registers and the east inputs. The OR is a two-input
 cell behind the wrapper ``vma_response_gate``. Every register path to these
 outputs then enters a gate at an input of its own, is unate, and passes only
 arcs with one delay each, so a timing model's single clock-to-output table for
-each output edge can describe all of them. The ECO matches the response
-register's branch to the owner flag's branch with delay cells at the OR input
-(``flow/vma/pad_launch.tcl``).
+each output edge can describe all of them. The ECO moves the forwarding gate
+beside the OR cell and matches the branches of each output with buffers at the
+OR inputs (``flow/vma/pad_launch.tcl``).
 
 3. Resets
 =========

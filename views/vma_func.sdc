@@ -17,8 +17,8 @@
 # Mean register clock arrival from the clock port, ns
 #
 #   clock         slow      typ     fast
-#   core_clk     2.249    1.411    0.942
-#   apb_pclk     0.808    0.504    0.337
+#   core_clk     2.265    1.421    0.949
+#   apb_pclk     0.787    0.492    0.331
 #
 # The chip must supply each clock at its period below, with no more jitter
 # than the setup uncertainty leaves for it, each input between its -min and
@@ -82,8 +82,8 @@ set_false_path -hold -from [get_clocks {apb_pclk}] -to [get_clocks {core_clk}]
 # Port delay reference
 # =============================================================================
 
-set core_clk_reference [get_pins {u_readout.entry[44]$_DFFE_PN0P_/CLK}]
-set apb_pclk_reference [get_pins {u_apb_port.prdata_q[7]$_DFF_PN0_/CLK}]
+set core_clk_reference [get_pins {u_raster.line_base[5]$_DFF_PN0_/CLK}]
+set apb_pclk_reference [get_pins {u_apb_port.error_q$_DFF_PN0_/CLK}]
 
 # =============================================================================
 # Ports, core_clk
