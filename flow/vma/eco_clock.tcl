@@ -101,6 +101,19 @@ dict unset routed_cells [$repeater getName]
 puts [format "frame start: repeater %s on %s (%.0f um), register arrival %.3f -> %.3f ns, mean sink %.3f ns" \
   [$repeater getName] [$tap getName] [expr {double($distance) / $dbu}] $before [pin_arrival $clock_pin] $mean_arrival]
 
+# Sign-off holds every port register within 0.5 ns of the mean sink. Where
+# the nearest tap clocks the register well before the target (1.26 ns
+# against a mean of 2.27 ns at slow on the layout of run apb-response-arc),
+# delay gates go in front of the repeater until it is within 0.25 ns.
+set chain 0
+while {$chain < 6 && [pin_arrival $clock_pin] < $target - 0.25} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [$repeater getName]/A] \
+    -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
+    -buffer_name frame_start_delay -net_name frame_start_delay_net
+  incr chain
+}
+puts [format "frame start: %d delay gates, register arrival %.3f ns, target %.3f ns" $chain [pin_arrival $clock_pin] $target]
+
 # =============================================================================
 # Long clock nets
 # =============================================================================
@@ -214,6 +227,12 @@ puts "long clock nets: $repeaters repeaters"
 # on the layout of run apb-response-arc, -0.19 ns hold at e_frame_start), so
 # hold is repaired again on the moved tap.
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1 -skip_buffer_removal
+
+# The ECO stage's load repair ran on placement estimates of the nets it
+# changed, and one SRAM read register output came out of the reroute at
+# 305.5 fF against 300 fF (run apb-response-arc). Loads are repaired again on
+# the extracted layout.
+repair_design -cap_margin 5 -slew_margin 5
 
 # The repair leaves a scan data input that the register reaches through
 # the scan chain (u_mac lane sum, -0.023 ns) and inserts nothing there, so
