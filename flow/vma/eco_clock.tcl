@@ -228,11 +228,11 @@ puts "long clock nets: $repeaters repeaters"
 # hold is repaired again on the moved tap.
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1 -skip_buffer_removal
 
-# The ECO stage's load repair ran on placement estimates of the nets it
-# changed, and one SRAM read register output came out of the reroute at
-# 305.5 fF against 300 fF (run apb-response-arc). Loads are repaired again on
-# the extracted layout.
-repair_design -cap_margin 5 -slew_margin 5
+# One SRAM read register output came out of the ECO stage's reroute at
+# 305.5 fF at the slow corner in sign-off, which scales the extracted
+# capacitance by 1.12 there, against 300 fF (run apb-response-arc). Loads are
+# repaired again on the extracted layout with a margin above that scale.
+repair_design -cap_margin 15 -slew_margin 5
 
 # The repair leaves a scan data input that the register reaches through
 # the scan chain (u_mac lane sum, -0.023 ns) and inserts nothing there, so
