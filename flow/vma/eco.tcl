@@ -342,6 +342,17 @@ dict for {net_name loads} $sram_loads {
 puts "SRAM inputs: $sram_buffer_count buffers on $sram_buffer_nets nets"
 
 # -----------------------------------------------------------------------------
+# Long extracted nets
+# -----------------------------------------------------------------------------
+
+# Each net above 80% of its driver's capacitance limit on the extracted
+# layout, as sign-off scales it at the slow corner, gets a buffer beside its
+# driver for its far loads: the load repair below sees placement estimates
+# only, and every net is routed again afterwards.
+source flow/vma/extracted_loads.tcl
+buffer_extracted_loads 0.80 eco
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

@@ -38,6 +38,24 @@ proc touch {net} {
 }
 
 # =============================================================================
+# Long nets and the response branches' delay cells, on the extracted layout
+# =============================================================================
+
+# Every net carries the extraction of the ECO stage's result here. A net
+# above 90% of its driver's capacitance limit, as sign-off scales it at the
+# slow corner, gets a buffer beside its driver (extracted_loads.tcl), and the
+# response branches' delay cells are set on the extracted launches
+# (launch_trim.tcl).
+source flow/vma/extracted_loads.tcl
+source flow/vma/launch_trim.tcl
+foreach net [buffer_extracted_loads 0.90 eco_clock] {
+  touch $net
+}
+foreach net [trim_launch_pads] {
+  touch $net
+}
+
+# =============================================================================
 # Frame-start register
 # =============================================================================
 
@@ -104,15 +122,33 @@ puts [format "frame start: repeater %s on %s (%.0f um), register arrival %.3f ->
 # Sign-off holds every port register within 0.5 ns of the mean sink. Where
 # the nearest tap clocks the register well before the target (1.26 ns
 # against a mean of 2.27 ns at slow on the layout of run apb-response-arc),
-# delay gates go in front of the repeater until it is within 0.25 ns.
+# delay cells go in front of the repeater until it is within 0.25 ns. Each
+# step takes the delay cell that brings the register nearest the target:
+# two sg13g2_dlygate4sd3_1 overshot by 0.30 ns on the layout of run
+# release-1.1, and the row's e_frame_start output then missed its budget by
+# 0.27 ns in flat timing at slow.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set chain 0
 while {$chain < 6 && [pin_arrival $clock_pin] < $target - 0.25} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [$repeater getName]/A] \
+  set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins [$repeater getName]/A] \
     -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
-    -buffer_name frame_start_delay -net_name frame_start_delay_net
+    -buffer_name frame_start_delay -net_name frame_start_delay_net]
+  set best ""
+  foreach master $delay_cells {
+    replace_cell $cell $master
+    set error [expr {abs([pin_arrival $clock_pin] - $target)}]
+    puts [format "frame start: %s gives %.3f ns" $master [pin_arrival $clock_pin]]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
   incr chain
+  if {[pin_arrival $clock_pin] >= $target - 0.05} {
+    break
+  }
 }
-puts [format "frame start: %d delay gates, register arrival %.3f ns, target %.3f ns" $chain [pin_arrival $clock_pin] $target]
+puts [format "frame start: %d delay cells, register arrival %.3f ns, target %.3f ns" $chain [pin_arrival $clock_pin] $target]
 
 # =============================================================================
 # Long clock nets
@@ -232,7 +268,29 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1 -skip_buffer_removal
 # 305.5 fF at the slow corner in sign-off, which scales the extracted
 # capacitance by 1.12 there, against 300 fF (run apb-response-arc). Loads are
 # repaired again on the extracted layout with a margin above that scale.
+set before_repair [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design -cap_margin 15 -slew_margin 5
+
+# The load repair sees placement estimates on the nets that it changes. On
+# the layout of run release-1.1 it split a fanout of nine (an antenna diode
+# that the ECO's reroute had added to a buffer's net on a MAC path) with an
+# sg13g2_buf_1 for eight loads, 127 fF extracted, which read 0.80 ns of slew
+# and 0.67 ns of delay in the views, and the path missed setup by 4 ps. Its
+# buffers therefore take sg13g2_buf_4 at least.
+set repair_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $inst swapMaster $repair_master
+    puts "load repair: [$inst getName] $master -> sg13g2_buf_4"
+  }
+}
 
 # The repair leaves a scan data input that the register reaches through
 # the scan chain (u_mac lane sum, -0.023 ns) and inserts nothing there, so

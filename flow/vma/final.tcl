@@ -5,7 +5,7 @@
 source flow/vma/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_6_eco_clock
+load_stage 5_7_eco_trim
 
 # =============================================================================
 # Filler cells
