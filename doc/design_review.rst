@@ -212,7 +212,8 @@ its fix and the test or run that covers it.
        branches with delay cells.
      - a k-induction proof that the new port gives the same outputs as the old
        one in every cycle (run apb-response-arc), both benches,
-       ``make check-liberty-agreement`` on the rebuilt layout
+       ``make check-liberty-agreement`` on the rebuilt layout (0 of 12,912
+       figures out, run release-1.1)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of

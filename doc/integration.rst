@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run release-1.0). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run release-1.1). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -66,8 +66,8 @@ The constraints time ``id_strap`` as a ``core_clk`` input with half a core
 period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
-setup and hold arcs to both clocks (setup up to 1.511 ns to ``apb_pclk`` at
-the slow corner in the views of run release-1.0). This is harmless
+setup and hold arcs to both clocks (setup up to 1.889 ns to ``apb_pclk`` at
+the slow corner in the views of run release-1.1). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -128,27 +128,28 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run release-1.0).
+``make check-apb-budgets`` (run release-1.1).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
 ================================================  ==========  ==========
-request pass-through, per instance                3.0         1.049
-``w_apb_`` input to the owner's first register    2.4         1.404
-request at the owner, three instances crossed     11.4        4.551
-owner register to ``w_apb_`` outputs, with the    2.4         1.888
+request pass-through, per instance                3.0         1.042
+``w_apb_`` input to the owner's first register    2.4         1.937
+request at the owner, three instances crossed     11.4        5.063
+owner register to ``w_apb_`` outputs, with the    2.4         1.853
 ``apb_pclk`` insertion
-response pass-through, per instance               3.0         1.232
-response at the master, three instances crossed   11.4        5.584
+response pass-through, per instance               3.0         1.250
+response at the master, three instances crossed   11.4        5.603
 ================================================  ==========  ==========
 
 Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
-views of run release-1.0, every pass-through figure of the models agrees
-with the flat layout of ``vma_pair`` (section 8.2). On the earlier views of
-run eco-routed, whose pass-through inputs carried long wires, each hop was
-about 0.16 ns slower than its model (run pair-views-second).
+views of run release-1.1, every pass-through figure of the models agrees
+with the flat layout of ``vma_pair``, as does every other figure (section
+8.2). On the earlier views of run eco-routed, whose pass-through inputs
+carried long wires, each hop was about 0.16 ns slower than its model (run
+pair-views-second).
 
 3. Frame-start chain
 ====================
@@ -177,22 +178,23 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run release-1.0). The load is the
-neighbour's ``w_frame_start`` pin.
+at one arrival, are listed below (views of run release-1.1). The load is the
+neighbour's ``w_frame_start`` pin, 3.2 fF at the slow corner, 3.1 fF at the
+typical corner and 3.0 fF at the fast corner.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``, 5.7 fF  3.10     1.90     1.24
-``w_frame_start`` setup                    -0.76    -0.50    -0.35
-``w_frame_start`` hold                     1.25     0.79     0.53
-setup slack of the hop                     5.74     6.68     7.19
-hold slack of the hop                      1.72     1.01     0.63
+``core_clk`` to ``e_frame_start``          3.09     1.91     1.26
+``w_frame_start`` setup                    -0.29    -0.23    -0.18
+``w_frame_start`` hold                     0.78     0.52     0.38
+setup slack of the hop                     5.29     6.40     7.00
+hold slack of the hop                      2.16     1.27     0.80
 =========================================  =======  =======  =======
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
-corner it is 0.63 ns.
+corner it is 0.80 ns.
 
 4. Clocks and resets
 ====================
@@ -209,23 +211,23 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run release-1.0, and its sign-off, run signoff-release. A rebuild
+layout, run release-1.1, and its sign-off, run signoff-release-1.1. A rebuild
 replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     2.107     2.690     0.583   2.249          1.852 / 2.629
-core_clk  typical  1.335     1.681     0.346   1.411          1.175 / 1.645
-core_clk  fast     0.901     1.143     0.242   0.942          0.796 / 1.122
-apb_pclk  slow     0.841     0.857     0.016   0.808          0.724 / 0.816
-apb_pclk  typical  0.526     0.531     0.006   0.504          0.454 / 0.508
-apb_pclk  fast     0.349     0.358     0.009   0.337          0.303 / 0.344
+core_clk  slow     2.068     2.623     0.554   2.275          1.817 / 2.563
+core_clk  typical  1.304     1.640     0.336   1.428          1.147 / 1.604
+core_clk  fast     0.879     1.095     0.217   0.953          0.775 / 1.074
+apb_pclk  slow     0.813     0.839     0.027   0.787          0.698 / 0.798
+apb_pclk  typical  0.512     0.522     0.010   0.492          0.442 / 0.498
+apb_pclk  fast     0.345     0.349     0.003   0.331          0.300 / 0.335
 ========  =======  ========  ========  ======  =============  ===============
 
 The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner, so the tree has 10 ps and 17 ps of margin.
+to 0.6 ns at the slow corner, so the tree has 77 ps and 46 ps of margin.
 
 4.2 Balancing the row
 ---------------------
@@ -260,15 +262,15 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-release-1.0). Each clock pin drives a buffer placed beside it, so the pin
+release-1.1). Each clock pin drives a buffer placed beside it, so the pin
 capacitance is small.
 
 ========  =======  ===========  ==================
 Clock     Corner   Pin, fF      Rise transition
 ========  =======  ===========  ==================
-core_clk  slow     20.1         0.06 ns
-core_clk  typical  20.8         0.04 ns
-core_clk  fast     21.7         0.03 ns
+core_clk  slow     20.3         0.06 ns
+core_clk  typical  21.0         0.04 ns
+core_clk  fast     21.8         0.03 ns
 apb_pclk  slow     10.8         0.04 ns
 apb_pclk  typical  11.1         0.03 ns
 apb_pclk  fast     11.5         0.02 ns
@@ -276,10 +278,10 @@ apb_pclk  fast     11.5         0.02 ns
 
 The chip must deliver an edge no slower than these. A slower edge adds to the
 insertion and to every clock-to-output arc beyond what the models state. The
-slew at the macro's register clock pins is 95.5 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-release). No pin inside the tree
-is over that limit, and the worst is 99.3 ps (``make check-clock-tree``, run
-release-1.0).
+slew at the macro's register clock pins is 92.8 ps against sign-off's limit
+of 150 ps at the typical corner (run signoff-release-1.1). No pin inside the
+tree is over that limit, and the worst is 108.7 ps (``make check-clock-tree``,
+run release-1.1).
 
 4.4 Resets
 ----------
@@ -326,8 +328,9 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.312 ns (run signoff-release). The two 4.2 ns
-delays of the frame-start chain split one cycle between abutted neighbours.
+the mean arrival. The worst is 0.306 ns (run signoff-release-1.1). The two
+4.2 ns delays of the frame-start chain split one cycle between abutted
+neighbours.
 
 5.2 Hold at the inputs
 ----------------------
@@ -338,20 +341,20 @@ macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
 stable. They are listed below for the worst bit and edge (views of run
-release-1.0). A negative figure allows the input to change before the
+release-1.1). A negative figure allows the input to change before the
 edge.
 
 ================================  ========  =======  =======  =======
 Inputs                            Clock     Slow     Typical  Fast
 ================================  ========  =======  =======  =======
-``sensor_data``                   core_clk  1.599    0.997    0.670
-``sensor_valid``                  core_clk  1.401    0.862    0.576
-``axis_tready``                   core_clk  1.324    0.834    0.571
-``w_frame_start``                 core_clk  1.251    0.788    0.533
-``core_rst_n``                    core_clk  1.368    0.852    0.555
-``scan_in[6:0]``                  core_clk  1.482    0.941    0.630
-``w_apb_`` request                apb_pclk  0.251    0.158    0.114
-``apb_presetn``                   apb_pclk  -0.070   -0.041   -0.032
+``sensor_data``                   core_clk  1.451    0.888    0.579
+``sensor_valid``                  core_clk  1.381    0.857    0.577
+``axis_tready``                   core_clk  1.322    0.843    0.578
+``w_frame_start``                 core_clk  0.781    0.523    0.377
+``core_rst_n``                    core_clk  1.470    0.910    0.586
+``scan_in[6:0]``                  core_clk  1.458    0.952    0.657
+``w_apb_`` request                apb_pclk  0.096    0.067    0.055
+``apb_presetn``                   apb_pclk  -0.090   -0.050   -0.037
 ================================  ========  =======  =======  =======
 
 Clocked as in section 4.2, the chip's port registers launch about the
@@ -371,10 +374,10 @@ count the driver into every arc. The macro's own sign-off drove every input
 with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
 input drives a buffer placed within 15 um of its pin, so each pin is a single
 cell input with a short wire. The largest at the slow corner (views of run
-release-1.0) are the response inputs from the east (``e_apb_prdata`` up to
-23.0 fF, ``e_apb_pslverr`` 20.0 fF), ``core_clk`` with 20.1 fF and
-``w_apb_pwdata`` with up to 12.5 fF. Every other input takes 3.9 fF to
-11.8 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
+release-1.1) are the response inputs from the east (``e_apb_prdata`` up to
+21.4 fF, ``e_apb_pready`` 19.9 fF), ``core_clk`` with 20.3 fF and
+``w_apb_pwdata`` with up to 11.2 fF. Every other input takes 3.2 fF to
+11.0 fF, ``scan_mode`` 7.4 fF among them. A driver weaker than
 ``sg13g2_buf_4`` makes an input slower than the models state.
 
 6. Power
@@ -386,7 +389,7 @@ release-1.0) are the response inputs from the east (``e_apb_prdata`` up to
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run release-1.0).
+of run release-1.1).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
@@ -408,7 +411,8 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
 TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation in
-``vma_pair``, whose TopMetal2 covers 34.3% of the die (run pair-release).
+``vma_pair``, whose TopMetal2 covers 34.3% of the die (run
+pair-release-1.1).
 
 6.3 IR drop
 -----------
@@ -420,13 +424,13 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.059% (0.70 mV)      signoff-release
-chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release
+``vma``, inside the macro   2.0%   24 mV   0.046% (0.55 mV)      signoff-release-1.1
+chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.1
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-The chip grid figure is of the row built on the views of run release-1.0, in
-which each macro drew the workload power of that layout (13.35 mW). The
+The chip grid figure is of the row built on the views of run release-1.1, in
+which each macro drew the workload power of that layout (13.51 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
@@ -439,16 +443,16 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.35 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-release
-standard cells, busy window             14.165 mW   ``make check-power-idle``, run
-                                                    release-1.0
-standard cells, idle                    1.871 mW    same, 13.2% of the busy window
+whole macro, sustained run              13.51 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-release-1.1
+standard cells, busy window             14.316 mW   ``make check-power-idle``, run
+                                                    release-1.1
+standard cells, idle                    2.055 mW    same, 14.4% of the busy window
 ======================================  ==========  ===============================
 
 Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.165 + 3 x 1.871 =
-19.78 mW.
+busy and three idle, the standard cells then draw 14.316 + 3 x 2.055 =
+20.48 mW.
 
 7. Scan
 =======
@@ -456,7 +460,7 @@ busy and three idle, the standard cells then draw 14.165 + 3 x 1.871 =
 Each instance has full scan with eight chains of its own, stitched by
 placement within one clock domain, by the method of run scan-chains. No chain
 ends on the first stage of a synchronizer. The chains are listed below (run
-release-1.0).
+release-1.1).
 
 =======  =============  ========  =========================================
 Chain    Pins           Flops     Clock and order
@@ -471,13 +475,13 @@ Chain    Pins           Flops     Clock and order
          scan_out[7]              north-west corner
 =======  =============  ========  =========================================
 
-On the layout of run release-1.0, chains 0 to 6 end within 82 um of their
+On the layout of run release-1.1, chains 0 to 6 end within 99 um of their
 ``scan_out`` pins, measured from the centre of the last flop to the centre of
 the pin. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its half-period
 budget of 10 ns covers. The flow writes the order of every flop to
 ``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
 shifts a pattern through every chain of the final netlist of run
-release-1.0, and each pattern comes out after exactly the chain's length.
+release-1.1, and each pattern comes out after exactly the chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 25 MHz. ``scan_en`` opens every clock gate, and ``scan_mode`` replaces the
@@ -504,8 +508,8 @@ The items below were not checked, or are left to the chip.
   share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
-  corner (setup +0.010 ns at slow, hold +0.028 ns at fast, in the row of run
-  pair-release built on the views of run release-1.0).
+  corner (setup +0.020 ns at slow, hold +0.033 ns at fast, in the row of run
+  pair-release-1.1 built on the views of run release-1.1).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -515,37 +519,23 @@ The items below were not checked, or are left to the chip.
 8.2 Open items
 --------------
 
-The figures in these notes come from the layout of run release-1.0 and from
-its sign-off, run signoff-release, unless a figure names another run. The
-whole sign-off of that layout ended SIGNOFF PASS, and the views under
-``views/`` are of this signed-off layout. One item of the layout is open, as
-``signoff/pending`` holds it. It is measured by the project's own checks, not
-by sign-off.
+The figures in these notes come from the layout of run release-1.1 and from
+its sign-off, run signoff-release-1.1, unless a figure names another run. The
+whole sign-off of that layout ended SIGNOFF PASS at both levels, also with
+the release bars, and the views under ``views/`` are of this signed-off
+layout. No item is open.
 
-=========================================  ==================  ===========  ===========
-Item                                       Figure              Limit        Run
-=========================================  ==================  ===========  ===========
-Liberty port timing against the flat       14 of 12,912        3% or 50 ps  release-1.0
-netlist of ``vma_pair``                    figures out
-=========================================  ==================  ===========  ===========
+The Liberty models agree with the flat netlist of ``vma_pair`` within 3% or
+50 ps at every corner and mode, 0 of 12,912 figures out
+(``make check-liberty-agreement``, run release-1.1). Release 1.0 had 14 out,
+all the earliest launch of ``w_apb_pready`` and ``w_apb_pslverr``, since both
+left through a selection on the owner flag. Both outputs now leave through
+unate two-input gates, and the spread between their latest and earliest
+register launch is at most 0.024 ns at slow.
 
-All 14 figures are the minimum launch of ``w_apb_pready`` (both edges, at
-every corner) and of ``w_apb_pslverr`` (falling, at the slow corner), alike in
-both modes, and the largest is 116.7 ps at the slow corner. The model keeps
-one clock-to-output table for each output edge, and the top reads it for the
-earliest launch and the latest alike. The register paths to these outputs
-differ by more than the tolerance, because the owner flag's rising and
-falling edges reach the output up to 52 ps apart through the same gates, and
-delay cells add to both (run launch-balance). A chip that times hold at
-``w_apb_pready`` or ``w_apb_pslverr`` with the model must add 0.12 ns of
-margin.
-
-A trial rebuild formed both outputs from the east input under a forward flag
-ORed with a response register, through two-input gates, and matched the
-branches with delay cells. Its models were 6 figures out, all
-``w_apb_pready``, up to 36.4 ps, and ``w_apb_pslverr`` agreed at every
-corner. Its ``vma`` sign-off failed on one SRAM read register output, so the
-release keeps the layout of run release-1.0 (run apb-response-arc).
+Setup at the row is the thinnest margin: +0.011 ns at slow in the row's
+sign-off and +0.020 ns in flat timing, both at ``dac_data[60]`` of a macro
+against the 4.28 ns internal budget of section 5.1.
 
 A rebuild does not reproduce the views bit for bit, because the clock-tree
 stage gives a different database from the same input (run release-1.0).

@@ -3,18 +3,21 @@
 .. ============================================================================
 
 ==========================
-manila-vma release 1.0
+manila-vma release 1.1
 ==========================
 
 1. Release
 ==========
 
-Release 1.0 hands the ``vma`` macro to chip integration. ``vma`` is the raster
+Release 1.1 hands the ``vma`` macro to chip integration. ``vma`` is the raster
 generator and stability-map accumulator of the spin-qubit control chip, an
 IHP SG13G2 macro of 2,234.40 um x 1,508.22 um at 120 MHz, which the chip
 places four times in one abutted row. The release consists of the views
 listed in section 2, all written from one routed layout, and of the release
-record of section 6, which names the commit they were built from.
+record of section 6, which names the commit they were built from. Against
+release 1.0, the APB response outputs ``w_apb_pready`` and ``w_apb_pslverr``
+leave through unate two-input gates, with the same value in every cycle, and
+the Liberty models agree with the flat netlist of the row at every corner.
 
 The placement of the macros in the row, the clocks, the port timing, the
 power grid and scan are described in the manila-vma integration notes. The
@@ -105,12 +108,8 @@ IHP SG13G2 PDK            ``$PDK_ROOT/ihp-sg13g2``,    standard cells, SRAM, ext
 The limits below hold for the release. Their figures and runs are in the
 integration notes, sections 8.1 and 8.2.
 
-* The Liberty models do not agree with the flat netlist of ``vma_pair``
-  within 3% or 50 ps at the earliest launch of ``w_apb_pready`` and
-  ``w_apb_pslverr``. A model keeps one clock-to-output table for each output
-  edge, and the register paths to these outputs differ by more than that.
-* The ``core_clk`` skew and insertion, and setup at the row, pass with narrow
-  margins.
+* Setup at the row passes with a narrow margin (+0.020 ns at slow, at
+  ``dac_data``).
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.
@@ -126,13 +125,12 @@ rebuilds the macro and its views.
 6. Release record
 =================
 
-The release was built by ``make signoff`` in a clean clone with an empty
-build folder, at 8 flow threads (run release-1.0). The clone started at
-commit ``c1bc993``. The clock ECO of commit ``8ceb45e`` was pulled in before
-the stage that reads it, the views of the run were committed as ``09a39a7``,
-and the second invocation of ``make signoff`` ran at ``1edd4de``. The macro
-took 91.6 minutes from an empty folder to its views. The verdicts are listed
-below.
+The release layout is that of run release-1.1, built at 8 flow threads. Its
+stages from synthesis to detailed routing are those of run apb-response-arc,
+reused by their content stamps since none of their inputs changed, and the
+ECO stage, the clock ECO, the clock trim, the final stage, the GDS and the
+views ran in run release-1.1 on the flow of commit ``5d6cdba``. The verdicts
+are listed below.
 
 ==========================================  ============================
 Run                                         Verdict
@@ -141,8 +139,7 @@ Run                                         Verdict
 ``signoff run --release`` of ``vma``        SIGNOFF PASS, 31 checks
 ``signoff run`` of ``vma_pair``             SIGNOFF PASS, 29 checks
 ``signoff run --release`` of ``vma_pair``   SIGNOFF PASS, 30 checks
-own checks                                  every check passes but the
-                                            Liberty agreement (14 out)
+own checks                                  every check passes
 ==========================================  ============================
 
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``
@@ -151,21 +148,21 @@ printed them in the release run, are listed below.
 ==================  ========  ================================================================
 File                   Bytes  SHA-256
 ==================  ========  ================================================================
-vma.gds             49192010  1670db04a66baf7907e6eb7c54432290ba9f2f0aa6cb67ac45e7aa4a18899b5c
+vma.gds             49627016  46f66a4e2c49ae894db5efc4b41afb823e5e9b1d9528a430c65654003406d233
 vma.lef                65092  d18dcec825514d7be17bdb2d429575db623039fdd7f176df8356d9fbbb04d5a6
-vma.v                4966090  12139b2aa9f08a098ae964b03c20ec94755d2112f3aaf350ab6b130ffb723f86
-vma_fast.lib          337294  5cb18fca398a722bf0fa13bd7e5108711eb6bad63b0dbdf71b4d3657b89408d3
-vma_fast.spef       40144942  90919e058844de1062d714ba4fa24e9c7ebecf1f5349e215e70491e4a4fb561c
-vma_func.sdc            7871  e88bae6b307628e37b1f5c1cfcbe86b92ddf268490917d426a147da20772bcea
+vma.v                4999016  ff157c078a1bb51835d1fc601f2d7af10e1c754dbe36acef8403d9bfdea49329
+vma_fast.lib          337295  1ca24bbde001ba8057cc58ebc41d9187d98580fe1b269d702e556a2600d35545
+vma_fast.spef       40371624  3ef2546c5cb613211e15b67ed5d284a8c2599311341df9f01f50e35d1cb66039
+vma_func.sdc            7870  efbf37d7b00fa08cdb4f6bd3bafd26b0dec6a2072452e427c7e31ab0fc3545eb
 vma_pins.txt           28161  343cdac70157426d15c1854778b8c2a92385555a5a3b2cdd025b836d719f0d25
-vma_shift.sdc           7006  41830d95860a88a63a728acba0fe0486990d67e0bed03f0272fcb390a62832f8
-vma_shift_fast.lib    338263  36b10e4862794502670d5a5399b57ec664acc98c25d463789c766073ff49f0f9
-vma_shift_slow.lib    338264  04359cae4bb3cf94cc7ac35f85c1fbc403df3b6b9c3681e1a498479538ee6316
-vma_shift_typ.lib     338262  1e26c8fe00939f053a3cdf8b0b04944ffe599a18b37290aade26c95c9770e5fe
-vma_slow.lib          337295  308d5163aa553bc2eb2479292a3cff998294e378d2cd04b0185d5c7829459509
-vma_slow.spef       40121327  905538837d00e4c18438c72bc7913deac76df02e86ba1c5fd8ac3d0c06661f96
-vma_typ.lib           337293  a7f49f54d2e500c10192fd4abb03f621b594af153b95832e6898a16342da125a
-vma_typ.spef        40131067  545ecb8e2aa36fef2fad52f3c1a997d9e4c8bdb00dd79a3e660acd65c4f4deb3
+vma_shift.sdc           7005  12b45ed55e499a991b5da9bf09ab9b94cfe250fc5aa716667eeeee7c6c1566f1
+vma_shift_fast.lib    338266  b2a89f12df498b13bec49db6952677a8aefe63a9efbb37d3c83d443ebce59592
+vma_shift_slow.lib    338267  5a0043c8865fc93945c82ebb3da5b288edabf5f7740facfef2ec5ce7a0556228
+vma_shift_typ.lib     338265  fc0a8d6f1ca7f66938b1714568868e6e3cb9b13b6000549708add07ad256c4bb
+vma_slow.lib          337296  cd89b468f057e63ee210f836fc1531423bd1c62eee27eae41b030f17d4a0011a
+vma_slow.spef       40347898  b890d2dbd55919f633eac7005bce0e092e2888ee6ff0b52509e5ea4d580ed247
+vma_typ.lib           337294  2287b90558675589b37166eef552a03d6f399ba6180199632315c38300e7ccf0
+vma_typ.spef        40356756  debbc3e51d0f83c7f6937b5a73838628002e09da5a8f9419ded81596cda5848a
 ==================  ========  ================================================================
 
 A rebuild does not reproduce these files bit for bit, because the clock-tree

@@ -19,6 +19,8 @@ response outputs, added a delay-cell pass to the ECO, rebuilt ``vma`` from
 synthesis and built ``vma_pair`` on its views. The rebuilt layout did not
 pass sign-off (section 7), so neither the change nor its views are in the
 release. The changes are described here so that they can be made again.
+Run release-1.1 made them again, with further ECO passes, and its layout is
+release 1.1.
 
 2. Change
 =========

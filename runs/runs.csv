@@ -22,13 +22,13 @@ signoff-whole-first,signoff,-0.505,,0.015,0,0,644157,first whole vma run: OPEN o
 eco-routed-incremental,eco,0.109,,,,,,repair on extracted parasitics met; incremental detailed route stopped on DRT-1231 at untouched pins and degenerated on retries
 eco-routed,eco,0.003,0.000,0.015,0,0,,5 cells resized and 1 buffer removed on the bridge read path; 7 buffers on fanout and load; whole design routed again along the global routes in 21 min
 pair-views-second,route,0.340,0.000,0.105,0,0,12026,vma_pair on the repaired views; port delays from the clock ports in every session; flat timing passes (0.003 ns slow); Liberty figures out 147/82/53
-own-checks-parasitics,signoff,,,,,,,own checks timed the routed macro without wires; with extracted SPEF read back: core skew 0.918 ns at slow (fail), idle 20.0% (fail), APB 1.020/1.259/1.526/1.772 ns, R7 +0.364 ns
-eco-clock-balance,eco,0.055,0.000,0.007,0,0,,194 delay cells behind early clock gates and ungated leaves on extracted parasitics; core skew at slow 0.918 -> 0.501 ns, insertion 2.689 ns; 129 hold buffers
+own-checks-parasitics,signoff,,,,,,,"own checks timed the routed macro without wires; with extracted SPEF read back: core skew 0.918 ns at slow (fail), idle 20.0% (fail), APB 1.020/1.259/1.526/1.772 ns, R7 +0.364 ns"
+eco-clock-balance,eco,0.055,0.000,0.007,0,0,,"194 delay cells behind early clock gates and ungated leaves on extracted parasitics; core skew at slow 0.918 -> 0.501 ns, insertion 2.689 ns; 129 hold buffers"
 passthrough-buffers-trial,place,0.344,0.000,,,,,buffers at 73 feed-through pins after global placement; kept cells broke hold repair after the tree (RSZ-3009); stopped
 signoff-whole-third,signoff,0.055,0.000,0.007,0,0,649350,vma SIGNOFF PASS after the clock balance; sign-off skew 0.477 ns
 pair-whole-third,signoff,0.193,0.000,0.105,0,0,12842,vma_pair SIGNOFF PASS on the views of eco-clock-balance
-eco-clock-power,eco,0.065,0.000,0.039,0,0,,free-running core_clk tree sized on the extracted layout (175 cells) before the clock balance (15 cells); idle 15.1%, skew 0.468 ns, insertion 2.578 ns
-signoff-whole-fourth,signoff,0.065,0.000,0.039,0,0,642829,vma SIGNOFF PASS after the clock-tree sizing; sign-off skew 0.435 ns, clock-pin slew 144.8 ps at typical
+eco-clock-power,eco,0.065,0.000,0.039,0,0,,"free-running core_clk tree sized on the extracted layout (175 cells) before the clock balance (15 cells); idle 15.1%, skew 0.468 ns, insertion 2.578 ns"
+signoff-whole-fourth,signoff,0.065,0.000,0.039,0,0,642829,"vma SIGNOFF PASS after the clock-tree sizing; sign-off skew 0.435 ns, clock-pin slew 144.8 ps at typical"
 pair-whole-fourth,signoff,0.340,0.000,0.105,0,0,,vma_pair SIGNOFF PASS on the views of eco-clock-power
 idle-breakdown,signoff,,,,,,,idle power of eco-clock-power by clock group: trunk 1.448 mW (67.5%) and gate latches 0.385 mW of 2.143 mW; no gate opens in idle
 clock-tree-margin,cts,0.124,0.000,,,,,trial on the earlier netlist: a buffer at each clock port and slew repair; insertion 2.589 -> 2.457 ns and skew 0.594 -> 0.452 ns at slow; tree slew 296 -> 115.7 ps at typical
@@ -38,21 +38,27 @@ closure-place,place,0.148,0.000,0.081,,,592772,new RTL with branch gates; frozen
 closure-grt,grt,0.028,0.000,0.101,0,,638164,no overflow; pass-through 1.321 / 1.009 ns
 closure-route,route,-1.037,-1.416,-0.012,,0,,extracted: register-file read path u_bridge.reg_addr to u_regs.reg_rdata; 0 DRC and 0 antenna violations
 closure-eco-first,eco,-0.043,-0.048,0.042,,0,,repair reached +0.119 ns in its own reading; the full reroute left -0.043 ns and 11 pins over a limit
-closure-rebuild,eco,-0.025,-0.025,0.037,,0,,margins of 25% and 0.2 ns; -0.025 ns on u_raster.y_span[26] and 9 SRAM B_DIN slews after the reroute; core insertion 2.390 ns and skew 0.446 ns at slow, tree slew 100.4 ps at typical
-signoff-closure,signoff,-0.055,,0.037,0,0,,vma SIGNOFF FAIL on the closure rebuild: equiv and rtl (10 registers and 4 SRAM clock pins left off their branch gate), slack (-0.055 ns), electrical (9 SRAM B_DIN slews); 25 checks pass, DRC and LVS among them
-pair-closure,signoff,,,,,,,vma_pair whole run on the rebuilt views: 26 checks passed (slack, electrical, structure, equiv and bench among them); stopped after 63 min in DRC, which now reads the macro flat since vma is not signed off; drc, lvs, levels, goals, faults and record not judged
+closure-rebuild,eco,-0.025,-0.025,0.037,,0,,"margins of 25% and 0.2 ns; -0.025 ns on u_raster.y_span[26] and 9 SRAM B_DIN slews after the reroute; core insertion 2.390 ns and skew 0.446 ns at slow, tree slew 100.4 ps at typical"
+signoff-closure,signoff,-0.055,,0.037,0,0,,"vma SIGNOFF FAIL on the closure rebuild: equiv and rtl (10 registers and 4 SRAM clock pins left off their branch gate), slack (-0.055 ns), electrical (9 SRAM B_DIN slews); 25 checks pass, DRC and LVS among them"
+pair-closure,signoff,,,,,,,"vma_pair whole run on the rebuilt views: 26 checks passed (slack, electrical, structure, equiv and bench among them); stopped after 63 min in DRC, which now reads the macro flat since vma is not signed off; drc, lvs, levels, goals, faults and record not judged"
 liberty-capture-diagnosis,views,,,,,,,causes of the 321 Liberty figures out: slow edges at u_vma1 apb_pclk and apb_presetn pins of the row (58 captures and the reset class); id_strap tied in the row; crossing arcs without derate (fixed in the view writer); one launch table for two pready branches; 321 -> 297 with the view-writer and strap changes
 pair-pin-edges,pair,0.015,,0.089,,0,,row pin buffers at every far-driven or shared macro input and clock pin: worst edge 0.041 ns at slow (1.15 before); Liberty figures out 305 -> 34 (16 with lifted bounds)
 closure-second,eco,0.128,0.000,0.035,,0,,rebuild with the two-stage read multiplexer and every branch sink gated (57 gate copies): routed +0.340 ns before the ECO; 358 SRAM input buffers; core insertion 2.598 ns and skew 0.489 ns at slow; idle 13.0%; one tree pin at 214.3 ps typical
-signoff-second,signoff,0.128,,0.035,0,0,,vma SIGNOFF PASS on run closure-second (30 checks); Liberty agreement 14 of 12,912 out (minimum launch of w_apb_pready and w_apb_pslverr); flat setup of vma_pair -0.154 ns on e_frame_start
-closure-third,eco,0.088,0.000,0.032,,0,,clock ECO on the routed layout: frame-start repeater on an earlier tree net (register 2.477 -> 2.226 ns) and a repeater on clknet_gate_3; insertion 2.662 ns and skew 0.597 ns at slow; tree pin 164.9 ps typical; flat setup of vma_pair +0.015 ns; idle 13.1%; Liberty 14 of 12,912
-signoff-third,signoff,0.088,,0.032,0,0,,vma SIGNOFF PASS on run closure-third (30 checks); power 13.33 mW at typical, IR drop 0.056%
+signoff-second,signoff,0.128,,0.035,0,0,,"vma SIGNOFF PASS on run closure-second (30 checks); Liberty agreement 14 of 12,912 out (minimum launch of w_apb_pready and w_apb_pslverr); flat setup of vma_pair -0.154 ns on e_frame_start"
+closure-third,eco,0.088,0.000,0.032,,0,,"clock ECO on the routed layout: frame-start repeater on an earlier tree net (register 2.477 -> 2.226 ns) and a repeater on clknet_gate_3; insertion 2.662 ns and skew 0.597 ns at slow; tree pin 164.9 ps typical; flat setup of vma_pair +0.015 ns; idle 13.1%; Liberty 14 of 12,912"
+signoff-third,signoff,0.088,,0.032,0,0,,"vma SIGNOFF PASS on run closure-third (30 checks); power 13.33 mW at typical, IR drop 0.056%"
 pair-third,signoff,0.006,,0.184,0,0,,vma_pair SIGNOFF PASS on the views of run closure-third with the row's pin buffers (29 checks); mutants 96.7% / 95.0%
 launch-balance,eco,,,,,,,delay cells on the register launch paths to w_apb_pready and w_apb_pslverr: spread 169 -> 68 ps on extracted parasitics but no trial narrowed it on the ECO's estimates; the spread left is between the two edges of one path; not kept
 clock-detour,eco,,,,,,,clknet_gate_3 ran 1160 um round the east SRAM stack; one repeater west of the stack level with the middle: tree slew 164.9 -> 92.0 ps typical and skew 0.597 -> 0.574 ns slow on the closure-third layout; two repeaters gave 0.622 ns
 release-1.0,flow,0.010,,0.028,,0,650350,clean-clone make signoff at 8 threads: vma to views in 91.6 min; first invocation built vma_pair on the interim abstract (inherited PAIR_VIEWS) and its vma sign-off failed only on rebuilt (views of closure-third); second invocation after 1edd4de; tree slew 99.3 ps typical; insertion 2.690 ns and skew 0.583 ns slow; idle 13.2%; clock-tree stage not reproducible from the same input
 signoff-release,signoff,0.010,,0.028,0,0,,vma SIGNOFF PASS on run release-1.0 (30 checks); worst setup u_bridge.reg_write to a branch clock-gate enable; power 13.35 mW; IR drop 0.059%
 pair-release,signoff,0.021,,0.183,0,0,,vma_pair SIGNOFF PASS on the views of run release-1.0 (29 checks); mutants 96.7% / 95.0%; IR drop 0.021%
-release-bars,signoff,,,,,,,signoff run --release: vma SIGNOFF PASS (31 checks), vma_pair SIGNOFF PASS (30 checks)
+release-bars,signoff,,,,,,,"signoff run --release: vma SIGNOFF PASS (31 checks), vma_pair SIGNOFF PASS (30 checks)"
 apb-response-arc,flow,0.097,,0.034,,,,trial rebuild with the APB response outputs through unate two-input gates (not released): ECO delay-cell pass and clock-ECO hold and tap fixes; Liberty 6 of 12912 out (all w_apb_pready; largest 36.4 ps); views hold +0.034 ns fast
 signoff-arc,signoff,,,,,,,vma sign-off of the trial layout: first views failed clocks (frame-start port skew 1.008 ns) and electrical; last views failed electrical only (u_frame_mem.g_bank[1].data_q[8]/Q 305.5 fF against 300 fF); stopped before drc lvs ir and the levels
+release-1.1-first-views,flow,-0.003,,0.033,,,,"views of the rebuild from the ECO stage: 18 long extracted nets buffered, w_apb_pready delay cell trimmed on the extracted layout; setup missed on a MAC path behind a clock-ECO repair sg13g2_buf_1 for eight loads"
+release-1.1-second-views,flow,0.350,,0.033,,,,"repair buffers of the clock ECO at sg13g2_buf_4; vma SIGNOFF PASS (30 checks) and Liberty 0 of 12,912 out, but core_clk insertion 2.701 ns, skew 0.632 ns and row e_frame_start -0.269 ns at slow (frame-start tap net without wire in the clock ECO)"
+release-1.1,flow,0.348,,0.033,,,,"release layout: clock trim stage on the extracted clock ECO (two tree delay buffers resized); core_clk 2.623 / 0.554 ns at slow; Liberty 0 of 12,912 out; every own check passes"
+signoff-release-1.1,signoff,0.348,,0.033,0,0,652828,vma SIGNOFF PASS (30 checks) on the layout of run release-1.1; IR drop 0.046%; power 13.51 mW at typical
+pair-release-1.1,signoff,0.011,,0.121,0,0,,vma_pair SIGNOFF PASS (29 checks) on the views of run release-1.1; worst setup at dac1_data[60]; mutants 96.7% / 95.0%; IR drop 0.021%
+release-bars-1.1,signoff,,,,,,,signoff run --release on the layout of run release-1.1: vma SIGNOFF PASS (31 checks) and vma_pair SIGNOFF PASS (30 checks)

@@ -9,35 +9,35 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,519667
 vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,650350
+vma,cell_area_um2,652828
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
-vma,excepted_endpoints,202
+vma,excepted_endpoints,208
 vma,exceptions,13
-vma,hold_slack_ns,0.02825
+vma,hold_slack_ns,0.033106
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.3471
-vma,setup_slack_ns,0.010283
-vma,synth_cells,41422
-vma,timed_endpoints,28296
-vma,wire_length_um,2.45137e+06
+vma,power_mw,13.5056
+vma,setup_slack_ns,0.348493
+vma,synth_cells,41694
+vma,timed_endpoints,28314
+vma,wire_length_um,2.45657e+06
 vma_pair,bench_apb_access_max_cycles,11
 vma_pair,bench_apb_access_min_cycles,10
 vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
 vma_pair,bench_mac_lanes,8
-vma_pair,cell_area_um2,14429.9
+vma_pair,cell_area_um2,14203.1
 vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.183203
+vma_pair,hold_slack_ns,0.120688
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.0856
-vma_pair,setup_slack_ns,0.021414
+vma_pair,power_mw,27.3999
+vma_pair,setup_slack_ns,0.01118
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,51671.9
+vma_pair,wire_length_um,51568.4

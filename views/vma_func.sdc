@@ -17,7 +17,7 @@
 # Mean register clock arrival from the clock port, ns
 #
 #   clock         slow      typ     fast
-#   core_clk     2.264    1.421    0.948
+#   core_clk     2.275    1.428    0.953
 #   apb_pclk     0.787    0.492    0.331
 #
 # The chip must supply each clock at its period below, with no more jitter
@@ -82,8 +82,8 @@ set_false_path -hold -from [get_clocks {apb_pclk}] -to [get_clocks {core_clk}]
 # Port delay reference
 # =============================================================================
 
-set core_clk_reference [get_pins {u_mac.g_lane[7].u_lane.partial_high[9]$_DFF_PN0_/CLK}]
-set apb_pclk_reference [get_pins {u_apb_port.error_q$_DFF_PN0_/CLK}]
+set core_clk_reference [get_pins {u_raster.coord_y[14]$_DFF_PN0_/CLK}]
+set apb_pclk_reference [get_pins {u_apb_port.prdata_q[3]$_DFF_PN0_/CLK}]
 
 # =============================================================================
 # Ports, core_clk
