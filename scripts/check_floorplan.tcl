@@ -273,6 +273,7 @@ proc pin_edge {shape} {
 set rules {
   {^dac_}                          north
   {^(apb_pclk|apb_presetn)$}       north
+  {^scan_(in|out)\[7\]$}           north
   {^(sensor_|axis_|id_strap|scan_)} south
   {^(core_clk|core_rst_n)$}        south
   {^(w_apb_|w_frame_start$)}       west

@@ -311,9 +311,12 @@ proc place_edge_pin {name edge position} {
 }
 
 # North: APB clock and reset at the west end, then the DAC words, word g
-# above MAC lane g
-place_edge_pin apb_pclk    north 40.0
-place_edge_pin apb_presetn north 45.0
+# above MAC lane g. Scan chain 7 holds only the apb_pclk flops in the
+# north-west corner, so its ports sit beside the APB clock.
+place_edge_pin apb_pclk     north 40.0
+place_edge_pin apb_presetn  north 45.0
+place_edge_pin {scan_in[7]}  north 50.0
+place_edge_pin {scan_out[7]} north 55.0
 
 set dac_pitch  4.8
 set dac_span   [expr {$die_width - 240.0}]
@@ -329,10 +332,10 @@ place_edge_pin dac_update north [expr {120.0 + $dac_span / 2}]
 # South: the core clock and reset at the centre, sensor samples to the west
 # of them and the readout stream to the east, scan and straps outside
 set south_pitch 4.8
-set south_west  [concat [pin_bits {scan_in[*]}] scan_en scan_mode [pin_bits {id_strap[*]}] \
+set south_west  [concat [lrange [pin_bits {scan_in[*]}] 0 6] scan_en scan_mode [pin_bits {id_strap[*]}] \
                         [pin_bits {sensor_data[*]}] sensor_valid core_rst_n]
 set south_east  [concat axis_tready axis_tvalid axis_tlast axis_tuser [pin_bits {axis_tdata[*]}] \
-                        [pin_bits {scan_out[*]}]]
+                        [lrange [pin_bits {scan_out[*]}] 0 6]]
 set centre [expr {$die_width / 2}]
 place_edge_pin core_clk south $centre
 set position $centre
