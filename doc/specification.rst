@@ -435,8 +435,9 @@ Edge   Pins   Contents
 =====  =====  ==========================================================
 west   89     w_apb\_ (54 in, 34 out), w_frame_start
 east   89     e_apb\_ (54 out, 34 in), e_frame_start
-north  131    dac_data, dac_update, apb_pclk and apb_presetn at the west end
-south  75     sensor\_ (17), axis\_ (36), id_strap (2), scan (18),
+north  133    dac_data, dac_update, and at the west end apb_pclk,
+              apb_presetn, scan_in[7] and scan_out[7]
+south  73     sensor\_ (17), axis\_ (36), id_strap (2), scan (16),
               core_clk and core_rst_n at the centre
 =====  =====  ==========================================================
 
@@ -613,7 +614,9 @@ Chains   Clock      Flops       Order
 0 to 6   core_clk   603 or 604  one of seven vertical strips of equal count, north
                     each        through its west half and back south through its
                                 east half
-7        apb_pclk   60          the APB registers in the north-west corner
+7        apb_pclk   60          the APB registers in the north-west corner, with
+                                both scan ports on the north edge beside
+                                ``apb_pclk``
 =======  =========  ==========  ===================================================
 
 Each chain ends at the flop nearest its ``scan_out`` pin (section 6.3).
