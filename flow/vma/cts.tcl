@@ -1188,3 +1188,4 @@ if {[llength $faults] > 0} {
 global_connect
 check_constraints
 save_stage 5_2_cts
+write_def $build_dir/5_2_cts.def
