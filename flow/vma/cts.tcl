@@ -176,20 +176,24 @@ proc drive_group {net points index} {
     "clkbuf_split_[incr ::split_buffers]" "[$net getName]_split_$index" $x $y
 }
 
+# Nets are taken in the order of their names. Sorted as Tcl handles, they
+# came in the order of their memory addresses, which differ from run to run,
+# and the split buffers were numbered differently in every run.
 set ::split_buffers 0
-set clock_nets {}
+set clock_net_names {}
 foreach pin [get_pins -hierarchical */X] {
   if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]
       && [llength [get_property $pin clocks]] > 0 && [llength [get_nets -of_objects $pin]] == 1} {
-    lappend clock_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      lappend clock_net_names [$net getName]
+    }
   }
 }
 
 set split_nets 0
-foreach net [lsort -unique $clock_nets] {
-  if {$net eq "NULL"} {
-    continue
-  }
+foreach name [lsort -unique $clock_net_names] {
+  set net [$block findNet $name]
   set driver ""
   set points {}
   foreach iterm [$net getITerms] {
