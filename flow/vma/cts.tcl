@@ -113,6 +113,12 @@ foreach gate $branch_gates {
 # has a gate of its own.
 # Most of the ungated tree toggles in idle too, so its buffers stay small:
 # sg13g2_buf_16 draws about 40 uW each at 120 MHz.
+# The tree builder runs without -repair_clock_nets. That repair made the
+# resizer list every driver vertex, and the resizer kept the list through the
+# cells that this script destroys below, so repair_design later walked
+# vertices of destroyed pins (signal 11 in RepairDesign::repairDriver, in some
+# runs only). With the option off, the list is first made by repair_design,
+# after the last edit. The repair found no long clock wire here.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 clock_tree_synthesis \
@@ -123,8 +129,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter  60 \
   -distance_between_buffers      300 \
   -macro_clustering_size         8 \
-  -macro_clustering_max_diameter 150 \
-  -repair_clock_nets
+  -macro_clustering_max_diameter 150
 
 # =============================================================================
 # Clock fanout and far sinks
