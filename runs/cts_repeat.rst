@@ -117,12 +117,16 @@ setup WNS slow / hold WNS fast          +0.118 / +0.100 ns          +0.118 / +0.
 ======================================  ==========================  ==========================
 
 The logs and every report of the stage were identical in the three runs
-after the fix, apart from the line that names the saved file.
+after the fix, apart from the line that names the saved file. Two more runs
+of the fixed stage, one from a third checkout path and one at 4 threads,
+gave the same ``628b1b09`` database and ``8d2c658b`` DEF (585 and 632 s), so
+the stage does not depend on the thread count, and the 8 threads that the
+flow passes need no pin in the script.
 
 5. Not checked
 ==============
 
-Other thread counts than 8 were not compared with it. The crash of the
+Thread counts other than 4 and 8 were not tried. The crash of the
 stage itself was not seen again in four runs of the old script, so the fix
 rests on the reduced case and on the flag read under gdb. The stages after
 the clock tree were not rebuilt here. Their databases will differ from
