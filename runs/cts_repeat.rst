@@ -119,7 +119,8 @@ setup WNS slow / hold WNS fast          +0.118 / +0.100 ns          +0.118 / +0.
 The logs and every report of the stage were identical in the three runs
 after the fix, apart from the line that names the saved file. Two more runs
 of the fixed stage, one from a third checkout path and one at 4 threads,
-gave the same ``628b1b09`` database and ``8d2c658b`` DEF (585 and 632 s), so
+gave the same ``628b1b09`` database and ``8d2c658b`` DEF (585 and 632 s), as
+did ``make cts`` in the checkout's own build folder (506 s), so
 the stage does not depend on the thread count, and the 8 threads that the
 flow passes need no pin in the script.
 
