@@ -113,6 +113,12 @@ foreach gate $branch_gates {
 # has a gate of its own.
 # Most of the ungated tree toggles in idle too, so its buffers stay small:
 # sg13g2_buf_16 draws about 40 uW each at 120 MHz.
+# The tree builder runs without -repair_clock_nets. That repair made the
+# resizer list every driver vertex, and the resizer kept the list through the
+# cells that this script destroys below, so repair_design later walked
+# vertices of destroyed pins (signal 11 in RepairDesign::repairDriver, in some
+# runs only). With the option off, the list is first made by repair_design,
+# after the last edit. The repair found no long clock wire here.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 clock_tree_synthesis \
@@ -123,8 +129,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter  60 \
   -distance_between_buffers      300 \
   -macro_clustering_size         8 \
-  -macro_clustering_max_diameter 150 \
-  -repair_clock_nets
+  -macro_clustering_max_diameter 150
 
 # =============================================================================
 # Clock fanout and far sinks
@@ -176,20 +181,24 @@ proc drive_group {net points index} {
     "clkbuf_split_[incr ::split_buffers]" "[$net getName]_split_$index" $x $y
 }
 
+# Nets are taken in the order of their names. Sorted as Tcl handles, they
+# came in the order of their memory addresses, which differ from run to run,
+# and the split buffers were numbered differently in every run.
 set ::split_buffers 0
-set clock_nets {}
+set clock_net_names {}
 foreach pin [get_pins -hierarchical */X] {
   if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]
       && [llength [get_property $pin clocks]] > 0 && [llength [get_nets -of_objects $pin]] == 1} {
-    lappend clock_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      lappend clock_net_names [$net getName]
+    }
   }
 }
 
 set split_nets 0
-foreach net [lsort -unique $clock_nets] {
-  if {$net eq "NULL"} {
-    continue
-  }
+foreach name [lsort -unique $clock_net_names] {
+  set net [$block findNet $name]
   set driver ""
   set points {}
   foreach iterm [$net getITerms] {
@@ -1188,3 +1197,4 @@ if {[llength $faults] > 0} {
 global_connect
 check_constraints
 save_stage 5_2_cts
+write_def $build_dir/5_2_cts.def
