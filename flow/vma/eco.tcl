@@ -353,6 +353,63 @@ source flow/vma/extracted_loads.tcl
 buffer_extracted_loads 0.80 eco
 
 # -----------------------------------------------------------------------------
+# DAC output delay cells
+# -----------------------------------------------------------------------------
+
+# The clock-tree stage repairs hold on placement estimates and put a delay
+# cell of about 0.69 ns at slow on 48 DAC bits, which the extracted layout does
+# not need: without them fast hold stays above 0.15 ns, and the row's DAC setup
+# gains 0.6 ns (run row-dac-margin). Each such cell between a DAC register and
+# its port comes out here, and the hold repair below puts back what the
+# extracted timing still asks for.
+proc dac_delay_cells {} {
+  set cells {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match dac_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set drivers {}
+      set loads   [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        } elseif {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          incr loads
+        }
+      }
+      if {[llength $drivers] != 1 || $loads != 1} {
+        break
+      }
+      set inst   [[lindex $drivers 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_dlygate* $master]} {
+        lappend cells [$inst getName]
+      } elseif {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc dac_hold_slack {corner} {
+  set paths [find_timing_paths -to [get_ports {dac_data[*] dac_update}] -path_delay min -corner $corner]
+  return [get_property [lindex $paths 0] slack]
+}
+
+set dac_cells [dac_delay_cells]
+puts [format "DAC outputs: %d delay cells, hold %.3f ns (fast) %.3f ns (slow)" \
+  [llength $dac_cells] [dac_hold_slack fast] [dac_hold_slack slow]]
+if {[llength $dac_cells] > 0} {
+  remove_buffers {*}$dac_cells
+  puts [format "DAC outputs: delay cells removed, hold %.3f ns (fast) %.3f ns (slow)" \
+    [dac_hold_slack fast] [dac_hold_slack slow]]
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
