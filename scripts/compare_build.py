@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# compare_build.py : SHA-256 comparison of build folders and manifest
+# -----------------------------------------------------------------------------
+"""Usage:
+  compare_build.py compare [--level LEVEL]... BUILD BUILD
+  compare_build.py check   [--level LEVEL]... --manifest FILE BUILD
+  compare_build.py write   --manifest FILE --run NAME [--setting NAME=VALUE]... BUILD
+
+BUILD is a folder holding vma/, vma_pair/ and flow_pair/ as build/ does.
+Exit status 0 when every file is the same, 1 on a difference, 2 when the
+comparison could not be made."""
+
+import argparse
+import fnmatch
+import glob
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MANIFEST_GENERATOR = "scripts/compare_build.py"
+
+# ---------------------------------------------------------------- flow outputs
+# Outputs in the order the flow writes them, so that the first difference
+# names the earliest stage that went astray. A file counts under the first
+# pattern that matches it. The trailing wide patterns are optional and catch
+# an output that the list does not name yet, or a stage's copy left behind by
+# a run that stopped.
+REQUIRED = True
+OPTIONAL = False
+
+VIEW_CORNERS = ["slow", "typ", "fast"]
+
+OUTPUTS = [
+    ("vma", "vma/1_synth.v", REQUIRED),
+    ("vma", "vma/2_floorplan.odb", REQUIRED),
+    ("vma", "vma/3_scan.odb", REQUIRED),
+    ("vma", "vma/4_pdn.odb", REQUIRED),
+    ("vma", "vma/5_place.odb", REQUIRED),
+    ("vma", "vma/5_place.def", OPTIONAL),
+    ("vma", "vma/5_1_scan_chains.odb", REQUIRED),
+    ("vma", "vma/5_2_cts.odb", REQUIRED),
+    ("vma", "vma/5_3_grt.odb", REQUIRED),
+    ("vma", "vma/5_4_route.odb", REQUIRED),
+    ("vma", "vma/5_5_eco_before_*.spef", REQUIRED),
+    ("vma", "vma/5_5_eco_after_*.spef", REQUIRED),
+    ("vma", "vma/5_5_eco.odb", REQUIRED),
+    ("vma", "vma/5_6_eco_clock.odb", REQUIRED),
+    ("vma", "vma/5_7_eco_trim_*.spef", REQUIRED),
+    ("vma", "vma/5_7_eco_trim.odb", REQUIRED),
+    ("vma", "vma/6_final.odb", REQUIRED),
+    ("vma", "vma/6_final.def", REQUIRED),
+    ("vma", "vma/6_final.v", REQUIRED),
+    ("vma", "vma/6_final.sdc", REQUIRED),
+    ("vma", "vma/6_final.gds", REQUIRED),
+    ("vma", "vma/views/vma.gds", REQUIRED),
+] + [
+    ("vma", f"vma/views/{name}", REQUIRED)
+    for corner in VIEW_CORNERS
+    for name in (f"vma_{corner}.spef", f"vma_{corner}.lib", f"vma_shift_{corner}.lib")
+] + [
+    ("vma", "vma/views/vma_func.sdc", REQUIRED),
+    ("vma", "vma/views/vma_shift.sdc", REQUIRED),
+    ("vma", "vma/views/vma.lef", REQUIRED),
+    ("vma", "vma/views/vma.v", REQUIRED),
+    ("vma", "vma/views/vma_pins.txt", REQUIRED),
+    ("vma", "vma/*.odb", OPTIONAL),
+    ("vma", "vma/*.def", OPTIONAL),
+    ("vma", "vma/*.gds", OPTIONAL),
+    ("vma", "vma/*.spef", OPTIONAL),
+    ("vma", "vma/*.v", OPTIONAL),
+    ("vma", "vma/*.sdc", OPTIONAL),
+    ("vma", "vma/views/*", OPTIONAL),
+
+    ("vma_pair", "flow_pair/views/*", OPTIONAL),
+    ("vma_pair", "vma_pair/1_synth.v", REQUIRED),
+    ("vma_pair", "vma_pair/vma_ports.sv", REQUIRED),
+    ("vma_pair", "vma_pair/2_floorplan.odb", REQUIRED),
+    ("vma_pair", "vma_pair/3_pdn.odb", REQUIRED),
+    ("vma_pair", "vma_pair/4_place.odb", REQUIRED),
+    ("vma_pair", "vma_pair/5_cts.odb", REQUIRED),
+    ("vma_pair", "vma_pair/6_route.odb", REQUIRED),
+    ("vma_pair", "flow_pair/6_route.spef", REQUIRED),
+    ("vma_pair", "vma_pair/6_hold_place.odb", REQUIRED),
+    ("vma_pair", "vma_pair/6_hold.odb", REQUIRED),
+    ("vma_pair", "flow_pair/6_hold.spef", REQUIRED),
+    ("vma_pair", "vma_pair/6_final.odb", REQUIRED),
+    ("vma_pair", "vma_pair/6_final.def", REQUIRED),
+    ("vma_pair", "vma_pair/6_final.v", REQUIRED),
+    ("vma_pair", "flow_pair/6_final.spef", REQUIRED),
+    ("vma_pair", "vma_pair/6_final.gds", REQUIRED),
+    ("vma_pair", "vma_pair/*.odb", OPTIONAL),
+    ("vma_pair", "vma_pair/*.def", OPTIONAL),
+    ("vma_pair", "vma_pair/*.gds", OPTIONAL),
+    ("vma_pair", "vma_pair/*.v", OPTIONAL),
+    ("vma_pair", "vma_pair/*.sv", OPTIONAL),
+    ("vma_pair", "flow_pair/*.spef", OPTIONAL),
+]
+
+LEVELS = ["vma", "vma_pair"]
+LEVEL_FOLDERS = {"vma": ["vma"], "vma_pair": ["vma_pair", "flow_pair"]}
+
+# Logs, make's content stamps and a stamp being written are no output
+NOT_OUTPUTS = ["*.log", "*.stamp", "*.new"]
+
+STAMP_SETTING = re.compile(r"^[A-Z][A-Z0-9_]*=\S*$")
+SHA256_LINE = re.compile(r"^[0-9a-f]{64}  \S")
+
+
+class Unusable(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- file lists
+
+def selected_outputs(levels):
+    return [(index, pattern, required) for index, (level, pattern, required) in enumerate(OUTPUTS) if level in levels]
+
+
+def pattern_of(path, outputs):
+    folder, name = os.path.split(path)
+    for index, pattern, _ in outputs:
+        pattern_folder, pattern_name = os.path.split(pattern)
+        if folder == pattern_folder and fnmatch.fnmatchcase(name, pattern_name) \
+                and not any(fnmatch.fnmatchcase(name, skip) for skip in NOT_OUTPUTS):
+            return index
+    return None
+
+
+def build_files(build, outputs):
+    found = {}
+    for index, pattern, _ in outputs:
+        for path in sorted(glob.glob(pattern, root_dir=build)):
+            if path in found or not os.path.isfile(os.path.join(build, path)):
+                continue
+            if pattern_of(path, outputs) == index:
+                found[path] = index
+    return found
+
+
+def sha256_of(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        return digest.hexdigest(), os.path.getsize(path)
+    except OSError as error:
+        raise Unusable(f"cannot read {path}: {error.strerror}")
+
+
+def stamp_settings(build, levels):
+    settings = {}
+    for level in levels:
+        for folder in LEVEL_FOLDERS[level]:
+            for stamp in sorted(glob.glob(f"{folder}/**/*.stamp", root_dir=build, recursive=True)):
+                if stamp.split("/")[1:2] == ["orfs"]:
+                    continue
+                try:
+                    lines = Path(build, stamp).read_text().splitlines()
+                except OSError as error:
+                    raise Unusable(f"cannot read {build}/{stamp}: {error.strerror}")
+                values = [line for line in lines if STAMP_SETTING.match(line)]
+                if any(not SHA256_LINE.match(line) and line not in values for line in lines):
+                    raise Unusable(f"unparsed line in {build}/{stamp}")
+                if values:
+                    settings[stamp] = " ".join(values)
+    return settings
+
+
+# ---------------------------------------------------------------- tools
+
+def command_version(command):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=120, stdin=subprocess.DEVNULL)
+    except FileNotFoundError:
+        raise Unusable(f"{command[0]} is not installed")
+    except subprocess.TimeoutExpired:
+        raise Unusable(f"{' '.join(command)} did not finish in 120 s")
+    lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+    if result.returncode != 0 or not lines:
+        raise Unusable(f"{' '.join(command)} exited with {result.returncode} and printed no version")
+    return lines[-1]
+
+
+def tree_version(base, parts):
+    try:
+        commit = subprocess.run(["git", "-C", base, "rev-parse", "HEAD"], capture_output=True, text=True)
+    except FileNotFoundError:
+        commit = None
+    if commit is not None and commit.returncode == 0:
+        return "git " + commit.stdout.strip()
+
+    # Neither tree is a git checkout here, nor does either carry a version
+    # file, so the files that the flow reads are fingerprinted instead.
+    digest = hashlib.sha256()
+    count = 0
+    for part in parts:
+        top = Path(base, part)
+        if not top.exists():
+            raise Unusable(f"{top} is missing")
+        paths = [top] if top.is_file() else sorted(path for path in top.rglob("*") if path.is_file())
+        for path in paths:
+            digest.update(f"{path.relative_to(base)}\0{sha256_of(path)[0]}\n".encode())
+            count += 1
+    return f"content sha256 {digest.hexdigest()} over {count} files"
+
+
+def tool_versions():
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if not os.environ.get(variable):
+            raise Unusable(f"{variable} is not set")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+    return [
+        ("openroad", command_version(["openroad", "-version"])),
+        ("yosys", command_version(["yosys", "-V"])),
+        ("klayout", command_version(["klayout", "-v"])),
+        ("sta", command_version(["sta", "-version"])),
+        ("orfs", tree_version(os.environ["FLOW_HOME"], ["Makefile", "scripts", "util", "platforms/ihp-sg13g2"])),
+        ("ihp-sg13g2", tree_version(kit, ["libs.ref/sg13g2_stdcell", "libs.ref/sg13g2_sram", "libs.tech"])),
+    ]
+
+
+def source_commit():
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True)
+    if commit.returncode != 0:
+        raise Unusable("the sources are not a git checkout")
+    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True)
+    if changed.returncode != 0:
+        raise Unusable("git status failed on the sources")
+    return commit.stdout.strip() + (" with local changes" if changed.stdout.strip() else "")
+
+
+# ---------------------------------------------------------------- manifest
+
+def read_manifest(path):
+    manifest = {"header": {}, "tools": {}, "settings": [], "stamps": {}, "files": {}}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unusable(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        kind = fields[0]
+        if kind in ("run", "source", "levels") and len(fields) >= 2:
+            manifest["header"][kind] = line.split(None, 1)[1]
+        elif kind == "tool" and len(fields) == 3:
+            manifest["tools"][fields[1]] = fields[2]
+        elif kind == "setting" and len(fields) == 2:
+            manifest["settings"].append(fields[1])
+        elif kind == "stamp" and len(fields) == 3:
+            manifest["stamps"][fields[1]] = fields[2]
+        elif kind == "file" and len(line.split()) == 4 and re.fullmatch(r"[0-9a-f]{64}", line.split()[2]) \
+                and line.split()[3].isdigit():
+            _, name, digest, size = line.split()
+            manifest["files"][name] = (digest, int(size))
+        else:
+            raise Unusable(f"{path}:{number}: unparsed line")
+    for kind in ("run", "source", "levels"):
+        if kind not in manifest["header"]:
+            raise Unusable(f"{path} has no {kind} line")
+    if not manifest["tools"] or not manifest["files"]:
+        raise Unusable(f"{path} lists no tools or no files")
+    return manifest
+
+
+def aligned(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1] for row in rows]
+
+
+def write_manifest(arguments):
+    build = arguments.build
+    levels = arguments.level or LEVELS
+    outputs = selected_outputs(levels)
+    found = build_files(build, outputs)
+    missing = [pattern for _, pattern, required in outputs if required and pattern_of_any(pattern, found) is None]
+    if missing:
+        raise Unusable(f"{build} has no file for {', '.join(missing)}")
+
+    header = [("run", arguments.run), ("source", source_commit()), ("levels", " ".join(levels))]
+    tools = [("tool", name, value) for name, value in tool_versions()]
+    settings = [("setting", value) for value in arguments.setting]
+    stamps = [("stamp", stamp, value) for stamp, value in stamp_settings(build, levels).items()]
+    files = []
+    for path in sorted(found, key=lambda path: (found[path], path)):
+        digest, size = sha256_of(os.path.join(build, path))
+        files.append(("file", path, digest, str(size)))
+
+    rule = "# " + "-" * 77
+    lines = [rule, "# build_manifest.txt : checksums of the release build and its tools", rule,
+             f"# Written by {MANIFEST_GENERATOR} (make build-manifest). A rebuild of the",
+             "# release must give these bytes, which make check-build compares.", ""]
+    lines += aligned([(kind, value) for kind, value in header]) + [""]
+    lines += aligned(tools) + [""]
+    if settings:
+        lines += aligned(settings) + [""]
+    if stamps:
+        lines += aligned(stamps) + [""]
+    lines += aligned(files)
+    Path(arguments.manifest).write_text("\n".join(lines) + "\n")
+    print(f"compare_build: wrote {len(files)} files of {build} to {arguments.manifest}")
+    return 0
+
+
+def pattern_of_any(pattern, found):
+    index = next(index for index, (_, each, _) in enumerate(OUTPUTS) if each == pattern)
+    return next((path for path, each in found.items() if each == index), None)
+
+
+# ---------------------------------------------------------------- comparison
+
+def compare_sides(outputs, left, right, left_name, right_name):
+    """left and right map a path to (index, digest or None, size); None when absent."""
+    differences = []
+    paths = sorted(set(left) | set(right), key=lambda path: ((left.get(path) or right.get(path))[0], path))
+    same = 0
+    for path in paths:
+        if path not in right:
+            print(f"ONLY    {path}  in {left_name}, not in {right_name}")
+            differences.append(path)
+            continue
+        if path not in left:
+            print(f"ONLY    {path}  in {right_name}, not in {left_name}")
+            differences.append(path)
+            continue
+        _, left_digest, left_size = left[path]
+        _, right_digest, right_size = right[path]
+        if left_digest == right_digest and left_size == right_size:
+            print(f"same    {path}")
+            same += 1
+        else:
+            print(f"DIFFERS {path}  sha256 {left_digest[:16]} -> {right_digest[:16]}  bytes {left_size} -> {right_size}")
+            differences.append(path)
+
+    unmatched = [pattern for index, pattern, required in outputs
+                 if required and not any(entry[0] == index for entry in list(left.values()) + list(right.values()))]
+    if unmatched:
+        raise Unusable(f"no file on either side for {', '.join(unmatched)}")
+    return same, differences
+
+
+def hashed(build, found):
+    return {path: (index,) + sha256_of(os.path.join(build, path)) for path, index in found.items()}
+
+
+def compare_settings(left, right, left_name, right_name):
+    notes = []
+    for stamp in sorted(set(left) | set(right)):
+        if left.get(stamp) != right.get(stamp):
+            notes.append(f"SETTING {stamp}  {left.get(stamp, 'absent')} in {left_name}, "
+                         f"{right.get(stamp, 'absent')} in {right_name}")
+    return notes
+
+
+def report(same, differences, notes):
+    for note in notes:
+        print(note)
+    if not differences and not notes:
+        print(f"compare_build: PASS, {same} files the same")
+        return 0
+    if differences:
+        print(f"compare_build: FAIL, {len(differences)} of {same + len(differences)} files differ")
+        print(f"first difference: {differences[0]}")
+        for path in differences[1:]:
+            print(f"also differs: {path}")
+    else:
+        print(f"compare_build: FAIL, {same} files the same, but {len(notes)} settings or tools differ")
+    return 1
+
+
+def compare_builds(arguments):
+    left_build, right_build = arguments.build
+    levels = arguments.level or LEVELS
+    outputs = selected_outputs(levels)
+    for build in (left_build, right_build):
+        if not os.path.isdir(build):
+            raise Unusable(f"{build} is not a folder")
+    print(f"compare_build: {left_build} against {right_build}, levels {' '.join(levels)}")
+    left = hashed(left_build, build_files(left_build, outputs))
+    right = hashed(right_build, build_files(right_build, outputs))
+    same, differences = compare_sides(outputs, left, right, left_build, right_build)
+    notes = compare_settings(stamp_settings(left_build, levels), stamp_settings(right_build, levels),
+                             left_build, right_build)
+    return report(same, differences, notes)
+
+
+def check_manifest(arguments):
+    build = arguments.build
+    manifest = read_manifest(arguments.manifest)
+    levels = arguments.level or manifest["header"]["levels"].split()
+    unknown = [level for level in levels if level not in manifest["header"]["levels"].split()]
+    if unknown:
+        raise Unusable(f"{arguments.manifest} does not cover {', '.join(unknown)}")
+    outputs = selected_outputs(levels)
+    if not os.path.isdir(build):
+        raise Unusable(f"{build} is not a folder")
+
+    print(f"compare_build: {build} against {arguments.manifest} (run {manifest['header']['run']}, "
+          f"source {manifest['header']['source']}), levels {' '.join(levels)}")
+    for setting in manifest["settings"]:
+        print(f"manifest setting {setting}")
+
+    listed = {}
+    for path, (digest, size) in manifest["files"].items():
+        if not any(path.startswith(folder + "/") for level in levels for folder in LEVEL_FOLDERS[level]):
+            continue
+        index = pattern_of(path, outputs)
+        if index is None:
+            raise Unusable(f"{arguments.manifest} lists {path}, which no output pattern matches")
+        listed[path] = (index, digest, size)
+
+    found = hashed(build, build_files(build, outputs))
+    same, differences = compare_sides(outputs, listed, found, "manifest", build)
+
+    installed = dict(tool_versions())
+    notes = []
+    for name in sorted(set(installed) | set(manifest["tools"])):
+        if installed.get(name) != manifest["tools"].get(name):
+            notes.append(f"TOOL    {name}  {manifest['tools'].get(name, 'absent')} in manifest, "
+                         f"{installed.get(name, 'absent')} installed")
+    recorded = {stamp: value for stamp, value in manifest["stamps"].items()
+                if any(stamp.startswith(folder + "/") for level in levels for folder in LEVEL_FOLDERS[level])}
+    notes += compare_settings(recorded, stamp_settings(build, levels), "manifest", build)
+    return report(same, differences, notes)
+
+
+# ---------------------------------------------------------------- main
+
+def main():
+    parser = argparse.ArgumentParser(description="SHA-256 comparison of build folders and manifest")
+    modes = parser.add_subparsers(dest="mode", required=True)
+
+    compare = modes.add_parser("compare")
+    compare.add_argument("--level", action="append", choices=LEVELS)
+    compare.add_argument("build", nargs=2)
+
+    check = modes.add_parser("check")
+    check.add_argument("--level", action="append", choices=LEVELS)
+    check.add_argument("--manifest", required=True)
+    check.add_argument("build")
+
+    write = modes.add_parser("write")
+    write.add_argument("--level", action="append", choices=LEVELS)
+    write.add_argument("--manifest", required=True)
+    write.add_argument("--run", required=True)
+    write.add_argument("--setting", action="append", default=[])
+    write.add_argument("build")
+
+    arguments = parser.parse_args()
+    try:
+        return {"compare": compare_builds, "check": check_manifest, "write": write_manifest}[arguments.mode](arguments)
+    except Unusable as error:
+        print(f"compare_build: cannot compare, {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
