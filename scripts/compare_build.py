@@ -135,11 +135,31 @@ def build_files(build, outputs):
     found = {}
     for index, pattern, _ in outputs:
         for path in sorted(glob.glob(pattern, root_dir=build)):
-            if path in found or not os.path.isfile(os.path.join(build, path)):
+            if path in found or os.path.isdir(os.path.join(build, path)):
                 continue
+            if not os.path.isfile(os.path.join(build, path)):
+                raise Unusable(f"{build}/{path} is no readable file")
             if pattern_of(path, outputs) == index:
                 found[path] = index
     return found
+
+
+# A file that only a wide pattern matches is ordered after the last named
+# output of its stage (5_2_cts.def after 5_2_cts.odb), so that it too is
+# reported in flow order.
+STAGE_ID = re.compile(r"^(\d+(?:_\d+)?)_[a-z]")
+
+
+def flow_order(path, index):
+    folder, name = os.path.split(path)
+    stage = STAGE_ID.match(name)
+    pattern_folder, pattern_name = os.path.split(OUTPUTS[index][1])
+    if not stage or "*" not in pattern_name or pattern_name.startswith(stage.group(1) + "_"):
+        return (index, 0, path)
+    anchors = [each for each, (_, pattern, _) in enumerate(OUTPUTS)
+               if os.path.dirname(pattern) == folder and "*" not in pattern
+               and (STAGE_ID.match(os.path.basename(pattern)) or [None, None])[1] == stage.group(1)]
+    return (anchors[-1], 1, path) if anchors else (index, 0, path)
 
 
 def sha256_of(path):
@@ -290,7 +310,7 @@ def write_manifest(arguments):
     settings = [("setting", value) for value in arguments.setting]
     stamps = [("stamp", stamp, value) for stamp, value in stamp_settings(build, levels).items()]
     files = []
-    for path in sorted(found, key=lambda path: (found[path], path)):
+    for path in sorted(found, key=lambda path: flow_order(path, found[path])):
         digest, size = sha256_of(os.path.join(build, path))
         files.append(("file", path, digest, str(size)))
 
@@ -320,7 +340,7 @@ def pattern_of_any(pattern, found):
 def compare_sides(outputs, left, right, left_name, right_name):
     """left and right map a path to (index, digest or None, size); None when absent."""
     differences = []
-    paths = sorted(set(left) | set(right), key=lambda path: ((left.get(path) or right.get(path))[0], path))
+    paths = sorted(set(left) | set(right), key=lambda path: flow_order(path, (left.get(path) or right.get(path))[0]))
     same = 0
     for path in paths:
         if path not in right:
