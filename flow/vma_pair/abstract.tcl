@@ -9,8 +9,11 @@ set out_dir  $scratch/views
 set source   $scratch/vma_source.odb
 file mkdir $out_dir
 
+# The marker names its source by checksum rather than by date, so that a
+# repeated run writes the same file.
+set source_sha256 [lindex [exec sha256sum $source] 0]
 set marker [open $out_dir/interim w]
-puts $marker "abstract of a copy of the vma database written [clock format [file mtime $source] -gmt 1], unrouted"
+puts $marker "abstract of an unrouted vma database, sha256 $source_sha256"
 close $marker
 
 # =============================================================================

@@ -73,6 +73,16 @@ proc read_extracted_parasitics {name} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   file mkdir $scratch
   write_spef $scratch/$name.spef
+
+  # The date line is emptied, so that a repeated run writes the same file.
+  set channel [open $scratch/$name.spef r]
+  set text [read $channel]
+  close $channel
+  regsub {\*DATE "[^"]*"} $text {*DATE ""} text
+  set channel [open $scratch/$name.spef w]
+  puts -nonewline $channel $text
+  close $channel
+
   foreach corner {slow fast} {
     read_spef -corner $corner $scratch/$name.spef
   }
