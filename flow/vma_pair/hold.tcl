@@ -44,6 +44,12 @@ foreach net [$block getNets] {
 # whole design is routed again in the next stage.
 remove_fillers
 global_route -start_incremental
+
+# With extracted parasitics and no estimate, the resizer has no Steiner tree
+# to rebuffer from, and it prints RSZ-0075 (makeBufferedNet failed) for each
+# net that it tries. Sizing still runs. On the macro-driven port nets, which
+# are 30 um long, a trial from placement estimates also only upsized the port
+# buffer.
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -max_buffer_percent 80
 
