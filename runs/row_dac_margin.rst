@@ -73,9 +73,10 @@ cut without breaking a rule of the flow or of sign-off.
 - Without port buffers on the 433 outputs that a macro pin drives straight,
   setup rose to +0.116 ns (run pair-macro-outputs), but sign-off's electrical
   check requires a buffer at every switching port, and it failed.
-- Without the halfway buffers of the ``core_clk`` branches, the clock net
-  repair put a repeater back at 1,500 um, and hold repair stopped at its
-  buffer limit (RSZ-0060).
+- Without the halfway buffers of the ``core_clk`` branches, the root drives
+  both 1.1 mm branches into the pin buffers. The insertion at the macro pins
+  rose from 0.40 to 0.45 ns to 0.45 to 0.55 ns on the first routing, and hold
+  repair then stopped at its buffer limit (RSZ-0060).
 - Without the ``core_clk`` pin buffers, the hold stage's rule for far-driven
   macro inputs put an ``sg13g2_buf_8`` back at each pin. The insertion fell
   by 0.012 ns only.
