@@ -16,6 +16,14 @@ set stack_limit 1100.0
 set halo        5.0
 set orient_west {lower R180 upper MY}
 set orient_east {lower MX upper R0}
+set spare_share {2.0 2.5}
+set spare_reach 155.0
+set spare_roles {
+  flop_0 scan flop_1 scan nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 inverter_0 sg13g2_inv_1
+  inverter_1 sg13g2_inv_1 buffer sg13g2_buf_4 delay_0 sg13g2_dlygate4sd3_1
+  delay_1 sg13g2_dlygate4sd3_1 tie_high sg13g2_tiehi tie_low sg13g2_tielo
+}
 
 set failures 0
 proc fail {message} {
@@ -44,9 +52,18 @@ set block [[$database getChip] getBlock]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set used  0.0
+set spare_used 0.0
+set cell_used  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  set used   [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+    set planned([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
+  } elseif {![$master isBlock]} {
+    set cell_used [expr {$cell_used + $area}]
+  }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set percent   [expr {100.0 * $used / $core_area}]
@@ -415,6 +432,169 @@ if {$scanned == 0} {
   fail "[expr {$flops - $scanned}] of $flops flip-flops are not scan flip-flops"
 } else {
   pass "all $flops flip-flops are scan flip-flops"
+}
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Groups are found by name (spare_<group>_<role>). Each holds the planned
+# cells, fixed where the floorplan put them, with its inputs on tie cells of
+# its own and a tie-high and a tie-low cell with free fanout.
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z]+_\d+)_(.+)$} [$inst getName] -> group role]} {
+    dict set spare_groups $group $role $inst
+  }
+}
+
+set incomplete 0
+set moved      0
+set untied     0
+set boxes      {}
+dict for {group cells} $spare_groups {
+  foreach {role wanted} $spare_roles {
+    if {![dict exists $cells $role]} {
+      fail "spare group $group has no $role"
+      incr incomplete
+      continue
+    }
+    set master [[dict get $cells $role] getMaster]
+    if {$wanted eq "scan" ? [$master findMTerm SCE] eq "NULL" : [$master getName] ne $wanted} {
+      fail "spare group $group has [$master getName] as $role"
+      incr incomplete
+    }
+  }
+  foreach role {tie_high tie_low} {
+    if {[dict exists $cells $role]} {
+      foreach iterm [[dict get $cells $role] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          fail "spare group $group has its $role cell in use"
+          incr incomplete
+        }
+      }
+    }
+  }
+
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  dict for {role inst} $cells {
+    set name [$inst getName]
+    if {![info exists planned($name)] || [concat [$inst getLocation] [$inst getOrient]] ne $planned($name)
+        || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      if {$moved < 5} {
+        puts "      $name ([$inst getPlacementStatus]) is not fixed where the floorplan put it"
+      }
+      incr moved
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+
+    # Inputs on tie cells, except the scan and clock pins of the flops
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE CLK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [is_tie_cell [[$driver getInst] getMaster]]
+              && [llength [$net getITerms]] <= 9} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied && ![is_antenna_cell [$inst getMaster]]} {
+        if {$untied < 5} {
+          puts "      [$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell of at most 8 loads"
+        }
+        incr untied
+      }
+    }
+  }
+  lappend boxes [list $x0 $y0 $x1 $y1]
+}
+
+if {[dict size $spare_groups] == 0} {
+  fail "no spare-cell groups"
+} else {
+  if {$moved > 0} {
+    fail "$moved spare cells are not fixed where the floorplan put them"
+  }
+  if {$untied > 0} {
+    fail "$untied spare inputs are not tied"
+  }
+
+  # Every row within reach of a group, points every 10 um along each row
+  set step     [expr {round(10.0 * $dbu)}]
+  set farthest 0.0
+  set far_at   {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      set nearest 1e12
+      foreach group_box $boxes {
+        lassign $group_box x0 y0 x1 y1
+        set nearest [expr {min($nearest, hypot(max(0, $x0 - $x, $x - $x1), max(0, $y0 - $y, $y - $y1)))}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_at   [list [um $x] [um $y]]
+      }
+    }
+  }
+  set farthest [um $farthest]
+  if {$farthest > $spare_reach} {
+    fail [format "row point (%.1f, %.1f) um lies %.1f um from the nearest spare group" {*}$far_at $farthest]
+  }
+
+  # Groups of their own in each SRAM pin channel and in the northern band
+  set channels 0
+  foreach {lower upper} {0 1 2 3 4 5 6 7} {
+    if {![info exists box_of($lower)] || ![info exists box_of($upper)]} {
+      continue
+    }
+    set cy0 [$box_of($lower) yMax]
+    set cy1 [$box_of($upper) yMin]
+    set found 0
+    foreach group_box $boxes {
+      lassign $group_box x0 y0 x1 y1
+      if {$y0 >= $cy0 && $y1 <= $cy1 && $x0 >= [$box_of($lower) xMin] && $x1 <= [$box_of($lower) xMax]} {
+        incr found
+      }
+    }
+    if {$found == 0} {
+      fail "no spare group in the pin channel between SRAMs $lower and $upper"
+    } else {
+      incr channels
+    }
+  }
+  set north 0
+  foreach group_box $boxes {
+    if {[lindex $group_box 1] >= $stack_top} {
+      incr north
+    }
+  }
+  if {$north == 0} {
+    fail "no spare group in the northern band"
+  }
+
+  set share [expr {100.0 * $spare_used / $cell_used}]
+  lassign $spare_share low high
+  if {$share < $low || $share > $high} {
+    fail [format "spare cells take %.2f %% of the standard-cell area, outside %.1f to %.1f %%" $share $low $high]
+  }
+  if {$moved == 0 && $untied == 0 && $incomplete == 0 && $farthest <= $spare_reach && $share >= $low && $share <= $high} {
+    pass [format "%d spare groups, %d in the northern band and some in each of the %d pin channels, %.2f %% of the standard-cell area, every row within %.1f um" \
+      [dict size $spare_groups] $north $channels $share $farthest]
+  }
 }
 
 # =============================================================================

@@ -68,9 +68,12 @@ proc clock_source {pin} {
   return $found
 }
 
+# Spare flops count with the rest and are listed apart. Each must sit behind
+# a gate, since a free-running spare costs idle power.
 set flops   0
 set gated   0
 set sources {}
+set spares  {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property $cell ref_name] eq $sram_name || [is_clock_gate $cell]} {
     continue
@@ -81,6 +84,9 @@ foreach cell [all_registers -edge_triggered -cells] {
   if {$found eq "gate"} {
     incr gated
   }
+  if {[string match spare_* [get_full_name $cell]]} {
+    dict incr spares $found
+  }
 }
 
 if {$flops == 0} {
@@ -89,6 +95,11 @@ if {$flops == 0} {
 dict for {found count} $sources {
   puts [format "%6d flops clocked from %s" $count $found]
 }
+dict for {found count} $spares {
+  puts [format "%6d spare flops clocked from %s" $count $found]
+}
 set percent [expr {100.0 * $gated / $flops}]
-check_line gated_flops_pct [format %.1f $percent] $limit [expr {$percent >= $limit ? "PASS" : "FAIL"}]
+set spare_free [expr {[tcl::mathop::+ 0 {*}[dict values $spares]] - ([dict exists $spares gate] ? [dict get $spares gate] : 0)}]
+check_line gated_flops_pct [format %.1f $percent] $limit \
+  [expr {$percent >= $limit && $spare_free == 0 ? "PASS" : "FAIL"}]
 check_exit

@@ -14,7 +14,9 @@ set before [llength [$block getInsts]]
 
 remove_buffers
 
+# Spare cells, which only a placed netlist holds, are counted apart.
 set cells  0
+set spares 0
 set macros 0
 set flops  0
 set gates  0
@@ -23,6 +25,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     incr macros
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -34,5 +40,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts [format "LANES=%s  cells %d (with ABC buffers %d)  macros %d  flip-flops %d  clock gates %d  cell area %.0f um2" \
-  $::env(VMA_LANES) $cells [expr {$before - $macros}] $macros $flops $gates $area]
+puts [format "LANES=%s  cells %d (with ABC buffers %d)  macros %d  flip-flops %d  clock gates %d  cell area %.0f um2  spare cells %d" \
+  $::env(VMA_LANES) $cells [expr {$before - $macros - $spares}] $macros $flops $gates $area $spares]

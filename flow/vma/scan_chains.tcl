@@ -10,6 +10,94 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # =============================================================================
+# Spare flip-flops
+# =============================================================================
+
+# The floorplan clocks the spare flops from core_clk. Each group's flops now
+# move behind the clock gate whose registers lie nearest the group, since
+# every register-group gate is closed in idle and opens with scan_en in
+# shift. The spare flops are then timed, shift with their domain's chain and
+# draw no idle power. Gates that clock other gates or SRAMs are left out,
+# because the tree stage takes the branch gates apart and the SRAM clock pins
+# are macro sinks.
+proc is_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc gate_sinks {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [is_gate [$iterm getInst]]} {
+      return {}
+    }
+    lappend sinks [$iterm getInst]
+  }
+  return $sinks
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set gate_points {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  foreach sink [gate_sinks $inst] {
+    if {![string match spare_* [$sink getName]]} {
+      lappend gate_points [concat [inst_point $sink] [list $inst]]
+    }
+  }
+}
+
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_flop_\d+$} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $inst
+  }
+}
+
+dict for {group flops} $spare_groups {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    lassign [inst_point $flop] fx fy
+    incr x $fx
+    incr y $fy
+  }
+  set x [expr {$x / [llength $flops]}]
+  set y [expr {$y / [llength $flops]}]
+  set best ""
+  foreach point $gate_points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $point 2]]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 34 "no register-group clock gate for spare group $group"
+  }
+  lassign $best distance gate
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$gate findITerm GCLK] getNet]
+  }
+  puts [format "spare group %-10s %d flops behind %s, its nearest register %.0f um away" \
+    $group [llength $flops] [$gate getName] [expr {double($distance) / $dbu}]]
+}
+
+# =============================================================================
 # Scan flip-flops by clock domain
 # =============================================================================
 
