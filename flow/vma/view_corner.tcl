@@ -42,6 +42,17 @@ if {$mode eq "func"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   adjust_rc -res_factor 1.0 -cc_factor $cap_factor($corner) -gndc_factor $cap_factor($corner)
   write_spef $spef
+
+  # Date emptied, so that the same layout gives the same bytes
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+    utl::error FLW 151 "$spef has no *DATE line"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
 } elseif {![file exists $spef]} {
   utl::error FLW 72 "$spef is missing, the functional view of $corner comes first"
 }
