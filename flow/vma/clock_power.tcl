@@ -188,7 +188,12 @@ proc clock_power_excess {window skew} {
       }
     }
   }
-  return [list $excess [lsort -unique $pins]]
+  # Sorted by name: handles sort by address, which changes from run to run.
+  set by_name [dict create]
+  foreach pin $pins {
+    dict set by_name [get_full_name $pin] $pin
+  }
+  return [list $excess [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]]
 }
 
 # =============================================================================
@@ -339,7 +344,11 @@ proc clock_power_paths {pins} {
       }
     }
   }
-  return [lsort -unique $buffers]
+  set by_name [dict create]
+  foreach inst $buffers {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 # While sinks lie past the insertion target (and with skew set, past the

@@ -174,7 +174,8 @@ set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
 lassign [clock_tree_figures core_clk] sinks earliest mean latest skew
 set target [expr {$mean - 0.1}]
 puts [format "frame start: register at %.3f ns, target %.3f ns" [get_property $clock_pin arrival_max_rise] $target]
-foreach cell [lsort [get_cells frame_start_delay*]] {
+set delay_names [lsort -dictionary [lmap cell [get_cells frame_start_delay*] {get_full_name $cell}]]
+foreach cell [lmap name $delay_names {get_cells $name}] {
   set inst [sta::sta_to_db_inst $cell]
   set first [[$inst getMaster] getName]
   set best ""
