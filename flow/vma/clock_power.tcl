@@ -324,9 +324,11 @@ proc clock_power_next_size {inst} {
   return [lindex $::clock_power_buffers $index]
 }
 
-# Free-running buffers on the paths to the given sinks
+# Free-running buffers on the paths to the given sinks, in name order. The
+# handles are addresses, and a list sorted by them changed order from run to
+# run, which decided between upsizes of equal gain.
 proc clock_power_paths {pins} {
-  set buffers {}
+  set buffers [dict create]
   foreach sink $pins {
     set path [sta::vertex_worst_arrival_path [lindex [$sink vertices] 0] max]
     foreach pin [$path pins] {
@@ -335,11 +337,11 @@ proc clock_power_paths {pins} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL" && [set inst [$iterm getInst]] in $::clock_power_tree} {
-        lappend buffers $inst
+        dict set buffers [$inst getName] $inst
       }
     }
   }
-  return [lsort -unique $buffers]
+  return [lmap name [lsort [dict keys $buffers]] {dict get $buffers $name}]
 }
 
 # While sinks lie past the insertion target (and with skew set, past the

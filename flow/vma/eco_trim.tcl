@@ -167,15 +167,18 @@ puts [format "late subtree: %d buffers resized, core_clk %.3f to %.3f ns at slow
 
 # The clock ECO chose the frame-start register's delay cells on its own
 # figures, without the tap's wire. Each delay cell now takes the size that
-# brings the register nearest the mean sink less 0.1 ns, in chain order.
+# brings the register nearest the mean sink less 0.1 ns, in the order in
+# which the clock ECO put them in, which their numbered names keep. Sorted as
+# handles, which are addresses, they came in an order that could change from
+# run to run.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set register  [get_cells {u_frame_start.e_frame_start*}]
 set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
 lassign [clock_tree_figures core_clk] sinks earliest mean latest skew
 set target [expr {$mean - 0.1}]
 puts [format "frame start: register at %.3f ns, target %.3f ns" [get_property $clock_pin arrival_max_rise] $target]
-foreach cell [lsort [get_cells frame_start_delay*]] {
-  set inst [sta::sta_to_db_inst $cell]
+foreach name [lsort -dictionary [lmap cell [get_cells frame_start_delay*] {get_full_name $cell}]] {
+  set inst [[ord::get_db_block] findInst $name]
   set first [[$inst getMaster] getName]
   set best ""
   foreach master $delay_cells {
