@@ -11,6 +11,7 @@ load_stage 5_5_eco
 
 set report_dir $build_dir/reports
 set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+file mkdir $report_dir
 
 # The ECO stage's last extraction is of this database.
 read_spef -corner slow $build_dir/5_5_eco_after_max.spef

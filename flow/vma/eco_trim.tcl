@@ -19,6 +19,7 @@ load_stage 5_6_eco_clock
 
 set report_dir $build_dir/reports
 set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+file mkdir $report_dir
 
 # Extraction on a copy in a session of its own, as in the ECO stage
 set copy $build_dir/5_7_eco_trim_extract.odb
