@@ -220,7 +220,37 @@ if {$trees != [dict size $derated_latencies]} {
   utl::error FLW 75 "$mode $corner: [dict size $derated_latencies] clock latencies measured, $trees found in $lib_file"
 }
 
+# write_timing_model writes the timing groups of a pin in an order that is
+# not fixed. Two runs on one layout put core_clk's checks on id_strap[1]
+# before and after apb_pclk's at typ (run stage-repeat). The groups of each
+# pin are put in order of related pin and timing type.
+set ordered {}
+set groups  {}
+set group   {}
+foreach line $result {
+  if {[llength $group] > 0} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      lappend groups [list [lindex $group 1] [lindex $group 2] [join $group "\n"]]
+      set group {}
+    }
+    continue
+  }
+  if {$line eq "      timing() \{"} {
+    set group [list $line]
+    continue
+  }
+  foreach entry [lsort -index 0 [lsort -index 1 $groups]] {
+    lappend ordered [lindex $entry 2]
+  }
+  set groups {}
+  lappend ordered $line
+}
+if {[llength $group] > 0 || [llength $groups] > 0} {
+  utl::error FLW 152 "$mode $corner: $lib_file ends inside a timing group"
+}
+
 set handle [open $lib_file w]
-puts $handle [join $result "\n"]
+puts $handle [join $ordered "\n"]
 close $handle
 puts "$mode $corner: on-chip variation added to $patched check arc values and $trees clock insertion values"
