@@ -10,10 +10,7 @@ import pya
 # The merge itself is ORFS's def2stream.py, read from the installed flow.
 # Its stream writer stamps every library and cell with the time of the run
 # (BGNLIB, BGNSTR), so the same DEF gave different bytes. The writer is
-# wrapped to leave the time fields zero.
-sys.path.insert(0, os.path.join(os.environ["FLOW_HOME"], "util"))
-import def2stream
-
+# wrapped to leave the time fields zero, before the module is loaded.
 layout_write = pya.Layout.write
 
 
@@ -27,6 +24,9 @@ def write_undated(layout, file_name, *arguments):
 
 
 pya.Layout.write = write_undated
+
+sys.path.insert(0, os.path.join(os.environ["FLOW_HOME"], "util"))
+import def2stream
 
 errors = def2stream.merge_gds(
     pya_mod=pya,
