@@ -17,8 +17,8 @@ a checkout at ``/work/try2`` and those from the ECO stage on in one at
 commit, at different paths and with build folders of their own (called A and
 B below), and a third checkout for the changed scripts (C). Each stage was
 started from a copy of the release-1.1 database that it reads, in a folder of
-its own (``VMA_BUILD_DIR``), on cores 7 to 14 at 8 threads. Other engineers'
-runs shared those cores, so the times below are not those of a quiet machine.
+its own (``VMA_BUILD_DIR``), on cores 7 to 14 at 8 threads. Other runs
+shared those cores, so the times below are not those of a quiet machine.
 
 The front stages (synthesis to scan chains) were built by make in checkout B
 from an empty build folder.
@@ -69,7 +69,7 @@ Stage log                   Runs compared         Lines      Differing
 ``5_4_route.log``           release, A            505        0
 ``5_5_eco.log``             release, A, B         958        0
 ``5_6_eco_clock.log``       release, A            257        0
-``5_7_eco_trim.log``        release, A, C         266        0
+``5_7_eco_trim.log``        release, A, C         177, 266   0
 ==========================  ====================  =========  ===========
 
 The ECO logs reached the first passes of the detailed router, past the clock
@@ -183,8 +183,11 @@ Two writers outside these stages still put the run's date in a SPEF:
 The first is not called by any make target. The second writes to a scratch
 folder.
 
-``clock_power.tcl`` takes the first of two upsizes of equal gain. Whether two
-such gains occurred in the release build cannot be read from its log, so the
-name order may give another tree than the handle order on a changed layout,
-though not on this one (the ECO logs above ran with the handle order and
-matched, and the changed order was not run through the ECO stage).
+``clock_power.tcl`` takes the first of two upsizes of equal gain. The ECO
+runs above used the handle order, and the name order was not run through the
+ECO stage, so whether it gives the release-1.1 tree on this layout is
+unchecked. Its log would show any change in the ``clock power:`` lines.
+
+The clock-tree stage sorts the clock nets that it splits by handle
+(``lsort -unique $clock_nets`` in ``cts.tcl``), and the split buffers are
+numbered in that order. That stage was not part of this run.
