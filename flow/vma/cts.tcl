@@ -1150,18 +1150,6 @@ report_clock_trees "slow+fast" $build_dir/reports/5_2_cts_clock_estimate.rpt
 # Timing repair
 # =============================================================================
 
-# The resizer keeps the driver list of its last command (the tree builder's
-# clock net repair). The cells destroyed since through odb left freed pins in
-# it, and repair_design read them (signal 11 in RepairDesign::repairDriver,
-# or ORD-2018). A buffer that the resizer inserts and removes again makes it
-# build the list anew. remove_buffers takes the name that insert_buffer gave,
-# since an unmatched name would strip every buffer.
-set refresh [get_full_name [insert_buffer -net scan_en -buffer_cell sg13g2_buf_1 -buffer_name driver_list_refresh]]
-if {![string match driver_list_refresh* $refresh]} {
-  utl::error FLW 56 "insert_buffer returned '$refresh' for the driver list refresh"
-}
-remove_buffers $refresh
-
 # Hold is repaired at the slow and the fast corner together. The SRAM address
 # and data inputs need up to 1.38 ns of hold at the slow corner.
 apb_targets set
