@@ -13,19 +13,27 @@ set dbu   [$block getDbUnitsPerMicron]
 # Spare cells by group
 # =============================================================================
 
-# A spare flop's clock is given as the gate that drives its clock pin, and a
-# tie cell's use as its fanout, so that a fix can see what it may take.
+# A spare flop's clock is given as the clock gate above it, found through
+# the tree's buffers, and a tie cell's use as its fanout, so that a fix can
+# see what it may take.
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return open
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return [$net getName]
+  return open
 }
 
 proc output_use {inst} {
