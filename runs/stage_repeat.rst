@@ -56,23 +56,23 @@ Output                      Runs compared         Result
 
 Global routing, detailed routing, the ECO stage (A and B), the clock ECO and
 the clock trim (A, and C with the changed script) had not ended when this
-record was written, after 85 minutes on the shared cores (global routing's
+record was written, after 100 minutes on the shared cores (global routing's
 pin access took 9 min 56 s against 1 min 14 s in the release build, at 9 min
 36 s of processor time). Their logs were compared with the release logs up
 to the line that each had reached, leaving out lines of time and memory. No
-line differed.
+line differed apart from global routing's runtime line (GRT-0303).
 
-==========================  ====================  =========  ===========
-Stage log                   Runs compared         Lines      Differing
-==========================  ====================  =========  ===========
-``5_3_grt.log``             release, A            172        0
-``5_4_route.log``           release, A            505        0
-``5_5_eco.log``             release, A, B         958        0
-``5_6_eco_clock.log``       release, A            257        0
-``5_7_eco_trim.log``        release, A, C         177, 266   0
-==========================  ====================  =========  ===========
+==========================  ====================  ==========  ===========
+Stage log                   Runs compared         Lines       Differing
+==========================  ====================  ==========  ===========
+``5_3_grt.log``             release, A            172         0
+``5_4_route.log``           release, A            505         0
+``5_5_eco.log``             release, A, B         1270, 1159  0
+``5_6_eco_clock.log``       release, A            257         0
+``5_7_eco_trim.log``        release, A, C         177, 266    0
+==========================  ====================  ==========  ===========
 
-The ECO logs reached the first passes of the detailed router, past the clock
+The ECO logs reached the later passes of the detailed router, past the clock
 power pass, the clock balance (24 cells, sinks from 2.119 to 2.621 ns at
 slow), the SRAM input buffers (344 on 164 nets), the extracted loads (18
 buffers) and the legalization (507 cells). The clock trim with the changed
