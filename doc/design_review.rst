@@ -214,10 +214,67 @@ its fix and the test or run that covers it.
        one in every cycle (run apb-response-arc), both benches,
        ``make check-liberty-agreement`` on the rebuilt layout (0 of 12,912
        figures out, run release-1.1)
+   * - S1
+     - A spare flip-flop whose clock pin is tied has no clock, so sign-off's
+       ``constrained`` check finds an unclocked register and an unconstrained
+       endpoint. A free-running one instead toggles its clock pin in the idle
+       run, about 0.4 mW for 110 flops against the 0.1 mW left below the
+       idle power limit.
+     - serious
+     - Spare flops are scan flip-flops with ``D`` tied low and reset
+       inactive, clocked from the register-group clock gate nearest to their
+       group. Those gates are closed in the idle run and opened by
+       ``scan_en`` in shift mode, so the spare flops are timed in both modes
+       and draw no idle power.
+     - sign-off ``constrained`` and ``make check-power-idle`` with the
+       spare cells in place, ``make check-gated-flops`` (run release-1.2)
+   * - S2
+     - Spare flip-flops left off the scan chains fail the floorplan check's
+       full-scan count and the scan shift test, and a metal-only fix that
+       uses one would leave a register outside every chain.
+     - serious
+     - The spare flops are stitched into their domain's chains by the same
+       placement order as the design's flops.
+     - ``make check-scan`` through every chain with the spare flops,
+       ``make check-floorplan`` full-scan count (run release-1.2)
+   * - S3
+     - The GDS writer stamps the time in the library and every structure,
+       the SPEF writer its date, and a comparison of two identical layouts
+       then fails on dates alone. A test that fails only on a date proves
+       nothing about the layout.
+     - moderate
+     - The GDS is written without dates, and the SPEF date line is empty.
+       The build comparison compares bytes with no normalization, and its
+       failing case is one cell moved three sites.
+     - ``make check-build-bad`` (fails on one cell moved three sites and on a
+       GDS that differs in its dates alone), ``make check-build`` of two
+       clean clones against the manifest (run release-1.2)
+   * - S4
+     - Chain 7 holds only the 60 ``apb_pclk`` flops in the north-west
+       corner, but its ports sat on the south edge, so the chain ended
+       2,439 um from ``scan_out[7]``, against the plan's rule that chains end
+       beside their output.
+     - moderate
+     - ``scan_in[7]`` and ``scan_out[7]`` move to the north edge beside
+       ``apb_pclk``. The chain now ends 193 um from its output.
+     - ``make check-floorplan`` pin edges, the chain report of the scan
+       stitching and ``make check-scan`` (run release-1.2)
+   * - S5
+     - A metal-only fix adds no cell, so the hold repair and antenna repair
+       that its new wires need cannot insert buffers or diodes as the flow
+       does.
+     - moderate
+     - Every spare group carries two delay cells, a ``sg13g2_buf_4`` and an
+       antenna diode, and the integration notes limit a fix to spare cells
+       and layer jumpers.
+     - ``make check-floorplan`` group contents and reach, the spare-cell map
+       and the integration notes, section 8 (run release-1.2)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
-       the architecture, and L4 to L7 change the RTL after its freeze.
+       the architecture, and L4 to L7 change the RTL after its freeze. S1 to
+       S5 were found on the plan of release 1.2 (spare cells, repeatable
+       builds and the scan ports of chain 7) before its layout was built.
      - --
      - --
      - the runs named in each row
