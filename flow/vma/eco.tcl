@@ -360,8 +360,10 @@ buffer_extracted_loads 0.80 eco
 # cell of about 0.69 ns at slow on 48 DAC bits, which the extracted layout does
 # not need: without them fast hold stays above 0.15 ns, and the row's DAC setup
 # gains 0.6 ns (run row-dac-margin). Each such cell between a DAC register and
-# its port comes out here, and the hold repair below puts back what the
-# extracted timing still asks for.
+# its port becomes an sg13g2_buf_1 here, and the hold repair below adds what
+# the extracted timing still asks for. The cells are resized, not removed,
+# because removing a buffer inside the incremental global route left the
+# merged net without a route to its new pin (GRT-0703, run release-1.2).
 proc dac_delay_cells {} {
   set cells {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -403,11 +405,12 @@ proc dac_hold_slack {corner} {
 set dac_cells [dac_delay_cells]
 puts [format "DAC outputs: %d delay cells, hold %.3f ns (fast) %.3f ns (slow)" \
   [llength $dac_cells] [dac_hold_slack fast] [dac_hold_slack slow]]
-if {[llength $dac_cells] > 0} {
-  remove_buffers {*}$dac_cells
-  puts [format "DAC outputs: delay cells removed, hold %.3f ns (fast) %.3f ns (slow)" \
-    [dac_hold_slack fast] [dac_hold_slack slow]]
+set dac_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+foreach name $dac_cells {
+  [[ord::get_db_block] findInst $name] swapMaster $dac_buffer
 }
+puts [format "DAC outputs: delay cells resized, hold %.3f ns (fast) %.3f ns (slow)" \
+  [dac_hold_slack fast] [dac_hold_slack slow]]
 
 # -----------------------------------------------------------------------------
 # Repair
