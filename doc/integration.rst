@@ -31,11 +31,13 @@ west   Metal3     89    ``w_apb_`` (54 in, 34 out) and ``w_frame_start``, from
                         y = 1,448.16 um (``w_apb_psel``) down to 1,226.40 um
                         (``w_frame_start``) at a 2.52 um pitch
 east   Metal3     89    ``e_apb_`` and ``e_frame_start``, twins of the west pins
-north  Metal4     131   ``apb_pclk`` (x = 39.84 um), ``apb_presetn``
-                        (x = 45.12 um), ``dac_data`` (word g above MAC lane g),
+north  Metal4     133   ``apb_pclk`` (x = 39.84 um), ``apb_presetn``
+                        (x = 45.12 um), ``scan_in[7]`` and ``scan_out[7]`` of
+                        the APB chain, ``dac_data`` (word g above MAC lane g),
                         ``dac_update``
-south  Metal4     75    ``core_clk`` (x = 1,117.44 um), ``core_rst_n``,
-                        ``sensor_``, ``axis_``, ``id_strap``, scan ports
+south  Metal4     73    ``core_clk`` (x = 1,117.44 um), ``core_rst_n``,
+                        ``sensor_``, ``axis_``, ``id_strap``, the other scan
+                        ports
 =====  =========  ====  ========================================================
 
 West and east pins are 1.0 um x 0.2 um and north and south pins 0.2 um x
@@ -472,13 +474,16 @@ Chain    Pins           Flops     Clock and order
 1 to 6   scan_in[1:6],  620 each  ``core_clk``, the other six strips
          scan_out[1:6]
 7        scan_in[7],    60        ``apb_pclk``, the APB registers in the
-         scan_out[7]              north-west corner
+         scan_out[7]              north-west corner, both ports on the
+                                  north edge beside ``apb_pclk``
 =======  =============  ========  =========================================
 
 On the layout of run release-1.1, chains 0 to 6 end within 99 um of their
 ``scan_out`` pins, measured from the centre of the last flop to the centre of
-the pin. Chain 7 ends 2.4 mm from ``scan_out[7]``, which its half-period
-budget of 10 ns covers. The flow writes the order of every flop to
+the pin. Chain 7 ends 193 um from ``scan_out[7]``. Its ports moved from the
+south edge to the north edge in release 1.2, because the chain serves only
+the APB registers in the north-west corner and ended 2.4 mm from its output
+before (review row S4). The flow writes the order of every flop to
 ``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
 shifts a pattern through every chain of the final netlist of run
 release-1.1, and each pattern comes out after exactly the chain's length.
@@ -492,10 +497,93 @@ them with the same parasitics as the functional views. In functional mode
 the chip ties ``scan_en`` and ``scan_mode`` to 0. The SRAMs are not in the
 chains, and their BIST ports are tied off inside the macro.
 
-8. Limits and open items
+8. Metal-only fixes
+===================
+
+8.1 Spare cells
+---------------
+
+The macro carries 41 groups of spare cells for fixes that change only
+metal and via layers. The groups are planned in the floorplan stage and
+placed and fixed there, before global placement, so no later stage moves
+them. They stand on a regular grid over the standard-cell area, with 18
+groups in the northern band (MAC lanes, raster, register file and the APB
+corner), 15 between the SRAM stacks and 8 in the SRAM pin channels, so that
+every standard-cell row lies within 151.8 um of a group. Together they take
+SPARE_AREA um2, 2.45% of the standard-cell area. The spare-cell map
+``vma_spare_map.txt`` lists every spare cell with its group, cell, instance
+name and position, and is written from the final database by
+``make spare-map``.
+
+Each group holds the 19 cells below in two rows.
+
+=========================  =====  ========================================
+Cell                       Count  Use
+=========================  =====  ========================================
+``sg13g2_sdfrbpq_1``       2      register bit, on a scan chain
+``sg13g2_nand2_1``         1      logic
+``sg13g2_nor2_1``          1      logic
+``sg13g2_a21oi_1``         1      logic
+``sg13g2_o21ai_1``         1      logic
+``sg13g2_mux2_1``          1      logic
+``sg13g2_xor2_1``          1      logic
+``sg13g2_inv_1``           2      logic
+``sg13g2_buf_4``           1      repeater for a fix's long wire
+``sg13g2_dlygate4sd3_1``   2      hold repair of a fix's new paths
+``sg13g2_antennanp``       1      antenna repair of a fix's new wire
+``sg13g2_tiehi``           2      one free for the fix, one tying inputs
+``sg13g2_tielo``           3      one free for the fix, two tying inputs
+=========================  =====  ========================================
+
+Spare inputs are tied, at most eight to a tie cell, and spare outputs are
+open. The free ``sg13g2_tiehi`` and ``sg13g2_tielo`` of each group drive
+nothing, so a fix has a constant with its full fanout of eight. Each spare
+flip-flop holds ``D`` low and ``RESET_B`` high, takes ``scan_en`` on
+``SCE``, and is clocked by the clock gate of the register group nearest to
+it. Those gates are closed in the idle run and open in shift mode, so the
+spare flip-flops are timed in both modes, draw no idle power, and shift
+with the scan chain of their clock domain. A fix that uses one keeps full
+scan and is covered by ``make check-scan``.
+
+8.2 Layers
+----------
+
+A metal-only fix must leave the base layers of the GDS exactly as released,
+with every cell, spare cells and filler cells included, in the same place.
+It may change only the routing layers below.
+
+==========================  ==========================  ============================
+Layer (GDS number)          Base or fix                 Note
+==========================  ==========================  ============================
+Activ (1), GatPoly (5),     base                        the cells' devices
+Cont (6), pSD (14),
+NWell (31) and every other
+front-end layer
+Metal1 (8) to Metal5 (67),  fix                         signal wires and vias, with
+Via1 (19) to Via4 (66)                                  the cells' own Metal1 unchanged
+TopVia1 (125),              base                        power grid and its pins
+TopMetal1 (126)
+TopMetal2                   not used                    kept free for the chip
+==========================  ==========================  ============================
+
+8.3 Commands
+------------
+
+A fix runs on the released ``6_final.odb`` and may only connect and
+disconnect pins of existing cells, spare cells included, and route the
+changed nets. It must not run placement, legalization or any command that
+inserts, removes or resizes a cell, so ``repair_design`` and
+``repair_timing`` are excluded. Hold misses on the new paths are repaired
+with the spare delay cells and buffers of a nearby group, and antenna
+violations on the new wires with layer jumpers (a short hop to a higher
+metal near the gate) or with the group's spare ``sg13g2_antennanp``.
+Sign-off of a fix compares it with the released base (frozen placement and
+base layers), so the base must be rebuilt from the release commit first.
+
+9. Limits and open items
 ========================
 
-8.1 Not included or not checked
+9.1 Not included or not checked
 -------------------------------
 
 The items below were not checked, or are left to the chip.
@@ -516,7 +604,7 @@ The items below were not checked, or are left to the chip.
   -40 C.
 * Idle power is measured on the standard cells only.
 
-8.2 Open items
+9.2 Open items
 --------------
 
 The figures in these notes come from the layout of run release-1.1 and from
