@@ -458,6 +458,35 @@ vma         2.0%       24 mV
 vma_pair    1.0%       12 mV
 ==========  =========  ======================
 
+4.6 Spare cells
+---------------
+
+Spare-cell groups let a fix on the routed layout take cells near the logic
+that it mends. The floorplan places 41 groups on a regular grid in each
+region of standard-cell rows and fixes them before global placement: 9 x 2
+in the northern band, 3 x 5 in the centre and two in each SRAM pin channel.
+Every row then lies within about 150 um of a group. A group holds the cells
+below and takes about 292 um2, so the 41 groups take about 2.4% of the
+standard-cell area.
+
+=====================================  =====
+Cells of one group                     Count
+=====================================  =====
+scan flip-flop (``sg13g2_sdfrbpq_1``)  2
+NAND2, NOR2, AOI21, OAI21, MUX2, XOR2  1 each
+inverter                               2
+``sg13g2_buf_4``                       1
+hold delay (``sg13g2_dlygate4sd3_1``)  2
+tie-high and tie-low with free fanout  1 each
+tie cells of the spare inputs          3
+antenna diode (``sg13g2_antennanp``)   1
+=====================================  =====
+
+Every spare input is tied and every output is open. A spare flop holds D
+low and its reset inactive. It is clocked from the register-group clock gate
+nearest its group, so that it stops in idle with that gate and shifts with
+its domain's chain.
+
 5. Clocks, gating and scan
 ==========================
 
@@ -605,12 +634,13 @@ both clocks run at 25 MHz (40 ns), ``scan_en`` enables every clock gate and
 
 The RTL ties ``scan_out`` to 0. The flow swaps in the scan flip-flops before
 the power grid and stitches the chains by location after detailed placement,
-as listed below (run scan-chains).
+the 82 spare flops (section 4.6) with the rest, as listed below (run
+spare-cells).
 
 =======  =========  ==========  ===================================================
 Chains   Clock      Flops       Order
 =======  =========  ==========  ===================================================
-0 to 6   core_clk   603 or 604  one of seven vertical strips of equal count, north
+0 to 6   core_clk   631 or 632  one of seven vertical strips of equal count, north
                     each        through its west half and back south through its
                                 east half
 7        apb_pclk   60          the APB registers in the north-west corner
