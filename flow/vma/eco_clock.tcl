@@ -273,6 +273,12 @@ set before_repair [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_repair [$inst getName] 1
 }
+
+# A hold buffer inserted above leaves the resizer estimating from the global
+# routes, and the load repair then stopped on an untouched net whose guides
+# reach one of its seven pins (RSZ-0074, run spare-cells), so the estimates
+# are taken from placement again.
+est::set_parasitics_src placement
 repair_design -cap_margin 15 -slew_margin 5
 
 # The load repair sees placement estimates on the nets that it changes. On
