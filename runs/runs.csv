@@ -62,4 +62,4 @@ release-1.1,flow,0.348,,0.033,,,,"release layout: clock trim stage on the extrac
 signoff-release-1.1,signoff,0.348,,0.033,0,0,652828,vma SIGNOFF PASS (30 checks) on the layout of run release-1.1; IR drop 0.046%; power 13.51 mW at typical
 pair-release-1.1,signoff,0.011,,0.121,0,0,,vma_pair SIGNOFF PASS (29 checks) on the views of run release-1.1; worst setup at dac1_data[60]; mutants 96.7% / 95.0%; IR drop 0.021%
 release-bars-1.1,signoff,,,,,,,signoff run --release on the layout of run release-1.1: vma SIGNOFF PASS (31 checks) and vma_pair SIGNOFF PASS (30 checks)
-spare-cells,eco,0.363,0.000,0.023,,0,,"41 spare-cell groups fixed at the floorplan (2.45% of the cell area, every row within 151.8 um); trial final on the ECO layout: core_clk 2.434 / 0.464 ns at slow, structure, constrained, equiv and LVS PASS; clock ECO stops on RSZ-0074 after one hold buffer"
+spare-cells,eco,0.363,0.000,0.023,,0,,"41 spare-cell groups fixed at the floorplan (2.45% of the cell area, every row within 151.8 um); trial final on the ECO layout: core_clk 2.434 / 0.464 ns at slow, structure, constrained, equiv and LVS PASS, idle 13.0%; clock ECO stops on RSZ-0074 after one hold buffer"

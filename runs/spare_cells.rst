@@ -188,13 +188,15 @@ Check                                      Result
 sign-off ``structure,constrained``         PASS (``build/signoff/sp-a``)
 sign-off ``equiv``                         PASS (``build/signoff/sp-equiv``)
 sign-off ``lvs``                           PASS (``build/signoff/sp-lvs2``)
+``scripts/check_power_idle.py``            13.0% (1.827 of 14.095 mW), pass
 =========================================  ======================================
 
 7. Not checked
 ==============
 
 The clock ECO, the clock trim, the views and a whole sign-off run were not
-reached, and the insertion and skew above are those of the ECO layout, before
-the clock ECO. The idle power check had not finished when this record was
-written. The spare-cell map was made from the clock-tree database only, since
-the final one of the flow was not built.
+reached. The insertion, skew and idle power above are those of the ECO
+layout, before the clock ECO, and release 1.1 gave 14.4% idle power and
+2.623 / 0.554 ns after it, so the two are not directly comparable. The
+spare-cell map was made on the trial's final database in its own folder,
+not by ``make spare-map``, whose input the flow did not build.
