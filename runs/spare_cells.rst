@@ -122,9 +122,13 @@ builder's clock net repair, and cells that the stage destroys through odb
 afterwards (the branches without sinks and the trimmed delay buffers) leave
 freed pins in it. Run release-1.1 passed with the same code. The cells that
 the stage creates after the removal can take the freed slots, which would
-explain that, but it was not checked. The stage now lets the resizer insert
-and remove one buffer on ``scan_en`` before the timing repair, which makes it
-build the list anew, and the stage then completed.
+explain that, but it was not checked. In this trial the stage let the
+resizer insert and remove one buffer on ``scan_en`` before the timing repair,
+which made it build the list anew, and the stage then completed. The release
+flow does not keep that workaround. It builds the tree without
+``-repair_clock_nets``, so no driver list exists before ``repair_design``
+(run cts-repeat), and the clock-tree stage of run release-1.2 completed with
+the spare cells in place.
 
 5. Clock ECO stop
 =================
@@ -143,8 +147,13 @@ fresh session on ``5_5_eco.odb``, ``global_route -start_incremental`` and
 ``repair_design`` alone pass, while the stage's hold repair in front of them
 (one ``sg13g2_dlygate4sd3_1`` at (1,278.7, 846.7) um on the scan input of
 ``u_binner.sensor_data_q[11]``) makes ``repair_design`` stop as above. In run
-release-1.1 that hold repair found nothing to insert. The stage is left as it
-is, so the trial ends at the ECO stage.
+release-1.1 that hold repair found nothing to insert. The trial therefore
+ended at the ECO stage.
+
+The hold repair leaves the resizer estimating from the global routes, since
+the same session passes when ``est::set_parasitics_src placement`` is given
+again between the hold repair and ``repair_design`` (46 s on the trial's
+``5_5_eco.odb``). The clock ECO now does so.
 
 6. Results
 ==========
