@@ -22,7 +22,7 @@ run() {
 }
 
 # ---------------------------------------------------------------- vma
-run make gds views THREADS=8
+run make gds views spare-map THREADS=8
 run signoff run signoff/vma.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma
 run make parasitics-vma
 

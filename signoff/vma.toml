@@ -78,3 +78,7 @@ built     = "$build/views/*.sdc"
 [[rebuilt]]
 committed = "views/vma_pins.txt"
 built     = "$build/views/vma_pins.txt"
+
+[[rebuilt]]
+committed = "views/vma_spare_map.txt"
+built     = "$build/views/vma_spare_map.txt"
