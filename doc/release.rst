@@ -3,30 +3,54 @@
 .. ============================================================================
 
 ==========================
-manila-vma release 1.1
+manila-vma release 1.2
 ==========================
 
 1. Release
 ==========
 
-Release 1.1 hands the ``vma`` macro to chip integration. ``vma`` is the raster
-generator and stability-map accumulator of the spin-qubit control chip, an
-IHP SG13G2 macro of 2,234.40 um x 1,508.22 um at 120 MHz, which the chip
-places four times in one abutted row. The release consists of the views
-listed in section 2, all written from one routed layout, and of the release
-record of section 6, which names the commit they were built from. Against
-release 1.0, the APB response outputs ``w_apb_pready`` and ``w_apb_pslverr``
-leave through unate two-input gates, with the same value in every cycle, and
-the Liberty models agree with the flat netlist of the row at every corner.
+Release 1.2 hands the ``vma`` macro to chip integration as a base for
+metal-only fixes. ``vma`` is the raster generator and stability-map
+accumulator of the spin-qubit control chip, an IHP SG13G2 macro of
+2,234.40 um x 1,508.22 um at 120 MHz, which the chip places four times in one
+abutted row. The release consists of the views listed in section 2, all
+written from one routed layout, and of the release record of section 6,
+which names the commit they were built from and the checksums that a
+rebuild must give.
+
+The RTL and the ports are those of release 1.1. The changes against it are
+listed below.
+
+* The macro carries 41 spare-cell groups of 19 cells each, 779 cells in all,
+  placed and fixed at the floorplan over the whole standard-cell area. Each
+  group holds two scan flip-flops, logic gates, a buffer, two delay cells and
+  tie cells with free fanout. The 82 spare flip-flops are clocked behind the
+  nearest register-group clock gate and stitched into the ``core_clk`` scan
+  chains, so chains 0 to 6 now hold 631 or 632 flops each. The spare-cell map
+  ``vma_spare_map.txt`` is a new view.
+* Every stage of the flow gives the same bytes from the same input. The
+  clock-tree stage numbers its split buffers in the order of the net names
+  and builds the tree without the clock-net repair whose stale driver list
+  could crash the following repair. The GDS carries no date records, the SPEF
+  files an empty date, and the Liberty views their timing groups in a fixed
+  order.
+* The ECO resizes the 44 DAC output delay cells that the clock-tree stage's
+  hold repair had inserted to ``sg13g2_buf_1``, which shortens the
+  ``dac_data`` arcs of the models and raises setup at the row's DAC outputs.
+* The scan ports of chain 7, which serves the APB registers in the
+  north-west corner, moved from the south edge to the north edge beside
+  ``apb_pclk``. The chain ends 193 um from ``scan_out[7]`` in place of
+  2,439 um.
 
 The placement of the macros in the row, the clocks, the port timing, the
-power grid and scan are described in the manila-vma integration notes. The
-ports and registers are specified in the manila-vma interface specification.
+power grid, scan and the rules for metal-only fixes are described in the
+manila-vma integration notes. The ports and registers are specified in the
+manila-vma interface specification.
 
 2. Views
 ========
 
-``make gds views`` builds every view from the committed files into
+``make gds views spare-map`` builds every view from the committed files into
 ``build/vma/views/``. The views are listed below.
 
 ================  ==========================  ====================================
@@ -43,6 +67,9 @@ SDC               vma_func.sdc,               constraints of each mode
                   vma_shift.sdc
 pin map           vma_pins.txt                name, edge, layer and centre of
                                               every pin shape
+spare-cell map    vma_spare_map.txt           group, role, cell, instance,
+                                              origin, orientation and use of
+                                              every spare cell
 netlist           vma.v                       gate-level Verilog with the scan
                                               chains, without filler cells
 GDS               vma.gds                     layout, built by make
@@ -51,10 +78,10 @@ SPEF              vma_slow.spef,              extracted parasitics, one corner
                   vma_fast.spef
 ================  ==========================  ====================================
 
-The GDS and SPEF files are not committed and are rebuilt by make. Their
-size and SHA-256 checksum, with those of every other view, stand in the
-release record, so that a rebuild can be compared with the release. The order
-of every flop in the scan chains is the flow's chain report,
+The netlist, GDS and SPEF files are not committed and are rebuilt by make.
+Their size and SHA-256 checksum, with those of every other view, stand in
+the release record, so that a rebuild can be compared with the release. The
+order of every flop in the scan chains is the flow's chain report,
 ``build/vma/reports/5_1_scan_chains.txt``.
 
 The corners of the views are listed below.
@@ -78,6 +105,8 @@ integration notes, section 5.3.
 ========
 
 The views are built and signed off with the installed versions below.
+``runs/build_manifest.txt`` records the same versions with a content
+checksum of the flow scripts and of the kit.
 
 ========================  ===========================  ================================
 Tool                      Version                      Use
@@ -94,7 +123,7 @@ KLayout                   0.30.8                       GDS, TopMetal2 spacing ch
 Verilator                 5.046                        testbenches
 Icarus Verilog            13.0                         four-state reset simulation
 SBY and Z3                0.68 and 4.13.3              accumulator proof
-Python                    3.11.7                       own checks
+Python                    3.11.7                       own checks, build comparison
 jq                        1.7.1                        bench script
 GNU coreutils             9.7                          ``sha256sum`` and ``stat`` of the
                                                        release record
@@ -106,40 +135,54 @@ IHP SG13G2 PDK            ``$PDK_ROOT/ihp-sg13g2``,    standard cells, SRAM, ext
 ===============
 
 The limits below hold for the release. Their figures and runs are in the
-integration notes, sections 8.1 and 8.2.
+integration notes, section 9.
 
-* Setup at the row passes with a narrow margin (+0.020 ns at slow, at
-  ``dac_data``).
+* The global-route database ``5_3_grt.odb`` does not repeat between builds.
+  In 20 access points it may list one pin once more. Detailed routing
+  computes the access points again, so every later file repeats.
+* Setup at the row is the thinnest margin, DAC_ROW_SETUP at slow.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.
 
-5. Building the release
-=======================
+5. Building and checking a rebuild
+==================================
 
 The release is built from a clean checkout of the release commit with the
-tools of section 3. ``make signoff`` rebuilds both levels to GDS and runs the
-sign-off command and the project's own checks. ``make gds views`` alone
-rebuilds the macro and its views.
+tools of section 3, at the thread counts of the build manifest (8 for the
+macro flow). ``make signoff`` rebuilds both levels to GDS and runs the
+sign-off command and the project's own checks. ``make gds views spare-map``
+alone rebuilds the macro and its views.
+
+``make check-build`` compares every stage database, DEF, GDS, SPEF and view
+of ``build/`` by SHA-256 with ``runs/build_manifest.txt``, checks the tool
+versions and thread counts, and names the first file that differs.
+``make compare-build COMPARE_WITH=folder`` compares two build folders in the
+same way. A rebuild of release 1.2 differs from the manifest in
+``vma/5_3_grt.odb`` (section 4) and is expected to agree in every other file.
 
 6. Release record
 =================
 
-The release layout is that of run release-1.1, built at 8 flow threads. Its
-stages from synthesis to detailed routing are those of run apb-response-arc,
-reused by their content stamps since none of their inputs changed, and the
-ECO stage, the clock ECO, the clock trim, the final stage, the GDS and the
-views ran in run release-1.1 on the flow of commit ``5d6cdba``. The verdicts
-are listed below.
+The release layout is that of run release-1.2, built from synthesis in a
+clean checkout at 8 flow threads. The checkout began at commit ``8942e82``.
+The ECO stage stopped with GRT-0703, and the build went on from the ECO stage
+at commit ``c52f104``, which resizes the DAC output delay cells in place of
+removing them. The clock ECO and every later stage ran at commit ``fc86b9e``,
+which takes the clock ECO's parasitics from placement again after its hold
+repair. The stages before the ECO were kept by their content stamps, since
+neither commit changed their inputs. A second clean checkout built the same
+commits in another folder, and the two builds were compared file by file.
+The verdicts are listed below.
 
 ==========================================  ============================
 Run                                         Verdict
 ==========================================  ============================
-``signoff run`` of ``vma``                  SIGNOFF PASS, 30 checks
-``signoff run --release`` of ``vma``        SIGNOFF PASS, 31 checks
-``signoff run`` of ``vma_pair``             SIGNOFF PASS, 29 checks
-``signoff run --release`` of ``vma_pair``   SIGNOFF PASS, 30 checks
-own checks                                  every check passes
+``signoff run`` of ``vma``                  VMA_VERDICT
+``signoff run`` of ``vma_pair``             PAIR_VERDICT
+``signoff run --release``                   RELEASE_BARS_VERDICT
+own checks                                  OWN_CHECKS_VERDICT
+second clean build against the first        COMPARE_VERDICT
 ==========================================  ============================
 
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``
@@ -148,23 +191,25 @@ printed them in the release run, are listed below.
 ==================  ========  ================================================================
 File                   Bytes  SHA-256
 ==================  ========  ================================================================
-vma.gds             49627016  46f66a4e2c49ae894db5efc4b41afb823e5e9b1d9528a430c65654003406d233
-vma.lef                65092  d18dcec825514d7be17bdb2d429575db623039fdd7f176df8356d9fbbb04d5a6
-vma.v                4999016  ff157c078a1bb51835d1fc601f2d7af10e1c754dbe36acef8403d9bfdea49329
-vma_fast.lib          337295  1ca24bbde001ba8057cc58ebc41d9187d98580fe1b269d702e556a2600d35545
-vma_fast.spef       40371624  3ef2546c5cb613211e15b67ed5d284a8c2599311341df9f01f50e35d1cb66039
-vma_func.sdc            7870  efbf37d7b00fa08cdb4f6bd3bafd26b0dec6a2072452e427c7e31ab0fc3545eb
-vma_pins.txt           28161  343cdac70157426d15c1854778b8c2a92385555a5a3b2cdd025b836d719f0d25
-vma_shift.sdc           7005  12b45ed55e499a991b5da9bf09ab9b94cfe250fc5aa716667eeeee7c6c1566f1
-vma_shift_fast.lib    338266  b2a89f12df498b13bec49db6952677a8aefe63a9efbb37d3c83d443ebce59592
-vma_shift_slow.lib    338267  5a0043c8865fc93945c82ebb3da5b288edabf5f7740facfef2ec5ce7a0556228
-vma_shift_typ.lib     338265  fc0a8d6f1ca7f66938b1714568868e6e3cb9b13b6000549708add07ad256c4bb
-vma_slow.lib          337296  cd89b468f057e63ee210f836fc1531423bd1c62eee27eae41b030f17d4a0011a
-vma_slow.spef       40347898  b890d2dbd55919f633eac7005bce0e092e2888ee6ff0b52509e5ea4d580ed247
-vma_typ.lib           337294  2287b90558675589b37166eef552a03d6f399ba6180199632315c38300e7ccf0
-vma_typ.spef        40356756  debbc3e51d0f83c7f6937b5a73838628002e09da5a8f9419ded81596cda5848a
+vma.gds             50244190  e722b3d488f58cd4788999f1bdc4301bbeb22afb8ceac37a453fa0a006a5c8f9
+vma.lef                65108  1eb752a618cff3c4191340a05a7a2a058e1bfeeb44b2f220ac6497e4a0c64a0d
+vma.v                5076224  0826938d17b3eb808d66adcc9c3e773db00f51451d4a31e3a148dee2ed8d3770
+vma_fast.lib          337293  9a4cfca241fba126ec55031a73dd9561443479d39da7a77181b2364a4faaf02c
+vma_fast.spef       40899010  dce1b3ce3fe8655c859930a6d3ebae9a36565d9cd7f293ce71b5c40c30d84e42
+vma_func.sdc            7887  8d815a514160c24f02ce44be847b597d34833d0f6e2cbe88b86ccf6d239f04b9
+vma_pins.txt           28161  88065618ea3cc81c5f0ed472575dc3bff4000683f792e1484b9a34156a9508d4
+vma_shift.sdc           7022  2612c59a78cc46419c7977595feb832428dda5f4a71aca6075961a505b7c3b77
+vma_shift_fast.lib    338262  de3623cac6329083ee1088489cf979bc6fe3ebc9ecee029093cb69ef609f431f
+vma_shift_slow.lib    338262  cd81fc8a769788e1406391be2f561af727b1a8dee0b20ad63bce25d272f82ca5
+vma_shift_typ.lib     338260  5dc85fc627732057d575129cb88f131342d60b66284289f32635c204d2fb4d39
+vma_slow.lib          337293  ddda843a3639fa56b376552444047a71c56b0fe4fb9377c2a12718abb0666f3a
+vma_slow.spef       40874941  a08b47d01e6fd5e4606ef7a677b770633660bb4fa4603b642d0639b4d42e97d4
+vma_spare_map.txt     104057  98ec31683fb13988e0a645710ec104f6c1c0967fd38705f3b45baeb969552759
+vma_typ.lib           337291  160dc793f4b274f5fa6fff02ca24cabc9e52db774adc88219a08b804ade93c9b
+vma_typ.spef        40884974  2170d5975f503e9c6bbb3bcbd0dd5a34c9b40c4cec595678136322ba718a6358
 ==================  ========  ================================================================
 
-A rebuild does not reproduce these files bit for bit, because the clock-tree
-stage gives a different database from the same input (run release-1.0,
-section 4).
+``runs/build_manifest.txt`` holds the SHA-256 checksum and size of every
+stage output of the release build, from ``1_synth.v`` to the views and the
+row, with the tool versions and thread counts it was built with. It is
+written by ``make build-manifest`` and read by ``make check-build``.

@@ -15,82 +15,97 @@ The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 notes for chip integration in `doc/integration.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout of run release-1.1 (`runs/release_1_1.rst`). The
-APB response outputs `w_apb_pready` and `w_apb_pslverr` now leave through
-unate two-input gates (review row L7), so the Liberty models can describe
-their register launch, and the ECO sets the delay cells of their branches on
-the extracted layout. The macro's views under `views/` and the figures below
-come from that run, at the commit that adds the views and this text; the
-flow is that of commit `5d6cdba`. Both levels are signed off on it:
+Release 1.2 is the layout of run release-1.2 (`runs/release_1_2.rst`), a base
+for metal-only fixes that rebuilds bit for bit from a clean checkout. It
+carries 41 spare-cell groups, placed and fixed at the floorplan, whose 82
+flip-flops are scan flops on the `core_clk` chains (integration notes,
+section 8). Every stage of the flow repeats from the same input, the ECO
+resizes the DAC output delay cells that the clock-tree stage's hold repair
+had put in, and the ports of scan chain 7 sit on the north edge beside
+`apb_pclk`. The views under `views/` and the figures below come from that
+run, at the commit that adds the views and this text; the flow is that of
+commit `fc86b9e`. Both levels are signed off on it:
 
-- `signoff run` on `vma` ended **SIGNOFF PASS**, 30 checks (run
-  signoff-release-1.1), and `signoff run --release` **SIGNOFF PASS**, 31 checks (run release-bars-1.1).
-- `signoff run` on `vma_pair`, built on the views, ended **SIGNOFF PASS**,
-  29 checks (run pair-release-1.1), and `signoff run --release` **SIGNOFF PASS**, 30 checks (run release-bars-1.1).
+- `signoff run` on `vma` ended **VMA_VERDICT** (run signoff-release-1.2).
+- `signoff run` on `vma_pair`, built on the views, ended **PAIR_VERDICT**
+  (run pair-release-1.2).
+- RELEASE_BARS_SENTENCE
 
-The stages from synthesis to detailed routing come from the build of run
-apb-response-arc, reused by their content stamps, since their inputs did not
-change; the ECO stage onward ran in run release-1.1 at 8 threads. The
-clock-tree stage does not give the same database twice from one input, so a
-clean rebuild will not reproduce `views/` bit for bit (run release-1.0,
-section 4).
+The whole flow ran from synthesis in two clean clones of one commit, at
+8 threads, in build folders at different paths. Every stage database, DEF,
+GDS, SPEF and view of the two builds is equal by SHA-256 except
+`vma/5_3_grt.odb`, the global-route database, in which 20 access points list
+one of their pins once more in one clone (run grt-access-points). Every file
+after it is equal, since detailed routing computes the access points again.
+`runs/build_manifest.txt` holds the checksums of every stage output and the
+tool versions of the release build (clone A), and `make check-build` compares
+a rebuild with it. A rebuild reports `vma/5_3_grt.odb` as differing until the
+fix of run grt-access-points is in the flow. Every other file is expected to
+agree, as it did between the two clones, `views/` included.
 
-Closed in this release: the Liberty models agree with the flat netlist of
-`vma_pair` at every corner and mode, 0 of 12,912 figures out (14 in release
-1.0). Nothing is open in `signoff/pending`.
+Closed in this release: the clock-tree stage gives one database from one
+input (run cts-repeat), the writers of GDS, SPEF and Liberty give the same
+bytes in every run (run stage-repeat), the spare cells meet their targets,
+and setup at the row's DAC outputs rose from +0.011 ns to DAC_ROW_SETUP
+(run row-dac-margin). Open: the global-route database does not repeat; its
+fix is known and goes into the flow with the next rebuild. Nothing is open
+in `signoff/pending`.
 
-Margins: setup +0.348 ns at slow, `core_clk` insertion 2.623 of 2.7 ns and
-skew 0.554 of 0.6 ns at slow, and idle power 14.4% of 15%. Setup at the row
-is thin: +0.011 ns in the row's sign-off and +0.020 ns in flat timing at
-slow, at `dac_data[60]` as in release 1.0.
+Margins: setup VMA_SETUP ns at slow, `core_clk` insertion CLK_INS of 2.7 ns
+and skew CLK_SKEW of 0.6 ns at slow, and idle power IDLE_PCT of 15%. Hold
+at fast is VMA_HOLD ns.
 
 **RTL freeze** was declared at commit `36e34c8`. The RTL changed after it at
 commits `5165eac`, `6cf3724` and `f1328f6` for the reasons in rows L4 to L7
-of the review table. The outline is fixed: die 2,234.40 x 1,508.22 um
-(3,369,967 um2), core 2,194.08 x 1,462.86 um, 52.8% utilization at the
-floorplan.
+of the review table, and did not change in release 1.2. The outline is
+fixed: die 2,234.40 x 1,508.22 um (3,369,967 um2), core 2,194.08 x
+1,462.86 um, 52.8% utilization at the floorplan with the spare cells.
 
 The targets are listed below against the measured results and the run or
-check that gave each.
+check that gave each. Figures at 4 lanes come from run release-1.1, since
+neither the RTL nor the benches changed.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| MAC lanes | 4 to 8 | 8 | bench `+test=workload` |
-| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | bench `+test=workload`, `make bench LANES=4` |
-| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | bench `+test=workload`, `make bench LANES=4` |
-| Samples binned | 100% | 100% | bench `+test=workload` |
-| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check |
-| Mutants caught, `vma` | 26 of 30 / 14 of 20 | passes | sign-off mutants, run signoff-release-1.1 |
-| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-release-1.1 |
-| RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-release-1.1 |
-| Standard cells | about 32,000 | 33,364 instances at the floorplan; 41,129 routed with tree, repair and tie cells | `make check-utilization`, run release-1.1 |
-| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release-1.1 |
-| Utilization | 53% at the floorplan | 52.8%; 57.9% routed | `make check-utilization`, run release-1.1 |
-| Setup, slow corner | 0 ns | +0.348 ns | sign-off slack, run signoff-release-1.1 |
-| Hold, every corner | 0 ns | +0.033 ns at fast (+0.159 slow, +0.083 typical) | sign-off slack, run signoff-release-1.1 |
-| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-release-1.1 |
-| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates`, run release-1.1 |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.623 ns / 0.554 ns (typical 1.640 / 0.336, fast 1.095 / 0.217) | `make check-clock-tree`, run release-1.1 |
-| Clock-tree slew, every pin | 150 ps at typical | 108.7 ps (slow 168.8 against the Liberty 595, fast 87.2) | `make check-clock-tree`, run release-1.1 |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.042 ns request, 1.250 ns response | `make check-apb-budgets`, run release-1.1 |
-| APB port to first register | 2.4 ns | 1.937 ns | `make check-apb-budgets`, run release-1.1 |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 1.853 ns | `make check-apb-budgets`, run release-1.1 |
-| Read register to sum register (R7) | 0 ns slack | +0.393 ns worst (bank 5) | `make check-r7-paths`, run release-1.1 |
-| Gated flops | at least 90% | 98.5% | `make check-gated-flops`, run release-1.1 |
-| Idle power against full load | at most 15% | 14.4% (2.055 of 14.316 mW) | `make check-power-idle`, run release-1.1 |
-| Port buffers | one buffer within 15 um of each switching port | 384 ports within 12.8 um | clock trim stage log, run release-1.1 |
-| SRAM pin slew | 0.595 ns at slow | passes | sign-off electrical, run signoff-release-1.1 |
-| Static IR drop, `vma` | 2.0% | 0.046% (0.55 mV) | sign-off ir, run signoff-release-1.1 |
-| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-release-1.1 |
-| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.011 ns at slow, hold +0.121 ns at fast | sign-off slack, run pair-release-1.1 |
-| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-release-1.1 |
-| Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-release-1.1 and pair-release-1.1 |
-| Flat timing of `vma_pair` | 0 ns | setup +0.020 / +1.400 / +2.033 ns, hold +0.159 / +0.083 / +0.033 ns (slow, typ, fast); shift mode passes | `make check-flat-timing`, run release-1.1 |
-| Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run release-1.1 |
-| Scan shift through every chain | exact length | chains 0 to 6 of 619 and 620 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.1 |
-| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.1 |
+| MAC lanes | 4 to 8 | 8 | sign-off bench `+test=workload`, run signoff-release-1.2 |
+| DAC update interval | 64/lanes cycles | BENCH_UPDATE cycles at 8 lanes, 16 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
+| DAC latency | at most 24 cycles | BENCH_LATENCY at 8 lanes, 23 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
+| Samples binned | 100% | BENCH_BINNED% | sign-off bench `+test=workload`, run signoff-release-1.2 |
+| APB access, owned | as the interface specification states | BENCH_APB `apb_pclk` cycles at 50/120 MHz | bench access-length check, run signoff-release-1.2 |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | VMA_MUTANTS | sign-off mutants, run signoff-release-1.2 |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | PAIR_MUTANTS | sign-off mutants, run pair-release-1.2 |
+| RTL coverage, `vma` | 90% lines and branches | VMA_COVERAGE | sign-off coverage, run signoff-release-1.2 |
+| Standard cells | about 32,000 | UTIL_CELLS | `make check-utilization`, run release-1.2 |
+| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release-1.2 |
+| Utilization | 53% at the floorplan | UTIL_PCT | `make check-utilization`, run release-1.2 |
+| Spare cells | 2.0% to 2.5% of the cell area, every cell within about 150 um of a group | 779 cells in 41 groups, 11,977 um2 or 2.45%; every row within 151.8 um | `make check-floorplan`, run release-1.2 |
+| Setup, slow corner | 0 ns | VMA_SETUP ns | sign-off slack, run signoff-release-1.2 |
+| Hold, every corner | 0 ns | VMA_HOLD_ALL | sign-off slack, run signoff-release-1.2 |
+| Equivalence with RTL and synthesized netlist | every point | VMA_EQUIV | sign-off equiv and rtl, run signoff-release-1.2 |
+| Branch sinks behind their branch gate | every sink | BRANCH_SINKS | `make check-branch-gates`, run release-1.2 |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | CLK_ROW | `make check-clock-tree`, run release-1.2 |
+| Clock-tree slew, every pin | 150 ps at typical | CLK_SLEW | `make check-clock-tree`, run release-1.2 |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | APB_PASS | `make check-apb-budgets`, run release-1.2 |
+| APB port to first register | 2.4 ns | APB_FIRST | `make check-apb-budgets`, run release-1.2 |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | APB_OWNER | `make check-apb-budgets`, run release-1.2 |
+| Read register to sum register (R7) | 0 ns slack | R7_SLACK | `make check-r7-paths`, run release-1.2 |
+| Gated flops | at least 90% | GATED_PCT | `make check-gated-flops`, run release-1.2 |
+| Idle power against full load | at most 15% | IDLE_ROW | `make check-power-idle`, run release-1.2 |
+| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run release-1.2 |
+| SRAM pin slew | 0.595 ns at slow | VMA_SRAM_SLEW | sign-off electrical, run signoff-release-1.2 |
+| Static IR drop, `vma` | 2.0% | VMA_IR | sign-off ir, run signoff-release-1.2 |
+| DRC and LVS, `vma` | no marker | VMA_DRC_LVS | sign-off drc, lvs, run signoff-release-1.2 |
+| Sign-off timing of `vma_pair` on the views | 0 ns | PAIR_TIMING | sign-off slack, run pair-release-1.2 |
+| Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | DAC_ROW_SETUP | sign-off slack, run pair-release-1.2 |
+| DRC and LVS, `vma_pair` | no marker | PAIR_DRC_LVS | sign-off drc, lvs, run pair-release-1.2 |
+| Router violations, antennas | none | ROUTER_ANT | sign-off routing, antenna, runs signoff-release-1.2 and pair-release-1.2 |
+| Flat timing of `vma_pair` | 0 ns | FLAT_ROW | `make check-flat-timing`, run release-1.2 |
+| Liberty against flat timing | 3% or 50 ps | LIB_ROW | `make check-liberty-agreement`, run release-1.2 |
+| Scan shift through every chain | exact length | SCAN_ROW | `make check-scan`, run release-1.2 |
+| No unknown control output after reset | none | RESETX_ROW | `make check-reset-x`, run release-1.2 |
+| Build repeat | two clean clones equal to each other and to the manifest | every stage database, DEF, GDS, SPEF and view equal except `vma/5_3_grt.odb` | `make compare-build`, run release-1.2 |
 
 ## Tools
 
@@ -123,6 +138,11 @@ Other targets are listed below.
 | `make release-views` | copies the views that a chip team reads into `views/` |
 | `make pair-gds` | `vma_pair` to GDS on those views |
 | `make checks` | the own checks of Makefile.checks; `make checks-bad` shows each failing on a damaged input |
+| `make spare-map` | the spare-cell map `vma_spare_map.txt` in `build/vma/views/`, from the final database |
+| `make check-build` | compares every stage output of `build/` by SHA-256 with `runs/build_manifest.txt` and names the first that differs |
+| `make compare-build COMPARE_WITH=folder` | the same comparison between `build/` and another build folder |
+| `make build-manifest RELEASE_RUN=name` | writes `runs/build_manifest.txt` from a release build, with its thread counts and tool versions |
+| `make check-build-bad` | shows the comparison passing on a clock-tree database written again unchanged, and failing on one flop moved by three sites and on GDS dates alone |
 | `make signoff` | both levels rebuilt to GDS, then the sign-off command and the own scripts |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
