@@ -9,20 +9,20 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,519667
 vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,652828
+vma,cell_area_um2,662185
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,208
 vma,exceptions,13
-vma,hold_slack_ns,0.033106
+vma,hold_slack_ns,0.021521
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.5056
-vma,setup_slack_ns,0.348493
+vma,power_mw,13.6548
+vma,setup_slack_ns,0.569822
 vma,synth_cells,41694
-vma,timed_endpoints,28314
-vma,wire_length_um,2.45657e+06
+vma,timed_endpoints,28464
+vma,wire_length_um,2.46012e+06
 vma_pair,bench_apb_access_max_cycles,11
 vma_pair,bench_apb_access_min_cycles,10
 vma_pair,bench_binned_sample_pct,100

@@ -17,8 +17,8 @@
 # Mean register clock arrival from the clock port, ns
 #
 #   clock         slow      typ     fast
-#   core_clk     2.275    1.428    0.953
-#   apb_pclk     0.787    0.492    0.331
+#   core_clk     2.075    1.308    0.879
+#   apb_pclk     0.791    0.495    0.332
 #
 # The chip must supply each clock at its period below, with no more jitter
 # than the setup uncertainty leaves for it, each input between its -min and
@@ -82,8 +82,8 @@ set_false_path -hold -from [get_clocks {apb_pclk}] -to [get_clocks {core_clk}]
 # Port delay reference
 # =============================================================================
 
-set core_clk_reference [get_pins {u_raster.coord_y[14]$_DFF_PN0_/CLK}]
-set apb_pclk_reference [get_pins {u_apb_port.prdata_q[3]$_DFF_PN0_/CLK}]
+set core_clk_reference [get_pins {u_regs.g_word[15].g_byte[1].byte_q[0]$_DFF_PN0_/CLK}]
+set apb_pclk_reference [get_pins {u_apb_port.prdata_q[0]$_DFF_PN0_/CLK}]
 
 # =============================================================================
 # Ports, core_clk
