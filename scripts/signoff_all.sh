@@ -37,6 +37,10 @@ run make parasitics-pair
 run make check-scan check-reset-x check-floorplan pair-tm2
 run make checks
 
+# ---------------------------------------------------------------- rebuild
+# Every stage output against the release manifest, byte for byte
+run make check-build
+
 for step in "${failed[@]}"; do
   echo "failed: $step"
 done
