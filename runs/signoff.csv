@@ -29,15 +29,15 @@ vma_pair,bench_binned_sample_pct,100
 vma_pair,bench_dac_latency_cycles,15
 vma_pair,bench_dac_update_cycles,8
 vma_pair,bench_mac_lanes,8
-vma_pair,cell_area_um2,14203.1
+vma_pair,cell_area_um2,14261.2
 vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.120688
+vma_pair,hold_slack_ns,0.100761
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.3999
-vma_pair,setup_slack_ns,0.01118
+vma_pair,power_mw,27.6983
+vma_pair,setup_slack_ns,0.029772
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,51568.4
+vma_pair,wire_length_um,51608.6
