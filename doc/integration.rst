@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run release-1.1). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run release-1.2). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -68,8 +68,8 @@ The constraints time ``id_strap`` as a ``core_clk`` input with half a core
 period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
-setup and hold arcs to both clocks (setup up to 1.889 ns to ``apb_pclk`` at
-the slow corner in the views of run release-1.1). This is harmless
+setup and hold arcs to both clocks (setup up to 1.821 ns to ``apb_pclk`` at
+the slow corner in the views of run release-1.2). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -130,7 +130,10 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run release-1.1).
+``make check-apb-budgets`` in run release-1.1. The check was not run on the
+layout of release 1.2 (section 9.2). The worst pass-through arcs of its
+models at 1 fF and slow are 0.996 ns for the request and 1.122 ns for the
+response, against 0.959 ns and 1.144 ns in the models of release 1.1.
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
@@ -148,8 +151,8 @@ Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
 views of run release-1.1, every pass-through figure of the models agrees
-with the flat layout of ``vma_pair``, as does every other figure (section
-8.2). On the earlier views of run eco-routed, whose pass-through inputs
+with the flat layout of ``vma_pair``, as does every other figure. The
+agreement was not checked on the views of release 1.2 (section 9.2). On the earlier views of run eco-routed, whose pass-through inputs
 carried long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
 
@@ -180,23 +183,23 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run release-1.1). The load is the
-neighbour's ``w_frame_start`` pin, 3.2 fF at the slow corner, 3.1 fF at the
-typical corner and 3.0 fF at the fast corner.
+at one arrival, are listed below (views of run release-1.2). The load is the
+neighbour's ``w_frame_start`` pin, 3.3 fF at the slow corner, 3.2 fF at the
+typical corner and 3.1 fF at the fast corner.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``          3.09     1.91     1.26
-``w_frame_start`` setup                    -0.29    -0.23    -0.18
-``w_frame_start`` hold                     0.78     0.52     0.38
-setup slack of the hop                     5.29     6.40     7.00
-hold slack of the hop                      2.16     1.27     0.80
+``core_clk`` to ``e_frame_start``          3.02     1.84     1.18
+``w_frame_start`` setup                    0.32     0.16     0.07
+``w_frame_start`` hold                     0.20     0.17     0.14
+setup slack of the hop                     4.74     6.09     6.83
+hold slack of the hop                      2.62     1.52     0.94
 =========================================  =======  =======  =======
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
-corner it is 0.80 ns.
+corner it is 0.94 ns.
 
 4. Clocks and resets
 ====================
@@ -213,23 +216,23 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run release-1.1, and its sign-off, run signoff-release-1.1. A rebuild
+layout, run release-1.2, and its sign-off, run signoff-release-1.2. A rebuild
 replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     2.068     2.623     0.554   2.275          1.817 / 2.563
-core_clk  typical  1.304     1.640     0.336   1.428          1.147 / 1.604
-core_clk  fast     0.879     1.095     0.217   0.953          0.775 / 1.074
-apb_pclk  slow     0.813     0.839     0.027   0.787          0.698 / 0.798
-apb_pclk  typical  0.512     0.522     0.010   0.492          0.442 / 0.498
-apb_pclk  fast     0.345     0.349     0.003   0.331          0.300 / 0.335
+core_clk  slow     1.954     2.517     0.563   2.075          1.714 / 2.457
+core_clk  typical  1.223     1.562     0.339   1.308          1.074 / 1.526
+core_clk  fast     0.818     1.027     0.209   0.879          0.720 / 1.005
+apb_pclk  slow     0.820     0.841     0.021   0.791          0.705 / 0.800
+apb_pclk  typical  0.513     0.524     0.011   0.495          0.442 / 0.500
+apb_pclk  fast     0.341     0.352     0.011   0.332          0.296 / 0.338
 ========  =======  ========  ========  ======  =============  ===============
 
 The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner, so the tree has 77 ps and 46 ps of margin.
+to 0.6 ns at the slow corner, so the tree has 183 ps and 37 ps of margin.
 
 4.2 Balancing the row
 ---------------------
@@ -264,26 +267,31 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-release-1.1). Each clock pin drives a buffer placed beside it, so the pin
-capacitance is small.
+release-1.2). Each clock pin drives a buffer placed beside it, so the pin
+capacitance is small. The transitions were computed for the pin capacitance
+of run release-1.1, which differs from these by at most 0.3 fF, and were
+not computed again.
 
 ========  =======  ===========  ==================
 Clock     Corner   Pin, fF      Rise transition
 ========  =======  ===========  ==================
-core_clk  slow     20.3         0.06 ns
-core_clk  typical  21.0         0.04 ns
-core_clk  fast     21.8         0.03 ns
-apb_pclk  slow     10.8         0.04 ns
-apb_pclk  typical  11.1         0.03 ns
-apb_pclk  fast     11.5         0.02 ns
+core_clk  slow     20.0         0.06 ns
+core_clk  typical  20.7         0.04 ns
+core_clk  fast     21.6         0.03 ns
+apb_pclk  slow     11.0         0.04 ns
+apb_pclk  typical  11.2         0.03 ns
+apb_pclk  fast     11.6         0.02 ns
 ========  =======  ===========  ==================
 
 The chip must deliver an edge no slower than these. A slower edge adds to the
 insertion and to every clock-to-output arc beyond what the models state. The
-slew at the macro's register clock pins is 92.8 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-release-1.1). No pin inside the
-tree is over that limit, and the worst is 108.7 ps (``make check-clock-tree``,
-run release-1.1).
+slew at the macro's register clock pins is 92.7 ps against sign-off's limit
+of 150 ps at the typical corner (run signoff-release-1.2). Inside the tree,
+five pins are over that limit (``make check-clock-tree``, run release-1.2).
+The worst is the clock pin of the register file's branch gate
+``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps. Its net, driven by the tree's
+``sg13g2_buf_4`` ``delaybuf_8_core_clk``, also feeds the frame-start delay
+cell that the clock ECO hung on it (section 9.2).
 
 4.4 Resets
 ----------
@@ -330,7 +338,8 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.306 ns (run signoff-release-1.1). The two
+the mean arrival. The worst is 0.214 ns in functional mode, and 0.322 ns in
+shift mode against its limit of 1.2 ns (run signoff-release-1.2). The two
 4.2 ns delays of the frame-start chain split one cycle between abutted
 neighbours.
 
@@ -343,20 +352,20 @@ macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
 stable. They are listed below for the worst bit and edge (views of run
-release-1.1). A negative figure allows the input to change before the
+release-1.2). A negative figure allows the input to change before the
 edge.
 
 ================================  ========  =======  =======  =======
 Inputs                            Clock     Slow     Typical  Fast
 ================================  ========  =======  =======  =======
-``sensor_data``                   core_clk  1.451    0.888    0.579
-``sensor_valid``                  core_clk  1.381    0.857    0.577
-``axis_tready``                   core_clk  1.322    0.843    0.578
-``w_frame_start``                 core_clk  0.781    0.523    0.377
-``core_rst_n``                    core_clk  1.470    0.910    0.586
-``scan_in[6:0]``                  core_clk  1.458    0.952    0.657
-``w_apb_`` request                apb_pclk  0.096    0.067    0.055
-``apb_presetn``                   apb_pclk  -0.090   -0.050   -0.037
+``sensor_data``                   core_clk  1.383    0.880    0.615
+``sensor_valid``                  core_clk  1.051    0.665    0.466
+``axis_tready``                   core_clk  0.845    0.569    0.414
+``w_frame_start``                 core_clk  0.205    0.173    0.136
+``core_rst_n``                    core_clk  1.403    0.901    0.621
+``scan_in[6:0]``                  core_clk  1.384    0.886    0.613
+``w_apb_`` request                apb_pclk  0.403    0.255    0.181
+``apb_presetn``                   apb_pclk  -0.077   -0.042   -0.031
 ================================  ========  =======  =======  =======
 
 Clocked as in section 4.2, the chip's port registers launch about the
@@ -376,10 +385,10 @@ count the driver into every arc. The macro's own sign-off drove every input
 with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
 input drives a buffer placed within 15 um of its pin, so each pin is a single
 cell input with a short wire. The largest at the slow corner (views of run
-release-1.1) are the response inputs from the east (``e_apb_prdata`` up to
-21.4 fF, ``e_apb_pready`` 19.9 fF), ``core_clk`` with 20.3 fF and
-``w_apb_pwdata`` with up to 11.2 fF. Every other input takes 3.2 fF to
-11.0 fF, ``scan_mode`` 7.4 fF among them. A driver weaker than
+release-1.2) are the response inputs from the east (``e_apb_prdata`` up to
+22.9 fF, ``e_apb_pready`` 20.8 fF, ``e_apb_pslverr`` 20.5 fF), ``core_clk``
+with 20.0 fF and ``w_apb_pwdata`` with up to 11.3 fF. Every other input takes
+3.3 fF to 11.0 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
 ``sg13g2_buf_4`` makes an input slower than the models state.
 
 6. Power
@@ -391,7 +400,7 @@ release-1.1) are the response inputs from the east (``e_apb_prdata`` up to
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run release-1.1).
+of run release-1.2, the same as in release 1.1).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
@@ -412,9 +421,9 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 60 um pitch with 20 um between a ``VDD`` and a ``VSS`` strap, and a 10 um
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
-TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation in
-``vma_pair``, whose TopMetal2 covers 34.3% of the die (run
-pair-release-1.1).
+TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation among
+the 56 TopMetal2 shapes of ``vma_pair`` (run release-1.2). They covered
+34.3% of the die in run pair-release-1.1.
 
 6.3 IR drop
 -----------
@@ -426,13 +435,13 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.046% (0.55 mV)      signoff-release-1.1
-chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.1
+``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-release-1.2
+chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.2
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-The chip grid figure is of the row built on the views of run release-1.1, in
-which each macro drew the workload power of that layout (13.51 mW). The
+The chip grid figure is of the row built on the views of run release-1.2, in
+which each macro drew the workload power of that layout (13.65 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
@@ -445,14 +454,18 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.51 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-release-1.1
+whole macro, sustained run              13.65 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-release-1.2
 standard cells, busy window             14.316 mW   ``make check-power-idle``, run
-                                                    release-1.1
+                                                    release-1.1, not run on
+                                                    release 1.2
 standard cells, idle                    2.055 mW    same, 14.4% of the busy window
 ======================================  ==========  ===============================
 
-Most instances sit idle while one scans. For a row of four with one instance
+The idle figures are those of the layout of release 1.1. The check was not
+run on the layout of release 1.2 (section 9.2), and gave 13.0% on the ECO
+layout of run spare-cells, with the spare flip-flops clocked as in this
+release. Most instances sit idle while one scans. For a row of four with one instance
 busy and three idle, the standard cells then draw 14.316 + 3 x 2.055 =
 20.48 mW.
 
@@ -461,32 +474,36 @@ busy and three idle, the standard cells then draw 14.316 + 3 x 2.055 =
 
 Each instance has full scan with eight chains of its own, stitched by
 placement within one clock domain, by the method of run scan-chains. No chain
-ends on the first stage of a synchronizer. The chains are listed below (run
-release-1.1).
+ends on the first stage of a synchronizer. The 82 spare flip-flops of
+section 8.1 are stitched into the ``core_clk`` chains with the flops around
+them. The chains are listed below (run release-1.2).
 
-=======  =============  ========  =========================================
-Chain    Pins           Flops     Clock and order
-=======  =============  ========  =========================================
-0        scan_in[0],    619       ``core_clk``, one of seven vertical
-         scan_out[0]              strips of equal count, north through its
-                                  west half and back south through its east
-                                  half
-1 to 6   scan_in[1:6],  620 each  ``core_clk``, the other six strips
-         scan_out[1:6]
-7        scan_in[7],    60        ``apb_pclk``, the APB registers in the
-         scan_out[7]              north-west corner, both ports on the
-                                  north edge beside ``apb_pclk``
-=======  =============  ========  =========================================
+==========  =================  ========  ====================================
+Chain       Pins               Flops     Clock and order
+==========  =================  ========  ====================================
+0, 2, 4     scan_in[0,2,4],    631 each  ``core_clk``, three of seven
+            scan_out[0,2,4]              vertical strips of nearly equal
+                                         count, each north through its west
+                                         half and back south through its
+                                         east half
+1, 3, 5, 6  scan_in[1,3,5,6],  632 each  ``core_clk``, the other four strips
+            scan_out[1,3,5,6]
+7           scan_in[7],        60        ``apb_pclk``, the APB registers in
+            scan_out[7]                  the north-west corner, both ports
+                                         on the north edge beside
+                                         ``apb_pclk``
+==========  =================  ========  ====================================
 
-On the layout of run release-1.1, chains 0 to 6 end within 99 um of their
+On the layout of run release-1.2, chains 0 to 6 end within 73 um of their
 ``scan_out`` pins, measured from the centre of the last flop to the centre of
-the pin. Chain 7 ends 193 um from ``scan_out[7]``. Its ports moved from the
-south edge to the north edge in release 1.2, because the chain serves only
-the APB registers in the north-west corner and ended 2.4 mm from its output
-before (review row S4). The flow writes the order of every flop to
-``reports/5_1_scan_chains.txt`` in its build folder. ``make check-scan``
-shifts a pattern through every chain of the final netlist of run
-release-1.1, and each pattern comes out after exactly the chain's length.
+the pin, and chain 7 ends 193 um from ``scan_out[7]``. The ports of chain 7
+moved from the south edge to the north edge in release 1.2, because the
+chain serves only the APB registers in the north-west corner and ended
+2,439 um from its output before (review row S4). The flow writes the order
+of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
+``make check-scan`` shifts a pattern through every chain of the final
+netlist of run release-1.2, and each pattern comes out after exactly the
+chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 25 MHz. ``scan_en`` opens every clock gate, and ``scan_mode`` replaces the
@@ -510,7 +527,7 @@ them. They stand on a regular grid over the standard-cell area, with 18
 groups in the northern band (MAC lanes, raster, register file and the APB
 corner), 15 between the SRAM stacks and 8 in the SRAM pin channels, so that
 every standard-cell row lies within 151.8 um of a group. Together they take
-SPARE_AREA um2, 2.45% of the standard-cell area. The spare-cell map
+11,977 um2, 2.45% of the standard-cell area. The spare-cell map
 ``vma_spare_map.txt`` lists every spare cell with its group, cell, instance
 name and position, and is written from the final database by
 ``make spare-map``.
@@ -595,35 +612,78 @@ The items below were not checked, or are left to the chip.
   testbench measures the access length in RTL simulation only, and the IR
   share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
-  macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
-  corner (setup +0.020 ns at slow, hold +0.033 ns at fast, in the row of run
-  pair-release-1.1 built on the views of run release-1.1).
+  macro's own sign-off covers. Flat timing of ``vma_pair`` passed at every
+  corner in release 1.1 (setup +0.020 ns at slow, hold +0.033 ns at fast,
+  in the row of run pair-release-1.1). Flat timing was not run on the row of
+  release 1.2 (section 9.2).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
   -40 C.
 * Idle power is measured on the standard cells only.
+* No metal-only fix has yet been made on the release layout, so the rules of
+  section 8 have not been tried on a real change. The spare-cell reach of
+  section 8.1 is measured every 10 um along the middle of every
+  standard-cell row.
 
 9.2 Open items
 --------------
 
-The figures in these notes come from the layout of run release-1.1 and from
-its sign-off, run signoff-release-1.1, unless a figure names another run. The
-whole sign-off of that layout ended SIGNOFF PASS at both levels, also with
-the release bars, and the views under ``views/`` are of this signed-off
-layout. No item is open.
+The figures in these notes come from the layout of run release-1.2 and from
+its sign-off, run signoff-release-1.2, unless a figure names another run.
+Both levels ended SIGNOFF PASS on that layout, and the views under
+``views/`` are of it. The sign-off runs with the release bars (run
+release-bars-1.2) are to be entered. The items below are open.
 
-The Liberty models agree with the flat netlist of ``vma_pair`` within 3% or
-50 ps at every corner and mode, 0 of 12,912 figures out
-(``make check-liberty-agreement``, run release-1.1). Release 1.0 had 14 out,
-all the earliest launch of ``w_apb_pready`` and ``w_apb_pslverr``, since both
-left through a selection on the owner flag. Both outputs now leave through
-unate two-input gates, and the spread between their latest and earliest
-register launch is at most 0.024 ns at slow.
+Clock slew inside the tree
+   ``make check-clock-tree`` fails on this layout. Five clock pins exceed
+   150 ps at the typical corner, the worst the clock pin of
+   ``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps (108.7 ps at the worst pin
+   in release 1.1). That pin is on the net of the tree's ``sg13g2_buf_4``
+   ``delaybuf_8_core_clk``, which also drives the tree buffer ``delaybuf_6_core_clk``
+   and the frame-start delay cell ``frame_start_delay17825``. The clock ECO
+   chose that buffer as the frame-start register's tap in this run (443 um
+   away), and the clock trim stage made the delay cell an
+   ``sg13g2_dlygate4sd2_1``. The register clock pins stay at 92.7 ps.
 
-Setup at the row is the thinnest margin: +0.011 ns at slow in the row's
-sign-off and +0.020 ns in flat timing, both at ``dac_data[60]`` of a macro
-against the 4.28 ns internal budget of section 5.1.
+Own checks not run
+   ``make checks`` stopped at the clock-tree check, so the branch-gate,
+   gated-flop, APB-budget, R7, utilization, idle-power, flat-timing and
+   Liberty-agreement checks were not run on release 1.2. Their figures in
+   these notes are those of release 1.1 and say so. ``make check-scan``,
+   ``make check-reset-x``, ``make check-floorplan`` and ``make pair-tm2``
+   pass.
 
-A rebuild does not reproduce the views bit for bit, because the clock-tree
-stage gives a different database from the same input (run release-1.0).
+Setup at the row
+   The row's thinnest setup margin is +0.030 ns at slow, on the APB
+   pass-through from ``w_apb_paddr[7]`` to ``e_apb_paddr[7]`` (run
+   pair-release-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
+   together) in front of the first macro's ``w_apb_paddr[7]``, because the
+   models' hold arcs at the ``w_apb_`` request inputs rose to 0.403 ns at
+   slow and 0.181 ns at fast (0.096 ns and 0.055 ns in release 1.1). The
+   next are ``e_frame_start`` at +0.071 ns and ``core_rst_n`` at +0.105 ns.
+
+DAC outputs
+   Setup at the row's DAC outputs rose from +0.011 ns at ``dac1_data[60]``
+   in release 1.1 to +0.182 ns at ``dac1_data[38]``. The ECO resized to
+   ``sg13g2_buf_1`` 44 hold delay cells that the clock-tree stage had put
+   between a DAC output register and its output buffer. The cell of
+   ``dac_data[38]`` also drives the scan input of the next flop in its
+   chain, so the ECO left it, and ``dac_data[38]`` keeps the slowest DAC arc
+   of the models, 3.308 ns at slow and 1 fF (3.499 ns for ``dac_data[60]``
+   in release 1.1). The next DAC output of the row is ``dac1_update`` at
+   +0.334 ns.
+
+Repeatable build
+   The layout was built from synthesis in two clean checkouts, in build
+   folders at different paths, at 8 threads. Every stage database, DEF, GDS,
+   SPEF and view came out the same in both by SHA-256, except the
+   global-route database ``5_3_grt.odb``. In 20 of its 6,992 access points
+   one checkout lists a pin once more than the other (run
+   grt-access-points). The detailed-routing stage computes every access
+   point again, so each later file is the same. Both checkouts changed
+   commit between stages (run release-1.2), so a build of the release
+   commit in one pass has not been compared. The fix, which removes the
+   access points before the global-route database is written, is known and
+   not yet in the flow. Until it is, ``make check-build`` reports
+   ``5_3_grt.odb`` as differing from the build manifest.

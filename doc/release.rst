@@ -140,7 +140,12 @@ integration notes, section 9.
 * The global-route database ``5_3_grt.odb`` does not repeat between builds.
   In 20 access points it may list one pin once more. Detailed routing
   computes the access points again, so every later file repeats.
-* Setup at the row is the thinnest margin, DAC_ROW_SETUP at slow.
+* Setup at the row is the thinnest margin, +0.030 ns at slow on the APB
+  pass-through. The DAC outputs of the row have +0.182 ns.
+* The clock slew at the typical corner is 158.5 ps against the own check's
+  limit of 150 ps at five clock pins, the worst the branch gate
+  ``u_regs.u_branch_gate.u_icg_3``. Sign-off's own slew limit, 150 ps at the
+  register clock pins, holds with 92.7 ps.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.
@@ -175,15 +180,20 @@ neither commit changed their inputs. A second clean checkout built the same
 commits in another folder, and the two builds were compared file by file.
 The verdicts are listed below.
 
-==========================================  ============================
-Run                                         Verdict
-==========================================  ============================
-``signoff run`` of ``vma``                  VMA_VERDICT
-``signoff run`` of ``vma_pair``             PAIR_VERDICT
-``signoff run --release``                   RELEASE_BARS_VERDICT
-own checks                                  OWN_CHECKS_VERDICT
-second clean build against the first        COMPARE_VERDICT
-==========================================  ============================
+==============================================  ==================================
+Run                                             Verdict
+==============================================  ==================================
+``signoff run`` of ``vma``                      SIGNOFF PASS, 30 checks
+``signoff run`` of ``vma_pair``                 SIGNOFF PASS, 29 checks
+``signoff run --release``                       to be entered
+``make check-scan``, ``check-reset-x``,         pass
+``check-floorplan``, ``pair-tm2``
+``make check-clock-tree``                       fails, clock slew 158.5 ps at
+                                                typical against 150 ps
+other checks of ``make checks``                 not run, since ``make checks``
+                                                stopped at the clock-tree check
+second clean build against the first            COMPARE_VERDICT
+==============================================  ==================================
 
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``
 printed them in the release run, are listed below.

@@ -18,27 +18,40 @@ notes for chip integration in `doc/integration.rst`.
 ## Release 1.2
 
 Release 1.2 is the layout of run release-1.2 (`runs/release_1_2.rst`), a base
-for metal-only fixes that rebuilds bit for bit from a clean checkout. It
-carries 41 spare-cell groups, placed and fixed at the floorplan, whose 82
-flip-flops are scan flops on the `core_clk` chains (integration notes,
-section 8). Every stage of the flow repeats from the same input, the ECO
+for metal-only fixes built from synthesis in clean checkouts. It carries 41
+spare-cell groups, placed and fixed at the floorplan, whose 82 flip-flops are
+scan flops on the `core_clk` chains (integration notes, section 8). Every
+stage of the flow but global routing repeats from the same input, the ECO
 resizes the DAC output delay cells that the clock-tree stage's hold repair
 had put in, and the ports of scan chain 7 sit on the north edge beside
 `apb_pclk`. The views under `views/` and the figures below come from that
 run, at the commit that adds the views and this text; the flow is that of
 commit `fc86b9e`. Both levels are signed off on it:
 
-- `signoff run` on `vma` ended **VMA_VERDICT** (run signoff-release-1.2).
-- `signoff run` on `vma_pair`, built on the views, ended **PAIR_VERDICT**
-  (run pair-release-1.2).
-- RELEASE_BARS_SENTENCE
+- `signoff run` on `vma` ended **SIGNOFF PASS**, 30 checks (run
+  signoff-release-1.2).
+- `signoff run` on `vma_pair`, built on the views, ended **SIGNOFF PASS**,
+  29 checks (run pair-release-1.2).
+- `signoff run --release` on both levels (run release-bars-1.2): verdict
+  to be entered when that run ends.
 
-The whole flow ran from synthesis in two clean clones of one commit, at
-8 threads, in build folders at different paths. Every stage database, DEF,
-GDS, SPEF and view of the two builds is equal by SHA-256 except
-`vma/5_3_grt.odb`, the global-route database, in which 20 access points list
-one of their pins once more in one clone (run grt-access-points). Every file
-after it is equal, since detailed routing computes the access points again.
+One own check fails on this layout. `make check-clock-tree` reads a clock
+slew of 158.5 ps at the typical corner against its limit of 150 ps, at the
+clock pin of the register file's branch gate `u_regs.u_branch_gate.u_icg_3`
+and four other pins. The net that drives it, from the tree's
+`sg13g2_buf_4` `delaybuf_8_core_clk`, also carries the frame-start tap that
+the clock ECO added in this run. `make checks` stopped at that check, so the
+branch-gate, gated-flop, APB-budget, R7, utilization, idle-power, flat-timing
+and Liberty-agreement checks were not run on release 1.2; their rows below
+give the release-1.1 figures and say so. `make check-scan`,
+`make check-reset-x`, `make check-floorplan` and `make pair-tm2` pass.
+
+The whole flow ran from synthesis in two clean clones, at 8 threads, in
+build folders at different paths. Every stage database, DEF, GDS, SPEF and
+view of the two builds is equal by SHA-256 except `vma/5_3_grt.odb`, the
+global-route database, in which 20 access points list one of their pins
+once more in one clone (run grt-access-points). Every file after it is
+equal, since detailed routing computes the access points again.
 `runs/build_manifest.txt` holds the checksums of every stage output and the
 tool versions of the release build (clone A), and `make check-build` compares
 a rebuild with it. A rebuild reports `vma/5_3_grt.odb` as differing until the
@@ -48,20 +61,25 @@ agree, as it did between the two clones, `views/` included.
 Closed in this release: the clock-tree stage gives one database from one
 input (run cts-repeat), the writers of GDS, SPEF and Liberty give the same
 bytes in every run (run stage-repeat), the spare cells meet their targets,
-and setup at the row's DAC outputs rose from +0.011 ns to DAC_ROW_SETUP
-(run row-dac-margin). Open: the global-route database does not repeat; its
-fix is known and goes into the flow with the next rebuild. Nothing is open
-in `signoff/pending`.
+and setup at the row's DAC outputs rose from +0.011 ns to +0.182 ns. Open:
+the clock-tree slew at typical, the global-route database, whose fix is
+known and goes into the flow with the next rebuild, and the output delay
+cell of `dac_data[38]`, which the ECO leaves because it also drives a scan
+input. Nothing is open in `signoff/pending`.
 
-Margins: setup VMA_SETUP ns at slow, `core_clk` insertion CLK_INS of 2.7 ns
-and skew CLK_SKEW of 0.6 ns at slow, and idle power IDLE_PCT of 15%. Hold
-at fast is VMA_HOLD ns.
+Margins: setup +0.570 ns and hold +0.022 ns in the macro's sign-off,
+`core_clk` insertion 2.517 of 2.7 ns and skew 0.563 of 0.6 ns at slow. The
+row's setup margin is +0.030 ns at slow, now on the APB pass-through
+`w_apb_paddr[7]` to `e_apb_paddr[7]`, whose path carries two hold delay
+cells of the row in front of the first macro (integration notes, section
+9.2).
 
 **RTL freeze** was declared at commit `36e34c8`. The RTL changed after it at
 commits `5165eac`, `6cf3724` and `f1328f6` for the reasons in rows L4 to L7
 of the review table, and did not change in release 1.2. The outline is
 fixed: die 2,234.40 x 1,508.22 um (3,369,967 um2), core 2,194.08 x
-1,462.86 um, 52.8% utilization at the floorplan with the spare cells.
+1,462.86 um, 53.1% utilization at the floorplan with the spare cells (52.8%
+without them).
 
 The targets are listed below against the measured results and the run or
 check that gave each. Figures at 4 lanes come from run release-1.1, since
@@ -70,41 +88,41 @@ neither the RTL nor the benches changed.
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
 | MAC lanes | 4 to 8 | 8 | sign-off bench `+test=workload`, run signoff-release-1.2 |
-| DAC update interval | 64/lanes cycles | BENCH_UPDATE cycles at 8 lanes, 16 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
-| DAC latency | at most 24 cycles | BENCH_LATENCY at 8 lanes, 23 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
-| Samples binned | 100% | BENCH_BINNED% | sign-off bench `+test=workload`, run signoff-release-1.2 |
-| APB access, owned | as the interface specification states | BENCH_APB `apb_pclk` cycles at 50/120 MHz | bench access-length check, run signoff-release-1.2 |
-| Mutants caught, `vma` | 26 of 30 / 14 of 20 | VMA_MUTANTS | sign-off mutants, run signoff-release-1.2 |
-| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | PAIR_MUTANTS | sign-off mutants, run pair-release-1.2 |
-| RTL coverage, `vma` | 90% lines and branches | VMA_COVERAGE | sign-off coverage, run signoff-release-1.2 |
-| Standard cells | about 32,000 | UTIL_CELLS | `make check-utilization`, run release-1.2 |
+| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
+| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
+| Samples binned | 100% | 100% | sign-off bench `+test=workload`, run signoff-release-1.2 |
+| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check, run signoff-release-1.2 |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | 100% (30 of 30) / 100% (20 of 20) | sign-off mutants, run signoff-release-1.2 |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-release-1.2 |
+| RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-release-1.2 |
+| Standard cells | about 32,000 | 33,356 at the floorplan and 779 spare cells; 41,708 placed instances routed with SRAMs, tree, repair and tie cells | floorplan stage log and sign-off placement, runs release-1.2 and signoff-release-1.2 |
 | Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release-1.2 |
-| Utilization | 53% at the floorplan | UTIL_PCT | `make check-utilization`, run release-1.2 |
+| Utilization | 53% at the floorplan | 53.1% with the spare cells (52.8% without); 58.2% routed | `make check-floorplan`, floorplan stage log and sign-off placement, runs release-1.2 and signoff-release-1.2 |
 | Spare cells | 2.0% to 2.5% of the cell area, every cell within about 150 um of a group | 779 cells in 41 groups, 11,977 um2 or 2.45%; every row within 151.8 um | `make check-floorplan`, run release-1.2 |
-| Setup, slow corner | 0 ns | VMA_SETUP ns | sign-off slack, run signoff-release-1.2 |
-| Hold, every corner | 0 ns | VMA_HOLD_ALL | sign-off slack, run signoff-release-1.2 |
-| Equivalence with RTL and synthesized netlist | every point | VMA_EQUIV | sign-off equiv and rtl, run signoff-release-1.2 |
-| Branch sinks behind their branch gate | every sink | BRANCH_SINKS | `make check-branch-gates`, run release-1.2 |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | CLK_ROW | `make check-clock-tree`, run release-1.2 |
-| Clock-tree slew, every pin | 150 ps at typical | CLK_SLEW | `make check-clock-tree`, run release-1.2 |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | APB_PASS | `make check-apb-budgets`, run release-1.2 |
-| APB port to first register | 2.4 ns | APB_FIRST | `make check-apb-budgets`, run release-1.2 |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | APB_OWNER | `make check-apb-budgets`, run release-1.2 |
-| Read register to sum register (R7) | 0 ns slack | R7_SLACK | `make check-r7-paths`, run release-1.2 |
-| Gated flops | at least 90% | GATED_PCT | `make check-gated-flops`, run release-1.2 |
-| Idle power against full load | at most 15% | IDLE_ROW | `make check-power-idle`, run release-1.2 |
+| Setup, slow corner | 0 ns | +0.570 ns | sign-off slack, run signoff-release-1.2 |
+| Hold, every corner | 0 ns | +0.022 ns at fast (+0.055 slow, +0.042 typical) | sign-off slack, run signoff-release-1.2 |
+| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-release-1.2 |
+| Branch sinks behind their branch gate | every sink | not run in release 1.2; 251 of 251 in release 1.1 | `make check-branch-gates`, run release-1.1 |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.517 ns / 0.563 ns (typical 1.562 / 0.339, fast 1.027 / 0.209) | `make check-clock-tree`, run release-1.2 |
+| Clock-tree slew, every pin | 150 ps at typical | **fails**: 158.5 ps at `u_regs.u_branch_gate.u_icg_3/CLK`, 5 pins over (slow 263.3 against the Liberty 595, fast 96.6) | `make check-clock-tree`, run release-1.2 |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | not run in release 1.2; 1.042 ns request, 1.250 ns response in release 1.1 | `make check-apb-budgets`, run release-1.1 |
+| APB port to first register | 2.4 ns | not run in release 1.2; 1.937 ns in release 1.1 | `make check-apb-budgets`, run release-1.1 |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | not run in release 1.2; 1.853 ns in release 1.1 | `make check-apb-budgets`, run release-1.1 |
+| Read register to sum register (R7) | 0 ns slack | not run in release 1.2; +0.393 ns worst (bank 5) in release 1.1 | `make check-r7-paths`, run release-1.1 |
+| Gated flops | at least 90% | not run in release 1.2; 98.5% in release 1.1 | `make check-gated-flops`, run release-1.1 |
+| Idle power against full load | at most 15% | not run in release 1.2; 14.4% in release 1.1, 13.0% on the ECO layout of run spare-cells | `make check-power-idle`, runs release-1.1 and spare-cells |
 | Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run release-1.2 |
-| SRAM pin slew | 0.595 ns at slow | VMA_SRAM_SLEW | sign-off electrical, run signoff-release-1.2 |
-| Static IR drop, `vma` | 2.0% | VMA_IR | sign-off ir, run signoff-release-1.2 |
-| DRC and LVS, `vma` | no marker | VMA_DRC_LVS | sign-off drc, lvs, run signoff-release-1.2 |
-| Sign-off timing of `vma_pair` on the views | 0 ns | PAIR_TIMING | sign-off slack, run pair-release-1.2 |
-| Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | DAC_ROW_SETUP | sign-off slack, run pair-release-1.2 |
-| DRC and LVS, `vma_pair` | no marker | PAIR_DRC_LVS | sign-off drc, lvs, run pair-release-1.2 |
-| Router violations, antennas | none | ROUTER_ANT | sign-off routing, antenna, runs signoff-release-1.2 and pair-release-1.2 |
-| Flat timing of `vma_pair` | 0 ns | FLAT_ROW | `make check-flat-timing`, run release-1.2 |
-| Liberty against flat timing | 3% or 50 ps | LIB_ROW | `make check-liberty-agreement`, run release-1.2 |
-| Scan shift through every chain | exact length | SCAN_ROW | `make check-scan`, run release-1.2 |
-| No unknown control output after reset | none | RESETX_ROW | `make check-reset-x`, run release-1.2 |
+| SRAM pin slew | 0.595 ns at slow | 0.330 ns worst (`B_DIN[15]` of bank 1) | sign-off electrical, run signoff-release-1.2 |
+| Static IR drop, `vma` | 2.0% | 0.041% (0.49 mV) | sign-off ir, run signoff-release-1.2 |
+| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-release-1.2 |
+| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.030 ns at slow (`w_apb_paddr[7]` to `e_apb_paddr[7]`), hold +0.101 ns at fast | sign-off slack, run pair-release-1.2 |
+| Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | +0.182 ns at `dac1_data[38]`; `dac1_data[60]` +1.046 ns | sign-off slack, run pair-release-1.2 |
+| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-release-1.2 |
+| Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-release-1.2 and pair-release-1.2 |
+| Flat timing of `vma_pair` | 0 ns | not run in release 1.2; setup +0.020 ns at slow, hold +0.033 ns at fast in release 1.1 | `make check-flat-timing`, run release-1.1 |
+| Liberty against flat timing | 3% or 50 ps | not run in release 1.2; 0 of 12,912 figures out in release 1.1 | `make check-liberty-agreement`, run release-1.1 |
+| Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.2 |
+| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.2 |
 | Build repeat | two clean clones equal to each other and to the manifest | every stage database, DEF, GDS, SPEF and view equal except `vma/5_3_grt.odb` | `make compare-build`, run release-1.2 |
 
 ## Tools
