@@ -130,21 +130,18 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` in run release-1.1. The check was not run on the
-layout of release 1.2 (section 9.2). The worst pass-through arcs of its
-models at 1 fF and slow are 0.996 ns for the request and 1.122 ns for the
-response, against 0.959 ns and 1.144 ns in the models of release 1.1.
+``make check-apb-budgets`` (run release-1.2).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
 ================================================  ==========  ==========
-request pass-through, per instance                3.0         1.042
-``w_apb_`` input to the owner's first register    2.4         1.937
-request at the owner, three instances crossed     11.4        5.063
-owner register to ``w_apb_`` outputs, with the    2.4         1.853
+request pass-through, per instance                3.0         1.082
+``w_apb_`` input to the owner's first register    2.4         1.925
+request at the owner, three instances crossed     11.4        5.171
+owner register to ``w_apb_`` outputs, with the    2.4         2.127
 ``apb_pclk`` insertion
-response pass-through, per instance               3.0         1.250
-response at the master, three instances crossed   11.4        5.603
+response pass-through, per instance               3.0         1.228
+response at the master, three instances crossed   11.4        5.811
 ================================================  ==========  ==========
 
 Together with the master's own 8 ns (the APB port delays), either direction
@@ -639,12 +636,15 @@ Clock slew inside the tree
    ``make check-clock-tree`` fails on this layout. Five clock pins exceed
    150 ps at the typical corner, the worst the clock pin of
    ``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps (108.7 ps at the worst pin
-   in release 1.1). That pin is on the net of the tree's ``sg13g2_buf_4``
-   ``delaybuf_8_core_clk``, which also drives the tree buffer ``delaybuf_6_core_clk``
-   and the frame-start delay cell ``frame_start_delay17825``. The clock ECO
-   chose that buffer as the frame-start register's tap in this run (443 um
-   away), and the clock trim stage made the delay cell an
-   ``sg13g2_dlygate4sd2_1``. The register clock pins stay at 92.7 ps.
+   in release 1.1). All five are loads of the net of the tree's
+   ``sg13g2_buf_4`` ``delaybuf_8_core_clk``, which also drives the tree
+   buffer ``delaybuf_6_core_clk`` and the frame-start delay cell
+   ``frame_start_delay17825``. The clock ECO chose that buffer, 443 um from
+   the frame-start register, as the register's tap in this run, and the
+   clock trim stage made the delay cell an ``sg13g2_dlygate4sd2_1``. The
+   trim stage resizes only the frame-start delay cells and the late delay
+   buffers, so it left the driver as it was. The register clock pins stay
+   at 92.7 ps, and the item is listed in ``signoff/pending``.
 
 Own checks not run
    ``make checks`` stopped at the clock-tree check, so the branch-gate,

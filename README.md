@@ -95,21 +95,21 @@ neither the RTL nor the benches changed.
 | Mutants caught, `vma` | 26 of 30 / 14 of 20 | 100% (30 of 30) / 100% (20 of 20) | sign-off mutants, run signoff-release-1.2 |
 | Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-release-1.2 |
 | RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-release-1.2 |
-| Standard cells | about 32,000 | 33,356 at the floorplan and 779 spare cells; 41,708 placed instances routed with SRAMs, tree, repair and tie cells | floorplan stage log and sign-off placement, runs release-1.2 and signoff-release-1.2 |
+| Standard cells | about 32,000 | 34,143 instances at the floorplan, 779 spare cells among them; 41,716 routed with tree, repair and tie cells | `make check-utilization`, run release-1.2 |
 | Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release-1.2 |
-| Utilization | 53% at the floorplan | 53.1% with the spare cells (52.8% without); 58.2% routed | `make check-floorplan`, floorplan stage log and sign-off placement, runs release-1.2 and signoff-release-1.2 |
+| Utilization | 53% at the floorplan | 53.1% with the spare cells (52.8% without); 58.2% routed | `make check-utilization`, run release-1.2 |
 | Spare cells | 2.0% to 2.5% of the cell area, every cell within about 150 um of a group | 779 cells in 41 groups, 11,977 um2 or 2.45%; every row within 151.8 um | `make check-floorplan`, run release-1.2 |
 | Setup, slow corner | 0 ns | +0.570 ns | sign-off slack, run signoff-release-1.2 |
 | Hold, every corner | 0 ns | +0.022 ns at fast (+0.055 slow, +0.042 typical) | sign-off slack, run signoff-release-1.2 |
 | Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-release-1.2 |
-| Branch sinks behind their branch gate | every sink | not run in release 1.2; 251 of 251 in release 1.1 | `make check-branch-gates`, run release-1.1 |
+| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates`, run release-1.2 |
 | Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.517 ns / 0.563 ns (typical 1.562 / 0.339, fast 1.027 / 0.209) | `make check-clock-tree`, run release-1.2 |
 | Clock-tree slew, every pin | 150 ps at typical | **fails**: 158.5 ps at `u_regs.u_branch_gate.u_icg_3/CLK`, 5 pins over (slow 263.3 against the Liberty 595, fast 96.6) | `make check-clock-tree`, run release-1.2 |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | not run in release 1.2; 1.042 ns request, 1.250 ns response in release 1.1 | `make check-apb-budgets`, run release-1.1 |
-| APB port to first register | 2.4 ns | not run in release 1.2; 1.937 ns in release 1.1 | `make check-apb-budgets`, run release-1.1 |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | not run in release 1.2; 1.853 ns in release 1.1 | `make check-apb-budgets`, run release-1.1 |
-| Read register to sum register (R7) | 0 ns slack | not run in release 1.2; +0.393 ns worst (bank 5) in release 1.1 | `make check-r7-paths`, run release-1.1 |
-| Gated flops | at least 90% | not run in release 1.2; 98.5% in release 1.1 | `make check-gated-flops`, run release-1.1 |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.082 ns request, 1.228 ns response | `make check-apb-budgets`, run release-1.2 |
+| APB port to first register | 2.4 ns | 1.925 ns | `make check-apb-budgets`, run release-1.2 |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 2.127 ns | `make check-apb-budgets`, run release-1.2 |
+| Read register to sum register (R7) | 0 ns slack | +0.606 ns worst (bank 6) | `make check-r7-paths`, run release-1.2 |
+| Gated flops | at least 90% | 98.6%, the 82 spare flops gated | `make check-gated-flops`, run release-1.2 |
 | Idle power against full load | at most 15% | not run in release 1.2; 14.4% in release 1.1, 13.0% on the ECO layout of run spare-cells | `make check-power-idle`, runs release-1.1 and spare-cells |
 | Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run release-1.2 |
 | SRAM pin slew | 0.595 ns at slow | 0.330 ns worst (`B_DIN[15]` of bank 1) | sign-off electrical, run signoff-release-1.2 |
