@@ -147,9 +147,9 @@ response at the master, three instances crossed   11.4        5.811
 Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
-views of run release-1.1, every pass-through figure of the models agrees
-with the flat layout of ``vma_pair``, as does every other figure. The
-agreement was not checked on the views of release 1.2 (section 9.2). On the earlier views of run eco-routed, whose pass-through inputs
+views of run release-1.2, every pass-through figure of the models agrees
+with the flat layout of ``vma_pair``, as does every other figure
+(``make check-liberty-agreement``, 0 of 12,912 figures out). On the earlier views of run eco-routed, whose pass-through inputs
 carried long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
 
@@ -453,18 +453,14 @@ Figure                                  Power       Source
 ======================================  ==========  ===============================
 whole macro, sustained run              13.65 mW    sign-off power, run
 (SRAMs 0.12 mW of it)                               signoff-release-1.2
-standard cells, busy window             14.316 mW   ``make check-power-idle``, run
-                                                    release-1.1, not run on
-                                                    release 1.2
-standard cells, idle                    2.055 mW    same, 14.4% of the busy window
+standard cells, busy window             14.479 mW   ``make check-power-idle``, run
+                                                    release-1.2
+standard cells, idle                    2.157 mW    same, 14.9% of the busy window
 ======================================  ==========  ===============================
 
-The idle figures are those of the layout of release 1.1. The check was not
-run on the layout of release 1.2 (section 9.2), and gave 13.0% on the ECO
-layout of run spare-cells, with the spare flip-flops clocked as in this
-release. Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.316 + 3 x 2.055 =
-20.48 mW.
+Most instances sit idle while one scans. For a row of four with one instance
+busy and three idle, the standard cells then draw 14.479 + 3 x 2.157 =
+20.95 mW.
 
 7. Scan
 =======
@@ -609,10 +605,10 @@ The items below were not checked, or are left to the chip.
   testbench measures the access length in RTL simulation only, and the IR
   share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
-  macro's own sign-off covers. Flat timing of ``vma_pair`` passed at every
-  corner in release 1.1 (setup +0.020 ns at slow, hold +0.033 ns at fast,
-  in the row of run pair-release-1.1). Flat timing was not run on the row of
-  release 1.2 (section 9.2).
+  macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
+  corner (setup +0.029 ns at slow, hold +0.021 ns at fast, ``make
+  check-flat-timing`` in the row of run pair-release-1.2 built on the views
+  of run release-1.2).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -646,13 +642,11 @@ Clock slew inside the tree
    buffers, so it left the driver as it was. The register clock pins stay
    at 92.7 ps, and the item is listed in ``signoff/pending``.
 
-Own checks not run
-   ``make checks`` stopped at the clock-tree check, so the branch-gate,
-   gated-flop, APB-budget, R7, utilization, idle-power, flat-timing and
-   Liberty-agreement checks were not run on release 1.2. Their figures in
-   these notes are those of release 1.1 and say so. ``make check-scan``,
-   ``make check-reset-x``, ``make check-floorplan`` and ``make pair-tm2``
-   pass.
+Idle power
+   The standard cells draw 14.9% of their busy power in the idle run
+   (``make check-power-idle``, run release-1.2), against the limit of 15%.
+   Release 1.1 drew 14.4%, and the ECO layout of run spare-cells 13.0%.
+   The share was not broken down by cell group in this run.
 
 Setup at the row
    The row's thinnest setup margin is +0.030 ns at slow, on the APB

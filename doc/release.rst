@@ -142,6 +142,7 @@ integration notes, section 9.
   computes the access points again, so every later file repeats.
 * Setup at the row is the thinnest margin, +0.030 ns at slow on the APB
   pass-through. The DAC outputs of the row have +0.182 ns.
+* Idle power is 14.9% of the busy power, against a limit of 15%.
 * The clock slew at the typical corner is 158.5 ps against the own check's
   limit of 150 ps at five clock pins, the worst the branch gate
   ``u_regs.u_branch_gate.u_icg_3``. Sign-off's own slew limit, 150 ps at the
@@ -186,13 +187,13 @@ Run                                             Verdict
 ``signoff run`` of ``vma``                      SIGNOFF PASS, 30 checks
 ``signoff run`` of ``vma_pair``                 SIGNOFF PASS, 29 checks
 ``signoff run --release``                       to be entered
-``make check-scan``, ``check-reset-x``,         pass
-``check-floorplan``, ``pair-tm2``
+scan, reset, floorplan and TopMetal2 checks     pass
 ``make check-clock-tree``                       fails, clock slew 158.5 ps at
                                                 typical against 150 ps
-other checks of ``make checks``                 not run, since ``make checks``
-                                                stopped at the clock-tree check
-second clean build against the first            COMPARE_VERDICT
+other checks of ``make checks``                 pass, run after the clock-tree
+                                                check had stopped ``make checks``
+second clean build against the first            equal in 55 of 56 outputs,
+                                                ``vma/5_3_grt.odb`` differs
 ==============================================  ==================================
 
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``

@@ -162,7 +162,7 @@ port buffers, farthest from its pin        12.8 um                 13.4 um
 owner register to ``w_apb_`` outputs       1.853 ns                2.127 ns
 R7 slack, worst bank                       +0.393 ns               +0.606 ns
 gated flops                                98.5%                   98.6%
-idle power against busy                    14.4%                   IDLE_FIG
+idle power against busy                    14.4%                   14.9%
 routed instances                           41,129                  41,716
 cell area (sign-off)                       652,828 um2             662,185 um2
 power at typical (sign-off)                13.51 mW                13.65 mW
@@ -175,8 +175,8 @@ row setup, slow                            +0.011 ns at            +0.030 ns at
                                            ``dac1_data[60]``       ``e_apb_paddr[7]``
 row setup at the DAC outputs, slow         +0.011 ns               +0.182 ns
 row hold, fast                             +0.121 ns               +0.101 ns
-flat timing of the row, setup slow         +0.020 ns               FLAT_FIG
-Liberty figures out of 12,912              0                       LIB_FIG
+flat timing of the row, setup slow         +0.020 ns               +0.029 ns
+Liberty figures out of 12,912              0                       0
 ``vma.gds``, bytes                         49,627,016              50,244,190
 =========================================  ======================  ======================
 
@@ -225,7 +225,25 @@ more than in release 1.1. The row's DAC outputs now have +0.182 ns, at
 ``u_mac.g_lane[1].u_lane.sum[35]``, so the ECO, which takes only cells with a
 single load, left it as an ``sg13g2_dlygate4sd3_1``.
 
-OWN_CHECKS
+``make check-scan``, ``make check-reset-x``, ``make check-floorplan`` and
+``make pair-tm2`` passed in ``make signoff``. ``make checks`` then stopped
+at ``make check-clock-tree``, which failed on the clock slew at the typical
+corner (section 7):
+
+.. code-block:: text
+
+   clock slew typ func: 8401 pins, 5 over the limit, 0 unreadable, worst 158.5 ps at u_regs.u_branch_gate.u_icg_3/CLK (sg13g2_slgcp_1)
+   CHECK core_clk_insertion_slow_ns 2.517 2.7 PASS
+   CHECK core_clk_skew_slow_ns 0.563 0.6 PASS
+   CHECK clock_slew_typ_func_ps 158.5 150 FAIL
+
+The other checks of ``make checks`` were run after it on the same build
+folder and passed: branch gates 251 of 251 sinks, gated flops 98.6% with the
+82 spare flops behind their gates, APB budgets 1.082 / 1.228 / 1.925 /
+2.127 ns, R7 slack +0.606 ns at worst (bank 6), utilization 53.1% at the
+floorplan, idle power 14.9% of 15% (2.157 of 14.479 mW), flat timing of the row +0.029 ns setup
+at slow and +0.021 ns hold at fast, and the Liberty agreement with 0 of 12,912 figures
+out at every corner and mode.
 
 7. Failed or not checked
 ========================

@@ -38,13 +38,12 @@ commit `fc86b9e`. Both levels are signed off on it:
 One own check fails on this layout. `make check-clock-tree` reads a clock
 slew of 158.5 ps at the typical corner against its limit of 150 ps, at the
 clock pin of the register file's branch gate `u_regs.u_branch_gate.u_icg_3`
-and four other pins. The net that drives it, from the tree's
-`sg13g2_buf_4` `delaybuf_8_core_clk`, also carries the frame-start tap that
-the clock ECO added in this run. `make checks` stopped at that check, so the
-branch-gate, gated-flop, APB-budget, R7, utilization, idle-power, flat-timing
-and Liberty-agreement checks were not run on release 1.2; their rows below
-give the release-1.1 figures and say so. `make check-scan`,
-`make check-reset-x`, `make check-floorplan` and `make pair-tm2` pass.
+and four other pins. All five are loads of the net of the tree's
+`sg13g2_buf_4` `delaybuf_8_core_clk`, on which the clock ECO hung the
+frame-start register's delay cell in this run. `make checks` stopped at that
+check, and the checks after it were run on the same build and pass, as do
+`make check-scan`, `make check-reset-x`, `make check-floorplan` and
+`make pair-tm2`.
 
 The whole flow ran from synthesis in two clean clones, at 8 threads, in
 build folders at different paths. Every stage database, DEF, GDS, SPEF and
@@ -65,10 +64,13 @@ and setup at the row's DAC outputs rose from +0.011 ns to +0.182 ns. Open:
 the clock-tree slew at typical, the global-route database, whose fix is
 known and goes into the flow with the next rebuild, and the output delay
 cell of `dac_data[38]`, which the ECO leaves because it also drives a scan
-input. Nothing is open in `signoff/pending`.
+input. `signoff/pending` lists the global-route database and the clock-tree
+slew.
 
 Margins: setup +0.570 ns and hold +0.022 ns in the macro's sign-off,
-`core_clk` insertion 2.517 of 2.7 ns and skew 0.563 of 0.6 ns at slow. The
+`core_clk` insertion 2.517 of 2.7 ns and skew 0.563 of 0.6 ns at slow, and
+idle power 14.9% of 15% (14.4% in release 1.1). The Liberty models agree
+with the flat netlist of `vma_pair`, 0 of 12,912 figures out. The
 row's setup margin is +0.030 ns at slow, now on the APB pass-through
 `w_apb_paddr[7]` to `e_apb_paddr[7]`, whose path carries two hold delay
 cells of the row in front of the first macro (integration notes, section
@@ -110,7 +112,7 @@ neither the RTL nor the benches changed.
 | Owner register to `w_apb_` outputs | 2.4 ns with insertion | 2.127 ns | `make check-apb-budgets`, run release-1.2 |
 | Read register to sum register (R7) | 0 ns slack | +0.606 ns worst (bank 6) | `make check-r7-paths`, run release-1.2 |
 | Gated flops | at least 90% | 98.6%, the 82 spare flops gated | `make check-gated-flops`, run release-1.2 |
-| Idle power against full load | at most 15% | not run in release 1.2; 14.4% in release 1.1, 13.0% on the ECO layout of run spare-cells | `make check-power-idle`, runs release-1.1 and spare-cells |
+| Idle power against full load | at most 15% | 14.9% (2.157 of 14.479 mW) | `make check-power-idle`, run release-1.2 |
 | Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run release-1.2 |
 | SRAM pin slew | 0.595 ns at slow | 0.330 ns worst (`B_DIN[15]` of bank 1) | sign-off electrical, run signoff-release-1.2 |
 | Static IR drop, `vma` | 2.0% | 0.041% (0.49 mV) | sign-off ir, run signoff-release-1.2 |
@@ -119,8 +121,8 @@ neither the RTL nor the benches changed.
 | Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | +0.182 ns at `dac1_data[38]`; `dac1_data[60]` +1.046 ns | sign-off slack, run pair-release-1.2 |
 | DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-release-1.2 |
 | Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-release-1.2 and pair-release-1.2 |
-| Flat timing of `vma_pair` | 0 ns | not run in release 1.2; setup +0.020 ns at slow, hold +0.033 ns at fast in release 1.1 | `make check-flat-timing`, run release-1.1 |
-| Liberty against flat timing | 3% or 50 ps | not run in release 1.2; 0 of 12,912 figures out in release 1.1 | `make check-liberty-agreement`, run release-1.1 |
+| Flat timing of `vma_pair` | 0 ns | setup +0.029 / +1.228 / +1.901 ns, hold +0.055 / +0.042 / +0.021 ns (slow, typ, fast); shift mode passes | `make check-flat-timing`, run release-1.2 |
+| Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run release-1.2 |
 | Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.2 |
 | No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.2 |
 | Build repeat | two clean clones equal to each other and to the manifest | every stage database, DEF, GDS, SPEF and view equal except `vma/5_3_grt.odb` | `make compare-build`, run release-1.2 |
@@ -161,7 +163,7 @@ Other targets are listed below.
 | `make compare-build COMPARE_WITH=folder` | the same comparison between `build/` and another build folder |
 | `make build-manifest RELEASE_RUN=name` | writes `runs/build_manifest.txt` from a release build, with its thread counts and tool versions |
 | `make check-build-bad` | shows the comparison passing on a clock-tree database written again unchanged, and failing on one flop moved by three sites and on GDS dates alone |
-| `make signoff` | both levels rebuilt to GDS, then the sign-off command and the own scripts |
+| `make signoff` | both levels rebuilt to GDS, then the sign-off command, the own scripts and `make check-build` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. Each stage stamps the sha256 of its inputs, so make redoes a
