@@ -14,10 +14,12 @@ the two builds file by file. Two clean clones of commit ``8942e82`` were
 made, clone A in ``/work/rel-a`` and clone B in ``/work/rel-b``, each with an
 empty build folder of its own. Both started at 10:35 UTC with
 ``make gds views`` at 8 threads, A on cores 0 to 7 and B on cores 7 to 14.
-The wall times below are those of a shared machine.
+The wall times are those of a shared machine.
 
-A stopped in the ECO stage with GRT-0703 after 3,319 s (section 3). B was
-ended in the same stage before it reached that point. Both clones then
+A stopped in the ECO stage with GRT-0703 after 3,319 s (section 3), and the
+``make release-views`` and ``make signoff`` that followed in A stopped on the
+same error or were ended. B was ended in the same stage before it reached
+that point. Both clones then
 checked out commit ``c52f104``, which fixes that stop, and make went on from
 the ECO stage. The earlier stages were kept by their content stamps, since
 the commit changed none of their inputs. During the ECO stage both clones
@@ -27,8 +29,8 @@ commit. The second pass took 3,828 s in A and 3,878 s in B, from the ECO
 stage to the views.
 
 A then ran ``make release-views`` and ``SIGNOFF_FLAGS=--record make
-signoff``, which signs off both levels and runs every own check. B built
-the macro and the row only.
+signoff``, which signs off both levels and runs the own checks. B built the
+macro and the row only.
 
 2. Changes of the flow
 ======================
@@ -238,12 +240,13 @@ corner (section 7):
    CHECK clock_slew_typ_func_ps 158.5 150 FAIL
 
 The other checks of ``make checks`` were run after it on the same build
-folder and passed: branch gates 251 of 251 sinks, gated flops 98.6% with the
-82 spare flops behind their gates, APB budgets 1.082 / 1.228 / 1.925 /
-2.127 ns, R7 slack +0.606 ns at worst (bank 6), utilization 53.1% at the
-floorplan, idle power 14.9% of 15% (2.157 of 14.479 mW), flat timing of the row +0.029 ns setup
-at slow and +0.021 ns hold at fast, and the Liberty agreement with 0 of 12,912 figures
-out at every corner and mode.
+folder and passed. Branch gates held 251 of 251 sinks, gated flops were
+98.6% with the 82 spare flops behind their gates, and the APB budgets read
+1.082, 1.228, 1.925 and 2.127 ns. R7 slack was +0.606 ns at worst (bank 6),
+utilization 53.1% at the floorplan, and idle power 14.9% of 15% (2.157 of
+14.479 mW). Flat timing of the row read +0.029 ns setup at slow and
++0.021 ns hold at fast, and the Liberty models agreed with it, 0 of 12,912
+figures out at every corner and mode.
 
 7. Failed or not checked
 ========================
@@ -268,4 +271,8 @@ out at every corner and mode.
 * The ``dac_data[38]`` delay cell, which the ECO leaves, was not taken out
   by hand or by another rule, and the row's hold padding on the ``w_apb_``
   request inputs was not looked into.
+* Idle power passed with 0.1% to spare, and its rise from 14.4% was not
+  broken down.
+* No metal-only fix was made on the layout, so the spare cells and the rules
+  of the integration notes, section 8, were not tried on a change.
 * The wall times are those of a machine shared with other runs.

@@ -125,7 +125,7 @@ neither the RTL nor the benches changed.
 | Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run release-1.2 |
 | Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.2 |
 | No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.2 |
-| Build repeat | two clean clones equal to each other and to the manifest | every stage database, DEF, GDS, SPEF and view equal except `vma/5_3_grt.odb` | `make compare-build`, run release-1.2 |
+| Build repeat | two clean clones equal to each other and to the manifest | **not met**: 55 of 56 stage databases, DEF, GDS, SPEF and views equal; `vma/5_3_grt.odb` differs by 92 bytes, every file after it equal | `scripts/compare_build.py` and `make check-build`, run release-1.2 |
 
 ## Tools
 
