@@ -149,8 +149,8 @@ fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
 views of run release-1.2, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair``, as does every other figure
-(``make check-liberty-agreement``, 0 of 12,912 figures out). On the earlier views of run eco-routed, whose pass-through inputs
-carried long wires, each hop was about 0.16 ns slower than its model (run
+(``make check-liberty-agreement``, 0 of 12,912 figures out). On the earlier
+views of run eco-routed, whose pass-through inputs carried long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
 
 3. Frame-start chain
@@ -370,8 +370,10 @@ insertion after the pin's edge and meet these arcs with ordinary paths. A top
 without registers of its own, as ``vma_pair``, counts its port delays from its
 clock ports and must delay the macro inputs instead. On the views of run
 eco-routed its hold cells added 0.711 ns at the fast corner, and 1.785 ns at
-the slow corner on ``sensor1_valid`` (run pair-views-second). The hold
-cells of the row built on the current views were not counted.
+the slow corner on ``sensor1_valid`` (run pair-views-second). On the views
+of release 1.2 the row puts two ``sg13g2_dlygate4sd3_1``, 1.19 ns at the
+slow corner, in front of ``w_apb_paddr[7]`` of the first macro (run
+pair-release-1.2). The other hold cells of that row were not counted.
 
 5.3 Input edge and loads
 ------------------------
