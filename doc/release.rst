@@ -15,8 +15,8 @@ accumulator of the spin-qubit control chip, an IHP SG13G2 macro of
 2,234.40 um x 1,508.22 um at 120 MHz, which the chip places four times in one
 abutted row. The release consists of the views listed in section 2, all
 written from one routed layout, and of the release record of section 6,
-which names the commit they were built from and the checksums that a
-rebuild must give.
+which names the commits they were built from and the checksums with which a
+rebuild is compared.
 
 The RTL and the ports are those of release 1.1. The changes against it are
 listed below.
@@ -28,7 +28,8 @@ listed below.
   nearest register-group clock gate and stitched into the ``core_clk`` scan
   chains, so chains 0 to 6 now hold 631 or 632 flops each. The spare-cell map
   ``vma_spare_map.txt`` is a new view.
-* Every stage of the flow gives the same bytes from the same input. The
+* Every stage of the flow but global routing gives the same bytes from the
+  same input (section 4). The
   clock-tree stage numbers its split buffers in the order of the net names
   and builds the tree without the clock-net repair whose stale driver list
   could crash the following repair. The GDS carries no date records, the SPEF
@@ -37,6 +38,7 @@ listed below.
 * The ECO resizes the 44 DAC output delay cells that the clock-tree stage's
   hold repair had inserted to ``sg13g2_buf_1``, which shortens the
   ``dac_data`` arcs of the models and raises setup at the row's DAC outputs.
+  The delay cell of ``dac_data[38]`` also drives a scan input and stays.
 * The scan ports of chain 7, which serves the APB registers in the
   north-west corner, moved from the south edge to the north edge beside
   ``apb_pclk``. The chain ends 193 um from ``scan_out[7]`` in place of
@@ -156,16 +158,17 @@ integration notes, section 9.
 
 The release is built from a clean checkout of the release commit with the
 tools of section 3, at the thread counts of the build manifest (8 for the
-macro flow). ``make signoff`` rebuilds both levels to GDS and runs the
-sign-off command and the project's own checks. ``make gds views spare-map``
+macro and for the row). ``make signoff`` rebuilds both levels to GDS and runs
+the sign-off command, the project's own checks and ``make check-build``. ``make gds views spare-map``
 alone rebuilds the macro and its views.
 
 ``make check-build`` compares every stage database, DEF, GDS, SPEF and view
 of ``build/`` by SHA-256 with ``runs/build_manifest.txt``, checks the tool
 versions and thread counts, and names the first file that differs.
 ``make compare-build COMPARE_WITH=folder`` compares two build folders in the
-same way. A rebuild of release 1.2 differs from the manifest in
-``vma/5_3_grt.odb`` (section 4) and is expected to agree in every other file.
+same way. A rebuild of release 1.2 may differ from the manifest in
+``vma/5_3_grt.odb`` (section 4), as the second clean build of the release
+run did, and is expected to agree in every other file.
 
 6. Release record
 =================
@@ -177,7 +180,8 @@ at commit ``c52f104``, which resizes the DAC output delay cells in place of
 removing them. The clock ECO and every later stage ran at commit ``fc86b9e``,
 which takes the clock ECO's parasitics from placement again after its hold
 repair. The stages before the ECO were kept by their content stamps, since
-neither commit changed their inputs. A second clean checkout built the same
+neither commit changed their inputs. The views were committed to
+``views/`` at commit ``e527ff9``. A second clean checkout built the same
 commits in another folder, and the two builds were compared file by file.
 The verdicts are listed below.
 

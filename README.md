@@ -24,9 +24,9 @@ scan flops on the `core_clk` chains (integration notes, section 8). Every
 stage of the flow but global routing repeats from the same input, the ECO
 resizes the DAC output delay cells that the clock-tree stage's hold repair
 had put in, and the ports of scan chain 7 sit on the north edge beside
-`apb_pclk`. The views under `views/` and the figures below come from that
-run, at the commit that adds the views and this text; the flow is that of
-commit `fc86b9e`. Both levels are signed off on it:
+`apb_pclk`. The views under `views/`, committed at `e527ff9`, and the
+figures below come from that run; the flow is that of commit `fc86b9e`.
+Both levels are signed off on it:
 
 - `signoff run` on `vma` ended **SIGNOFF PASS**, 30 checks (run
   signoff-release-1.2).
