@@ -634,7 +634,7 @@ Clock slew inside the tree
    ``make check-clock-tree`` fails on this layout. Five clock pins exceed
    150 ps at the typical corner, the worst the clock pin of
    ``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps (108.7 ps at the worst pin
-   in release 1.1). All five are loads of the net of the tree's
+   in release 1.1). All five are pins of the net of the tree's
    ``sg13g2_buf_4`` ``delaybuf_8_core_clk``, which also drives the tree
    buffer ``delaybuf_6_core_clk`` and the frame-start delay cell
    ``frame_start_delay17825``. The clock ECO chose that buffer, 443 um from

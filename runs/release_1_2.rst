@@ -253,7 +253,7 @@ figures out at every corner and mode.
 
 * ``make check-clock-tree`` failed. Five clock-tree pins are over 150 ps at
   the typical corner, the worst ``u_regs.u_branch_gate.u_icg_3/CLK`` at
-  158.5 ps. All five are loads of ``delaynet_8_core_clk``, the net of the
+  158.5 ps. All five are pins of ``delaynet_8_core_clk``, the net of the
   ``sg13g2_buf_4`` ``delaybuf_8_core_clk``, onto which the clock ECO hung
   the frame-start register's delay cell in this run. The clock trim stage
   only resizes the frame-start delay cell and the late delay buffers, so it

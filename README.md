@@ -38,9 +38,9 @@ Both levels are signed off on it:
 One own check fails on this layout. `make check-clock-tree` reads a clock
 slew of 158.5 ps at the typical corner against its limit of 150 ps, at the
 clock pin of the register file's branch gate `u_regs.u_branch_gate.u_icg_3`
-and four other pins. All five are loads of the net of the tree's
-`sg13g2_buf_4` `delaybuf_8_core_clk`, on which the clock ECO hung the
-frame-start register's delay cell in this run. `make checks` stopped at that
+and at four other pins, all on the net of the tree's `sg13g2_buf_4`
+`delaybuf_8_core_clk`. The clock ECO hung the frame-start register's delay
+cell on that net in this run. `make checks` stopped at that
 check, and the checks after it were run on the same build and pass, as do
 `make check-scan`, `make check-reset-x`, `make check-floorplan` and
 `make pair-tm2`.
