@@ -681,5 +681,6 @@ Repeatable build
    commit between stages (run release-1.2), so a build of the release
    commit in one pass has not been compared. The fix, which removes the
    access points before the global-route database is written, is known and
-   not yet in the flow. Until it is, ``make check-build`` reports
-   ``5_3_grt.odb`` as differing from the build manifest.
+   not yet in the flow. Until it is, ``make check-build`` may report
+   ``5_3_grt.odb`` as differing from the build manifest, as it did for the
+   second checkout.

@@ -53,8 +53,8 @@ once more in one clone (run grt-access-points). Every file after it is
 equal, since detailed routing computes the access points again.
 `runs/build_manifest.txt` holds the checksums of every stage output and the
 tool versions of the release build (clone A), and `make check-build` compares
-a rebuild with it. A rebuild reports `vma/5_3_grt.odb` as differing until the
-fix of run grt-access-points is in the flow. Every other file is expected to
+a rebuild with it. A rebuild may report `vma/5_3_grt.odb` as differing, as
+clone B did, until the fix of run grt-access-points is in the flow. Every other file is expected to
 agree, as it did between the two clones, `views/` included.
 
 Closed in this release: the clock-tree stage gives one database from one
