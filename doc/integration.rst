@@ -627,8 +627,8 @@ The items below were not checked, or are left to the chip.
 The figures in these notes come from the layout of run release-1.2 and from
 its sign-off, run signoff-release-1.2, unless a figure names another run.
 Both levels ended SIGNOFF PASS on that layout, and the views under
-``views/`` are of it. The sign-off runs with the release bars (run
-release-bars-1.2) are to be entered. The items below are open.
+``views/`` are of it. With the release bars (run release-bars-1.2) both
+levels ended SIGNOFF PASS too. The items below are open.
 
 Clock slew inside the tree
    ``make check-clock-tree`` fails on this layout. Five clock pins exceed

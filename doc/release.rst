@@ -190,7 +190,8 @@ Run                                             Verdict
 ==============================================  ==================================
 ``signoff run`` of ``vma``                      SIGNOFF PASS, 30 checks
 ``signoff run`` of ``vma_pair``                 SIGNOFF PASS, 29 checks
-``signoff run --release``                       to be entered
+``signoff run --release`` of ``vma``            SIGNOFF PASS, 31 checks
+``signoff run --release`` of ``vma_pair``       SIGNOFF PASS, 30 checks
 scan, reset, floorplan and TopMetal2 checks     pass
 ``make check-clock-tree``                       fails, clock slew 158.5 ps at
                                                 typical against 150 ps

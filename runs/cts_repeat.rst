@@ -104,8 +104,8 @@ other jobs sharing the machine, so they compare only roughly.
 Figure                                  Before (script of 1.1)      After
 ======================================  ==========================  ==========================
 runs, checkout paths                    3, two paths                3, two paths
-SHA-256 of ``5_2_cts.odb``              ``3aa0d3d1``, ``b20778f5``, ``628b1b09`` in all three
-                                        ``2de5b3fa``
+SHA-256 of ``5_2_cts.odb``              ``3aa0d3d1``,               ``628b1b09`` in all three
+                                        ``b20778f5``, ``2de5b3fa``
 SHA-256 of ``5_2_cts.def``              three values                ``8d2c658b`` in all three
 cells with another master or place      0                           0
 wall time, 8 threads                    659, 659, 662 s             729, 724, 711 s

@@ -194,7 +194,8 @@ Run                                        Verdict                         Name
 =========================================  ==============================  =====================
 ``signoff run`` of ``vma``                 SIGNOFF PASS, 30 checks         signoff-release-1.2
 ``signoff run`` of ``vma_pair``            SIGNOFF PASS, 29 checks         pair-release-1.2
-``signoff run --release``                  to be entered                   release-bars-1.2
+``signoff run --release`` of ``vma``       SIGNOFF PASS, 31 checks         release-bars-1.2
+``signoff run --release`` of ``vma_pair``  SIGNOFF PASS, 30 checks         release-bars-1.2
 =========================================  ==============================  =====================
 
 Sign-off of ``vma`` read setup +0.570 ns at slow and hold +0.022 ns at

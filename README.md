@@ -32,8 +32,8 @@ Both levels are signed off on it:
   signoff-release-1.2).
 - `signoff run` on `vma_pair`, built on the views, ended **SIGNOFF PASS**,
   29 checks (run pair-release-1.2).
-- `signoff run --release` on both levels (run release-bars-1.2): verdict
-  to be entered when that run ends.
+- `signoff run --release` ended **SIGNOFF PASS** on `vma`, 31 checks, and
+  on `vma_pair`, 30 checks (run release-bars-1.2).
 
 One own check fails on this layout. `make check-clock-tree` reads a clock
 slew of 158.5 ps at the typical corner against its limit of 150 ps, at the
