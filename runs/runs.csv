@@ -63,7 +63,7 @@ signoff-release-1.1,signoff,0.348,,0.033,0,0,652828,vma SIGNOFF PASS (30 checks)
 pair-release-1.1,signoff,0.011,,0.121,0,0,,vma_pair SIGNOFF PASS (29 checks) on the views of run release-1.1; worst setup at dac1_data[60]; mutants 96.7% / 95.0%; IR drop 0.021%
 release-bars-1.1,signoff,,,,,,,signoff run --release on the layout of run release-1.1: vma SIGNOFF PASS (31 checks) and vma_pair SIGNOFF PASS (30 checks)
 spare-cells,eco,0.363,0.000,0.023,,0,,"41 spare-cell groups fixed at the floorplan (2.45% of the cell area, every row within 151.8 um); trial final on the ECO layout: core_clk 2.434 / 0.464 ns at slow, structure, constrained, equiv and LVS PASS, idle 13.0%; clock ECO stops on RSZ-0074 after one hold buffer"
-release-1.2,final,0.581,,0.022,,0,,"two clean clones of 8942e82 at 8 threads, ECO from c52f104, clock ECO on from fc86b9e; views setup and hold; 41 spare groups, chains 631/632 and 60; 44 DAC output delay cells resized to sg13g2_buf_1; 56 outputs equal between clones but vma/5_3_grt.odb; check-clock-tree fails, 158.5 ps at typical on delaynet_8_core_clk"
+release-1.2,final,0.581,,0.022,,0,,"two clean clones of 8942e82 at 8 threads, ECO from c52f104, clock ECO on from fc86b9e; views setup and hold; 41 spare groups, chains 631/632 and 60; 44 DAC output delay cells resized to sg13g2_buf_1; 55 of 56 outputs equal between clones, vma/5_3_grt.odb differs; check-clock-tree fails, 158.5 ps at typical on delaynet_8_core_clk"
 signoff-release-1.2,signoff,0.570,,0.022,0,0,662185,vma SIGNOFF PASS (30 checks) on the layout of run release-1.2; IR drop 0.041%; power 13.65 mW at typical
 pair-release-1.2,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run release-1.2; worst setup w_apb_paddr[7] to e_apb_paddr[7] behind two row hold cells; DAC outputs +0.182 ns at dac1_data[38]; mutants 96.7% / 95.0%; IR drop 0.021%"
 release-bars-1.2,signoff,,,,,,,"signoff run --release on the layout of run release-1.2: vma SIGNOFF PASS (31 checks) and vma_pair SIGNOFF PASS (30 checks)"
