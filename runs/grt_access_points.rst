@@ -108,10 +108,15 @@ every instance pin is the same in both rows of the table. With the fix, the
 routing stage's database loses the 384 repeated port points and changes its
 bytes against the release-1.1 flow.
 
+The routing stage was then run at 8 threads on clone A's ``5_3_grt.odb``
+with every access point destroyed, as the fix would write it. Its
+``5_4_route.odb`` wrote a DEF identical to that of the release build, so the
+fix leaves the routed layout as it is, and only the stored access points of
+the later databases change.
+
 4. Not checked
 ==============
 
-The stage itself was not rebuilt twice with the fix, and the routing stage
-was not run on the fixed database, since neither fits on three shared cores
-in the time of this run. Whether the incremental repeats depend on the
-thread count was not settled.
+The stage itself was not rebuilt twice with the fix, and the stages after
+routing were not run on the fixed database. Whether the incremental repeats
+depend on the thread count was not settled.
