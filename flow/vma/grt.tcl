@@ -85,4 +85,12 @@ source flow/vma/place_reports.tcl
 
 global_connect
 check_constraints
+
+# Access points are dropped before the database is written. After each move,
+# the incremental pin access appends the pins of the cells around it to the
+# points' reference lists again, and how often it does so differs between two
+# runs of the same input. The detailed router computes every point afresh.
+foreach point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
 save_stage 5_3_grt
