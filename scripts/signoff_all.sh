@@ -35,7 +35,7 @@ run make parasitics-pair
 
 # ---------------------------------------------------------------- own checks
 run make check-scan check-reset-x check-floorplan pair-tm2
-run make checks
+run make -k checks
 
 # ---------------------------------------------------------------- rebuild
 # Every stage output against the release manifest, byte for byte

@@ -163,6 +163,81 @@ puts [format "late subtree: %d buffers resized, core_clk %.3f to %.3f ns at slow
   $resized $earliest $latest $skew]
 
 # =============================================================================
+# Clock slew
+# =============================================================================
+
+# The clock ECO judges its long nets on estimates that carry no wire for the
+# nets it changed. On the layout of run release-1.2 it hung the frame-start
+# register's delay cell 437 um east of delaybuf_8_core_clk, an sg13g2_buf_4,
+# and five loads of that net read 158.5 ps at the typical corner, over the
+# 150 ps that the specification allows (263.3 ps at slow, extracted). Here
+# the parasitics are extracted, so every clock buffer of core_clk whose
+# loads read more than the clock ECO's goal of 0.22 ns at slow (about 140 ps
+# at typical) takes the next larger size until none does. On that layout
+# sg13g2_buf_8 there gave 93.9 ps at typical and 148.7 ps at slow, 0.118 ns
+# less insertion at slow and unchanged hold at fast (run clock-slew-trim).
+set slew_goal 0.22
+proc load_slew {net} {
+  set slew 0.0
+  foreach load [load_iterms $net] {
+    set pin  [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+set upsized 0
+set round   0
+while {$round < 4} {
+  incr round
+  set slow_nets {}
+  foreach entry [clock_buffers core_clk] {
+    set inst [lindex $entry 0]
+    set net  [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slew [load_slew $net]
+    if {$slew > $slew_goal} {
+      lappend slow_nets [list [$inst getName] $slew]
+    }
+  }
+  if {[llength $slow_nets] == 0} {
+    break
+  }
+  foreach entry [lsort -dictionary -index 0 $slow_nets] {
+    lassign $entry name slew
+    set inst   [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set index  [lsearch -exact $buffer_sizes $master]
+    if {$index < 0 || $index == [llength $buffer_sizes] - 1} {
+      puts [format "clock slew: %s (%s) drives %.3f ns at slow and has no larger size" $name $master $slew]
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts [format "clock slew: %s %s -> %s, loads %.3f -> %.3f ns at slow" \
+      $name $master $larger $slew [load_slew [output_net $inst]]]
+    dict set changed $name $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+      }
+    }
+    incr upsized
+  }
+}
+set worst 0.0
+foreach entry [clock_buffers core_clk] {
+  set net [output_net [lindex $entry 0]]
+  if {$net ne "NULL"} {
+    set worst [expr {max($worst, [load_slew $net])}]
+  }
+}
+lassign [clock_tree_figures core_clk] sinks earliest mean latest skew
+puts [format "clock slew: %d buffers upsized, worst buffer load %.3f ns at slow, core_clk %.3f to %.3f ns, skew %.3f ns" \
+  $upsized $worst $earliest $latest $skew]
+
+# =============================================================================
 # Frame-start register
 # =============================================================================
 
