@@ -243,10 +243,16 @@ puts [format "clock slew: %d buffers upsized, worst buffer load %.3f ns at slow,
 
 # The clock ECO chose the frame-start register's delay cells on its own
 # figures, without the tap's wire. Each delay cell now takes the size that
-# brings the register nearest the mean sink less 0.1 ns, in the order in
-# which the clock ECO put them in, which their numbered names keep. Sorted as
-# handles, which are addresses, they came in an order that could change from
-# run to run.
+# brings the register latest while not after the mean sink less 0.1 ns (or,
+# where every size is after it, the earliest), in the order in which the
+# clock ECO put them in, which their numbered names keep. Sorted as handles,
+# which are addresses, they came in an order that could change from run to
+# run. The row adds its own clock root and the macro's output buffer to the
+# e_frame_start path, about 0.6 ns at slow, so a register after the target
+# costs the row that much of its output budget: the size nearest the target,
+# 0.118 ns after it, gave the row -0.082 ns at e_frame_start (run
+# rebuild-1.2, first pass), where the next smaller size, 0.198 ns before it,
+# leaves about +0.23 ns.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set register  [get_cells {u_frame_start.e_frame_start*}]
 set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
@@ -256,14 +262,21 @@ puts [format "frame start: register at %.3f ns, target %.3f ns" [get_property $c
 foreach name [lsort -dictionary [lmap cell [get_cells frame_start_delay*] {get_full_name $cell}]] {
   set inst [[ord::get_db_block] findInst $name]
   set first [[$inst getMaster] getName]
-  set best ""
+  set best     ""
+  set earliest ""
   foreach master $delay_cells {
     $inst swapMaster [[ord::get_db] findMaster $master]
     set arrival [get_property $clock_pin arrival_max_rise]
     puts [format "frame start: %s as %s gives %.3f ns" [$inst getName] $master $arrival]
-    if {$best eq "" || abs($arrival - $target) < [lindex $best 1]} {
-      set best [list $master [expr {abs($arrival - $target)}]]
+    if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
+      set best [list $master $arrival]
     }
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest [list $master $arrival]
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
   }
   $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
   if {[lindex $best 0] ne $first} {
