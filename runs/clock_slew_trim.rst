@@ -66,7 +66,11 @@ printed::
   trimmed: core_clk 1.962 to 2.405 ns at slow, skew 0.443 ns; setup WNS 0.620 ns (slow), hold WNS 0.033 ns (fast) 0.126 ns (slow)
 
 The frame-start delay cell then kept its size (``sg13g2_dlygate4sd3_1``),
-where the release's trim had taken ``sg13g2_dlygate4sd2_1``.
+where the release's trim had taken ``sg13g2_dlygate4sd2_1``: with the
+faster branch, that size brought the register nearest its target, but
+0.118 ns after it. The first pass of run rebuild-1.2, built so, missed setup
+at the row's ``e_frame_start`` output by 0.082 ns, and the frame-start
+section now takes the latest size that is not after the target.
 
 Change
 ------

@@ -9,7 +9,7 @@ vma,bench_dac_update_cycles,8
 vma,bench_idle_end_ns,519667
 vma,bench_idle_start_ns,469663
 vma,bench_mac_lanes,8
-vma,cell_area_um2,662185
+vma,cell_area_um2,662194
 vma,core_area_um2,3.20963e+06
 vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
@@ -18,8 +18,8 @@ vma,exceptions,13
 vma,hold_slack_ns,0.021521
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.6548
-vma,setup_slack_ns,0.569822
+vma,power_mw,13.6598
+vma,setup_slack_ns,0.573062
 vma,synth_cells,41694
 vma,timed_endpoints,28464
 vma,wire_length_um,2.46012e+06
@@ -36,8 +36,8 @@ vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
 vma_pair,hold_slack_ns,0.100761
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.6983
+vma_pair,power_mw,27.7083
 vma_pair,setup_slack_ns,0.029772
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,51608.6
+vma_pair,wire_length_um,51608.3

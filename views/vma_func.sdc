@@ -17,7 +17,7 @@
 # Mean register clock arrival from the clock port, ns
 #
 #   clock         slow      typ     fast
-#   core_clk     2.075    1.308    0.879
+#   core_clk     2.072    1.307    0.878
 #   apb_pclk     0.791    0.495    0.332
 #
 # The chip must supply each clock at its period below, with no more jitter
@@ -82,7 +82,7 @@ set_false_path -hold -from [get_clocks {apb_pclk}] -to [get_clocks {core_clk}]
 # Port delay reference
 # =============================================================================
 
-set core_clk_reference [get_pins {u_regs.g_word[15].g_byte[1].byte_q[0]$_DFF_PN0_/CLK}]
+set core_clk_reference [get_pins {u_regs.g_word[15].g_byte[0].byte_q[0]$_DFF_PN0_/CLK}]
 set apb_pclk_reference [get_pins {u_apb_port.prdata_q[0]$_DFF_PN0_/CLK}]
 
 # =============================================================================
