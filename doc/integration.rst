@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run release-1.2). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run rebuild-1.2). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -69,7 +69,7 @@ period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
 setup and hold arcs to both clocks (setup up to 1.821 ns to ``apb_pclk`` at
-the slow corner in the views of run release-1.2). This is harmless
+the slow corner in the views of run rebuild-1.2). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -130,7 +130,7 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run release-1.2).
+``make check-apb-budgets`` (run rebuild-1.2).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
@@ -149,8 +149,9 @@ fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
 views of run release-1.2, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair``, as does every other figure
-(``make check-liberty-agreement``, 0 of 12,912 figures out). On the earlier
-views of run eco-routed, whose pass-through inputs carried long wires, each hop was about 0.16 ns slower than its model (run
+(``make check-liberty-agreement``, 0 of 12,912 figures out). TODO(flat)
+On the earlier views of run eco-routed, whose pass-through inputs carried
+long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
 
 3. Frame-start chain
@@ -180,19 +181,26 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run release-1.2). The load is the
+at one arrival, are listed below (views of run rebuild-1.2). The load is the
 neighbour's ``w_frame_start`` pin, 3.3 fF at the slow corner, 3.2 fF at the
 typical corner and 3.1 fF at the fast corner.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``          3.02     1.84     1.18
-``w_frame_start`` setup                    0.32     0.16     0.07
-``w_frame_start`` hold                     0.20     0.17     0.14
-setup slack of the hop                     4.74     6.09     6.83
-hold slack of the hop                      2.62     1.52     0.94
+``core_clk`` to ``e_frame_start``          2.89     1.76     1.14
+``w_frame_start`` setup                    0.45     0.23     0.12
+``w_frame_start`` hold                     0.07     0.10     0.09
+setup slack of the hop                     4.75     6.09     6.83
+hold slack of the hop                      2.63     1.53     0.94
 =========================================  =======  =======  =======
+
+One register captures ``w_frame_start`` and drives ``e_frame_start``. The
+clock trim stage clocks it ahead of the other registers. Its log gives the
+register 1.883 ns at the slow corner against a mean sink arrival of 2.181 ns
+(run rebuild-1.2), where run release-1.2 gave 2.014 ns. An earlier clock
+shortens the clock-to-output arc and lengthens the setup arc by the same
+time, so the slack of the hop stays as it was.
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
