@@ -221,23 +221,26 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run release-1.2, and its sign-off, run signoff-release-1.2. A rebuild
+layout, run rebuild-1.2, and its sign-off, run signoff-rebuild-1.2. A rebuild
 replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     1.954     2.517     0.563   2.075          1.714 / 2.457
-core_clk  typical  1.223     1.562     0.339   1.308          1.074 / 1.526
-core_clk  fast     0.818     1.027     0.209   0.879          0.720 / 1.005
+core_clk  slow     1.875     2.399     0.524   2.072          1.642 / 2.339
+core_clk  typical  1.173     1.506     0.334   1.307          1.028 / 1.470
+core_clk  fast     0.778     1.014     0.236   0.878          0.684 / 0.993
 apb_pclk  slow     0.820     0.841     0.021   0.791          0.705 / 0.800
 apb_pclk  typical  0.513     0.524     0.011   0.495          0.442 / 0.500
 apb_pclk  fast     0.341     0.352     0.011   0.332          0.296 / 0.338
 ========  =======  ========  ========  ======  =============  ===============
 
-The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner, so the tree has 183 ps and 37 ps of margin.
+The earliest ``core_clk`` sink at every corner is the frame-start register,
+which the clock trim stage clocks early (section 3). The specification
+limits the ``core_clk`` insertion to 2.7 ns and its skew to 0.6 ns at the
+slow corner, so the tree has 301 ps and 76 ps of margin. Run release-1.2
+left 183 ps and 37 ps.
 
 4.2 Balancing the row
 ---------------------
@@ -272,7 +275,7 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-release-1.2). Each clock pin drives a buffer placed beside it, so the pin
+rebuild-1.2). Each clock pin drives a buffer placed beside it, so the pin
 capacitance is small. The transitions were computed for the pin capacitance
 of run release-1.1, which differs from these by at most 0.3 fF, and were
 not computed again.
@@ -291,12 +294,15 @@ apb_pclk  fast     11.6         0.02 ns
 The chip must deliver an edge no slower than these. A slower edge adds to the
 insertion and to every clock-to-output arc beyond what the models state. The
 slew at the macro's register clock pins is 92.7 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-release-1.2). Inside the tree,
-five pins are over that limit (``make check-clock-tree``, run release-1.2).
-The worst is the clock pin of the register file's branch gate
-``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps. Its net, driven by the tree's
-``sg13g2_buf_4`` ``delaybuf_8_core_clk``, also feeds the frame-start delay
-cell that the clock ECO hung on it (section 9.2).
+of 150 ps at the typical corner (run signoff-rebuild-1.2). No pin inside the
+tree is over that limit either (``make check-clock-tree``, run rebuild-1.2).
+The worst of the 8,401 clock pins is the register clock pin of
+``u_binner.sensor_data_q[8]``, with 92.7 ps at the typical corner, 145.7 ps
+at the slow corner and 59.2 ps at the fast corner. In run release-1.2 five
+pins on the net of the tree buffer ``delaybuf_8_core_clk`` read up to
+158.5 ps at the typical corner, the worst at the branch gate
+``u_regs.u_branch_gate.u_icg_3``. The clock trim stage now makes that buffer
+an ``sg13g2_buf_8`` in place of an ``sg13g2_buf_4`` (run clock-slew-trim).
 
 4.4 Resets
 ----------
@@ -357,7 +363,7 @@ macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
 stable. They are listed below for the worst bit and edge (views of run
-release-1.2). A negative figure allows the input to change before the
+rebuild-1.2). A negative figure allows the input to change before the
 edge.
 
 ================================  ========  =======  =======  =======
@@ -366,7 +372,7 @@ Inputs                            Clock     Slow     Typical  Fast
 ``sensor_data``                   core_clk  1.383    0.880    0.615
 ``sensor_valid``                  core_clk  1.051    0.665    0.466
 ``axis_tready``                   core_clk  0.845    0.569    0.414
-``w_frame_start``                 core_clk  0.205    0.173    0.136
+``w_frame_start``                 core_clk  0.068    0.097    0.090
 ``core_rst_n``                    core_clk  1.403    0.901    0.621
 ``scan_in[6:0]``                  core_clk  1.384    0.886    0.613
 ``w_apb_`` request                apb_pclk  0.403    0.255    0.181
@@ -392,7 +398,7 @@ count the driver into every arc. The macro's own sign-off drove every input
 with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
 input drives a buffer placed within 15 um of its pin, so each pin is a single
 cell input with a short wire. The largest at the slow corner (views of run
-release-1.2) are the response inputs from the east (``e_apb_prdata`` up to
+rebuild-1.2) are the response inputs from the east (``e_apb_prdata`` up to
 22.9 fF, ``e_apb_pready`` 20.8 fF, ``e_apb_pslverr`` 20.5 fF), ``core_clk``
 with 20.0 fF and ``w_apb_pwdata`` with up to 11.3 fF. Every other input takes
 3.3 fF to 11.0 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
