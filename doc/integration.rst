@@ -413,7 +413,7 @@ with 20.0 fF and ``w_apb_pwdata`` with up to 11.3 fF. Every other input takes
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run release-1.2, the same as in release 1.1).
+of run rebuild-1.2, the same as in release 1.1).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
