@@ -435,7 +435,7 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
 TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation among
-the 56 TopMetal2 shapes of ``vma_pair`` (run release-1.2). They covered
+the 56 TopMetal2 shapes of ``vma_pair`` (run pair-rebuild-1.2). They covered
 34.3% of the die in run pair-release-1.1.
 
 6.3 IR drop
@@ -469,14 +469,14 @@ Figure                                  Power       Source
 ======================================  ==========  ===============================
 whole macro, sustained run              13.65 mW    sign-off power, run
 (SRAMs 0.12 mW of it)                               signoff-release-1.2
-standard cells, busy window             14.479 mW   ``make check-power-idle``, run
-                                                    release-1.2
-standard cells, idle                    2.157 mW    same, 14.9% of the busy window
+standard cells, busy window             14.484 mW   ``make check-power-idle``, run
+                                                    rebuild-1.2
+standard cells, idle                    2.162 mW    same, 14.9% of the busy window
 ======================================  ==========  ===============================
 
 Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.479 + 3 x 2.157 =
-20.95 mW.
+busy and three idle, the standard cells then draw 14.484 + 3 x 2.162 =
+20.97 mW.
 
 7. Scan
 =======
@@ -485,7 +485,7 @@ Each instance has full scan with eight chains of its own, stitched by
 placement within one clock domain, by the method of run scan-chains. No chain
 ends on the first stage of a synchronizer. The 82 spare flip-flops of
 section 8.1 are stitched into the ``core_clk`` chains with the flops around
-them. The chains are listed below (run release-1.2).
+them. The chains are listed below (run rebuild-1.2).
 
 ==========  =================  ========  ====================================
 Chain       Pins               Flops     Clock and order
@@ -503,15 +503,15 @@ Chain       Pins               Flops     Clock and order
                                          ``apb_pclk``
 ==========  =================  ========  ====================================
 
-On the layout of run release-1.2, chains 0 to 6 end within 73 um of their
-``scan_out`` pins, measured from the centre of the last flop to the centre of
-the pin, and chain 7 ends 193 um from ``scan_out[7]``. The ports of chain 7
-moved from the south edge to the north edge in release 1.2, because the
-chain serves only the APB registers in the north-west corner and ended
-2,439 um from its output before (review row S4). The flow writes the order
+On the layout of run rebuild-1.2, chains 0 to 6 end within 76 um of their
+``scan_out`` pins, measured in x plus y from the centre of the last flop to
+the centre of the pin, and chain 7 ends 193 um from ``scan_out[7]``. The
+ports of chain 7 moved from the south edge to the north edge in release 1.2,
+because the chain serves only the APB registers in the north-west corner and
+ended 2,439 um from its output before (review row S4). The flow writes the order
 of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
 ``make check-scan`` shifts a pattern through every chain of the final
-netlist of run release-1.2, and each pattern comes out after exactly the
+netlist of run rebuild-1.2, and each pattern comes out after exactly the
 chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
