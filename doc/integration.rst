@@ -349,8 +349,11 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.214 ns in functional mode, and 0.322 ns in
-shift mode against its limit of 1.2 ns (run signoff-release-1.2). The two
+the mean arrival. The worst is the frame-start register of section 3,
+clocked 0.286 ns ahead of the mean at the slow corner (run
+signoff-rebuild-1.2). The same register is the worst in shift mode, where
+the limit is 1.2 ns. Run signoff-release-1.2 gave 0.214 ns in functional
+mode and 0.322 ns in shift mode, both on other registers. The two
 4.2 ns delays of the frame-start chain split one cycle between abutted
 neighbours.
 
@@ -448,7 +451,7 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-release-1.2
+``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-rebuild-1.2
 chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.2
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
@@ -467,8 +470,8 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.65 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-release-1.2
+whole macro, sustained run              13.66 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-rebuild-1.2
 standard cells, busy window             14.484 mW   ``make check-power-idle``, run
                                                     rebuild-1.2
 standard cells, idle                    2.162 mW    same, 14.9% of the busy window
