@@ -627,7 +627,7 @@ The items below were not checked, or are left to the chip.
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
   corner (setup +0.029 ns at slow, hold +0.021 ns at fast, ``make
   check-flat-timing`` in the row of run pair-release-1.2 built on the views
-  of run release-1.2).
+  of run release-1.2). TODO(flat)
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
