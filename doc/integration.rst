@@ -641,63 +641,49 @@ The items below were not checked, or are left to the chip.
 9.2 Open items
 --------------
 
-The figures in these notes come from the layout of run release-1.2 and from
-its sign-off, run signoff-release-1.2, unless a figure names another run.
-Both levels ended SIGNOFF PASS on that layout, and the views under
-``views/`` are of it. With the release bars (run release-bars-1.2) both
-levels ended SIGNOFF PASS too. The items below are open.
+The figures in these notes come from the layout of run rebuild-1.2 and from
+its sign-off, runs signoff-rebuild-1.2 and pair-rebuild-1.2, unless a figure
+names another run. Both levels ended SIGNOFF PASS on that layout, and the
+views under ``views/`` are of it. The layout differs from that of run
+release-1.2 in one cell, the clock buffer ``delaybuf_8_core_clk``, and in
+the fillers and wires beside it. With the release bars both levels ended
+SIGNOFF PASS on the layout of run release-1.2 (run release-bars-1.2), and
+that sign-off was not run again on this layout.
 
-Clock slew inside the tree
-   ``make check-clock-tree`` fails on this layout. Five clock pins exceed
-   150 ps at the typical corner, the worst the clock pin of
-   ``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps (108.7 ps at the worst pin
-   in release 1.1). All five are pins of the net of the tree's
-   ``sg13g2_buf_4`` ``delaybuf_8_core_clk``, which also drives the tree
-   buffer ``delaybuf_6_core_clk`` and the frame-start delay cell
-   ``frame_start_delay17825``. The clock ECO chose that buffer, 443 um from
-   the frame-start register, as the register's tap in this run, and the
-   clock trim stage made the delay cell an ``sg13g2_dlygate4sd2_1``. The
-   trim stage resizes only the frame-start delay cells and the late delay
-   buffers, so it left the driver as it was. The register clock pins stay
-   at 92.7 ps, and the item is listed in ``signoff/pending``.
+The layout was built from synthesis in two clean checkouts, in build
+folders at different paths, at 8 threads. All 56 stage databases, DEF, GDS,
+SPEF and view files came out the same in both by SHA-256 (``make
+compare-build``, run rebuild-1.2), the global-route database
+``5_3_grt.odb`` included. Both checkouts took one change of the clock trim
+stage between stages and built again from that stage on, so a build of the
+release commit in one pass has not been compared. The items below are open.
 
 Idle power
    The standard cells draw 14.9% of their busy power in the idle run
-   (``make check-power-idle``, run release-1.2), against the limit of 15%.
-   Release 1.1 drew 14.4%, and the ECO layout of run spare-cells 13.0%.
-   The share was not broken down by cell group in this run.
+   (``make check-power-idle``, run rebuild-1.2), against the limit of 15%,
+   as in run release-1.2. Release 1.1 drew 14.4%, and the ECO layout of run
+   spare-cells 13.0%. The share was not broken down by cell group in this
+   run.
 
 Setup at the row
    The row's thinnest setup margin is +0.030 ns at slow, on the APB
    pass-through from ``w_apb_paddr[7]`` to ``e_apb_paddr[7]`` (run
-   pair-release-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
+   pair-rebuild-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
    together) in front of the first macro's ``w_apb_paddr[7]``, because the
    models' hold arcs at the ``w_apb_`` request inputs rose to 0.403 ns at
    slow and 0.181 ns at fast (0.096 ns and 0.055 ns in release 1.1). The
-   next are ``e_frame_start`` at +0.071 ns and ``core_rst_n`` at +0.105 ns.
+   next are ``e_apb_paddr[2]`` at +0.078 ns on the same kind of path and
+   ``core_rst_n`` at +0.105 ns. The row's ``e_frame_start`` output has
+   +0.208 ns, where run pair-release-1.2 gave +0.071 ns, because the
+   frame-start register is now clocked earlier (section 3).
 
 DAC outputs
    Setup at the row's DAC outputs rose from +0.011 ns at ``dac1_data[60]``
-   in release 1.1 to +0.182 ns at ``dac1_data[38]``. The ECO resized to
-   ``sg13g2_buf_1`` 44 hold delay cells that the clock-tree stage had put
-   between a DAC output register and its output buffer. The cell of
-   ``dac_data[38]`` also drives the scan input of the next flop in its
-   chain, so the ECO left it, and ``dac_data[38]`` keeps the slowest DAC arc
-   of the models, 3.308 ns at slow and 1 fF (3.499 ns for ``dac_data[60]``
-   in release 1.1). The next DAC output of the row is ``dac1_update`` at
-   +0.334 ns.
-
-Repeatable build
-   The layout was built from synthesis in two clean checkouts, in build
-   folders at different paths, at 8 threads. Every stage database, DEF, GDS,
-   SPEF and view came out the same in both by SHA-256, except the
-   global-route database ``5_3_grt.odb``. In 20 of its 6,992 access points
-   one checkout lists a pin once more than the other (run
-   grt-access-points). The detailed-routing stage computes every access
-   point again, so each later file is the same. Both checkouts changed
-   commit between stages (run release-1.2), so a build of the release
-   commit in one pass has not been compared. The fix, which removes the
-   access points before the global-route database is written, is known and
-   not yet in the flow. Until it is, ``make check-build`` may report
-   ``5_3_grt.odb`` as differing from the build manifest, as it did for the
-   second checkout.
+   in release 1.1 to +0.182 ns at ``dac1_data[38]`` (run pair-rebuild-1.2).
+   The ECO resized to ``sg13g2_buf_1`` 44 hold delay cells that the
+   clock-tree stage had put between a DAC output register and its output
+   buffer. The cell of ``dac_data[38]`` also drives the scan input of the
+   next flop in its chain, so the ECO left it, and ``dac_data[38]`` keeps
+   the slowest DAC arc of the models, 3.308 ns at slow and 1 fF (3.499 ns
+   for ``dac_data[60]`` in release 1.1). The next DAC output of the row is
+   ``dac1_update`` at +0.334 ns.
