@@ -388,9 +388,11 @@ without registers of its own, as ``vma_pair``, counts its port delays from its
 clock ports and must delay the macro inputs instead. On the views of run
 eco-routed its hold cells added 0.711 ns at the fast corner, and 1.785 ns at
 the slow corner on ``sensor1_valid`` (run pair-views-second). On the views
-of release 1.2 the row puts two ``sg13g2_dlygate4sd3_1``, 1.19 ns at the
+of run rebuild-1.2 the row puts two ``sg13g2_dlygate4sd3_1``, 1.19 ns at the
 slow corner, in front of ``w_apb_paddr[7]`` of the first macro (run
-pair-release-1.2). The other hold cells of that row were not counted.
+pair-rebuild-1.2). In all, the row's netlist holds 249 delay cells on 85
+of its inputs, up to four in series on a sensor input of the second macro
+and six on ``core_rst_n``.
 
 5.3 Input edge and loads
 ------------------------
