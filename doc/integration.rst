@@ -198,9 +198,9 @@ hold slack of the hop                      2.63     1.53     0.94
 One register captures ``w_frame_start`` and drives ``e_frame_start``. The
 clock trim stage clocks it ahead of the other registers. Its log gives the
 register 1.883 ns at the slow corner against a mean sink arrival of 2.181 ns
-(run rebuild-1.2), where run release-1.2 gave 2.014 ns. An earlier clock
-shortens the clock-to-output arc and lengthens the setup arc by the same
-time, so the slack of the hop stays as it was.
+(run rebuild-1.2), where run release-1.2 gave 2.014 ns. The earlier clock
+shortened the clock-to-output arc by 0.13 ns and lengthened the setup arc by
+0.12 ns at the slow corner, so the slack of the hop stayed as it was.
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
