@@ -454,12 +454,12 @@ listed below (1.2 V nominal).
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
 ``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-rebuild-1.2
-chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.2
+chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-rebuild-1.2
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-The chip grid figure is of the row built on the views of run release-1.2, in
-which each macro drew the workload power of that layout (13.65 mW). The
+The chip grid figure is of the row built on the views of run rebuild-1.2, in
+which each macro drew the workload power of that layout (13.66 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
