@@ -513,8 +513,8 @@ On the layout of run rebuild-1.2, chains 0 to 6 end within 76 um of their
 the centre of the pin, and chain 7 ends 193 um from ``scan_out[7]``. The
 ports of chain 7 moved from the south edge to the north edge in release 1.2,
 because the chain serves only the APB registers in the north-west corner and
-ended 2,439 um from its output before (review row S4). The flow writes the order
-of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
+ended 2,439 um from its output before (review row S4). The flow writes the
+order of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
 ``make check-scan`` shifts a pattern through every chain of the final
 netlist of run rebuild-1.2, and each pattern comes out after exactly the
 chain's length.
