@@ -20,7 +20,7 @@ the abutment, the chains and the timing models.
 --------------------
 
 The macro is 2,234.40 um wide and 1,508.22 um tall, so a row of four is
-8,937.60 um x 1,508.22 um (LEF of run release-1.2). Every west pin has its
+8,937.60 um x 1,508.22 um (LEF of run rebuild-1.2). Every west pin has its
 east twin at the same height, layer and size. The signal pins are listed
 below by edge, with positions from the macro's lower-left corner.
 
@@ -69,7 +69,7 @@ period (4.167 ns) of external delay, and hold its paths into the
 ``apb_pclk`` domain to one APB period (``set_max_delay 20`` with clock latency
 ignored). The Liberty writer drops that bound and gives the pins ordinary
 setup and hold arcs to both clocks (setup up to 1.821 ns to ``apb_pclk`` at
-the slow corner in the views of run release-1.2). This is harmless
+the slow corner in the views of run rebuild-1.2). This is harmless
 because the pins are tied and never switch.
 
 2. APB chain
@@ -130,7 +130,7 @@ t_access  260 ns    longest access to any position in the row
 Within each cycle the request and the response cross the instances between
 the master and the owner. The delays are listed below against their limits
 for an owner at position 3, measured on the slow corner of the macro by
-``make check-apb-budgets`` (run release-1.2).
+``make check-apb-budgets`` (run rebuild-1.2).
 
 ================================================  ==========  ==========
 Segment (slow corner)                             Limit, ns   Actual, ns
@@ -149,8 +149,9 @@ fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
 views of run release-1.2, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair``, as does every other figure
-(``make check-liberty-agreement``, 0 of 12,912 figures out). On the earlier
-views of run eco-routed, whose pass-through inputs carried long wires, each hop was about 0.16 ns slower than its model (run
+(``make check-liberty-agreement``, 0 of 12,912 figures out). TODO(flat)
+On the earlier views of run eco-routed, whose pass-through inputs carried
+long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
 
 3. Frame-start chain
@@ -180,19 +181,26 @@ of it miss that start.
 The hop between neighbours is one ``core_clk`` cycle from the register beside
 ``e_frame_start`` to a register behind ``w_frame_start``. Its arcs in the
 models, and its slack after the clock uncertainty with both ``core_clk`` pins
-at one arrival, are listed below (views of run release-1.2). The load is the
+at one arrival, are listed below (views of run rebuild-1.2). The load is the
 neighbour's ``w_frame_start`` pin, 3.3 fF at the slow corner, 3.2 fF at the
 typical corner and 3.1 fF at the fast corner.
 
 =========================================  =======  =======  =======
 Figure, ns                                 Slow     Typical  Fast
 =========================================  =======  =======  =======
-``core_clk`` to ``e_frame_start``          3.02     1.84     1.18
-``w_frame_start`` setup                    0.32     0.16     0.07
-``w_frame_start`` hold                     0.20     0.17     0.14
-setup slack of the hop                     4.74     6.09     6.83
-hold slack of the hop                      2.62     1.52     0.94
+``core_clk`` to ``e_frame_start``          2.89     1.76     1.14
+``w_frame_start`` setup                    0.45     0.23     0.12
+``w_frame_start`` hold                     0.07     0.10     0.09
+setup slack of the hop                     4.75     6.09     6.83
+hold slack of the hop                      2.63     1.53     0.94
 =========================================  =======  =======  =======
+
+One register captures ``w_frame_start`` and drives ``e_frame_start``. The
+clock trim stage clocks it ahead of the other registers. Its log gives the
+register 1.883 ns at the slow corner against a mean sink arrival of 2.181 ns
+(run rebuild-1.2), where run release-1.2 gave 2.014 ns. The earlier clock
+shortened the clock-to-output arc by 0.13 ns and lengthened the setup arc by
+0.12 ns at the slow corner, so the slack of the hop stayed as it was.
 
 The hold slack is the most by which the east neighbour's ``core_clk`` pin may
 lag the west one's, including the chip's own on-chip variation. At the fast
@@ -213,23 +221,26 @@ are listed below. The sink columns come from ``make check-clock-tree``
 the mean register arrival from sign-off, which applies no derate to it, and
 the last column from the clock-tree path of the Liberty models, which count
 from an ideal edge at the pin without derate. All figures belong to one
-layout, run release-1.2, and its sign-off, run signoff-release-1.2. A rebuild
+layout, run rebuild-1.2, and its sign-off, run signoff-rebuild-1.2. A rebuild
 replaces the table as a whole.
 
 ========  =======  ========  ========  ======  =============  ===============
 Clock     Corner   Earliest  Latest    Skew    Mean register  Liberty min /
                    sink, ns  sink, ns  ns      arrival, ns    max, ns (rise)
 ========  =======  ========  ========  ======  =============  ===============
-core_clk  slow     1.954     2.517     0.563   2.075          1.714 / 2.457
-core_clk  typical  1.223     1.562     0.339   1.308          1.074 / 1.526
-core_clk  fast     0.818     1.027     0.209   0.879          0.720 / 1.005
+core_clk  slow     1.875     2.399     0.524   2.072          1.642 / 2.339
+core_clk  typical  1.173     1.506     0.334   1.307          1.028 / 1.470
+core_clk  fast     0.778     1.014     0.236   0.878          0.684 / 0.993
 apb_pclk  slow     0.820     0.841     0.021   0.791          0.705 / 0.800
 apb_pclk  typical  0.513     0.524     0.011   0.495          0.442 / 0.500
 apb_pclk  fast     0.341     0.352     0.011   0.332          0.296 / 0.338
 ========  =======  ========  ========  ======  =============  ===============
 
-The specification limits the ``core_clk`` insertion to 2.7 ns and its skew
-to 0.6 ns at the slow corner, so the tree has 183 ps and 37 ps of margin.
+The earliest ``core_clk`` sink at every corner is the frame-start register,
+which the clock trim stage clocks early (section 3). The specification
+limits the ``core_clk`` insertion to 2.7 ns and its skew to 0.6 ns at the
+slow corner, so the tree has 301 ps and 76 ps of margin. Run release-1.2
+left 183 ps and 37 ps.
 
 4.2 Balancing the row
 ---------------------
@@ -264,7 +275,7 @@ is timed against the APB master through the models.
 The models count from an ideal edge at the clock pins. The macro was signed
 off with each clock port driven by a ``sg13g2_buf_4``, which gives the edges
 below at the pin (20% to 80%, pin capacitance from the views of run
-release-1.2). Each clock pin drives a buffer placed beside it, so the pin
+rebuild-1.2). Each clock pin drives a buffer placed beside it, so the pin
 capacitance is small. The transitions were computed for the pin capacitance
 of run release-1.1, which differs from these by at most 0.3 fF, and were
 not computed again.
@@ -283,12 +294,15 @@ apb_pclk  fast     11.6         0.02 ns
 The chip must deliver an edge no slower than these. A slower edge adds to the
 insertion and to every clock-to-output arc beyond what the models state. The
 slew at the macro's register clock pins is 92.7 ps against sign-off's limit
-of 150 ps at the typical corner (run signoff-release-1.2). Inside the tree,
-five pins are over that limit (``make check-clock-tree``, run release-1.2).
-The worst is the clock pin of the register file's branch gate
-``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps. Its net, driven by the tree's
-``sg13g2_buf_4`` ``delaybuf_8_core_clk``, also feeds the frame-start delay
-cell that the clock ECO hung on it (section 9.2).
+of 150 ps at the typical corner (run signoff-rebuild-1.2). No pin inside the
+tree is over that limit either (``make check-clock-tree``, run rebuild-1.2).
+The worst of the 8,401 clock pins is the register clock pin of
+``u_binner.sensor_data_q[8]``, with 92.7 ps at the typical corner, 145.7 ps
+at the slow corner and 59.2 ps at the fast corner. In run release-1.2 five
+pins on the net of the tree buffer ``delaybuf_8_core_clk`` read up to
+158.5 ps at the typical corner, the worst at the branch gate
+``u_regs.u_branch_gate.u_icg_3``. The clock trim stage now makes that buffer
+an ``sg13g2_buf_8`` in place of an ``sg13g2_buf_4`` (run clock-slew-trim).
 
 4.4 Resets
 ----------
@@ -335,8 +349,11 @@ Every minimum external delay is 0. The setup uncertainty is 0.25 ns on
 ``core_clk`` and 0.6 ns on ``apb_pclk``, and the hold uncertainty 0.05 ns.
 The sensor, DAC and stream registers sit at their pins, and sign-off holds
 every port register within 0.5 ns (``core_clk``) or 0.6 ns (``apb_pclk``) of
-the mean arrival. The worst is 0.214 ns in functional mode, and 0.322 ns in
-shift mode against its limit of 1.2 ns (run signoff-release-1.2). The two
+the mean arrival. The worst is the frame-start register of section 3,
+clocked 0.286 ns ahead of the mean at the slow corner (run
+signoff-rebuild-1.2). The same register is the worst in shift mode, where
+the limit is 1.2 ns. Run signoff-release-1.2 gave 0.214 ns in functional
+mode and 0.322 ns in shift mode, both on other registers. The two
 4.2 ns delays of the frame-start chain split one cycle between abutted
 neighbours.
 
@@ -349,7 +366,7 @@ macro's insertion after the edge at the clock pin, and data launched at the
 pin's edge must stay stable that long. The Liberty hold arcs give the time,
 after the edge at the macro's clock pin, for which each input must stay
 stable. They are listed below for the worst bit and edge (views of run
-release-1.2). A negative figure allows the input to change before the
+rebuild-1.2). A negative figure allows the input to change before the
 edge.
 
 ================================  ========  =======  =======  =======
@@ -358,7 +375,7 @@ Inputs                            Clock     Slow     Typical  Fast
 ``sensor_data``                   core_clk  1.383    0.880    0.615
 ``sensor_valid``                  core_clk  1.051    0.665    0.466
 ``axis_tready``                   core_clk  0.845    0.569    0.414
-``w_frame_start``                 core_clk  0.205    0.173    0.136
+``w_frame_start``                 core_clk  0.068    0.097    0.090
 ``core_rst_n``                    core_clk  1.403    0.901    0.621
 ``scan_in[6:0]``                  core_clk  1.384    0.886    0.613
 ``w_apb_`` request                apb_pclk  0.403    0.255    0.181
@@ -371,9 +388,11 @@ without registers of its own, as ``vma_pair``, counts its port delays from its
 clock ports and must delay the macro inputs instead. On the views of run
 eco-routed its hold cells added 0.711 ns at the fast corner, and 1.785 ns at
 the slow corner on ``sensor1_valid`` (run pair-views-second). On the views
-of release 1.2 the row puts two ``sg13g2_dlygate4sd3_1``, 1.19 ns at the
+of run rebuild-1.2 the row puts two ``sg13g2_dlygate4sd3_1``, 1.19 ns at the
 slow corner, in front of ``w_apb_paddr[7]`` of the first macro (run
-pair-release-1.2). The other hold cells of that row were not counted.
+pair-rebuild-1.2). In all, the row's netlist holds 249 delay cells on 85
+of its inputs, up to four in series on a sensor input of the second macro
+and six on ``core_rst_n``.
 
 5.3 Input edge and loads
 ------------------------
@@ -384,7 +403,7 @@ count the driver into every arc. The macro's own sign-off drove every input
 with ``sg13g2_buf_4`` and loaded every output with 20 fF. Every switching
 input drives a buffer placed within 15 um of its pin, so each pin is a single
 cell input with a short wire. The largest at the slow corner (views of run
-release-1.2) are the response inputs from the east (``e_apb_prdata`` up to
+rebuild-1.2) are the response inputs from the east (``e_apb_prdata`` up to
 22.9 fF, ``e_apb_pready`` 20.8 fF, ``e_apb_pslverr`` 20.5 fF), ``core_clk``
 with 20.0 fF and ``w_apb_pwdata`` with up to 11.3 fF. Every other input takes
 3.3 fF to 11.0 fF, ``scan_mode`` 6.7 fF among them. A driver weaker than
@@ -399,7 +418,7 @@ with 20.0 fF and ``w_apb_pwdata`` with up to 11.3 fF. Every other input takes
 The macro has one supply. The SRAM array supply is joined to ``VDD`` inside.
 The ``VDD`` and ``VSS`` pins are upright TopMetal1 straps from y = 6.18 um to
 1,502.04 um, placed by the power grid stage as listed below (left edges, LEF
-of run release-1.2, the same as in release 1.1).
+of run rebuild-1.2, the same as in release 1.1).
 
 =====  ===============================================  =====================
 Net    Straps, 2.2 um wide, pitch 75.6 um               Ring sides, 5 um wide
@@ -421,7 +440,7 @@ strap through TopVia2 at every crossing. ``vma_pair`` uses 10 um straps at a
 ring with 6 um spacing. Where TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, they must be at least 5 um apart (the kit's rule
 TM2.bR), in straps and rings too. ``make pair-tm2`` finds no violation among
-the 56 TopMetal2 shapes of ``vma_pair`` (run release-1.2). They covered
+the 56 TopMetal2 shapes of ``vma_pair`` (run pair-rebuild-1.2). They covered
 34.3% of the die in run pair-release-1.1.
 
 6.3 IR drop
@@ -434,13 +453,13 @@ listed below (1.2 V nominal).
 ==========================  =====  ======  ====================  ====================
 Level                       Share  Limit   Worst drop            Run
 ==========================  =====  ======  ====================  ====================
-``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-release-1.2
-chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-release-1.2
+``vma``, inside the macro   2.0%   24 mV   0.041% (0.49 mV)      signoff-rebuild-1.2
+chip grid to the TopMetal1  1.0%   12 mV   0.021% (0.25 mV) in   pair-rebuild-1.2
 pins                                       ``vma_pair``
 ==========================  =====  ======  ====================  ====================
 
-The chip grid figure is of the row built on the views of run release-1.2, in
-which each macro drew the workload power of that layout (13.65 mW). The
+The chip grid figure is of the row built on the views of run rebuild-1.2, in
+which each macro drew the workload power of that layout (13.66 mW). The
 chip's grid must hold the 1.0% share with four macros.
 
 6.4 Consumption
@@ -453,16 +472,16 @@ the raster stopped.
 ======================================  ==========  ===============================
 Figure                                  Power       Source
 ======================================  ==========  ===============================
-whole macro, sustained run              13.65 mW    sign-off power, run
-(SRAMs 0.12 mW of it)                               signoff-release-1.2
-standard cells, busy window             14.479 mW   ``make check-power-idle``, run
-                                                    release-1.2
-standard cells, idle                    2.157 mW    same, 14.9% of the busy window
+whole macro, sustained run              13.66 mW    sign-off power, run
+(SRAMs 0.12 mW of it)                               signoff-rebuild-1.2
+standard cells, busy window             14.484 mW   ``make check-power-idle``, run
+                                                    rebuild-1.2
+standard cells, idle                    2.162 mW    same, 14.9% of the busy window
 ======================================  ==========  ===============================
 
 Most instances sit idle while one scans. For a row of four with one instance
-busy and three idle, the standard cells then draw 14.479 + 3 x 2.157 =
-20.95 mW.
+busy and three idle, the standard cells then draw 14.484 + 3 x 2.162 =
+20.97 mW.
 
 7. Scan
 =======
@@ -471,7 +490,7 @@ Each instance has full scan with eight chains of its own, stitched by
 placement within one clock domain, by the method of run scan-chains. No chain
 ends on the first stage of a synchronizer. The 82 spare flip-flops of
 section 8.1 are stitched into the ``core_clk`` chains with the flops around
-them. The chains are listed below (run release-1.2).
+them. The chains are listed below (run rebuild-1.2).
 
 ==========  =================  ========  ====================================
 Chain       Pins               Flops     Clock and order
@@ -489,15 +508,15 @@ Chain       Pins               Flops     Clock and order
                                          ``apb_pclk``
 ==========  =================  ========  ====================================
 
-On the layout of run release-1.2, chains 0 to 6 end within 73 um of their
-``scan_out`` pins, measured from the centre of the last flop to the centre of
-the pin, and chain 7 ends 193 um from ``scan_out[7]``. The ports of chain 7
-moved from the south edge to the north edge in release 1.2, because the
-chain serves only the APB registers in the north-west corner and ended
-2,439 um from its output before (review row S4). The flow writes the order
-of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
+On the layout of run rebuild-1.2, chains 0 to 6 end within 76 um of their
+``scan_out`` pins, measured in x plus y from the centre of the last flop to
+the centre of the pin, and chain 7 ends 193 um from ``scan_out[7]``. The
+ports of chain 7 moved from the south edge to the north edge in release 1.2,
+because the chain serves only the APB registers in the north-west corner and
+ended 2,439 um from its output before (review row S4). The flow writes the
+order of every flop to ``reports/5_1_scan_chains.txt`` in its build folder.
 ``make check-scan`` shifts a pattern through every chain of the final
-netlist of run release-1.2, and each pattern comes out after exactly the
+netlist of run rebuild-1.2, and each pattern comes out after exactly the
 chain's length.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
@@ -610,7 +629,7 @@ The items below were not checked, or are left to the chip.
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
   corner (setup +0.029 ns at slow, hold +0.021 ns at fast, ``make
   check-flat-timing`` in the row of run pair-release-1.2 built on the views
-  of run release-1.2).
+  of run release-1.2). TODO(flat)
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -624,63 +643,49 @@ The items below were not checked, or are left to the chip.
 9.2 Open items
 --------------
 
-The figures in these notes come from the layout of run release-1.2 and from
-its sign-off, run signoff-release-1.2, unless a figure names another run.
-Both levels ended SIGNOFF PASS on that layout, and the views under
-``views/`` are of it. With the release bars (run release-bars-1.2) both
-levels ended SIGNOFF PASS too. The items below are open.
+The figures in these notes come from the layout of run rebuild-1.2 and from
+its sign-off, runs signoff-rebuild-1.2 and pair-rebuild-1.2, unless a figure
+names another run. Both levels ended SIGNOFF PASS on that layout, and the
+views under ``views/`` are of it. The layout differs from that of run
+release-1.2 in one cell, the clock buffer ``delaybuf_8_core_clk``, and in
+the fillers and wires beside it. With the release bars both levels ended
+SIGNOFF PASS on the layout of run release-1.2 (run release-bars-1.2), and
+that sign-off was not run again on this layout.
 
-Clock slew inside the tree
-   ``make check-clock-tree`` fails on this layout. Five clock pins exceed
-   150 ps at the typical corner, the worst the clock pin of
-   ``u_regs.u_branch_gate.u_icg_3`` with 158.5 ps (108.7 ps at the worst pin
-   in release 1.1). All five are pins of the net of the tree's
-   ``sg13g2_buf_4`` ``delaybuf_8_core_clk``, which also drives the tree
-   buffer ``delaybuf_6_core_clk`` and the frame-start delay cell
-   ``frame_start_delay17825``. The clock ECO chose that buffer, 443 um from
-   the frame-start register, as the register's tap in this run, and the
-   clock trim stage made the delay cell an ``sg13g2_dlygate4sd2_1``. The
-   trim stage resizes only the frame-start delay cells and the late delay
-   buffers, so it left the driver as it was. The register clock pins stay
-   at 92.7 ps, and the item is listed in ``signoff/pending``.
+The layout was built from synthesis in two clean checkouts, in build
+folders at different paths, at 8 threads. All 56 stage databases, DEF, GDS,
+SPEF and view files came out the same in both by SHA-256 (``make
+compare-build``, run rebuild-1.2), the global-route database
+``5_3_grt.odb`` included. Both checkouts took one change of the clock trim
+stage between stages and built again from that stage on, so a build of the
+release commit in one pass has not been compared. The items below are open.
 
 Idle power
    The standard cells draw 14.9% of their busy power in the idle run
-   (``make check-power-idle``, run release-1.2), against the limit of 15%.
-   Release 1.1 drew 14.4%, and the ECO layout of run spare-cells 13.0%.
-   The share was not broken down by cell group in this run.
+   (``make check-power-idle``, run rebuild-1.2), against the limit of 15%,
+   as in run release-1.2. Release 1.1 drew 14.4%, and the ECO layout of run
+   spare-cells 13.0%. The share was not broken down by cell group in this
+   run.
 
 Setup at the row
    The row's thinnest setup margin is +0.030 ns at slow, on the APB
    pass-through from ``w_apb_paddr[7]`` to ``e_apb_paddr[7]`` (run
-   pair-release-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
+   pair-rebuild-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
    together) in front of the first macro's ``w_apb_paddr[7]``, because the
    models' hold arcs at the ``w_apb_`` request inputs rose to 0.403 ns at
    slow and 0.181 ns at fast (0.096 ns and 0.055 ns in release 1.1). The
-   next are ``e_frame_start`` at +0.071 ns and ``core_rst_n`` at +0.105 ns.
+   next are ``e_apb_paddr[2]`` at +0.078 ns on the same kind of path and
+   ``core_rst_n`` at +0.105 ns. The row's ``e_frame_start`` output has
+   +0.208 ns, where run pair-release-1.2 gave +0.071 ns, because the
+   frame-start register is now clocked earlier (section 3).
 
 DAC outputs
    Setup at the row's DAC outputs rose from +0.011 ns at ``dac1_data[60]``
-   in release 1.1 to +0.182 ns at ``dac1_data[38]``. The ECO resized to
-   ``sg13g2_buf_1`` 44 hold delay cells that the clock-tree stage had put
-   between a DAC output register and its output buffer. The cell of
-   ``dac_data[38]`` also drives the scan input of the next flop in its
-   chain, so the ECO left it, and ``dac_data[38]`` keeps the slowest DAC arc
-   of the models, 3.308 ns at slow and 1 fF (3.499 ns for ``dac_data[60]``
-   in release 1.1). The next DAC output of the row is ``dac1_update`` at
-   +0.334 ns.
-
-Repeatable build
-   The layout was built from synthesis in two clean checkouts, in build
-   folders at different paths, at 8 threads. Every stage database, DEF, GDS,
-   SPEF and view came out the same in both by SHA-256, except the
-   global-route database ``5_3_grt.odb``. In 20 of its 6,992 access points
-   one checkout lists a pin once more than the other (run
-   grt-access-points). The detailed-routing stage computes every access
-   point again, so each later file is the same. Both checkouts changed
-   commit between stages (run release-1.2), so a build of the release
-   commit in one pass has not been compared. The fix, which removes the
-   access points before the global-route database is written, is known and
-   not yet in the flow. Until it is, ``make check-build`` may report
-   ``5_3_grt.odb`` as differing from the build manifest, as it did for the
-   second checkout.
+   in release 1.1 to +0.182 ns at ``dac1_data[38]`` (run pair-rebuild-1.2).
+   The ECO resized to ``sg13g2_buf_1`` 44 hold delay cells that the
+   clock-tree stage had put between a DAC output register and its output
+   buffer. The cell of ``dac_data[38]`` also drives the scan input of the
+   next flop in its chain, so the ECO left it, and ``dac_data[38]`` keeps
+   the slowest DAC arc of the models, 3.308 ns at slow and 1 fF (3.499 ns
+   for ``dac_data[60]`` in release 1.1). The next DAC output of the row is
+   ``dac1_update`` at +0.334 ns.
