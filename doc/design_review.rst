@@ -227,7 +227,8 @@ its fix and the test or run that covers it.
        ``scan_en`` in shift mode, so the spare flops are timed in both modes
        and draw no idle power.
      - sign-off ``constrained`` and ``make check-power-idle`` with the
-       spare cells in place, ``make check-gated-flops`` (run release-1.2)
+       spare cells in place, ``make check-gated-flops`` (runs release-1.2 and
+       rebuild-1.2)
    * - S2
      - Spare flip-flops left off the scan chains fail the floorplan check's
        full-scan count and the scan shift test, and a metal-only fix that
@@ -236,7 +237,8 @@ its fix and the test or run that covers it.
      - The spare flops are stitched into their domain's chains by the same
        placement order as the design's flops.
      - ``make check-scan`` through every chain with the spare flops,
-       ``make check-floorplan`` full-scan count (run release-1.2)
+       ``make check-floorplan`` full-scan count (runs release-1.2 and
+       rebuild-1.2)
    * - S3
      - The GDS writer stamps the time in the library and every structure,
        the SPEF writer its date, and a comparison of two identical layouts
@@ -247,8 +249,9 @@ its fix and the test or run that covers it.
        The build comparison compares bytes with no normalization, and its
        failing case is one cell moved three sites.
      - ``make check-build-bad`` (fails on one cell moved three sites and on a
-       GDS that differs in its dates alone), ``make check-build`` of two
-       clean clones against the manifest (run release-1.2)
+       GDS that differs in its dates alone), ``make compare-build`` of two
+       clean clones, 55 of 56 files equal in run release-1.2 and 56 of 56 in
+       run rebuild-1.2, and ``make check-build`` against the manifest
    * - S4
      - Chain 7 holds only the 60 ``apb_pclk`` flops in the north-west
        corner, but its ports sat on the south edge, so the chain ended
@@ -258,7 +261,7 @@ its fix and the test or run that covers it.
      - ``scan_in[7]`` and ``scan_out[7]`` move to the north edge beside
        ``apb_pclk``. The chain now ends 193 um from its output.
      - ``make check-floorplan`` pin edges, the chain report of the scan
-       stitching and ``make check-scan`` (run release-1.2)
+       stitching and ``make check-scan`` (runs release-1.2 and rebuild-1.2)
    * - S5
      - A metal-only fix adds no cell, so the hold repair and antenna repair
        that its new wires need cannot insert buffers or diodes as the flow
@@ -268,7 +271,8 @@ its fix and the test or run that covers it.
        antenna diode, and the integration notes limit a fix to spare cells
        and layer jumpers.
      - ``make check-floorplan`` group contents and reach, the spare-cell map
-       and the integration notes, section 8 (run release-1.2)
+       and the integration notes, section 8 (runs release-1.2 and
+       rebuild-1.2)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of

@@ -147,9 +147,10 @@ response at the master, three instances crossed   11.4        5.811
 Together with the master's own 8 ns (the APB port delays), either direction
 fits the 19.4 ns that one ``apb_pclk`` period leaves after its setup
 uncertainty (manila-vma specification, section 6.4). In the row built on the
-views of run release-1.2, every pass-through figure of the models agrees
+views of run rebuild-1.2, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair``, as does every other figure
-(``make check-liberty-agreement``, 0 of 12,912 figures out). TODO(flat)
+(``make check-liberty-agreement``, 0 of 12,912 figures out, run
+clones-rebuild-1.2).
 On the earlier views of run eco-routed, whose pass-through inputs carried
 long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
@@ -628,8 +629,8 @@ The items below were not checked, or are left to the chip.
 * The Liberty models leave out every path inside the macro, which the
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
   corner (setup +0.029 ns at slow, hold +0.021 ns at fast, ``make
-  check-flat-timing`` in the row of run pair-release-1.2 built on the views
-  of run release-1.2). TODO(flat)
+  check-flat-timing`` in run clones-rebuild-1.2, on the row built on the
+  views of run rebuild-1.2).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
@@ -649,8 +650,7 @@ names another run. Both levels ended SIGNOFF PASS on that layout, and the
 views under ``views/`` are of it. The layout differs from that of run
 release-1.2 in one cell, the clock buffer ``delaybuf_8_core_clk``, and in
 the fillers and wires beside it. With the release bars both levels ended
-SIGNOFF PASS on the layout of run release-1.2 (run release-bars-1.2), and
-that sign-off was not run again on this layout.
+SIGNOFF PASS on this layout too (run clones-rebuild-1.2).
 
 The layout was built from synthesis in two clean checkouts, in build
 folders at different paths, at 8 threads. All 56 stage databases, DEF, GDS,
@@ -658,7 +658,10 @@ SPEF and view files came out the same in both by SHA-256 (``make
 compare-build``, run rebuild-1.2), the global-route database
 ``5_3_grt.odb`` included. Both checkouts took one change of the clock trim
 stage between stages and built again from that stage on, so a build of the
-release commit in one pass has not been compared. The items below are open.
+release commit in one pass has not been compared. At the release commit each
+checkout ran ``make signoff`` on its build with no failed step, and ``make
+check-build`` found every file equal to the build manifest (run
+clones-rebuild-1.2). The items below are open.
 
 Idle power
    The standard cells draw 14.9% of their busy power in the idle run

@@ -28,13 +28,20 @@ listed below.
   nearest register-group clock gate and stitched into the ``core_clk`` scan
   chains, so chains 0 to 6 now hold 631 or 632 flops each. The spare-cell map
   ``vma_spare_map.txt`` is a new view.
-* Every stage of the flow but global routing gives the same bytes from the
-  same input (section 4). The
-  clock-tree stage numbers its split buffers in the order of the net names
-  and builds the tree without the clock-net repair whose stale driver list
-  could crash the following repair. The GDS carries no date records, the SPEF
-  files an empty date, and the Liberty views their timing groups in a fixed
-  order.
+* Every stage of the flow gives the same bytes from the same input, wherever
+  the checkout lies (section 5). The clock-tree stage numbers its split
+  buffers in the order of the net names and builds the tree without the
+  clock-net repair whose stale driver list could crash the following repair.
+  The global-route stage drops the pin access points before it writes its
+  database, since their pin lists held a varying number of repeats. The GDS
+  carries no date records, the SPEF files an empty date, and the Liberty
+  views their timing groups in a fixed order.
+* The clock trim stage upsizes a ``core_clk`` buffer whose loads read more
+  than 0.22 ns at slow on extracted parasitics. On this layout it took
+  ``delaybuf_8_core_clk`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8``, and the
+  worst clock-tree pin at the typical corner went from 158.5 ps to 92.7 ps.
+  The frame-start delay cell now takes the latest size that does not clock
+  the register after its target.
 * The ECO resizes the 44 DAC output delay cells that the clock-tree stage's
   hold repair had inserted to ``sg13g2_buf_1``, which shortens the
   ``dac_data`` arcs of the models and raises setup at the row's DAC outputs.
@@ -139,16 +146,11 @@ IHP SG13G2 PDK            ``$PDK_ROOT/ihp-sg13g2``,    standard cells, SRAM, ext
 The limits below hold for the release. Their figures and runs are in the
 integration notes, section 9.
 
-* The global-route database ``5_3_grt.odb`` does not repeat between builds.
-  In 20 access points it may list one pin once more. Detailed routing
-  computes the access points again, so every later file repeats.
 * Setup at the row is the thinnest margin, +0.030 ns at slow on the APB
   pass-through. The DAC outputs of the row have +0.182 ns.
 * Idle power is 14.9% of the busy power, against a limit of 15%.
-* The clock slew at the typical corner is 158.5 ps against the own check's
-  limit of 150 ps at five clock pins, the worst the branch gate
-  ``u_regs.u_branch_gate.u_icg_3``. Sign-off's own slew limit, 150 ps at the
-  register clock pins, holds with 92.7 ps.
+* Hold in the macro is +0.022 ns at the fast corner, on an SRAM address
+  input.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.
@@ -166,24 +168,20 @@ alone rebuilds the macro and its views.
 of ``build/`` by SHA-256 with ``runs/build_manifest.txt``, checks the tool
 versions and thread counts, and names the first file that differs.
 ``make compare-build COMPARE_WITH=folder`` compares two build folders in the
-same way. A rebuild of release 1.2 may differ from the manifest in
-``vma/5_3_grt.odb`` (section 4), as the second clean build of the release
-run did, and is expected to agree in every other file.
+same way. Two clean builds of the release flow in folders at different
+paths agreed with each other in all 56 files (run rebuild-1.2).
 
 6. Release record
 =================
 
-The release layout is that of run release-1.2, built from synthesis in a
-clean checkout at 8 flow threads. The checkout began at commit ``8942e82``.
-The ECO stage stopped with GRT-0703, and the build went on from the ECO stage
-at commit ``c52f104``, which resizes the DAC output delay cells in place of
-removing them. The clock ECO and every later stage ran at commit ``fc86b9e``,
-which takes the clock ECO's parasitics from placement again after its hold
-repair. The stages before the ECO were kept by their content stamps, since
-neither commit changed their inputs. The views were committed to
-``views/`` at commit ``e527ff9``. A second clean checkout built the same
-commits in another folder, and the two builds were compared file by file.
-The verdicts are listed below.
+The release layout is that of run rebuild-1.2, built from synthesis in two
+clean checkouts of commit ``6be4b60`` at 8 flow threads, in empty build
+folders at different paths. After the row missed setup at ``e_frame_start``,
+both checkouts took commit ``97c9c52``, which changes only the clock trim
+stage, and make rebuilt both from that stage on. The stages before it were
+kept by their content stamps. The two builds were compared file by file, and
+the views, the build manifest and the sign-off figures of the first were
+committed at the release commit. The verdicts are listed below.
 
 ==============================================  ==================================
 Run                                             Verdict
@@ -192,37 +190,41 @@ Run                                             Verdict
 ``signoff run`` of ``vma_pair``                 SIGNOFF PASS, 29 checks
 ``signoff run --release`` of ``vma``            SIGNOFF PASS, 31 checks
 ``signoff run --release`` of ``vma_pair``       SIGNOFF PASS, 30 checks
-scan, reset, floorplan and TopMetal2 checks     pass
-``make check-clock-tree``                       fails, clock slew 158.5 ps at
-                                                typical against 150 ps
-other checks of ``make checks``                 pass, run after the clock-tree
-                                                check had stopped ``make checks``
-second clean build against the first            equal in 55 of 56 outputs,
-                                                ``vma/5_3_grt.odb`` differs
+own checks (``make -k checks``, scan, reset,    pass
+floorplan, TopMetal2)
+second clean build against the first            equal in 56 of 56 outputs
+``make signoff`` of each clone at the release   no failed step, ``make
+commit                                          check-build`` 56 of 56 equal
 ==============================================  ==================================
 
+The first two lines are runs signoff-rebuild-1.2 and pair-rebuild-1.2, and
+the others run clones-rebuild-1.2. In that run each clone signed off its
+own build at the release commit, clone A with the release bars, and make
+found every stage up to date. Neither clone was built from an empty folder
+at the release commit itself.
+
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``
-printed them in the release run, are listed below.
+printed them in run rebuild-1.2, are listed below.
 
 ==================  ========  ================================================================
 File                   Bytes  SHA-256
 ==================  ========  ================================================================
-vma.gds             50244190  e722b3d488f58cd4788999f1bdc4301bbeb22afb8ceac37a453fa0a006a5c8f9
+vma.gds             50243918  5833c4e43f5fbb2968164d8a56384c838e924ab170910700266776c8c561e0b6
 vma.lef                65108  1eb752a618cff3c4191340a05a7a2a058e1bfeeb44b2f220ac6497e4a0c64a0d
-vma.v                5076224  0826938d17b3eb808d66adcc9c3e773db00f51451d4a31e3a148dee2ed8d3770
-vma_fast.lib          337293  9a4cfca241fba126ec55031a73dd9561443479d39da7a77181b2364a4faaf02c
-vma_fast.spef       40899010  dce1b3ce3fe8655c859930a6d3ebae9a36565d9cd7f293ce71b5c40c30d84e42
-vma_func.sdc            7887  8d815a514160c24f02ce44be847b597d34833d0f6e2cbe88b86ccf6d239f04b9
+vma.v                5076224  4de00f72fe672e89385d4c65b0ba3e2ed67acb949e24ebb2b435a57a138beea3
+vma_fast.lib          337293  c17f63e5cf5e1f1352afed63e3da53018cb7e4b3691899f8c1373632b197f035
+vma_fast.spef       40899206  74c06cbb07bad5085a732171e03988ea0000ccadb5a903786ad463a4f1d98848
+vma_func.sdc            7887  c8313aefcf658fd27cc3327a73da46717fe0b9e6ff043f368166e07b048b3057
 vma_pins.txt           28161  88065618ea3cc81c5f0ed472575dc3bff4000683f792e1484b9a34156a9508d4
-vma_shift.sdc           7022  2612c59a78cc46419c7977595feb832428dda5f4a71aca6075961a505b7c3b77
-vma_shift_fast.lib    338262  de3623cac6329083ee1088489cf979bc6fe3ebc9ecee029093cb69ef609f431f
-vma_shift_slow.lib    338262  cd81fc8a769788e1406391be2f561af727b1a8dee0b20ad63bce25d272f82ca5
-vma_shift_typ.lib     338260  5dc85fc627732057d575129cb88f131342d60b66284289f32635c204d2fb4d39
-vma_slow.lib          337293  ddda843a3639fa56b376552444047a71c56b0fe4fb9377c2a12718abb0666f3a
-vma_slow.spef       40874941  a08b47d01e6fd5e4606ef7a677b770633660bb4fa4603b642d0639b4d42e97d4
+vma_shift.sdc           7022  d803a95a31a4e5ff2e2fd3ee5e85f9418342b414e427b0c31f75bfcfb6e0c0a0
+vma_shift_fast.lib    338262  1c3d838d91e6e0ef4cd7472b839c0fc9ddf3f1added858e68aa77d96c467aa2b
+vma_shift_slow.lib    338263  4f3296749ac2c92459ba9cbe6f65b63c71e6f5ed063252da9bdc48afd670f25d
+vma_shift_typ.lib     338260  467e7b3c18ba19809df2e7f49556130c48af4e81a6b3a2f6526392d105c41b41
+vma_slow.lib          337294  32d8ca000a1fce56600de281106b53a41f449f6b9987bbc4cca4f4d2f50a09f3
+vma_slow.spef       40875144  38eef75634b93ff0346fe09eefc1f123b3046be8f00ab09413cec6fa8f1f259e
 vma_spare_map.txt     104057  98ec31683fb13988e0a645710ec104f6c1c0967fd38705f3b45baeb969552759
-vma_typ.lib           337291  160dc793f4b274f5fa6fff02ca24cabc9e52db774adc88219a08b804ade93c9b
-vma_typ.spef        40884974  2170d5975f503e9c6bbb3bcbd0dd5a34c9b40c4cec595678136322ba718a6358
+vma_typ.lib           337291  cca4bcce20ba38435d694fcf9d6f84a9e949615af09370b6cab895b189c625b5
+vma_typ.spef        40885148  0edf02fb1b00fb629dbadc02ce005f30bdd00ac3851e386bee6d02fee5bad3f2
 ==================  ========  ================================================================
 
 ``runs/build_manifest.txt`` holds the SHA-256 checksum and size of every

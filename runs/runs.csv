@@ -67,3 +67,9 @@ release-1.2,final,0.581,,0.022,,0,,"two clean clones of 8942e82 at 8 threads, EC
 signoff-release-1.2,signoff,0.570,,0.022,0,0,662185,vma SIGNOFF PASS (30 checks) on the layout of run release-1.2; IR drop 0.041%; power 13.65 mW at typical
 pair-release-1.2,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run release-1.2; worst setup w_apb_paddr[7] to e_apb_paddr[7] behind two row hold cells; DAC outputs +0.182 ns at dac1_data[38]; mutants 96.7% / 95.0%; IR drop 0.021%"
 release-bars-1.2,signoff,,,,,,,"signoff run --release on the layout of run release-1.2: vma SIGNOFF PASS (31 checks) and vma_pair SIGNOFF PASS (30 checks)"
+clock-slew-trim,eco,0.620,,0.033,,,,"release-1.2 layout: delaybuf_8_core_clk as sg13g2_buf_8 takes the worst clock-tree pin at typical from 158.5 to 93.9 ps, wires as routed; the clock trim stage's new slew section does it on the release's clock ECO database"
+rebuild-1.2-first,final,0.573,,0.022,,0,,"two clean clones of 6be4b60 at 8 threads, 56 of 56 outputs equal; vma SIGNOFF PASS (30); row SIGNOFF FAIL on slack alone, -0.082 ns at e_frame_start, frame-start register 0.118 ns after its target"
+rebuild-1.2,final,0.573,,0.022,,0,,"both clones rebuilt from the clock trim stage at 97c9c52, 56 of 56 outputs equal; every own check passes, clock-tree slew 92.7 ps at typical; core_clk insertion 2.399 ns, skew 0.524 ns at slow; idle 14.9%"
+signoff-rebuild-1.2,signoff,0.573,,0.022,0,0,662194,vma SIGNOFF PASS (30 checks) on the layout of run rebuild-1.2; IR drop 0.041%; power 13.66 mW at typical; recorded
+pair-rebuild-1.2,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run rebuild-1.2; worst setup w_apb_paddr[7] to e_apb_paddr[7]; e_frame_start +0.208 ns; DAC outputs +0.182 ns; recorded"
+clones-rebuild-1.2,signoff,0.573,,0.022,0,0,662194,"make signoff of both clones of run rebuild-1.2 at the release commit 2a614c6, no stage rebuilt: 0 failed steps each; A with --release (vma 31 checks, vma_pair 30), B without (31, 30); check-build 56 of 56; flat timing +0.029 / +0.021 ns; Liberty 0 of 12,912"

@@ -17,64 +17,59 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Release 1.2
 
-Release 1.2 is the layout of run release-1.2 (`runs/release_1_2.rst`), a base
-for metal-only fixes built from synthesis in clean checkouts. It carries 41
-spare-cell groups, placed and fixed at the floorplan, whose 82 flip-flops are
-scan flops on the `core_clk` chains (integration notes, section 8). Every
-stage of the flow but global routing repeats from the same input, the ECO
-resizes the DAC output delay cells that the clock-tree stage's hold repair
-had put in, and the ports of scan chain 7 sit on the north edge beside
-`apb_pclk`. The views under `views/`, committed at `e527ff9`, and the
-figures below come from that run; the flow is that of commit `fc86b9e`.
-Both levels are signed off on it:
+Release 1.2 is the layout of run rebuild-1.2 (`runs/rebuild_1_2.rst`), a base
+for metal-only fixes that rebuilds bit for bit from a clean checkout. It
+carries 41 spare-cell groups, placed and fixed at the floorplan, whose 82
+flip-flops are scan flops on the `core_clk` chains (integration notes,
+section 8). The ECO resizes the DAC output delay cells that the clock-tree
+stage's hold repair had put in, and the ports of scan chain 7 sit on the
+north edge beside `apb_pclk`. The flow is that of commit `97c9c52`, and the
+views under `views/`, the build manifest and the sign-off figures were
+committed from that build at the release commit `2a614c6`. Both levels are
+signed off on it:
 
 - `signoff run` on `vma` ended **SIGNOFF PASS**, 30 checks (run
-  signoff-release-1.2).
+  signoff-rebuild-1.2).
 - `signoff run` on `vma_pair`, built on the views, ended **SIGNOFF PASS**,
-  29 checks (run pair-release-1.2).
+  29 checks (run pair-rebuild-1.2).
 - `signoff run --release` ended **SIGNOFF PASS** on `vma`, 31 checks, and
-  on `vma_pair`, 30 checks (run release-bars-1.2).
+  on `vma_pair`, 30 checks, in `SIGNOFF_FLAGS=--release make signoff` of
+  clone A at the release commit (run clones-rebuild-1.2).
 
-One own check fails on this layout. `make check-clock-tree` reads a clock
-slew of 158.5 ps at the typical corner against its limit of 150 ps, at the
-clock pin of the register file's branch gate `u_regs.u_branch_gate.u_icg_3`
-and at four other pins, all on the net of the tree's `sg13g2_buf_4`
-`delaybuf_8_core_clk`. The clock ECO hung the frame-start register's delay
-cell on that net in this run. `make checks` stopped at that
-check, and the checks after it were run on the same build and pass, as do
-`make check-scan`, `make check-reset-x`, `make check-floorplan` and
-`make pair-tm2`.
+The flow ran from synthesis in two clean clones of commit `6be4b60`, at 8
+threads, in empty build folders at different paths. The row then missed
+setup at `e_frame_start`, and both clones took commit `97c9c52`, which
+changes the clock trim stage alone, and were rebuilt from that stage on
+(section 3 of the run record). All 56 stage databases, DEF, GDS, SPEF files
+and views of the two builds are equal by SHA-256, the global-route database
+included.
+`runs/build_manifest.txt` holds their checksums with the tool versions and
+thread counts, and `make check-build` compares a rebuild with it.
+At the release commit both clones ran `make signoff` on their builds, and
+make found every stage up to date by its content stamps. Clone A ran it with
+`SIGNOFF_FLAGS=--release` and clone B without. Each ended with no failed
+step, `rebuilt` passing on both levels and `make check-build` finding all 56
+files equal to the manifest (run clones-rebuild-1.2).
 
-The whole flow ran from synthesis in two clean clones, at 8 threads, in
-build folders at different paths. Every stage database, DEF, GDS, SPEF and
-view of the two builds is equal by SHA-256 except `vma/5_3_grt.odb`, the
-global-route database, in which 20 access points list one of their pins
-once more in one clone (run grt-access-points). Every file after it is
-equal, since detailed routing computes the access points again.
-`runs/build_manifest.txt` holds the checksums of every stage output and the
-tool versions of the release build (clone A), and `make check-build` compares
-a rebuild with it. A rebuild may report `vma/5_3_grt.odb` as differing, as
-clone B did, until the fix of run grt-access-points is in the flow. Every other file is expected to
-agree, as it did between the two clones, `views/` included.
+Closed in this release: every stage repeats from the same input (runs
+cts-repeat, stage-repeat, grt-access-points and rebuild-1.2), the spare cells
+meet their targets, setup at the row's DAC outputs rose from +0.011 ns to
++0.182 ns, and every own check passes, the clock-tree slew at the typical
+corner among them (92.7 ps against 150 ps in run rebuild-1.2, by the trim
+of run clock-slew-trim).
+`signoff/pending` is empty. Open: a build of the release commit from an
+empty folder in one pass was not run. The clones were built at `6be4b60`
+and, from the clock trim stage on, at `97c9c52`, whose stage inputs are
+those of the release commit. The margins below are thin.
 
-Closed in this release: the clock-tree stage gives one database from one
-input (run cts-repeat), the writers of GDS, SPEF and Liberty give the same
-bytes in every run (run stage-repeat), the spare cells meet their targets,
-and setup at the row's DAC outputs rose from +0.011 ns to +0.182 ns. Open:
-the clock-tree slew at typical, the global-route database, whose fix is
-known and goes into the flow with the next rebuild, and the output delay
-cell of `dac_data[38]`, which the ECO leaves because it also drives a scan
-input. `signoff/pending` lists the global-route database and the clock-tree
-slew.
-
-Margins: setup +0.570 ns and hold +0.022 ns in the macro's sign-off,
-`core_clk` insertion 2.517 of 2.7 ns and skew 0.563 of 0.6 ns at slow, and
-idle power 14.9% of 15% (14.4% in release 1.1). The Liberty models agree
-with the flat netlist of `vma_pair`, 0 of 12,912 figures out. The
-row's setup margin is +0.030 ns at slow, now on the APB pass-through
-`w_apb_paddr[7]` to `e_apb_paddr[7]`, whose path carries two hold delay
-cells of the row in front of the first macro (integration notes, section
-9.2).
+Margins: setup +0.573 ns and hold +0.022 ns in the macro's sign-off,
+`core_clk` insertion 2.399 of 2.7 ns and skew 0.524 of 0.6 ns at slow, and
+idle power 14.9% of 15% (2.162 of 14.484 mW). The Liberty models agree
+with the flat netlist of `vma_pair`, 0 of 12,912 figures out (run
+clones-rebuild-1.2). The row's setup margin is +0.030 ns at slow, on the
+APB pass-through `w_apb_paddr[7]` to `e_apb_paddr[7]`, whose path carries
+two hold delay cells of the row in front of the first macro (integration
+notes, section 9.2).
 
 **RTL freeze** was declared at commit `36e34c8`. The RTL changed after it at
 commits `5165eac`, `6cf3724` and `f1328f6` for the reasons in rows L4 to L7
@@ -89,43 +84,43 @@ neither the RTL nor the benches changed.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| MAC lanes | 4 to 8 | 8 | sign-off bench `+test=workload`, run signoff-release-1.2 |
-| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
-| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | sign-off bench `+test=workload`, run signoff-release-1.2; `make bench LANES=4`, run release-1.1 |
-| Samples binned | 100% | 100% | sign-off bench `+test=workload`, run signoff-release-1.2 |
-| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check, run signoff-release-1.2 |
-| Mutants caught, `vma` | 26 of 30 / 14 of 20 | 100% (30 of 30) / 100% (20 of 20) | sign-off mutants, run signoff-release-1.2 |
-| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-release-1.2 |
-| RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-release-1.2 |
-| Standard cells | about 32,000 | 34,143 instances at the floorplan, 779 spare cells among them; 41,716 routed with tree, repair and tie cells | `make check-utilization`, run release-1.2 |
-| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-release-1.2 |
-| Utilization | 53% at the floorplan | 53.1% with the spare cells (52.8% without); 58.2% routed | `make check-utilization`, run release-1.2 |
-| Spare cells | 2.0% to 2.5% of the cell area, every cell within about 150 um of a group | 779 cells in 41 groups, 11,977 um2 or 2.45%; every row within 151.8 um | `make check-floorplan`, run release-1.2 |
-| Setup, slow corner | 0 ns | +0.570 ns | sign-off slack, run signoff-release-1.2 |
-| Hold, every corner | 0 ns | +0.022 ns at fast (+0.055 slow, +0.042 typical) | sign-off slack, run signoff-release-1.2 |
-| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-release-1.2 |
-| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates`, run release-1.2 |
-| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.517 ns / 0.563 ns (typical 1.562 / 0.339, fast 1.027 / 0.209) | `make check-clock-tree`, run release-1.2 |
-| Clock-tree slew, every pin | 150 ps at typical | **fails**: 158.5 ps at `u_regs.u_branch_gate.u_icg_3/CLK`, 5 pins over (slow 263.3 against the Liberty 595, fast 96.6) | `make check-clock-tree`, run release-1.2 |
-| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.082 ns request, 1.228 ns response | `make check-apb-budgets`, run release-1.2 |
-| APB port to first register | 2.4 ns | 1.925 ns | `make check-apb-budgets`, run release-1.2 |
-| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 2.127 ns | `make check-apb-budgets`, run release-1.2 |
-| Read register to sum register (R7) | 0 ns slack | +0.606 ns worst (bank 6) | `make check-r7-paths`, run release-1.2 |
-| Gated flops | at least 90% | 98.6%, the 82 spare flops gated | `make check-gated-flops`, run release-1.2 |
-| Idle power against full load | at most 15% | 14.9% (2.157 of 14.479 mW) | `make check-power-idle`, run release-1.2 |
-| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run release-1.2 |
-| SRAM pin slew | 0.595 ns at slow | 0.330 ns worst (`B_DIN[15]` of bank 1) | sign-off electrical, run signoff-release-1.2 |
-| Static IR drop, `vma` | 2.0% | 0.041% (0.49 mV) | sign-off ir, run signoff-release-1.2 |
-| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-release-1.2 |
-| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.030 ns at slow (`w_apb_paddr[7]` to `e_apb_paddr[7]`), hold +0.101 ns at fast | sign-off slack, run pair-release-1.2 |
-| Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | +0.182 ns at `dac1_data[38]`; `dac1_data[60]` +1.046 ns | sign-off slack, run pair-release-1.2 |
-| DRC and LVS, `vma_pair` | no marker | pass | sign-off drc, lvs, run pair-release-1.2 |
-| Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-release-1.2 and pair-release-1.2 |
-| Flat timing of `vma_pair` | 0 ns | setup +0.029 / +1.228 / +1.901 ns, hold +0.055 / +0.042 / +0.021 ns (slow, typ, fast); shift mode passes | `make check-flat-timing`, run release-1.2 |
-| Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run release-1.2 |
-| Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run release-1.2 |
-| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run release-1.2 |
-| Build repeat | two clean clones equal to each other and to the manifest | **not met**: 55 of 56 stage databases, DEF, GDS, SPEF and views equal; `vma/5_3_grt.odb` differs by 92 bytes, every file after it equal | `scripts/compare_build.py` and `make check-build`, run release-1.2 |
+| MAC lanes | 4 to 8 | 8 | sign-off bench `+test=workload`, run signoff-rebuild-1.2 |
+| DAC update interval | 64/lanes cycles | 8 cycles at 8 lanes, 16 at 4 | sign-off bench `+test=workload`, run signoff-rebuild-1.2; `make bench LANES=4`, run release-1.1 |
+| DAC latency | at most 24 cycles | 15 at 8 lanes, 23 at 4 | sign-off bench `+test=workload`, run signoff-rebuild-1.2; `make bench LANES=4`, run release-1.1 |
+| Samples binned | 100% | 100% | sign-off bench `+test=workload`, run signoff-rebuild-1.2 |
+| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles at 50/120 MHz | bench access-length check, run signoff-rebuild-1.2 |
+| Mutants caught, `vma` | 26 of 30 / 14 of 20 | 100% (30 of 30) / 100% (20 of 20) | sign-off mutants, run signoff-rebuild-1.2 |
+| Mutants caught, `vma_pair` | 26 of 30 / 14 of 20 | 96.7% / 95.0% | sign-off mutants, run pair-rebuild-1.2 |
+| RTL coverage, `vma` | 90% lines and branches | 100% / 100% | sign-off coverage, run signoff-rebuild-1.2 |
+| Standard cells | about 32,000 | 34,143 instances at the floorplan, 779 spare cells among them; 41,716 routed with tree, repair and tie cells | `make check-utilization`, run rebuild-1.2 |
+| Outline | 3,369,000 to 3,371,000 um2 | 3,369,967 um2 | sign-off goals, run signoff-rebuild-1.2 |
+| Utilization | 53% at the floorplan | 53.1% with the spare cells (52.8% without); 58.2% routed | `make check-utilization`, run rebuild-1.2 |
+| Spare cells | 2.0% to 2.5% of the cell area, every cell within about 150 um of a group | 779 cells in 41 groups, 11,977 um2 or 2.45%; every row within 151.8 um | `make check-floorplan`, run rebuild-1.2 |
+| Setup, slow corner | 0 ns | +0.573 ns | sign-off slack, run signoff-rebuild-1.2 |
+| Hold, every corner | 0 ns | +0.022 ns at fast (+0.125 slow, +0.062 typical) | sign-off slack, run signoff-rebuild-1.2 |
+| Equivalence with RTL and synthesized netlist | every point | every point | sign-off equiv and rtl, run signoff-rebuild-1.2 |
+| Branch sinks behind their branch gate | every sink | 251 of 251 | `make check-branch-gates`, run rebuild-1.2 |
+| Core insertion / skew, slow | 2.7 ns / 0.6 ns | 2.399 ns / 0.524 ns (typical 1.506 / 0.334, fast 1.014 / 0.236) | `make check-clock-tree`, run rebuild-1.2 |
+| Clock-tree slew, every pin | 150 ps at typical | 92.7 ps at `u_binner.sensor_data_q[8]`, 0 of 8,401 pins over (slow 145.7 against the Liberty 595, fast 59.2) | `make check-clock-tree`, run rebuild-1.2 |
+| APB pass-through, each direction | 1.5 ns (share of 3 ns) | 1.082 ns request, 1.228 ns response | `make check-apb-budgets`, run rebuild-1.2 |
+| APB port to first register | 2.4 ns | 1.925 ns | `make check-apb-budgets`, run rebuild-1.2 |
+| Owner register to `w_apb_` outputs | 2.4 ns with insertion | 2.127 ns | `make check-apb-budgets`, run rebuild-1.2 |
+| Read register to sum register (R7) | 0 ns slack | +0.606 ns worst (bank 6) | `make check-r7-paths`, run rebuild-1.2 |
+| Gated flops | at least 90% | 98.6%, the 82 spare flops gated | `make check-gated-flops`, run rebuild-1.2 |
+| Idle power against full load | at most 15% | 14.9% (2.162 of 14.484 mW) | `make check-power-idle`, run rebuild-1.2 |
+| Port buffers | one buffer within 15 um of each switching port | 384 ports within 13.4 um | clock trim stage log, run rebuild-1.2 |
+| SRAM pin slew | 0.595 ns at slow | 0.330 ns worst (`B_DIN[15]` of bank 1) | sign-off electrical, run signoff-rebuild-1.2 |
+| Static IR drop, `vma` | 2.0% | 0.041% (0.49 mV) | sign-off ir, run signoff-rebuild-1.2 |
+| DRC and LVS, `vma` | no marker | pass (SRAM a black box in LVS) | sign-off drc, lvs, run signoff-rebuild-1.2 |
+| Sign-off timing of `vma_pair` on the views | 0 ns | setup +0.030 ns at slow (`w_apb_paddr[7]` to `e_apb_paddr[7]`), hold +0.101 ns at fast | sign-off slack, run pair-rebuild-1.2 |
+| Setup at the row's DAC outputs | at least 0.1 ns above release 1.1 (+0.011 ns) | +0.182 ns at `dac1_data[38]` | sign-off slack, run pair-rebuild-1.2 |
+| DRC and LVS, `vma_pair` | no marker | pass (`vma` a black box, signed off on its own) | sign-off drc, lvs, run pair-rebuild-1.2 |
+| Router violations, antennas | none | none | sign-off routing, antenna, runs signoff-rebuild-1.2 and pair-rebuild-1.2 |
+| Flat timing of `vma_pair` | 0 ns | setup +0.029 / +1.228 / +1.901 ns, hold +0.125 / +0.062 / +0.021 ns (slow, typ, fast); shift mode passes | `make check-flat-timing`, run clones-rebuild-1.2 |
+| Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run clones-rebuild-1.2 |
+| Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run rebuild-1.2 |
+| No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run rebuild-1.2 |
+| Build repeat | two clean clones equal to each other and to the manifest | 56 of 56 stage databases, DEF, GDS, SPEF files and views equal between the clones and to the manifest | `make compare-build` and `make check-build`, run rebuild-1.2 |
 
 ## Tools
 
