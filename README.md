@@ -11,6 +11,9 @@ two-instance test top that proves the abutment and the timing models.
 
 ![vma routed](runs/vma_final.png)
 
+The picture is the routed layout of run rebuild-1.2, drawn by `make
+final-image`.
+
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
 notes for chip integration in `doc/integration.rst`.
