@@ -251,7 +251,9 @@ its fix and the test or run that covers it.
      - ``make check-build-bad`` (fails on one cell moved three sites and on a
        GDS that differs in its dates alone), ``make compare-build`` of two
        clean clones, 55 of 56 files equal in run release-1.2 and 56 of 56 in
-       run rebuild-1.2, and ``make check-build`` against the manifest
+       run rebuild-1.2, and ``make check-build`` against the manifest, 56 of
+       56 in both clean clones of run clones-one-pass-1.2, each built from
+       an empty folder in one ``make signoff``
    * - S4
      - Chain 7 holds only the 60 ``apb_pclk`` flops in the north-west
        corner, but its ports sat on the south edge, so the chain ended

@@ -657,11 +657,14 @@ folders at different paths, at 8 threads. All 56 stage databases, DEF, GDS,
 SPEF and view files came out the same in both by SHA-256 (``make
 compare-build``, run rebuild-1.2), the global-route database
 ``5_3_grt.odb`` included. Both checkouts took one change of the clock trim
-stage between stages and built again from that stage on, so a build of the
-release commit in one pass has not been compared. At the release commit each
-checkout ran ``make signoff`` on its build with no failed step, and ``make
-check-build`` found every file equal to the build manifest (run
-clones-rebuild-1.2). The items below are open.
+stage between stages and built again from that stage on. At the release
+commit each checkout ran ``make signoff`` on its build with no failed step,
+and ``make check-build`` found every file equal to the build manifest (run
+clones-rebuild-1.2). Two further clean checkouts, whose stage inputs are
+those of the release commit, then each ran ``make signoff`` once from an
+empty build folder. Both built and signed off both levels with no failed
+step, and found all 56 files equal to the manifest (run
+clones-one-pass-1.2). The items below are open.
 
 Idle power
    The standard cells draw 14.9% of their busy power in the idle run

@@ -183,25 +183,31 @@ kept by their content stamps. The two builds were compared file by file, and
 the views, the build manifest and the sign-off figures of the first were
 committed at the release commit. The verdicts are listed below.
 
-==============================================  ==================================
-Run                                             Verdict
-==============================================  ==================================
-``signoff run`` of ``vma``                      SIGNOFF PASS, 30 checks
-``signoff run`` of ``vma_pair``                 SIGNOFF PASS, 29 checks
-``signoff run --release`` of ``vma``            SIGNOFF PASS, 31 checks
-``signoff run --release`` of ``vma_pair``       SIGNOFF PASS, 30 checks
-own checks (``make -k checks``, scan, reset,    pass
-floorplan, TopMetal2)
-second clean build against the first            equal in 56 of 56 outputs
-``make signoff`` of each clone at the release   no failed step, ``make
-commit                                          check-build`` 56 of 56 equal
-==============================================  ==================================
+==================================================================  ==============================================
+Run                                                                 Verdict
+==================================================================  ==============================================
+``signoff run`` of ``vma``                                          SIGNOFF PASS, 30 checks
+``signoff run`` of ``vma_pair``                                     SIGNOFF PASS, 29 checks
+``signoff run --release`` of ``vma``                                SIGNOFF PASS, 31 checks
+``signoff run --release`` of ``vma_pair``                           SIGNOFF PASS, 30 checks
+own checks (``make -k checks``, scan, reset, floorplan, TopMetal2)  pass
+second clean build against the first                                equal in 56 of 56 outputs
+``make signoff`` of each clone at the release commit                no failed step, ``make check-build``
+                                                                    56 of 56 equal
+``make signoff`` of two clean clones, from empty build folders      no failed step in either, ``make check-build``
+                                                                    56 of 56 equal, the clones 56 of 56 equal
+==================================================================  ==============================================
 
-The first two lines are runs signoff-rebuild-1.2 and pair-rebuild-1.2, and
-the others run clones-rebuild-1.2. In that run each clone signed off its
-own build at the release commit, clone A with the release bars, and make
-found every stage up to date. Neither clone was built from an empty folder
-at the release commit itself.
+The first two lines are runs signoff-rebuild-1.2 and pair-rebuild-1.2, the
+last run clones-one-pass-1.2, and the others run clones-rebuild-1.2. In run
+clones-rebuild-1.2 each clone signed off its own build at the release
+commit, clone A with the release bars, and make found every stage up to
+date. In run clones-one-pass-1.2 two further clean clones, of commit
+``5b436d2``, whose stage inputs are those of the release commit, each ran
+``make signoff`` once from an empty build folder at 8 threads, one with
+the release bars. Each built both levels from synthesis, signed both off
+(``vma`` 31 checks, ``vma_pair`` 30) and found all 56 files equal to the
+manifest, in 6,602 s and 7,308 s side by side.
 
 The views of the release, as ``scripts/release_manifest.sh build/vma/views``
 printed them in run rebuild-1.2, are listed below.

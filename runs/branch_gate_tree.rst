@@ -36,18 +36,17 @@ All runs started from the placed and stitched database of the closure
 rebuild (``build/vma/5_1_scan_chains.odb``), at 6 threads. The free-running
 load is C V^2 f at 1.2 V and 120 MHz.
 
-==============================  ===============  ==================  ================
-Figure                          Gates bypassed   Gate at every       With the 2.50 ns
-                                                 single-branch point  rule (taken)
-==============================  ===============  ==================  ================
-free-running buffers            192              84                  138
-gate latches on free nets       219              48                  162
-switched load                   8.32 pF          4.52 pF             6.60 pF
-                                (1.44 mW)        (0.78 mW)           (1.14 mW)
-gates, frame mem/MAC/raster/    --               4 / 7 / 1 / 11      3 / 3 / 1 / 4
-register file
-insertion / skew, slow          --               2.782 / 0.711 ns    2.664 / 0.593 ns
-==============================  ===============  ==================  ================
+==========================================  ===============  ====================  ================
+Figure                                      Gates bypassed   Gate at every         With the 2.50 ns
+                                                             single-branch point   rule (taken)
+==========================================  ===============  ====================  ================
+free-running buffers                        192              84                    138
+gate latches on free nets                   219              48                    162
+switched load                               8.32 pF          4.52 pF               6.60 pF
+                                            (1.44 mW)        (0.78 mW)             (1.14 mW)
+gates, frame mem/MAC/raster/register file   --               4 / 7 / 1 / 11        3 / 3 / 1 / 4
+insertion / skew, slow                      --               2.782 / 0.711 ns      2.664 / 0.593 ns
+==========================================  ===============  ====================  ================
 
 The first column's tree was already late before any gate went back: its
 latest sinks were the bridge registers at 2.71 ns and the register file at

@@ -15,14 +15,14 @@ corner against the 0.6 ns target. The ECO stage now balances the tree on
 the extracted layout before its timing repair, and the skew falls to
 0.501 ns.
 
-==========================  ===============  ===============  =======
-Figure (``check-clock-tree``)  Before         After            Limit
-==========================  ===============  ===============  =======
-skew, slow                  0.918 ns         0.501 ns         0.6 ns
-insertion, slow             2.664 ns         2.689 ns         2.7 ns
-skew / insertion, typical   0.522 / 1.608    0.318 / 1.667    0.6 / 2.7
-skew / insertion, fast      0.310 / 1.021    0.231 / 1.102    0.6 / 2.7
-==========================  ===============  ===============  =======
+=============================  ===============  ===============  =========
+Figure (``check-clock-tree``)  Before           After            Limit
+=============================  ===============  ===============  =========
+skew, slow                     0.918 ns         0.501 ns         0.6 ns
+insertion, slow                2.664 ns         2.689 ns         2.7 ns
+skew / insertion, typical      0.522 / 1.608    0.318 / 1.667    0.6 / 2.7
+skew / insertion, fast         0.310 / 1.021    0.231 / 1.102    0.6 / 2.7
+=============================  ===============  ===============  =========
 
 Sign-off on the new database (``--only slack,electrical,clocks,sdc``)
 passed all four groups, with setup +0.055 ns at slow and hold +0.007 ns at

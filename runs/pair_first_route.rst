@@ -54,16 +54,16 @@ and passes with the patches.
 
 The table below compares the sign-off figures before and after the fix.
 
-=============================  ===============  ===============
-Figure                         pair-first-route pair-diode-edges
-=============================  ===============  ===============
-wire length                    303,880 um       50,760 um
-routing shorts                 4                0
-nets without parasitics        89               0
-capacitance violations, slow   49               0
-setup slack, slow              0.127 ns         0.241 ns
-hold slack, worst corner       -0.338 ns        -0.536 ns
-=============================  ===============  ===============
+=============================  ================  ================
+Figure                         pair-first-route  pair-diode-edges
+=============================  ================  ================
+wire length                    303,880 um        50,760 um
+routing shorts                 4                 0
+nets without parasitics        89                0
+capacitance violations, slow   49                0
+setup slack, slow              0.127 ns          0.241 ns
+hold slack, worst corner       -0.338 ns         -0.536 ns
+=============================  ================  ================
 
 Hold became worse because the hold buffers of the first run had been sized
 to the placement estimate of the clock latency, which was too large, and the

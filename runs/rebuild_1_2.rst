@@ -174,32 +174,27 @@ The figures below are those of runs signoff-rebuild-1.2 and
 pair-rebuild-1.2 and of the own checks on B's build, against run
 release-1.2.
 
-==========================================  ==============  ==============
-Figure                                      release-1.2     rebuild-1.2
-==========================================  ==============  ==============
-``vma`` setup, slow                         +0.570 ns       +0.573 ns
-``vma`` hold, fast / typical / slow         +0.022 / +0.042 +0.022 / +0.062
-                                            / +0.055 ns     / +0.125 ns
-``vma`` power, typical                      13.65 mW        13.66 mW
-cell area                                   662,185 um2     662,194 um2
-placed instances                            41,708          41,708
-core_clk insertion / skew, slow             2.517 / 0.563   2.399 / 0.524
-                                            ns              ns
-core_clk insertion / skew, typical          1.562 / 0.339   1.506 / 0.334
-                                            ns              ns
-core_clk insertion / skew, fast             1.027 / 0.209   1.014 / 0.236
-                                            ns              ns
-worst clock-tree pin, typical               158.5 ps        92.7 ps
-clock-tree pins over 150 ps, typical        5 of 8,401      0 of 8,401
-idle power                                  14.9% (2.157    14.9% (2.162
-                                            of 14.479 mW)   of 14.484 mW)
-port-register spread, core_clk, slow        0.214 ns        0.286 ns
-row setup, slow                             +0.030 ns       +0.030 ns
-row ``e_frame_start`` setup, slow           +0.071 ns       +0.208 ns
-row DAC outputs, slow                       +0.182 ns       +0.182 ns
-row hold, fast                              +0.101 ns       +0.101 ns
-clones equal                                55 of 56        56 of 56
-==========================================  ==============  ==============
+==========================================  ============================  ============================
+Figure                                      release-1.2                   rebuild-1.2
+==========================================  ============================  ============================
+``vma`` setup, slow                         +0.570 ns                     +0.573 ns
+``vma`` hold, fast / typical / slow         +0.022 / +0.042 / +0.055 ns   +0.022 / +0.062 / +0.125 ns
+``vma`` power, typical                      13.65 mW                      13.66 mW
+cell area                                   662,185 um2                   662,194 um2
+placed instances                            41,708                        41,708
+core_clk insertion / skew, slow             2.517 / 0.563 ns              2.399 / 0.524 ns
+core_clk insertion / skew, typical          1.562 / 0.339 ns              1.506 / 0.334 ns
+core_clk insertion / skew, fast             1.027 / 0.209 ns              1.014 / 0.236 ns
+worst clock-tree pin, typical               158.5 ps                      92.7 ps
+clock-tree pins over 150 ps, typical        5 of 8,401                    0 of 8,401
+idle power                                  14.9% (2.157 of 14.479 mW)    14.9% (2.162 of 14.484 mW)
+port-register spread, core_clk, slow        0.214 ns                      0.286 ns
+row setup, slow                             +0.030 ns                     +0.030 ns
+row ``e_frame_start`` setup, slow           +0.071 ns                     +0.208 ns
+row DAC outputs, slow                       +0.182 ns                     +0.182 ns
+row hold, fast                              +0.101 ns                     +0.101 ns
+clones equal                                55 of 56                      56 of 56
+==========================================  ============================  ============================
 
 The APB budgets (1.082, 1.228, 1.925 and 2.127 ns), the R7 paths (+0.606
 ns at bank 6), gated flops (98.6%), utilization (53.1% at the floorplan),
@@ -208,11 +203,12 @@ the scan chains and the spare cells are unchanged.
 8. Not run, and limits of this run
 ==================================
 
-* Neither clone was built from synthesis at the release commit. Both were
-  built from empty folders at ``6be4b60`` and from the clock trim stage on
-  at ``97c9c52``, and ran ``make signoff`` at the release commit on those
-  builds, where make found every stage up to date by its content stamps.
-  A build of the release commit in one pass, from an empty folder, has not
-  been run.
+* Neither clone of this run was built from synthesis at the release
+  commit. Both were built from empty folders at ``6be4b60`` and from the
+  clock trim stage on at ``97c9c52``, and ran ``make signoff`` at the
+  release commit on those builds, where make found every stage up to date
+  by its content stamps. The build in one pass, from an empty folder, of a
+  commit with the release commit's stage inputs is run clones-one-pass-1.2
+  (``runs/clones_one_pass_1_2.rst``).
 * The idle-power share was not broken down by cell group.
 * The wall times are those of two clones sharing core 7.

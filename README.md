@@ -51,19 +51,29 @@ thread counts, and `make check-build` compares a rebuild with it.
 At the release commit both clones ran `make signoff` on their builds, and
 make found every stage up to date by its content stamps. Clone A ran it with
 `SIGNOFF_FLAGS=--release` and clone B without. Each ended with no failed
-step, `rebuilt` passing on both levels and `make check-build` finding all 56
+step, `rebuilt` passing on `vma` (the row lists no rebuilt view) and
+`make check-build` finding all 56
 files equal to the manifest (run clones-rebuild-1.2).
 
+Then two further clean clones, of commit `5b436d2`, whose stage inputs are
+those of the release commit, each ran `make signoff` once from an empty
+build folder at 8 threads, clone A with `SIGNOFF_FLAGS=--release` (run
+clones-one-pass-1.2, `runs/clones_one_pass_1_2.rst`). Both ended with no
+failed step: `vma` SIGNOFF PASS with 31 checks and `vma_pair` with 30 in
+each, `rebuilt` passing on `vma`, all 47 own-check lines passing with the same
+figures, and `make check-build` finding all 56 files equal to the manifest.
+From the empty folder to the end took 1 h 50 min in A and 2 h 2 min in B,
+side by side.
+
 Closed in this release: every stage repeats from the same input (runs
-cts-repeat, stage-repeat, grt-access-points and rebuild-1.2), the spare cells
-meet their targets, setup at the row's DAC outputs rose from +0.011 ns to
-+0.182 ns, and every own check passes, the clock-tree slew at the typical
-corner among them (92.7 ps against 150 ps in run rebuild-1.2, by the trim
-of run clock-slew-trim).
-`signoff/pending` is empty. Open: a build of the release commit from an
-empty folder in one pass was not run. The clones were built at `6be4b60`
-and, from the clock trim stage on, at `97c9c52`, whose stage inputs are
-those of the release commit. The margins below are thin.
+cts-repeat, stage-repeat, grt-access-points, rebuild-1.2 and
+clones-one-pass-1.2), a clean checkout rebuilds the manifest's bytes and
+signs off in one `make signoff`, the spare cells meet their targets, setup
+at the row's DAC outputs rose from +0.011 ns to +0.182 ns, and every own
+check passes, the clock-tree slew at the typical corner among them (92.7 ps
+against 150 ps in run rebuild-1.2, by the trim of run clock-slew-trim).
+`signoff/pending` is empty. Open: no item of release 1.2. The margins below
+are thin.
 
 Margins: setup +0.573 ns and hold +0.022 ns in the macro's sign-off,
 `core_clk` insertion 2.399 of 2.7 ns and skew 0.524 of 0.6 ns at slow, and
@@ -123,7 +133,8 @@ neither the RTL nor the benches changed.
 | Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out at every corner and mode | `make check-liberty-agreement`, run clones-rebuild-1.2 |
 | Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60, each out after exactly its length | `make check-scan`, run rebuild-1.2 |
 | No unknown control output after reset | none | none (RTL and netlist) | `make check-reset-x`, run rebuild-1.2 |
-| Build repeat | two clean clones equal to each other and to the manifest | 56 of 56 stage databases, DEF, GDS, SPEF files and views equal between the clones and to the manifest | `make compare-build` and `make check-build`, run rebuild-1.2 |
+| Build repeat | two clean clones equal to each other and to the manifest | 56 of 56 stage databases, DEF, GDS, SPEF files and views equal between the clones and to the manifest | `make compare-build` and `make check-build`, runs rebuild-1.2 and clones-one-pass-1.2 |
+| `make signoff` from a clean checkout | no failed step | 0 failed steps in each of two clones, in one pass from an empty build folder | `make signoff`, run clones-one-pass-1.2 |
 
 ## Tools
 
