@@ -29,13 +29,13 @@ mutants:
 # ---------------------------------------------------------------- own checks
 # Each has a companion that must fail on a damaged input.
 check-reset-x:
-	scripts/check_reset_x.sh
+	$(CHECKS_DIRS) scripts/check_reset_x.sh
 
 check-reset-x-bad:
 	scripts/check_reset_x.sh bad
 
 check-scan:
-	scripts/check_scan_shift.sh
+	$(CHECKS_DIRS) scripts/check_scan_shift.sh
 
 # ---------------------------------------------------------------- content stamps
 # Stages are redone when the content of what they read changes, not on file
@@ -113,4 +113,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/vma build/vma_pair build/signoff build/flow
+	rm -rf build/vma build/vma_rev1 build/vma_pair build/signoff build/flow

@@ -2,6 +2,13 @@
 # check_common.tcl : inputs, loading and verdicts of the own checks
 # -----------------------------------------------------------------------------
 
+# The checks judge the fixed layout, and read from the release layout only
+# the stages that the fix does not repeat.
+if {![info exists ::env(VMA_BUILD_DIR)]} {
+  set ::env(VMA_BUILD_DIR) build/vma_rev1
+}
+set base_dir [file normalize [expr {[info exists ::env(VMA_BASE_DIR)] ? $::env(VMA_BASE_DIR) : "build/vma"}]]
+
 source flow/vma/common.tcl
 
 set check_failures 0

@@ -29,13 +29,14 @@ def fail(name, message):
 # Routed inputs, one set of files for each corner ({corner} in a name) and
 # mode ({mode}, empty for the functional views and _shift for the shift
 # views). The parasitics are those that sign-off extracts at each corner's
-# RC, from `make parasitics-vma parasitics-pair`.
+# RC, from `make parasitics-vma parasitics-pair`. The macro is the fixed one.
+VMA_BUILD = os.environ.get("VMA_BUILD_DIR", "build/vma_rev1")
 FINAL = {
     "PAIR_NETLIST": "build/vma_pair/6_final.v",
     "PAIR_SPEF":    "build/signoff/vma_pair-parasitics/parasitics/{kit_corner}.spef",
-    "VMA_NETLIST":  "build/vma/6_final.v",
+    "VMA_NETLIST":  VMA_BUILD + "/6_final.v",
     "VMA_SPEF":     "build/signoff/vma-parasitics/parasitics/{kit_corner}.spef",
-    "VMA_LIB":      "build/vma/views/vma{mode}_{corner}.lib",
+    "VMA_LIB":      VMA_BUILD + "/views/vma{mode}_{corner}.lib",
 }
 KIT_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 VIEW_TAGS = {"func": "", "shift": "_shift"}

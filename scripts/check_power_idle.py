@@ -13,7 +13,7 @@ from pathlib import Path
 
 LIMIT_PCT = 15.0
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "vma"
+BUILD = ROOT / os.environ.get("VMA_BUILD_DIR", "build/vma_rev1")
 STAGES = ["6_final", "5_4_route", "5_3_grt", "5_2_cts", "5_place"]
 FILL_CELLS = "sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 WINDOWS = ["busy", "idle"]

@@ -13,7 +13,7 @@ work=$verif_dir/reset_x
 targets=("$@")
 if [ ${#targets[@]} -eq 0 ]; then
   targets=(rtl)
-  if [ -f build/vma/6_final.v ]; then
+  if [ -f "$build_dir/6_final.v" ]; then
     targets+=(final)
   else
     targets+=(synth)
@@ -109,8 +109,8 @@ failed=0
 for target in "${targets[@]}"; do
   case "$target" in
     rtl)   run rtl "$rtl_copy"/*.sv || failed=1 ;;
-    synth) netlist synth build/vma/1_synth.v || failed=1 ;;
-    final) netlist final build/vma/6_final.v || failed=1 ;;
+    synth) netlist synth "$build_dir/1_synth.v" || failed=1 ;;
+    final) netlist final "$build_dir/6_final.v" || failed=1 ;;
     bad)   bad || failed=1 ;;
     *.v)   netlist "$(basename "$target" .v)" "$target" || failed=1 ;;
     *)     echo "check_reset_x: unknown target $target"; failed=1 ;;

@@ -12,7 +12,7 @@ work=$verif_dir/scan_shift
 
 target=${1:-}
 if [ -z "$target" ]; then
-  if [ -f build/vma/6_final.v ]; then
+  if [ -f "$build_dir/6_final.v" ]; then
     target=final
   else
     target=place
@@ -25,14 +25,15 @@ start=$SECONDS
 # ---------------------------------------------------------------- netlist
 case "$target" in
   final)
-    netlist=$root/build/vma/6_final.v
+    netlist=$build_dir/6_final.v
     ;;
   place)
-    # The placed database has no netlist of its own, so one is written here.
+    # The placed database, which only the release layout has, holds no
+    # netlist of its own, so one is written here.
     command -v openroad >/dev/null || { echo "check_scan_shift: missing tool openroad"; exit 1; }
-    [ -f build/vma/5_place.odb ] || { echo "check_scan_shift: FAIL (no build/vma/5_place.odb)"; exit 1; }
+    [ -f "$base_dir/5_place.odb" ] || { echo "check_scan_shift: FAIL (no $base_dir/5_place.odb)"; exit 1; }
     netlist=$work/5_place.v
-    printf '%s\n' "read_db $root/build/vma/5_place.odb" "write_verilog $netlist" > "$work/write_place.tcl"
+    printf '%s\n' "read_db $base_dir/5_place.odb" "write_verilog $netlist" > "$work/write_place.tcl"
     if ! openroad -exit -no_init -threads 1 "$work/write_place.tcl" > "$work/write_place.log" 2>&1; then
       echo "check_scan_shift: FAIL (netlist from 5_place.odb, see $work/write_place.log)"
       exit 1
@@ -53,9 +54,10 @@ fi
 echo "check_scan_shift: netlist $netlist"
 
 # ---------------------------------------------------------------- chains
-# The routed netlist is also held to the chain order that the flow reports.
+# The routed netlist is also held to the chain order that the release
+# layout's scan stage reports, since the fix stitches no chain.
 report=()
-chain_report=build/vma/reports/5_1_scan_chains.txt
+chain_report=$base_dir/reports/5_1_scan_chains.txt
 if [ "$target" = final ]; then
   if [ -f "$chain_report" ]; then
     report=(--report "$chain_report")

@@ -37,7 +37,7 @@ proc utilization {file} {
 # Floorplan, against the band
 # =============================================================================
 
-set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build_dir/2_floorplan.odb"}]
+set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$base_dir/2_floorplan.odb"}]
 require_file utilization_floorplan_pct $floorplan
 set percent [utilization $floorplan]
 lassign $band low high
@@ -50,10 +50,10 @@ check_line utilization_floorplan_pct [format %.1f $percent] $low-$high \
 
 # The outline is fixed, so utilization grows with each stage's cells (port,
 # repair, tree, hold and antenna cells). A stage older than the one before it
-# is left from an earlier run and not reported.
+# is left from an earlier run and not reported. The final stage is the fix's.
 set previous [file mtime $floorplan]
 foreach stage {5_place 5_2_cts 5_3_grt 5_4_route 5_5_eco 6_final} {
-  set file $build_dir/$stage.odb
+  set file [expr {$stage eq "6_final" ? $build_dir : $base_dir}]/$stage.odb
   if {![file exists $file] || [file mtime $file] < $previous} {
     continue
   }

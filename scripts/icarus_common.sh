@@ -8,6 +8,10 @@ cd "$(dirname "${BASH_SOURCE[0]}")/.."
 root=$(pwd)
 verif_dir=${VERIF_DIR:-$root/build/verif}
 
+# The fixed layout, and the release layout that it was made on
+build_dir=$(realpath -ms "${VMA_BUILD_DIR:-build/vma_rev1}")
+base_dir=$(realpath -ms "${VMA_BASE_DIR:-build/vma}")
+
 # ---------------------------------------------------------------- tools and kit
 for tool in iverilog vvp python3 perl; do
   command -v "$tool" >/dev/null || { echo "$check: missing tool $tool"; exit 1; }

@@ -5,8 +5,9 @@
 include = "signoff/vma.limits.toml"
 design  = "designs/vma.json"
 
+# The release 1.2.1 layout, fixed in metal on the release 1.2 one
 [vars]
-build = "build/vma"
+build = "build/vma_rev1"
 
 [files]
 synth = "$build/1_synth.v"
@@ -62,7 +63,7 @@ from   = ["id_strap"]
 reason = "the instance ID is strapped in the row and never changes while the clocks run"
 
 # ---------------------------------------------------------------- released views
-# The committed views equal the ones just built by make views.
+# The committed views equal the ones just built by make fix-views.
 [[rebuilt]]
 committed = "views/vma.lef"
 built     = "$build/views/vma.lef"

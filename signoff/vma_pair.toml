@@ -6,7 +6,7 @@ include = "signoff/vma_pair.limits.toml"
 design  = "designs/vma_pair.json"
 
 [vars]
-views = "build/vma/views"
+views = "build/vma_rev1/views"
 
 [files]
 synth = "build/vma_pair/1_synth.v"
@@ -16,7 +16,7 @@ gds   = "build/vma_pair/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened macro, by the views written from its routed layout. Until
+# The hardened macro, by the views written from its fixed layout. Until
 # they exist, -D views=build/flow_pair/views names the interim abstract of
 # an unrouted vma database, which has no GDS.
 [[macro]]

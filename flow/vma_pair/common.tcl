@@ -25,9 +25,10 @@ source flow/common_procs.tcl
 # Macro views
 # =============================================================================
 
-# The routed views of vma are used once the macro flow has written them. Until
-# then the abstract written from its placed database stands in (views.tcl).
-set vma_views $flow_root/build/vma/views
+# The routed views of the fixed vma are used once the macro flow has written
+# them. Until then the abstract written from a placed database stands in
+# (views.tcl).
+set vma_views $flow_root/build/vma_rev1/views
 if {[info exists ::env(PAIR_VIEWS)]} {
   set vma_views $::env(PAIR_VIEWS)
 }
