@@ -7,7 +7,12 @@
   compare_build.py check   [--level LEVEL]... --manifest FILE BUILD
   compare_build.py write   --manifest FILE --run NAME [--setting NAME=VALUE]... BUILD
 
-BUILD is a folder holding vma/, vma_pair/ and flow_pair/ as build/ does.
+BUILD is a folder holding vma/, vma_rev1/, vma_pair/ and flow_pair/ as
+build/ does. The manifest's base rows hold the release 1.2 layout (level
+vma). Its fix rows hold the release 1.2.1 fix made on that layout and the
+row built on the fixed macro (levels vma_rev1 and vma_pair). write keeps the
+base rows as they stand and takes the fix rows from BUILD, whose base must
+equal them.
 Exit status 0 when every file is the same, 1 on a difference, 2 when the
 comparison could not be made."""
 
@@ -35,6 +40,23 @@ OPTIONAL = False
 
 VIEW_CORNERS = ["slow", "typ", "fast"]
 
+
+def view_outputs(level, folder):
+    return [(level, f"{folder}/views/vma.gds", REQUIRED)] + [
+        (level, f"{folder}/views/{name}", REQUIRED)
+        for corner in VIEW_CORNERS
+        for name in (f"vma_{corner}.spef", f"vma_{corner}.lib", f"vma_shift_{corner}.lib")
+    ] + [(level, f"{folder}/views/{name}", REQUIRED)
+         for name in ("vma_func.sdc", "vma_shift.sdc", "vma.lef", "vma.v", "vma_pins.txt", "vma_spare_map.txt")]
+
+
+def wide_outputs(level, folder):
+    return [(level, f"{folder}/*.{kind}", OPTIONAL) for kind in ("odb", "def", "gds", "spef", "v", "sdc")]
+
+
+# The release 1.2 layout is built to its GDS and spare-cell map only, which
+# the fix reads. Its views are no longer built, and views left in its folder
+# by an earlier build are not compared.
 OUTPUTS = [
     ("vma", "vma/1_synth.v", REQUIRED),
     ("vma", "vma/2_floorplan.odb", REQUIRED),
@@ -57,24 +79,16 @@ OUTPUTS = [
     ("vma", "vma/6_final.v", REQUIRED),
     ("vma", "vma/6_final.sdc", REQUIRED),
     ("vma", "vma/6_final.gds", REQUIRED),
-    ("vma", "vma/views/vma.gds", REQUIRED),
-] + [
-    ("vma", f"vma/views/{name}", REQUIRED)
-    for corner in VIEW_CORNERS
-    for name in (f"vma_{corner}.spef", f"vma_{corner}.lib", f"vma_shift_{corner}.lib")
-] + [
-    ("vma", "vma/views/vma_func.sdc", REQUIRED),
-    ("vma", "vma/views/vma_shift.sdc", REQUIRED),
-    ("vma", "vma/views/vma.lef", REQUIRED),
-    ("vma", "vma/views/vma.v", REQUIRED),
-    ("vma", "vma/views/vma_pins.txt", REQUIRED),
-    ("vma", "vma/*.odb", OPTIONAL),
-    ("vma", "vma/*.def", OPTIONAL),
-    ("vma", "vma/*.gds", OPTIONAL),
-    ("vma", "vma/*.spef", OPTIONAL),
-    ("vma", "vma/*.v", OPTIONAL),
-    ("vma", "vma/*.sdc", OPTIONAL),
-    ("vma", "vma/views/*", OPTIONAL),
+    ("vma", "vma/views/vma_spare_map.txt", REQUIRED),
+] + wide_outputs("vma", "vma") + [
+    ("vma_rev1", "vma_rev1/1_synth.v", REQUIRED),
+    ("vma_rev1", "vma_rev1/6_final.odb", REQUIRED),
+    ("vma_rev1", "vma_rev1/6_final.def", REQUIRED),
+    ("vma_rev1", "vma_rev1/6_final.v", REQUIRED),
+    ("vma_rev1", "vma_rev1/6_final.sdc", REQUIRED),
+    ("vma_rev1", "vma_rev1/6_final.gds", REQUIRED),
+] + view_outputs("vma_rev1", "vma_rev1") + wide_outputs("vma_rev1", "vma_rev1") + [
+    ("vma_rev1", "vma_rev1/views/*", OPTIONAL),
 
     ("vma_pair", "flow_pair/views/*", OPTIONAL),
     ("vma_pair", "vma_pair/1_synth.v", REQUIRED),
@@ -101,8 +115,11 @@ OUTPUTS = [
     ("vma_pair", "flow_pair/*.spef", OPTIONAL),
 ]
 
-LEVELS = ["vma", "vma_pair"]
-LEVEL_FOLDERS = {"vma": ["vma"], "vma_pair": ["vma_pair", "flow_pair"]}
+LEVELS = ["vma", "vma_rev1", "vma_pair"]
+LEVEL_FOLDERS = {"vma": ["vma"], "vma_rev1": ["vma_rev1"], "vma_pair": ["vma_pair", "flow_pair"]}
+
+# Release 1.2 is the base, and release 1.2.1 the fix with the row built on it
+PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"]}
 
 # Logs, make's content stamps and a stamp being written are no output
 NOT_OUTPUTS = ["*.log", "*.stamp", "*.new"]
@@ -258,8 +275,15 @@ def source_commit():
 
 # ---------------------------------------------------------------- manifest
 
+HEADER_KINDS = ("run", "source", "levels")
+
+
+def new_part():
+    return {"header": {}, "settings": [], "stamps": {}, "files": {}}
+
+
 def read_manifest(path):
-    manifest = {"header": {}, "tools": {}, "settings": [], "stamps": {}, "files": {}}
+    manifest = {"tools": {}, "parts": {part: new_part() for part in PARTS}}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -267,28 +291,47 @@ def read_manifest(path):
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
-        fields = line.split(None, 2)
+        fields = line.split()
         kind = fields[0]
-        if kind in ("run", "source", "levels") and len(fields) >= 2:
-            manifest["header"][kind] = line.split(None, 1)[1]
-        elif kind == "tool" and len(fields) == 3:
-            manifest["tools"][fields[1]] = fields[2]
-        elif kind == "setting" and len(fields) == 2:
-            manifest["settings"].append(fields[1])
-        elif kind == "stamp" and len(fields) == 3:
-            manifest["stamps"][fields[1]] = fields[2]
-        elif kind == "file" and len(line.split()) == 4 and re.fullmatch(r"[0-9a-f]{64}", line.split()[2]) \
-                and line.split()[3].isdigit():
-            _, name, digest, size = line.split()
-            manifest["files"][name] = (digest, int(size))
+        if kind == "tool" and len(fields) >= 3:
+            manifest["tools"][fields[1]] = line.split(None, 2)[2]
+            continue
+        if len(fields) < 3 or fields[1] not in PARTS:
+            raise Unusable(f"{path}:{number}: unparsed line")
+        part = manifest["parts"][fields[1]]
+        if kind in HEADER_KINDS:
+            part["header"][kind] = line.split(None, 2)[2]
+        elif kind == "setting" and len(fields) == 3:
+            part["settings"].append(fields[2])
+        elif kind == "stamp" and len(fields) >= 4:
+            part["stamps"][fields[2]] = line.split(None, 3)[3]
+        elif kind == "file" and len(fields) == 5 and re.fullmatch(r"[0-9a-f]{64}", fields[3]) and fields[4].isdigit():
+            part["files"][fields[2]] = (fields[3], int(fields[4]))
         else:
             raise Unusable(f"{path}:{number}: unparsed line")
-    for kind in ("run", "source", "levels"):
-        if kind not in manifest["header"]:
-            raise Unusable(f"{path} has no {kind} line")
-    if not manifest["tools"] or not manifest["files"]:
-        raise Unusable(f"{path} lists no tools or no files")
+
+    for name, part in manifest["parts"].items():
+        if not any(part.values()):
+            continue
+        for kind in HEADER_KINDS:
+            if kind not in part["header"]:
+                raise Unusable(f"{path} has no {kind} line of the {name} rows")
+        if part["header"]["levels"].split() != PARTS[name]:
+            raise Unusable(f"{path} gives the {name} rows levels {part['header']['levels']}, "
+                           f"not {' '.join(PARTS[name])}")
+        if not part["files"]:
+            raise Unusable(f"{path} lists no files of the {name} rows")
+        folders = [folder for level in PARTS[name] for folder in LEVEL_FOLDERS[level]]
+        for listed in list(part["files"]) + list(part["stamps"]):
+            if listed.split("/")[0] not in folders:
+                raise Unusable(f"{path} lists {listed} among the {name} rows")
+    if not manifest["tools"] or not manifest["parts"]["base"]["files"]:
+        raise Unusable(f"{path} lists no tools or no base files")
     return manifest
+
+
+def recorded_levels(manifest):
+    return [level for name, part in manifest["parts"].items() if part["files"] for level in PARTS[name]]
 
 
 def aligned(rows):
@@ -296,37 +339,57 @@ def aligned(rows):
     return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1] for row in rows]
 
 
+def manifest_text(manifest):
+    parts = [(name, part) for name, part in manifest["parts"].items() if part["files"]]
+    rule = "# " + "-" * 77
+    lines = [rule, "# build_manifest.txt : checksums of the release build and its tools", rule,
+             f"# Written by {MANIFEST_GENERATOR} (make build-manifest). A rebuild of the",
+             "# release must give these bytes, which make check-build compares. The base",
+             "# rows are the release 1.2 layout, on which the fix is made. A new record",
+             "# keeps them as they stand and writes the fix rows.", ""]
+    lines += aligned([(kind, name, part["header"][kind]) for name, part in parts for kind in HEADER_KINDS]) + [""]
+    lines += aligned([("tool", name, value) for name, value in manifest["tools"].items()]) + [""]
+    settings = [("setting", name, value) for name, part in parts for value in part["settings"]]
+    if settings:
+        lines += aligned(settings) + [""]
+    stamps = [("stamp", name, stamp, value) for name, part in parts for stamp, value in part["stamps"].items()]
+    if stamps:
+        lines += aligned(stamps) + [""]
+    lines += aligned([("file", name, path, digest, str(size))
+                      for name, part in parts for path, (digest, size) in part["files"].items()])
+    return "\n".join(lines) + "\n"
+
+
+# The fix rows are written only from a build whose base is the recorded
+# release 1.2 build, so that the two sets of rows belong to one build.
 def write_manifest(arguments):
     build = arguments.build
-    levels = arguments.level or LEVELS
+    manifest = read_manifest(arguments.manifest)
+    if not os.path.isdir(build):
+        raise Unusable(f"{build} is not a folder")
+    print(f"compare_build: base of {build} against {arguments.manifest}")
+    same, differences, notes = manifest_comparison(manifest, build, PARTS["base"])
+    if report(same, differences, notes):
+        print(f"compare_build: the base of {build} is not the recorded one, so no fix rows are written")
+        return 1
+
+    levels = PARTS["fix"]
     outputs = selected_outputs(levels)
     found = build_files(build, outputs)
     missing = [pattern for _, pattern, required in outputs if required and pattern_of_any(pattern, found) is None]
     if missing:
         raise Unusable(f"{build} has no file for {', '.join(missing)}")
 
-    header = [("run", arguments.run), ("source", source_commit()), ("levels", " ".join(levels))]
-    tools = [("tool", name, value) for name, value in tool_versions()]
-    settings = [("setting", value) for value in arguments.setting]
-    stamps = [("stamp", stamp, value) for stamp, value in stamp_settings(build, levels).items()]
-    files = []
+    fix = new_part()
+    fix["header"] = {"run": arguments.run, "source": source_commit(), "levels": " ".join(levels)}
+    fix["settings"] = list(arguments.setting)
+    fix["stamps"] = stamp_settings(build, levels)
     for path in sorted(found, key=lambda path: flow_order(path, found[path])):
-        digest, size = sha256_of(os.path.join(build, path))
-        files.append(("file", path, digest, str(size)))
-
-    rule = "# " + "-" * 77
-    lines = [rule, "# build_manifest.txt : checksums of the release build and its tools", rule,
-             f"# Written by {MANIFEST_GENERATOR} (make build-manifest). A rebuild of the",
-             "# release must give these bytes, which make check-build compares.", ""]
-    lines += aligned([(kind, value) for kind, value in header]) + [""]
-    lines += aligned(tools) + [""]
-    if settings:
-        lines += aligned(settings) + [""]
-    if stamps:
-        lines += aligned(stamps) + [""]
-    lines += aligned(files)
-    Path(arguments.manifest).write_text("\n".join(lines) + "\n")
-    print(f"compare_build: wrote {len(files)} files of {build} to {arguments.manifest}")
+        fix["files"][path] = sha256_of(os.path.join(build, path))
+    manifest["parts"]["fix"] = fix
+    Path(arguments.manifest).write_text(manifest_text(manifest))
+    print(f"compare_build: wrote {len(fix['files'])} fix files of {build} to {arguments.manifest}, "
+          f"kept {len(manifest['parts']['base']['files'])} base files")
     return 0
 
 
@@ -412,30 +475,20 @@ def compare_builds(arguments):
     return report(same, differences, notes)
 
 
-def check_manifest(arguments):
-    build = arguments.build
-    manifest = read_manifest(arguments.manifest)
-    levels = arguments.level or manifest["header"]["levels"].split()
-    unknown = [level for level in levels if level not in manifest["header"]["levels"].split()]
-    if unknown:
-        raise Unusable(f"{arguments.manifest} does not cover {', '.join(unknown)}")
+def manifest_comparison(manifest, build, levels):
     outputs = selected_outputs(levels)
-    if not os.path.isdir(build):
-        raise Unusable(f"{build} is not a folder")
-
-    print(f"compare_build: {build} against {arguments.manifest} (run {manifest['header']['run']}, "
-          f"source {manifest['header']['source']}), levels {' '.join(levels)}")
-    for setting in manifest["settings"]:
-        print(f"manifest setting {setting}")
-
+    folders = [folder for level in levels for folder in LEVEL_FOLDERS[level]]
     listed = {}
-    for path, (digest, size) in manifest["files"].items():
-        if not any(path.startswith(folder + "/") for level in levels for folder in LEVEL_FOLDERS[level]):
-            continue
-        index = pattern_of(path, outputs)
-        if index is None:
-            raise Unusable(f"{arguments.manifest} lists {path}, which no output pattern matches")
-        listed[path] = (index, digest, size)
+    recorded = {}
+    for name, part in manifest["parts"].items():
+        for path, (digest, size) in part["files"].items():
+            if path.split("/")[0] not in folders:
+                continue
+            index = pattern_of(path, outputs)
+            if index is None:
+                raise Unusable(f"the manifest lists {path}, which no output pattern matches")
+            listed[path] = (index, digest, size)
+        recorded.update({stamp: value for stamp, value in part["stamps"].items() if stamp.split("/")[0] in folders})
 
     found = hashed(build, build_files(build, outputs))
     same, differences = compare_sides(outputs, listed, found, "manifest", build)
@@ -446,10 +499,30 @@ def check_manifest(arguments):
         if installed.get(name) != manifest["tools"].get(name):
             notes.append(f"TOOL    {name}  {manifest['tools'].get(name, 'absent')} in manifest, "
                          f"{installed.get(name, 'absent')} installed")
-    recorded = {stamp: value for stamp, value in manifest["stamps"].items()
-                if any(stamp.startswith(folder + "/") for level in levels for folder in LEVEL_FOLDERS[level])}
     notes += compare_settings(recorded, stamp_settings(build, levels), "manifest", build)
-    return report(same, differences, notes)
+    return same, differences, notes
+
+
+def check_manifest(arguments):
+    build = arguments.build
+    manifest = read_manifest(arguments.manifest)
+    levels = arguments.level or LEVELS
+    unrecorded = [level for level in levels if level not in recorded_levels(manifest)]
+    if unrecorded:
+        raise Unusable(f"{arguments.manifest} holds no rows of {', '.join(unrecorded)} yet "
+                       f"(make build-manifest RELEASE_RUN=... writes them)")
+    if not os.path.isdir(build):
+        raise Unusable(f"{build} is not a folder")
+
+    print(f"compare_build: {build} against {arguments.manifest}, levels {' '.join(levels)}")
+    for name, part in manifest["parts"].items():
+        if not set(levels) & set(PARTS[name]):
+            continue
+        header = part["header"]
+        print(f"manifest {name} run {header['run']}, source {header['source']}, levels {header['levels']}")
+        for setting in part["settings"]:
+            print(f"manifest {name} setting {setting}")
+    return report(*manifest_comparison(manifest, build, levels))
 
 
 # ---------------------------------------------------------------- main
@@ -468,7 +541,6 @@ def main():
     check.add_argument("build")
 
     write = modes.add_parser("write")
-    write.add_argument("--level", action="append", choices=LEVELS)
     write.add_argument("--manifest", required=True)
     write.add_argument("--run", required=True)
     write.add_argument("--setting", action="append", default=[])
