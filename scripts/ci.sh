@@ -57,6 +57,7 @@ step "formal proofs (accumulator, mutant miters)" make formal
 # ---------------------------------------------------------------- implementation
 step "flow of vma to global placement" make place THREADS=8
 step "floorplan and scan targets" make check-floorplan
+step "synthesis of the release 1.2.1 RTL" make fix-synth THREADS=8
 step "four-state reset simulation" make check-reset-x
 step "four-state check fails on a damaged RTL" make check-reset-x-bad
 step "floorplan check fails on a rotated SRAM" make check-floorplan-bad

@@ -22,7 +22,10 @@ run() {
 }
 
 # ---------------------------------------------------------------- vma
-run make gds views spare-map THREADS=8
+# The release 1.2 layout from rtl/, then the release 1.2.1 fix made on it
+run make gds spare-map THREADS=8
+run make fix-synth THREADS=8
+run make fix fix-gds fix-views fix-spare-map THREADS=8
 run signoff run signoff/vma.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma
 run make parasitics-vma
 
