@@ -83,3 +83,11 @@ built     = "$build/views/vma_pins.txt"
 [[rebuilt]]
 committed = "views/vma_spare_map.txt"
 built     = "$build/views/vma_spare_map.txt"
+
+# ---------------------------------------------------------------- metal revision 1
+# The fix is made in metal and via layers on the release-1.2 layout.
+[frozen]
+start  = "build/vma/6_final.odb"
+keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["spare_centre_9_flop_0"]
+reason = "STATUS.DAC_SAT is the spare flip-flop nearest the sticky-status gate, and its clock pin moves without a buffer from the binner's dwell branch (clkbuf_2_0__f_u_binner.dwell_clk) to the sticky-status branch (clkbuf_1_0__f_u_regs.sticky_clk); no other clock-tree cell, place or sink changes"

@@ -46,6 +46,20 @@ proc output_use {inst} {
   return -
 }
 
+# A fix takes a spare flop by wiring its data input away from the tie cell.
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set rows {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_([a-z]+)_(\d+)_(.+)$} [$inst getName] -> region index role]} {
@@ -54,8 +68,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCE] ne "NULL"} {
     set use "clock [clock_source $inst]"
+    if {![is_tied [$inst findITerm D]]} {
+      set use "used, $use"
+    }
   } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
-    set use -
+    set use [expr {[[$inst findITerm A] getNet] eq "NULL" ? "-" : "used"}]
   } else {
     set use [output_use $inst]
   }

@@ -267,23 +267,23 @@ wire_pin $sticky_gate GATE $sticky_enable
 # address-decode path that binds the 31 branch gates. The set term joins the
 # access input instead, beside the NAND3B.
 set branch_nand [$block findInst _70276_]
-set access      [base_net reg_access _69756_]
-if {[[$branch_nand findITerm C] getNet] ne $sticky_terms || [[$branch_nand findITerm B] getNet] ne [base_net _30128_ _69754_]} {
+set no_access   [base_net _30128_ _69754_]
+if {[[$branch_nand findITerm C] getNet] ne $sticky_terms || [[$branch_nand findITerm B] getNet] ne $no_access} {
   utl::error FLW 210 "_70276_ does not take the sticky terms and the inverted access"
 }
 
-set branch_set [spare north_2 inverter_0 "set term at the register-file branch enable"]
-set branch_set_net [new_net sat_set_branch]
-wire_pin $branch_set A $set_n
-wire_pin $branch_set Y $branch_set_net
+set branch_busy [spare north_2 nand2 "register-file branch enable, access or set"]
+set branch_busy_net [new_net sat_branch_busy]
+wire_pin $branch_busy A $no_access
+wire_pin $branch_busy B $set_n
+wire_pin $branch_busy Y $branch_busy_net
 
-set branch_idle [spare north_2 nor2 "register-file branch enable, no access and no set"]
+set branch_idle [spare north_2 inverter_0 "register-file branch enable, no access and no set"]
 set branch_idle_net [new_net sat_branch_idle]
-wire_pin $branch_idle A $access
-wire_pin $branch_idle B $branch_set_net
+wire_pin $branch_idle A $branch_busy_net
 wire_pin $branch_idle Y $branch_idle_net
 wire_pin $branch_nand B $branch_idle_net
-check_fanout $access
+check_fanout $no_access
 
 # Flag register: set, or held unless a STATUS write with byte strobe 1
 # carries bit 10. A set wins over the clear.
@@ -465,7 +465,7 @@ foreach entry $used_spares {
   puts $channel [format "%-10s %-12s %-32s %s" $group $role $name $function]
 }
 puts $channel ""
-puts $channel "Nets routed again (length from the routed wires; slack at slow, global-route parasitics)"
+puts $channel "Nets routed again (length of the routed wires; worst setup slack through the net at slow, global-route parasitics)"
 puts $channel [format "%-44s %6s %10s %9s" net kind length_um slack_ns]
 foreach net $nets {
   set name [$net getName]
@@ -481,15 +481,9 @@ foreach net $nets {
   set slack ""
   set sta_net [get_nets -quiet $name]
   if {$sta_net ne ""} {
-    set worst ""
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      set value [get_property $pin slack_max]
-      if {$value ne "INF" && ($worst eq "" || $value < $worst)} {
-        set worst $value
-      }
-    }
-    if {$worst ne ""} {
-      set slack [format %.3f $worst]
+    set path [lindex [find_timing_paths -through $sta_net -path_delay max -corner slow] 0]
+    if {$path ne ""} {
+      set slack [format %.3f [get_property $path slack]]
     }
   }
   puts $channel [format "%-44s %6s %10.1f %9s" $name $kind $length $slack]
