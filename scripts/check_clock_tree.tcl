@@ -164,6 +164,34 @@ if {[info exists ::env(CHECK_CORNER)]} {
   puts [format "DETAIL clock slew %s %s: %d pins, %d over the limit, %d unreadable, worst %.1f ps at %s (%s)" \
     $corner $mode [dict size $pins] $over_limit [llength $unreadable] $worst $worst_pin $cell]
   puts [format "RESULT slew %d %d %d %.1f" [dict size $pins] $over_limit [llength $unreadable] $worst]
+
+  # Named clock pins (CHECK_CLOCK_PINS), such as a sink that a metal fix
+  # moved: arrival, slew and the hold slack at the register's data input
+  if {[info exists ::env(CHECK_CLOCK_PINS)]} {
+    foreach name $::env(CHECK_CLOCK_PINS) {
+      set pin  [get_pins -quiet $name]
+      set data [get_pins -quiet [file dirname $name]/D]
+      if {[llength $pin] != 1 || [llength $data] != 1} {
+        puts "DETAIL $corner $mode: no clock pin $name or no data input beside it"
+        continue
+      }
+      set slew [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set hold ""
+      foreach path [find_timing_paths -to $data -path_delay min] {
+        set value [get_property $path slack]
+        if {$hold eq "" || $value < $hold} {
+          set hold $value
+        }
+      }
+      if {$hold eq ""} {
+        puts "DETAIL $corner $mode: no timed path to [get_full_name $data]"
+        continue
+      }
+      puts [format "DETAIL clock pin %s %s %s: arrival %.3f ns, slew %.1f ps, hold slack at D %.3f ns" \
+        $name $corner $mode [get_property $pin arrival_max_rise] $slew $hold]
+      puts [format "RESULT pin:%s %.3f %.1f %.3f" $name [get_property $pin arrival_max_rise] $slew $hold]
+    }
+  }
   exit 0
 }
 
@@ -235,6 +263,18 @@ foreach corner $corners {
     }
     set verdict [expr {$pins > 0 && $over_limit == 0 && $unreadable == 0 ? "PASS" : "FAIL"}]
     check_line clock_slew_${corner}_${mode}_ps $worst $slew_limit($corner) $verdict
+
+    if {[info exists ::env(CHECK_CLOCK_PINS)]} {
+      foreach name $::env(CHECK_CLOCK_PINS) {
+        if {![dict exists $results $corner $mode pin:$name]} {
+          check_line clock_pin_missing_${corner}_$mode 1 0 FAIL
+          continue
+        }
+        lassign [dict get $results $corner $mode pin:$name] arrival slew hold
+        puts [format "REPORT clock_pin %s %s %s arrival %.3f ns slew %.1f ps" $name $corner $mode $arrival $slew]
+        check_line clock_pin_hold_${corner}_${mode}_ns [format %.3f $hold] 0.0 [expr {$hold >= 0 ? "PASS" : "FAIL"}]
+      }
+    }
   }
 }
 check_exit

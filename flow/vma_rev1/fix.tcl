@@ -481,9 +481,11 @@ foreach net $nets {
   set slack ""
   set sta_net [get_nets -quiet $name]
   if {$sta_net ne ""} {
-    set path [lindex [find_timing_paths -through $sta_net -path_delay max -corner slow] 0]
-    if {$path ne ""} {
-      set slack [format %.3f [get_property $path slack]]
+    foreach path [find_timing_paths -through $sta_net -path_delay max -corner slow -sort_by_slack] {
+      set value [get_property $path slack]
+      if {$slack eq "" || $value < $slack} {
+        set slack [format %.3f $value]
+      }
     }
   }
   puts $channel [format "%-44s %6s %10.1f %9s" $name $kind $length $slack]
