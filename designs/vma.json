@@ -66,10 +66,10 @@
       "+test=sweeps",
       "+test=settle",
       "+test=resize",
-      "+test=apb",
+      "+test=apb,reset_access",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_access"
+      "+test=dac_sat,saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,6 +39,9 @@ package vma_model_pkg;
   localparam int ST_INIT_BUSY   = 4;
   localparam int ST_START_MISSED = 8;
   localparam int ST_CFG_ERR     = 9;
+  localparam int ST_DAC_SAT     = 10;
+
+  localparam int METAL_REV = 1;
 
   // ---------------------------------------------------------------------------
   // Timing allowances
@@ -138,6 +141,8 @@ package vma_model_pkg;
     longint step;
     logic [127:0] words_a;
     logic [127:0] words_b;
+    bit clamp_a;
+    bit clamp_b;
     bit two;
     int serial;
   } update_t;
@@ -178,6 +183,15 @@ package vma_model_pkg;
     int        frame_count;
     bit        start_missed;
     bit        cfg_err;
+
+    // DAC_SAT, with the cycles of the clamped updates that set it
+    bit        dac_sat;
+    bit        dac_sat_unknown;
+    longint    sat_cycles[$];
+
+    // Register-file cycle of the access that ends next, when the bench can
+    // place it (interface specification, section 3.2); -1 otherwise
+    longint    access_cycle;
 
     // static coordinate write in flight
     bit        static_window;
@@ -255,11 +269,12 @@ package vma_model_pkg;
     longint     binned_frames;
     longint     dac_frames;
     longint     updates_seen;
+    longint     clamped_updates;
     longint     first_sample_gap;
 
     // status history
-    bit [9:0]   hist_value[HISTORY];
-    bit [9:0]   hist_unknown[HISTORY];
+    bit [10:0]  hist_value[HISTORY];
+    bit [10:0]  hist_unknown[HISTORY];
     int         hist_count[HISTORY];
     bit         hist_count_unknown[HISTORY];
 
@@ -292,6 +307,8 @@ package vma_model_pkg;
       binned_frames = 0;
       dac_frames = 0;
       updates_seen = 0;
+      clamped_updates = 0;
+      access_cycle = -1;
       beats = 0;
       first_sample_gap = 1 << 30;
       serial = 0;
@@ -376,6 +393,9 @@ package vma_model_pkg;
       frame_count = 0;
       start_missed = 0;
       cfg_err = 0;
+      dac_sat = 0;
+      dac_sat_unknown = 0;
+      sat_cycles.delete();
       maybe_valid = 0;
       static_window = 0;
       frames_since_enable = 0;
@@ -483,15 +503,21 @@ package vma_model_pkg;
       return v;
     endfunction
 
-    function logic [127:0] dac_words(logic [127:0] v);
+    // clamped: some gate's rounded word lay outside the 16-bit range
+    function logic [127:0] dac_words(logic [127:0] v, output bit clamped);
       logic [127:0] w;
+      clamped = 0;
       for (int g = 0; g < 8; g++) begin
         longint acc;
+        longint rounded;
         acc = 0;
         for (int j = 0; j < 8; j++)
           acc += longint'(signed16(regs[(REG_MATRIX >> 2) + 8 * g + j])) * longint'($signed(v[16 * j +: 16]));
         acc += longint'(signed16(regs[(REG_OFFSET >> 2) + g])) * 16384 + 8192;
-        w[16 * g +: 16] = 16'(sat16(acc >>> 14));
+        rounded = acc >>> 14;
+        if (rounded > 32767 || rounded < -32768)
+          clamped = 1;
+        w[16 * g +: 16] = 16'(sat16(rounded));
       end
       return w;
     endfunction
@@ -573,12 +599,13 @@ package vma_model_pkg;
       v = vector_for(cfg, x, y, 0);
       u.cycle = c + latency;
       u.step = c;
-      u.words_a = dac_words(v);
+      u.words_a = dac_words(v, u.clamp_a);
       u.two = 0;
       u.serial = serial;
       u.words_b = u.words_a;
+      u.clamp_b = u.clamp_a;
       if (static_window && c >= static_from && c <= static_to) begin
-        u.words_b = dac_words(vector_for(cfg, x, y, 1));
+        u.words_b = dac_words(vector_for(cfg, x, y, 1), u.clamp_b);
         u.two = 1;
       end
       updates.push_back(u);
@@ -838,6 +865,7 @@ package vma_model_pkg;
           fail($sformatf("dac_data for step %0d: expected %h, seen %h", u.step, u.words_a, dac_data));
         dac_now = dac_data;
         updates_seen++;
+        saturation_set(c, u, dac_data);
         if (spacing_on && last_update >= 0 && last_serial == u.serial && u.serial >= spacing_serial) begin
           if (c - last_update > max_spacing)
             max_spacing = int'(c - last_update);
@@ -907,8 +935,8 @@ package vma_model_pkg;
 
     function void record_status(longint c);
       int slot;
-      bit [9:0] value;
-      bit [9:0] unknown;
+      bit [10:0] value;
+      bit [10:0] unknown;
       slot = int'(c % HISTORY);
       value = 0;
       unknown = 0;
@@ -933,6 +961,8 @@ package vma_model_pkg;
         unknown[ST_INIT_BUSY] = !init_busy_certain(c) && !init_done_certain(c);
         value[ST_START_MISSED] = start_missed;
         value[ST_CFG_ERR] = cfg_err;
+        value[ST_DAC_SAT] = dac_sat;
+        unknown[ST_DAC_SAT] = dac_sat_unknown;
       end
       hist_value[slot] = value;
       hist_unknown[slot] = unknown;
@@ -946,9 +976,9 @@ package vma_model_pkg;
     endfunction
 
     function bit status_seen(longint from, longint to, bit [31:0] data, output string why);
-      bit [9:0] need;
-      need = 10'b11_0001_1111;
-      if ((data & ~32'h31F) != 0) begin
+      bit [10:0] need;
+      need = 11'b111_0001_1111;
+      if ((data & ~32'h71F) != 0) begin
         why = "undefined STATUS bits set";
         return 0;
       end
@@ -975,6 +1005,87 @@ package vma_model_pkg;
       end
       why = "";
       return 1;
+    endfunction
+
+    // -------------------------------------------------------------- DAC_SAT
+
+    // A clamped update sets the flag at the edge at which its words appear,
+    // so that it reads 1 from the update's own cycle on.
+    function void saturation_set(longint c, update_t u, logic [127:0] dac_data);
+      bit clamped;
+      clamped = u.clamp_a;
+      if (u.two && u.clamp_a != u.clamp_b) begin
+        if (dac_data === u.words_b && dac_data !== u.words_a)
+          clamped = u.clamp_b;
+        else if (dac_data === u.words_a && dac_data === u.words_b) begin
+          if (!dac_sat)
+            dac_sat_unknown = 1;
+          return;
+        end
+      end
+      if (!clamped)
+        return;
+      dac_sat = 1;
+      dac_sat_unknown = 0;
+      clamped_updates++;
+      sat_cycles.push_back(c);
+      while (sat_cycles.size() > 0 && sat_cycles[0] < c - HISTORY)
+        void'(sat_cycles.pop_front());
+    endfunction
+
+    function bit sat_in(longint from, longint to);
+      foreach (sat_cycles[i])
+        if (sat_cycles[i] >= from && sat_cycles[i] <= to)
+          return 1;
+      return 0;
+    endfunction
+
+    // A clearing write performed in cycle a takes effect at the edge that
+    // starts cycle a + 1, and a set at that same edge wins. Without a placed
+    // cycle, a set during the access leaves the outcome open.
+    function void saturation_clear(longint setup_c, longint done_c, longint placed);
+      if (placed >= 0) begin
+        bit value;
+        if (placed < setup_c || placed > done_c)
+          fail($sformatf("bench: access cycle %0d placed outside the access, cycles %0d..%0d", placed, setup_c,
+                         done_c));
+        value = 0;
+        for (longint t = placed + 1; t <= cycle; t++) begin
+          int slot;
+          if (sat_in(t, t))
+            value = 1;
+          slot = int'(t % HISTORY);
+          hist_value[slot][ST_DAC_SAT] = value;
+          hist_unknown[slot][ST_DAC_SAT] = 0;
+        end
+        dac_sat = value;
+        dac_sat_unknown = 0;
+        return;
+      end
+      blur_sticky(setup_c, cycle, ST_DAC_SAT);
+      dac_sat = sat_in(done_c + 1, cycle);
+      dac_sat_unknown = !dac_sat && sat_in(setup_c, done_c);
+    endfunction
+
+    // A read registers STATUS as it stands in its access cycle. One whose
+    // access is taken in the cycle of a set may return either value.
+    function bit saturation_read(bit seen, longint placed, output string why);
+      int slot;
+      why = "";
+      if (placed < 0)
+        return 1;
+      if (placed > cycle) begin
+        why = $sformatf("bench: access cycle %0d placed after the access ended", placed);
+        return 0;
+      end
+      slot = int'(placed % HISTORY);
+      if (hist_unknown[slot][ST_DAC_SAT] || seen == hist_value[slot][ST_DAC_SAT])
+        return 1;
+      if (sat_in(placed, placed) && seen == hist_value[int'((placed - 1) % HISTORY)][ST_DAC_SAT])
+        return 1;
+      why = $sformatf("DAC_SAT read %b with the access in cycle %0d, model holds %b", seen, placed,
+                      hist_value[slot][ST_DAC_SAT]);
+      return 0;
     endfunction
 
     function bit count_seen(longint from, longint to, bit [31:0] data);
@@ -1088,8 +1199,11 @@ package vma_model_pkg;
       int refused;
       bit [31:0] mask;
       string why;
+      longint placed;
       index = (address >> 2) & 255;
       mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+      placed = access_cycle;
+      access_cycle = -1;
 
       if (static_window && static_to == (1 << 40))
         static_to = done_c;
@@ -1160,6 +1274,8 @@ package vma_model_pkg;
             cfg_err = 0;
             blur_sticky(setup_c, done_c, ST_CFG_ERR);
           end
+          if (strb[1] && wdata[10])
+            saturation_clear(setup_c, done_c, placed);
         end
         return;
       end
@@ -1179,15 +1295,18 @@ package vma_model_pkg;
       else if (index == (REG_STATUS >> 2)) begin
         if (!status_seen(setup_c, done_c, rdata, why))
           fail($sformatf("read of STATUS returned %h: %s", rdata, why));
+        else if (!saturation_read(rdata[ST_DAC_SAT], placed, why))
+          fail($sformatf("read of STATUS returned %h: %s", rdata, why));
       end
       else if (index == (REG_FRAME_COUNT >> 2)) begin
         if (!count_seen(setup_c, done_c, rdata))
           fail($sformatf("read of FRAME_COUNT returned %0d, model count %0d", rdata, frame_count));
       end
       else if (index == (REG_INFO >> 2)) begin
-        if (rdata[31:12] != 0 || rdata[7:2] != 0 || rdata[1:0] != 2'(id) ||
+        if (rdata[31:16] != 0 || rdata[15:12] != 4'(METAL_REV) || rdata[7:2] != 0 || rdata[1:0] != 2'(id) ||
             (lanes_known && rdata[11:8] != 4'(lanes)))
-          fail($sformatf("read of INFO returned %h (ID %0d, LANES %0d)", rdata, id, lanes));
+          fail($sformatf("read of INFO returned %h (ID %0d, LANES %0d, METAL_REV %0d)", rdata, id, lanes,
+                         METAL_REV));
       end
       else if (rdata !== 32'h0) begin
         fail($sformatf("read of unmapped address %03h returned %h", address, rdata));

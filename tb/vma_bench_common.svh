@@ -13,6 +13,7 @@
   real      apb_offset;
   realtime  reset_min;
   realtime  watchdog_ns;
+  realtime  watchdog_base;
   bench_rng rng;
 
   task automatic read_options(string default_test);
@@ -58,10 +59,23 @@
     cycle <= cycle + 1;
 
   realtime core_edge_ns;
+  realtime core_edge_prev_ns;
   realtime apb_edge_ns;
+  longint  core_edges;
 
-  always @(posedge core_clk)
+  initial begin
+    core_edge_ns = 0;
+    core_edge_prev_ns = 0;
+    core_edges = 0;
+  end
+
+  // core_edges numbers the cycle that each edge starts, as cycle does once
+  // its update has landed
+  always @(posedge core_clk) begin
+    core_edge_prev_ns = core_edge_ns;
     core_edge_ns = $realtime;
+    core_edges++;
+  end
 
   always @(posedge apb_pclk)
     apb_edge_ns = $realtime;
@@ -74,6 +88,27 @@
 
   function automatic bit clear_of_apb_edge();
     return $realtime - apb_edge_ns > 0.05 && apb_edge_ns + apb_period - $realtime > 0.05;
+  endfunction
+
+  // Core cycle in which the register file performs an owned access whose
+  // setup phase starts at setup_ns, for an access that meets no reset. The
+  // request toggle flips at the apb_pclk edge that ends the first
+  // access-phase cycle. Counted from the first core_clk edge after it, the
+  // access is performed in the fifth cycle, three cycles before the
+  // acknowledge toggle flips. The result is -1 where that edge falls within
+  // 50 ps of the toggle.
+  function automatic longint access_cycle_of(realtime setup_ns);
+    realtime toggle_ns;
+    realtime period;
+    realtime first_ns;
+    longint edges;
+    toggle_ns = setup_ns + 1.5 * apb_period;
+    period = core_edge_ns - core_edge_prev_ns;
+    edges = longint'($floor((toggle_ns - core_edge_ns) / period)) + 1;
+    first_ns = core_edge_ns + edges * period;
+    if (first_ns - toggle_ns < 0.05 || toggle_ns - (first_ns - period) < 0.05)
+      return -1;
+    return core_edges + edges + 4;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -547,9 +582,11 @@
   // Watchdog and error limit
   // ---------------------------------------------------------------------------
 
+  // A run of several tests restarts the count at each test.
   initial begin
+    watchdog_base = 0;
     #1;
-    while ($realtime < watchdog_ns)
+    while ($realtime - watchdog_base < watchdog_ns)
       #(10000.0);
     $display("BENCH FAIL watchdog at %0t ns in test %s", $realtime, test);
     $finish;

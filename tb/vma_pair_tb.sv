@@ -1106,7 +1106,7 @@ module vma_pair_tb;
     for (int step = 0; step < 248; step++) begin
       write_access = step[0];
       id = step[1];
-      info = {20'h0, 4'(model[id].lanes), 6'h0, 2'(id)};
+      info = {16'h0, 4'(METAL_REV), 4'(model[id].lanes), 6'h0, 2'(id)};
       what = write_access ? "refused MATRIX write" : "read of INFO";
       access_in_core_reset(id, write_access, step % 64, 4.0 * (step / 4), $sformatf("%s in ID%0d", what, id), info);
     end

@@ -11,6 +11,8 @@ module vma_tb;
   int       strap;
   vma_model model;
 
+  typedef string string_list_t[$];
+
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
@@ -192,6 +194,16 @@ module vma_tb;
     return address_of(strap, offset);
   endfunction
 
+  // With place_accesses set, the model is told the cycle in which the
+  // register file performs each owned access.
+  bit      place_accesses;
+  realtime last_setup_ns;
+
+  initial begin
+    place_accesses = 0;
+    last_setup_ns = 0;
+  end
+
   // owned or foreign access, checked against the model or the east neighbour
   task automatic serve();
     int refused;
@@ -220,6 +232,7 @@ module vma_tb;
       model.access_begin(int'(server_address[9:0]), server_write, server_wdata, server_strb, longint'(cycle), refused);
     apb.access(server_address, server_write, server_wdata, server_strb, rdata, err, aborted, setup_cycle, done_cycle,
                setup_ns, done_ns, waits);
+    last_setup_ns = setup_ns;
     if (model.trace)
       trace_access(rdata, err, aborted, setup_cycle, done_cycle);
     server_rdata = rdata;
@@ -231,6 +244,8 @@ module vma_tb;
     end
     if (own) begin
       reset_kind = model.reset_class(setup_ns, done_ns, core_rst_n);
+      if (place_accesses && reset_kind == 0 && !fresh)
+        model.access_cycle = access_cycle_of(setup_ns);
       model.access_end(int'(server_address[9:0]), server_write, server_wdata, server_strb, rdata, err, setup_cycle,
                        done_cycle, refused, reset_kind, waits, setup_ns);
       check_waits(waits, fresh, reset_kind, err);
@@ -1202,7 +1217,7 @@ module vma_tb;
     watchdog_ns = 1.0e6;
     ready_mode = READY_HIGH;
     sense_mode = SENSE_OFF;
-    info = {20'h0, 4'(model.lanes), 6'h0, 2'(strap)};
+    info = {16'h0, 4'(METAL_REV), 4'(model.lanes), 6'h0, 2'(strap)};
 
     for (int step = 0; step < 124; step++) begin
       write_access = step[0];
@@ -1215,6 +1230,564 @@ module vma_tb;
     sense_mode = SENSE_FULL;
     set_ctrl(strap, 1, 0, 1, 0, 0);
     run_frame(4000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DAC saturation flag
+  // ---------------------------------------------------------------------------
+
+  function automatic int latency_cycles();
+    return model.latency;
+  endfunction
+
+  task automatic read_status(output bit [31:0] value);
+    bit err;
+    access(own_address(REG_STATUS), 0, 32'h0, 4'h0, value, err);
+    if (err !== 1'b0)
+      model.fail("read of STATUS ended with pslverr");
+  endtask
+
+  task automatic expect_status_bit(int position, bit want, string what);
+    bit [31:0] value;
+    read_status(value);
+    if (value[position] !== want)
+      model.fail($sformatf("%s: STATUS[%0d] read %b, expected %b", what, position, value[position], want));
+  endtask
+
+  task automatic expect_dac_sat(bit want, string what);
+    expect_status_bit(ST_DAC_SAT, want, what);
+  endtask
+
+  // Sets CTRL to 0 and writes every coefficient, offset and static
+  // coordinate that is not 0 to 0.
+  task automatic zero_coefficients();
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    wait_idle(20000);
+    for (int i = 0; i < 64; i++)
+      if (model.reg_value(REG_MATRIX + 4 * i) != 0)
+        write(strap, REG_MATRIX + 4 * i, 32'h0);
+    for (int g = 0; g < 8; g++)
+      if (model.reg_value(REG_OFFSET + 4 * g) != 0)
+        write(strap, REG_OFFSET + 4 * g, 32'h0);
+    for (int i = 0; i < 6; i++)
+      if (model.reg_value(REG_STATIC + 4 * i) != 0)
+        write(strap, REG_STATIC + 4 * i, 32'h0);
+  endtask
+
+  task automatic set_coefficient(int gate, int column, int value);
+    write(strap, REG_MATRIX + 32 * gate + 4 * column, 32'(value));
+  endtask
+
+  task automatic set_offset(int gate, int value);
+    write(strap, REG_OFFSET + 4 * gate, 32'(value));
+  endtask
+
+  task automatic set_static(int column, int value);
+    write(strap, REG_STATIC + 4 * (column - 2), 32'(value));
+  endtask
+
+  // One DAC-only frame, started by a strobe. clamps is the number of
+  // clamped updates that the stimulus is built to give, which the model
+  // must agree with.
+  task automatic dac_frame(int clamps, string what);
+    longint clamped_start;
+    clamped_start = model.clamped_updates;
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    run_frame(8000);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    if (model.clamped_updates - clamped_start != clamps)
+      model.fail($sformatf("stimulus: %s gave %0d clamped updates, built for %0d", what,
+                           model.clamped_updates - clamped_start, clamps));
+  endtask
+
+  // ------------------------------------------------------------ sat_clamp
+  // Each gate alone one LSB past each limit: 32,767 + 1/2 rounds up to
+  // 32,768, and -32,768 - 1/2 - 2^-14 rounds to -32,769.
+  task automatic test_sat_clamp();
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    expect_dac_sat(0, "after reset");
+    zero_coefficients();
+    set_dwell(strap, 0, 0, 1);
+    for (int gate = 0; gate < 8; gate++) begin
+      for (int negative = 0; negative < 2; negative++) begin
+        string what;
+        what = $sformatf("gate %0d %s", gate, negative ? "below -32,768" : "above +32,767");
+        set_raster(strap, negative ? 8193 : 8192, 0, 0, 0, 0, 0);
+        set_offset(gate, negative ? -32768 : 32767);
+        set_coefficient(gate, 0, negative ? -1 : 1);
+        dac_frame(1, what);
+        expect_dac_sat(1, what);
+        write(strap, REG_STATUS, 32'h400);
+        expect_dac_sat(0, {what, ", cleared"});
+        set_offset(gate, 0);
+        set_coefficient(gate, 0, 0);
+      end
+    end
+
+    // back-to-back updates at the minimum dwell, the clamped one last and
+    // then first
+    set_offset(5, 32767);
+    set_coefficient(5, 0, 1);
+    set_raster(strap, 8189, 1, 3, 0, 0, 0);
+    dac_frame(1, "last of four updates clamped");
+    expect_dac_sat(1, "last of four updates clamped");
+    write(strap, REG_STATUS, 32'h400);
+    set_raster(strap, 8192, -1, 3, 0, 0, 0);
+    dac_frame(1, "first of four updates clamped");
+    expect_dac_sat(1, "first of four updates clamped");
+    write(strap, REG_STATUS, 32'h400);
+
+    // every gate far past both limits
+    for (int gate = 0; gate < 8; gate++) begin
+      set_offset(gate, gate[0] ? -32768 : 32767);
+      set_coefficient(gate, 1, gate[0] ? -32768 : 32767);
+    end
+    set_raster(strap, 0, 0, 0, 32767, -32767, 1);
+    dac_frame(1, "every gate far past a limit");
+    expect_dac_sat(1, "every gate far past a limit");
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "every gate far past a limit, cleared");
+  endtask
+
+  // ------------------------------------------------------------ sat_exact
+  // Words at +32,767 and -32,768 that need no clamp, some of them from a
+  // rounding that ends exactly at the limit, then each limit crossed by one
+  // LSB. v0 is 8,191 and 8,192, v1 is 32,767, v2 is -32,768 and v3 8,191.
+  task automatic test_sat_exact();
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    write(strap, REG_STATUS, 32'h400);
+    set_dwell(strap, 0, 0, 1);
+    set_raster(strap, 8191, 1, 1, 32767, 0, 0);
+    set_static(2, -32768);
+    set_static(3, 8191);
+    set_offset(0, 32767);
+    set_offset(1, -32768);
+    set_offset(2, 32767);
+    set_coefficient(2, 3, 1);
+    set_offset(3, -32768);
+    set_coefficient(3, 0, -1);
+    set_coefficient(4, 1, 16384);
+    set_coefficient(5, 2, 16384);
+    set_offset(6, -32767);
+    set_coefficient(6, 0, -2);
+    set_offset(7, 32766);
+    set_coefficient(7, 0, 2);
+    dac_frame(0, "words at the limits");
+    if (dac_data !== {16'h7FFF, 16'h8000, 16'h8000, 16'h7FFF, 16'h8000, 16'h7FFF, 16'h8000, 16'h7FFF})
+      model.fail($sformatf("stimulus: words at the limits came out as %h", dac_data));
+    expect_dac_sat(0, "words at +32,767 and -32,768 without a clamp");
+
+    // gate 2 at 32,767 + 1/2
+    set_static(3, 8192);
+    dac_frame(2, "gate 2 at 32,767 + 1/2");
+    expect_dac_sat(1, "gate 2 at 32,767 + 1/2");
+    write(strap, REG_STATUS, 32'h400);
+    set_static(3, 8191);
+
+    // gate 3 at -32,768 - 1/2 - 2^-14
+    set_raster(strap, 8193, 0, 0, 32767, 0, 0);
+    dac_frame(1, "gate 3 at -32,768 - 1/2 - 2^-14");
+    expect_dac_sat(1, "gate 3 at -32,768 - 1/2 - 2^-14");
+    write(strap, REG_STATUS, 32'h400);
+
+    // gate 4 at 32,767 + 1 and gate 5 at -32,768 - 1, alone
+    set_raster(strap, 8192, 0, 0, 32767, 0, 0);
+    dac_frame(0, "words at the limits, v0 8,192");
+    expect_dac_sat(0, "words at the limits, v0 8,192");
+    set_offset(4, 1);
+    dac_frame(1, "gate 4 at 32,768");
+    expect_dac_sat(1, "gate 4 at 32,768");
+    write(strap, REG_STATUS, 32'h400);
+    set_offset(4, 0);
+    set_offset(5, -1);
+    dac_frame(1, "gate 5 at -32,769");
+    expect_dac_sat(1, "gate 5 at -32,769");
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "gate 5 at -32,769, cleared");
+  endtask
+
+  // ------------------------------------------------------------ sat_partial
+  // Every gate sums products of about 2^16 LSB that cancel, so that any
+  // partial sum lies outside the 16-bit range while the final word is in
+  // range, at a limit for the gates with an offset.
+  task automatic test_sat_partial();
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    write(strap, REG_STATUS, 32'h400);
+    set_dwell(strap, 0, 0, 1);
+    set_static(2, 32767);
+    set_static(3, 32767);
+    set_static(4, -32768);
+    set_static(5, -32768);
+    set_static(6, 32767);
+    set_static(7, -32768);
+    for (int gate = 0; gate < 8; gate++) begin
+      case (gate % 4)
+        0: begin
+          set_coefficient(gate, 2, 32767);
+          set_coefficient(gate, 3, -32767);
+        end
+        1: begin
+          set_coefficient(gate, 4, 32767);
+          set_coefficient(gate, 5, -32767);
+        end
+        2: begin
+          set_coefficient(gate, 3, -32768);
+          set_coefficient(gate, 6, 32767);
+          set_coefficient(gate, 0, 16);
+        end
+        default: begin
+          set_coefficient(gate, 7, 32767);
+          set_coefficient(gate, 5, -32767);
+          set_coefficient(gate, 1, 16);
+        end
+      endcase
+      set_offset(gate, (gate < 4) ? 0 : (gate[0] ? -32768 : 32767));
+    end
+    set_raster(strap, -1024, 1024, 3, 512, 512, 1);
+    dac_frame(0, "cancelling products");
+    expect_dac_sat(0, "partial sums outside the range, final words inside");
+
+    // the same with one gate's final word one LSB past its limit
+    set_offset(6, 32767);
+    set_coefficient(6, 0, 16384);
+    set_raster(strap, 3, 0, 0, 0, 0, 0);
+    dac_frame(1, "cancelling products, gate 6 at 32,768");
+    expect_dac_sat(1, "cancelling products, gate 6 at 32,768");
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "cancelling products, cleared");
+  endtask
+
+  // ------------------------------------------------------------ sat_clear
+  task automatic set_saturation();
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    set_raster(strap, 8192, 0, 0, 0, 0, 0);
+    set_offset(0, 32767);
+    set_coefficient(0, 0, 1);
+    dac_frame(1, "one clamped update");
+  endtask
+
+  task automatic test_sat_clear();
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    set_dwell(strap, 0, 0, 1);
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "cleared while clear");
+    set_saturation();
+    expect_dac_sat(1, "set");
+
+    // writes that must leave it set
+    write(strap, REG_STATUS, 32'h0);
+    expect_dac_sat(1, "after writing 0");
+    write_strb(strap, REG_STATUS, 32'h400, 4'hD);
+    expect_dac_sat(1, "after writing 1 with pstrb[1] 0");
+    write(strap, REG_STATUS, 32'h300);
+    expect_dac_sat(1, "after clearing START_MISSED and CFG_ERR");
+    write(strap, REG_STATUS, 32'hFFFF_FBFF);
+    expect_dac_sat(1, "after writing 1 to every other bit");
+    write(strap, REG_STATUS + 2, 32'h0);
+    expect_dac_sat(1, "after writing 0 at paddr[1:0] = 2");
+
+    // writing 1 through byte lane 1 alone clears it
+    write_strb(strap, REG_STATUS, 32'h400, 4'h2);
+    expect_dac_sat(0, "after writing 1 with pstrb 0010");
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "after writing 1 while clear");
+
+    // It clears alone, and clearing START_MISSED leaves it set. A strobe
+    // into a running frame sets START_MISSED.
+    set_raster(strap, 8192, 0, 0, 0, 0, 0);
+    set_dwell(strap, 400, 400, 1);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    strobe();
+    cycles(40);
+    strobe();
+    wait_quiet(4000);
+    set_dwell(strap, 0, 0, 1);
+    expect_status_bit(ST_START_MISSED, 1, "strobe into a running frame");
+    expect_dac_sat(1, "set again");
+    write(strap, REG_STATUS, 32'h400);
+    expect_status_bit(ST_START_MISSED, 1, "after clearing DAC_SAT alone");
+    expect_dac_sat(0, "after clearing DAC_SAT alone");
+    set_saturation();
+    write(strap, REG_STATUS, 32'h100);
+    expect_status_bit(ST_START_MISSED, 0, "after clearing START_MISSED alone");
+    expect_dac_sat(1, "after clearing START_MISSED alone");
+    write(strap, REG_STATUS, 32'h700);
+    expect_dac_sat(0, "after clearing every sticky bit");
+  endtask
+
+  // ------------------------------------------------------------ sat_collide
+  // A one-pixel frame, whose update clamps, is started so that the update
+  // comes offset cycles after the edge at which a clearing STATUS write
+  // takes effect, or offset cycles after the access cycle of a STATUS read.
+  // The APB access is set up lead apb_pclk cycles ahead, so that the strobe
+  // can go out clamped_start it.
+  task automatic collide(bit clear, int offset);
+    int lead;
+    realtime plan_ns;
+    longint performed;
+    longint update_cycle;
+    longint strobe_cycle;
+    bit [31:0] rdata;
+    bit err;
+    string what;
+    lead = 14;
+    if (clear)
+      what = $sformatf("clearing write, update offset %0d", offset);
+    else
+      what = $sformatf("read, update offset %0d", offset);
+
+    wait_quiet(4000);
+    if (!clear)
+      write(strap, REG_STATUS, 32'h400);
+    performed = -1;
+    while (performed < 0) begin
+      @(negedge apb_pclk);
+      plan_ns = $realtime + lead * apb_period;
+      performed = access_cycle_of(plan_ns);
+    end
+    update_cycle = clear ? performed + 1 + offset : performed + offset;
+    strobe_cycle = update_cycle - latency_cycles() - 3;
+    if (strobe_cycle <= core_edges + 2) begin
+      model.fail($sformatf("stimulus: %s needs a strobe in cycle %0d, now %0d", what, strobe_cycle, core_edges));
+      return;
+    end
+
+    fork
+      begin
+        while (cycle < strobe_cycle - 1)
+          @(cycle_done);
+        strobe_request = 1;
+      end
+      begin
+        repeat (lead - 1)
+          @(negedge apb_pclk);
+        access(own_address(REG_STATUS), clear, clear ? 32'h400 : 32'h0, clear ? 4'hF : 4'h0, rdata, err);
+      end
+    join
+    if (last_setup_ns < plan_ns - 0.01 || last_setup_ns > plan_ns + 0.01) begin
+      model.fail($sformatf("stimulus: %s set up at %0.2f ns, planned at %0.2f ns", what, last_setup_ns, plan_ns));
+      return;
+    end
+    wait_quiet(4000);
+    if (model.sat_cycles.size() == 0 || model.sat_cycles[model.sat_cycles.size() - 1] != update_cycle) begin
+      model.fail($sformatf("stimulus: %s, the clamped update was not in cycle %0d", what, update_cycle));
+      return;
+    end
+
+    if (clear) begin
+      // A set at the edge of the clear wins.
+      expect_dac_sat(offset >= 0, what);
+    end
+    else begin
+      // A read in the cycle of the set may return either value.
+      if (offset < 0 && rdata[ST_DAC_SAT] !== 1'b1)
+        model.fail($sformatf("%s: DAC_SAT read %b, expected 1", what, rdata[ST_DAC_SAT]));
+      if (offset > 0 && rdata[ST_DAC_SAT] !== 1'b0)
+        model.fail($sformatf("%s: DAC_SAT read %b, expected 0", what, rdata[ST_DAC_SAT]));
+    end
+  endtask
+
+  task automatic test_sat_collide();
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    set_dwell(strap, 0, 0, 1);
+    write(strap, REG_START_DELAY, 0);
+    set_raster(strap, 8192, 0, 0, 0, 0, 0);
+    set_offset(0, 32767);
+    set_coefficient(0, 0, 1);
+    write(strap, REG_STATUS, 32'h400);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        collide(1, offset);
+        collide(0, offset);
+      end
+  endtask
+
+  // ------------------------------------------------------------ sat_enable
+  task automatic test_sat_enable();
+    longint clamped_start;
+    watchdog_ns = 1.5e6;
+    place_accesses = 1;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    set_dwell(strap, 0, 0, 1);
+    set_saturation();
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    expect_dac_sat(1, "after ENABLE fell");
+    set_ctrl(strap, 1, 0, 1, 1, 1);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    expect_dac_sat(1, "after ENABLE, BIN, X_TRI and Y_TRI rose and fell");
+
+    // ENABLE cleared during a frame whose last two updates clamp: the frame
+    // completes and sets the flag
+    write(strap, REG_STATUS, 32'h400);
+    set_raster(strap, 8188, 1, 5, 0, 0, 0);
+    set_dwell(strap, 300, 300, 1);
+    set_ctrl(strap, 1, 0, 0, 0, 0);
+    clamped_start = model.clamped_updates;
+    strobe();
+    wait_stepping(100);
+    set_ctrl(strap, 0, 0, 0, 0, 0);
+    if (model.pixel > 1)
+      model.fail("stimulus: ENABLE fell after the third pixel");
+    expect_dac_sat(0, "ENABLE fell before the clamped updates");
+    wait_quiet(8000);
+    if (model.clamped_updates - clamped_start != 2)
+      model.fail("stimulus: the frame did not end with two clamped updates");
+    expect_dac_sat(1, "clamped updates after ENABLE fell");
+    set_dwell(strap, 0, 0, 1);
+  endtask
+
+  // ------------------------------------------------------------ sat_reset
+  task automatic test_sat_reset();
+    bit [31:0] rdata;
+    bit err;
+    watchdog_ns = 1.5e6;
+    place_accesses = 0;
+    sense_mode = SENSE_OFF;
+    zero_coefficients();
+    set_dwell(strap, 0, 0, 1);
+    set_saturation();
+    expect_dac_sat(1, "set");
+
+    // the APB reset alone leaves it
+    @(negedge apb_pclk);
+    apb_presetn = 0;
+    #(reset_min);
+    apb_presetn = 1;
+    after_apb_release();
+    expect_dac_sat(1, "after the APB reset alone");
+
+    // the core reset clears it
+    cycles(10);
+    core_rst_n = 0;
+    #(reset_min);
+    core_rst_n = 1;
+    err = 1;
+    for (int tries = 0; tries < 6 && err; tries++)
+      access(own_address(REG_STATUS), 0, 32'h0, 4'h0, rdata, err);
+    if (err || rdata[ST_DAC_SAT] !== 1'b0)
+      model.fail($sformatf("after the core reset: STATUS %h, pslverr %b", rdata, err));
+    wait_init();
+    expect_dac_sat(0, "after the core reset and the initial clear");
+
+    // both resets at their minimum length
+    set_saturation();
+    expect_dac_sat(1, "set again");
+    reset_both(reset_min);
+    after_apb_release();
+    err = 1;
+    for (int tries = 0; tries < 6 && err; tries++)
+      access(own_address(REG_STATUS), 0, 32'h0, 4'h0, rdata, err);
+    if (err || rdata[ST_DAC_SAT] !== 1'b0)
+      model.fail($sformatf("after both resets: STATUS %h, pslverr %b", rdata, err));
+    wait_init();
+  endtask
+
+  // ------------------------------------------------------------ info_rev
+  task automatic test_info_rev();
+    bit [31:0] rdata;
+    bit [31:0] expected;
+    bit err;
+    watchdog_ns = 0.5e6;
+    expected = {16'h0, 4'(METAL_REV), 4'(model.lanes), 6'h0, 2'(strap)};
+    for (int pass = 0; pass < 2; pass++) begin
+      access(own_address(REG_INFO), 0, 32'h0, 4'h0, rdata, err);
+      if (err !== 1'b0 || rdata !== expected)
+        model.fail($sformatf("INFO read %h with pslverr %b, expected %h (METAL_REV %0d, LANES %0d, ID %0d)", rdata, err,
+                             expected, METAL_REV, model.lanes, strap));
+      write(strap, REG_INFO, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // ------------------------------------------------------------ saturate
+  // DAC-only frames at the minimum dwell and binning frames with a sample
+  // in every cycle, with coefficients that clamp about half of the
+  // updates, while DAC_SAT is cleared and read back throughout
+  task automatic test_saturate();
+    longint target;
+    longint clamped_before;
+    longint updates_before;
+    int reads_set;
+    int reads_clear;
+    int bound;
+    bit [31:0] rdata;
+    watchdog_ns = 2.0e6;
+    place_accesses = 1;
+    ready_mode = READY_HIGH;
+    sense_mode = SENSE_FULL;
+    reads_set = 0;
+    reads_clear = 0;
+
+    // X over the whole range, gate g at about (g + 1) / 4 of X
+    for (int gate = 0; gate < 8; gate++) begin
+      set_coefficient(gate, 0, (gate == 7) ? 32767 : 4096 * (gate + 1));
+      set_coefficient(gate, 1, rng.range(-3000, 3000));
+      for (int column = 2; column < 8; column++)
+        set_coefficient(gate, column, rng.range(-2000, 2000));
+      set_offset(gate, rng.range(-2000, 2000));
+    end
+    set_statics(strap, 5000);
+    clamped_before = model.clamped_updates;
+    updates_before = model.updates_seen;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        set_raster(strap, -32768, 4369, 15, 30000, -8571, 7);
+        set_dwell(strap, 0, 0, 1);
+        model.spacing_on = 1;
+        model.spacing_serial = model.serial + 2;
+      end
+      else begin
+        set_raster(strap, 32767, -4369, 15, -20000, 5000, 7);
+        set_dwell(strap, 0, 0, 4);
+      end
+      frame_cycles_bound(bound);
+      set_ctrl(strap, 1, 0, kind == 1, 0, 0);
+      wait_idle(bound);
+      target = model.binned_frames + model.dac_frames + 3;
+      write(strap, REG_CTRL, (kind == 1) ? 32'h7 : 32'h3);
+      while (model.binned_frames + model.dac_frames < target - 1) begin
+        write(strap, REG_STATUS, 32'h400);
+        read_status(rdata);
+        if (rdata[ST_DAC_SAT])
+          reads_set++;
+        else
+          reads_clear++;
+      end
+      while (!model.stepping())
+        @(cycle_done);
+      write(strap, REG_CTRL, (kind == 1) ? 32'h5 : 32'h1);
+      wait_quiet(bound);
+      model.spacing_on = 0;
+    end
+
+    write(strap, REG_STATUS, 32'h400);
+    expect_dac_sat(0, "cleared after the run");
+    if (model.max_spacing != model.mac_cycles || model.min_spacing != model.mac_cycles)
+      model.fail($sformatf("DAC updates %0d to %0d cycles apart at the minimum dwell, expected %0d",
+                           model.min_spacing, model.max_spacing, model.mac_cycles));
+    $display("vma_tb: %0d of %0d updates clamped, DAC_SAT read 1 %0d times and 0 %0d times",
+             model.clamped_updates - clamped_before, model.updates_seen - updates_before, reads_set, reads_clear);
+    if ((model.clamped_updates - clamped_before) * 5 < model.updates_seen - updates_before ||
+        (model.clamped_updates - clamped_before) * 5 > 4 * (model.updates_seen - updates_before) ||
+        reads_set < 10 || reads_clear < 10)
+      model.fail("stimulus: the run did not clamp a mixed share of the updates");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1256,7 +1829,45 @@ module vma_tb;
     $display("FIGURE mac_lanes %0d", model.lanes);
     wait_init();
 
-    case (test)
+    begin
+      string names[$];
+      names = test_names(test);
+      foreach (names[i]) begin
+        if (i > 0) begin
+          wait_quiet(200000);
+          watchdog_base = $realtime;
+        end
+        run_test(names[i]);
+      end
+    end
+
+    wait_quiet(200000);
+    cycles(20);
+    finish();
+  end
+
+  // A run takes a comma-separated list of tests, and dac_sat stands for
+  // every directed test of the saturation flag.
+  function automatic string_list_t test_names(string list);
+    string_list_t names;
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        string name;
+        name = list.substr(start, i - 1);
+        if (name == "dac_sat")
+          names = {names, '{"sat_clamp", "sat_exact", "sat_partial", "sat_clear", "sat_collide", "sat_enable",
+                             "sat_reset", "info_rev"}};
+        else
+          names.push_back(name);
+        start = i + 1;
+      end
+    return names;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "forward":      test_forward();
       "frames":       test_frames();
@@ -1268,20 +1879,25 @@ module vma_tb;
       "apb":          test_apb();
       "resets":       test_resets();
       "reset_access": test_reset_access();
-      default:        model.fail($sformatf("unknown test %s", test));
+      "sat_clamp":    test_sat_clamp();
+      "sat_exact":    test_sat_exact();
+      "sat_partial":  test_sat_partial();
+      "sat_clear":    test_sat_clear();
+      "sat_collide":  test_sat_collide();
+      "sat_enable":   test_sat_enable();
+      "sat_reset":    test_sat_reset();
+      "info_rev":     test_info_rev();
+      "saturate":     test_saturate();
+      default:        model.fail($sformatf("unknown test %s", name));
     endcase
-
-    wait_quiet(200000);
-    cycles(20);
-    finish();
-  end
+  endtask
 
   function automatic int model_errors();
     return model.errors;
   endfunction
 
   task automatic finish();
-    if (model.updates_seen == 0 && test != "apb")
+    if (model.updates_seen == 0 && test != "apb" && test != "info_rev")
       model.fail("no DAC update was seen in the run");
     $display("vma_tb: %0d DAC updates, %0d beats, %0d binning and %0d DAC-only frames, largest latency %0d",
              model.updates_seen, model.beats, model.binned_frames, model.dac_frames, model.max_latency);
