@@ -115,9 +115,12 @@ cycle after the capture. Its read multiplexer has two register stages, so the
 read data is ready two core cycles after the access, and the reply and the
 acknowledge toggle follow one core cycle later. From the first ``core_clk``
 edge that samples the request toggle to the edge that flips the acknowledge
-toggle there are 7 core cycles. The acknowledge
-crosses back through a two-stage synchronizer and two delay stages to the
-owner's pready register.
+toggle there are 7 core cycles. The register file performs the access in the
+fifth of these cycles, counted with the one that the sampling edge starts as
+the first, which is called the access cycle. A write takes effect at the edge
+that ends the access cycle, and a read returns the registers as they stand in
+it. The acknowledge crosses back through a two-stage synchronizer and two
+delay stages to the owner's pready register.
 
 For an owned access that meets no reset, L is given below for the periods
 T_core and T_apb, where floor() rounds down. In the RTL each synchronizer
@@ -165,7 +168,8 @@ Address    Name            Access  Reset       Fields
                                                [3] X_TRI, [4] Y_TRI
 0x004      STATUS          RO/W1C  0           [0] FRAME_BUSY, [1] MAC_BUSY, [2] SWAP_WAIT,
                                                [3] DRAIN_BUSY, [4] INIT_BUSY,
-                                               [8] START_MISSED (W1C), [9] CFG_ERR (W1C)
+                                               [8] START_MISSED (W1C), [9] CFG_ERR (W1C),
+                                               [10] DAC_SAT (W1C)
 0x008      FRAME_COUNT     RO      0           [15:0] frames completed, modulo 2^16
 0x00C      START_DELAY     RW      0           [2:0] frame-start delay in core cycles
 0x010      X_START         RW      0           [15:0] signed first X coordinate
@@ -177,15 +181,23 @@ Address    Name            Access  Reset       Fields
 0x030      SETTLE_PIXEL    RW      0           [15:0] settling cycles after a pixel step
 0x034      SETTLE_LINE     RW      0           [15:0] settling cycles after a line step
 0x038      SAMPLES         RW      0           [15:0] samples per pixel minus 1 (N - 1)
-0x03C      INFO            RO      --          [1:0] id_strap, [11:8] LANES
+0x03C      INFO            RO      --          [1:0] id_strap, [11:8] LANES,
+                                               [15:12] METAL_REV
 0x040-054  STATIC0-5       RW      0           [15:0] signed static coordinates v2 to v7
 0x060-07C  OFFSET0-7       RW      0           [15:0] signed offset of gate g, in DAC LSBs
 0x100-1FC  MATRIX          RW      0           [15:0] signed Q2.14 coefficient M[g][j] at
                                                0x100 + 32g + 4j
 =========  ==============  ======  ==========  =============================================
 
-STATUS bits 0 to 4 show the state in the cycle of the read. Writing 1 to
-START_MISSED or CFG_ERR clears that bit; writing 0 has no effect.
+STATUS bits 0 to 4 show the state in the cycle of the read. Bits 8 to 10 are
+sticky. A STATUS write with ``pstrb[1]`` = 1 clears each of them whose
+``pwdata`` bit is 1, and writing 0 has no effect. A sticky bit is 0 after a
+core reset, an APB reset leaves it, and CTRL.ENABLE does not clear it. The
+events that set START_MISSED and CFG_ERR are given in section 5.4, and those
+that set DAC_SAT in section 6.2.
+
+INFO.METAL_REV is the metal revision of the macro. It reads 1 from release
+1.2.1 on and read 0 in release 1.2.
 
 4.2 Write rules
 ---------------
@@ -289,6 +301,9 @@ frame ends when the last pixel's dwell has passed. FRAME_COUNT counts both.
 6. Multiplier and DAC output
 ============================
 
+6.1 DAC words
+-------------
+
 For gate g the DAC word is
 
     ``dac[g] = sat16((sum over j of M[g][j] * v[j] + OFFSET[g] * 2^14 + 2^13) >>> 14)``
@@ -300,6 +315,32 @@ the next update. ``dac_data`` is 0 after reset. The vector v uses the static
 coordinates as they stand in the step cycle. The matrix and offsets cannot
 change while a frame runs (section 4.2), so every update uses one consistent
 set.
+
+6.2 Saturation flag
+-------------------
+
+A word is clamped when its rounded value, the shifted sum of section 6.1
+before ``sat16``, lies outside -32,768 to +32,767. STATUS.DAC_SAT is set by
+every update that delivers at least one clamped word. A word that equals
++32,767 or -32,768 without a clamp does not set it. Partial sums inside an
+update never set it either, because only the rounded word of each gate
+counts. The rule is the same at 8 and at 4 lanes.
+
+The flag is set at the rising ``core_clk`` edge at which the update's words
+appear on ``dac_data`` and ``dac_update`` rises, so it reads 1 from cycle
+s + L on. A STATUS access against that edge has the outcome listed below,
+where a is the access's access cycle (section 3.2).
+
+======================================  ========================================
+Access                                  Outcome
+======================================  ========================================
+read, a < s + L                         returns the old value
+read, a = s + L                         returns the old or the new value
+read, a > s + L                         returns 1
+clearing write, a + 1 < s + L           cleared, then set again by the update
+clearing write, a + 1 = s + L           the set wins, and the flag stays 1
+clearing write, a + 1 > s + L           cleared
+======================================  ========================================
 
 7. Accumulation and frame memory
 ================================
@@ -452,6 +493,10 @@ Forwarding entries at a swap                all are cleared, so no sum of the ol
 Clear-on-read against back-pressure         the word is cleared once read, whatever
                                             axis_tready does; its sum stays in the readout's
                                             buffer until accepted
-STATUS read against a sticky bit being set  the read returns the old or the new value; a set
-                                            that coincides with a W1C write wins
+STATUS read against a sticky bit being set  the read returns the old or the new value; for
+                                            DAC_SAT, a read whose access cycle is the cycle
+                                            in which the update's ``dac_update`` is 1
+                                            (section 6.2)
+W1C write against a sticky bit being set    the set wins; for DAC_SAT, a set at the edge at
+                                            which the write takes effect (section 6.2)
 ==========================================  ==================================================

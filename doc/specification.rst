@@ -161,7 +161,14 @@ The latency is 1 (vector latch) + 64/LANES (one broadcast per product) + 2
 is 15 cycles at 8 lanes and 23 at 4 against the limit of 24. No register can
 be added at 4 lanes. At 4 lanes each lane computes two gates in turn, so it
 holds the saturated word of its first gate until the second is done, and all
-eight words enter the output register together. Steps come at most every
+eight words enter the output register together.
+
+A gate's word is clamped when its rounded value lies outside the 16-bit range
+(interface specification, section 6.2). The MAC gives the register file the
+set term ``dac_saturated`` in the cycle before the output register loads an
+update with a clamped word, so that STATUS.DAC_SAT is set at the edge at
+which the words appear on ``dac_data``. Only the rounded word of each gate
+is judged, never a lane sum on its way. Steps come at most every
 64/LANES cycles, so the broadcast register has taken the last element of one
 vector before the next vector is latched.
 
@@ -540,6 +547,9 @@ clock pins, one per SRAM        that SRAM is read on port A or written on
                                 port B
 readout                         a drain runs
 register file read register     an access is taken
+sticky status bits              start_missed, config_error or
+                                ``dac_saturated`` sets a bit, or STATUS is
+                                written
 APB slave                       an access is in progress
 ==============================  ==============================================
 
@@ -572,9 +582,10 @@ branches are listed below.
 =================  =======================  ============================================
 Branch             Gates behind it          Branch enable
 =================  =======================  ============================================
-register file      174 byte lanes, CTRL,    ``reg_access``, start_missed or
-(vma_regs)         START_DELAY, sticky      config_error, since every write enable
-                   bits, read register      contains ``reg_access``
+register file      174 byte lanes, CTRL,    ``reg_access``, start_missed,
+(vma_regs)         START_DELAY, sticky      config_error or ``dac_saturated``, since
+                   bits, read register      every write enable contains
+                                            ``reg_access``
 frame memory       8 SRAM, 8 read           ``init_busy``, the control gate's enable, or
 (vma_frame_mem)    register, control and    any SRAM read or write enable
                    initial clear gates
@@ -807,12 +818,21 @@ testbench compares the design with it bit for bit and is written by someone
 other than the RTL's author. Every run asserts that each ``dac_update`` comes
 at most 24 cycles after its step, and checks the AXI4-Stream rules.
 
+The tests of STATUS.DAC_SAT place the access cycle of each owned access from
+the APB timing (interface specification, section 3.2), and the model then
+checks every clear and every read of the flag to the cycle. The bench may not
+look inside the design, so this placement is how a clearing write is set
+against an update's edge.
+
 7.2 Bench runs
 --------------
 
 The bench runs and what each covers are listed below. Together they must stay
 under 40 s of Verilator run time on the RTL. Their results are kept in the run
-records, not in this document.
+records, not in this document. A run may name several tests, separated by
+commas, which then follow one another in one simulation. The sign-off command
+allows twelve runs, so ``apb`` and ``reset_access`` share one, as do the
+saturation tests.
 
 =========================  ====================================================
 Run                        Covers
@@ -836,13 +856,51 @@ Run                        Covers
                            exact settling windows, DAC-only frames bin nothing
 +test=resize               size and binner settings changed during a frame and
                            during a drain
-+test=apb                  read-back, pstrb, unmapped addresses, pslverr,
-                           another instance's ID and an unpopulated ID
++test=apb,reset_access     read-back, pstrb, unmapped addresses, pslverr,
+                           another instance's ID and an unpopulated ID, then
+                           a core reset falling every 4 ns across a read of
+                           INFO and across a refused MATRIX write
 +test=resets +seed=1       each reset alone in mid-traffic, an access in the
                            first cycle after it, both resets at minimum length
                            alone and together in every cycle of a transfer
 +test=resets +seed=2       the same with another seed
++test=dac_sat,saturate     the directed tests of STATUS.DAC_SAT and
+                           INFO.METAL_REV listed below, then the sustained
+                           saturating run
 =========================  ====================================================
+
+The name ``dac_sat`` stands for the first eight tests below, in that order.
+Each of them can also be run alone.
+
+=============  ================================================================
+Test           Covers
+=============  ================================================================
+sat_clamp      each gate alone one LSB past +32,767 and past -32,768 (rounded
+               values 32,768 and -32,769), the clamped update last and first
+               of four at the minimum dwell, every gate far past a limit
+sat_exact      words of +32,767 and -32,768 from offsets, products and
+               roundings that end exactly at a limit do not set the flag, and
+               each limit crossed by one LSB does
+sat_partial    products of about 2^16 LSB that cancel, so that partial sums
+               lie out of range while the final words, some at a limit, do
+               not, leave the flag clear
+sat_clear      clear through ``pstrb[1]``, no effect from writing 0, from
+               ``pstrb[1]`` = 0 or from the other W1C bits, START_MISSED
+               and DAC_SAT cleared each alone
+sat_collide    a clamped update from 4 cycles before to 4 cycles after the
+               edge of a clearing write, and after the access cycle of a
+               read, twice at each offset
+sat_enable     ENABLE and the other CTRL bits falling leave the flag, and a
+               clamped update after ENABLE fell in a running frame sets it
+sat_reset      an APB reset alone leaves the flag, a core reset and both
+               resets clear it
+info_rev       INFO with METAL_REV = 1, LANES and the ID, and a write to INFO
+               ignored
+saturate       DAC-only frames at the minimum dwell and binning frames with a
+               sample in every cycle, with coefficients that clamp about half
+               of the updates, while the flag is cleared and read back
+               throughout
+=============  ================================================================
 
 The sustained run prints the figures below, which the specification's goals
 read.
