@@ -889,7 +889,10 @@ sat_clear      clear through ``pstrb[1]``, no effect from writing 0, from
                and DAC_SAT cleared each alone
 sat_collide    a clamped update from 4 cycles before to 4 cycles after the
                edge of a clearing write, and after the access cycle of a
-               read, twice at each offset
+               read, twice at each offset, then a write of 1 with
+               ``pstrb[1]`` = 0 against a refused strobe that sets
+               START_MISSED, from 6 cycles before to 2 after its access
+               cycle
 sat_enable     ENABLE and the other CTRL bits falling leave the flag, and a
                clamped update after ENABLE fell in a running frame sets it
 sat_reset      an APB reset alone leaves the flag, a core reset and both

@@ -1598,6 +1598,53 @@ module vma_tb;
     end
   endtask
 
+  // A write of 1 to DAC_SAT with pstrb[1] = 0 leaves the flag set, also in
+  // the cycle in which a refused strobe sets START_MISSED. The strobe is
+  // offset cycles from the write's access cycle, inside a running frame
+  // whose own update has set DAC_SAT.
+  task automatic masked_clear(int offset);
+    int lead;
+    realtime plan_ns;
+    longint performed;
+    longint strobe_cycle;
+    bit [31:0] rdata;
+    bit err;
+    string what;
+    lead = 14;
+    what = $sformatf("write with pstrb[1] 0, strobe offset %0d", offset);
+
+    wait_quiet(4000);
+    strobe();
+    wait_stepping(100);
+    cycles(latency_cycles() + 2);
+    performed = -1;
+    while (performed < 0) begin
+      @(negedge apb_pclk);
+      plan_ns = $realtime + lead * apb_period;
+      performed = access_cycle_of(plan_ns);
+    end
+    strobe_cycle = performed + offset;
+
+    fork
+      begin
+        while (cycle < strobe_cycle - 1)
+          @(cycle_done);
+        strobe_request = 1;
+      end
+      begin
+        repeat (lead - 1)
+          @(negedge apb_pclk);
+        access(own_address(REG_STATUS), 1, 32'h400, 4'hD, rdata, err);
+      end
+    join
+    if (last_setup_ns < plan_ns - 0.01 || last_setup_ns > plan_ns + 0.01)
+      model.fail($sformatf("stimulus: %s set up at %0.2f ns, planned at %0.2f ns", what, last_setup_ns, plan_ns));
+    cycles(10);
+    expect_status_bit(ST_START_MISSED, 1, what);
+    expect_dac_sat(1, what);
+    write(strap, REG_STATUS, 32'h100);
+  endtask
+
   task automatic test_sat_collide();
     watchdog_ns = 1.5e6;
     place_accesses = 1;
@@ -1615,6 +1662,11 @@ module vma_tb;
         collide(1, offset);
         collide(0, offset);
       end
+
+    set_dwell(strap, 300, 300, 1);
+    for (int offset = -6; offset <= 2; offset++)
+      masked_clear(offset);
+    set_dwell(strap, 0, 0, 1);
   endtask
 
   // ------------------------------------------------------------ sat_enable
