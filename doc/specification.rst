@@ -164,10 +164,10 @@ holds the saturated word of its first gate until the second is done, and all
 eight words enter the output register together.
 
 A gate's word is clamped when its rounded value lies outside the 16-bit range
-(interface specification, section 6.2). The MAC gives the register file the
-set term ``dac_saturated`` in the cycle before the output register loads an
-update with a clamped word, so that STATUS.DAC_SAT is set at the edge at
-which the words appear on ``dac_data``. Only the rounded word of each gate
+(interface specification, section 6.2). The MAC raises the set term
+``dac_saturated`` toward the register file in the cycle that ends with the
+output register taking an update with a clamped word, so that STATUS.DAC_SAT
+is set at the same edge as the words appear on ``dac_data``. Only the rounded word of each gate
 is judged, never a lane sum on its way. Steps come at most every
 64/LANES cycles, so the broadcast register has taken the last element of one
 vector before the next vector is latched.
