@@ -14,7 +14,7 @@ bench:
 	scripts/run_bench.sh $(strip $(if $(LANES),LANES=$(LANES)) $(if $(PAIR),PAIR=$(PAIR)))
 
 lanes4:
-	scripts/run_bench.sh LANES=4 workload settle
+	scripts/run_bench.sh LANES=4 workload settle dac_sat,saturate
 
 formal:
 	$(MAKE) -f formal/formal.mk

@@ -8,16 +8,16 @@
     "rtl/vma_response_gate.sv",
     "rtl/vma_apb_port.sv",
     "rtl/vma_reg_bridge.sv",
-    "rtl/vma_regs.sv",
+    "rtl_rev1/vma_regs.sv",
     "rtl/vma_frame_start.sv",
     "rtl/vma_raster.sv",
     "rtl/vma_binner.sv",
-    "rtl/vma_mac_lane.sv",
-    "rtl/vma_mac.sv",
+    "rtl_rev1/vma_mac_lane.sv",
+    "rtl_rev1/vma_mac.sv",
     "rtl/vma_accum.sv",
     "rtl/vma_frame_mem.sv",
     "rtl/vma_readout.sv",
-    "rtl/vma.sv",
+    "rtl_rev1/vma.sv",
     "rtl/vma_pair.sv"
   ],
   "inc": [

@@ -275,12 +275,92 @@ its fix and the test or run that covers it.
      - ``make check-floorplan`` group contents and reach, the spare-cell map
        and the integration notes, section 8 (runs release-1.2 and
        rebuild-1.2)
+   * - L8
+     - The chip's software maps a charge-stability diagram at a gate voltage
+       that it did not ask for when the virtual-gate transform clamps a DAC
+       word, and nothing tells it so. It also cannot tell a metal fix from
+       the release it was made on. The nine bench tests of STATUS.DAC_SAT and
+       INFO.METAL_REV each fail on the release-1.2 RTL (run dac-sat-bench).
+     - serious
+     - RTL change after freeze, made in metal on the release-1.2 layout
+       (metal revision 1). STATUS[10] DAC_SAT is a sticky bit set by an
+       update that delivers a clamped word, and INFO[15:12] METAL_REV reads
+       1. The new RTL is kept in ``rtl_rev1/`` beside the release-1.2 source,
+       which still builds the base layout.
+     - ``+test=dac_sat,saturate`` at 8 and 4 lanes, sign-off equiv and rtl on
+       the fix's layout (runs dac-sat-bench and signoff-rev1)
+   * - T1
+     - A lane's ``rounded`` register holds the delivered word only in its
+       result-load cycle. A clamp sampled at the update strobe reads a later
+       value, so a clamped +40,000 seen as +20,000 misses the flag and an
+       exact +32,767 pushed out of range sets it falsely. At 4 lanes gate 0
+       is rounded nine cycles before the strobe.
+     - serious
+     - Each lane's clamp is taken in its result-load cycle into one register
+       on lane 3's clock, which at 4 lanes also holds gate 0's clamp until
+       gate 1 loads. The set term is that register ANDed with the output
+       load, and the specification states the set edge (interface,
+       section 6.2).
+     - ``sat_clamp``, ``sat_exact`` and ``sat_partial`` at 8 and 4 lanes
+       (run dac-sat-bench), sign-off equiv (run signoff-rev1)
+   * - T2
+     - Every spare flop sits behind a register-byte, lane, raster, binner or
+       frame-memory gate. A byte gate never opens for a clamp while APB is
+       idle, and a lane gate never opens for a clearing write while the
+       raster is stopped, so no spare flop can hold a flag that both set and
+       clear must reach.
+     - serious
+     - The flag's flop is clocked from the sticky-status branch, and the set
+       term, registered on both sides, joins the sticky-status gate's enable
+       and the register-file branch enable. The branch-enable table of the
+       specification lists the term.
+     - ``sat_collide``, ``sat_clear`` and ``sat_enable`` (run dac-sat-bench),
+       ``make check-branch-gates`` and sign-off equiv (runs fix-rev1 and
+       signoff-rev1)
+   * - T3
+     - ``equiv`` matches register by register. An RTL written before the
+       patch, with a clamp bit beside each lane's result registers, needs
+       eight new registers on eight lane clocks, while lanes 2 and 4 have no
+       spare flop behind their gate.
+     - serious
+     - The patch was planned on the base netlist first. The RTL has exactly
+       its two registers at 8 lanes, the clamp register on lane 3's clock and
+       the flag on the sticky-status gate, and is correct at 4 lanes as well.
+     - sign-off equiv and rtl, every point proved (run signoff-rev1)
+   * - T4
+     - The own checks, the views, the spare-map rules, the row's view paths
+       and ``files.odb`` and ``[[rebuilt]]`` of the sign-off configuration
+       all defaulted to the base's folder, so every check would pass on the
+       base, and writing the fix over the base's database would destroy the
+       frozen start and the manifest match.
+     - serious
+     - The fix builds in ``build/vma_rev1`` with its own synthesis, final
+       database, GDS, views and spare map. Sign-off, every own check and the
+       row read that folder, and the manifest marks base and fix rows.
+     - ``make check-build`` base rows against release 1.2 and sign-off
+       frozen on the base's database (runs fix-rev1 and
+       clones-one-pass-1.2.1)
+   * - T5
+     - ``core_clk`` skew is 0.524 of 0.6 ns at slow, so a moved sink later
+       than about 2.475 ns breaks it. A spare buffer on the moved clock wire
+       adds about 0.1 ns and a clock-tree cell that an exception for one pin
+       does not cover, and a long unbuffered wire raises the pin's slew
+       toward the 150 ps typical limit.
+     - serious
+     - The spare flop nearest the sticky-status gate takes the flag, and its
+       clock pin moves to the branch's leaf net with no buffer. Sign-off's
+       frozen exception names that flop alone. The clock-tree check reports
+       the pin's arrival, slew and hold at every corner and mode.
+     - ``make check-clock-tree`` and its damaged case, sign-off frozen (runs
+       fix-rev1 and signoff-rev1)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
        the architecture, and L4 to L7 change the RTL after its freeze. S1 to
        S5 were found on the plan of release 1.2 (spare cells, repeatable
-       builds and the scan ports of chain 7) before its layout was built.
+       builds and the scan ports of chain 7) before its layout was built. L8
+       is the functional change of release 1.2.1, and T1 to T5 were found on
+       its plan, a metal-only fix, before the patch was built.
      - --
      - --
      - the runs named in each row

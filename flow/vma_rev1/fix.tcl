@@ -358,13 +358,15 @@ wire_pin $bit10_gate B $bit10_net
 check_fanout $status_read
 check_fanout $flag_q
 
-set zero      [spare centre_12 tie_low "INFO\[12\] read, constant 0"]
-set zero_net  [new_net rev1_tie_low]
-wire_pin $zero L_LO $zero_net
+# The MUX's A1 stays on the group's tie-low net, the constant 0 that the
+# INFO decode selects.
 set bit12_mux [spare centre_12 mux2 "INFO\[12\] read"]
 set bit12_net [new_net rev1_read12_none]
+set zero_net  [[$bit12_mux findITerm A1] getNet]
+if {$zero_net eq "NULL" || ![string match spare_centre_12_tie_low_* [$zero_net getName]]} {
+  utl::error FLW 216 "the INFO\[12\] MUX's A1 is not on a tie-low net"
+}
 wire_pin $bit12_mux A0 $bit12_none
-wire_pin $bit12_mux A1 $zero_net
 wire_pin $bit12_mux S  $info_read
 wire_pin $bit12_mux X  $bit12_net
 wire_pin $bit12_gate A1 $bit12_net
