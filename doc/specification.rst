@@ -914,10 +914,12 @@ flat timing of vma_pair                    ``check-flat-timing``,           SRAM
                                            ``check-flat-timing-bad``        every corner
 Liberty agreement with the flat netlist    ``check-liberty-agreement``,     one prdata arc of the macro's model
                                            ``check-liberty-agreement-bad``  scaled by 1.5
+GDS layers changed by release 1.2.1        ``check-fix-layers``,            one GatPoly shape of one placement
+                                           ``check-fix-layers-bad``         moved 0.5 um
 TopMetal2 spacing of vma_pair              ``pair-tm2``,                    two 10 um straps 3 um apart over 200 um
                                            ``pair-tm2-bad``
 =========================================  ===============================  =========================================
 
-``make checks`` runs the nine checks from ``check-clock-tree`` down to
-``check-liberty-agreement`` apart from ``check-floorplan``, and
+``make checks`` runs the ten checks from ``check-clock-tree`` down to
+``check-fix-layers`` apart from ``check-floorplan``, and
 ``make checks-bad`` runs their companions.
