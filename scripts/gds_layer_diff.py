@@ -20,7 +20,7 @@ KIT_LAYERS = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
 
 
 def fail(message):
-    print(f"CHECK {CHECK} - layers FAIL")
+    print(f"CHECK {CHECK} - 0 FAIL")
     print("gds_layer_diff: " + message)
     sys.exit(1)
 
@@ -261,7 +261,7 @@ def main():
 
     print()
     print(f"elapsed {time.monotonic() - started:.1f} s")
-    print(f"CHECK {CHECK} {outside} layers {'PASS' if outside == 0 else 'FAIL'}")
+    print(f"CHECK {CHECK} {outside} 0 {'PASS' if outside == 0 else 'FAIL'}")
     sys.exit(0 if outside == 0 else 1)
 
 
