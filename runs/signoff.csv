@@ -15,14 +15,14 @@ vma,dac_update_lane_cycles,64
 vma,die_area_um2,3.36997e+06
 vma,excepted_endpoints,208
 vma,exceptions,13
-vma,hold_slack_ns,0.021521
+vma,hold_slack_ns,0.021891
 vma,max_delays_ns,68.333
 vma,period_ns,8.333
-vma,power_mw,13.6598
-vma,setup_slack_ns,0.573062
-vma,synth_cells,41694
-vma,timed_endpoints,28464
-vma,wire_length_um,2.46012e+06
+vma,power_mw,13.7049
+vma,setup_slack_ns,0.543396
+vma,synth_cells,41787
+vma,timed_endpoints,28472
+vma,wire_length_um,2.47148e+06
 vma_pair,bench_apb_access_max_cycles,11
 vma_pair,bench_apb_access_min_cycles,10
 vma_pair,bench_binned_sample_pct,100
@@ -34,10 +34,10 @@ vma_pair,core_area_um2,7.10508e+06
 vma_pair,die_area_um2,7.47755e+06
 vma_pair,excepted_endpoints,0
 vma_pair,exceptions,4
-vma_pair,hold_slack_ns,0.100761
+vma_pair,hold_slack_ns,0.100801
 vma_pair,period_ns,8.333
-vma_pair,power_mw,27.7083
-vma_pair,setup_slack_ns,0.029772
+vma_pair,power_mw,27.7986
+vma_pair,setup_slack_ns,0.029541
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
-vma_pair,wire_length_um,51608.3
+vma_pair,wire_length_um,51616.4
