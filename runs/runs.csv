@@ -75,3 +75,6 @@ pair-rebuild-1.2,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on
 clones-rebuild-1.2,signoff,0.573,,0.022,0,0,662194,"make signoff of both clones of run rebuild-1.2 at the release commit 2a614c6, no stage rebuilt: 0 failed steps each; A with --release (vma 31 checks, vma_pair 30), B without (31, 30); check-build 56 of 56; flat timing +0.029 / +0.021 ns; Liberty 0 of 12,912"
 clones-one-pass-1.2,signoff,0.573,,0.022,0,0,662194,"two clean clones of 5b436d2 (stage inputs of the release commit 2a614c6), build folders empty, one make signoff each at 8 threads: 0 failed steps each; A with --release (vma 31 checks, vma_pair 30), B without (31, 30); check-build 56 of 56 against the manifest and compare-build A against B 56 of 56; 6,602 s / 7,308 s"
 dac-sat-bench,bench,,,,,,,"nine tests of STATUS.DAC_SAT and INFO.METAL_REV fail on the release-1.2 RTL and pass on rtl_rev1 at 8 and 4 lanes; whole bench 12 of 12 runs at both lane counts; coverage 100% of 605 lines and 203 branches; mutants 30 of 30 and 20 of 20; recorded"
+fix-rev1,eco,,,,0,0,662194,"metal revision 1 on the release-1.2 database: 38 spare cells of 13 groups, flag flop's clock pin moved to the sticky-status branch (2.366 ns at slow, 39.4 ps, hold +0.321 ns at fast); 112 nets reconnected; GDS changes on Metal1-5 and Via1-4 only; idle 14.9% (2.163 of 14.525 mW)"
+signoff-rev1,signoff,0.543,,0.022,0,0,662194,"vma SIGNOFF PASS (31 checks) on the layout of run fix-rev1; frozen against release 1.2: 0 cells added, removed, resized or moved, 411 nets rerouted; equiv and rtl on the new RTL; IR drop 0.041%; power 13.70 mW at typical; recorded"
+pair-rev1,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run fix-rev1; worst setup w_apb_paddr[7] to e_apb_paddr[7]; e_frame_start +0.208 ns; DAC outputs +0.182 ns at dac1_data[38]; mutants 96.7% and 95.0%; recorded"
