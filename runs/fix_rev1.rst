@@ -132,6 +132,6 @@ parasitics, not a sign-off figure, and it appears to leave clock-gate
 enables out as endpoints: it gave +3.136 ns for ``_30128_``, while
 sign-off's worst setup path of the macro, +0.543 ns, runs through that net
 to a branch gate's enable. The toggle counts of the idle run were read for
-the fix's 39 nets (each switches at most once in the 50 us window), but the
+the fix's 38 new and renamed nets in the record build (each switches at most once in the 50 us window), but the
 1 uW rise of the idle figure was not broken down by cell or net. The fix
 was built and checked at 8 threads only.
