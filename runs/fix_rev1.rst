@@ -84,6 +84,11 @@ typical  1.478         24.5       0.540 / 0.540 ns
 fast     0.988         16.1       0.321 / 0.321 ns
 =======  ============  =========  ==============================
 
+The clock-tree check's new damaged case puts three delay cells ahead of
+that clock pin. On the layout of the third trial it read a hold slack at
+the data input of -0.593, -0.460 and -0.374 ns at slow, typical and fast,
+and ``make check-clock-tree-bad`` saw it fail, as it must.
+
 The base synthesis stamp ``build/vma/1_synth.v.stamp`` lists the 17
 SystemVerilog files and one include file of ``rtl/`` and none of
 ``rtl_rev1/``, so the base still builds from the release-1.2 source. The
