@@ -957,6 +957,8 @@ four-state reset simulation (Icarus)       ``check-reset-x``,               RTL 
                                            ``check-reset-x-bad``            valid flop
 core clock insertion delay and skew        ``check-clock-tree``,            three delay cells ahead of one
                                            ``check-clock-tree-bad``         accumulator flop's clock pin
+hold at a named clock pin's register       ``check-clock-tree``,            three delay cells ahead of the
+(the flop that metal revision 1 moved)     ``check-clock-tree-bad``         moved flag flop's clock pin
 branch sinks behind their branch gate      ``check-branch-gates``,          the MAC's busy register moved onto
                                            ``check-branch-gates-bad``       the ``core_clk`` port net
 gated-flop share                           ``check-gated-flops``,           register file's clock gates replaced
