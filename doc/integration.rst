@@ -150,7 +150,8 @@ uncertainty (manila-vma specification, section 6.4). In the row built on the
 views of run rebuild-1.2, every pass-through figure of the models agrees
 with the flat layout of ``vma_pair``, as does every other figure
 (``make check-liberty-agreement``, 0 of 12,912 figures out, run
-clones-rebuild-1.2).
+clones-rebuild-1.2), and so do the views of release 1.2.1 in the row built
+on them (run fix-rev1).
 On the earlier views of run eco-routed, whose pass-through inputs carried
 long wires, each hop was about 0.16 ns slower than its model (run
 pair-views-second).
@@ -612,6 +613,128 @@ metal near the gate) or with the group's spare ``sg13g2_antennanp``.
 Sign-off of a fix compares it with the released base (frozen placement and
 base layers), so the base must be rebuilt from the release commit first.
 
+8.4 Metal revision 1
+--------------------
+
+Release 1.2.1 is metal revision 1 of the macro, made in metal and via
+layers on the release-1.2 layout. It adds the sticky saturation flag
+STATUS[10] DAC_SAT and the field INFO[15:12] METAL_REV, which reads 1 (it
+read 0 in release 1.2), so software reads INFO.METAL_REV to tell the two
+revisions apart. The register change is specified in sections 4.1 and 6.2
+of the interface specification. No port, pin, cell or place changes, so the
+LEF, the pin map and the chip's floorplan of release 1.2 still apply, and
+the Liberty views change only in their timing figures.
+
+The fix is the scripted stage ``flow/vma_rev1/fix.tcl`` on the released
+``6_final.odb``, with its own build folder ``build/vma_rev1`` (manila-vma
+release note, section 5).
+It takes 38 spare cells from 13 groups, each named by its instance in the
+release-1.2 spare-cell map, and leaves the other 28 groups untouched.
+
+================  =====================================================  ==========================================
+Group             Cells used                                             Function
+================  =====================================================  ==========================================
+``north_9``,      ``nand2``, ``mux2`` in each                            clamp of lanes 0 to 7 in the result-load
+``north_11`` to                                                          cycle, from the two partial decodes that
+``north_17``                                                             synthesis left at each lane's result bits
+``north_10``,     ``nor2`` in each of the four, ``nand2`` in             OR of the eight lane clamps
+``north_12``,     ``north_10``, ``oai21`` in ``north_15`` and
+``north_14``,     ``aoi21`` in ``north_13``
+``north_16``
+``north_13``      ``nor2``, ``flop_0``, ``oai21``                        clamp register on lane 3's clock, taken
+                                                                         with ``result_load``; set term with the
+                                                                         output load
+``north_4``       ``buffer``                                             set term to the register file, 715 um
+``north_2``       ``nand2``, ``inverter_0``                              set term at the register-file branch
+                                                                         enable, beside its NAND3B
+``centre_9``      ``oai21``, ``nand2``, ``aoi21``, ``inverter_0``,       sticky-status gate enable, flag register
+                  ``inverter_1``, ``flop_0``                             and its next state (set wins over clear)
+``centre_12``     ``inverter_0``, ``aoi21``, ``mux2``                    read terms of STATUS[10] and INFO[12]
+================  =====================================================  ==========================================
+
+The groups left whole are ``centre_0`` to ``centre_8``, ``centre_10``,
+``centre_11``, ``centre_13``, ``centre_14``, ``channel_0`` to ``channel_7``,
+``north_0``, ``north_1``, ``north_3`` and ``north_5`` to ``north_8``. The
+used groups keep their delay cells, ``xor2`` cells, diodes, free tie cells
+and any gate not named above.
+
+The patch taps the nets of the base netlist listed below, besides each
+lane's ``rounded[21]`` and the inputs of its two partial decodes, and the
+36 nets it adds are named ``sat_*`` and ``rev1_*``. The two used flops'
+outputs are renamed ``u_mac.clamp_seen`` and ``u_regs.dac_saturated_q``,
+after the RTL's registers.
+
+==========================  ====================================  =====================================
+Net                         Function in the base                  Use in the fix
+==========================  ====================================  =====================================
+``net13910``                ``result_load``, inverted copy        clamp taken in the result-load cycle
+``net14269``                output load of the DAC registers      ANDed with the clamp for the set term
+``net15540``, ``net15155``  core reset, buffered                  resets of the two used flops
+``_30436_``                 NOR of the old sticky terms           sticky-status gate enable, with the set
+``_30128_``                 access, inverted, at ``_70276_.B``    branch enable's access input, with the
+                                                                  set
+``_30432_``, ``net14981``   STATUS write with byte strobe 1,      clear of the flag
+                            ``reg_wdata[10]``
+``_26738_``, ``_26732_``    STATUS read decode, bit 10 of the     STATUS[10] read term
+                            other group-0 sources
+``_26718_``, ``_26706_``    INFO read decode, bit 12 of the       INFO[12] read term
+                            other group-0 sources
+==========================  ====================================  =====================================
+
+The flag's flop, ``spare_centre_9_flop_0``, is the spare flop nearest the
+sticky-status gate. Its clock pin moved without a buffer from the binner's
+dwell branch to the sticky-status branch's leaf net
+``clknet_1_0__leaf_u_regs.sticky_clk``, 113 um of wire. It is the one
+clock-tree change, and sign-off's frozen table names it. The pin arrives at
+2.366 ns at slow (the latest sink stays at 2.399 ns, skew 0.524 ns), its
+slew is 39.4 ps, and the hold slack at its data input is 0.927, 0.540 and
+0.321 ns at slow, typical and fast in both modes (``make
+check-clock-tree``, run fix-rev1). Both used flops keep their scan
+connections and shift with their chains.
+
+A set passes two registers before it reaches a clock-gate enable: the clamp
+register and the DAC output-load register. The set term is ANDed from them
+beside the multiplier and crosses to the register file on the spare
+buffer. It joins the sticky-status gate's enable by a NAND with the old
+sticky terms, whose inverter (``_70186_``) is left without a load, and the
+register-file branch enable at its access input, because the sticky input of
+that NAND3B lies on the address-decode path that binds all 31 copies of the
+branch gate. The first trial joined it there and missed setup by 0.675 ns
+at slow. No delay cell, diode or other ``buf_4`` was needed. Every new wire
+met the antenna rule through the router's own layer changes. The data
+input of the flag flop has at least 0.321 ns of hold slack, and its scan
+input, whose launch is now on another branch, +0.105 ns at slow, the worst
+hold of that corner (run signoff-rev1). The worst setup of the macro,
++0.543 ns at slow, ends at a branch gate through the set term's NAND and
+inverter at the access input.
+
+A fix must leave the base layers exactly as released, and the GDS of
+release 1.2.1 differs from release 1.2 only on the layers below (``make
+check-fix-layers``, run fix-rev1).
+
+The table gives the flattened shape counts of each changed layer and the
+shapes of the exclusive-or of the two layouts. Every other layer of the GDS,
+the 25 front-end, pin, text, TopVia1 and TopMetal1 layers among them, has
+the same shapes as in release 1.2.
+
+==================  =========  ===========  ===========  =============  ==========
+Layer               GDS        Shapes, 1.2  Shapes, fix  XOR polygons   XOR um2
+==================  =========  ===========  ===========  =============  ==========
+Metal1              8/0          5,233,197    5,233,234            540       5.2
+Via1                19/0         2,354,441    2,354,478            898      29.2
+Metal2              10/0         3,362,598    3,363,046          1,306   1,094.8
+Via2                29/0         1,222,968    1,223,157          1,255      45.2
+Metal3              30/0         1,175,967    1,176,472            688   2,184.0
+Via3                49/0           618,196      618,281            237       8.6
+Metal4              50/0           110,133      110,311            140     720.2
+Via4                66/0           271,001      271,022             61       2.2
+Metal5              67/0            40,300       40,346             29     811.3
+==================  =========  ===========  ===========  =============  ==========
+
+The fix reconnects 112 nets and routes them again, 36 of them new. The router also moved
+the wires of neighbouring nets, so 411 nets in all differ from the base
+(sign-off frozen, run signoff-rev1).
+
 9. Limits and open items
 ========================
 
@@ -628,70 +751,67 @@ The items below were not checked, or are left to the chip.
   share of the chip grid is checked for two macros only.
 * The Liberty models leave out every path inside the macro, which the
   macro's own sign-off covers. Flat timing of ``vma_pair`` passes at every
-  corner (setup +0.029 ns at slow, hold +0.021 ns at fast, ``make
-  check-flat-timing`` in run clones-rebuild-1.2, on the row built on the
-  views of run rebuild-1.2).
+  corner (setup +0.028 ns at slow, hold +0.022 ns at fast, ``make check-flat-timing`` in run fix-rev1, on the
+  row built on the views of release 1.2.1).
 * The views carry one set of extraction rules, the kit's only one, with the
   capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
   The kit's fast SRAM model is characterized at -55 C, the standard cells at
   -40 C.
 * Idle power is measured on the standard cells only.
-* No metal-only fix has yet been made on the release layout, so the rules of
-  section 8 have not been tried on a real change. The spare-cell reach of
-  section 8.1 is measured every 10 um along the middle of every
+* Metal revision 1 is the first metal-only fix on the release layout
+  (section 8.4). It needed no spare delay cell and no diode, so those rules
+  of section 8.3 have not been tried on a real change. The spare-cell reach
+  of section 8.1 is measured every 10 um along the middle of every
   standard-cell row.
+* In the idle run each net of the fix switches at most once in the 50 us
+  window, as the last update's words settle and the test's final STATUS
+  access is taken. The idle figure rose from 2.162 to 2.163 mW, which the
+  ratio's one decimal does not show. Where the 1 uW comes from (the fix's
+  cells or the 411 nets routed again) was not broken down.
 
 9.2 Open items
 --------------
 
-The figures in these notes come from the layout of run rebuild-1.2 and from
-its sign-off, runs signoff-rebuild-1.2 and pair-rebuild-1.2, unless a figure
-names another run. Both levels ended SIGNOFF PASS on that layout, and the
-views under ``views/`` are of it. The layout differs from that of run
-release-1.2 in one cell, the clock buffer ``delaybuf_8_core_clk``, and in
-the fillers and wires beside it. With the release bars both levels ended
-SIGNOFF PASS on this layout too (run clones-rebuild-1.2).
-
-The layout was built from synthesis in two clean checkouts, in build
-folders at different paths, at 8 threads. All 56 stage databases, DEF, GDS,
-SPEF and view files came out the same in both by SHA-256 (``make
-compare-build``, run rebuild-1.2), the global-route database
-``5_3_grt.odb`` included. Both checkouts took one change of the clock trim
-stage between stages and built again from that stage on. At the release
-commit each checkout ran ``make signoff`` on its build with no failed step,
-and ``make check-build`` found every file equal to the build manifest (run
-clones-rebuild-1.2). Two further clean checkouts, whose stage inputs are
-those of the release commit, then each ran ``make signoff`` once from an
-empty build folder. Both built and signed off both levels with no failed
-step, and found all 56 files equal to the manifest (run
-clones-one-pass-1.2). The items below are open.
+The figures in these notes come from the layout of release 1.2.1 (run
+fix-rev1) and from its sign-off, runs signoff-rev1 and pair-rev1, unless a
+figure names another run. Both levels ended SIGNOFF PASS on that layout, and
+the views under ``views/`` are of it. The layout is that of release 1.2 (run
+rebuild-1.2) with the metal fix of section 8.4. The base is rebuilt from the
+release-1.2 sources in every build, and ``make check-build`` holds its 25
+stage outputs to the checksums of release 1.2 (run rebuild-1.2, in which two
+clean checkouts built all 56 outputs of release 1.2 to the same bytes).
+A clean checkout of the release commit's stage inputs built the base and the
+fix in one ``make signoff`` with no failed step, signed both levels off with
+the release bars, and found all 63 files equal to the manifest (run
+clones-one-pass-1.2.1). The items below are open.
 
 Idle power
    The standard cells draw 14.9% of their busy power in the idle run
-   (``make check-power-idle``, run rebuild-1.2), against the limit of 15%,
-   as in run release-1.2. Release 1.1 drew 14.4%, and the ECO layout of run
+   (``make check-power-idle``, run fix-rev1, 2.163 of 14.525 mW), against
+   the limit of 15%, as in runs release-1.2 and rebuild-1.2. Release 1.1 drew 14.4%, and the ECO layout of run
    spare-cells 13.0%. The share was not broken down by cell group in this
    run.
 
 Setup at the row
    The row's thinnest setup margin is +0.030 ns at slow, on the APB
-   pass-through from ``w_apb_paddr[7]`` to ``e_apb_paddr[7]`` (run
-   pair-rebuild-1.2). The row puts two ``sg13g2_dlygate4sd3_1`` (1.19 ns
-   together) in front of the first macro's ``w_apb_paddr[7]``, because the
-   models' hold arcs at the ``w_apb_`` request inputs rose to 0.403 ns at
-   slow and 0.181 ns at fast (0.096 ns and 0.055 ns in release 1.1). The
-   next are ``e_apb_paddr[2]`` at +0.078 ns on the same kind of path and
-   ``core_rst_n`` at +0.105 ns. The row's ``e_frame_start`` output has
-   +0.208 ns, where run pair-release-1.2 gave +0.071 ns, because the
-   frame-start register is now clocked earlier (section 3).
+   pass-through from ``w_apb_paddr[7]`` to ``e_apb_paddr[7]`` (runs
+   pair-rebuild-1.2 and pair-rev1, the same in both). The row puts two
+   ``sg13g2_dlygate4sd3_1`` (1.19 ns together) in front of the first
+   macro's ``w_apb_paddr[7]``, because the models' hold arcs at the
+   ``w_apb_`` request inputs rose to 0.403 ns at slow and 0.181 ns at fast
+   (0.096 ns and 0.055 ns in release 1.1). The next are ``e_apb_paddr[2]``
+   at +0.078 ns on the same kind of path and ``core_rst_n`` at +0.105 ns.
+   The row's ``e_frame_start`` output has +0.208 ns, where run
+   pair-release-1.2 gave +0.071 ns, because the frame-start register is now
+   clocked earlier (section 3).
 
 DAC outputs
    Setup at the row's DAC outputs rose from +0.011 ns at ``dac1_data[60]``
-   in release 1.1 to +0.182 ns at ``dac1_data[38]`` (run pair-rebuild-1.2).
-   The ECO resized to ``sg13g2_buf_1`` 44 hold delay cells that the
-   clock-tree stage had put between a DAC output register and its output
-   buffer. The cell of ``dac_data[38]`` also drives the scan input of the
-   next flop in its chain, so the ECO left it, and ``dac_data[38]`` keeps
-   the slowest DAC arc of the models, 3.308 ns at slow and 1 fF (3.499 ns
-   for ``dac_data[60]`` in release 1.1). The next DAC output of the row is
-   ``dac1_update`` at +0.334 ns.
+   in release 1.1 to +0.182 ns at ``dac1_data[38]`` (runs pair-rebuild-1.2
+   and pair-rev1). The ECO resized to ``sg13g2_buf_1`` 44 hold delay cells
+   that the clock-tree stage had put between a DAC output register and its
+   output buffer. The cell of ``dac_data[38]`` also drives the scan input
+   of the next flop in its chain, so the ECO left it, and ``dac_data[38]``
+   keeps the slowest DAC arc of the models, 3.308 ns at slow and 1 fF
+   (3.499 ns for ``dac_data[60]`` in release 1.1). The next DAC output of
+   the row is ``dac1_update`` at +0.334 ns.

@@ -2,65 +2,51 @@
 .. release.rst : release note of the vma macro
 .. ============================================================================
 
-==========================
-manila-vma release 1.2
-==========================
+============================
+manila-vma release 1.2.1
+============================
 
 1. Release
 ==========
 
-Release 1.2 hands the ``vma`` macro to chip integration as a base for
-metal-only fixes. ``vma`` is the raster generator and stability-map
-accumulator of the spin-qubit control chip, an IHP SG13G2 macro of
-2,234.40 um x 1,508.22 um at 120 MHz, which the chip places four times in one
-abutted row. The release consists of the views listed in section 2, all
-written from one routed layout, and of the release record of section 6,
-which names the commits they were built from and the checksums with which a
-rebuild is compared.
+Release 1.2.1 is metal revision 1 of the ``vma`` macro, the raster
+generator and stability-map accumulator of the spin-qubit control chip, an
+IHP SG13G2 macro of 2,234.40 um x 1,508.22 um at 120 MHz, which the chip
+places four times in one abutted row. It is the layout of release 1.2 with a
+functional fix made in metal and via layers alone, so a chip built on
+release 1.2 can take it with new masks for Metal1 to Metal5 and Via1 to
+Via4 only. The release consists of the views listed in section 2, all
+written from the fix's routed layout, and of the release record of section
+6, which names the commits they were built from and the checksums with
+which a rebuild is compared.
 
-The RTL and the ports are those of release 1.1. The changes against it are
-listed below.
+The changes against release 1.2 are listed below.
 
-* The macro carries 41 spare-cell groups of 19 cells each, 779 cells in all,
-  placed and fixed at the floorplan over the whole standard-cell area. Each
-  group holds two scan flip-flops, logic gates, a buffer, two delay cells and
-  tie cells with free fanout. The 82 spare flip-flops are clocked behind the
-  nearest register-group clock gate and stitched into the ``core_clk`` scan
-  chains, so chains 0 to 6 now hold 631 or 632 flops each. The spare-cell map
-  ``vma_spare_map.txt`` is a new view.
-* Every stage of the flow gives the same bytes from the same input, wherever
-  the checkout lies (section 5). The clock-tree stage numbers its split
-  buffers in the order of the net names and builds the tree without the
-  clock-net repair whose stale driver list could crash the following repair.
-  The global-route stage drops the pin access points before it writes its
-  database, since their pin lists held a varying number of repeats. The GDS
-  carries no date records, the SPEF files an empty date, and the Liberty
-  views their timing groups in a fixed order.
-* The clock trim stage upsizes a ``core_clk`` buffer whose loads read more
-  than 0.22 ns at slow on extracted parasitics. On this layout it took
-  ``delaybuf_8_core_clk`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8``, and the
-  worst clock-tree pin at the typical corner went from 158.5 ps to 92.7 ps.
-  The frame-start delay cell now takes the latest size that does not clock
-  the register after its target.
-* The ECO resizes the 44 DAC output delay cells that the clock-tree stage's
-  hold repair had inserted to ``sg13g2_buf_1``, which shortens the
-  ``dac_data`` arcs of the models and raises setup at the row's DAC outputs.
-  The delay cell of ``dac_data[38]`` also drives a scan input and stays.
-* The scan ports of chain 7, which serves the APB registers in the
-  north-west corner, moved from the south edge to the north edge beside
-  ``apb_pclk``. The chain ends 193 um from ``scan_out[7]`` in place of
-  2,439 um.
+* STATUS[10] DAC_SAT is a new sticky bit, set by a DAC update that delivers
+  a word clamped by the virtual-gate transform, cleared by writing 1, and
+  INFO[15:12] METAL_REV reads 1 (it read 0). Their rules are given in
+  sections 4.1 and 6.2 of the manila-vma interface specification.
+* The fix takes 38 spare cells from 13 of the 41 spare-cell groups and
+  moves the clock pin of one spare flop to the sticky-status branch. No
+  cell is added, removed, resized or moved, and the GDS differs from
+  release 1.2 only on Metal1 to Metal5 and Via1 to Via4. The patch, the
+  nets it changes and the groups still free are given in the manila-vma
+  integration notes, section 8.4.
+* The ports, pins, outline, LEF, pin map and SDC views are those of release
+  1.2. The six Liberty views carry new timing figures, and the spare-cell
+  map marks the cells now used.
 
 The placement of the macros in the row, the clocks, the port timing, the
 power grid, scan and the rules for metal-only fixes are described in the
-manila-vma integration notes. The ports and registers are specified in the
-manila-vma interface specification.
+integration notes. The ports and registers are specified in the interface
+specification.
 
 2. Views
 ========
 
-``make gds views spare-map`` builds every view from the committed files into
-``build/vma/views/``. The views are listed below.
+``make fix-views fix-spare-map`` builds every view of release 1.2.1 from the
+committed files into ``build/vma_rev1/views/``, after the release-1.2 base
+and the fix. The views are listed below.
 
 ================  ==========================  ====================================
 View              File                        Content
@@ -90,8 +76,9 @@ SPEF              vma_slow.spef,              extracted parasitics, one corner
 The netlist, GDS and SPEF files are not committed and are rebuilt by make.
 Their size and SHA-256 checksum, with those of every other view, stand in
 the release record, so that a rebuild can be compared with the release. The
-order of every flop in the scan chains is the flow's chain report,
-``build/vma/reports/5_1_scan_chains.txt``.
+order of every flop in the scan chains is the flow's chain report of the
+base, ``build/vma/reports/5_1_scan_chains.txt``, which the fix leaves as it
+is.
 
 The corners of the views are listed below.
 
@@ -146,11 +133,14 @@ IHP SG13G2 PDK            ``$PDK_ROOT/ihp-sg13g2``,    standard cells, SRAM, ext
 The limits below hold for the release. Their figures and runs are in the
 integration notes, section 9.
 
-* Setup at the row is the thinnest margin, +0.030 ns at slow on the APB
-  pass-through. The DAC outputs of the row have +0.182 ns.
+* Setup at the row is the thinnest margin, +0.030 ns at slow on the
+  APB pass-through.
 * Idle power is 14.9% of the busy power, against a limit of 15%.
 * Hold in the macro is +0.022 ns at the fast corner, on an SRAM address
-  input.
+  input. Setup in the macro is +0.543 ns, on the fix's set term at the
+  register-file branch gate.
+* The 28 spare-cell groups that the fix left untouched, and the unused
+  cells of the other 13, are what a further metal fix can take.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.
 * The row was built and checked with two instances, not four. The APB access
   time for the row is derived from the RTL.
@@ -160,80 +150,81 @@ integration notes, section 9.
 
 The release is built from a clean checkout of the release commit with the
 tools of section 3, at the thread counts of the build manifest (8 for the
-macro and for the row). ``make signoff`` rebuilds both levels to GDS and runs
-the sign-off command, the project's own checks and ``make check-build``. ``make gds views spare-map``
-alone rebuilds the macro and its views.
+macro, the fix and the row). The base, release 1.2, is built from its own
+sources in ``rtl/``, which are those of release 1.2, into ``build/vma``. The
+RTL of release 1.2.1 is kept in ``rtl_rev1/``, which holds only the four
+changed files, and no wildcard of the base build reads that folder. The fix
+builds into ``build/vma_rev1``: a synthesis of the new RTL for the
+equivalence check, the fix stage on the base's ``6_final.odb`` and its
+spare-cell map, then the GDS, the views and the fix's spare-cell map. The
+base's databases are never written by the fix, so they stay the frozen
+start of sign-off's comparison.
+
+``make signoff`` builds the base and then the fix, and runs the sign-off
+command on both levels, the project's own checks and ``make check-build``.
+``make gds views spare-map`` alone still builds release 1.2 and its views.
 
 ``make check-build`` compares every stage database, DEF, GDS, SPEF and view
 of ``build/`` by SHA-256 with ``runs/build_manifest.txt``, checks the tool
-versions and thread counts, and names the first file that differs.
-``make compare-build COMPARE_WITH=folder`` compares two build folders in the
-same way. Two clean builds of the release flow in folders at different
-paths agreed with each other in all 56 files (run rebuild-1.2).
+versions and thread counts, and names the first file that differs. The
+manifest's base rows, from ``1_synth.v`` to the GDS and spare-cell map of
+``build/vma``, keep the checksums of release 1.2, and its fix rows are those
+of the release-1.2.1 build. ``make compare-build COMPARE_WITH=folder``
+compares two build folders in the same way.
 
 6. Release record
 =================
 
-The release layout is that of run rebuild-1.2, built from synthesis in two
-clean checkouts of commit ``6be4b60`` at 8 flow threads, in empty build
-folders at different paths. After the row missed setup at ``e_frame_start``,
-both checkouts took commit ``97c9c52``, which changes only the clock trim
-stage, and make rebuilt both from that stage on. The stages before it were
-kept by their content stamps. The two builds were compared file by file, and
-the views, the build manifest and the sign-off figures of the first were
-committed at the release commit. The verdicts are listed below.
+The release layout is that of run fix-rev1, the fix stage and its views
+built at 8 threads on the base of release 1.2. The views, the sign-off
+figures and the fix rows of the build manifest were committed from that
+build at commits ``38ff61b``, ``d766222`` and ``0365867``, whose stage
+inputs are the same. The release commit is ``0365867``. The verdicts are
+listed below.
 
 ==================================================================  ==============================================
 Run                                                                 Verdict
 ==================================================================  ==============================================
-``signoff run`` of ``vma``                                          SIGNOFF PASS, 30 checks
-``signoff run`` of ``vma_pair``                                     SIGNOFF PASS, 29 checks
-``signoff run --release`` of ``vma``                                SIGNOFF PASS, 31 checks
+``signoff run`` of ``vma`` on the fix                               SIGNOFF PASS, 31 checks, frozen against
+                                                                    release 1.2 included
+``signoff run`` of ``vma_pair`` on the fix's views                  SIGNOFF PASS, 29 checks
+``signoff run --release`` of ``vma``                                SIGNOFF PASS, 32 checks
 ``signoff run --release`` of ``vma_pair``                           SIGNOFF PASS, 30 checks
-own checks (``make -k checks``, scan, reset, floorplan, TopMetal2)  pass
-second clean build against the first                                equal in 56 of 56 outputs
-``make signoff`` of each clone at the release commit                no failed step, ``make check-build``
-                                                                    56 of 56 equal
-``make signoff`` of two clean clones, from empty build folders      no failed step in either, ``make check-build``
-                                                                    56 of 56 equal, the clones 56 of 56 equal
+own checks (``make -k checks``, scan, reset, floorplan, TopMetal2)  54 of 54 CHECK lines pass, the same in both
+                                                                    builds
+``make signoff`` of a clean clone, from an empty build folder       no failed step, ``make check-build``
+                                                                    63 of 63 equal
 ==================================================================  ==============================================
 
-The first two lines are runs signoff-rebuild-1.2 and pair-rebuild-1.2, the
-last run clones-one-pass-1.2, and the others run clones-rebuild-1.2. In run
-clones-rebuild-1.2 each clone signed off its own build at the release
-commit, clone A with the release bars, and make found every stage up to
-date. In run clones-one-pass-1.2 two further clean clones, of commit
-``5b436d2``, whose stage inputs are those of the release commit, each ran
-``make signoff`` once from an empty build folder at 8 threads, one with
-the release bars. Each built both levels from synthesis, signed both off
-(``vma`` 31 checks, ``vma_pair`` 30) and found all 56 files equal to the
-manifest, in 6,602 s and 7,308 s side by side.
+The first two lines are runs signoff-rev1 and pair-rev1, the others run
+clones-one-pass-1.2.1. Release 1.2, the base, is recorded in runs
+rebuild-1.2, signoff-rebuild-1.2, pair-rebuild-1.2 and clones-one-pass-1.2.
 
-The views of the release, as ``scripts/release_manifest.sh build/vma/views``
-printed them in run rebuild-1.2, are listed below.
+The views of the release, as ``scripts/release_manifest.sh
+build/vma_rev1/views`` printed them in run fix-rev1, are listed below.
 
 ==================  ========  ================================================================
 File                   Bytes  SHA-256
 ==================  ========  ================================================================
-vma.gds             50243918  5833c4e43f5fbb2968164d8a56384c838e924ab170910700266776c8c561e0b6
+vma.gds             50297766  e7dcdb1bb5e27684176bdea9e10f5c1f6073bc3b2b10d4426fbf0785d052f0fc
 vma.lef                65108  1eb752a618cff3c4191340a05a7a2a058e1bfeeb44b2f220ac6497e4a0c64a0d
-vma.v                5076224  4de00f72fe672e89385d4c65b0ba3e2ed67acb949e24ebb2b435a57a138beea3
-vma_fast.lib          337293  c17f63e5cf5e1f1352afed63e3da53018cb7e4b3691899f8c1373632b197f035
-vma_fast.spef       40899206  74c06cbb07bad5085a732171e03988ea0000ccadb5a903786ad463a4f1d98848
+vma.v                5077068  21d2a2775ae28c13d7fb9dc67097e639c2316fa67839e6fe893ae09b8d080db8
+vma_fast.lib          337293  76954d8b0614c7d649705ad3718bb6f3065cf42580c66727f4471b6624f0aca3
+vma_fast.spef       40973218  6faee7b0399c8d7a286ce985d287f3b4ffec6e45bb6aa85e2bcc74ed60b53639
 vma_func.sdc            7887  c8313aefcf658fd27cc3327a73da46717fe0b9e6ff043f368166e07b048b3057
 vma_pins.txt           28161  88065618ea3cc81c5f0ed472575dc3bff4000683f792e1484b9a34156a9508d4
 vma_shift.sdc           7022  d803a95a31a4e5ff2e2fd3ee5e85f9418342b414e427b0c31f75bfcfb6e0c0a0
-vma_shift_fast.lib    338262  1c3d838d91e6e0ef4cd7472b839c0fc9ddf3f1added858e68aa77d96c467aa2b
-vma_shift_slow.lib    338263  4f3296749ac2c92459ba9cbe6f65b63c71e6f5ed063252da9bdc48afd670f25d
-vma_shift_typ.lib     338260  467e7b3c18ba19809df2e7f49556130c48af4e81a6b3a2f6526392d105c41b41
-vma_slow.lib          337294  32d8ca000a1fce56600de281106b53a41f449f6b9987bbc4cca4f4d2f50a09f3
-vma_slow.spef       40875144  38eef75634b93ff0346fe09eefc1f123b3046be8f00ab09413cec6fa8f1f259e
-vma_spare_map.txt     104057  98ec31683fb13988e0a645710ec104f6c1c0967fd38705f3b45baeb969552759
-vma_typ.lib           337291  cca4bcce20ba38435d694fcf9d6f84a9e949615af09370b6cab895b189c625b5
-vma_typ.spef        40885148  0edf02fb1b00fb629dbadc02ce005f30bdd00ac3851e386bee6d02fee5bad3f2
+vma_shift_fast.lib    338262  8f8871dac0822fe53f021ae11cb0e9951b6e987ebcbb66babba9eaf93f011eb9
+vma_shift_slow.lib    338264  ddb68f396e4bfda6f570f75d8bd1be57df1d784d41ffaa4f3b49eba27468ead8
+vma_shift_typ.lib     338260  80be0b3ab526b7182cec922e98bf049a824ad0874d7821c19a6880d71ed713f5
+vma_slow.lib          337295  6724dde2a0ee67abd6112a17c7e936141e87e41d308c50cf0babe4010c41e915
+vma_slow.spef       40948999  c34149520008d1c94a35b1452398ee003edec40d1529153589b58f17e274c74a
+vma_spare_map.txt     104176  927d67cb158ad7be27552af36370ce9a1746ee4a574d124f50cfd6c8d252e612
+vma_typ.lib           337291  bbfe0cb5f081137651c7b7ab454014d321f1d2420ca056b0f907512a9624eb3b
+vma_typ.spef        40958909  726a42b121dc2d60a3d9c0b10587d6652553ca858a035551cf0fc6b34b155834
 ==================  ========  ================================================================
 
 ``runs/build_manifest.txt`` holds the SHA-256 checksum and size of every
-stage output of the release build, from ``1_synth.v`` to the views and the
-row, with the tool versions and thread counts it was built with. It is
-written by ``make build-manifest`` and read by ``make check-build``.
+stage output of the base and of the release build, with the tool versions
+and thread counts it was built with. It is written by ``make
+build-manifest`` and read by ``make check-build``.
