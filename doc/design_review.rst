@@ -353,6 +353,33 @@ its fix and the test or run that covers it.
        the pin's arrival, slew and hold at every corner and mode.
      - ``make check-clock-tree`` and its damaged case, sign-off frozen (runs
        fix-rev1 and signoff-rev1)
+   * - U1
+     - Five run records named folders of the machine that ran them (the
+       clones' checkouts and build folders, and a scratch clone in quoted
+       make errors). In another checkout those names point nowhere and tie
+       the records to one machine.
+     - minor
+     - The records describe a clone as a folder of its own with ``build`` a
+       link to an empty folder outside the checkout. Quoted log lines carry
+       a placeholder for the machine part (``CLONE_A``, ``BUILD_A``,
+       ``CLONE``), stated once in each record. No figure changed.
+     - a search of the committed documents and run records for absolute
+       folder paths (runs clones-one-pass-1.2, clones-one-pass-1.2.1,
+       release-1.2, stage-repeat and make-content-stamps)
+   * - U2
+     - The fix's patch report gives +3.136 ns through ``_30128_``,
+       ``_30432_`` and ``_30436_``, while sign-off's worst setup path,
+       +0.543 ns at slow, runs through all three to
+       ``u_regs.u_branch_gate.u_icg_22/GATE``. The column is timed in the
+       fix's own session, whose parasitics leave it about 2.6 ns optimistic,
+       so it cannot show how much margin the patch takes.
+     - moderate
+     - A report of its own times every cell and net of the patch on the
+       fix's final database, extracted as the own checks load it, at slow,
+       with clock gate enables as endpoints. It reads +0.543 ns at
+       ``u_icg_22/GATE``, as sign-off does. The fix stage is unchanged.
+     - ``make fix-patch-timing`` and its damaged case, which disables the
+       gate enable checks (run fix-patch-timing)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
@@ -360,7 +387,9 @@ its fix and the test or run that covers it.
        S5 were found on the plan of release 1.2 (spare cells, repeatable
        builds and the scan ports of chain 7) before its layout was built. L8
        is the functional change of release 1.2.1, and T1 to T5 were found on
-       its plan, a metal-only fix, before the patch was built.
+       its plan, a metal-only fix, before the patch was built. U1 and U2
+       were found on the run records and the fix's reports after release
+       1.2.1 was built.
      - --
      - --
      - the runs named in each row

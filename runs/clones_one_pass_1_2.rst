@@ -17,20 +17,22 @@ documents, run records and the layout picture only (``git diff --stat
 2a614c6 5b436d2`` lists README.md, doc/ and runs/), so every stage input is
 that of the release commit.
 
-=====  ============================  ===================  ================================
-Clone  Build folder                  Cores (``taskset``)  Command
-=====  ============================  ===================  ================================
-A      ``/var/cache/.../c12-a``      0 to 7               ``SIGNOFF_FLAGS=--release
-                                                          FLOW_CPUS=0-7 ECO_CPUS=0-7
-                                                          taskset -c 0-7 make signoff``
-B      ``/var/cache/.../c12-b``      7 to 14              ``FLOW_CPUS=7-14 ECO_CPUS=7-14
-                                                          taskset -c 7-14 make signoff``
-=====  ============================  ===================  ================================
+=====  ===================  ================================
+Clone  Cores (``taskset``)  Command
+=====  ===================  ================================
+A      0 to 7               ``SIGNOFF_FLAGS=--release
+                            FLOW_CPUS=0-7 ECO_CPUS=0-7
+                            taskset -c 0-7 make signoff``
+B      7 to 14              ``FLOW_CPUS=7-14 ECO_CPUS=7-14
+                            taskset -c 7-14 make signoff``
+=====  ===================  ================================
 
-Each checkout lay in a folder of its own (``/work/c12-a``, ``/work/c12-b``)
-with ``build`` a link to an empty folder. The flow, ECO and row stages ran
-at 8 threads and ``signoff run`` at ``-j 8``, the counts of the manifest.
-Both started at 19:35:46 UTC and shared core 7; the machine ran nothing else.
+Each checkout lay in a folder of its own, with ``build`` a link to an empty
+folder outside the checkout. In the commands and log lines quoted below,
+``CLONE_A`` and ``CLONE_B`` stand for the folders of the two checkouts.
+The flow, ECO and row stages ran at 8 threads and ``signoff run`` at
+``-j 8``, the counts of the manifest. Both started at 19:35:46 UTC and
+shared core 7; the machine ran nothing else.
 
 2. Steps and times
 ==================
@@ -73,14 +75,14 @@ own checks                               47 CHECK lines, all PASS        47 CHEC
 failed steps                             0                               0
 =======================================  ==============================  ==============================
 
-``make compare-build COMPARE_WITH=/work/c12-b/build``, run in clone A
+``make compare-build COMPARE_WITH=CLONE_B/build``, run in clone A
 after both ended, printed ``compare_build: PASS, 56 files the same``. The
 47 CHECK lines of the two logs are the same lines.
 
 Each log holds these lines, with the 56 ``same`` lines between the first
 and the second (clone A shown; B's differ only in their paths)::
 
-  compare_build: /work/c12-a/build against /work/c12-a/runs/build_manifest.txt
+  compare_build: CLONE_A/build against CLONE_A/runs/build_manifest.txt
     (run rebuild-1.2, source 97c9c52094ca69d3ff354fbdcfa17f2e438da5a7),
     levels vma vma_pair
   compare_build: PASS, 56 files the same

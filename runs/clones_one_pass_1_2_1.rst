@@ -12,8 +12,8 @@ Run clones-one-pass-1.2.1
 This run builds release 1.2.1 from committed files alone, in one pass, and
 signs it off with the release bars: one clean clone of commit ``0365867``,
 which holds the views, sign-off figures and build manifest of run fix-rev1,
-in ``/work/c121-a`` with ``build`` a link to an empty folder
-(``/var/cache/.../c121-a``). The command was
+in a folder of its own, with ``build`` a link to an empty folder outside the
+checkout. The command was
 
 ``SIGNOFF_FLAGS=--release FLOW_CPUS=7-14 ECO_CPUS=7-14 taskset -c 7-14 make signoff``
 
@@ -79,5 +79,5 @@ kept in ``runs/clones_one_pass_1_2_1.txt``.
 
 A second clone was not built, so the two-clone comparison of release 1.2
 was not repeated for the fix rows. They were compared with the record
-build, which ran in ``/work/main`` on other cores. Other machines, tool
+build, which ran in another checkout on other cores. Other machines, tool
 versions and thread counts were not tried.

@@ -110,11 +110,12 @@ The mechanism was also run on the cases below.
 * An up-to-date ``make -n`` over the 25 goals took 0.25 s.
 
 A missing input and a stage declared after one that reads it both stop make.
+In the lines below ``CLONE`` stands for the folder of the scratch clone.
 
 .. code-block:: text
 
-   make: *** No rule to make target '/tmp/mk/flow/vma/route.tcl', needed by '/tmp/mk/build/vma/5_4_route.odb'.  Stop.
-   Makefile.flow:107: *** /tmp/mk/build/vma/5_3_grt.odb is read by a stage declared before it.  Stop.
+   make: *** No rule to make target 'CLONE/flow/vma/route.tcl', needed by 'CLONE/build/vma/5_4_route.odb'.  Stop.
+   Makefile.flow:107: *** CLONE/build/vma/5_3_grt.odb is read by a stage declared before it.  Stop.
 
 4. Open points
 ==============

@@ -11,10 +11,9 @@ Run release-1.2
 
 This run builds the layout of release 1.2 from synthesis, twice, and compares
 the two builds file by file. Two clean clones of commit ``8942e82`` were
-made, clone A in ``/work/rel-a`` and clone B in ``/work/rel-b``, each with an
-empty build folder of its own. Both started at 10:35 UTC with
-``make gds views`` at 8 threads, A on cores 0 to 7 and B on cores 7 to 14.
-The wall times are those of a shared machine.
+made, A and B, each in a folder of its own and with an empty build folder.
+Both started at 10:35 UTC with ``make gds views`` at 8 threads, A on cores 0
+to 7 and B on cores 7 to 14. The wall times are those of a shared machine.
 
 A stopped in the ECO stage with GRT-0703 after 3,319 s (section 3), and the
 ``make release-views`` and ``make signoff`` that followed in A stopped on the
@@ -109,11 +108,11 @@ release-1.2, 56 outputs of both levels, with the tool versions and the thread
 settings ``FLOW_THREADS``, ``ECO_THREADS`` and ``PAIR_THREADS`` at 8). The
 two build folders were then compared by ``scripts/compare_build.py``, and
 each was checked against the manifest. The comparison printed the lines
-below.
+below, in which ``BUILD_A`` and ``BUILD_B`` stand for the two build folders.
 
 .. code-block:: text
 
-   compare_build: /var/cache/manila-vma/rel-a against /var/cache/manila-vma/rel-b, levels vma vma_pair
+   compare_build: BUILD_A against BUILD_B, levels vma vma_pair
    same    vma/5_2_cts.def
    DIFFERS vma/5_3_grt.odb  sha256 437e900d72bf714d -> 87527b921b860f2c  bytes 39402895 -> 39402803
    same    vma/5_4_route.odb

@@ -79,3 +79,4 @@ fix-rev1,eco,,,,0,0,662194,"metal revision 1 on the release-1.2 database: 38 spa
 signoff-rev1,signoff,0.543,,0.022,0,0,662194,"vma SIGNOFF PASS (31 checks) on the layout of run fix-rev1; frozen against release 1.2: 0 cells added, removed, resized or moved, 411 nets rerouted; equiv and rtl on the new RTL; IR drop 0.041%; power 13.70 mW at typical; recorded"
 pair-rev1,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run fix-rev1; worst setup w_apb_paddr[7] to e_apb_paddr[7]; e_frame_start +0.208 ns; DAC outputs +0.182 ns at dac1_data[38]; mutants 96.7% and 95.0%; recorded"
 clones-one-pass-1.2.1,signoff,0.543,,0.022,0,0,662194,"one clean clone of 0365867 (stage inputs and manifest of run fix-rev1), build folder empty, one make signoff at 8 threads with --release: 0 failed steps; vma SIGNOFF PASS (32 checks), vma_pair (30); 54 CHECK lines as in fix-rev1; check-build 63 of 63 (25 base rows of release 1.2, 38 fix rows); 6,363 s"
+fix-patch-timing,report,,,,,,,"make fix-patch-timing on the layout of run fix-rev1, extracted at slow: worst setup through the patch +0.543 ns at u_regs.u_branch_gate.u_icg_22/GATE through _30128_, _30432_, _30436_ and _70276_, as in run signoff-rev1 (patch report +3.136 ns); 17 of 154 objects end at a clock gate enable; damaged case with the enable checks disabled: 0, worst +0.808 ns at spare_north_13_flop_0/D"

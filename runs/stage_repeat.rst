@@ -12,13 +12,13 @@ Run stage-repeat
 Every stage from global routing to the views, and every writer of the flow,
 was run again from the inputs of the release-1.1 build and compared with that
 build by SHA-256. The release-1.1 stages up to detailed routing were built in
-a checkout at ``/work/try2`` and those from the ECO stage on in one at
-``/work/try4``. The runs of this record used two other checkouts of one
-commit, at different paths and with build folders of their own (called A and
-B below), and a third checkout for the changed scripts (C). Each stage was
-started from a copy of the release-1.1 database that it reads, in a folder of
-its own (``VMA_BUILD_DIR``), on cores 7 to 14 at 8 threads. Other runs
-shared those cores, so the times below are not those of a quiet machine.
+one checkout and those from the ECO stage on in another. The runs of this
+record used two other checkouts of one commit, at different paths and with
+build folders of their own (called A and B below), and a third checkout for
+the changed scripts (C). Each stage was started from a copy of the
+release-1.1 database that it reads, in a folder of its own
+(``VMA_BUILD_DIR``), on cores 7 to 14 at 8 threads. Other runs shared those
+cores, so the times below are not those of a quiet machine.
 
 The front stages (synthesis to scan chains) were built by make in checkout B
 from an empty build folder.
