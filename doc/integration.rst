@@ -705,8 +705,9 @@ met the antenna rule through the router's own layer changes. The data
 input of the flag flop has at least 0.321 ns of hold slack, and its scan
 input, whose launch is now on another branch, +0.105 ns at slow, the worst
 hold of that corner (run signoff-rev1). The worst setup of the macro,
-+0.543 ns at slow, ends at a branch gate through the set term's NAND and
-inverter at the access input.
++0.543 ns at slow, ends at a branch gate enable through the sticky input of
+the branch enable, and the path through the set term's NAND and inverter
+has +1.522 ns (run fix-patch-timing).
 
 A fix must leave the base layers exactly as released, and the GDS of
 release 1.2.1 differs from release 1.2 only on the layers below (``make

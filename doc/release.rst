@@ -137,8 +137,9 @@ integration notes, section 9.
   APB pass-through.
 * Idle power is 14.9% of the busy power, against a limit of 15%.
 * Hold in the macro is +0.022 ns at the fast corner, on an SRAM address
-  input. Setup in the macro is +0.543 ns, on the fix's set term at the
-  register-file branch gate.
+  input. Setup in the macro is +0.543 ns, at the register-file branch
+  gate enable through its sticky input; the fix's set term has +1.522 ns
+  there (run fix-patch-timing).
 * The 28 spare-cell groups that the fix left untouched, and the unused
   cells of the other 13, are what a further metal fix can take.
 * Density was not checked, and the kit's SRAM is a black box in DRC and LVS.

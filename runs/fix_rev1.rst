@@ -123,8 +123,10 @@ nets routed again                      --                      411
 =====================================  ======================  ======================
 
 The worst setup path now runs from ``u_bridge.u_apb_state_sync.q`` through
-the fix's NAND and inverter at the branch enable's access input to
-``u_regs.u_branch_gate.u_icg_22/GATE``. The worst hold at slow is the scan
+``_30128_``, ``_30432_``, ``_30436_`` and the sticky input of ``_70276_`` to
+``u_regs.u_branch_gate.u_icg_22/GATE``. The path through the fix's NAND and
+inverter has +1.522 ns there (run fix-patch-timing, which corrects the
+first reading of this record). The worst hold at slow is the scan
 input of the moved flag flop, +0.105 ns. The busy power rose by 0.04 mW,
 since the lane clamps switch with the rounded words, and the idle power by
 1 uW, which the check's one decimal does not show.
@@ -132,11 +134,12 @@ since the lane clamps switch with the rounded words, and the idle power by
 Not run or not checked
 ----------------------
 
-The patch report's slack column is the timer's path search on global-route
-parasitics, not a sign-off figure, and it appears to leave clock-gate
-enables out as endpoints: it gave +3.136 ns for ``_30128_``, while
-sign-off's worst setup path of the macro, +0.543 ns, runs through that net
-to a branch gate's enable. The toggle counts of the idle run were read for
+The patch report's slack column is timed in the fix's own session, not a
+sign-off figure: it gave +3.136 ns for ``_30128_``, while sign-off's worst
+setup path of the macro, +0.543 ns, runs through that net to a branch
+gate's enable. Run fix-patch-timing found the gate enables counted as
+endpoints there and the column about 2.6 ns optimistic from that session's
+parasitics, and times the patch on the final database instead. The toggle counts of the idle run were read for
 the fix's 38 new and renamed nets in the record build (each switches at most once in the 50 us window), but the
 1 uW rise of the idle figure was not broken down by cell or net. The fix
 was built and checked at 8 threads only.

@@ -70,8 +70,9 @@ by this fix, so their repair rules are still untried.
 Margins: setup +0.543 ns and hold +0.022 ns in the macro's sign-off,
 `core_clk` insertion 2.399 of 2.7 ns and skew 0.524 of 0.6 ns at slow, and
 idle power 14.9% of 15% (2.163 of 14.525 mW). The worst setup path of the
-macro now ends at a register-file branch gate through the fix's set term at
-its access input (+0.543 ns, against +0.573 ns in release 1.2). The row's
+macro ends at a register-file branch gate enable through the patch's sticky
+input to the branch enable (+0.543 ns, against +0.573 ns in release 1.2), and
+the path through the fix's set term has +1.522 ns (run fix-patch-timing). The row's
 setup margin is +0.030 ns at slow, on the APB pass-through `w_apb_paddr[7]`
 to `e_apb_paddr[7]`, as in release 1.2 (integration notes, section 9.2).
 
