@@ -42,6 +42,32 @@ def environment(**values):
 # Design under test
 # =============================================================================
 
+# Before the final stage, the input buffer of a pin-to-pin path leaves the
+# net named after its input port on the output side, and a netlist written
+# from such a database joins the two ports by that name. The scratch session
+# renames the nets as the final stage does before it writes the netlist.
+PORT_NET_NAMES = """
+set block [ord::get_db_block]
+foreach foreign {1 0} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    if {$foreign && [$block findBTerm [$net getName]] eq "NULL"} {
+      continue
+    }
+    if {[$block findNet $name] ne "NULL"} {
+      puts "net [$net getName] on port $name cannot take the port's name"
+      exit 1
+    }
+    $net rename $name
+  }
+}
+"""
+
+
 # The final netlist and database, else the latest database and a netlist
 # written from it, else the synthesized netlist without parasitics.
 def design(arguments, work):
@@ -65,7 +91,7 @@ def design(arguments, work):
         return BUILD / "6_final.v", database
     netlist = work / "netlist.v"
     script = work / "write_netlist.tcl"
-    script.write_text(f"read_db {database}\nwrite_verilog -remove_cells {{{FILL_CELLS}}} {netlist}\n")
+    script.write_text(f"read_db {database}\n{PORT_NET_NAMES}\nwrite_verilog -remove_cells {{{FILL_CELLS}}} {netlist}\n")
     run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)], work / "write_netlist.log")
     return netlist, database
 

@@ -54,7 +54,13 @@ proc walk {net tree_group register_group domain} {
     set lib_cell [get_lib_cells -of_objects $cell]
     set ref      [get_property $cell ref_name]
     if {[string match sg13g2_*lgcp_* $ref]} {
-      set group($name) gate
+      if {$domain eq "apb"} {
+        set group($name) apb
+      } elseif {$tree_group eq "trunk"} {
+        set group($name) gate
+      } else {
+        set group($name) gate_gated
+      }
       set below [expr {$domain eq "apb" ? "apb" : "gated:$name"}]
       walk [output_net $cell] $below $below $domain
     } elseif {[string match RM_IHPSG13_* $ref]} {
@@ -102,6 +108,34 @@ proc gate_open {name} {
   return [expr {[density $name/GCLK] > 0.0}]
 }
 
+proc unit_of {name} {
+  return [lindex [split $name .] 0]
+}
+
+# Branch of a load of the free-running tree: the unit of a register-group
+# gate or branch gate, or "ungated" for a register clocked from the trunk
+proc branch_of {name} {
+  global group
+  if {[info exists group($name)] && $group($name) eq "ungated"} {
+    return ungated
+  }
+  return [unit_of $name]
+}
+
+# Kind of a trunk cell, from the stage that put it in
+proc trunk_kind {name} {
+  foreach {pattern kind} {
+    clock_balance_* "clock balance" clkbuf_ungated_* "ungated-register delay" delaybuf_* "tree delay"
+    clkload* "dummy load" clock_repeater_* repeater
+  } {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  return tree
+}
+
+# Spare cells form a group of their own, whatever clocks them.
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set values [sta::instance_power $cell $scene]
@@ -109,44 +143,52 @@ foreach cell [get_cells *] {
     continue
   }
   set key other
-  if {[info exists group($name)]} {
+  if {[string match spare_* $name]} {
+    set key spare
+  } elseif {[info exists group($name)]} {
     set key $group($name)
   }
   if {[string match gated:* $key]} {
-    set gate [string range $key 6 end]
-    set key [expr {[gate_open $gate] ? "gated_open" : "gated_closed"}]
-    add "unit:[lindex [split $gate .] 0]" $values
-  } elseif {$key eq "gate"} {
-    add "unit:[lindex [split $name .] 0]" $values
+    set key [expr {[gate_open [string range $key 6 end]] ? "gated_open" : "gated_closed"}]
+  }
+  if {$key eq "gate"} {
+    add "latch:[unit_of $name]" $values
+  } elseif {$key eq "ungated"} {
+    add "ungated:[unit_of $name]" $values
   }
   add $key $values
   add total $values
 }
 
 set rows {
-  trunk        "core_clk trunk, port to first gate or register"
-  gate         "clock-gate latches"
+  trunk        "free-running core_clk tree, port to first gate or register"
+  gate         "clock-gate latches on free-running nets"
+  gate_gated   "clock-gate latches behind another gate"
   gated_open   "gated registers and subtrees, gate open"
   gated_closed "gated registers and subtrees, gate closed"
   ungated      "ungated core_clk registers"
-  apb          "apb_pclk tree and registers"
+  apb          "apb_pclk tree, gates and registers"
+  spare        "spare cells"
   other        "everything else"
 }
 
+proc micro {key part} {
+  global sum
+  return [expr {[info exists sum($key,$part)] ? 1e6 * $sum($key,$part) : 0.0}]
+}
+
 puts ""
-puts [format "%-46s %10s %7s" "Group (dynamic power)" "uW" "share"]
+puts [format "%-60s %10s %7s" "Group (dynamic power)" "uW" "share"]
 set total [expr {$sum(total,dynamic) + $sum(total,leakage)}]
 foreach {key label} $rows {
-  if {![info exists sum($key,dynamic)]} {
-    set sum($key,dynamic) 0.0
-  }
-  puts [format "%-46s %10.2f %6.1f%%" $label [expr {1e6 * $sum($key,dynamic)}] [expr {100.0 * $sum($key,dynamic) / $total}]]
+  puts [format "%-60s %10.2f %6.1f%%" $label [micro $key dynamic] [expr {1e-4 * [micro $key dynamic] / $total}]]
 }
-puts [format "%-46s %10.2f %6.1f%%" "leakage of every standard cell" [expr {1e6 * $sum(total,leakage)}] [expr {100.0 * $sum(total,leakage) / $total}]]
-puts [format "%-46s %10.2f" "total" [expr {1e6 * $total}]]
+puts [format "%-60s %10.2f %6.1f%%" "leakage of every standard cell" [micro total leakage] [expr {1e-4 * [micro total leakage] / $total}]]
+puts [format "%-60s %10.2f" "total" [expr {1e6 * $total}]]
+puts "RESULT [format %.9f $total]"
 
 # =============================================================================
-# Cell counts and units
+# Cell counts
 # =============================================================================
 
 foreach {key label} $rows {
@@ -154,7 +196,9 @@ foreach {key label} $rows {
 }
 foreach name [array names group] {
   set key $group($name)
-  if {[string match gated:* $key]} {
+  if {[string match spare_* $name]} {
+    set key spare
+  } elseif {[string match gated:* $key]} {
     set key [expr {[gate_open [string range $key 6 end]] ? "gated_open" : "gated_closed"}]
   }
   if {[info exists count($key)]} {
@@ -162,25 +206,40 @@ foreach name [array names group] {
   }
 }
 puts ""
-foreach key {trunk gate gated_open gated_closed ungated apb} {
+foreach key {trunk gate gate_gated gated_open gated_closed ungated apb spare} {
   puts [format "cells in %-14s %6d" $key $count($key)]
 }
 
+# =============================================================================
+# Gate latches and ungated registers by unit
+# =============================================================================
+
 puts ""
-puts [format "%-16s %6s %6s %14s" "Unit" "gates" "open" "gated uW"]
-set gates [lsort [lmap name [array names group] {expr {$group($name) eq "gate" ? $name : [continue]}}]]
-foreach gate $gates {
-  dict lappend by_unit [lindex [split $gate .] 0] $gate
+puts [format "%-16s %18s %10s %18s %10s" "Unit" "free-net latches" "uW" "ungated registers" "uW"]
+set units {}
+foreach name [array names group] {
+  if {$group($name) in {gate ungated}} {
+    lappend units [unit_of $name]
+  }
 }
-dict for {unit members} $by_unit {
-  set open [llength [lmap gate $members {expr {[gate_open $gate] ? $gate : [continue]}}]]
-  puts [format "%-16s %6d %6d %14.2f" $unit [llength $members] $open [expr {1e6 * $sum(unit:$unit,dynamic)}]]
+foreach unit [lsort -unique $units] {
+  set latches 0
+  set registers 0
+  foreach name [array names group] {
+    if {[unit_of $name] ne $unit} {
+      continue
+    }
+    incr latches   [expr {$group($name) eq "gate"}]
+    incr registers [expr {$group($name) eq "ungated"}]
+  }
+  puts [format "%-16s %18d %10.2f %18d %10.2f" $unit $latches [micro latch:$unit dynamic] $registers [micro ungated:$unit dynamic]]
 }
 
 # =============================================================================
 # Gates open in the window
 # =============================================================================
 
+set gates [lsort [lmap name [array names group] {expr {$group($name) in {gate gate_gated} ? $name : [continue]}}]]
 puts ""
 puts "Clock gates open in the window (share of core_clk edges), [llength $gates] gates:"
 foreach gate $gates {
@@ -191,14 +250,14 @@ foreach gate $gates {
 }
 
 # =============================================================================
-# Trunk by the units it feeds
+# Trunk by branch and by kind
 # =============================================================================
 
-# A trunk buffer whose gates and registers all lie in the units behind one
-# branch gate stops with that gate.
-proc sinks_below {cell} {
+# The branches below a trunk cell: the units of the gates it reaches, and
+# "ungated" for registers that it clocks directly
+proc branches_below {cell} {
   global group
-  set units {}
+  set branches {}
   set net [output_net $cell]
   if {$net eq ""} {
     return {}
@@ -209,34 +268,45 @@ proc sinks_below {cell} {
     if {[string match sg13g2_antenna* [get_property $load ref_name]]} {
       continue
     } elseif {[info exists group($name)] && $group($name) eq "trunk"} {
-      lappend units {*}[sinks_below $load]
+      lappend branches {*}[branches_below $load]
     } else {
-      lappend units [lindex [split $name .] 0]
+      lappend branches [branch_of $name]
     }
   }
-  return [lsort -unique $units]
+  return [lsort -unique $branches]
 }
 
-puts ""
-puts "Trunk dynamic power by the units that each buffer feeds:"
+set by_branch [dict create]
+set by_kind   [dict create]
+set by_set    [dict create]
 foreach name [array names group] {
   set cell [get_cells $name]
   if {$group($name) ne "trunk" || [string match sg13g2_antenna* [get_property $cell ref_name]]} {
     continue
   }
-  set key [join [sinks_below $cell] +]
-  if {$key eq ""} {
-    set key "(no load)"
-  }
+  set branches [branches_below $cell]
+  set key [expr {[llength $branches] == 0 ? "(no load)" : [llength $branches] == 1 ? [lindex $branches 0] : "shared"}]
   lassign [sta::instance_power $cell $scene] internal switching
-  if {![info exists trunk_of($key)]} {
-    set trunk_of($key) 0.0
-    set trunk_cells($key) 0
+  set power [expr {$internal + $switching}]
+  foreach {table entry} [list by_branch $key by_kind [trunk_kind $name] by_set [join $branches +]] {
+    set figures {0 0.0}
+    if {[dict exists [set $table] $entry]} {
+      set figures [dict get [set $table] $entry]
+    }
+    dict set $table $entry [list [expr {[lindex $figures 0] + 1}] [expr {[lindex $figures 1] + $power}]]
   }
-  set trunk_of($key) [expr {$trunk_of($key) + $internal + $switching}]
-  incr trunk_cells($key)
 }
-foreach key [lsort [array names trunk_of]] {
-  puts [format "  %-60s %4d cells %10.2f uW" $key $trunk_cells($key) [expr {1e6 * $trunk_of($key)}]]
+
+foreach {table title} {
+  by_branch "Trunk by branch (one branch below, or shared by several):"
+  by_kind   "Trunk by the kind of cell:"
+  by_set    "Trunk by the set of branches below each cell:"
+} {
+  puts ""
+  puts $title
+  foreach entry [lsort [dict keys [set $table]]] {
+    lassign [dict get [set $table] $entry] cells power
+    puts [format "  %-70s %4d cells %10.2f uW" $entry $cells [expr {1e6 * $power}]]
+  }
 }
 exit 0
