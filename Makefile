@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench lanes4 formal function mutants check-reset-x check-reset-x-bad check-scan synth-pair early-vma early-pair signoff ci clean
+.PHONY: all bench lanes4 formal function mutants check-reset-x check-reset-x-bad check-scan synth-pair early-vma early-pair signoff signoff-pass-bad ci clean
 
 all: place
 
@@ -91,6 +91,7 @@ stage-outdated:
 
 # ---------------------------------------------------------------- implementation
 include Makefile.flow
+include Makefile.vma_1_3
 -include Makefile.pair
 include Makefile.checks
 
@@ -108,9 +109,17 @@ early-pair: synth-pair
 signoff:
 	scripts/signoff_all.sh
 
+# A run whose verdict is SIGNOFF OPEN, from a stand-in for the command, must
+# count as a failed step.
+signoff-pass-bad:
+	if PATH=$(CURDIR)/tests/cases/open_verdict:$$PATH scripts/signoff_pass.sh signoff/vma.toml; then \
+	  echo "signoff_pass passed a SIGNOFF OPEN verdict"; exit 1; \
+	fi
+	echo "signoff_pass failed on SIGNOFF OPEN, as it must"
+
 # ---------------------------------------------------------------- continuous integration
 ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/vma build/vma_rev1 build/vma_pair build/signoff build/flow
+	rm -rf build/vma build/vma_rev1 build/vma_1_3 build/vma_pair build/vma_pair_1_3 build/flow_pair_1_3 build/signoff build/flow

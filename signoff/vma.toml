@@ -2,7 +2,7 @@
 # vma.toml : sign-off configuration of the vma macro
 # ----------------------------------------------------------------------------
 
-include = "signoff/vma.limits.toml"
+include = ["signoff/vma.limits.toml", "signoff/vma_common.toml"]
 design  = "designs/vma.json"
 
 # The release 1.2.1 layout, fixed in metal on the release 1.2 one
@@ -13,54 +13,6 @@ build = "build/vma_rev1"
 synth = "$build/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/vma_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vma_shift.sdc"]
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL ties scan_out low"
-
-# ---------------------------------------------------------------- crossings
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "apb_presetn"]
-modes  = ["func"]
-reason = "each port reset enters its own asynchronous-assert, synchronous-deassert synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "in scan mode the port resets bypass the synchronizers and the tester holds them inactive while shifting"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge.request_toggle", "u_bridge.ack_toggle", "u_core_reset.sync", "u_apb_reset.sync"]
-reason = "request and acknowledge toggles of the register bridge, and each domain's synchronized reset as seen by the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
-          "u_bridge.apb_rdata", "u_bridge.apb_error"]
-reason = "held request and read data stay stable while the toggle crosses, and are captured only on the synchronized toggle's edge"
-
-[[crossing]]
-scheme = "static"
-from   = ["id_strap"]
-reason = "the instance ID is strapped in the row and never changes while the clocks run"
 
 # ---------------------------------------------------------------- released views
 # The committed views equal the ones just built by make fix-views.

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# vma_pair_1_3.toml : sign-off configuration of the top on release 1.3
+# ----------------------------------------------------------------------------
+
+include = ["signoff/vma_pair.limits.toml", "signoff/vma_pair_common.toml"]
+design  = "designs/vma_pair.json"
+name    = "vma_pair-1_3"
+
+# The row rebuilt on the views of the release 1.3 layout
+[vars]
+views = "build/vma_1_3/views"
+
+[files]
+synth = "build/vma_pair_1_3/1_synth.v"
+odb   = "build/vma_pair_1_3/6_final.odb"
+gds   = "build/vma_pair_1_3/6_final.gds"
