@@ -662,6 +662,49 @@ Chains   Clock      Flops       Order
 
 Each chain ends at the flop nearest its ``scan_out`` pin (section 6.3).
 
+5.5 Idle power of release 1.3
+-----------------------------
+
+Release 1.3 lays the release 1.2.1 function out anew with the same pins,
+outline and function, and brings the idle power to at most 12% of full load.
+In release 1.2.1 the idle power is 2.163 mW, 14.9% of 14.525 mW (run
+fix-rev1). The free-running ``core_clk`` tree draws 79% of it, and 63% of
+that lies on buffers shared by several branches. The gate latches on
+free-running nets draw 118 uW, the ungated registers 159 uW and the
+``apb_pclk`` tree 155 uW (run idle-breakdown-1.2.1).
+
+The changes below follow from that breakdown. Each was judged on the
+clock-tree database against the release 1.2.1 flow run on the same
+placement, with ``make check-power-idle`` on placement parasitics (runs
+cts-idle-trials). Figures at that stage come before the ECO stage sizes the
+free-running tree, so only their changes count.
+
+========================================  ======================  ===================  ===========
+Change                                    Reason                  Estimate, clock      Clock-tree
+                                                                  tree stage           idle
+========================================  ======================  ===================  ===========
+none (release 1.2.1 flow)                 --                      5.807 pF free        14.3%
+branch gates at the top of every          415 uW of trunk feeds   4.737 pF free        13.7%
+single-branch subtree within 2.7 ns       one branch alone        (-0.18 mW)
+(was 2.5 ns)
+ungated registers' delay chains of        132 uW in 58            57 to 29 cells       12.9% with
+delay cells, gates moved above delay      ``sg13g2_buf_2``                             the above
+chains that feed them alone
+one gate per branch beside its sinks,     1,076 uW of trunk       2.823 pF free        6.9%, but
+each branch a subtree of its own          shared by branches      (-0.52 mW)           3.4 ns
+                                                                                       insertion
+========================================  ======================  ===================  ===========
+
+The ECO stage sizes the free-running tree as before, and its walk also
+passes the branch gates, so that the branch subtrees, which were
+free-running in release 1.2.1, keep their sizing in the busy window and
+the full-load power does not rise. No RTL changes. The chip balances its
+tree to the macro's insertion at the port registers (integration notes,
+section 4.2), so the earliest and latest register arrivals, which the
+Liberty clock-tree path reports, must stay within 0.1 ns of release 1.2.1
+(1.642 and 2.339 ns at slow), and the row's setup at the DAC outputs at
+least +0.111 ns.
+
 6. Timing budgets
 =================
 

@@ -26,13 +26,15 @@ step() {
 }
 
 # Sign-off verdicts are read from the last line, since OPEN and PARTIAL exit 0.
+# The released levels must pass every check that a step runs, so OPEN, which
+# a row of the pending list gives, fails the step.
 signoff_step() {
   local log=$1
   shift
   signoff run "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
-  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' <(tail -n 1 "$log")
+  grep -Eq '^SIGNOFF (PASS|PARTIAL)' <(tail -n 1 "$log")
 }
 
 # ---------------------------------------------------------------- tools
@@ -63,6 +65,12 @@ step "four-state check fails on a damaged RTL" make check-reset-x-bad
 step "floorplan check fails on a rotated SRAM" make check-floorplan-bad
 step "signoff vma early" signoff_step build/ci/vma-early.log \
   signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
+step "flow of the release 1.3 layout to global placement" make place-1.3 THREADS=8
+step "signoff vma-1_3 early" signoff_step build/ci/vma-1_3-early.log \
+  signoff/vma_1_3.toml --early build/vma_1_3/5_place.odb --out build/signoff/vma-1_3-early
+step "pending rows name release 1.3 alone" scripts/check_pending.sh signoff/pending
+step "pending check fails on a row of release 1.2.1" scripts/check_pending.sh --bad
+step "make signoff counts SIGNOFF OPEN as failed" make signoff-pass-bad
 step "synthesis of vma_pair" make synth-pair
 step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
   signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early

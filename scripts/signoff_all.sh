@@ -26,14 +26,14 @@ run() {
 run make gds spare-map THREADS=8
 run make fix-synth THREADS=8
 run make fix fix-gds fix-views fix-spare-map THREADS=8
-run signoff run signoff/vma.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma
+run scripts/signoff_pass.sh signoff/vma.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma
 run make parasitics-vma
 
 # ---------------------------------------------------------------- vma_pair
 # A make of its own, because the pair takes the macro's routed views only if
 # they exist when make reads its makefiles.
 run make synth-pair pair-gds
-run signoff run signoff/vma_pair.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma_pair
+run scripts/signoff_pass.sh signoff/vma_pair.toml -j 8 "${signoff_flags[@]}" --out build/signoff/vma_pair
 run make parasitics-pair
 
 # ---------------------------------------------------------------- own checks
