@@ -380,6 +380,61 @@ its fix and the test or run that covers it.
        ``u_icg_22/GATE``, as sign-off does. The fix stage is unchanged.
      - ``make fix-patch-timing`` and its damaged case, which disables the
        gate enable checks (run fix-patch-timing)
+   * - V1
+     - The clock-tree and global-route stages time placement-estimated
+       wires before the ECO stage sizes the free-running tree, which alone
+       took idle from 20.2% to 15.1% (run eco-clock-power). The tree kept in
+       run branch-gate-tree read 2.664 / 0.593 ns there and 2.399 /
+       0.524 ns at sign-off, so an idea judged by its absolute figure there
+       is judged wrongly.
+     - moderate
+     - Every clock-tree variant is judged by its change from the release
+       1.2.1 stage script run on the same placement, with ``make
+       check-power-idle`` on the clock-tree database. Only the attempts
+       taken to the full layout are judged by their final figures.
+     - run cts-idle-trials, and the attempts' runs
+   * - V2
+     - The chip balances its tree to the macro's insertion at the port
+       registers (integration notes, section 4.2). Insertion spent on the
+       port registers moves the Liberty clock-tree path that the chip
+       balances to, and the DAC outputs' margin in the row.
+     - major
+     - The Liberty clock-tree path of every corner is compared with release
+       1.2.1 (1.642 / 2.339 ns at slow) and held within 0.1 ns, and the
+       row's setup at the DAC outputs to at least +0.111 ns.
+     - the views of each attempt against those of release 1.2.1, and the
+       row's sign-off
+   * - V3
+     - The locked pending list holds the row ``*``, so a miss of release
+       1.2.1 could be listed in ``signoff/pending`` and give SIGNOFF OPEN,
+       which exits 0, while CI stays green.
+     - major
+     - CI refuses a SIGNOFF OPEN verdict, ``make signoff`` counts every
+       verdict but SIGNOFF PASS as a failed step, and a CI step holds every
+       pending row to the names ``vma-1_3`` and ``vma_pair-1_3``.
+     - ``make signoff-pass-bad`` and ``scripts/check_pending.sh --bad``,
+       both seen to fail on a damaged input, in CI
+   * - V4
+     - Editing a shared flow script such as ``flow/vma/cts.tcl`` or
+       ``clock_power.tcl``, or the fix stage, would change or rebuild the
+       recorded release 1.2.1 stages.
+     - major
+     - Release 1.3 runs the release scripts through
+       ``flow/vma_1_3/stage.tcl``, which takes its own changed scripts from
+       ``flow/vma_1_3`` in place of their namesakes, and builds in
+       ``build/vma_1_3``. No file that a release 1.2.1 stage reads changed.
+     - ``make -n`` on the release 1.2.1 targets finds nothing to do, and
+       ``make check-build`` reads 63 of 63
+   * - V5
+     - A new or narrowed clock-gate enable whose function only the locked
+       bench checks could lose edges that a register needs.
+     - major
+     - Release 1.3 changes no RTL and adds no enable. Every gate copy of
+       the layout takes the enable and scan-enable nets of the RTL's gate,
+       and sign-off's equivalence check proves the netlist against the RTL.
+       An RTL change would need its own proof against release 1.2.1.
+     - sign-off equiv and rtl of each attempt, and ``make
+       check-branch-gates``
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
@@ -389,7 +444,8 @@ its fix and the test or run that covers it.
        is the functional change of release 1.2.1, and T1 to T5 were found on
        its plan, a metal-only fix, before the patch was built. U1 and U2
        were found on the run records and the fix's reports after release
-       1.2.1 was built.
+       1.2.1 was built, and V1 to V5 on the plan of release 1.3 before its
+       layout was built.
      - --
      - --
      - the runs named in each row

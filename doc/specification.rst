@@ -693,7 +693,21 @@ chains that feed them alone
 one gate per branch beside its sinks,     1,076 uW of trunk       2.823 pF free        6.9%, but
 each branch a subtree of its own          shared by branches      (-0.52 mW)           3.4 ns
                                                                                        insertion
+the release 1.2.1 tree with each branch   1,076 uW of trunk       3.317 pF free        7.3%
+split off at the root, a gate beside      shared by branches      (-0.43 mW), 13
+each root load and copies of the shared                           latches, 2.847 ns
+buffers                                                           insertion
 ========================================  ======================  ===================  ===========
+
+Attempt 1 takes the second and third rows to the full layout. Attempt 2
+takes the last row, which keeps the tree that the builder makes for
+release 1.2.1 and copies, for each branch, every buffer that the branch
+shares with others, from the root down to the first buffer that feeds the
+branch alone. Each branch then has one gate at each load of the root net
+that reaches it (two for the MAC and the register file, whose directly
+clocked registers hang on a chain at the pin), and its buffers stand on
+the places of the built tree, so its arrivals follow the release 1.2.1
+tree plus the gate's delay.
 
 The ECO stage sizes the free-running tree as before, and its walk also
 passes the branch gates, so that the branch subtrees, which were

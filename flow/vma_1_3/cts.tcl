@@ -250,12 +250,13 @@ puts "clock nets split for fanout or far sinks: $split_nets, $::split_buffers bu
 
 # Every buffer of the core_clk tree is labelled with the branches of the
 # sinks below it, or "trunk" for a sink outside the branches. Dummy loads
-# count for nothing. Walking from the root, the loads of a net that feed one
-# branch alone get one gate of that branch, beside them: the original gate
-# first, then copies with the same enable and scan enable. Sink pins of a
-# branch that hang on a leaf net among other sinks get a copy of their own,
-# since registers and SRAMs clocked from the branch gate itself lose their
-# gating on the free-running clock (run signoff-closure).
+# count for nothing. Release 1.2 put a branch gate wherever a subtree fed
+# one branch alone, which left 1,076 uW of shared trunk running in idle (run
+# idle-breakdown-1.2.1). Here each branch is split off at the root instead:
+# every load of the root net that reaches a branch gets a gate of that
+# branch beside it, and every tree buffer that feeds that branch and others
+# gets a copy on the branch's side, so that the branch has a tree of its own
+# on the same places as the built one (run cts-idle-trials).
 
 proc load_branches {iterm} {
   global branch_of branch_labels
@@ -284,183 +285,108 @@ proc load_branches {iterm} {
   return $labels
 }
 
-proc gate_branch {net gate_name loads} {
-  global block branch_net branch_points
-  set gate [$block findInst $gate_name]
-  dict incr branch_points $gate_name
-  set count [dict get $branch_points $gate_name]
-  set output_name [dict get $branch_net $gate_name]
-  if {$count == 1} {
-    set inst   $gate
-    set output [$block findNet $output_name]
-    if {$output eq "NULL"} {
-      set output [odb::dbNet_create $block $output_name]
-    }
-  } else {
-    set inst [odb::dbInst_create $block [$gate getMaster] "${gate_name}_$count"]
-    foreach iterm [$gate getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
-        [$inst findITerm $pin] connect [$iterm getNet]
-      }
-    }
-    set output [odb::dbNet_create $block "${output_name}_$count"]
-  }
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm CLK] connect $net
-  [$inst findITerm GCLK] connect $output
-  lassign [centroid [lmap iterm $loads {pin_point $iterm}]] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-}
-
-# The copy for sinks on a leaf net takes its clock from a net nearer the
-# root, the first one up the tree with a spare load that is early by at least
-# the gate's delay, so that the copy stands in for buffers rather than adding
-# its delay to sinks that are already among the latest. With none early
-# enough, the highest net with a spare load serves, and the clock balance of
-# the ECO stage delays the subtree behind the copy.
-proc net_arrival {net} {
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL"} {
-    return 0.0
-  }
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
-
-proc gate_leaf_sinks {net gate_name loads} {
-  global clock_fanout leaf_gates branch_gate_delay
-  set target [expr {[net_arrival $net] - $branch_gate_delay}]
-  set source $net
-  set upper  $net
-  while {[set driver [driver_iterm $upper]] ne "NULL" && [is_buffer [$driver getInst]]} {
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL"} {
-      break
-    }
-    if {[llength [load_iterms $upper]] < $clock_fanout} {
-      set source $upper
-      if {[net_arrival $upper] <= $target} {
-        break
-      }
-    }
-  }
-  dict incr leaf_gates $gate_name
-  gate_branch $source $gate_name $loads
-}
-
-# Latest clock arrival at a register or SRAM clock pin behind a load
-proc latest_sink {iterm} {
-  global latest_below
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[dict exists $latest_below $name]} {
-    return [dict get $latest_below $name]
-  }
-  set latest 0.0
-  if {[is_buffer $inst] || [is_clock_gate $inst]} {
-    set output [output_net $inst]
-    if {$output ne "NULL"} {
-      foreach load [load_iterms $output] {
-        set latest [expr {max($latest, [latest_sink $load])}]
-      }
-    }
-  } elseif {![is_dummy_load $inst]} {
-    set latest [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] arrival_max_rise]
-  }
-  dict set latest_below $name $latest
-  return $latest
-}
-
-proc place_branch_gates {net} {
-  global branch_gate_delay branch_latest branch_only
-  set groups [dict create]
-  foreach iterm [load_iterms $net] {
-    set inst   [$iterm getInst]
-    set labels [load_branches $iterm]
-    if {[llength $labels] == 1 && $labels ne "trunk"} {
-      dict lappend groups $labels $iterm
-    } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
-      place_branch_gates [output_net $inst]
-    }
-  }
-  dict for {gate_name loads} $groups {
-    if {$branch_only ne "" && $gate_name ne $branch_only} {
-      continue
-    }
-    set buffers 0
-    set latest  0.0
-    foreach iterm $loads {
-      incr buffers [is_buffer [$iterm getInst]]
-      set latest [expr {max($latest, [latest_sink $iterm])}]
-    }
-    if {$buffers == 0} {
-      gate_leaf_sinks $net $gate_name $loads
-    } elseif {$latest + $branch_gate_delay <= $branch_latest} {
-      gate_branch $net $gate_name $loads
-    } else {
-      set sinks {}
-      foreach iterm $loads {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-          place_branch_gates [output_net $inst]
-        } else {
-          lappend sinks $iterm
-        }
-      }
-      if {[llength $sinks] > 0} {
-        gate_leaf_sinks $net $gate_name $sinks
-      }
-    }
-  }
-}
-
-# A gate adds about 0.18 ns at the slow corner. Only where the latest sink
-# of a subtree has no room for that below the specification's 2.7 ns do the
-# gates go one level down. The 2.5 ns of release 1.2 kept 415 uW of
-# single-branch trunk running in idle (run idle-breakdown-1.2.1), and the
-# late-branch step and the ECO stage take the insertion back.
-set branch_gate_delay 0.18
-set branch_latest     2.70
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set free_before [clock_free_load core_clk]
 
 set branch_labels [dict create]
-set latest_below  [dict create]
 set branch_points [dict create]
-set leaf_gates    [dict create]
-set branch_only   ""
-place_branch_gates [[$block findBTerm core_clk] getNet]
 
-# A branch whose subtrees are all late still gets its gate, at the highest
-# points, and the late-branch step below takes the delay back.
-set late_limit $branch_latest
-foreach gate $branch_gates {
-  set name [$gate getName]
-  if {![dict exists $branch_points $name]} {
-    set branch_only   $name
-    set branch_latest 1e9
-    place_branch_gates [[$block findBTerm core_clk] getNet]
-    set branch_only   ""
-    set branch_latest $late_limit
+# A load that feeds the branch alone moves to the copy's net as it is, and a
+# buffer that also feeds other branches is copied in its place. The trunk
+# left running reaches only the gates outside the branches and the ungated
+# registers.
+proc split_branch {net gate_name copy_net tag} {
+  global block
+  foreach iterm [load_iterms $net] {
+    set labels [load_branches $iterm]
+    if {[lsearch -exact $labels $gate_name] < 0} {
+      continue
+    }
+    if {[llength $labels] == 1} {
+      $iterm disconnect
+      $iterm connect $copy_net
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      utl::error FLW 55 "mixed clock load [$inst getName] of branch $gate_name is not a buffer"
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$tag"]
+    set output [odb::dbNet_create $block "[[output_net $inst] getName]_$tag"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $copy_net
+    [$copy findITerm X] connect $output
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr ::split_copies
+    split_branch [output_net $inst] $gate_name $output $tag
   }
 }
 
+set root_net [[$block findBTerm core_clk] getNet]
+set root_loads [load_iterms $root_net]
+foreach iterm $root_loads {
+  load_branches $iterm
+}
+
+# Each load of the root net that reaches a branch gets a gate of that
+# branch beside it: the original gate for the first, copies on the same
+# enable and scan enable for the others.
+set split_copies 0
 foreach gate $branch_gates {
   set name [$gate getName]
-  if {![dict exists $branch_points $name]} {
-    utl::error FLW 54 "no subtree of the core_clk tree feeds branch $name alone"
+  set tag  [lindex [split $name .] 0]
+  set count 0
+  foreach iterm $root_loads {
+    if {[lsearch -exact [load_branches $iterm] $name] < 0} {
+      continue
+    }
+    incr count
+    if {$count == 1} {
+      set inst $gate
+      set gated [$block findNet [dict get $branch_net $name]]
+      if {$gated eq "NULL"} {
+        set gated [odb::dbNet_create $block [dict get $branch_net $name]]
+      }
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "${name}_$count"]
+      foreach pin_iterm [$gate getITerms] {
+        set pin [[$pin_iterm getMTerm] getName]
+        if {[$pin_iterm isInputSignal] && $pin ne "CLK" && [$pin_iterm getNet] ne "NULL"} {
+          [$inst findITerm $pin] connect [$pin_iterm getNet]
+        }
+      }
+      set gated [odb::dbNet_create $block "[dict get $branch_net $name]_$count"]
+    }
+    $gated setSigType CLOCK
+    [$inst findITerm CLK] connect $root_net
+    [$inst findITerm GCLK] connect $gated
+    lassign [pin_point $iterm] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set labels [load_branches $iterm]
+    if {[llength $labels] == 1} {
+      $iterm disconnect
+      $iterm connect $gated
+    } else {
+      set load [$iterm getInst]
+      set copy [odb::dbInst_create $block [$load getMaster] "[$load getName]_branch_${tag}"]
+      set output [odb::dbNet_create $block "[[output_net $load] getName]_branch_${tag}"]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $gated
+      [$copy findITerm X] connect $output
+      $copy setLocation {*}[$load getLocation]
+      $copy setPlacementStatus PLACED
+      incr split_copies
+      split_branch [output_net $load] $name $output branch_$tag
+    }
   }
-  puts [format "branch gate %s: %d gates on the tree, %d of them for leaf sinks" $name \
-    [dict get $branch_points $name] [expr {[dict exists $leaf_gates $name] ? [dict get $leaf_gates $name] : 0}]]
+  dict set branch_points $name $count
+  puts [format "branch gate %s: %d gates at the root" $name $count]
 }
+puts "tree buffers copied for the branches: $split_copies"
 
 estimate_parasitics -placement
 set free_after [clock_free_load core_clk]
@@ -1017,7 +943,7 @@ proc path_delay_buffers {iterm} {
   while {[set driver [driver_iterm $net]] ne "NULL"} {
     set inst [$driver getInst]
     if {[is_buffer $inst]} {
-      if {[string match delaybuf_* [$inst getName]] || [string match clkbuf_ungated_* [$inst getName]]} {
+      if {[string match delaybuf_* [$inst getName]]} {
         set buffers [linsert $buffers 0 $inst]
       }
       set net [[$inst findITerm A] getNet]
