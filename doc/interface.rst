@@ -196,8 +196,13 @@ core reset, an APB reset leaves it, and CTRL.ENABLE does not clear it. The
 events that set START_MISSED and CFG_ERR are given in section 5.4, and those
 that set DAC_SAT in section 6.2.
 
-INFO.METAL_REV is the metal revision of the macro. It reads 1 from release
-1.2.1 on and read 0 in release 1.2.
+INFO.METAL_REV is the functional revision of the macro, which software
+reads to know which registers exist. It read 0 in release 1.2 and reads 1
+from release 1.2.1 on, where STATUS.DAC_SAT exists. Release 1.3 is a new
+layout of the release 1.2.1 function and reads 1 too. A later fix in metal
+on a layout raises the field when it changes the function, whichever layout
+it is made on, so a value never stands for two functions. The layout
+revision is named in the views and the GDS, not in a register.
 
 4.2 Write rules
 ---------------
