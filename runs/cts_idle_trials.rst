@@ -47,6 +47,11 @@ split        tree built as release 1.2.1, each branch   3.307 pF   11       1.07
              split off at the root with copied buffers
 split2       split, gate at the first copy              --         11       --               --       3.644 / 1.505 ns
 split3       split, a gate beside each root load        3.317 pF   13       1.021 / 14.027   7.3%     2.847 / 0.666 ns
+b16          split3, ``sg13g2_buf_16`` as root and      --         --       --               --       3.050 / 0.973 ns
+             tree buffer
+d500         split3, buffers every 500 um (was 300)     --         --       --               --       2.800 / 0.671 ns
+pin          d500, gates at the clock pin, each with    --         --       --               --       2.798 / 0.673 ns
+             an ``sg13g2_buf_16``
 ===========  =========================================  =========  =======  ===============  =======  =================
 
 3. Findings
@@ -71,6 +76,12 @@ the clock went there and back. With a gate beside each root load (split3)
 the insertion at this stage is 2.847 ns, 0.16 ns over the release 1.2.1
 stage, and the skew 0.666 ns, 0.10 ns under it. Split3 is attempt 2 of
 release 1.3, after the h1e9 stage of attempt 1.
+
+Attempt 2 came out about 0.2 ns later than release 1.2.1 on the final
+layout (run layout-1.3-b), and the last three trials looked for that time in
+the tree builder's settings. A larger root buffer made the tree slower, and
+wider buffer spacing or gates at the pin gained 0.05 ns at most, too little
+to take to a layout.
 
 The trials also showed that the stage's insertion trim took the last
 ``sg13g2_buf_2`` of an ungated register's chain as a delay buffer, which

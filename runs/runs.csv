@@ -80,3 +80,6 @@ signoff-rev1,signoff,0.543,,0.022,0,0,662194,"vma SIGNOFF PASS (31 checks) on th
 pair-rev1,signoff,0.030,,0.101,0,0,,"vma_pair SIGNOFF PASS (29 checks) on the views of run fix-rev1; worst setup w_apb_paddr[7] to e_apb_paddr[7]; e_frame_start +0.208 ns; DAC outputs +0.182 ns at dac1_data[38]; mutants 96.7% and 95.0%; recorded"
 clones-one-pass-1.2.1,signoff,0.543,,0.022,0,0,662194,"one clean clone of 0365867 (stage inputs and manifest of run fix-rev1), build folder empty, one make signoff at 8 threads with --release: 0 failed steps; vma SIGNOFF PASS (32 checks), vma_pair (30); 54 CHECK lines as in fix-rev1; check-build 63 of 63 (25 base rows of release 1.2, 38 fix rows); 6,363 s"
 fix-patch-timing,report,,,,,,,"make fix-patch-timing on the layout of run fix-rev1, extracted at slow: worst setup through the patch +0.543 ns at u_regs.u_branch_gate.u_icg_22/GATE through _30128_, _30432_, _30436_ and _70276_, as in run signoff-rev1 (patch report +3.136 ns); 17 of 154 objects end at a clock gate enable; damaged case with the enable checks disabled: 0, worst +0.808 ns at spare_north_13_flop_0/D"
+idle-breakdown-1.2.1,report,,,,,,,"make power-breakdown on the layout of run fix-rev1 with its check's activity: idle 2,162.61 uW, free-running core_clk tree 1,714.71 (1,075.97 on buffers shared by branches, 506.43 in tree-builder delay chains), free-net gate latches 117.69, ungated registers 159.39, apb_pclk 154.57, leakage 9.17"
+cts-idle-trials,cts,,,,,,,"release 1.2.1 netlist, one placement, clock-tree stage variants at 4 threads, check-power-idle on placement parasitics: release 1.2.1 stage 14.3% (2.685 / 0.769 ns); gates within 2.7 ns with delay-cell chains 12.9% (2.799 / 0.883 ns); branches split at the root with copied buffers 7.3% (2.847 / 0.666 ns)"
+layout-1.3-a,eco,0.322,0.000,0.010,,,,"attempt 1 of release 1.3 at 8 threads: gates at every single-branch point within 2.7 ns; idle 13.2% (1.879 of 14.276 mW); core_clk 2.447 / 0.469 ns at slow; setup and hold after the ECO repair; no sign-off run"

@@ -6,9 +6,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Release 1.2.1 is signed off, so a miss may stand on the pending list only
-# under the names of the release 1.3 levels. --bad runs the check on a list
-# with a row of vma itself, which it must refuse.
-allowed='^(vma-1_3|vma_pair-1_3):'
+# under the names of the release 1.3 levels: sign-off keys NAME:CHECK, and
+# keys of the own checks without a colon, such as vma-1_3-clock-tree-path.
+# --bad runs the check on a list with a row of vma itself, which it must
+# refuse.
+allowed='^(vma-1_3|vma_pair-1_3)[:-]'
 
 check() {
   local file=$1

@@ -31,7 +31,7 @@ run scripts/signoff_pass.sh signoff/vma_pair_1_3.toml -D views="$build_rel/views
 run make parasitics-pair-1.3 "${make_args[@]}"
 
 # ---------------------------------------------------------------- own checks
-run make check-scan-1.3 check-reset-x-1.3 check-floorplan-1.3 check-pins-1.3 check-pins-1.3-bad "${make_args[@]}"
+run make check-scan-1.3 check-reset-x-1.3 check-floorplan-1.3 check-pins-1.3 check-pins-1.3-bad check-clock-tree-path-1.3 "${make_args[@]}"
 run make -k checks-1.3 "${make_args[@]}"
 
 for step in "${failed[@]}"; do

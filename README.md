@@ -19,6 +19,42 @@ The specification is in `doc/specification.rst`, the ports and registers in
 notes for chip integration in `doc/integration.rst` and the release note in
 `doc/release.rst`.
 
+## Release 1.3, in progress
+
+Release 1.3 is to be a new layout of the release 1.2.1 function, in every
+layer, with the same pins, outline and function, whose idle power is at
+most 12% of full load. It is not signed off and not released; release
+1.2.1 below remains the current release, and `make signoff` and CI still
+build and sign it off as recorded. Release 1.3 builds in `build/vma_1_3`
+through `flow/vma_1_3/stage.tcl`, which runs the release 1.2 flow scripts
+with the revision's own scripts in place of their namesakes (`make
+final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
+`vma_pair-1_3`.
+
+- The idle power of release 1.2.1 was broken down by clock group: the
+  free-running `core_clk` tree draws 1,715 of 2,163 uW, 1,076 uW of it on
+  buffers that several branches share (run idle-breakdown-1.2.1).
+- Clock-tree variants were judged at that stage against the release 1.2.1
+  stage on the same placement (run cts-idle-trials, specification section
+  5.5).
+- Attempt 1, branch gates at every single-branch point within 2.7 ns:
+  idle 13.2% (run layout-1.3-a). Missed.
+- Attempt 2, each branch split off the tree at the root with copies of the
+  shared buffers: idle **7.0%** (0.950 of 13.629 mW), `core_clk` 2.603 /
+  0.445 ns at slow (run layout-1.3-b). Its Liberty clock-tree path moved by
+  up to +0.256 ns against the 0.1 ns bound (`make
+  check-clock-tree-path-1.3`), which stands in `signoff/pending`.
+- Attempt 3 takes the copied 1 ns padding chain behind the MAC and
+  register-file gates out in the ECO stage; it was started and is not
+  recorded yet.
+
+Open for release 1.3: the clock-tree path bound, then the record build,
+the manifest, `signoff run --record` and `--release` on both levels, a
+clean-clone `make signoff`, the views and the GDS naming the layout
+revision, and the switch of `make signoff` and CI to release 1.3. The
+figures of this section come from layouts built from the scripts of
+commit `922a9f9` in folders of their own.
+
 ## Release 1.2.1
 
 Release 1.2.1 is metal revision 1 of the macro: the release-1.2 layout with
