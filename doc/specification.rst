@@ -709,6 +709,15 @@ clocked registers hang on a chain at the pin), and its buffers stand on
 the places of the built tree, so its arrivals follow the release 1.2.1
 tree plus the gate's delay.
 
+On the final layouts, attempt 1 reached 13.2% (run layout-1.3-a) and
+attempt 2 7.0%, with full load down from 14.525 to 13.629 mW (run
+layout-1.3-b). The gate at the root of attempt 2 delays every sink by about
+0.2 ns, and its Liberty clock-tree path moved by up to 0.256 ns, past the
+0.1 ns above. Its latest sinks are the MAC's and register file's directly
+clocked registers behind the copy of the 1 ns delay chain that the tree
+builder puts at the pin, so attempt 3 takes stages of that copy out in the
+ECO stage while the tree window holds.
+
 The ECO stage sizes the free-running tree as before, and its walk also
 passes the branch gates, so that the branch subtrees, which were
 free-running in release 1.2.1, keep their sizing in the busy window and

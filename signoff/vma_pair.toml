@@ -12,3 +12,12 @@ views = "build/vma_rev1/views"
 synth = "build/vma_pair/1_synth.v"
 odb   = "build/vma_pair/6_final.odb"
 gds   = "build/vma_pair/6_final.gds"
+
+# The hardened macro, by the views written from its fixed layout. Until
+# they exist, -D views=build/flow_pair/views names the interim abstract of
+# an unrouted vma database, which has no GDS.
+[[macro]]
+name = "vma"
+lef  = "$views/vma.lef"
+gds  = "$views/vma.gds"
+lib  = { slow = "$views/vma_slow.lib", typical = "$views/vma_typ.lib", fast = "$views/vma_fast.lib" }

@@ -14,3 +14,12 @@ views = "build/vma_1_3/views"
 synth = "build/vma_pair_1_3/1_synth.v"
 odb   = "build/vma_pair_1_3/6_final.odb"
 gds   = "build/vma_pair_1_3/6_final.gds"
+
+# The hardened macro, by the views of the release 1.3 layout, clean by its
+# own sign-off as vma-1_3
+[[macro]]
+name   = "vma"
+lef    = "$views/vma.lef"
+gds    = "$views/vma.gds"
+lib    = { slow = "$views/vma_slow.lib", typical = "$views/vma_typ.lib", fast = "$views/vma_fast.lib" }
+report = "build/signoff/vma-1_3/report.json"

@@ -5,15 +5,6 @@
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened macro, by the views written from its fixed layout. Until
-# they exist, -D views=build/flow_pair/views names the interim abstract of
-# an unrouted vma database, which has no GDS.
-[[macro]]
-name = "vma"
-lef  = "$views/vma.lef"
-gds  = "$views/vma.gds"
-lib  = { slow = "$views/vma_slow.lib", typical = "$views/vma_typ.lib", fast = "$views/vma_fast.lib" }
-
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -52,8 +52,8 @@ Open for release 1.3: the clock-tree path bound, then the record build,
 the manifest, `signoff run --record` and `--release` on both levels, a
 clean-clone `make signoff`, the views and the GDS naming the layout
 revision, and the switch of `make signoff` and CI to release 1.3. The
-figures of this section come from layouts built from the scripts of
-commit `922a9f9` in folders of their own.
+layouts were built in folders of their own, attempt 1 from the scripts of
+commit `67de615` and attempt 2 from those of commit `922a9f9`.
 
 ## Release 1.2.1
 
