@@ -44,9 +44,12 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
   0.445 ns at slow (run layout-1.3-b). Its Liberty clock-tree path moved by
   up to +0.256 ns against the 0.1 ns bound (`make
   check-clock-tree-path-1.3`), which stands in `signoff/pending`.
-- Attempt 3 takes the copied 1 ns padding chain behind the MAC and
-  register-file gates out in the ECO stage; it was started and is not
-  recorded yet.
+- Attempt 3 took the copied 1 ns padding chain behind the MAC and
+  register-file gates out in the ECO stage. On the extracted layout that
+  chain does not set the latest sink, two stages went and the latest sink
+  stayed at 2.579 ns, and the run was stopped (run layout-1.3-c). The
+  branch gate at the root, whose delay every sink carries, is what limits
+  the clock-tree path.
 
 Open for release 1.3: the clock-tree path bound, then the record build,
 the manifest, `signoff run --record` and `--release` on both levels, a
