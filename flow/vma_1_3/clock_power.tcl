@@ -460,42 +460,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "clock power: delay chains, [clock_power_format $clock_power_window]"
 
-# The tree builder balanced the directly clocked registers against the
-# gated subtrees with a delay chain of about 1 ns at the clock pin. The
-# clock-tree stage copies that chain behind the MAC and register-file
-# gates, where those registers became the latest sinks of their branch
-# (run layout-1.3-b). A stage of such a copy is taken out, however long its
-# nets, while the tree window holds. Its loads stop with the branch gate in
-# idle, and the nets are extracted again by the next stage.
-proc clock_power_is_branch_stage {inst} {
-  set input  [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  if {![string match delaybuf_*_branch_* [$inst getName]] || $input eq "NULL" || $output eq "NULL"} {
-    return 0
-  }
-  set previous [clock_power_driver $input]
-  set next     [clock_power_loads $output]
-  return [expr {$previous ne "NULL" && ([clock_power_is_buffer $previous] || [clock_power_is_branch_gate $previous])
-                && [llength [clock_power_loads $input]] == 1
-                && [llength $next] == 1 && [clock_power_is_buffer [lindex $next 0]]}]
-}
-
-set clock_power_padding 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set changed 0
-  foreach inst $clock_power_tree {
-    if {[clock_power_is_branch_stage $inst] && [clock_power_bypass $inst]} {
-      incr changed
-    }
-  }
-  lassign [clock_power_free_tree $clock_power_clock] clock_power_tree clock_power_dummies
-  incr clock_power_padding $changed
-  if {$changed == 0} {
-    break
-  }
-}
-puts "clock power: $clock_power_padding padding stages out behind the branch gates, [clock_power_format $clock_power_window]"
-
 # =============================================================================
 # Smaller buffers
 # =============================================================================
