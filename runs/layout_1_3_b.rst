@@ -61,6 +61,40 @@ shared cells (399 uW), the ungated registers' chains (40 cells, 204 uW)
 and the tree builder's delay chains ahead of the gates outside the
 branches (11 cells, 83 uW).
 
+Sign-off of the layout ended SIGNOFF PASS with 29 checks (run
+signoff-1.3-b, recorded in ``runs/signoff.csv`` as ``vma-1_3``), equiv and
+rtl proving every point against the release 1.2.1 RTL. The own checks on
+the layout passed but the clock-tree path: scan shift through all eight
+chains at their exact lengths, four-state reset on the RTL and the final
+netlist, the floorplan, pins and outline equal to release 1.2.1 (386 LEF
+pins and map rows, and the damaged case refused), branch gates (0 faults),
+gated flops 98.6%, the APB budgets, the R7 paths and the utilization. The
+figures that sign-off and those checks give are compared with release
+1.2.1 below.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.2.1       Attempt 2
+=====================================  ==================  ==================
+setup, slow                            +0.543 ns           +0.002 ns
+hold, fast / typical / slow            +0.022 / +0.063 /   +0.023 / +0.069 /
+                                       +0.105 ns           +0.141 ns
+power, typical (workload)              13.70 mW            12.78 mW
+cell area                              662,194 um2         659,569 um2
+APB pass-through request / response    1.082 / 1.228 ns    1.109 / 1.254 ns
+APB port to first register             1.927 ns            1.939 ns
+owner register to ``w_apb_`` outputs   2.127 ns            1.833 ns
+R7 paths, worst                        +0.605 ns           +0.513 ns (bank 6)
+gated flops                            98.6%               98.6%
+utilization at the floorplan           53.1%               53.2%
+=====================================  ==================  ==================
+
+The setup margin is the worse figure. The worst path runs from
+``u_mac.coordinate[3]`` to ``u_mac.g_lane[5].u_lane.partial_low[22]``: the
+MAC's directly clocked registers launch late behind their copy of the
+padding chain, and the lanes capture about 0.25 ns earlier. The APB
+figures moved by up to 0.027 ns with the later tree, and R7 lost 0.092 ns
+for the same reason.
+
 3. Miss
 =======
 

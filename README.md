@@ -41,9 +41,12 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
   idle 13.2% (run layout-1.3-a). Missed.
 - Attempt 2, each branch split off the tree at the root with copies of the
   shared buffers: idle **7.0%** (0.950 of 13.629 mW), `core_clk` 2.603 /
-  0.445 ns at slow (run layout-1.3-b). Its Liberty clock-tree path moved by
-  up to +0.256 ns against the 0.1 ns bound (`make
-  check-clock-tree-path-1.3`), which stands in `signoff/pending`.
+  0.445 ns at slow (run layout-1.3-b). `signoff run` on `vma-1_3` ended
+  **SIGNOFF PASS** with 29 checks (setup +0.002 ns, hold +0.023 ns, power
+  12.78 mW), and every own check passed but one: its Liberty clock-tree
+  path moved by up to +0.256 ns against the 0.1 ns bound (`make
+  check-clock-tree-path-1.3`), which stands in `signoff/pending`. The row
+  on its views is in the run record.
 - Attempt 3 took the copied 1 ns padding chain behind the MAC and
   register-file gates out in the ECO stage. On the extracted layout that
   chain does not set the latest sink, two stages went and the latest sink
@@ -206,8 +209,11 @@ without coverage on `vma_pair`, the mutants, the bench at `LANES` = 4 with
 the saturation tests, the formal proofs (accumulator, mutant miters), the
 flow of the base through placement, the floorplan and scan check, the
 synthesis of the release-1.2.1 RTL, the four-state reset simulation on the
-RTL and that netlist, and `signoff run --early` on both levels. It ends with
-a line `ci: N passed, N failed`.
+RTL and that netlist, the release 1.3 flow through placement and its early
+sign-off, the check that every pending row names a release 1.3 level, the
+damaged cases of that check and of `make signoff`'s verdict rule, and
+`signoff run --early` on both levels. A sign-off step fails on SIGNOFF
+OPEN. It ends with a line `ci: N passed, N failed`.
 
 Other targets are listed below.
 
@@ -232,6 +238,13 @@ Other targets are listed below.
 | `make build-manifest RELEASE_RUN=name` | writes `runs/build_manifest.txt` from a release build, with its thread counts and tool versions |
 | `make check-build-bad` | shows the comparison passing on a clock-tree database written again unchanged, and failing on one flop moved by three sites and on GDS dates alone |
 | `make signoff` | the base and the fix, then the row, rebuilt to GDS, then the sign-off command, the own scripts and `make check-build` |
+| `make signoff-pass-bad` | shows `make signoff` counting a SIGNOFF OPEN verdict as a failed step |
+| `make fix-patch-timing` | setup slack through every cell and net of metal revision 1 on the fix's extracted database, gate enables included |
+| `make power-breakdown` | idle and busy power of the checked layout by clock group, from the activity of the last `make check-power-idle` |
+| `make final-1.3` | release 1.3 from the release 1.2.1 RTL to the final database in `build/vma_1_3/` (`VMA_13_BUILD` names another folder) |
+| `make gds-1.3 views-1.3 spare-map-1.3 image-1.3` | release 1.3's GDS, views, spare-cell map and picture |
+| `make signoff-1.3` | release 1.3 and its row rebuilt, signed off as `vma-1_3` and `vma_pair-1_3`, and checked by the own scripts |
+| `make check-pins-1.3`, `make check-clock-tree-path-1.3` | release 1.3's pins, pin order and outline, and its Liberty clock-tree path, against the committed release 1.2.1 views |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. Each stage stamps the sha256 of its inputs, so make redoes a
