@@ -95,6 +95,29 @@ padding chain, and the lanes capture about 0.25 ns earlier. The APB
 figures moved by up to 0.027 ns with the later tree, and R7 lost 0.092 ns
 for the same reason.
 
+The row was rebuilt on these views (``make pair-1.3``) and signed off as
+``vma_pair-1_3``: SIGNOFF PASS with 29 checks (run pair-1.3-b, recorded),
+the macro's own report naming it clean. Flat timing of the row on both
+levels' extracted parasitics and the Liberty agreement passed at every
+corner and mode.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.2.1       Attempt 2
+=====================================  ==================  ==================
+row setup / hold (sign-off)            +0.030 / +0.101 ns  +0.043 / +0.088 ns
+row DAC outputs, slow                  +0.182 ns           +0.570 ns
+row ``e_frame_start``, slow            +0.208 ns           +0.173 ns
+row mutants, all / control             96.7% / 95.0%       96.7% / 95.0%
+flat setup, slow / typ / fast          +0.028 / +1.228 /   +0.002 / +1.216 /
+                                       +1.901 ns           +1.880 ns
+flat hold, slow / typ / fast           +0.105 / +0.063 /   +0.141 / +0.069 /
+                                       +0.022 ns           +0.023 ns
+Liberty against flat timing            0 figures out       0 figures out
+=====================================  ==================  ==================
+
+The row's ``e_frame_start`` lost 0.035 ns and its hold 0.013 ns with the
+later tree. The flat setup at slow is the macro's own MAC path above.
+
 3. Miss
 =======
 

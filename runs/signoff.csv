@@ -65,3 +65,21 @@ vma_pair,setup_slack_ns,0.029541
 vma_pair,synth_cells,0
 vma_pair,timed_endpoints,1106
 vma_pair,wire_length_um,51616.4
+vma_pair-1_3,bench_apb_access_max_cycles,11
+vma_pair-1_3,bench_apb_access_min_cycles,10
+vma_pair-1_3,bench_binned_sample_pct,100
+vma_pair-1_3,bench_dac_latency_cycles,15
+vma_pair-1_3,bench_dac_update_cycles,8
+vma_pair-1_3,bench_mac_lanes,8
+vma_pair-1_3,cell_area_um2,14932.5
+vma_pair-1_3,core_area_um2,7.10508e+06
+vma_pair-1_3,die_area_um2,7.47755e+06
+vma_pair-1_3,excepted_endpoints,0
+vma_pair-1_3,exceptions,4
+vma_pair-1_3,hold_slack_ns,0.087798
+vma_pair-1_3,period_ns,8.333
+vma_pair-1_3,power_mw,25.9736
+vma_pair-1_3,setup_slack_ns,0.04284
+vma_pair-1_3,synth_cells,0
+vma_pair-1_3,timed_endpoints,1106
+vma_pair-1_3,wire_length_um,52186.1

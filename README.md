@@ -46,7 +46,9 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
   12.78 mW), and every own check passed but one: its Liberty clock-tree
   path moved by up to +0.256 ns against the 0.1 ns bound (`make
   check-clock-tree-path-1.3`), which stands in `signoff/pending`. The row
-  on its views is in the run record.
+  on its views, `vma_pair-1_3`, ended **SIGNOFF PASS** with 29 checks
+  (setup +0.043 ns, DAC outputs +0.570 ns, hold +0.088 ns), and flat timing
+  and the Liberty agreement passed.
 - Attempt 3 took the copied 1 ns padding chain behind the MAC and
   register-file gates out in the ECO stage. On the extracted layout that
   chain does not set the latest sink, two stages went and the latest sink
