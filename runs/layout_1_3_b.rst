@@ -132,8 +132,18 @@ clock-tree path, which the chip balances its tree to, moved by up to
 0.256 ns at slow, and the bound is 0.1 ns. It stands in
 ``signoff/pending``.
 
+.. image:: vma_1_3_b_final.png
+   :width: 600
+
+The picture is the routed layout of attempt 2, drawn by ``make image-1.3``.
+
 4. Not run
 ==========
 
 The layout was not built as the record build in ``build/vma_1_3``, no
-manifest rows were written, and no clean clone rebuilt it.
+manifest rows were written, and no clean clone rebuilt it. The damaged
+cases of the own checks (``make checks-bad``) were not run on this layout,
+save that of the pin comparison. Sign-off of release 1.2.1 was not run
+again after its configurations moved their shared parts into
+``signoff/vma_common.toml`` and ``signoff/vma_pair_common.toml``; CI's
+partial runs of both passed on them.
