@@ -401,9 +401,11 @@ its fix and the test or run that covers it.
      - major
      - The Liberty clock-tree path of every corner is compared with release
        1.2.1 (1.642 / 2.339 ns at slow) and held within 0.1 ns, and the
-       row's setup at the DAC outputs to at least +0.111 ns.
-     - the views of each attempt against those of release 1.2.1, and the
-       row's sign-off
+       row's setup at the DAC outputs to at least +0.111 ns. Attempt 2 meets
+       the DAC margin (+0.570 ns) and misses the path by +0.256 ns at slow,
+       which stands in ``signoff/pending``.
+     - ``make check-clock-tree-path-1.3``, which fails on attempt 2 (run
+       layout-1.3-b), and the row's sign-off (run pair-1.3-b)
    * - V3
      - The locked pending list holds the row ``*``, so a miss of release
        1.2.1 could be listed in ``signoff/pending`` and give SIGNOFF OPEN,
