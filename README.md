@@ -23,9 +23,10 @@ notes for chip integration in `doc/integration.rst` and the release note in
 
 Release 1.3 is to be a new layout of the release 1.2.1 function, in every
 layer, with the same pins, outline and function, whose idle power is at
-most 12% of full load. It is not signed off and not released; release
-1.2.1 below remains the current release, and `make signoff` and CI still
-build and sign it off as recorded. Release 1.3 builds in `build/vma_1_3`
+most 12% of full load. It is not released: its best layout signs off at
+both levels and meets the idle target, but misses the bound on its
+Liberty clock-tree path. Release 1.2.1 below remains the current release,
+and `make signoff` and CI still build and sign it off as recorded. Release 1.3 builds in `build/vma_1_3`
 through `flow/vma_1_3/stage.tcl`, which runs the release 1.2 flow scripts
 with the revision's own scripts in place of their namesakes (`make
 final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
@@ -56,10 +57,12 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
   branch gate at the root, whose delay every sink carries, is what limits
   the clock-tree path.
 
-Open for release 1.3: the clock-tree path bound, then the record build,
-the manifest, `signoff run --record` and `--release` on both levels, a
-clean-clone `make signoff`, the views and the GDS naming the layout
-revision, and the switch of `make signoff` and CI to release 1.3. The
+Open for release 1.3: the clock-tree path bound and the setup margin of
++0.002 ns, then the record build in `build/vma_1_3` with its manifest rows
+and `signoff run --record` and `--release` on both levels, a clean-clone
+`make signoff`, the views and the GDS naming the layout revision, the
+integration notes and release note, and the switch of `make signoff` and
+CI to release 1.3. The
 layouts were built in folders of their own, attempt 1 from the scripts of
 commit `67de615` and attempt 2 from those of commit `922a9f9`.
 
