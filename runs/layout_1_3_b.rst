@@ -143,7 +143,8 @@ The picture is the routed layout of attempt 2, drawn by ``make image-1.3``.
 The layout was not built as the record build in ``build/vma_1_3``, no
 manifest rows were written, and no clean clone rebuilt it. The damaged
 cases of the own checks (``make checks-bad``) were not run on this layout,
-save that of the pin comparison. Sign-off of release 1.2.1 was not run
-again after its configurations moved their shared parts into
-``signoff/vma_common.toml`` and ``signoff/vma_pair_common.toml``; CI's
-partial runs of both passed on them.
+save that of the pin comparison. After release 1.2.1's configurations moved their shared parts into
+``signoff/vma_common.toml`` and ``signoff/vma_pair_common.toml``, both
+levels of release 1.2.1 were signed off again on the record build: ``vma``
+SIGNOFF PASS with 32 checks and ``vma_pair`` with 30, the record check
+passing on both.
