@@ -56,6 +56,14 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
   stayed at 2.579 ns, and the run was stopped (run layout-1.3-c). The
   branch gate at the root, whose delay every sink carries, is what limits
   the clock-tree path.
+- The arrivals of attempt 2 and release 1.2.1 were read by root gate, at the
+  clock-tree stage and in the views (run clock-tree-path-groups). The
+  earliest sink moves little between the two stages, the latest does not
+  follow the clock-tree stage's estimate, and the latest sinks of attempt 2
+  lie on paths with no delay buffer to take out (MAC, raster and frame
+  memory branches) and, on the falling edge, behind the ungated registers'
+  delay cells. The views are written one corner per session, so the fast
+  model carries no slow delays.
 
 Open for release 1.3: the clock-tree path bound and the setup margin of
 +0.002 ns, then the record build in `build/vma_1_3` with its manifest rows
