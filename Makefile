@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 
-.PHONY: all bench lanes4 formal function mutants check-reset-x check-reset-x-bad check-scan synth-pair early-vma early-pair signoff signoff-pass-bad ci clean
+.PHONY: all bench lanes4 formal function mutants check-reset-x check-reset-x-bad check-scan synth-pair early-vma early-pair signoff signoff-pass-bad signoff-pass-good ci clean
 
 all: place
 
@@ -116,6 +116,11 @@ signoff-pass-bad:
 	  echo "signoff_pass passed a SIGNOFF OPEN verdict"; exit 1; \
 	fi
 	echo "signoff_pass failed on SIGNOFF OPEN, as it must"
+
+# A run whose verdict line reads SIGNOFF PASS with the run's name and counts
+# after it, as the command prints it, must pass.
+signoff-pass-good:
+	PATH=$(CURDIR)/tests/cases/pass_verdict:$$PATH scripts/signoff_pass.sh signoff/vma.toml
 
 # ---------------------------------------------------------------- continuous integration
 ci:

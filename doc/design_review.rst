@@ -401,11 +401,16 @@ its fix and the test or run that covers it.
      - major
      - The Liberty clock-tree path of every corner is compared with release
        1.2.1 (1.642 / 2.339 ns at slow) and held within 0.1 ns, and the
-       row's setup at the DAC outputs to at least +0.111 ns. Attempt 2 meets
-       the DAC margin (+0.570 ns) and misses the path by +0.256 ns at slow,
-       which stands in ``signoff/pending``.
+       row's setup at the DAC outputs to at least +0.111 ns. Attempt 2 met
+       the DAC margin (+0.570 ns) and missed the path by +0.256 ns at slow.
+       Attempt 4, the record build, takes a trunk repeater and late
+       padding stages out in the ECO stage; its path lies within +0.071 ns
+       at every corner (slow 1.713 / 2.363 ns), and the pending row was
+       removed. The row on its views keeps +0.503 ns at the DAC outputs
+       and signs off (setup +0.042 ns).
      - ``make check-clock-tree-path-1.3``, which fails on attempt 2 (run
-       layout-1.3-b), and the row's sign-off (run pair-1.3-b)
+       layout-1.3-b) and passes on attempt 4 (run layout-1.3-d), and the
+       row's sign-off (runs pair-1.3-b and layout-1.3-d)
    * - V3
      - The locked pending list holds the row ``*``, so a miss of release
        1.2.1 could be listed in ``signoff/pending`` and give SIGNOFF OPEN,
@@ -415,7 +420,10 @@ its fix and the test or run that covers it.
        verdict but SIGNOFF PASS as a failed step, and a CI step holds every
        pending row to the names ``vma-1_3`` and ``vma_pair-1_3``.
      - ``make signoff-pass-bad`` and ``scripts/check_pending.sh --bad``,
-       both seen to fail on a damaged input, in CI
+       both seen to fail on a damaged input, in CI. The verdict rule first
+       counted SIGNOFF PASS as failed too, since the command names the run
+       on the verdict line; ``make signoff-pass-good`` now shows a passing
+       line pass (run layout-1.3-d)
    * - V4
      - Editing a shared flow script such as ``flow/vma/cts.tcl`` or
        ``clock_power.tcl``, or the fix stage, would change or rebuild the

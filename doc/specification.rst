@@ -718,6 +718,23 @@ clocked registers behind the copy of the 1 ns delay chain that the tree
 builder puts at the pin, so attempt 3 takes stages of that copy out in the
 ECO stage while the tree window holds.
 
+Attempt 3 showed that the chain at the pin does not set the latest sink on
+the extracted layout. The routed trunk nets of attempt 2 read 0.86 to 0.90
+ohm per um against the 2.49 ohm of the placement estimate, on which the
+tree builder had put two repeaters on the trunk and matched the pin-side
+chains to that slower tree. Attempt 4 (run layout-1.3-d) therefore changes
+the ECO stage alone: it takes trunk repeaters out on trial and keeps the
+set with the lowest mean sink arrival whose joined net stays within the
+0.15 ns slew target (one of two went), models each joined net with the
+routed wire, lets the late-branch step take stages of delay chains out on
+late paths, reads both clock edges, and aims the latest sink at 2.35 ns
+instead of 2.40 ns. On attempt 2's final database the wire model put the
+gain of one trunk repeater out at 0.106 ns and of both at 0.21 ns for every
+sink below the root gates. The extracted window at slow (derated) moved
+from 2.162 to 2.603 ns to 1.959 to 2.426 ns, the Liberty clock-tree path
+to 1.713 / 2.363 ns (+0.071 / +0.024 ns against release 1.2.1), and idle
+to 6.5% of full load.
+
 The ECO stage sizes the free-running tree as before, and its walk also
 passes the branch gates, so that the branch subtrees, which were
 free-running in release 1.2.1, keep their sizing in the busy window and

@@ -71,6 +71,7 @@ step "signoff vma-1_3 early" signoff_step build/ci/vma-1_3-early.log \
 step "pending rows name release 1.3 alone" scripts/check_pending.sh signoff/pending
 step "pending check fails on a row of release 1.2.1" scripts/check_pending.sh --bad
 step "make signoff counts SIGNOFF OPEN as failed" make signoff-pass-bad
+step "make signoff counts SIGNOFF PASS as passed" make signoff-pass-good
 step "synthesis of vma_pair" make synth-pair
 step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
   signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early

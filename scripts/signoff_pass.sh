@@ -10,9 +10,11 @@ set -u
 log=$(mktemp)
 signoff run "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
+# The verdict line names the run after the verdict ("SIGNOFF PASS vma-1_3:
+# 29 passed; ..."), so the verdict is its second word.
 verdict=$(grep '^SIGNOFF ' "$log" | tail -n 1)
 rm -f "$log"
-if [ "$status" -ne 0 ] || [ "$verdict" != "SIGNOFF PASS" ]; then
+if [ "$status" -ne 0 ] || [ "$(echo "$verdict" | awk '{print $1, $2}')" != "SIGNOFF PASS" ]; then
   echo "signoff_pass: ${verdict:-no verdict}, exit $status"
   exit 1
 fi

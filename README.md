@@ -21,16 +21,39 @@ notes for chip integration in `doc/integration.rst` and the release note in
 
 ## Release 1.3, in progress
 
-Release 1.3 is to be a new layout of the release 1.2.1 function, in every
+Release 1.3 is a new layout of the release 1.2.1 function, in every
 layer, with the same pins, outline and function, whose idle power is at
-most 12% of full load. It is not released: its best layout signs off at
-both levels and meets the idle target, but misses the bound on its
-Liberty clock-tree path. Release 1.2.1 below remains the current release,
-and `make signoff` and CI still build and sign it off as recorded. Release 1.3 builds in `build/vma_1_3`
-through `flow/vma_1_3/stage.tcl`, which runs the release 1.2 flow scripts
-with the revision's own scripts in place of their namesakes (`make
-final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
-`vma_pair-1_3`.
+most 12% of full load. It is not released yet. Release 1.2.1 below remains
+the current release, and `make signoff` and CI still build and sign it off
+as recorded. Release 1.3 builds in `build/vma_1_3` through
+`flow/vma_1_3/stage.tcl`, which runs the release 1.2 flow scripts with the
+revision's own scripts in place of their namesakes (`make final-1.3`,
+`make signoff-1.3`), and is signed off as `vma-1_3` and `vma_pair-1_3`.
+
+The record build of release 1.3 is attempt 4, built with `make` from
+commit `dbd1175` at 8 threads (run layout-1.3-d):
+
+| Figure | Release 1.2.1 (run) | Release 1.3, attempt 4 (run layout-1.3-d) |
+|---|---|---|
+| idle / full-load standard-cell power, typical | 14.9%, 2.163 / 14.525 mW (fix-rev1) | **6.5%**, 0.882 / 13.574 mW |
+| Liberty clock-tree path, slow, min / max (rise) | 1.642 / 2.339 ns | 1.713 / 2.363 ns, largest shift at any corner +0.071 ns (bound 0.1) |
+| `core_clk` insertion / skew, slow (`make check-clock-tree`) | 2.399 / 0.524 ns (fix-rev1) | 2.424 / 0.470 ns |
+| setup, slow / hold, fast (macro, sign-off) | +0.543 / +0.022 ns | +0.313 / +0.013 ns |
+| setup at the row, slow / DAC outputs (sign-off of `vma_pair-1_3`) | +0.030 / +0.182 ns (pair-rev1) | +0.042 / +0.503 ns |
+| gated flops | 98.6% | 98.6% |
+| sign-off verdict, `vma-1_3` / `vma_pair-1_3` | -- | **SIGNOFF PASS**, 29 checks each (recorded in `runs/signoff.csv`) |
+
+Every own check passed on the record build: scan shift through all 4,483
+scan flops, four-state reset on the RTL and the final netlist, floorplan,
+pins and outline equal to release 1.2.1 (and the damaged case refused),
+branch gates, gated flops, the APB budgets, the R7 paths (worst +0.313 ns,
+bank 6, against +0.605 ns in release 1.2.1), utilization, idle power, flat
+timing of the row and the Liberty agreement. `signoff/pending` is empty.
+
+![vma 1.3 routed](runs/vma_1_3_final.png)
+
+The picture is the routed layout of the release 1.3 record build (`make
+image-1.3`).
 
 - The idle power of release 1.2.1 was broken down by clock group: the
   free-running `core_clk` tree draws 1,715 of 2,163 uW, 1,076 uW of it on
@@ -41,38 +64,37 @@ final-1.3`, `make signoff-1.3`), and is signed off as `vma-1_3` and
 - Attempt 1, branch gates at every single-branch point within 2.7 ns:
   idle 13.2% (run layout-1.3-a). Missed.
 - Attempt 2, each branch split off the tree at the root with copies of the
-  shared buffers: idle **7.0%** (0.950 of 13.629 mW), `core_clk` 2.603 /
-  0.445 ns at slow (run layout-1.3-b). `signoff run` on `vma-1_3` ended
-  **SIGNOFF PASS** with 29 checks (setup +0.002 ns, hold +0.023 ns, power
-  12.78 mW), and every own check passed but one: its Liberty clock-tree
-  path moved by up to +0.256 ns against the 0.1 ns bound (`make
-  check-clock-tree-path-1.3`), which stands in `signoff/pending`. The row
-  on its views, `vma_pair-1_3`, ended **SIGNOFF PASS** with 29 checks
-  (setup +0.043 ns, DAC outputs +0.570 ns, hold +0.088 ns), and flat timing
-  and the Liberty agreement passed.
-- Attempt 3 took the copied 1 ns padding chain behind the MAC and
-  register-file gates out in the ECO stage. On the extracted layout that
-  chain does not set the latest sink, two stages went and the latest sink
-  stayed at 2.579 ns, and the run was stopped (run layout-1.3-c). The
-  branch gate at the root, whose delay every sink carries, is what limits
-  the clock-tree path.
-- The arrivals of attempt 2 and release 1.2.1 were read by root gate, at the
-  clock-tree stage and in the views (run clock-tree-path-groups). The
-  earliest sink moves little between the two stages, the latest does not
-  follow the clock-tree stage's estimate, and the latest sinks of attempt 2
-  lie on paths with no delay buffer to take out (MAC, raster and frame
-  memory branches) and, on the falling edge, behind the ungated registers'
-  delay cells. The views are written one corner per session, so the fast
-  model carries no slow delays.
+  shared buffers: idle 7.0%, both levels SIGNOFF PASS, but its Liberty
+  clock-tree path moved by up to +0.256 ns against the 0.1 ns bound (run
+  layout-1.3-b).
+- Attempt 3 took the copied padding chain behind the MAC and register-file
+  gates out in the ECO stage; the latest sink did not move and the run was
+  stopped (run layout-1.3-c).
+- The arrivals of attempt 2 and release 1.2.1 were read by root gate (run
+  clock-tree-path-groups): attempt 2's whole tree arrived about 0.2 ns late
+  with the same spread.
+- Attempt 4 keeps attempt 2's layout up to the routed database. Its ECO
+  stage takes one of the two trunk repeaters out (the placement estimate
+  takes 2.49 ohm per um of clock wire, the routed trunk read 0.86 to 0.90),
+  models each joined net with the routed wire, takes 18 stages of delay
+  chains out on late paths, reads both clock edges and aims the latest sink
+  at 2.35 ns. Its Liberty clock-tree path now lies within 0.071 ns of
+  release 1.2.1 at every corner (run layout-1.3-d).
 
-Open for release 1.3: the clock-tree path bound and the setup margin of
-+0.002 ns, then the record build in `build/vma_1_3` with its manifest rows
-and `signoff run --record` and `--release` on both levels, a clean-clone
-`make signoff`, the views and the GDS naming the layout revision, the
-integration notes and release note, and the switch of `make signoff` and
-CI to release 1.3. The
-layouts were built in folders of their own, attempt 1 from the scripts of
-commit `67de615` and attempt 2 from those of commit `922a9f9`.
+- `scripts/signoff_pass.sh`, which makes `make signoff` count anything but
+  SIGNOFF PASS as a failed step, compared the whole verdict line with
+  "SIGNOFF PASS". The command names the run on that line, so every pass
+  counted as a failed step; it showed on this record build's sign-off. It
+  now reads the line's first two words, and `make signoff-pass-good` (a
+  stand-in printing a passing verdict line) joins the damaged case in CI.
+  No `make signoff` run is recorded since that script came in.
+
+Open for release 1.3: the manifest rows of `build/vma_1_3`, `signoff run
+--release` on both levels, a clean-clone `make signoff`, the views and the
+GDS naming the layout revision, the integration notes and release note, and
+the switch of `make signoff` and CI to release 1.3. Attempts 1 and 2 were
+built in folders of their own, from the scripts of commits `67de615` and
+`922a9f9`.
 
 ## Release 1.2.1
 
@@ -224,7 +246,8 @@ flow of the base through placement, the floorplan and scan check, the
 synthesis of the release-1.2.1 RTL, the four-state reset simulation on the
 RTL and that netlist, the release 1.3 flow through placement and its early
 sign-off, the check that every pending row names a release 1.3 level, the
-damaged cases of that check and of `make signoff`'s verdict rule, and
+damaged cases of that check and of `make signoff`'s verdict rule, the
+passing case of that rule (`make signoff-pass-good`), and
 `signoff run --early` on both levels. A sign-off step fails on SIGNOFF
 OPEN. It ends with a line `ci: N passed, N failed`.
 
