@@ -104,9 +104,14 @@ early-pair: synth-pair
 	signoff run signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds both levels from the sources, then runs the sign-off command and
-# the project's own scripts. It takes hours and runs outside CI.
+# Rebuilds both levels of release 1.3 from the sources, then runs the
+# sign-off command, the project's own scripts and the comparison with the
+# build manifest. It takes hours and runs outside CI.
 signoff:
+	scripts/signoff_1_3.sh
+
+# The same for release 1.2.1, which stays buildable as recorded
+signoff-1.2.1:
 	scripts/signoff_all.sh
 
 # A run whose verdict is SIGNOFF OPEN, from a stand-in for the command, must

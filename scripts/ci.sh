@@ -47,12 +47,14 @@ done
 mkdir -p build/ci
 
 # ---------------------------------------------------------------- function
-step "signoff vma lock,design,bench,coverage" signoff_step build/ci/vma-function.log \
-  signoff/vma.toml --only lock,design,bench,coverage --out build/signoff/vma-function
-step "signoff vma_pair lock,design,bench" signoff_step build/ci/vma_pair-function.log \
-  signoff/vma_pair.toml --only lock,design,bench --out build/signoff/vma_pair-function
-step "signoff vma mutants" signoff_step build/ci/vma-mutants.log \
-  signoff/vma.toml --only mutants -j 8 --out build/signoff/vma-mutants
+# Release 1.3 has the function of release 1.2.1 (the same design files), so
+# these steps judge both; they run under the names of release 1.3.
+step "signoff vma-1_3 lock,design,bench,coverage" signoff_step build/ci/vma-1_3-function.log \
+  signoff/vma_1_3.toml --only lock,design,bench,coverage --out build/signoff/vma-1_3-function
+step "signoff vma_pair-1_3 lock,design,bench" signoff_step build/ci/vma_pair-1_3-function.log \
+  signoff/vma_pair_1_3.toml --only lock,design,bench --out build/signoff/vma_pair-1_3-function
+step "signoff vma-1_3 mutants" signoff_step build/ci/vma-1_3-mutants.log \
+  signoff/vma_1_3.toml --only mutants -j 8 --out build/signoff/vma-1_3-mutants
 step "bench at LANES=4" make lanes4
 step "formal proofs (accumulator, mutant miters)" make formal
 
@@ -68,6 +70,9 @@ step "signoff vma early" signoff_step build/ci/vma-early.log \
 step "flow of the release 1.3 layout to global placement" make place-1.3 THREADS=8
 step "signoff vma-1_3 early" signoff_step build/ci/vma-1_3-early.log \
   signoff/vma_1_3.toml --early build/vma_1_3/5_place.odb --out build/signoff/vma-1_3-early
+step "release 1.3 views: pins and outline of release 1.2.1" make check-pins-1.3 VMA_13_VIEWS=$PWD/views_1_3
+step "release 1.3 views: Liberty clock-tree path within 0.1 ns of release 1.2.1" \
+  make check-clock-tree-path-1.3 VMA_13_VIEWS=$PWD/views_1_3
 step "pending rows name release 1.3 alone" scripts/check_pending.sh signoff/pending
 step "pending check fails on a row of release 1.2.1" scripts/check_pending.sh --bad
 step "make signoff counts SIGNOFF OPEN as failed" make signoff-pass-bad

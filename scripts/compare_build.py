@@ -5,14 +5,18 @@
 """Usage:
   compare_build.py compare [--level LEVEL]... BUILD BUILD
   compare_build.py check   [--level LEVEL]... --manifest FILE BUILD
-  compare_build.py write   --manifest FILE --run NAME [--setting NAME=VALUE]... BUILD
+  compare_build.py write   --manifest FILE --run NAME [--part PART] [--setting NAME=VALUE]... BUILD
 
 BUILD is a folder holding vma/, vma_rev1/, vma_pair/ and flow_pair/ as
-build/ does. The manifest's base rows hold the release 1.2 layout (level
-vma). Its fix rows hold the release 1.2.1 fix made on that layout and the
-row built on the fixed macro (levels vma_rev1 and vma_pair). write keeps the
-base rows as they stand and takes the fix rows from BUILD, whose base must
-equal them.
+build/ does, and vma_1_3/, vma_pair_1_3/ and flow_pair_1_3/ for release
+1.3. The manifest's base rows hold the release 1.2 layout (level vma). Its
+fix rows hold the release 1.2.1 fix made on that layout and the row built on
+the fixed macro (levels vma_rev1 and vma_pair). Its release_1_3 rows hold
+the release 1.3 layout and the row built on it (levels vma_1_3 and
+vma_pair_1_3), which read no output of the other levels. write keeps the
+rows of the other parts as they stand and takes the rows of the part it
+writes (PART, fix unless given) from BUILD. The fix rows are written only
+from a build whose base equals the base rows.
 Exit status 0 when every file is the same, 1 on a difference, 2 when the
 comparison could not be made."""
 
@@ -52,6 +56,46 @@ def view_outputs(level, folder):
 
 def wide_outputs(level, folder):
     return [(level, f"{folder}/*.{kind}", OPTIONAL) for kind in ("odb", "def", "gds", "spef", "v", "sdc")]
+
+
+def pair_outputs(level, build, scratch):
+    return [
+        (level, f"{scratch}/views/*", OPTIONAL),
+        (level, f"{build}/1_synth.v", REQUIRED),
+        (level, f"{build}/vma_ports.sv", REQUIRED),
+        (level, f"{build}/2_floorplan.odb", REQUIRED),
+        (level, f"{build}/3_pdn.odb", REQUIRED),
+        (level, f"{build}/4_place.odb", REQUIRED),
+        (level, f"{build}/5_cts.odb", REQUIRED),
+        (level, f"{build}/6_route.odb", REQUIRED),
+        (level, f"{scratch}/6_route.spef", REQUIRED),
+        (level, f"{build}/6_hold_place.odb", REQUIRED),
+        (level, f"{build}/6_hold.odb", REQUIRED),
+        (level, f"{scratch}/6_hold.spef", REQUIRED),
+        (level, f"{build}/6_final.odb", REQUIRED),
+        (level, f"{build}/6_final.def", REQUIRED),
+        (level, f"{build}/6_final.v", REQUIRED),
+        (level, f"{scratch}/6_final.spef", REQUIRED),
+        (level, f"{build}/6_final.gds", REQUIRED),
+    ] + [(level, f"{build}/*.{kind}", OPTIONAL) for kind in ("odb", "def", "gds", "v", "sv")] + [
+        (level, f"{scratch}/*.spef", OPTIONAL),
+    ]
+
+
+# Release 1.3 holds every stage in its own folder, from synthesis to the
+# views, and its row is built on those views in folders of its own. The
+# stream of the final layout (6_stream.gds) is renamed to 6_final.gds with
+# the layout revision as its library name.
+def release_1_3_outputs():
+    level = "vma_1_3"
+    return [(level, f"vma_1_3/{name}", REQUIRED) for name in (
+        "1_synth.v", "2_floorplan.odb", "3_scan.odb", "4_pdn.odb", "5_place.odb", "5_1_scan_chains.odb",
+        "5_2_cts.odb", "5_2_cts.def", "5_3_grt.odb", "5_4_route.odb", "5_5_eco_before_*.spef",
+        "5_5_eco_after_*.spef", "5_5_eco.odb", "5_6_eco_clock.odb", "5_7_eco_trim_*.spef", "5_7_eco_trim.odb",
+        "6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "6_stream.gds", "6_final.gds")] \
+        + view_outputs(level, "vma_1_3") + wide_outputs(level, "vma_1_3") + [
+        (level, "vma_1_3/views/*", OPTIONAL),
+    ] + pair_outputs("vma_pair_1_3", "vma_pair_1_3", "flow_pair_1_3")
 
 
 # The release 1.2 layout is built to its GDS and spare-cell map only, which
@@ -113,13 +157,15 @@ OUTPUTS = [
     ("vma_pair", "vma_pair/*.v", OPTIONAL),
     ("vma_pair", "vma_pair/*.sv", OPTIONAL),
     ("vma_pair", "flow_pair/*.spef", OPTIONAL),
-]
+] + release_1_3_outputs()
 
-LEVELS = ["vma", "vma_rev1", "vma_pair"]
-LEVEL_FOLDERS = {"vma": ["vma"], "vma_rev1": ["vma_rev1"], "vma_pair": ["vma_pair", "flow_pair"]}
+LEVELS = ["vma", "vma_rev1", "vma_pair", "vma_1_3", "vma_pair_1_3"]
+LEVEL_FOLDERS = {"vma": ["vma"], "vma_rev1": ["vma_rev1"], "vma_pair": ["vma_pair", "flow_pair"],
+                 "vma_1_3": ["vma_1_3"], "vma_pair_1_3": ["vma_pair_1_3", "flow_pair_1_3"]}
 
-# Release 1.2 is the base, and release 1.2.1 the fix with the row built on it
-PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"]}
+# Release 1.2 is the base, release 1.2.1 the fix with the row built on it,
+# and release 1.3 a layout of its own with its row
+PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"], "release_1_3": ["vma_1_3", "vma_pair_1_3"]}
 
 # Logs, make's content stamps and a stamp being written are no output
 NOT_OUTPUTS = ["*.log", "*.stamp", "*.new"]
@@ -345,8 +391,9 @@ def manifest_text(manifest):
     lines = [rule, "# build_manifest.txt : checksums of the release build and its tools", rule,
              f"# Written by {MANIFEST_GENERATOR} (make build-manifest). A rebuild of the",
              "# release must give these bytes, which make check-build compares. The base",
-             "# rows are the release 1.2 layout, on which the fix is made. A new record",
-             "# keeps them as they stand and writes the fix rows.", ""]
+             "# rows are the release 1.2 layout, on which the release 1.2.1 fix is made",
+             "# (the fix rows). The release_1_3 rows are the release 1.3 layout and its",
+             "# row. A new record writes the rows of one part and keeps the others.", ""]
     lines += aligned([(kind, name, part["header"][kind]) for name, part in parts for kind in HEADER_KINDS]) + [""]
     lines += aligned([("tool", name, value) for name, value in manifest["tools"].items()]) + [""]
     settings = [("setting", name, value) for name, part in parts for value in part["settings"]]
@@ -361,35 +408,40 @@ def manifest_text(manifest):
 
 
 # The fix rows are written only from a build whose base is the recorded
-# release 1.2 build, so that the two sets of rows belong to one build.
+# release 1.2 build, so that the two sets of rows belong to one build. The
+# release 1.3 rows read nothing of the base.
 def write_manifest(arguments):
     build = arguments.build
+    name = arguments.part
     manifest = read_manifest(arguments.manifest)
     if not os.path.isdir(build):
         raise Unusable(f"{build} is not a folder")
-    print(f"compare_build: base of {build} against {arguments.manifest}")
-    same, differences, notes = manifest_comparison(manifest, build, PARTS["base"])
-    if report(same, differences, notes):
-        print(f"compare_build: the base of {build} is not the recorded one, so no fix rows are written")
-        return 1
+    if name == "fix":
+        print(f"compare_build: base of {build} against {arguments.manifest}")
+        same, differences, notes = manifest_comparison(manifest, build, PARTS["base"])
+        if report(same, differences, notes):
+            print(f"compare_build: the base of {build} is not the recorded one, so no fix rows are written")
+            return 1
 
-    levels = PARTS["fix"]
+    levels = PARTS[name]
     outputs = selected_outputs(levels)
     found = build_files(build, outputs)
     missing = [pattern for _, pattern, required in outputs if required and pattern_of_any(pattern, found) is None]
     if missing:
         raise Unusable(f"{build} has no file for {', '.join(missing)}")
 
-    fix = new_part()
-    fix["header"] = {"run": arguments.run, "source": source_commit(), "levels": " ".join(levels)}
-    fix["settings"] = list(arguments.setting)
-    fix["stamps"] = stamp_settings(build, levels)
+    part = new_part()
+    part["header"] = {"run": arguments.run, "source": source_commit(), "levels": " ".join(levels)}
+    part["settings"] = list(arguments.setting)
+    part["stamps"] = stamp_settings(build, levels)
     for path in sorted(found, key=lambda path: flow_order(path, found[path])):
-        fix["files"][path] = sha256_of(os.path.join(build, path))
-    manifest["parts"]["fix"] = fix
+        part["files"][path] = sha256_of(os.path.join(build, path))
+    manifest["parts"][name] = part
     Path(arguments.manifest).write_text(manifest_text(manifest))
-    print(f"compare_build: wrote {len(fix['files'])} fix files of {build} to {arguments.manifest}, "
-          f"kept {len(manifest['parts']['base']['files'])} base files")
+    kept = ", ".join(f"{len(each['files'])} {other}" for other, each in manifest["parts"].items()
+                     if other != name and each["files"])
+    print(f"compare_build: wrote {len(part['files'])} {name} files of {build} to {arguments.manifest}, "
+          f"kept {kept} files")
     return 0
 
 
@@ -544,6 +596,7 @@ def main():
     write.add_argument("--manifest", required=True)
     write.add_argument("--run", required=True)
     write.add_argument("--setting", action="append", default=[])
+    write.add_argument("--part", choices=["fix", "release_1_3"], default="fix")
     write.add_argument("build")
 
     arguments = parser.parse_args()

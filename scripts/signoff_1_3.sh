@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# signoff_1_3.sh : release 1.3 to GDS, sign-off and the own checks
+# signoff_1_3.sh : release 1.3 to GDS, sign-off, the own checks and the
+# manifest comparison (make signoff)
 # -----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -34,6 +35,19 @@ run make parasitics-pair-1.3 "${make_args[@]}"
 run make check-scan-1.3 check-reset-x-1.3 check-floorplan-1.3 check-pins-1.3 check-pins-1.3-bad check-clock-tree-path-1.3 "${make_args[@]}"
 run make -k checks-1.3 "${make_args[@]}"
 
+# ---------------------------------------------------------------- rebuild
+# Every stage output against the release manifest, byte for byte. A trial
+# folder is no release build, so it is not compared, and the summary says so.
+skipped=()
+if [ "$build" = "$PWD/build/vma_1_3" ]; then
+  run make check-build
+else
+  skipped+=("make check-build: the layout is in $build_rel, not build/vma_1_3")
+fi
+
+for step in "${skipped[@]}"; do
+  echo "not run: $step"
+done
 for step in "${failed[@]}"; do
   echo "failed: $step"
 done

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# signoff_all.sh : both levels to GDS, sign-off and the own checks
+# signoff_all.sh : release 1.2.1, both levels to GDS, sign-off and the own
+# checks (make signoff-1.2.1)
 # -----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -42,7 +43,7 @@ run make -k checks
 
 # ---------------------------------------------------------------- rebuild
 # Every stage output against the release manifest, byte for byte
-run make check-build
+run make check-build-1.2.1
 
 for step in "${failed[@]}"; do
   echo "failed: $step"

@@ -14,3 +14,26 @@ build = "build/vma_1_3"
 synth = "$build/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
+
+# ---------------------------------------------------------------- released views
+# The committed views of release 1.3 equal the ones just built by
+# make views-1.3 and spare-map-1.3 (make release-views-1.3 copies them).
+[[rebuilt]]
+committed = "views_1_3/vma.lef"
+built     = "$build/views/vma.lef"
+
+[[rebuilt]]
+committed = "views_1_3/*.lib"
+built     = "$build/views/*.lib"
+
+[[rebuilt]]
+committed = "views_1_3/*.sdc"
+built     = "$build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views_1_3/vma_pins.txt"
+built     = "$build/views/vma_pins.txt"
+
+[[rebuilt]]
+committed = "views_1_3/vma_spare_map.txt"
+built     = "$build/views/vma_spare_map.txt"
