@@ -423,7 +423,9 @@ its fix and the test or run that covers it.
        both seen to fail on a damaged input, in CI. The verdict rule first
        counted SIGNOFF PASS as failed too, since the command names the run
        on the verdict line; ``make signoff-pass-good`` now shows a passing
-       line pass (run layout-1.3-d)
+       line pass (run layout-1.3-d). The release needs ``signoff/pending``
+       empty, and it is; the clean clone's ``make signoff`` passed with no
+       failed step (run clones-one-pass-1.3)
    * - V4
      - Editing a shared flow script such as ``flow/vma/cts.tcl`` or
        ``clock_power.tcl``, or the fix stage, would change or rebuild the
@@ -432,9 +434,13 @@ its fix and the test or run that covers it.
      - Release 1.3 runs the release scripts through
        ``flow/vma_1_3/stage.tcl``, which takes its own changed scripts from
        ``flow/vma_1_3`` in place of their namesakes, and builds in
-       ``build/vma_1_3``. No file that a release 1.2.1 stage reads changed.
+       ``build/vma_1_3``. No file that a release 1.2.1 stage reads changed,
+       up to and with the switch of ``make signoff`` to release 1.3, after
+       which ``make signoff-1.2.1`` builds release 1.2.1 and ``make
+       check-build-1.2.1`` compares its 63 rows.
      - ``make -n`` on the release 1.2.1 targets finds nothing to do, and
-       ``make check-build`` reads 63 of 63
+       ``make check-build-1.2.1`` reads 63 of 63 (runs layout-1.3-d and
+       release-1.3)
    * - V5
      - A new or narrowed clock-gate enable whose function only the locked
        bench checks could lose edges that a register needs.

@@ -816,3 +816,157 @@ DAC outputs
    keeps the slowest DAC arc of the models, 3.308 ns at slow and 1 fF
    (3.499 ns for ``dac_data[60]`` in release 1.1). The next DAC output of
    the row is ``dac1_update`` at +0.334 ns.
+
+10. Release 1.3
+===============
+
+10.1 What changed
+-----------------
+
+Release 1.3 is layout revision 1.3 of ``vma``: the function of release
+1.2.1 laid out anew in every layer, to bring the idle power of the standard
+cells from 14.9% to 6.5% of their busy power. Sections 1 to 9 describe
+release 1.2.1 and keep its figures; this section gives what differs in
+release 1.3 and the figures of its layout (run layout-1.3-d, the record
+build, and the sign-off of both levels on it). Release 1.3's views are in
+``views_1_3/``, and release 1.2.1's stay in ``views/``.
+
+What did not change:
+
+* **Function.** Release 1.3 is synthesised from the RTL of release 1.2.1,
+  and sign-off's equivalence check proves its netlist against that RTL.
+  INFO reads as in release 1.2.1, METAL_REV = 1 included, so software
+  cannot tell the two releases apart and needs not to. The layout revision
+  is named in the views and the GDS instead (interface specification,
+  section 4.1): the library name of the GDS is ``vma_layout_1_3`` (the top
+  cell stays ``vma``), and the LEF, each Liberty model, the constraints, the
+  netlist and the spare-cell map carry a comment naming layout revision
+  1.3.
+* **Pins and outline.** The die (2,234.40 um x 1,508.22 um), every pin's
+  name, edge, layer, shape and position, the pin order and the LEF pin
+  shapes are those of release 1.2.1. ``vma_pins.txt`` is the same file byte
+  for byte, and ``make check-pins-1.3`` compares the LEF's outline and pin
+  blocks and the pin map with release 1.2.1's views (386 pins, no
+  difference). The macro drops into the row of section 1 unchanged, and
+  the supply straps of section 6.1 stand where they stood.
+* **Constraints and scan ports.** The functional and shift constraints,
+  the port budgets of section 5.1 and the eight scan chains of section 7
+  (631 to 632 flops in chains 0 to 6, 60 in chain 7, 4,483 in all) are
+  kept. The order of the flops in the chains is new; it is written to
+  ``build/vma_1_3/reports/5_1_scan_chains.txt``.
+
+What changed:
+
+* **Every mask.** All layers are new, so a chip built on release 1.2.1
+  takes release 1.3 with a full mask set, not as a metal fix.
+* **The ``core_clk`` tree.** Each gated branch leaves the tree at its root
+  gate, near the clock pin, with copies of the buffers that several
+  branches used to share, so that the free-running part of the tree is
+  short. One of the two repeaters on the trunk from the clock pin went, and
+  the padding chains at the pin were shortened to match the faster trunk
+  (specification, section 5.5).
+* **Timing models.** The Liberty views carry the new layout's arcs. The
+  clock-tree path that the chip balances to (section 4.2) lies within
+  0.071 ns of release 1.2.1 at every corner (section 10.2).
+* **Spare cells.** The layout has its own 41 spare-cell groups, 779 cells
+  in all (2.45% of the standard-cell area at the floorplan, every row point
+  within 151.8 um of a group), with the spare flops on the scan chains.
+  None is used. ``views_1_3/vma_spare_map.txt`` lists them, and a metal fix
+  on this layout takes its cells from that map, not from release 1.2.1's.
+
+10.2 Clocks
+-----------
+
+The ``core_clk`` arrivals of release 1.3 are listed below, measured as in
+section 4.1: the sink columns from ``make check-clock-tree`` on the record
+build (latest arrival at every sink, 5% late derate), the last column from
+the clock-tree path of the release 1.3 Liberty models, with the shift
+against release 1.2.1 from ``make check-clock-tree-path-1.3``. The
+register mean arrival was not read for this layout.
+
+========  =======  ========  ========  ======  ============================
+Clock     Corner   Earliest  Latest    Skew    Liberty min / max, ns (rise),
+                   sink, ns  sink, ns  ns      shift against release 1.2.1
+========  =======  ========  ========  ======  ============================
+core_clk  slow     1.954     2.424     0.470   1.713 / 2.363, +0.071 / +0.024
+core_clk  typical  1.229     1.521     0.292   1.080 / 1.485, +0.051 / +0.014
+core_clk  fast     0.821     1.030     0.209   0.723 / 1.008, +0.039 / +0.016
+apb_pclk  slow     0.831     0.838     0.007   --
+apb_pclk  typical  0.516     0.525     0.009   --
+apb_pclk  fast     0.344     0.354     0.010   --
+========  =======  ========  ========  ======  ============================
+
+The limits are 2.7 ns of insertion and 0.6 ns of skew at slow, so the tree
+keeps 276 ps and 130 ps of margin (301 ps and 76 ps in release 1.2.1). A
+chip tree balanced to release 1.2.1's clock-tree path is off by at most
+0.071 ns with release 1.3, at the earliest sink at slow; the chip's own
+registers that exchange data with the macro see that shift as skew. The
+``apb_pclk`` Liberty figures were not compared with release 1.2.1's; its
+sinks arrive within 0.02 ns of the figures of section 4.1. The worst clock
+slew at a register clock pin is 99.1 ps at typical, at
+``u_mac.issue_index[0]`` (92.7 ps in run rebuild-1.2), against sign-off's
+limit of 150 ps.
+
+10.3 Port timing and the row
+----------------------------
+
+The row ``vma_pair`` was built again on the release 1.3 views and signed
+off as ``vma_pair-1_3``. Its figures against release 1.2.1 (run pair-rev1)
+are listed below.
+
+====================================  ==================  ==================
+Figure (sign-off of the row)          Release 1.2.1       Release 1.3
+====================================  ==================  ==================
+setup, slow                           +0.030 ns           +0.042 ns, APB
+                                                          pass-through
+                                                          ``w_apb_paddr[5]``
+                                                          to ``e_apb_paddr[5]``
+hold, fast                            +0.101 ns           +0.088 ns, at a
+                                                          macro input
+DAC outputs, slow                     +0.182 ns           +0.503 ns,
+                                                          ``dac1_update``
+====================================  ==================  ==================
+
+The macro's own APB budgets (``make check-apb-budgets`` on the record
+build) are 1.094 ns request and 1.280 ns response through the
+pass-through, 1.895 ns from an APB port to the first register and 1.833 ns
+from an owner register to the ``w_apb_`` outputs, all within their 1.5 ns
+and 2.4 ns budgets. Flat timing of the row with both netlists and
+sign-off's extraction gives +0.039 ns of setup at slow and +0.013 ns of hold
+at fast, and the Liberty models agree with it (no figure out). The hold
+margins at the inputs of section 5.2 were not read again for release 1.3;
+the row's sign-off judged them through the release 1.3 models.
+
+10.4 Power
+----------
+
+==========================================  ==================  ==================
+Figure, typical corner                      Release 1.2.1       Release 1.3
+==========================================  ==================  ==================
+standard cells, busy window                 14.525 mW           13.574 mW
+standard cells, idle                        2.163 mW (14.9%)    0.882 mW (6.5%)
+whole macro, sustained run (sign-off)       13.70 mW            12.72 mW
+IR drop inside the macro (sign-off)         0.041% (0.49 mV)    0.032% (0.39 mV)
+row of four, one busy and three idle        21.01 mW            16.22 mW
+(standard cells)
+==========================================  ==================  ==================
+
+The busy and idle figures are those of ``make check-power-idle`` (runs
+fix-rev1 and layout-1.3-d), the sign-off figures those of runs
+signoff-rev1 and layout-1.3-d. The idle power fell because the
+free-running part of the ``core_clk`` tree is shorter: in release 1.2.1 it
+drew 1,715 of 2,163 uW at idle, 1,076 uW of it on buffers that several
+branches shared (run idle-breakdown-1.2.1). The chip grid's share of the IR
+drop in the row is 0.021% (0.25 mV), as in release 1.2.1.
+
+10.5 Open items of release 1.3
+------------------------------
+
+* Hold in the macro is +0.013 ns at fast (+0.022 ns in release 1.2.1), on
+  the ECO stage's own 0.03 ns margin, and setup +0.313 ns at slow
+  (+0.543 ns), at the read paths into the sum register of bank 6.
+* The earliest ``core_clk`` sink at slow sets the 0.071 ns shift of the
+  clock-tree path, within the 0.1 ns that a chip balanced to release 1.2.1
+  allows.
+* The row was built with two instances, and density, the SRAM's inside and
+  the ``apb_pclk`` tree were not checked again, as in section 9.1.

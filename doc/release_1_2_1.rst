@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : release note of the vma macro
+.. release_1_2_1.rst : release note of the vma macro, release 1.2.1
 .. ============================================================================
 
 ============================

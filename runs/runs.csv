@@ -87,3 +87,5 @@ layout-1.3-b,signoff,0.002,,0.023,0,0,659569,"attempt 2 of release 1.3 at 8 thre
 layout-1.3-c,eco,,,,,,,"attempt 3 of release 1.3 on the routed database of layout-1.3-b: padding stages behind the branch gates taken out in the ECO clock stage; 2 stages went, latest sink stayed at 2.579 ns (extracted, slow); stopped"
 clock-tree-path-groups,analysis,,,,,,,"arrivals by root gate of release 1.2.1 and release 1.3 attempt 2, at the clock-tree stage and in the views (slow): the earliest sink follows the ECO stage's early-subtree balance, the latest is set by unbuffered MAC, raster and frame-memory paths and the ungated chains (fall); no layout built"
 layout-1.3-d,signoff,0.313,,0.013,0,0,659453,"attempt 4 of release 1.3, record build in build/vma_1_3 at 8 threads (commit dbd1175): ECO stage takes one trunk repeater and 18 late padding stages out, joined nets modelled with the routed wire, both edges read; vma-1_3 SIGNOFF PASS (29, recorded), vma_pair-1_3 SIGNOFF PASS (29, recorded; setup +0.042, DAC +0.503, hold +0.088 ns); idle 6.5% (0.882 of 13.574 mW); core_clk 2.424 / 0.470 ns; Liberty clock-tree path within +0.071 ns of release 1.2.1 (bound 0.1)"
+release-1.3,signoff,0.313,,0.013,0,0,659453,"record build of layout-1.3-d with the GDS (library vma_layout_1_3) and views naming layout revision 1.3, no shape or figure changed; vma-1_3 SIGNOFF PASS (30, --record, views_1_3 compared) and vma_pair-1_3 SIGNOFF PASS (29, --record), runs/signoff.csv unchanged; manifest: 57 release 1.3 rows, check-build 57/57, check-build-1.2.1 63/63; make signoff and CI switched to release 1.3"
+clones-one-pass-1.3,signoff,0.313,,0.013,0,0,659453,"clean clone of 2986e7b, make signoff with --release in one pass (2 h 30 min): vma-1_3 SIGNOFF PASS (30), vma_pair-1_3 SIGNOFF PASS (29), own checks as on the record build, check-build 57 of 57 equal; 0 failed steps"

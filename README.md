@@ -9,51 +9,118 @@ frame over AXI4-Stream. Configuration arrives over APB4 on its own 50 MHz
 clock. The chip places four instances in one abutted row; `vma_pair` is the
 two-instance test top that proves the abutment and the timing models.
 
-![vma routed](runs/vma_rev1_final.png)
+![vma routed](runs/vma_1_3_final.png)
 
-The picture is the routed layout of release 1.2.1 (run fix-rev1), drawn by
-`make fix-image`.
+The picture is the routed layout of release 1.3 (run layout-1.3-d), drawn
+by `make image-1.3`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the
 notes for chip integration in `doc/integration.rst` and the release note in
-`doc/release.rst`.
+`doc/release.rst` (release 1.3; release 1.2.1's is `doc/release_1_2_1.rst`).
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 is a new layout of the release 1.2.1 function, in every
-layer, with the same pins, outline and function, whose idle power is at
-most 12% of full load. It is not released yet. Release 1.2.1 below remains
-the current release, and `make signoff` and CI still build and sign it off
-as recorded. Release 1.3 builds in `build/vma_1_3` through
-`flow/vma_1_3/stage.tcl`, which runs the release 1.2 flow scripts with the
-revision's own scripts in place of their namesakes (`make final-1.3`,
-`make signoff-1.3`), and is signed off as `vma-1_3` and `vma_pair-1_3`.
+Release 1.3 is the current release. It is layout revision 1.3 of the
+macro: the function of release 1.2.1 laid out anew in every layer, with the
+same pins, pin order, outline and function, whose standard cells idle at
+**6.5%** of their busy power (14.9% in release 1.2.1, target at most 12%).
+INFO.METAL_REV reads 1 as in release 1.2.1; the views and the GDS name the
+layout revision (the GDS's library name is `vma_layout_1_3`). It builds in
+`build/vma_1_3` through `flow/vma_1_3/stage.tcl`, which runs the release
+1.2 flow scripts with the revision's own scripts in place of their
+namesakes, and is signed off as `vma-1_3` and `vma_pair-1_3`. Its views are
+committed in `views_1_3/`; release 1.2.1's stay in `views/`.
 
-The record build of release 1.3 is attempt 4, built with `make` from
-commit `dbd1175` at 8 threads (run layout-1.3-d):
+The figures of this section come from the record build of run layout-1.3-d
+(built with `make` from commit `dbd1175` at 8 threads), with the GDS and
+views naming the layout revision, the sign-off runs on it and the build
+manifest of run release-1.3 (`runs/release_1_3.rst`), committed at
+`2986e7b`, and from one clean clone of `2986e7b` (run clones-one-pass-1.3,
+`runs/clones_one_pass_1_3.rst`).
 
-| Figure | Release 1.2.1 (run) | Release 1.3, attempt 4 (run layout-1.3-d) |
-|---|---|---|
-| idle / full-load standard-cell power, typical | 14.9%, 2.163 / 14.525 mW (fix-rev1) | **6.5%**, 0.882 / 13.574 mW |
-| Liberty clock-tree path, slow, min / max (rise) | 1.642 / 2.339 ns | 1.713 / 2.363 ns, largest shift at any corner +0.071 ns (bound 0.1) |
-| `core_clk` insertion / skew, slow (`make check-clock-tree`) | 2.399 / 0.524 ns (fix-rev1) | 2.424 / 0.470 ns |
-| setup, slow / hold, fast (macro, sign-off) | +0.543 / +0.022 ns | +0.313 / +0.013 ns |
-| setup at the row, slow / DAC outputs (sign-off of `vma_pair-1_3`) | +0.030 / +0.182 ns (pair-rev1) | +0.042 / +0.503 ns |
-| gated flops | 98.6% | 98.6% |
-| sign-off verdict, `vma-1_3` / `vma_pair-1_3` | -- | **SIGNOFF PASS**, 29 checks each (recorded in `runs/signoff.csv`) |
+- `signoff run --record` on `vma-1_3` ended **SIGNOFF PASS**, 30 checks,
+  the committed views among them, and on `vma_pair-1_3`, built on the
+  release 1.3 views, **SIGNOFF PASS**, 29 checks; their figures equal the
+  rows of `runs/signoff.csv` (run release-1.3).
+- A clean clone of `2986e7b` with an empty build folder ran `make signoff`
+  once with the release bars: no failed step, `signoff run --release` ended
+  **SIGNOFF PASS** on `vma-1_3` (30 checks) and on `vma_pair-1_3` (29), the
+  own checks gave the figures of the record build, and `make check-build`
+  found all 57 release 1.3 files equal to the manifest, in 2 h 30 min (run
+  clones-one-pass-1.3, `runs/clones_one_pass_1_3.rst`). The lock comparison
+  is not applicable in a clone, and passed in the runs on the record build.
+- Every own check passed on the record build (run layout-1.3-d) and in the
+  clean clone, and each damaged case failed as it must on the release 1.3
+  layout, the scan check's new one among them (`make checks-bad-1.3`, run
+  release-1.3).
+- `make check-pins-1.3`: 386 LEF pins and 386 pin-map rows equal to release
+  1.2.1, and `vma_pins.txt` is the same file byte for byte.
+- `make check-clock-tree-path-1.3`: the Liberty clock-tree path lies within
+  +0.071 ns of release 1.2.1 at every corner (bound 0.1 ns).
 
-Every own check passed on the record build: scan shift through all 4,483
-scan flops, four-state reset on the RTL and the final netlist, floorplan,
-pins and outline equal to release 1.2.1 (and the damaged case refused),
-branch gates, gated flops, the APB budgets, the R7 paths (worst +0.313 ns,
-bank 6, against +0.605 ns in release 1.2.1), utilization, idle power, flat
-timing of the row and the Liberty agreement. `signoff/pending` is empty.
+Closed in this release: idle power at most 12% of full load on a
+pin-compatible layout (6.5%), with every target of the requirements and
+every bar of both limit files met at both levels, the row's DAC margin
+kept, the clock-tree path within 0.1 ns, and a clean-checkout rebuild in one
+`make signoff`. `signoff/pending` is empty. Open: no item of release 1.3.
+The margins that got thinner are listed in the table below with their
+cause.
 
-![vma 1.3 routed](runs/vma_1_3_final.png)
+`make signoff` and CI now build and sign off release 1.3. `make
+signoff-1.2.1` builds and signs off release 1.2.1 as recorded: its stage
+inputs are unchanged, `make check-build-1.2.1` finds its 63 rows equal on
+the record build, and a clean clone of commit `0365867` rebuilt it against
+its manifest in one `make signoff` (run clones-one-pass-1.2.1).
 
-The picture is the routed layout of the release 1.3 record build (`make
-image-1.3`).
+### Release 1.3 against release 1.2.1
+
+Every figure of the release 1.2.1 table below, on release 1.3. A figure
+that got worse gives its cause. Runs: layout-1.3-d is the record build and
+its own checks, release-1.3 the sign-off runs on it after the views were
+named.
+
+| Target | Limit | Release 1.3 | Release 1.2.1 | Change, and cause where worse | Run or check |
+|---|---|---|---|---|---|
+| Idle power against full load | at most 12% | **6.5%** (0.882 of 13.574 mW) | 14.9% (2.163 of 14.525 mW) | better: each gated branch leaves the tree at its root gate, so the free-running part is short | `make check-power-idle`, layout-1.3-d |
+| Full-load power, busy window | not above 14.525 mW | 13.574 mW | 14.525 mW | better | `make check-power-idle`, layout-1.3-d |
+| MAC lanes, DAC interval, DAC latency, samples binned | 8; 64/lanes; 24 cycles; 100% | 8; 8 cycles; 15 cycles; 100% | the same | same function | sign-off bench, release-1.3 |
+| APB access, owned | as the interface specification states | 10 to 11 `apb_pclk` cycles | the same | same | sign-off bench, release-1.3 |
+| Mutants caught, `vma` / `vma_pair` | 85% / 70% (all / control) | 100% and 100% / 96.7% and 95.0% | the same | same | sign-off mutants, release-1.3 |
+| RTL coverage, `vma` | 90% lines and branches | 100% / 100% (605 lines, 203 branches) | the same | same | sign-off coverage, release-1.3 |
+| Standard cells | about 32,000 | 34,142 at the floorplan; 41,654 routed | 34,143; 41,716 | 1 and 62 fewer | `make check-utilization`, layout-1.3-d |
+| Utilization | 53% at the floorplan | 53.2% (58.1% routed) | 53.1% (58.2%) | +0.1 point at the floorplan: the release 1.2.1 RTL is synthesised whole here, while release 1.2.1 made its change from spare cells on the release 1.2 floorplan; not measured further | `make check-utilization`, layout-1.3-d |
+| Spare cells | 2.0% to 2.5%, within about 150 um | 779 in 41 groups, 2.45%; 151.8 um; none used | 779, 2.45%, 151.8 um; 38 used by the fix | same plan | floorplan stage log, layout-1.3-d |
+| Setup, slow | 0 ns | +0.313 ns, bank 6 read data to `u_accum.wr_data[30]` | +0.543 ns | worse by 0.230 ns: 0.092 ns with the new tree (attempt 2 read +0.513 ns on the R7 paths) and 0.200 ns with attempt 4's ECO stage, which took a trunk repeater and delay-chain stages out of late clock paths (run layout-1.3-d); which clock edge moved was not traced | sign-off slack, release-1.3 |
+| Hold, every corner | 0 ns | +0.013 ns fast (+0.197 slow, +0.086 typical), `u_readout.rd_addr[4]` to a bank 0 SRAM address | +0.022 ns fast | worse by 0.009 ns: the ECO stage repairs hold to a 0.03 ns margin on its own estimate, which at fast reads the joined clock nets without their wire (run layout-1.3-d); the path was not traced further | sign-off slack, release-1.3 |
+| Equivalence with RTL and synthesized netlist | every point | every point | the same | same | sign-off equiv and rtl, release-1.3 |
+| Branch sinks behind their branch gate | every sink | 251 of 251 | 251 of 251 | same | `make check-branch-gates`, layout-1.3-d |
+| Core insertion / skew, slow | 2.7 / 0.6 ns | 2.424 / 0.470 ns (typical 1.521 / 0.292, fast 1.030 / 0.209) | 2.399 / 0.524 ns | insertion 0.025 ns later, spent for the idle power; skew 0.054 ns better | `make check-clock-tree`, layout-1.3-d |
+| Liberty clock-tree path, slow min / max | within 0.1 ns of release 1.2.1 | 1.713 / 2.363 ns, largest shift +0.071 ns | 1.642 / 2.339 ns | the earliest sink follows the ECO stage's balance, set at the latest sink less 0.45 ns | `make check-clock-tree-path-1.3`, layout-1.3-d |
+| Clock-tree slew, every pin | 150 ps at typical | 99.1 ps at `u_mac.issue_index[0]`, 0 of 8,421 pins over (slow 157.5 against the Liberty 595, fast 62.1) | 92.7 ps | worse by 6.4 ps on a new worst pin; not traced further | `make check-clock-tree`, layout-1.3-d |
+| APB pass-through, each direction | 1.5 ns | 1.094 ns request, 1.280 ns response | 1.082 / 1.228 ns | worse by 0.012 / 0.052 ns in the new layout; not traced further | `make check-apb-budgets`, layout-1.3-d |
+| APB port to first register | 2.4 ns | 1.895 ns | 1.927 ns | better | `make check-apb-budgets`, layout-1.3-d |
+| Owner register to `w_apb_` outputs | 2.4 ns | 1.833 ns | 2.127 ns | better | `make check-apb-budgets`, layout-1.3-d |
+| Read register to sum register (R7) | 0 ns | +0.313 ns (bank 6) | +0.605 ns | worse: the setup row above | `make check-r7-paths`, layout-1.3-d |
+| Gated flops | at least 90% | 98.6% | 98.6% | same | `make check-gated-flops`, layout-1.3-d |
+| Port buffers | within 15 um of each switching port | 384 within 14.9 um | 384 within 13.4 um | worse by 1.5 um, a new placement; within the target | clock-tree stage log, layout-1.3-d |
+| SRAM pin slew | 0.595 ns at slow | 0.367 ns (`A_REN` of bank 1) | 0.330 ns | worse by 0.037 ns on a new worst pin in the new layout; not traced further | sign-off electrical, release-1.3 |
+| Static IR drop, `vma` | 2.0% | 0.032% (0.39 mV) | 0.041% | better | sign-off ir, release-1.3 |
+| DRC, LVS, router and antennas, both levels | no marker | pass (SRAM a black box in LVS, `vma` one in the row's) | pass | same | sign-off, release-1.3 |
+| Sign-off timing of the row | 0 ns | setup +0.042 ns (`w_apb_paddr[5]` to `e_apb_paddr[5]`), hold +0.088 ns at fast | +0.030 / +0.101 ns | hold worse by 0.013 ns, at the macro's request input `w_apb_paddr[6]`, whose hold arc comes from the new models; not traced further | sign-off slack, release-1.3 |
+| Setup at the row's DAC outputs | at least +0.111 ns | +0.503 ns (`dac1_update`) | +0.182 ns | better | sign-off slack, release-1.3 |
+| Flat timing of `vma_pair` | 0 ns | setup +0.039 / +1.215 / +1.880 ns, hold +0.197 / +0.086 / +0.013 ns (slow, typ, fast) | +0.028 / +1.228 / +1.901, +0.105 / +0.063 / +0.022 ns | fast hold as in the macro (above) | `make check-flat-timing`, layout-1.3-d |
+| Liberty against flat timing | 3% or 50 ps | 0 of 12,912 figures out | 0 of 12,912 | same | `make check-liberty-agreement`, layout-1.3-d |
+| Scan shift through every chain | exact length | chains 0 to 6 of 631 and 632 flops, chain 7 of 60 | the same lengths | same | `make check-scan`, layout-1.3-d |
+| No unknown control output after reset | none | none (RTL and netlist) | none | same | `make check-reset-x`, layout-1.3-d |
+| Pins, pin order, outline | those of release 1.2.1 | 386 LEF pins and map rows equal | -- | -- | `make check-pins-1.3`, release-1.3 |
+| Build repeat | every stage equal to the manifest | 57 of 57 files equal to the manifest in a clean clone | 63 of 63 | -- | `make check-build`, clones-one-pass-1.3 |
+| `make signoff` from a clean checkout | no failed step | 0 failed steps in one pass from an empty build folder, with the release bars | 0 failed steps | -- | `make signoff`, clones-one-pass-1.3 |
+
+Setup at the row's typical and fast corners and the shift-mode figures
+moved by at most 0.03 ns and are in `runs/signoff.csv`.
+
+### How release 1.3 was reached
 
 - The idle power of release 1.2.1 was broken down by clock group: the
   free-running `core_clk` tree draws 1,715 of 2,163 uW, 1,076 uW of it on
@@ -78,25 +145,18 @@ image-1.3`).
   takes 2.49 ohm per um of clock wire, the routed trunk read 0.86 to 0.90),
   models each joined net with the routed wire, takes 18 stages of delay
   chains out on late paths, reads both clock edges and aims the latest sink
-  at 2.35 ns. Its Liberty clock-tree path now lies within 0.071 ns of
-  release 1.2.1 at every corner (run layout-1.3-d).
-
+  at 2.35 ns. Its Liberty clock-tree path lies within 0.071 ns of release
+  1.2.1 at every corner (run layout-1.3-d). It is the record build.
+- The GDS and views were then made to name the layout revision, without a
+  change to any shape or timing figure, and the record build was signed off
+  again, its manifest written and its views committed (run release-1.3).
 - `scripts/signoff_pass.sh`, which makes `make signoff` count anything but
-  SIGNOFF PASS as a failed step, compared the whole verdict line with
-  "SIGNOFF PASS". The command names the run on that line, so every pass
-  counted as a failed step; it showed on this record build's sign-off. It
-  now reads the line's first two words, and `make signoff-pass-good` (a
-  stand-in printing a passing verdict line) joins the damaged case in CI.
-  No `make signoff` run is recorded since that script came in.
+  SIGNOFF PASS as a failed step, first compared the whole verdict line with
+  "SIGNOFF PASS", so every pass counted as failed (seen on run
+  layout-1.3-d); it reads the line's first two words since, and `make
+  signoff-pass-good` joins the damaged case in CI.
 
-Open for release 1.3: the manifest rows of `build/vma_1_3`, `signoff run
---release` on both levels, a clean-clone `make signoff`, the views and the
-GDS naming the layout revision, the integration notes and release note, and
-the switch of `make signoff` and CI to release 1.3. Attempts 1 and 2 were
-built in folders of their own, from the scripts of commits `67de615` and
-`922a9f9`.
-
-## Release 1.2.1
+## Release 1.2.1 (previous release)
 
 Release 1.2.1 is metal revision 1 of the macro: the release-1.2 layout with
 a functional fix made in metal and via layers alone. It adds the sticky
@@ -239,13 +299,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on `vma`, the same
-without coverage on `vma_pair`, the mutants, the bench at `LANES` = 4 with
+It runs `signoff run --only lock,design,bench,coverage` on `vma-1_3`, the
+same without coverage on `vma_pair-1_3`, the mutants (the function and the
+design files of release 1.3 are those of release 1.2.1, so these judge
+both), the bench at `LANES` = 4 with
 the saturation tests, the formal proofs (accumulator, mutant miters), the
 flow of the base through placement, the floorplan and scan check, the
 synthesis of the release-1.2.1 RTL, the four-state reset simulation on the
 RTL and that netlist, the release 1.3 flow through placement and its early
-sign-off, the check that every pending row names a release 1.3 level, the
+sign-off, the pins, outline and Liberty clock-tree path of the committed
+release 1.3 views against release 1.2.1's, the check that every pending
+row names a release 1.3 level, the
 damaged cases of that check and of `make signoff`'s verdict rule, the
 passing case of that rule (`make signoff-pass-good`), and
 `signoff run --early` on both levels. A sign-off step fails on SIGNOFF
@@ -265,21 +329,24 @@ Other targets are listed below.
 | `make fix-gds fix-views fix-spare-map` | the fix's GDS, hand-off views and spare-cell map in `build/vma_rev1/` |
 | `make fix-image` | the picture of the fix's routed layout |
 | `make check-fix-layers` | compares the fix's GDS with the base's layer by layer and fails on any change outside Metal1 to Metal5 and Via1 to Via4 |
-| `make release-views` | copies the fix's views that a chip team reads into `views/` |
+| `make release-views` | copies the release 1.2.1 views that a chip team reads into `views/` |
 | `make pair-gds` | `vma_pair` to GDS on those views |
 | `make checks` | the own checks of Makefile.checks; `make checks-bad` shows each failing on a damaged input |
 | `make spare-map` | the base's spare-cell map `vma_spare_map.txt` in `build/vma/views/`, from its final database |
-| `make check-build` | compares every stage output of `build/` by SHA-256 with `runs/build_manifest.txt` and names the first that differs |
+| `make check-build` | compares every stage output of release 1.3 in `build/` by SHA-256 with its rows of `runs/build_manifest.txt` and names the first that differs; `make check-build-1.2.1` does so for release 1.2.1 |
 | `make compare-build COMPARE_WITH=folder` | the same comparison between `build/` and another build folder |
-| `make build-manifest RELEASE_RUN=name` | writes `runs/build_manifest.txt` from a release build, with its thread counts and tool versions |
+| `make build-manifest RELEASE_RUN=name` | writes the release 1.2.1 fix rows of `runs/build_manifest.txt` from a release build, with its thread counts and tool versions; `make build-manifest-1.3` writes the release 1.3 rows |
 | `make check-build-bad` | shows the comparison passing on a clock-tree database written again unchanged, and failing on one flop moved by three sites and on GDS dates alone |
-| `make signoff` | the base and the fix, then the row, rebuilt to GDS, then the sign-off command, the own scripts and `make check-build` |
+| `make signoff` | release 1.3 and its row rebuilt to GDS, then the sign-off command, the own scripts and `make check-build` (`scripts/signoff_1_3.sh`) |
+| `make signoff-1.2.1` | the same for release 1.2.1: the base and the fix, then the row, and `make check-build-1.2.1` (`scripts/signoff_all.sh`) |
 | `make signoff-pass-bad` | shows `make signoff` counting a SIGNOFF OPEN verdict as a failed step |
 | `make fix-patch-timing` | setup slack through every cell and net of metal revision 1 on the fix's extracted database, gate enables included |
 | `make power-breakdown` | idle and busy power of the checked layout by clock group, from the activity of the last `make check-power-idle` |
 | `make final-1.3` | release 1.3 from the release 1.2.1 RTL to the final database in `build/vma_1_3/` (`VMA_13_BUILD` names another folder) |
 | `make gds-1.3 views-1.3 spare-map-1.3 image-1.3` | release 1.3's GDS, views, spare-cell map and picture |
-| `make signoff-1.3` | release 1.3 and its row rebuilt, signed off as `vma-1_3` and `vma_pair-1_3`, and checked by the own scripts |
+| `make signoff-1.3` | as `make signoff`; `VMA_13_BUILD` may name a trial folder, which is then not compared with the manifest |
+| `make checks-1.3`, `make checks-bad-1.3` | the own checks on release 1.3, and each failing on a damaged input |
+| `make release-views-1.3` | copies the release 1.3 views that a chip team reads into `views_1_3/` |
 | `make check-pins-1.3`, `make check-clock-tree-path-1.3` | release 1.3's pins, pin order and outline, and its Liberty clock-tree path, against the committed release 1.2.1 views |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
@@ -292,7 +359,7 @@ make-content-stamps).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.2 (the base) |
-| `rtl_rev1/` | the four files changed for release 1.2.1 (metal revision 1), read in place of their `rtl/` twins |
+| `rtl_rev1/` | the four files changed for release 1.2.1 (metal revision 1), read in place of their `rtl/` twins; release 1.3 is synthesised from both folders in the same way |
 | `model/`, `tb/` | reference model and benches |
 | `formal/` | accumulator proof and mutant miter proofs |
 | `constraints/` | SDC by mode |
@@ -301,4 +368,5 @@ make-content-stamps).
 | `scripts/` | own checks and CI |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, review, integration notes and release note |
-| `views/` | released views of `vma`, generated |
+| `views_1_3/` | released views of `vma`, release 1.3, generated |
+| `views/` | released views of `vma`, release 1.2.1, generated |
