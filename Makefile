@@ -94,6 +94,7 @@ include Makefile.flow
 include Makefile.vma_1_3
 -include Makefile.pair
 include Makefile.checks
+include Makefile.vmac
 
 early-vma: place
 	signoff run signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early
@@ -132,4 +133,5 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/vma build/vma_rev1 build/vma_1_3 build/vma_pair build/vma_pair_1_3 build/flow_pair_1_3 build/signoff build/flow
+	rm -rf build/vma build/vma_rev1 build/vma_1_3 build/vma_pair build/vma_pair_1_3 build/flow_pair_1_3 build/vmac build/vmac_pair \
+	  build/flow_pair_vmac build/signoff build/flow
