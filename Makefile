@@ -95,6 +95,7 @@ include Makefile.vma_1_3
 -include Makefile.pair
 include Makefile.checks
 include Makefile.vmac
+include Makefile.vmac_checks
 
 early-vma: place
 	signoff run signoff/vma.toml --early build/vma/5_place.odb --out build/signoff/vma-early

@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # check_clock_tree_path.py : Liberty clock-tree path against a release
 # -----------------------------------------------------------------------------
-"""Usage: check_clock_tree_path.py --release DIR --views DIR [--tolerance NS]"""
+"""Usage: check_clock_tree_path.py --release DIR --views DIR [--tolerance NS | --record]"""
 
 import argparse
 import re
@@ -11,10 +11,11 @@ from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 KINDS = ("min_clock_tree_path", "max_clock_tree_path")
+BOUND = "0.1"
 
 
 def fail(message):
-    print("CHECK clock_tree_path_shift_ns - 0.1 FAIL")
+    print(f"CHECK clock_tree_path_shift_ns - {BOUND} FAIL")
     print("check_clock_tree_path: " + message)
     sys.exit(1)
 
@@ -43,7 +44,11 @@ def main():
     parser.add_argument("--release", required=True, help="views of the release to hold to")
     parser.add_argument("--views", required=True, help="views under check")
     parser.add_argument("--tolerance", type=float, default=0.1)
+    parser.add_argument("--record", action="store_true",
+                        help="a new macro's own path: print the shift from the release, bound it by nothing")
     arguments = parser.parse_args()
+    global BOUND
+    BOUND = "none" if arguments.record else f"{arguments.tolerance:g}"
 
     worst = 0.0
     for corner in CORNERS:
@@ -54,6 +59,9 @@ def main():
                 shift = after - before
                 worst = max(worst, abs(shift))
                 print(f"{corner:5s} {kind:20s} {edge:4s} {after:7.3f} ns, release {before:7.3f} ns, shift {shift:+.3f} ns")
+    if arguments.record:
+        print(f"CHECK clock_tree_path_shift_ns {worst:.3f} none PASS")
+        sys.exit(0)
     verdict = "PASS" if worst <= arguments.tolerance else "FAIL"
     print(f"CHECK clock_tree_path_shift_ns {worst:.3f} {arguments.tolerance} {verdict}")
     sys.exit(0 if verdict == "PASS" else 1)

@@ -25,6 +25,23 @@ set spare_roles {
   delay_1 sg13g2_dlygate4sd3_1 tie_high sg13g2_tiehi tie_low sg13g2_tielo
 }
 
+# A derivative on an outline of its own is held to a largest die area
+# (VMA_CHECK_DIE_AREA_MAX, um2) with the aspect ratio taken of the die, to
+# the margins of the fixed outline, and to the utilization band of its plan
+# (VMA_CHECK_UTILIZATION and VMA_CHECK_ASPECT, each "low high").
+set die_area_max ""
+foreach {variable setting count} {VMA_CHECK_UTILIZATION utilization 2 VMA_CHECK_ASPECT aspect 2 VMA_CHECK_DIE_AREA_MAX die_area_max 1} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    continue
+  }
+  set value $::env($variable)
+  if {[llength $value] != $count || [llength [lsearch -all -not -regexp $value {^[0-9]+(\.[0-9]*)?$}]] > 0} {
+    puts "FAIL  $variable is '$value', not $count numbers"
+    exit 1
+  }
+  set $setting $value
+}
+
 set failures 0
 proc fail {message} {
   global failures
@@ -94,25 +111,62 @@ proc um {value} {
 
 set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
                  [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-set fixed   [concat 0 0 $die_um $core_um]
-set differs 0
-foreach value $outline wanted $fixed {
-  if {abs($value - $wanted) > 0.001} {
-    set differs 1
+if {$die_area_max eq ""} {
+  set fixed   [concat 0 0 $die_um $core_um]
+  set differs 0
+  foreach value $outline wanted $fixed {
+    if {abs($value - $wanted) > 0.001} {
+      set differs 1
+    }
   }
-}
-if {$differs} {
-  fail "die and core ($outline um) are not the fixed outline ($fixed um)"
-} else {
-  pass [format "fixed outline, die %.2f x %.2f um" {*}$die_um]
-}
+  if {$differs} {
+    fail "die and core ($outline um) are not the fixed outline ($fixed um)"
+  } else {
+    pass [format "fixed outline, die %.2f x %.2f um" {*}$die_um]
+  }
 
-set ratio [expr {double([$core dx]) / [$core dy]}]
-lassign $aspect low high
-if {$ratio < $low || $ratio > $high} {
-  fail [format "core aspect ratio %.3f is outside %.2f to %.2f" $ratio $low $high]
+  set ratio [expr {double([$core dx]) / [$core dy]}]
+  lassign $aspect low high
+  if {$ratio < $low || $ratio > $high} {
+    fail [format "core aspect ratio %.3f is outside %.2f to %.2f" $ratio $low $high]
+  } else {
+    pass [format "core %.1f x %.1f um, aspect ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+  }
 } else {
-  pass [format "core %.1f x %.1f um, aspect ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+  lassign $outline die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
+  set die_width  [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  set die_area   [expr {$die_width * $die_height}]
+  if {$die_x0 != 0 || $die_y0 != 0} {
+    fail "die starts at ($die_x0, $die_y0) um, not at the origin"
+  }
+  if {$die_area > $die_area_max} {
+    fail [format "die %.2f x %.2f um, %.0f um2, is above %.0f um2" $die_width $die_height $die_area $die_area_max]
+  } else {
+    pass [format "die %.2f x %.2f um, %.0f um2 of at most %.0f um2" $die_width $die_height $die_area $die_area_max]
+  }
+
+  set margins [list $core_x0 $core_y0 [expr {$die_x1 - $core_x1}] [expr {$die_y1 - $core_y1}]]
+  set fixed   [list [lindex $core_um 0] [lindex $core_um 1] \
+    [expr {[lindex $die_um 0] - [lindex $core_um 2]}] [expr {[lindex $die_um 1] - [lindex $core_um 3]}]]
+  set differs 0
+  foreach value $margins wanted $fixed {
+    if {abs($value - $wanted) > 0.001} {
+      set differs 1
+    }
+  }
+  if {$differs} {
+    fail [format "core margins (%.2f %.2f %.2f %.2f um) are not those of the fixed outline (%.2f %.2f %.2f %.2f um)" \
+      {*}$margins {*}$fixed]
+  }
+
+  set ratio [expr {$die_width / $die_height}]
+  lassign $aspect low high
+  if {$ratio < $low || $ratio > $high} {
+    fail [format "die aspect ratio %.3f is outside %.2f to %.2f" $ratio $low $high]
+  } else {
+    pass [format "core %.1f x %.1f um, die aspect ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+  }
 }
 
 set metal5      [[$tech findLayer Metal5] getRoutingLevel]

@@ -11,7 +11,10 @@ import subprocess
 import sys
 from pathlib import Path
 
-LIMIT_PCT = 15.0
+# CHECK_IDLE_LIMIT_PCT tightens the idle limit, and CHECK_BUSY_LIMIT_MW adds
+# one on the full load, for a layout held to another's figures.
+LIMIT_PCT = float(os.environ.get("CHECK_IDLE_LIMIT_PCT") or 15.0)
+BUSY_LIMIT_MW = float(os.environ["CHECK_BUSY_LIMIT_MW"]) if os.environ.get("CHECK_BUSY_LIMIT_MW") else None
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / os.environ.get("VMA_BUILD_DIR", "build/vma_rev1")
 STAGES = ["6_final", "5_4_route", "5_3_grt", "5_2_cts", "5_place"]
@@ -21,6 +24,8 @@ WINDOWS = ["busy", "idle"]
 
 def fail(message):
     print("CHECK power_idle_pct - %.0f FAIL" % LIMIT_PCT)
+    if BUSY_LIMIT_MW is not None:
+        print(f"CHECK power_busy_mw - {BUSY_LIMIT_MW:.3f} FAIL")
     print("check_power_idle: " + message)
     sys.exit(1)
 
@@ -265,6 +270,14 @@ def main():
     percent = 100.0 * power["idle"] / power["busy"]
     verdict = "PASS" if percent <= LIMIT_PCT else "FAIL"
     print(f"CHECK power_idle_pct {percent:.1f} {LIMIT_PCT:.0f} {verdict}")
+
+    # The full-load limit is a figure of a run, given to the microwatt, so
+    # the load is judged at that resolution too.
+    if BUSY_LIMIT_MW is not None:
+        busy_mw = round(power["busy"] * 1e3, 3)
+        busy_verdict = "PASS" if busy_mw <= BUSY_LIMIT_MW else "FAIL"
+        print(f"CHECK power_busy_mw {busy_mw:.3f} {BUSY_LIMIT_MW:.3f} {busy_verdict}")
+        verdict = "PASS" if verdict == busy_verdict == "PASS" else "FAIL"
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -4,7 +4,14 @@
 
 source scripts/check_common.tcl
 
+# CHECK_UTILIZATION_BAND gives an outline of another plan its own band.
 set band {50.0 56.0}
+if {[info exists ::env(CHECK_UTILIZATION_BAND)] && $::env(CHECK_UTILIZATION_BAND) ne ""} {
+  set band $::env(CHECK_UTILIZATION_BAND)
+  if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]] || ![string is double -strict [lindex $band 1]]} {
+    check_abort utilization_floorplan_pct "CHECK_UTILIZATION_BAND is '$band', not two percentages"
+  }
+}
 
 # Filler cells are left out. Every other instance counts, SRAMs included.
 proc utilization {file} {

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+skipped=0
 failures=()
 
 # Each step runs to the end, so one report lists every failure.
@@ -55,6 +56,12 @@ step "signoff vma_pair-1_3 lock,design,bench" signoff_step build/ci/vma_pair-1_3
   signoff/vma_pair_1_3.toml --only lock,design,bench --out build/signoff/vma_pair-1_3-function
 step "signoff vma-1_3 mutants" signoff_step build/ci/vma-1_3-mutants.log \
   signoff/vma_1_3.toml --only mutants -j 8 --out build/signoff/vma-1_3-mutants
+
+# The derivative has the same design files under its own names and limits.
+step "signoff vmac lock,design,bench,coverage" signoff_step build/ci/vmac-function.log \
+  signoff/vmac.toml --only lock,design,bench,coverage --out build/signoff/vmac-function
+step "signoff vmac_pair lock,design,bench" signoff_step build/ci/vmac_pair-function.log \
+  signoff/vmac_pair.toml --only lock,design,bench --out build/signoff/vmac_pair-function
 step "bench at LANES=4" make lanes4
 step "formal proofs (accumulator, mutant miters)" make formal
 
@@ -73,10 +80,27 @@ step "signoff vma-1_3 early" signoff_step build/ci/vma-1_3-early.log \
 step "release 1.3 views: pins and outline of release 1.2.1" make check-pins-1.3 VMA_13_VIEWS=$PWD/views_1_3
 step "release 1.3 views: Liberty clock-tree path within 0.1 ns of release 1.2.1" \
   make check-clock-tree-path-1.3 VMA_13_VIEWS=$PWD/views_1_3
-step "pending rows name release 1.3 alone" scripts/check_pending.sh signoff/pending
-step "pending check fails on a row of release 1.2.1" scripts/check_pending.sh --bad
+step "pending rows name release 1.3 or vmac levels" scripts/check_pending.sh signoff/pending
+step "pending check fails on a row of release 1.2.1 and on one of another level" scripts/check_pending.sh --bad
 step "make signoff counts SIGNOFF OPEN as failed" make signoff-pass-bad
 step "make signoff counts SIGNOFF PASS as passed" make signoff-pass-good
+step "make signoff-vmac passes SIGNOFF OPEN on the area row alone" make signoff-open-area-good
+step "make signoff-vmac fails SIGNOFF OPEN with another miss or without the row" make signoff-open-area-bad
+
+# The derivative's pin check on release 1.3's views, damaged, must fail on
+# the twin and on the order. The checks of its own views wait for them.
+step "moved-pin check fails on damaged release 1.3 views" make check-pins-vmac-bad VMAC_VIEWS=$PWD/views_1_3
+if [ -d views_vmac ]; then
+  step "vmac views: pins of release 1.3 on the derivative's outline" make check-pins-vmac VMAC_VIEWS=$PWD/views_vmac
+  step "vmac views: pin check fails on a moved twin and on swapped pins" make check-pins-vmac-bad VMAC_VIEWS=$PWD/views_vmac
+  step "vmac views: Liberty clock-tree path against release 1.3" make check-clock-tree-path-vmac VMAC_VIEWS=$PWD/views_vmac
+  step "vmac views: clock-tree path check fails on a damaged view" \
+    make check-clock-tree-path-vmac-bad VMAC_VIEWS=$PWD/views_vmac
+else
+  skipped=$((skipped + 4))
+  echo "=== vmac views: pins, damaged pins, clock-tree path, damaged clock-tree path"
+  echo "skipped: views_vmac not committed"
+fi
 step "synthesis of vma_pair" make synth-pair
 step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
   signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
@@ -85,5 +109,5 @@ step "signoff vma_pair early" signoff_step build/ci/vma_pair-early.log \
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ]

@@ -8,12 +8,14 @@
   compare_build.py write   --manifest FILE --run NAME [--part PART] [--setting NAME=VALUE]... BUILD
 
 BUILD is a folder holding vma/, vma_rev1/, vma_pair/ and flow_pair/ as
-build/ does, and vma_1_3/, vma_pair_1_3/ and flow_pair_1_3/ for release
-1.3. The manifest's base rows hold the release 1.2 layout (level vma). Its
+build/ does, vma_1_3/, vma_pair_1_3/ and flow_pair_1_3/ for release 1.3,
+and vmac/, vmac_pair/ and flow_pair_vmac/ for the compact derivative. The
+manifest's base rows hold the release 1.2 layout (level vma). Its
 fix rows hold the release 1.2.1 fix made on that layout and the row built on
 the fixed macro (levels vma_rev1 and vma_pair). Its release_1_3 rows hold
 the release 1.3 layout and the row built on it (levels vma_1_3 and
-vma_pair_1_3), which read no output of the other levels. write keeps the
+vma_pair_1_3), which read no output of the other levels, and its vmac rows
+the derivative and its row (levels vmac and vmac_pair). write keeps the
 rows of the other parts as they stand and takes the rows of the part it
 writes (PART, fix unless given) from BUILD. The fix rows are written only
 from a build whose base equals the base rows.
@@ -82,20 +84,20 @@ def pair_outputs(level, build, scratch):
     ]
 
 
-# Release 1.3 holds every stage in its own folder, from synthesis to the
-# views, and its row is built on those views in folders of its own. The
-# stream of the final layout (6_stream.gds) is renamed to 6_final.gds with
-# the layout revision as its library name.
-def release_1_3_outputs():
-    level = "vma_1_3"
-    return [(level, f"vma_1_3/{name}", REQUIRED) for name in (
+# Release 1.3 and the derivative each hold every stage in a folder named
+# after the level, from synthesis to the views, and the row is built on
+# those views in folders of its own. The stream of the final layout
+# (6_stream.gds) is renamed to 6_final.gds with the layout revision as its
+# library name.
+def layout_outputs(level, pair_level, pair_scratch):
+    return [(level, f"{level}/{name}", REQUIRED) for name in (
         "1_synth.v", "2_floorplan.odb", "3_scan.odb", "4_pdn.odb", "5_place.odb", "5_1_scan_chains.odb",
         "5_2_cts.odb", "5_2_cts.def", "5_3_grt.odb", "5_4_route.odb", "5_5_eco_before_*.spef",
         "5_5_eco_after_*.spef", "5_5_eco.odb", "5_6_eco_clock.odb", "5_7_eco_trim_*.spef", "5_7_eco_trim.odb",
         "6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "6_stream.gds", "6_final.gds")] \
-        + view_outputs(level, "vma_1_3") + wide_outputs(level, "vma_1_3") + [
-        (level, "vma_1_3/views/*", OPTIONAL),
-    ] + pair_outputs("vma_pair_1_3", "vma_pair_1_3", "flow_pair_1_3")
+        + view_outputs(level, level) + wide_outputs(level, level) + [
+        (level, f"{level}/views/*", OPTIONAL),
+    ] + pair_outputs(pair_level, pair_level, pair_scratch)
 
 
 # The release 1.2 layout is built to its GDS and spare-cell map only, which
@@ -157,15 +159,20 @@ OUTPUTS = [
     ("vma_pair", "vma_pair/*.v", OPTIONAL),
     ("vma_pair", "vma_pair/*.sv", OPTIONAL),
     ("vma_pair", "flow_pair/*.spef", OPTIONAL),
-] + release_1_3_outputs()
+] + layout_outputs("vma_1_3", "vma_pair_1_3", "flow_pair_1_3") + layout_outputs("vmac", "vmac_pair", "flow_pair_vmac")
 
+# A comparison without --level takes the released levels; the derivative's
+# are named outright until its rows are recorded.
 LEVELS = ["vma", "vma_rev1", "vma_pair", "vma_1_3", "vma_pair_1_3"]
+ALL_LEVELS = LEVELS + ["vmac", "vmac_pair"]
 LEVEL_FOLDERS = {"vma": ["vma"], "vma_rev1": ["vma_rev1"], "vma_pair": ["vma_pair", "flow_pair"],
-                 "vma_1_3": ["vma_1_3"], "vma_pair_1_3": ["vma_pair_1_3", "flow_pair_1_3"]}
+                 "vma_1_3": ["vma_1_3"], "vma_pair_1_3": ["vma_pair_1_3", "flow_pair_1_3"],
+                 "vmac": ["vmac"], "vmac_pair": ["vmac_pair", "flow_pair_vmac"]}
 
 # Release 1.2 is the base, release 1.2.1 the fix with the row built on it,
-# and release 1.3 a layout of its own with its row
-PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"], "release_1_3": ["vma_1_3", "vma_pair_1_3"]}
+# and release 1.3 and the derivative each a layout of its own with its row
+PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"], "release_1_3": ["vma_1_3", "vma_pair_1_3"],
+         "vmac": ["vmac", "vmac_pair"]}
 
 # Logs, make's content stamps and a stamp being written are no output
 NOT_OUTPUTS = ["*.log", "*.stamp", "*.new"]
@@ -394,6 +401,8 @@ def manifest_text(manifest):
              "# rows are the release 1.2 layout, on which the release 1.2.1 fix is made",
              "# (the fix rows). The release_1_3 rows are the release 1.3 layout and its",
              "# row. A new record writes the rows of one part and keeps the others.", ""]
+    if manifest["parts"]["vmac"]["files"]:
+        lines[-1:] = ["# The vmac rows are the compact derivative and its row.", ""]
     lines += aligned([(kind, name, part["header"][kind]) for name, part in parts for kind in HEADER_KINDS]) + [""]
     lines += aligned([("tool", name, value) for name, value in manifest["tools"].items()]) + [""]
     settings = [("setting", name, value) for name, part in parts for value in part["settings"]]
@@ -584,11 +593,11 @@ def main():
     modes = parser.add_subparsers(dest="mode", required=True)
 
     compare = modes.add_parser("compare")
-    compare.add_argument("--level", action="append", choices=LEVELS)
+    compare.add_argument("--level", action="append", choices=ALL_LEVELS)
     compare.add_argument("build", nargs=2)
 
     check = modes.add_parser("check")
-    check.add_argument("--level", action="append", choices=LEVELS)
+    check.add_argument("--level", action="append", choices=ALL_LEVELS)
     check.add_argument("--manifest", required=True)
     check.add_argument("build")
 
@@ -596,7 +605,7 @@ def main():
     write.add_argument("--manifest", required=True)
     write.add_argument("--run", required=True)
     write.add_argument("--setting", action="append", default=[])
-    write.add_argument("--part", choices=["fix", "release_1_3"], default="fix")
+    write.add_argument("--part", choices=list(PARTS)[1:], default="fix")
     write.add_argument("build")
 
     arguments = parser.parse_args()

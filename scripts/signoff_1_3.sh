@@ -5,20 +5,12 @@
 # -----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
-
-failed=()
-unset PAIR_VIEWS
+source scripts/signoff_steps.sh
 
 # VMA_13_BUILD names the layout's folder, build/vma_1_3 unless set.
 build=${VMA_13_BUILD:-$PWD/build/vma_1_3}
 build_rel=${build#$PWD/}
-read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 make_args=(THREADS=8 VMA_13_BUILD="$build")
-
-run() {
-  echo "=== $*"
-  "$@" || failed+=("$*")
-}
 
 # ---------------------------------------------------------------- vma
 run make final-1.3 gds-1.3 views-1.3 spare-map-1.3 image-1.3 "${make_args[@]}"
@@ -38,18 +30,10 @@ run make -k checks-1.3 "${make_args[@]}"
 # ---------------------------------------------------------------- rebuild
 # Every stage output against the release manifest, byte for byte. A trial
 # folder is no release build, so it is not compared, and the summary says so.
-skipped=()
 if [ "$build" = "$PWD/build/vma_1_3" ]; then
   run make check-build
 else
   skipped+=("make check-build: the layout is in $build_rel, not build/vma_1_3")
 fi
 
-for step in "${skipped[@]}"; do
-  echo "not run: $step"
-done
-for step in "${failed[@]}"; do
-  echo "failed: $step"
-done
-echo "signoff_1_3: ${#failed[@]} steps failed"
-[ ${#failed[@]} -eq 0 ]
+summary signoff_1_3
