@@ -451,6 +451,95 @@ its fix and the test or run that covers it.
        An RTL change would need its own proof against release 1.2.1.
      - sign-off equiv and rtl of each attempt, and ``make
        check-branch-gates``
+   * - W1
+     - The macro's fast hold is +0.013 ns, below the ECO stage's 0.03 ns
+       margin, because the stage's fast corner reads a joined clock net
+       without its wire and its extraction at nominal capacitance.
+     - major
+     - In the derivative the joined-net models reach every corner, with the
+       fast corner's wire scaled as sign-off reads it, and the ECO stages'
+       extraction writes the fast corner at 0.88 of the nominal capacitance
+       (``flow/vmac/clock_power.tcl``, ``extract.tcl``). A side session on
+       the release 1.3 routed database showed the model reaching the fast
+       corner only with the change. The agreement within 10 ps with
+       sign-off is open until the derivative is routed.
+     - open: run vmac-layout-a stopped before the ECO stage
+   * - W2
+     - Release 1.3 lost 0.230 ns of setup on the R7 path, and the record
+       does not say whether the launch or the capture clock moved.
+     - minor
+     - ``scripts/report_r7_clocks.tcl`` (``make report-r7-vmac``) splits the
+       worst R7 path into launch clock, capture clock and data at the
+       clock-tree stage, after the ECO stages and on sign-off's extraction.
+       On release 1.3 it reads 2.335 / 2.105 / 6.915 ns (+0.608 ns) at the
+       clock-tree stage and 2.136 / 1.898 / 7.178 ns (+0.313 ns) at
+       sign-off: both clocks moved about 0.2 ns together, and the data
+       delay grew by 0.263 ns on extraction.
+     - the report on build/vma_1_3; on the derivative at the clock-tree
+       stage (run vmac-outline-c); the later stages are open
+   * - W3
+     - The clean clone of commit 42b55f4 that rebuilt release 1.2.1 after
+       ``make signoff`` went to release 1.3 had no run record.
+     - minor
+     - Written up from its log.
+     - run clones-one-pass-1.2.1-b
+   * - W4
+     - The SRAM read budget (specification, section 6.1) left out the 5%
+       late derate and gave 0.90 ns for the output wire and skew.
+     - minor
+     - The table adds the derate: 0.56 ns is left. The derivative places
+       its read registers at the ``A_DOUT`` pins as release 1.3 does, and
+       sign-off's slack at each read register, with the derate, is the
+       check of the corrected figure.
+     - specification, section 6.1; sign-off of the derivative (open)
+   * - X1
+     - The area cut lands on the northern band, which is already full.
+     - major
+     - The outline is derived from each region's cell area, and the band
+       is held to 60% of its rows, the excess moving into the centre
+       column (specification, section 4.7). Placed, the band holds 49% to
+       51% and the column 50%.
+     - runs vmac-outline-a to -c
+   * - X2
+     - North-south routing over the stacks does not exist, so the centre
+       column carries it all.
+     - major
+     - The crossings of the column's top are counted on the global route's
+       guides against its vertical tracks, with a bar of 70%: 751 nets,
+       46%. The column's global route is free of overflow, but the overflow
+       at the channel mouths and the congestion of the global-route
+       stage's repair are open.
+     - ``scripts/centre_column_usage.py`` (run vmac-outline-a); runs
+       vmac-outline-a to -c and vmac-layout-a
+   * - X3
+     - Release 1.3's own checks hold its own outline, utilization, pins,
+       clock-tree path, pending names and a 15% idle limit, and would give
+       wrong verdicts on the derivative.
+     - major
+     - Each check takes the derivative's bound in ``Makefile.vmac_checks``
+       (pins by edge, order, layer and width with the twins' heights, die
+       area and ratio, utilization 63% to 70%, idle 8% and full load
+       13.574 mW as limits, the clock-tree path recorded, pending rows of
+       the release 1.3 and vmac levels), and each has its damaged case.
+     - the damaged cases run on release 1.3's data and in CI; the runs on
+       the derivative are open
+   * - X4
+     - A one-level overlay on release 1.2's scripts would give the
+       derivative the release 1.2.1 clock tree.
+     - major
+     - ``flow/vmac/stage.tcl`` takes each script from ``flow/vmac``, then
+       ``flow/vma_1_3``, then ``flow/vma``, the stage input lists name them
+       in the same order, and every stage log names each script it sourced.
+     - the stage logs of runs vmac-outline-a to -c (``VMAC sourced
+       flow/vma_1_3/cts.tcl in place of flow/vma/cts.tcl``)
+   * - X5
+     - The fallback of a larger outline cannot pass the locked area goal.
+     - minor
+     - ``make signoff-vmac`` accepts SIGNOFF OPEN only where the goal's row
+       is the one miss and stands on the pending list
+       (``SIGNOFF_OPEN_ROW``). The row's level check would then be open as
+       well, which the script does not yet accept.
+     - ``make signoff-open-area-good`` and ``-bad`` in CI
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
@@ -461,7 +550,8 @@ its fix and the test or run that covers it.
        its plan, a metal-only fix, before the patch was built. U1 and U2
        were found on the run records and the fix's reports after release
        1.2.1 was built, and V1 to V5 on the plan of release 1.3 before its
-       layout was built.
+       layout was built. W1 to W4 were found on the records of release
+       1.3, and X1 to X5 on the plan of release 1.4.
      - --
      - --
      - the runs named in each row

@@ -495,6 +495,100 @@ low and its reset inactive. It is clocked from the register-group clock gate
 nearest its group, so that it stops in idle with that gate and shifts with
 its domain's chain.
 
+4.7 Compact derivative vmac
+---------------------------
+
+``vmac`` lays out the function and pins of release 1.3 on at most
+2,696,000 um2, 80% of the ``vma`` die, at a width-to-height ratio of 1.4 to
+1.6. The two stacks of four SRAMs and their channels keep their size, so the
+cut falls on the northern band and the centre column. The plan therefore
+budgets the area by region, from release 1.3's final cell area in each
+region (run release-1.3) and with each region's rows counted separately.
+
+==================================  ===========  ===========  ===========
+Outline at the area goal            1.4          1.5          1.6
+==================================  ===========  ===========  ===========
+die, um                             1,943.04 x   2,014.56 x   2,073.12 x
+                                    1,387.26     1,338.12     1,300.32
+northern band depth                 307.4 um     258.3 um     220.5 um
+band rows                           0.575 mm2    0.500 mm2    0.438 mm2
+centre column width                 531.3 um     603.3 um     661.8 um
+centre rows                         0.539 mm2    0.614 mm2    0.674 mm2
+west and east pin pitch             2.52 um      2.10 um      1.68 um
+cells to move from the band         55,000 um2   100,000 um2  137,000 um2
+centre density, planned             52%          53%          54%
+==================================  ===========  ===========  ===========
+
+In release 1.3 the band holds 400,200 um2 of standard cells at the final
+stage, the centre 227,100 um2 and the channels 31,300 um2. The band of the
+derivative is held to 60% of its rows, and the excess moves into the centre
+column below it. The 1.4 outline moves the least, keeps the pin pitch of
+release 1.3, and leaves the narrowest centre column. It was chosen after the
+trials at placement (runs vmac-outline-a and vmac-outline-b), in which the
+1.5 and 1.6 outlines lost a port buffer beyond its 15 um reach, on the south
+edge and at the 1.68 um twin pitch.
+
+The units that leave the band are the last six of the eight matrix rows of
+the register file (9,300 um2 each) and about two of the eight MAC lanes
+(37,000 um2 each). The timing-driven placer chooses them: the matrix words
+are static during a frame and reach their lane through the lane's
+coefficient multiplexer, and the lanes whose coordinate and product paths
+have the most slack drop into the top of the column. The coordinate is one
+16-bit register of ``vma_mac`` that drives every lane, and it stays in the
+band at the top of the column, from where it reaches the lanes in the band
+and in the column alike. The DAC output registers stay with their lane, and
+a lane in the column drives its 16 DAC pins from there.
+
+Everything else keeps its release 1.3 place: the SRAM stacks against the
+west and east edges with the orientations of section 4.2, 70 um channels,
+the binner, accumulator, readout, raster and core clock root in the centre
+column, the APB logic in the north-west corner, and the pins in the order of
+section 4.4. The derivative holds each channel at 45% density (60% in
+release 1.3), and the centre at 30% over 40 um in front of each channel
+mouth, where the channel's buses turn toward the accumulator. Global
+placement also leaves the rows along the pin edges at 40%, so that every
+port buffer stays within 15 um of its pin. The power grid, the spare-cell
+grid of section 4.6 and the clock tree of section 5.5 are those of release
+1.3 on the new outline.
+
+Metal5 is horizontal and carries the grid's straps, so nothing crosses a
+stack from north to south. Every wire between the band and the south half
+(the south pins, the configuration of the binner, accumulator and readout,
+the scan hops, the clock, and the logic moved into the column) crosses the
+top of the centre column on Metal2 or Metal4. At the 1.4 outline the column
+offers 1,107 tracks on each, or 1,629 after the global-route adjustments of
+0.35 and 0.15. In release 1.3 about 950 nets crossed the top of its column.
+The bar is 70% of the adjusted tracks on the two layers together, at the top,
+at mid-height and at both channel levels, with no overflow anywhere.
+
+The plan's estimates are listed below with the placed figure that replaces
+each. The routed figures follow once the layout is routed.
+
+=====================================  =================  ==================  ====================
+Figure                                 Estimate           Placed              Run
+=====================================  =================  ==================  ====================
+utilization at the floorplan           66.7%              66.4%               vmac-outline-a
+standard-cell density, band            60%                49% to 51%          vmac-outline-a, -b
+standard-cell density, centre          52%                50%                 vmac-outline-a, -b
+nets crossing the column top           950                751 (46%)           vmac-outline-a
+R7 wire, farthest read register        1,220 um           not measured        --
+frame-start wire, pin to pin           1,943 um           not measured        --
+scan-out wires to their pins           under 50 um        not measured        --
+APB pass-through, request / response   0.95 / 1.11 ns     1.268 / 1.440 ns    vmac-outline-c
+``core_clk`` insertion, slow           2.2 to 2.4 ns      2.971 ns            vmac-outline-c
+                                                          (estimate before
+                                                          the ECO stages)
+=====================================  =================  ==================  ====================
+
+Three placed figures miss their estimate by more than a fifth. The nets
+crossing the column top are fewer because the placer took the matrix rows
+into the column beside the lanes that moved, so their 128-bit rows cross no
+cut. The APB pass-through estimate scaled release 1.3's routed figures by
+the width, while the placed figure is the placement estimate, which read
+1.370 / 1.674 ns for release 1.3 against 1.094 / 1.280 ns routed. The clock
+insertion is the clock-tree stage's estimate with the platform's clock wire,
+which read 2.847 ns for release 1.3 against 2.424 ns after the ECO stages.
+
 5. Clocks, gating and scan
 ==========================
 
@@ -754,7 +848,12 @@ least +0.111 ns.
 The read register sits at the SRAM pins with no logic before it, because the
 clock-to-output time of the SRAM takes most of the cycle. The budget below
 uses the slow-corner Liberty model of RM_IHPSG13_2P_512x32_c2_bm_bist (1.08 V,
-125 C) and the arc ``A_CLK`` to ``A_DOUT[31:0]`` (``rising_edge``).
+125 C) and the arc ``A_CLK`` to ``A_DOUT[31:0]`` (``rising_edge``). The
+constraints derate every late cell and net delay by 5%
+(``set_timing_derate -late 1.05``), and the table adds that derate to the
+worst arc. The setup time of the read register is not derated. The DOUT wire
+and the clock paths are derated as well, and the time left must cover them
+with their derates.
 
 =============================================  ========================
 Item                                           ns
@@ -764,8 +863,9 @@ setup uncertainty                              0.25
 A_CLK to A_DOUT, cell_rise, 8 ps and 0.8 fF    6.555
 A_CLK to A_DOUT, cell_rise, 595 ps and 64 fF   6.864
 A_CLK to A_DOUT, cell_fall, same range         6.446 to 6.726
+late derate, 5% of 6.864                       0.343
 read register setup (sg13g2_sdfrbp_1)          0.32
-left for the DOUT wire and clock skew          0.90 (worst table entry)
+left for the DOUT wire and clock skew          0.56 (worst table entry)
 =============================================  ========================
 
 The same arc is 3.84 to 4.10 ns at the typical corner and 2.35 to 2.51 ns at

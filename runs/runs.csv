@@ -89,3 +89,7 @@ clock-tree-path-groups,analysis,,,,,,,"arrivals by root gate of release 1.2.1 an
 layout-1.3-d,signoff,0.313,,0.013,0,0,659453,"attempt 4 of release 1.3, record build in build/vma_1_3 at 8 threads (commit dbd1175): ECO stage takes one trunk repeater and 18 late padding stages out, joined nets modelled with the routed wire, both edges read; vma-1_3 SIGNOFF PASS (29, recorded), vma_pair-1_3 SIGNOFF PASS (29, recorded; setup +0.042, DAC +0.503, hold +0.088 ns); idle 6.5% (0.882 of 13.574 mW); core_clk 2.424 / 0.470 ns; Liberty clock-tree path within +0.071 ns of release 1.2.1 (bound 0.1)"
 release-1.3,signoff,0.313,,0.013,0,0,659453,"record build of layout-1.3-d with the GDS (library vma_layout_1_3) and views naming layout revision 1.3, no shape or figure changed; vma-1_3 SIGNOFF PASS (30, --record, views_1_3 compared) and vma_pair-1_3 SIGNOFF PASS (29, --record), runs/signoff.csv unchanged; manifest: 57 release 1.3 rows, check-build 57/57, check-build-1.2.1 63/63; make signoff and CI switched to release 1.3"
 clones-one-pass-1.3,signoff,0.313,,0.013,0,0,659453,"clean clone of 2986e7b, make signoff with --release in one pass (2 h 30 min): vma-1_3 SIGNOFF PASS (30), vma_pair-1_3 SIGNOFF PASS (29), own checks as on the record build, check-build 57 of 57 equal; 0 failed steps"
+clones-one-pass-1.2.1-b,signoff,0.543,,0.022,0,0,662194,"clean clone of 42b55f4 (after make signoff went to release 1.3 in e5deb1d), build folder empty, SIGNOFF_FLAGS=--release make signoff-1.2.1 in one pass at 8 threads (10,112 s): vma SIGNOFF PASS (31, lock not applicable in a clone), vma_pair SIGNOFF PASS (29), 54 CHECK lines as in clones-one-pass-1.2.1, check-build-1.2.1 63 of 63 equal; 0 failed steps"
+vmac-outline-a,grt,-0.034,,,191,,,"derivative outlines at the 2,696,000 um2 goal from the release 1.3 netlist (5 threads): 1.4 placed at -0.034 ns, band 283,674 / centre 269,070 um2, global route at 0.65/0.5/0.15/0.15 not converged after 45 extra iterations and stopped; side session at 0.35/0.3/0.15/0.15 left 191 overflows at the four channel mouths; 1.5 (+0.031 ns placed) and 1.6 stopped on FLW-0060 port-buffer reach; setup figure is placement, overflow the side session's"
+vmac-outline-b,cts,0.049,,,,,,"1.4 with channels at 45% and the centre at 30% over 40 um at each channel mouth: placed +0.049 ns, MAC lanes 3 and 6 and matrix rows 2 to 7 in the centre column; clock-tree stage stopped on FLW-0060 (scan_out[5] buffer 15.8 um from its pin)"
+vmac-outline-c,grt,-0.060,,,9,,,"1.4 with the pin-edge rows at 40% in global placement: placed -0.060 ns, clock tree estimate 2.971 / 1.099 ns; global route at 0.35/0.3/0.15/0.15 not converged after six rounds of 50 iterations and stopped; side session at 0.3/0.15/0.1/0.0 left 9 overflows at the lower channel mouths after ten; setup figure is placement, overflow the side session's"

@@ -1,0 +1,110 @@
+.. ============================================================================
+.. vmac_outline.rst : outline trials of the compact derivative at placement
+.. ============================================================================
+
+======================================================
+Runs vmac-outline-a, vmac-outline-b and vmac-outline-c
+======================================================
+
+1. Setting
+==========
+
+The trials judge the outline of ``vmac`` (specification, section 4.7) at
+placement, on the clock-tree database and at global route, before any
+detailed routing. Each starts from the release 1.3 netlist
+(``build/vmac/1_synth.v``, equal to release 1.3's) with scan flops, clock
+gates, OCV derates and uncertainty in, and runs the derivative's stages
+(``make grt-vmac``). The 1.4 outline ran in ``build/vmac`` at 5 threads in
+run a and at 8 threads after it; the 1.5 and 1.6 outlines ran in trial
+folders at 5 threads, with ``VMAC_TRIAL_DIR`` naming a copy of the
+floorplan script with the other ratio.
+
+==================  ===============================  ==============================================
+Run                 Outline                          Change against the run before
+==================  ===============================  ==============================================
+vmac-outline-a      1.4, 1.5 and 1.6 at the goal     release 1.3's keep-outs, channels at 60%,
+                                                     global-route adjustments 0.65 / 0.5 / 0.15 /
+                                                     0.15 on Metal2 to Metal5
+vmac-outline-b      1.4                              channels at 45%, centre at 30% over 40 um in
+                                                     front of each channel mouth, adjustments
+                                                     0.35 / 0.3 / 0.15 / 0.15
+vmac-outline-c      1.4                              rows along the pin edges at 40% in global
+                                                     placement
+==================  ===============================  ==============================================
+
+2. Results
+==========
+
+The table gives the place stage's slow-corner report (``5_place.log``),
+the clock-tree stage's estimate (``5_2_cts.log``) and the global route. The
+cell areas by region count every standard cell of each unit with the
+combinational cells given to the unit of the registers that they feed.
+
+=====================================  ================  ================  ================
+Figure                                 a (1.4)           b (1.4)           c (1.4)
+=====================================  ================  ================  ================
+utilization at the floorplan           66.4%             66.4%             66.4%
+placed setup, slow                     -0.034 ns         +0.049 ns         -0.060 ns
+APB pass-through, request / response   1.262 / 1.432 ns  1.267 / 1.441 ns  1.268 / 1.440 ns
+port to first register                 2.134 ns          1.938 ns          1.969 ns
+owner register to ``w_apb_``           1.039 ns          1.042 ns          1.032 ns
+cells in the band / centre, placed     283,674 /         291,763 /         --
+                                       269,070 um2       270,387 um2
+clock tree, latest sink / skew (est.)  2.997 / 0.869 ns  stopped            2.971 / 1.099 ns
+global route                           no convergence    --                no convergence
+=====================================  ================  ================  ================
+
+At the placed figures the band holds 48.5% to 50.7% of its rows and the
+centre column 49.9% to 50.1%. In run b the placer moved MAC lanes 3 and 6
+(25,855 and 22,054 of about 37,000 um2 each) and matrix rows 2 to 7 of the
+register file into the column; the other six lanes stayed under their DAC
+pins. The worst placed paths are the register file's words to the raster's
+``oversize_q`` and the MAC coordinate register to the lanes' partial
+products.
+
+The 1.5 and 1.6 outlines of run a (die 2,014.56 x 1,338.12 um and 2,073.12
+x 1,300.32 um) stopped on the flow's own port-buffer guard (FLW-0060), 1.5
+in the clock-tree stage with ``sensor_data[9]`` 15.6 um from its pin and 1.6
+at placement with ``e_apb_prdata[0]`` 16.7 um away at the 1.68 um twin
+pitch. At placement 1.5 read +0.031 ns, 1.296 / 1.461 ns and 2.092 ns.
+
+3. Causes and fixes
+===================
+
+Run a's global route did not remove its overflow in 45 extra iterations
+(over 25 minutes) and was stopped. A side session on its clock-tree
+database with adjustments of 0.35 / 0.3 / 0.15 / 0.15 and 15 iterations,
+allowed to end congested, left 191 overflows (Metal3 64, Metal4 18, Metal5
+109). Every one lay at a channel mouth, 600 to 700 um and 1,200 to 1,360 um
+across, at the levels of the two channel pairs. The nets there were the
+read registers' buses and MAC lane logic that the placer had put into the
+channels, which were held at 60% only. Run b therefore holds the channels
+at 45% and the centre in front of each mouth at 30%.
+
+Run b's clock-tree stage stopped on FLW-0060: legalization after the tree
+moved the buffer of ``scan_out[5]`` 15.8 um from its pin, since the centre's
+south end was full. Run c keeps the rows along the pin edges at 40% in
+global placement.
+
+Run c's global route at 0.35 / 0.3 / 0.15 / 0.15 ran six rounds of 50
+extra iterations in 45 minutes and was stopped. A side session with
+0.3 / 0.15 / 0.1 / 0.0 left 9 overflows after ten iterations (Metal3 1,
+Metal5 8), all at the inner ends of the two lower channels. The grid's
+Metal5 straps are routing blockages already, so Metal5 needs no adjustment
+of its own. With these values the stage's global route (run vmac-layout-a)
+ended with no overflow after 21 extra iterations.
+
+The centre column's crossings at its top were counted on the side
+session's guides of run a (``scripts/centre_column_usage.py``): 513 nets
+on Metal2 and 238 on Metal4, 751 in all against 1,629 tracks after the
+adjustments (46%), where release 1.3's column carried 947 at the same cut.
+
+4. Not done here
+================
+
+- The 1.5 outline was run once more with run c's keep-outs and the final
+  adjustments, beside run vmac-layout-a; its figures are in the layout's
+  run record.
+- The clock-tree figures above are the stage's own estimates. The ECO
+  stages rebalance the tree on the extracted layout.
+- No trial was routed in detail.

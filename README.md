@@ -19,6 +19,46 @@ The specification is in `doc/specification.rst`, the ports and registers in
 notes for chip integration in `doc/integration.rst` and the release note in
 `doc/release.rst` (release 1.3; release 1.2.1's is `doc/release_1_2_1.rst`).
 
+## Release 1.4: the compact derivative `vmac` (open)
+
+Release 1.4 is to add `vmac`, a derivative of release 1.3 with its
+function, pins and targets on at most 2,696,000 um2 (80% of the `vma`
+die), signed off as `vmac` and `vmac_pair`. It is not released: no layout
+of it is routed or signed off yet. Release 1.3 stays the released `vma`,
+and `make signoff` and CI keep building and signing it off.
+
+What stands:
+
+- The plan of the outline in the specification (section 4.7): 1,943.04 x
+  1,387.26 um (2,695,502 um2, ratio 1.401), 66.4% utilization at the
+  floorplan, the band held to 60% and the excess in the centre column.
+- The derivative's flow in `flow/vmac` and `Makefile.vmac` (`build/vmac`).
+  `flow/vmac/stage.tcl` takes each script from `flow/vmac`, then
+  `flow/vma_1_3`, then `flow/vma`, and every stage log names the scripts it
+  sourced. The derivative's own scripts are the floorplan, the global-route
+  stage, the ECO extraction with sign-off's fast-corner scale and the
+  joined-net models at every corner (review rows W1, X4).
+- Its own checks and damaged cases in `Makefile.vmac_checks`, the sign-off
+  configurations `signoff/vmac.toml` and `signoff/vmac_pair.toml` (the
+  locked limits copied beside them), and `make signoff-vmac`. The damaged
+  cases were run on release 1.3's data; the checks on the derivative wait
+  for its layout.
+- The outline trials at placement and global route (runs vmac-outline-a to
+  -c, `runs/vmac_outline.rst`, with the placed pictures
+  `runs/vmac_outline_a_place.png` and `runs/vmac_outline_c_place.png`).
+
+What is open:
+
+- The global-route stage of the 1.4 outline (run vmac-layout-a): the
+  initial route is free of overflow, but the incremental route after the
+  stage's timing repair stopped with GRT-0232. The worst path at global
+  route was the synchronized core reset's buffer tree (-3.738 ns). The
+  1.5 outline passed the initial route with -1.300 ns.
+- Detailed routing, the ECO stages, views, the row, sign-off of both
+  levels, the manifest rows, the integration notes and the clean-clone run.
+- W1 (fast hold of the ECO stage within 10 ps of sign-off's) and the later
+  stages of W2 need the routed derivative.
+
 ## Release 1.3
 
 Release 1.3 is the current release. It is layout revision 1.3 of the
@@ -312,8 +352,13 @@ release 1.3 views against release 1.2.1's, the check that every pending
 row names a release 1.3 level, the
 damaged cases of that check and of `make signoff`'s verdict rule, the
 passing case of that rule (`make signoff-pass-good`), and
-`signoff run --early` on both levels. A sign-off step fails on SIGNOFF
-OPEN. It ends with a line `ci: N passed, N failed`.
+`signoff run --early` on both levels. For the derivative it runs
+`lock,design,bench,coverage` on `vmac` and `lock,design,bench` on
+`vmac_pair`, the two cases of `make signoff-vmac`'s rule for SIGNOFF OPEN
+on the area goal, and the derivative's pin check on damaged release 1.3
+views. The checks of the derivative's committed views are listed as
+skipped while `views_vmac/` is not committed. A sign-off step fails on
+SIGNOFF OPEN. It ends with a line `ci: N passed, N failed, N skipped`.
 
 Other targets are listed below.
 
@@ -348,6 +393,11 @@ Other targets are listed below.
 | `make checks-1.3`, `make checks-bad-1.3` | the own checks on release 1.3, and each failing on a damaged input |
 | `make release-views-1.3` | copies the release 1.3 views that a chip team reads into `views_1_3/` |
 | `make check-pins-1.3`, `make check-clock-tree-path-1.3` | release 1.3's pins, pin order and outline, and its Liberty clock-tree path, against the committed release 1.2.1 views |
+| `make final-vmac` | the derivative `vmac` from the release 1.3 RTL to the final database in `build/vmac/` (`VMAC_BUILD` names another folder, `VMAC_TRIAL_DIR` a folder of trial scripts taken first) |
+| `make gds-vmac views-vmac spare-map-vmac image-vmac place-image-vmac` | the derivative's GDS, views, spare-cell map and pictures |
+| `make signoff-vmac` | the derivative and its row to GDS, sign-off of `vmac` and `vmac_pair`, the own checks with their damaged cases and `make check-build-vmac` (`scripts/signoff_vmac.sh`) |
+| `make checks-vmac`, `make checks-bad-vmac` | the own checks on the derivative with its own bounds, and each failing on a damaged input |
+| `make report-r7-vmac` | the worst R7 path of the derivative by launch clock, capture clock and data delay at the clock-tree stage, after the ECO stages and at sign-off |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. Each stage stamps the sha256 of its inputs, so make redoes a
@@ -363,7 +413,7 @@ make-content-stamps).
 | `model/`, `tb/` | reference model and benches |
 | `formal/` | accumulator proof and mutant miter proofs |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis settings and the own OpenROAD stages |
+| `flow/` | synthesis settings and the own OpenROAD stages (`flow/vma_1_3/` and `flow/vmac/` hold the scripts that release 1.3 and the derivative take in place of release 1.2's) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | own checks and CI |
 | `runs/` | run table, run records and layout pictures |
