@@ -524,9 +524,12 @@ stage, the centre 227,100 um2 and the channels 31,300 um2. The band of the
 derivative is held to 60% of its rows, and the excess moves into the centre
 column below it. The 1.4 outline moves the least, keeps the pin pitch of
 release 1.3, and leaves the narrowest centre column. It was chosen after the
-trials at placement (runs vmac-outline-a and vmac-outline-b), in which the
-1.5 and 1.6 outlines lost a port buffer beyond its 15 um reach, on the south
-edge and at the 1.68 um twin pitch.
+first trials (run vmac-outline-a), in which the 1.5 and 1.6 outlines lost a
+port buffer beyond its 15 um reach, on the south edge and at the 1.68 um
+twin pitch. With the keep-outs below, the 1.5 outline passed the
+global-route stage and the 1.4 outline did not, and neither met the R7
+paths there (runs vmac-layout-a and vmac-outline-e), so the choice between
+them is still open.
 
 The units that leave the band are the last six of the eight matrix rows of
 the register file (9,300 um2 each) and about two of the eight MAC lanes

@@ -93,3 +93,7 @@ clones-one-pass-1.2.1-b,signoff,0.543,,0.022,0,0,662194,"clean clone of 42b55f4 
 vmac-outline-a,grt,-0.034,,,191,,,"derivative outlines at the 2,696,000 um2 goal from the release 1.3 netlist (5 threads): 1.4 placed at -0.034 ns, band 283,674 / centre 269,070 um2, global route at 0.65/0.5/0.15/0.15 not converged after 45 extra iterations and stopped; side session at 0.35/0.3/0.15/0.15 left 191 overflows at the four channel mouths; 1.5 (+0.031 ns placed) and 1.6 stopped on FLW-0060 port-buffer reach; setup figure is placement, overflow the side session's"
 vmac-outline-b,cts,0.049,,,,,,"1.4 with channels at 45% and the centre at 30% over 40 um at each channel mouth: placed +0.049 ns, MAC lanes 3 and 6 and matrix rows 2 to 7 in the centre column; clock-tree stage stopped on FLW-0060 (scan_out[5] buffer 15.8 um from its pin)"
 vmac-outline-c,grt,-0.060,,,9,,,"1.4 with the pin-edge rows at 40% in global placement: placed -0.060 ns, clock tree estimate 2.971 / 1.099 ns; global route at 0.35/0.3/0.15/0.15 not converged after six rounds of 50 iterations and stopped; side session at 0.3/0.15/0.1/0.0 left 9 overflows at the lower channel mouths after ten; setup figure is placement, overflow the side session's"
+vmac-layout-a,grt,-3.738,,-0.427,0,,,"1.4 in build/vmac at 8 threads with global-route adjustments 0.3/0.15/0.1/0.0: initial route without overflow after 21 extra iterations, setup/hold at global route -3.738/-0.427 ns (core reset buffer chain of sg13g2_buf_1); the incremental route after the stage's timing repair stopped with GRT-0232; figures at global route before repair"
+vmac-outline-d,grt,-1.539,,0.056,0,,,"1.4 on layout-a's clock-tree database with adjustments 0.2/0.1/0.05/0.0 (7 threads): initial route 14 extra iterations, no overflow; stage ended at -1.539 ns (R7, bank 7 to the sum register), APB budgets met"
+vmac-outline-e,grt,-1.059,,0.027,0,,,"1.5 (2,014.56 x 1,338.12 um) with run c's keep-outs and adjustments 0.3/0.15/0.1/0.0 (7 threads): initial route 12 extra iterations, no overflow; stage ended at -1.059 ns (R7), request pass-through 1.610 ns over its 1.5 ns budget; sum register in the east lower channel"
+vmac-outline-f,cts,-0.057,,,,,,"1.5 as run e with the sum register held at the centre column's middle at mid-height (540 um) and the channels at 35% (trial copies of the place and floorplan scripts): placed -0.057 ns, no R7 path among the worst; clock-tree stage stopped on FLW-0060 (e_apb_prdata[2] buffer 15.8 um from its pin at the 2.10 um twin pitch)"

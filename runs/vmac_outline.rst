@@ -99,12 +99,66 @@ session's guides of run a (``scripts/centre_column_usage.py``): 513 nets
 on Metal2 and 238 on Metal4, 751 in all against 1,629 tracks after the
 adjustments (46%), where release 1.3's column carried 947 at the same cut.
 
-4. Not done here
+4. Global-route stage
+=====================
+
+Three runs then took the clock-tree stage through the whole global-route
+stage, whose repair is followed by incremental global routes.
+
+=====================================  ==================  ==================  ==================
+Figure                                 vmac-layout-a       vmac-outline-d      vmac-outline-e
+=====================================  ==================  ==================  ==================
+outline                                1.4                 1.4                 1.5
+adjustments, Metal2 to Metal5          0.3 / 0.15 / 0.1 /  0.2 / 0.1 / 0.05 /  0.3 / 0.15 / 0.1 /
+                                       0.0                 0.0                 0.0
+initial route, extra iterations        21, no overflow     14, no overflow     12, no overflow
+setup / hold at global route           -3.738 / -0.427 ns  -2.236 / -0.115 ns  -1.300 / -0.069 ns
+end of the stage                       GRT-0232 in the     -1.539 ns setup,    -1.059 ns setup,
+                                       incremental route   +0.056 ns hold      +0.027 ns hold
+=====================================  ==================  ==================  ==================
+
+Run layout-a is the derivative's own folder (``build/vmac``, 8 threads),
+runs d and e are trial folders at 7 threads, d on a copy of layout-a's
+clock-tree database and e from the floorplan with run c's keep-outs. The
+worst path at global route in run layout-a was the synchronized core reset
+through a chain of eight ``sg13g2_buf_1`` that placement's design repair
+built, each 0.4 to 0.9 ns on the global routes. The stage's timing repair
+then crowded the incremental route past its capacity.
+
+The worst paths at the end of runs d and e are all R7: bank 7's read
+registers to the sum register, -1.539 and -1.059 ns, where release 1.3 read
+-0.111 ns at the same stage. The APB budgets held in both (run d: 1.234 /
+1.388 ns pass-through, 2.212 ns port to register, 2.290 ns owner register
+to pin; run e missed the request pass-through at 1.610 ns). ``make report-r7-vmac``'s script on run e's clock-tree database
+gives a launch clock of 2.669 ns, a capture clock of 2.016 ns and a data
+delay of 7.749 ns (release 1.3: 2.335, 2.105 and 6.915 ns). The sum
+register (``u_accum.wr_data``) lies from 1,171 to 1,909 um across, most of
+it in the east lower channel, where release 1.3 kept it within the centre
+(922 to 1,095 um). It drives the write data of all eight SRAMs along the
+channels, and with the centre full the placer followed those pins. Run c
+showed the same at 1.4 (965 to 1,758 um, R7 -0.591 ns at the clock-tree
+stage). No run was routed in detail, since none came near closure.
+
+5. Sum register held in the centre
+==================================
+
+Run vmac-outline-f repeated run e (1.5) with the 32 flops of the sum
+register held through global placement in the middle of the centre column
+at mid-height between the two channel levels (540 um), 8 flops a row, and
+the channels at 35%, both from a trial copy of the place and floorplan
+scripts. Placed, the worst path was -0.057 ns (the register file to the
+raster's ``y_span``), and no R7 path was among the worst. The clock-tree
+stage stopped on FLW-0060: legalization moved the buffer of
+``e_apb_prdata[2]`` 15.8 um from its pin at the 2.10 um twin pitch, so the
+40% strips along the pin edges are not enough at that pitch.
+
+6. Not done here
 ================
 
-- The 1.5 outline was run once more with run c's keep-outs and the final
-  adjustments, beside run vmac-layout-a; its figures are in the layout's
-  run record.
-- The clock-tree figures above are the stage's own estimates. The ECO
-  stages rebalance the tree on the extracted layout.
-- No trial was routed in detail.
+- The sum register is not held in the committed flow. Run f shows the
+  R7 paths leave the worst list when it is held at the centre, but it was
+  not taken past the clock-tree stage.
+- The clock-tree figures are the stage's own estimates. The ECO stages
+  rebalance the tree on the extracted layout; the capture clock of the R7
+  paths is 0.4 to 0.65 ns early at this stage.
+- The 1.6 outline was not taken past its first placement.

@@ -27,6 +27,14 @@ die), signed off as `vmac` and `vmac_pair`. It is not released: no layout
 of it is routed or signed off yet. Release 1.3 stays the released `vma`,
 and `make signoff` and CI keep building and signing it off.
 
+The figures of this section come from the runs of `runs/vmac_outline.rst`.
+Runs vmac-layout-a, vmac-outline-d (with lower global-route adjustments)
+and vmac-outline-e (with the ratio 1.5) used the floorplan and global-route
+scripts of commit `8ec9001`; the earlier runs used the states of those
+scripts that the record describes. All started
+from the release 1.3 netlist. CI on a clean clone of `c8a6671` passed
+(27 passed, 0 failed, 4 skipped).
+
 What stands:
 
 - The plan of the outline in the specification (section 4.7): 1,943.04 x
@@ -44,16 +52,19 @@ What stands:
   cases were run on release 1.3's data; the checks on the derivative wait
   for its layout.
 - The outline trials at placement and global route (runs vmac-outline-a to
-  -c, `runs/vmac_outline.rst`, with the placed pictures
+  -e and vmac-layout-a, `runs/vmac_outline.rst`, with the placed pictures
   `runs/vmac_outline_a_place.png` and `runs/vmac_outline_c_place.png`).
 
 What is open:
 
-- The global-route stage of the 1.4 outline (run vmac-layout-a): the
-  initial route is free of overflow, but the incremental route after the
-  stage's timing repair stopped with GRT-0232. The worst path at global
-  route was the synchronized core reset's buffer tree (-3.738 ns). The
-  1.5 outline passed the initial route with -1.300 ns.
+- The global-route stage. On the 1.4 outline the initial route is free of
+  overflow, but the incremental route after the stage's timing repair
+  stopped with GRT-0232 (run vmac-layout-a); with lower adjustments the
+  stage ended at -1.539 ns setup (run vmac-outline-d). On the 1.5 outline
+  it ended at -1.059 ns (run vmac-outline-e). In both the R7 paths
+  miss, because the sum register follows the SRAMs' write-data pins into
+  the east lower channel; anchoring it at the centre is the next change
+  (`runs/vmac_outline.rst`, section 4).
 - Detailed routing, the ECO stages, views, the row, sign-off of both
   levels, the manifest rows, the integration notes and the clean-clone run.
 - W1 (fast hold of the ECO stage within 10 ps of sign-off's) and the later
