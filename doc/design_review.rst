@@ -506,11 +506,12 @@ its fix and the test or run that covers it.
      - major
      - The crossings of the column's top are counted on the global route's
        guides against its vertical tracks, with a bar of 70%: 751 nets,
-       46%. The column's global route is free of overflow, but the overflow
-       at the channel mouths and the congestion of the global-route
-       stage's repair are open.
+       46%. The channel mouths overflowed until the channels were held at
+       45% and then 35% and the mouths at 30%; run vmac-outline-g closed
+       the global-route stage without overflow. The detailed route is
+       open.
      - ``scripts/centre_column_usage.py`` (run vmac-outline-a); runs
-       vmac-outline-a to -c and vmac-layout-a
+       vmac-outline-a to -g and vmac-layout-a
    * - X3
      - Release 1.3's own checks hold its own outline, utilization, pins,
        clock-tree path, pending names and a 15% idle limit, and would give

@@ -546,9 +546,13 @@ Everything else keeps its release 1.3 place: the SRAM stacks against the
 west and east edges with the orientations of section 4.2, 70 um channels,
 the binner, accumulator, readout, raster and core clock root in the centre
 column, the APB logic in the north-west corner, and the pins in the order of
-section 4.4. The derivative holds each channel at 45% density (60% in
+section 4.4. The derivative holds each channel at 35% density (60% in
 release 1.3), and the centre at 30% over 40 um in front of each channel
-mouth, where the channel's buses turn toward the accumulator. Global
+mouth, where the channel's buses turn toward the accumulator. The 32 flops
+of the sum register are held through global placement in the middle of the
+centre column, at mid-height between the two channel levels, since it
+drives the write data of all eight SRAMs and otherwise follows those pins
+into a channel, away from the read registers. Global
 placement also leaves the rows along the pin edges at 40%, so that every
 port buffer stays within 15 um of its pin. The power grid, the spare-cell
 grid of section 4.6 and the clock tree of section 5.5 are those of release
@@ -559,8 +563,9 @@ stack from north to south. Every wire between the band and the south half
 (the south pins, the configuration of the binner, accumulator and readout,
 the scan hops, the clock, and the logic moved into the column) crosses the
 top of the centre column on Metal2 or Metal4. At the 1.4 outline the column
-offers 1,107 tracks on each, or 1,629 after the global-route adjustments of
-0.35 and 0.15. In release 1.3 about 950 nets crossed the top of its column.
+offers 1,107 tracks on each, or 1,938 on the two after the global-route
+adjustments of 0.2 and 0.05 (1,629 at the 0.35 and 0.15 of the first
+trials). In release 1.3 about 950 nets crossed the top of its column.
 The bar is 70% of the adjusted tracks on the two layers together, at the top,
 at mid-height and at both channel levels, with no overflow anywhere.
 

@@ -97,3 +97,4 @@ vmac-layout-a,grt,-3.738,,-0.427,0,,,"1.4 in build/vmac at 8 threads with global
 vmac-outline-d,grt,-1.539,,0.056,0,,,"1.4 on layout-a's clock-tree database with adjustments 0.2/0.1/0.05/0.0 (7 threads): initial route 14 extra iterations, no overflow; stage ended at -1.539 ns (R7, bank 7 to the sum register), APB budgets met"
 vmac-outline-e,grt,-1.059,,0.027,0,,,"1.5 (2,014.56 x 1,338.12 um) with run c's keep-outs and adjustments 0.3/0.15/0.1/0.0 (7 threads): initial route 12 extra iterations, no overflow; stage ended at -1.059 ns (R7), request pass-through 1.610 ns over its 1.5 ns budget; sum register in the east lower channel"
 vmac-outline-f,cts,-0.057,,,,,,"1.5 as run e with the sum register held at the centre column's middle at mid-height (540 um) and the channels at 35% (trial copies of the place and floorplan scripts): placed -0.057 ns, no R7 path among the worst; clock-tree stage stopped on FLW-0060 (e_apb_prdata[2] buffer 15.8 um from its pin at the 2.10 um twin pitch)"
+vmac-outline-g,grt,-0.273,-0.783,0.049,0,,,"1.4 with the sum register held at the centre column's middle at mid-height, channels at 35% and adjustments 0.2/0.1/0.05/0.0 (trial copies, 14 threads): placed +0.118 ns, clock tree estimate 2.780 / 0.794 ns, R7 +0.232 ns at the clock-tree stage, initial route 4 extra iterations without overflow, stage ended at -0.273 ns (MAC coordinate to lane 3) / +0.049 ns, APB budgets met; the committed flow takes these changes"

@@ -2,9 +2,9 @@
 .. vmac_outline.rst : outline trials of the compact derivative at placement
 .. ============================================================================
 
-======================================================
-Runs vmac-outline-a, vmac-outline-b and vmac-outline-c
-======================================================
+===========================================
+Runs vmac-outline-a to -g and vmac-layout-a
+===========================================
 
 1. Setting
 ==========
@@ -152,12 +152,38 @@ stage stopped on FLW-0060: legalization moved the buffer of
 ``e_apb_prdata[2]`` 15.8 um from its pin at the 2.10 um twin pitch, so the
 40% strips along the pin edges are not enough at that pitch.
 
+Run vmac-outline-g took the same change to the 1.4 outline, with run d's
+adjustments, at 14 threads. It is the first run that closes the
+global-route stage near timing.
+
+=====================================  ==================  ==================
+Figure                                 Run d (1.4)         Run g (1.4, held)
+=====================================  ==================  ==================
+placed setup, slow                     -0.060 ns (run c)   +0.118 ns
+clock tree, latest sink / skew (est.)  2.971 / 1.099 ns    2.780 / 0.794 ns
+R7 at the clock-tree stage: launch /   2.308 / 1.889 /     2.336 / 1.956 /
+capture / data, slack                  7.943 ns, -0.591    6.976 ns, +0.232
+initial global route                   14 iterations       4 iterations
+end of the stage: setup / hold         -1.539 / +0.056 ns  -0.273 / +0.049 ns
+APB pass-through, request / response   1.234 / 1.388 ns    1.218 / 1.315 ns
+port to first register / owner to pin  2.212 / 2.290 ns    2.245 / 2.267 ns
+=====================================  ==================  ==================
+
+The R7 figures of run d's column are from run c's clock-tree database,
+which run d shares. In run g the worst paths at the end of the stage are
+the MAC coordinate and coefficient registers to the lanes' partial
+products (-0.273 ns), against -0.111 ns for release 1.3 at the same stage.
+The committed flow takes run g's changes: the held sum register
+(``flow/vmac/place.tcl``), the channels at 35% and the adjustments 0.2 /
+0.1 / 0.05 / 0.0. The committed script orders the flops by name, where the
+trial took them in database order, so its placement is not byte-equal to
+run g's.
+
 6. Not done here
 ================
 
-- The sum register is not held in the committed flow. Run f shows the
-  R7 paths leave the worst list when it is held at the centre, but it was
-  not taken past the clock-tree stage.
+- No run was routed in detail. Run g is the first to meet the condition
+  for it.
 - The clock-tree figures are the stage's own estimates. The ECO stages
   rebalance the tree on the extracted layout; the capture clock of the R7
   paths is 0.4 to 0.65 ns early at this stage.

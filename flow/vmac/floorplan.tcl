@@ -250,8 +250,9 @@ puts [format "SRAM stacks end at    %8.2f um, northern band %.2f um" $stack_top 
 # =============================================================================
 
 # Rows are cut 5 um around each SRAM. The gap between the backs of two pairs
-# is closed, and each pin channel is held at 45% density, which leaves room
-# for the SRAM pins' wiring and keeps the MAC lanes out of it. The centre in
+# is closed, and each pin channel is held at 35% density, which leaves room
+# for the SRAM pins' wiring and keeps the MAC lanes and the accumulator out
+# of it (runs vmac-outline-b to -g). The centre in
 # front of each channel mouth is held at 30% over 40 um, where the channel's
 # buses turn toward the accumulator; at 60% and with the centre full, global
 # routing overflowed at the four mouths (run vmac-outline-a).
@@ -274,8 +275,8 @@ foreach frame {0 1} {
   set x0 [expr {$frame == 0 ? $core_x0 : $stack_x(1) - $halo}]
   set x1 [expr {$frame == 0 ? $stack_x(0) + $sram_width + $halo : $core_x1}]
   create_blockage -region [list $x0 [sram_edge $frame 1 top] $x1 [sram_edge $frame 2 bottom]]
-  create_blockage -region [list $x0 [sram_edge $frame 0 top] $x1 [sram_edge $frame 1 bottom]] -max_density 45
-  create_blockage -region [list $x0 [sram_edge $frame 2 top] $x1 [sram_edge $frame 3 bottom]] -max_density 45
+  create_blockage -region [list $x0 [sram_edge $frame 0 top] $x1 [sram_edge $frame 1 bottom]] -max_density 35
+  create_blockage -region [list $x0 [sram_edge $frame 2 top] $x1 [sram_edge $frame 3 bottom]] -max_density 35
 
   set mouth_x0 [expr {$frame == 0 ? $x1 : $x0 - $mouth_depth}]
   set mouth_x1 [expr {$frame == 0 ? $x1 + $mouth_depth : $x0}]

@@ -18,15 +18,16 @@ file mkdir $report_dir
 # Signals and clocks route on Metal2 to Metal5 over the cells' own Metal1.
 # The derivative's regions are about twice as dense as release 1.3's. With
 # release 1.3's adjustments (0.65, 0.5, 0.15, 0.15) the router did not remove
-# its overflow in 45 extra iterations, with 0.35, 0.3, 0.15 and 0.15 it kept
-# 191 at the channel mouths, and with the values below 9 after ten (runs
-# vmac-outline-a to -c). The grid's Metal5 straps are blockages already, so
-# Metal5 gets no adjustment of its own.
+# its overflow, and with 0.3, 0.15, 0.1 and 0.0 the incremental route after
+# this stage's repair stopped with GRT-0232 (runs vmac-outline-a to -c and
+# vmac-layout-a). The values below passed the stage (runs vmac-outline-d
+# and -g). The grid's Metal5 straps are blockages already, so Metal5 gets
+# no adjustment of its own.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
 
 # =============================================================================

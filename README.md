@@ -30,10 +30,10 @@ and `make signoff` and CI keep building and signing it off.
 The figures of this section come from the runs of `runs/vmac_outline.rst`.
 Runs vmac-layout-a, vmac-outline-d (with lower global-route adjustments)
 and vmac-outline-e (with the ratio 1.5) used the floorplan and global-route
-scripts of commit `8ec9001`; the earlier runs used the states of those
-scripts that the record describes. All started
-from the release 1.3 netlist. CI on a clean clone of `c8a6671` passed
-(27 passed, 0 failed, 4 skipped).
+scripts of commit `8ec9001`, and runs vmac-outline-f and -g trial copies
+of them; the earlier runs used the states of those scripts that the record
+describes. All started from the release 1.3 netlist. CI on a clean clone
+of `c8a6671` passed (27 passed, 0 failed, 4 skipped).
 
 What stands:
 
@@ -43,30 +43,31 @@ What stands:
 - The derivative's flow in `flow/vmac` and `Makefile.vmac` (`build/vmac`).
   `flow/vmac/stage.tcl` takes each script from `flow/vmac`, then
   `flow/vma_1_3`, then `flow/vma`, and every stage log names the scripts it
-  sourced. The derivative's own scripts are the floorplan, the global-route
-  stage, the ECO extraction with sign-off's fast-corner scale and the
-  joined-net models at every corner (review rows W1, X4).
+  sourced. The derivative's own scripts are the floorplan, the placement
+  with the sum register held in the centre, the global-route stage, the
+  ECO extraction with sign-off's fast-corner scale and the joined-net
+  models at every corner (review rows W1, X4).
 - Its own checks and damaged cases in `Makefile.vmac_checks`, the sign-off
   configurations `signoff/vmac.toml` and `signoff/vmac_pair.toml` (the
   locked limits copied beside them), and `make signoff-vmac`. The damaged
   cases were run on release 1.3's data; the checks on the derivative wait
   for its layout.
 - The outline trials at placement and global route (runs vmac-outline-a to
-  -e and vmac-layout-a, `runs/vmac_outline.rst`, with the placed pictures
+  -g and vmac-layout-a, `runs/vmac_outline.rst`, with the placed pictures
   `runs/vmac_outline_a_place.png` and `runs/vmac_outline_c_place.png`).
 
 What is open:
 
-- The global-route stage. On the 1.4 outline the initial route is free of
-  overflow, but the incremental route after the stage's timing repair
-  stopped with GRT-0232 (run vmac-layout-a); with lower adjustments the
-  stage ended at -1.539 ns setup (run vmac-outline-d). On the 1.5 outline
-  it ended at -1.059 ns (run vmac-outline-e). In both the R7 paths
-  miss, because the sum register follows the SRAMs' write-data pins into
-  the east lower channel; anchoring it at the centre is the next change
-  (`runs/vmac_outline.rst`, section 4).
-- Detailed routing, the ECO stages, views, the row, sign-off of both
-  levels, the manifest rows, the integration notes and the clean-clone run.
+- Detailed routing. The 1.4 outline first closed the global-route stage
+  near timing in run vmac-outline-g (setup -0.273 ns, hold +0.049 ns, no
+  overflow, APB budgets met), with the sum register held in the centre
+  column, the channels at 35% and global-route adjustments of 0.2 / 0.1 /
+  0.05 / 0.0. The committed flow takes those changes but has not yet been
+  run in `build/vmac`. The earlier runs missed the R7 paths
+  by 1 to 1.5 ns, because the sum register followed the SRAMs' write-data
+  pins into the east lower channel (`runs/vmac_outline.rst`).
+- The ECO stages, views, the row, sign-off of both levels, the manifest
+  rows, the integration notes and the clean-clone run.
 - W1 (fast hold of the ECO stage within 10 ps of sign-off's) and the later
   stages of W2 need the routed derivative.
 
