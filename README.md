@@ -33,7 +33,7 @@ and vmac-outline-e (with the ratio 1.5) used the floorplan and global-route
 scripts of commit `8ec9001`, and runs vmac-outline-f and -g trial copies
 of them; the earlier runs used the states of those scripts that the record
 describes. All started from the release 1.3 netlist. CI on a clean clone
-of `c8a6671` passed (27 passed, 0 failed, 4 skipped).
+of `1a21b01` passed (27 passed, 0 failed, 4 skipped).
 
 What stands:
 
