@@ -311,8 +311,8 @@ an ``sg13g2_buf_8`` in place of an ``sg13g2_buf_4`` (run clock-slew-trim).
 
 ``core_rst_n`` (south edge) and ``apb_presetn`` (north edge, west end) are
 active low, assert asynchronously and are synchronized inside each instance.
-Each must be asserted for at least 100 ns, and both clocks must run while
-either reset is asserted (interface specification, section 9.4). After
+Their minimum lengths and the clocks that must run meanwhile are given in
+section 9.4 of the interface specification. After
 ``core_rst_n`` ends, each instance clears its frame memory in 512 cycles
 (STATUS.INIT_BUSY) before a frame can start. Until the end of the core reset
 has reached the APB side, an owned access ends with pslverr 1.

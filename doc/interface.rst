@@ -146,8 +146,8 @@ register.
 
 * The core domain is in reset, or its reset has not yet been seen to end. The
   access then ends after one wait state, without waiting for the core clock.
-* A write to a MATRIX or OFFSET register while CTRL.ENABLE is 1, a frame is
-  running or waiting for its swap, or the MAC is busy.
+* A write to a MATRIX or OFFSET register that the rule of section 4.2
+  refuses.
 
 Accesses to an address that no register uses read 0, ignore the write, and end
 with pslverr 0.
@@ -189,12 +189,17 @@ Address    Name            Access  Reset       Fields
                                                0x100 + 32g + 4j
 =========  ==============  ======  ==========  =============================================
 
-STATUS bits 0 to 4 show the state in the cycle of the read. Bits 8 to 10 are
-sticky. A STATUS write with ``pstrb[1]`` = 1 clears each of them whose
-``pwdata`` bit is 1, and writing 0 has no effect. A sticky bit is 0 after a
-core reset, an APB reset leaves it, and CTRL.ENABLE does not clear it. The
-events that set START_MISSED and CFG_ERR are given in section 5.4, and those
-that set DAC_SAT in section 6.2.
+STATUS bits 0 to 4 show the state in the cycle of the read. FRAME_BUSY is 1
+from the cycle after a frame's acceptance to the cycle before its end,
+SWAP_WAIT from a binning frame's end to its swap cycle, DRAIN_BUSY from the
+cycle after the swap to the cycle in which the last beat is accepted, MAC_BUSY
+from s + 1 to s + L of every step, and INIT_BUSY in the first 512 cycles in
+which the core domain works after its reset. Each range includes both of the
+cycles that bound it. Bits 8 to 10 are sticky. A STATUS write with
+``pstrb[1]`` = 1 clears each of them whose ``pwdata`` bit is 1, and writing 0
+has no effect. A sticky bit is 0 after a core reset, an APB reset leaves it,
+and CTRL.ENABLE does not clear it. The events that set START_MISSED and
+CFG_ERR are given in section 5.4, and those that set DAC_SAT in section 6.2.
 
 INFO.METAL_REV is the functional revision of the macro, which software
 reads to know which registers exist. It read 0 in release 1.2 and reads 1
@@ -214,13 +219,15 @@ Registers             Rule
 ====================  =================================================================
 CTRL                  at once; clearing ENABLE or FREE_RUN stops further starts, and a
                       running frame still completes
-START_DELAY           at once, for strobes sampled after the write
+START_DELAY           at once, for strobes sampled at or after the edge at which the
+                      write takes effect
 X_START to Y_COUNT,   at any time; each frame latches all of them, and CTRL.BIN, X_TRI
-SETTLE_PIXEL,         and Y_TRI, when it starts, so a write changes only later frames
-SETTLE_LINE, SAMPLES
+SETTLE_PIXEL,         and Y_TRI, when it is accepted (section 5.4), so a write changes
+SETTLE_LINE, SAMPLES  only later frames
 STATIC0-5             at any time; used from the next vector latch on
-OFFSET, MATRIX        only while CTRL.ENABLE is 0, no frame runs or waits for its swap,
-                      and the MAC is idle; otherwise refused with pslverr
+OFFSET, MATRIX        only while CTRL.ENABLE and STATUS.FRAME_BUSY, SWAP_WAIT and
+                      MAC_BUSY are all 0 in the access cycle, and otherwise refused
+                      with pslverr
 ====================  =================================================================
 
 5. Raster
@@ -295,10 +302,13 @@ within 4 cycles of the swap (binning frame) or of the end of the last dwell
 
 A start request is accepted when all of the following hold: CTRL.ENABLE is 1,
 no frame is running or waiting for its swap, the initial clear has ended, and
-``(X_COUNT + 1) * (Y_COUNT + 1)`` is at most 2,048. A request that fails only
-the last condition sets CFG_ERR. A strobe that arrives while a frame is running
-or waiting for its swap, or during the initial clear, sets START_MISSED. A
-strobe with CTRL.ENABLE at 0 is ignored without a flag.
+``(X_COUNT + 1) * (Y_COUNT + 1)`` is at most 2,048. They are judged in the
+cycle in which the request is taken, except the size, which uses X_COUNT and
+Y_COUNT as they stood one cycle earlier. An accepted frame latches the other
+settings of section 4.2 in that cycle, and the size that was judged. A request
+that fails only the last condition sets CFG_ERR. A strobe that arrives while a
+frame is running or waiting for its swap, or during the initial clear, sets
+START_MISSED. A strobe with CTRL.ENABLE at 0 is ignored without a flag.
 
 A binning frame ends in the cycle after the last pixel's N-th sample. A DAC-only
 frame ends when the last pixel's dwell has passed. FRAME_COUNT counts both.
@@ -376,11 +386,13 @@ just finished while the next one accumulates into the other buffer.
 
 The readout sends the P sums of a frame in address order, 0 to P - 1, one per
 AXI4-Stream beat, with ``axis_tuser`` 1 on the first beat and ``axis_tlast`` 1
-on the last. It follows the AXI4-Stream rules: once ``axis_tvalid`` is 1, it
-and the beat's ``tdata``, ``tuser`` and ``tlast`` hold until a cycle with
+on the last. The first beat is offered in the fourth cycle after the swap
+cycle, and ``axis_tvalid`` then stays 1 until the last beat is accepted. The
+stream follows the AXI4-Stream rules: once ``axis_tvalid`` is 1, it and the
+beat's ``tdata``, ``tuser`` and ``tlast`` hold until a cycle with
 ``axis_tready`` 1. Each word is cleared to 0 in the buffer after it has been
 read, whether or not its beat has been accepted, so a drained buffer is clean.
-STATUS.DRAIN_BUSY is 1 from the swap until the last beat has been accepted.
+STATUS.DRAIN_BUSY shows the drain (section 4.1).
 
 7.4 Initial clear
 -----------------
@@ -432,8 +444,10 @@ took before the reset is then cleared by the reset like every other register.
 ``apb_pclk``. While it is in reset, the owner's pready, pslverr and read data
 are 0, and the pass-through continues to work. An access in flight is
 abandoned: the owner flag clears, so the response comes from the east inputs,
-and at the end of the row the access ends with pslverr 1. No core register changes as a result of an APB reset, and the core
-domain keeps running.
+and at the end of the row the access ends with pslverr 1. An access that has
+already crossed to the core domain may still be performed there, once and as
+it was issued. No core register changes as a result of an APB reset, and the
+core domain keeps running.
 
 9.3 Bridge between the domains
 ------------------------------
@@ -450,7 +464,8 @@ domain in reset.
 9.4 Minimum reset lengths
 -------------------------
 
-Both clocks must run while either reset is asserted. A domain leaves reset at
+Both clocks must run while either reset is asserted. ``apb_pclk`` may stop
+between accesses while neither reset is asserted. A domain leaves reset at
 the second rising edge of its own clock after its reset input rises, and its
 logic works from the cycle that follows. The minimum assertion of
 each reset is given below. It covers the synchronizers and delayed toggles of
@@ -464,6 +479,10 @@ core_rst_n    100 ns (12 core_clk, 5 apb_pclk)     the APB side must see it and
 apb_presetn   100 ns (5 apb_pclk, 12 core_clk)     the core side must see it and
                                                    clear its acknowledge toggle
 ============  ===================================  ============================
+
+The table gives the figures at the rated clocks. Either clock may run at up
+to its rated frequency, and each reset must then be asserted for at least
+100 ns, 5 ``apb_pclk`` periods and 12 ``core_clk`` periods.
 
 An access may start in the first ``apb_pclk`` cycle after ``apb_presetn`` has
 been seen to end. Until the state of the core domain's reset has crossed into

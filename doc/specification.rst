@@ -115,14 +115,17 @@ ignored without a flag. The strobe runs along the whole row, so this is what
 keeps a strobe meant for one instance from starting the others. The acceptance rules, START_MISSED and CFG_ERR are given
 in section 5.4 of the interface specification.
 
-When a frame starts, it latches every raster and binner setting (X\_ and Y\_
-registers, SETTLE_PIXEL, SETTLE_LINE, SAMPLES, CTRL.BIN, X_TRI and Y_TRI). The
-running frame uses only these copies. Its pixel count P travels with it and is
-passed to the readout at the swap, so a size written during a frame or a drain
-changes neither of them.
+When a frame is accepted, it latches every raster and binner setting (X\_ and
+Y\_ registers, SETTLE_PIXEL, SETTLE_LINE, SAMPLES, CTRL.BIN, X_TRI and Y_TRI)
+in the cycles that section 5.4 of the interface specification gives. The size
+check and the pixel count come from a register that follows X_COUNT and
+Y_COUNT, which keeps the multiplier off the acceptance path. The running frame
+uses only these copies. Its pixel count P travels with it and is passed to the
+readout at the swap, so a size written during a frame or a drain changes
+neither of them.
 
-Matrix and offset writes are accepted only while CTRL.ENABLE is 0 and both the
-raster and the MAC are idle (interface specification, section 4.2). A write
+Matrix and offset writes are accepted only while the block is disabled and
+idle, as section 4.2 of the interface specification defines it. A write
 sequence to one instance therefore cannot be cut short by a strobe meant for
 another, and every DAC update uses one consistent set without shadow
 registers. Static coordinates may be written at any time and are taken at the
@@ -236,8 +239,8 @@ forwarding valid bits, changes the accumulating frame and passes the frame's
 pixel count P to the readout. The readout drains the idle frame in address
 order over AXI4-Stream and writes 0 to each word once its read data is
 registered, whatever ``axis_tready`` does (interface specification, section
-7.3). A start is accepted whenever the raster is idle and the last swap has
-happened.
+7.3). A new start can be accepted from the cycle after the swap (interface
+specification, section 10).
 
 2.6 Configuration
 -----------------
@@ -287,8 +290,8 @@ core_rst_n    every core register, any frame, swap or     APB state apart from t
               readout stream, the start chain output.     pass-through
               The initial clear runs again afterwards.
 apb_presetn   owner response registers, the APB side of   every core register, the
-              the bridge, an access in flight             raster, MAC, accumulator
-                                                          and readout, the
+              the bridge, the response to an access in    raster, MAC, accumulator
+              flight                                      and readout, the
                                                           pass-through
 ============  ==========================================  =========================
 
@@ -327,9 +330,11 @@ bridge prevents this as follows.
 3.3 Minimum reset lengths
 -------------------------
 
-The minimum assertion of each reset is 100 ns (interface specification,
-section 9.4), and both clocks must run while either reset is asserted. The
-need behind each minimum is derived below.
+The minimum assertion of each reset, and the clocks that must run meanwhile,
+are given in section 9.4 of the interface specification. The need behind each
+minimum is derived below at the rated clocks. It is counted in edges of the
+other domain's clock, so the minimum of section 9.4 also covers it at any
+lower frequency.
 
 ============  ============================================  =============  =======
 Reset         Other domain must                             Needs          Minimum
