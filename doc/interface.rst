@@ -206,8 +206,11 @@ reads to know which registers exist. It read 0 in release 1.2 and reads 1
 from release 1.2.1 on, where STATUS.DAC_SAT exists. Release 1.3 is a new
 layout of the release 1.2.1 function and reads 1 too. A later fix in metal
 on a layout raises the field when it changes the function, whichever layout
-it is made on, so a value never stands for two functions. The layout
-revision is named in the views and the GDS, not in a register.
+it is made on, so a value never stands for two functions. Release 1.3.1, a
+fix in metal on release 1.3, reads 1: it brings the register bridge to the
+rule of section 9.2, which release 1.3 broke, and changes no register and no
+rule of this specification. The layout revision is named in the views and
+the GDS, not in a register.
 
 4.2 Write rules
 ---------------

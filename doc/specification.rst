@@ -326,6 +326,12 @@ bridge prevents this as follows.
   so the block arrives before the toggle's change and lifts after it has
   passed.
 * Each side clears its outgoing toggle while it sees the other domain in reset.
+* The held request and the held reply, which cross beside the toggles, have
+  no reset and are loaded only when an access is launched or answered. A
+  reset of one domain therefore cannot change a value that the other domain
+  is capturing, and a request that the core domain has captured is
+  performed as it was issued or dropped (interface specification, section
+  9.2).
 
 3.3 Minimum reset lengths
 -------------------------
