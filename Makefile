@@ -92,6 +92,7 @@ stage-outdated:
 # ---------------------------------------------------------------- implementation
 include Makefile.flow
 include Makefile.vma_1_3
+include Makefile.vma_1_3_1
 -include Makefile.pair
 include Makefile.checks
 include Makefile.vmac
@@ -106,11 +107,12 @@ early-pair: synth-pair
 	signoff run signoff/vma_pair.toml --early build/vma_pair/1_synth.v --out build/signoff/vma_pair-early
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds both levels of release 1.3 from the sources, then runs the
-# sign-off command, the project's own scripts and the comparison with the
-# build manifest. It takes hours and runs outside CI.
+# Rebuilds both levels of release 1.3.1 from the sources, the release 1.3
+# layout under the fix included, then runs the sign-off command, the
+# project's own scripts and the comparison with the build manifest. It takes
+# hours and runs outside CI. make signoff-1.3 does the same for release 1.3.
 signoff:
-	scripts/signoff_1_3.sh
+	scripts/signoff_1_3_1.sh
 
 # The same for release 1.2.1, which stays buildable as recorded
 signoff-1.2.1:
@@ -134,5 +136,6 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/vma build/vma_rev1 build/vma_1_3 build/vma_pair build/vma_pair_1_3 build/flow_pair_1_3 build/vmac build/vmac_pair \
+	rm -rf build/vma build/vma_rev1 build/vma_1_3 build/vma_pair build/vma_pair_1_3 build/flow_pair_1_3 \
+	  build/vma_1_3_1 build/vma_pair_1_3_1 build/flow_pair_1_3_1 build/vmac build/vmac_pair \
 	  build/flow_pair_vmac build/signoff build/flow

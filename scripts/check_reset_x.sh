@@ -29,7 +29,8 @@ models=("${cell_models[@]}" "${sram_models[@]}")
 # ---------------------------------------------------------------- RTL copy
 # Icarus 13 has no array parameters, so the copy turns each unpacked localparam
 # array into a flat vector and its selects into part selects.
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("designs/vma.json"))["files"]))') || exit 1
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "${VMA_DESIGN:-designs/vma.json}") || exit 1
 rtl_copy=$work/rtl
 rm -rf "$rtl_copy"
 mkdir -p "$rtl_copy"

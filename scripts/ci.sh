@@ -48,14 +48,18 @@ done
 mkdir -p build/ci
 
 # ---------------------------------------------------------------- function
-# Release 1.3 has the function of release 1.2.1 (the same design files), so
-# these steps judge both; they run under the names of release 1.3.
-step "signoff vma-1_3 lock,design,bench,coverage" signoff_step build/ci/vma-1_3-function.log \
-  signoff/vma_1_3.toml --only lock,design,bench,coverage --out build/signoff/vma-1_3-function
-step "signoff vma_pair-1_3 lock,design,bench" signoff_step build/ci/vma_pair-1_3-function.log \
-  signoff/vma_pair_1_3.toml --only lock,design,bench --out build/signoff/vma_pair-1_3-function
-step "signoff vma-1_3 mutants" signoff_step build/ci/vma-1_3-mutants.log \
-  signoff/vma_1_3.toml --only mutants -j 8 --out build/signoff/vma-1_3-mutants
+# Release 1.3.1 has the function of release 1.3 with the bridge mended, and
+# release 1.3 that of release 1.2.1 (the same design files).
+step "signoff vma-1_3_1 lock,design,bench,coverage" signoff_step build/ci/vma-1_3_1-function.log \
+  signoff/vma_1_3_1.toml --only lock,design,bench,coverage --out build/signoff/vma-1_3_1-function
+step "signoff vma_pair-1_3_1 lock,design,bench" signoff_step build/ci/vma_pair-1_3_1-function.log \
+  signoff/vma_pair_1_3_1.toml --only lock,design,bench --out build/signoff/vma_pair-1_3_1-function
+step "signoff vma-1_3_1 mutants" signoff_step build/ci/vma-1_3_1-mutants.log \
+  signoff/vma_1_3_1.toml --only mutants -j 8 --out build/signoff/vma-1_3_1-mutants
+step "signoff vma-1_3 lock,design,bench" signoff_step build/ci/vma-1_3-function.log \
+  signoff/vma_1_3.toml --only lock,design,bench --out build/signoff/vma-1_3-function
+step "bridge keeps the held request through an APB reset" make check-bridge-reset
+step "bridge check fails on the release 1.3 bridge" make check-bridge-reset-bad
 
 # The derivative has the same design files under its own names and limits.
 step "signoff vmac lock,design,bench,coverage" signoff_step build/ci/vmac-function.log \
@@ -80,7 +84,10 @@ step "signoff vma-1_3 early" signoff_step build/ci/vma-1_3-early.log \
 step "release 1.3 views: pins and outline of release 1.2.1" make check-pins-1.3 VMA_13_VIEWS=$PWD/views_1_3
 step "release 1.3 views: Liberty clock-tree path within 0.1 ns of release 1.2.1" \
   make check-clock-tree-path-1.3 VMA_13_VIEWS=$PWD/views_1_3
-step "pending rows name release 1.3 or vmac levels" scripts/check_pending.sh signoff/pending
+step "release 1.3.1 views: pins and outline of release 1.2.1" make check-pins-1.3.1 VMA_131_VIEWS=$PWD/views_1_3_1
+step "release 1.3.1 views: Liberty clock-tree path within 0.1 ns of release 1.2.1" \
+  make check-clock-tree-path-1.3.1 VMA_131_VIEWS=$PWD/views_1_3_1
+step "pending rows name release 1.3, 1.3.1 or vmac levels" scripts/check_pending.sh signoff/pending
 step "pending check fails on a row of release 1.2.1 and on one of another level" scripts/check_pending.sh --bad
 step "make signoff counts SIGNOFF OPEN as failed" make signoff-pass-bad
 step "make signoff counts SIGNOFF PASS as passed" make signoff-pass-good

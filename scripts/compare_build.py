@@ -9,16 +9,20 @@
 
 BUILD is a folder holding vma/, vma_rev1/, vma_pair/ and flow_pair/ as
 build/ does, vma_1_3/, vma_pair_1_3/ and flow_pair_1_3/ for release 1.3,
-and vmac/, vmac_pair/ and flow_pair_vmac/ for the compact derivative. The
+vma_1_3_1/, vma_pair_1_3_1/ and flow_pair_1_3_1/ for release 1.3.1, and
+vmac/, vmac_pair/ and flow_pair_vmac/ for the compact derivative. The
 manifest's base rows hold the release 1.2 layout (level vma). Its
 fix rows hold the release 1.2.1 fix made on that layout and the row built on
 the fixed macro (levels vma_rev1 and vma_pair). Its release_1_3 rows hold
 the release 1.3 layout and the row built on it (levels vma_1_3 and
-vma_pair_1_3), which read no output of the other levels, and its vmac rows
-the derivative and its row (levels vmac and vmac_pair). write keeps the
-rows of the other parts as they stand and takes the rows of the part it
-writes (PART, fix unless given) from BUILD. The fix rows are written only
-from a build whose base equals the base rows.
+vma_pair_1_3), which read no output of the other levels. Its release_1_3_1
+rows hold the metal fix made on the release 1.3 layout and the row built on
+it (levels vma_1_3_1 and vma_pair_1_3_1), and its vmac rows the derivative
+and its row (levels vmac and vmac_pair). write keeps the rows of the other
+parts as they stand and takes the rows of the part it writes (PART, fix
+unless given) from BUILD. The fix rows are written only from a build whose
+base equals the base rows, and the release_1_3_1 rows only from one whose
+release 1.3 layout equals the release_1_3 rows.
 Exit status 0 when every file is the same, 1 on a difference, 2 when the
 comparison could not be made."""
 
@@ -159,20 +163,33 @@ OUTPUTS = [
     ("vma_pair", "vma_pair/*.v", OPTIONAL),
     ("vma_pair", "vma_pair/*.sv", OPTIONAL),
     ("vma_pair", "flow_pair/*.spef", OPTIONAL),
-] + layout_outputs("vma_1_3", "vma_pair_1_3", "flow_pair_1_3") + layout_outputs("vmac", "vmac_pair", "flow_pair_vmac")
+] + layout_outputs("vma_1_3", "vma_pair_1_3", "flow_pair_1_3") + [
+    ("vma_1_3_1", f"vma_1_3_1/{name}", REQUIRED) for name in (
+        "1_synth.v", "6_final.odb", "6_final.def", "6_final.v", "6_final.sdc", "6_stream.gds", "6_final.gds")
+] + view_outputs("vma_1_3_1", "vma_1_3_1") + wide_outputs("vma_1_3_1", "vma_1_3_1") + [
+    ("vma_1_3_1", "vma_1_3_1/views/*", OPTIONAL),
+] + pair_outputs("vma_pair_1_3_1", "vma_pair_1_3_1", "flow_pair_1_3_1") \
+  + layout_outputs("vmac", "vmac_pair", "flow_pair_vmac")
 
 # A comparison without --level takes the released levels; the derivative's
 # are named outright until its rows are recorded.
-LEVELS = ["vma", "vma_rev1", "vma_pair", "vma_1_3", "vma_pair_1_3"]
+LEVELS = ["vma", "vma_rev1", "vma_pair", "vma_1_3", "vma_pair_1_3", "vma_1_3_1", "vma_pair_1_3_1"]
 ALL_LEVELS = LEVELS + ["vmac", "vmac_pair"]
 LEVEL_FOLDERS = {"vma": ["vma"], "vma_rev1": ["vma_rev1"], "vma_pair": ["vma_pair", "flow_pair"],
                  "vma_1_3": ["vma_1_3"], "vma_pair_1_3": ["vma_pair_1_3", "flow_pair_1_3"],
+                 "vma_1_3_1": ["vma_1_3_1"], "vma_pair_1_3_1": ["vma_pair_1_3_1", "flow_pair_1_3_1"],
                  "vmac": ["vmac"], "vmac_pair": ["vmac_pair", "flow_pair_vmac"]}
 
 # Release 1.2 is the base, release 1.2.1 the fix with the row built on it,
-# and release 1.3 and the derivative each a layout of its own with its row
+# release 1.3 and the derivative each a layout of its own with its row, and
+# release 1.3.1 a fix on release 1.3 with its row
 PARTS = {"base": ["vma"], "fix": ["vma_rev1", "vma_pair"], "release_1_3": ["vma_1_3", "vma_pair_1_3"],
-         "vmac": ["vmac", "vmac_pair"]}
+         "release_1_3_1": ["vma_1_3_1", "vma_pair_1_3_1"], "vmac": ["vmac", "vmac_pair"]}
+
+# A fix's rows are written only from a build whose layout under the fix
+# equals that layout's rows (the part that holds them, and its levels; a
+# row built beside that layout is no input of the fix).
+FIX_BASES = {"fix": ("base", ["vma"]), "release_1_3_1": ("release_1_3", ["vma_1_3"])}
 
 # Logs, make's content stamps and a stamp being written are no output
 NOT_OUTPUTS = ["*.log", "*.stamp", "*.new"]
@@ -401,6 +418,9 @@ def manifest_text(manifest):
              "# rows are the release 1.2 layout, on which the release 1.2.1 fix is made",
              "# (the fix rows). The release_1_3 rows are the release 1.3 layout and its",
              "# row. A new record writes the rows of one part and keeps the others.", ""]
+    if manifest["parts"]["release_1_3_1"]["files"]:
+        lines[-1:] = ["# The release_1_3_1 rows are the metal fix on the release 1.3 layout and the",
+                      "# row built on it.", ""]
     if manifest["parts"]["vmac"]["files"]:
         lines[-1:] = ["# The vmac rows are the compact derivative and its row.", ""]
     lines += aligned([(kind, name, part["header"][kind]) for name, part in parts for kind in HEADER_KINDS]) + [""]
@@ -425,11 +445,12 @@ def write_manifest(arguments):
     manifest = read_manifest(arguments.manifest)
     if not os.path.isdir(build):
         raise Unusable(f"{build} is not a folder")
-    if name == "fix":
-        print(f"compare_build: base of {build} against {arguments.manifest}")
-        same, differences, notes = manifest_comparison(manifest, build, PARTS["base"])
+    if name in FIX_BASES:
+        base, base_levels = FIX_BASES[name]
+        print(f"compare_build: {base} rows of {build} against {arguments.manifest}, levels {' '.join(base_levels)}")
+        same, differences, notes = manifest_comparison(manifest, build, base_levels)
         if report(same, differences, notes):
-            print(f"compare_build: the base of {build} is not the recorded one, so no fix rows are written")
+            print(f"compare_build: the {base} layout of {build} is not the recorded one, so no {name} rows are written")
             return 1
 
     levels = PARTS[name]

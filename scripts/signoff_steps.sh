@@ -2,7 +2,7 @@
 # signoff_steps.sh : step runner and summary of the sign-off scripts
 # -----------------------------------------------------------------------------
 
-# Sourced by signoff_1_3.sh and signoff_vmac.sh, from the project's root.
+# Sourced by the sign-off scripts, from the project's root.
 # Each step runs to the end, and a failed one is listed in the summary.
 failed=()
 skipped=()

@@ -43,3 +43,13 @@ start  = "build/vma/6_final.odb"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 except = ["spare_centre_9_flop_0"]
 reason = "STATUS.DAC_SAT is the spare flip-flop nearest the sticky-status gate, and its clock pin moves without a buffer from the binner's dwell branch (clkbuf_2_0__f_u_binner.dwell_clk) to the sticky-status branch (clkbuf_1_0__f_u_regs.sticky_clk); no other clock-tree cell, place or sink changes"
+
+# ---------------------------------------------------------------- held request
+# The held request is cleared by the APB reset, so a reset that starts while
+# the core side captures it can hand the core an access that was never
+# issued. Release 1.3.1 takes the reset off.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
+          "u_bridge.apb_rdata", "u_bridge.apb_error"]
+reason = "held request and read data are captured only on the synchronized toggle's edge; the held request is cleared by an APB reset, which may fall while the core captures it (fixed in release 1.3.1)"

@@ -37,3 +37,13 @@ built     = "$build/views/vma_pins.txt"
 [[rebuilt]]
 committed = "views_1_3/vma_spare_map.txt"
 built     = "$build/views/vma_spare_map.txt"
+
+# ---------------------------------------------------------------- held request
+# The held request is cleared by the APB reset, so a reset that starts while
+# the core side captures it can hand the core an access that was never
+# issued. Release 1.3.1 takes the reset off.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
+          "u_bridge.apb_rdata", "u_bridge.apb_error"]
+reason = "held request and read data are captured only on the synchronized toggle's edge; the held request is cleared by an APB reset, which may fall while the core captures it (fixed in release 1.3.1)"

@@ -39,11 +39,8 @@ scheme = "synchroniser"
 from   = ["u_bridge.request_toggle", "u_bridge.ack_toggle", "u_core_reset.sync", "u_apb_reset.sync"]
 reason = "request and acknowledge toggles of the register bridge, and each domain's synchronized reset as seen by the other domain"
 
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
-          "u_bridge.apb_rdata", "u_bridge.apb_error"]
-reason = "held request and read data stay stable while the toggle crosses, and are captured only on the synchronized toggle's edge"
+# Each configuration gives the crossing of the bridge's held request, whose
+# reset differs between releases.
 
 [[crossing]]
 scheme = "static"

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/vmac.limits.toml", "signoff/vma_common.toml"]
-design  = "designs/vma.json"
+design  = "designs/vma_1_3_1.json"
 name    = "vmac"
 
-# The release 1.3 function on a smaller outline, module and cell name vma
+# The release 1.3.1 function on a smaller outline, module and cell name vma
 [vars]
 build = "build/vmac"
 
@@ -37,3 +37,10 @@ built     = "$build/views/vma_pins.txt"
 [[rebuilt]]
 committed = "views_vmac/vma_spare_map.txt"
 built     = "$build/views/vma_spare_map.txt"
+
+# ---------------------------------------------------------------- held request
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_strb",
+          "u_bridge.apb_rdata", "u_bridge.apb_error"]
+reason = "held request and reply have no reset and are loaded only when an access is launched or answered, so they stay stable under a reset of either domain while the toggle crosses, and are captured only on the synchronized toggle's edge"

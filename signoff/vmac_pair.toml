@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/vmac_pair.limits.toml", "signoff/vma_pair_common.toml"]
-design  = "designs/vma_pair.json"
+design  = "designs/vma_pair_1_3_1.json"
 name    = "vmac_pair"
 
 # The row rebuilt on the views of the compact derivative
