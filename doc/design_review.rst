@@ -541,6 +541,32 @@ its fix and the test or run that covers it.
        (``SIGNOFF_OPEN_ROW``). The row's level check would then be open as
        well, which the script does not yet accept.
      - ``make signoff-open-area-good`` and ``-bad`` in CI
+   * - L9
+     - An APB reset in the core cycle before the capture of an owned write
+       of 0x0003 to STATIC0 cleared the held request that the core side was
+       about to capture, and the register file performed a read of CTRL
+       that nobody issued. With the reset reaching the 27 held bits at
+       different times, the write could land in CTRL and set ENABLE and
+       FREE_RUN. Case C4 had guarded the toggles but left the held request
+       on the APB reset.
+     - serious
+     - RTL change after release, made in metal on the release 1.3 layout
+       (release 1.3.1). The held request has no reset and is loaded only on
+       a launch, so a request that the core has taken is performed as it
+       was issued or dropped (interface specification, section 9.2). The
+       27 flops take their reset pins from the nearest tie-high nets.
+       INFO.METAL_REV stays 1 (interface specification, section 4.1). The
+       new RTL is kept in ``rtl_1_3_1/``.
+     - ``make check-bridge-reset``, an APB reset stepped over 80 ns around
+       the capture in 0.2 ns steps and a core reset in 0.5 ns steps: no
+       access that was not issued, and no held request or reply changing
+       except at its launch; ``make check-bridge-reset-bad`` fails on the
+       release 1.3 bridge (42 points with a wrong access, 369 with the held
+       request changed). A reset reaching each held bit at its own time is
+       not simulated; no held bit changes under either reset, and sign-off's
+       equiv proves the layout's held flops without an active reset.
+       Sign-off equiv, crossings and frozen on the fix's layout (run
+       fix-1.3.1)
    * - --
      - The cases R1 to R7 and C1 to C6 were found by working them through the
        plan on paper, before any design work. L1 to L7 are later changes of
@@ -552,7 +578,8 @@ its fix and the test or run that covers it.
        were found on the run records and the fix's reports after release
        1.2.1 was built, and V1 to V5 on the plan of release 1.3 before its
        layout was built. W1 to W4 were found on the records of release
-       1.3, and X1 to X5 on the plan of release 1.4.
+       1.3, and X1 to X5 on the plan of release 1.4. L9 is the functional
+       change of release 1.3.1, found in the bridge of the released RTL.
      - --
      - --
      - the runs named in each row

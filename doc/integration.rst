@@ -627,7 +627,7 @@ the Liberty views change only in their timing figures.
 
 The fix is the scripted stage ``flow/vma_rev1/fix.tcl`` on the released
 ``6_final.odb``, with its own build folder ``build/vma_rev1`` (manila-vma
-release note, section 5).
+release note of release 1.2.1, section 5).
 It takes 38 spare cells from 13 groups, each named by its instance in the
 release-1.2 spare-cell map, and leaves the other 28 groups untouched.
 
@@ -970,3 +970,89 @@ drop in the row is 0.021% (0.25 mV), as in release 1.2.1.
   allows.
 * The row was built with two instances, and density, the SRAM's inside and
   the ``apb_pclk`` tree were not checked again, as in section 9.1.
+
+11. Release 1.3.1
+=================
+
+11.1 What changed
+-----------------
+
+Release 1.3.1 is layout revision 1.3.1 of ``vma``: the release 1.3 layout
+with a fix in metal and via layers alone, which brings the register bridge
+to the rule of section 9.2 of the interface specification. Section 10 and
+its figures hold for release 1.3.1 but where this section says otherwise
+(run fix-1.3.1 and the sign-off of both levels on it). Release 1.3.1's
+views are in ``views_1_3_1/``; release 1.3's stay in ``views_1_3/``.
+
+* **Function.** The 27 flip-flops of the bridge's held request (address,
+  write flag, write data and strobes) no longer take the APB reset. They
+  are loaded only when an access is launched, and none is launched while
+  the APB domain is in reset, so a request that the core domain has
+  received is performed as it was issued or dropped, whenever
+  ``apb_presetn`` asserts. In releases 1.2.1 and 1.3, an APB reset in the
+  core cycle before the core captured an owned request could make it
+  perform an access that was never issued, into any register. No register
+  and no other behaviour changes.
+* **Masks.** Only Metal1 to Metal5 and Via1 to Via4 change (``make
+  check-fix-layers`` against the release 1.3 GDS), so a chip built on
+  release 1.3 takes release 1.3.1 with those masks alone. No cell is moved,
+  resized or removed. Each flop's reset pin joins the nearest tie-high net
+  with a load left under the fanout limit of eight: 23 join the nets of
+  five tie cells nearby, and four the free tie-high
+  cell of spare group ``north_9``, which ``views_1_3_1/vma_spare_map.txt``
+  lists with its four loads. The other 778 spare cells stay as in release
+  1.3.
+* **INFO.** INFO.METAL_REV reads 1 as in releases 1.2.1 and 1.3 (interface
+  specification, section 4.1), so software cannot tell whether the macro
+  carries the fix. The GDS's library name is ``vma_layout_1_3_1`` (the top
+  cell stays ``vma``), and the LEF, each Liberty model, the constraints,
+  the netlist and the spare-cell map carry a comment naming layout
+  revision 1.3.1.
+* **Pins, outline, constraints, scan.** Unchanged: ``make
+  check-pins-1.3.1`` finds the 386 pins and the pin map equal to release
+  1.2.1's, and the scan chains keep their order and lengths.
+
+11.2 Resets on earlier releases
+-------------------------------
+
+On a chip built with release 1.2.1 or 1.3, ``apb_presetn`` should assert
+only while no APB access to the macros is in flight; an APB reset between
+accesses cannot reach a held request that the core is capturing. Release
+1.3.1 needs no such rule.
+
+11.3 Figures
+------------
+
+================================  ==================  ==================
+Figure                            Release 1.3         Release 1.3.1
+================================  ==================  ==================
+macro setup, slow                 +0.313 ns           +0.312 ns
+macro hold, fast                  +0.013 ns           +0.013 ns
+``core_clk`` insertion / skew,    2.424 / 0.470 ns    2.423 / 0.470 ns
+slow
+Liberty clock-tree path, largest  +0.071 ns           +0.070 ns
+shift against release 1.2.1
+APB port to first register        1.895 ns            1.894 ns
+owner register to ``w_apb_``      1.833 ns            1.835 ns
+row setup, slow                   +0.042 ns           +0.042 ns
+row hold, fast                    +0.088 ns           +0.088 ns
+row DAC outputs, slow             +0.503 ns           +0.503 ns
+idle / busy standard-cell power   0.882 / 13.574 mW   0.882 / 13.574 mW
+IR drop inside the macro          0.032%              0.032%
+================================  ==================  ==================
+
+The macro figures come from sign-off of ``vma-1_3_1`` and ``make
+checks-1.3.1``, the row's from sign-off of ``vma_pair-1_3_1`` (run
+fix-1.3.1). The new reset nets are static, and no figure of the table
+moved by more than 2 ps. The largest change in the Liberty views is
+0.026 ns at slow, on the setup arc of ``w_apb_pwdata[14]`` (0.543 ns
+against 0.517 ns), whose input wire the router moved.
+
+11.4 Open items of release 1.3.1
+--------------------------------
+
+* Those of release 1.3 (section 10.5).
+* The bridge's reset test drives the bridge alone at zero delay; the reset
+  reaching each held bit at its own time is not simulated. No held bit
+  changes under either reset in that test, and sign-off's equivalence
+  proves the layout's held flops without an active reset.

@@ -98,3 +98,5 @@ vmac-outline-d,grt,-1.539,,0.056,0,,,"1.4 on layout-a's clock-tree database with
 vmac-outline-e,grt,-1.059,,0.027,0,,,"1.5 (2,014.56 x 1,338.12 um) with run c's keep-outs and adjustments 0.3/0.15/0.1/0.0 (7 threads): initial route 12 extra iterations, no overflow; stage ended at -1.059 ns (R7), request pass-through 1.610 ns over its 1.5 ns budget; sum register in the east lower channel"
 vmac-outline-f,cts,-0.057,,,,,,"1.5 as run e with the sum register held at the centre column's middle at mid-height (540 um) and the channels at 35% (trial copies of the place and floorplan scripts): placed -0.057 ns, no R7 path among the worst; clock-tree stage stopped on FLW-0060 (e_apb_prdata[2] buffer 15.8 um from its pin at the 2.10 um twin pitch)"
 vmac-outline-g,grt,-0.273,-0.783,0.049,0,,,"1.4 with the sum register held at the centre column's middle at mid-height, channels at 35% and adjustments 0.2/0.1/0.05/0.0 (trial copies, 14 threads): placed +0.118 ns, clock tree estimate 2.780 / 0.794 ns, R7 +0.232 ns at the clock-tree stage, initial route 4 extra iterations without overflow, stage ended at -0.273 ns (MAC coordinate to lane 3) / +0.049 ns, APB budgets met; the committed flow takes these changes"
+bridge-reset,test,,,,,,,"make check-bridge-reset: the register bridge alone, APB reset at 401 times (0.2 ns steps) and core reset at 161 (0.5 ns) around the capture of an owned write to STATIC0: release 1.3.1 bridge 0 failed points; release 1.3 bridge (check-bridge-reset-bad) 42 points with an unissued access (reset c5-8.25 to c5-0.05 ns) and 369 with the held request changed outside a launch"
+fix-1.3.1,eco,0.312,,0.013,0,0,659453,"release 1.3.1, metal fix on the release 1.3 database at 8 threads: 27 held-request reset pins to tie-high nets (five tie cells, spare north_9 tie-high), 15 nets rerouted by the script, 0 router and antenna violations; vma-1_3_1 SIGNOFF PASS (31, frozen: 1 added, 0 moved/resized/removed, 599 nets rerouted) and vma_pair-1_3_1 SIGNOFF PASS (29), recorded; own checks pass, GDS changes on Metal1-5 and Via1-4 only; check-build-1.3.1 39/39"

@@ -9,23 +9,108 @@ frame over AXI4-Stream. Configuration arrives over APB4 on its own 50 MHz
 clock. The chip places four instances in one abutted row; `vma_pair` is the
 two-instance test top that proves the abutment and the timing models.
 
-![vma routed](runs/vma_1_3_final.png)
+![vma routed](runs/vma_1_3_1_final.png)
 
-The picture is the routed layout of release 1.3 (run layout-1.3-d), drawn
-by `make image-1.3`.
+The picture is the routed layout of release 1.3.1 (run fix-1.3.1), drawn
+by `make image-1.3.1`; at this scale it equals release 1.3's.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the
 notes for chip integration in `doc/integration.rst` and the release note in
-`doc/release.rst` (release 1.3; release 1.2.1's is `doc/release_1_2_1.rst`).
+`doc/release.rst` (release 1.3.1; release 1.3's is `doc/release_1_3.rst`,
+release 1.2.1's `doc/release_1_2_1.rst`).
 
-## Release 1.4: the compact derivative `vmac` (open)
+## Release 1.3.1
+
+Release 1.3.1 is the current release. It is layout revision 1.3.1 of the
+macro: the release 1.3 layout with a fix in metal and via layers alone
+that brings the register bridge to the interface specification, section
+9.2. In releases 1.2.1 and 1.3 the APB reset cleared the bridge's held
+request, so an APB reset in the core cycle before the core side captured
+an owned request made the core perform an access that was never issued (a
+read of CTRL at zero delay; with the reset reaching the held bits at
+different times, any register could be written). In release 1.3.1 the 27
+flip-flops of the held request (address, write flag, write data, strobes)
+have no reset: their reset pins are tied high, they are loaded only on a
+launch, and a request that the core has received is performed as it was
+issued or dropped (review row L9). The new RTL is `rtl_1_3_1/vma_reg_bridge.sv`,
+read in place of its `rtl/` twin. INFO.METAL_REV reads 1 as in release 1.3,
+since no register and no rule of the interface specification changes (its
+section 4.1); the views and the GDS (library `vma_layout_1_3_1`) name the
+layout revision. The fix is the scripted stage `flow/vma_1_3_1/fix.tcl` on
+the release 1.3 database, built in `build/vma_1_3_1` and signed off as
+`vma-1_3_1` and `vma_pair-1_3_1`; its views are committed in
+`views_1_3_1/`. `make signoff` and CI build and sign off release 1.3.1.
+
+The figures of this section come from run fix-1.3.1 (`runs/fix_1_3_1.rst`):
+the build made with `make` at 8 threads from the stage inputs of commit
+`4e1714d` (which committed its views and sign-off figures; its manifest
+rows followed at `f5a9444`), the sign-off runs on it with `--record`, and
+the own checks.
+
+- `signoff run --record` on `vma-1_3_1` ended **SIGNOFF PASS**, 31 checks,
+  with `[frozen]` against the release 1.3 database and the committed views
+  of `views_1_3_1/` compared, and on `vma_pair-1_3_1`, built on those
+  views, **SIGNOFF PASS**, 29 checks.
+- `equiv` proves the fix's netlist against a synthesis of the mended RTL,
+  each register's reset included, and `rtl` against the mended RTL.
+- `make check-bridge-reset`: an APB reset placed at 401 times around the
+  core's capture of an owned write (0.2 ns steps over 80 ns) and a core
+  reset at 161: no access that was not issued, no held request or reply
+  changing but at its own launch, and a read in the first cycle after each
+  reset answered as issued. On the release 1.3 bridge the same test fails
+  (`make check-bridge-reset-bad`: 42 points with an unissued access, 369
+  with the held request changed).
+- Every own check passed on the fix's layout, and each damaged case failed
+  as it must (`make checks-bad-1.3.1`, the scan case included).
+- `make check-build-1.3.1`: 39 of 39 release 1.3.1 files equal to the
+  manifest on that build, whose release 1.3 macro matched its 41 rows.
+
+| Target | Limit | Release 1.3.1 | Release 1.3 | Run or check |
+|---|---|---|---|---|
+| Unissued core access on an APB reset | none | none at 401 reset times; 42 in release 1.3 | -- | `make check-bridge-reset`, fix-1.3.1 |
+| Metal-only fix | base layers, placement, pins and clock tree of release 1.3 | 0 cells moved, resized or removed; 1 added (the free tie-high cell of spare group `north_9`, unconnected in release 1.3); 599 nets routed again; GDS changes on Metal1 to Metal5 and Via1 to Via4 alone | -- | sign-off frozen; `make check-fix-layers`, fix-1.3.1 |
+| Equivalence with RTL and synthesized netlist | every point | every point, against the mended RTL | every point | sign-off equiv and rtl, fix-1.3.1 |
+| Setup, slow | 0 ns | +0.312 ns, bank 6 read data to `u_accum.wr_data[30]` | +0.313 ns | sign-off slack, fix-1.3.1 |
+| Hold, every corner | 0 ns | +0.013 ns fast (+0.197 slow, +0.086 typical) | the same | sign-off slack, fix-1.3.1 |
+| Timed endpoints | -- | 28,316 | 28,370 | sign-off slack; the 54 fewer were not listed pin by pin, and the 27 reset pins now tied are the change that removes timed checks |
+| RTL coverage, `vma` | 90% lines and branches | 100% / 100% (599 lines, 201 branches) | 100% / 100% (605, 203) | sign-off coverage, fix-1.3.1 |
+| Mutants caught, `vma` / `vma_pair` | 85% / 70% | 100% and 100% / 96.7% and 95.0% | 100% and 100% / 96.7% and 95.0% | sign-off mutants, fix-1.3.1 |
+| Idle power against full load | at most 12% | 6.5% (0.882 of 13.574 mW) | the same | `make check-power-idle`, fix-1.3.1 |
+| Core insertion / skew, slow | 2.7 / 0.6 ns | 2.423 / 0.470 ns | 2.424 / 0.470 ns | `make check-clock-tree`, fix-1.3.1 |
+| Clock-tree slew, every pin | 150 ps at typical | 99.1 ps | 99.1 ps | `make check-clock-tree`, fix-1.3.1 |
+| Liberty clock-tree path, slow min | within 0.1 ns of release 1.2.1 | +0.070 ns | +0.071 ns | `make check-clock-tree-path-1.3.1`, fix-1.3.1 |
+| APB pass-through / port to register / register to `w_apb_` | 1.5 / 2.4 / 2.4 ns | 1.094 and 1.280 / 1.894 / 1.835 ns | 1.094 and 1.280 / 1.895 / 1.833 ns | `make check-apb-budgets`, fix-1.3.1 |
+| Static IR drop, `vma` | 2.0% | 0.032% (0.39 mV) | the same | sign-off ir, fix-1.3.1 |
+| DRC, LVS, router and antennas, both levels | no marker | pass | pass | sign-off, fix-1.3.1 |
+| Sign-off timing of the row | 0 ns | setup +0.042 ns (`w_apb_paddr[5]` to `e_apb_paddr[5]`), hold +0.088 ns, DAC outputs +0.503 ns | setup +0.042 ns, hold +0.088 ns, DAC outputs +0.503 ns | sign-off slack, fix-1.3.1 |
+| Flat timing of `vma_pair` | 0 ns | setup +0.039 ns slow, hold +0.013 ns fast | the same | `make check-flat-timing`, fix-1.3.1 |
+| Liberty against flat timing | 3% or 50 ps | 0 figures out | 0 | `make check-liberty-agreement`, fix-1.3.1 |
+| Scan shift, reset to known outputs, pins | exact length; none; those of release 1.2.1 | chains of 631, 632 and 60 flops; none; 386 pins equal | the same | `make check-scan-1.3.1`, `check-reset-x-1.3.1`, `check-pins-1.3.1`, fix-1.3.1 |
+
+Every other figure of release 1.3's table below stands for release 1.3.1
+(utilization 53.2%, gated flops 98.6%, R7 +0.312 ns at bank 6, SRAM pin
+slew 0.367 ns, whole-macro power 12.72 mW).
+
+Closed in this release: the register bridge keeps a request that the core
+is capturing through an APB reset, made in metal on the release 1.3
+layout, with both levels signed off and every target of release 1.3 kept.
+`signoff/pending` is empty. Open: the bench drives the bridge at zero
+delay, so the reset reaching each held bit at its own time is not
+simulated (no held bit changes under either reset, and equivalence proves
+the layout's held flops without an active reset); software cannot tell
+release 1.3.1 from 1.3 by INFO; and no clean clone has yet rebuilt release
+1.3.1 in one `make signoff`.
+
+## Release 1.4: the compact derivative `vmac` (deferred, not done)
 
 Release 1.4 is to add `vmac`, a derivative of release 1.3 with its
 function, pins and targets on at most 2,696,000 um2 (80% of the `vma`
-die), signed off as `vmac` and `vmac_pair`. It is not released: no layout
-of it is routed or signed off yet. Release 1.3 stays the released `vma`,
-and `make signoff` and CI keep building and signing it off.
+die), signed off as `vmac` and `vmac_pair`. Its work is deferred, and it
+is not released: no layout of it is routed or signed off. Its synthesis
+and sign-off configuration take the function of release 1.3.1, the bridge
+mended. Release 1.3.1 is the released `vma`, and `make signoff` and CI
+build and sign it off.
 
 The figures of this section come from the runs of `runs/vmac_outline.rst`.
 Runs vmac-layout-a, vmac-outline-d (with lower global-route adjustments)
@@ -56,7 +141,7 @@ What stands:
   -g and vmac-layout-a, `runs/vmac_outline.rst`, with the placed pictures
   `runs/vmac_outline_a_place.png` and `runs/vmac_outline_c_place.png`).
 
-What is open:
+What is open, while the work is deferred:
 
 - Detailed routing. The 1.4 outline first closed the global-route stage
   near timing in run vmac-outline-g (setup -0.273 ns, hold +0.049 ns, no
@@ -71,9 +156,9 @@ What is open:
 - W1 (fast hold of the ECO stage within 10 ps of sign-off's) and the later
   stages of W2 need the routed derivative.
 
-## Release 1.3
+## Release 1.3 (previous release)
 
-Release 1.3 is the current release. It is layout revision 1.3 of the
+Release 1.3 is layout revision 1.3 of the
 macro: the function of release 1.2.1 laid out anew in every layer, with the
 same pins, pin order, outline and function, whose standard cells idle at
 **6.5%** of their busy power (14.9% in release 1.2.1, target at most 12%).
@@ -115,15 +200,17 @@ Closed in this release: idle power at most 12% of full load on a
 pin-compatible layout (6.5%), with every target of the requirements and
 every bar of both limit files met at both levels, the row's DAC margin
 kept, the clock-tree path within 0.1 ns, and a clean-checkout rebuild in one
-`make signoff`. `signoff/pending` is empty. Open: no item of release 1.3.
-The margins that got thinner are listed in the table below with their
-cause.
+`make signoff`. `signoff/pending` is empty. The margins that got thinner are listed in
+the table below with their cause. Release 1.3 carries the register
+bridge's fault that release 1.3.1 mends (review row L9).
 
-`make signoff` and CI now build and sign off release 1.3. `make
+`make signoff-1.3` builds and signs off release 1.3 as recorded. On the
+build of run fix-1.3.1, which builds the release 1.3 macro but not its row,
+`make check-build COMPARE_LEVELS=vma_1_3` finds the macro's 41 rows equal
+to the manifest. `make
 signoff-1.2.1` builds and signs off release 1.2.1 as recorded: its stage
-inputs are unchanged, `make check-build-1.2.1` finds its 63 rows equal on
-the record build, and a clean clone of commit `0365867` rebuilt it against
-its manifest in one `make signoff` (run clones-one-pass-1.2.1).
+inputs are unchanged, and a clean clone of commit `0365867` rebuilt it
+against its manifest in one `make signoff` (run clones-one-pass-1.2.1).
 
 ### Release 1.3 against release 1.2.1
 
@@ -208,7 +295,7 @@ moved by at most 0.03 ns and are in `runs/signoff.csv`.
   layout-1.3-d); it reads the line's first two words since, and `make
   signoff-pass-good` joins the damaged case in CI.
 
-## Release 1.2.1 (previous release)
+## Release 1.2.1
 
 Release 1.2.1 is metal revision 1 of the macro: the release-1.2 layout with
 a functional fix made in metal and via layers alone. It adds the sticky
@@ -252,7 +339,8 @@ the clean-checkout run below was made from `0365867`.
 Closed in this release: STATUS.DAC_SAT and INFO.METAL_REV, specified,
 modelled and tested at 8 and 4 lanes (nine new tests, each seen to fail on
 the release-1.2 RTL, run dac-sat-bench), and made in metal on the release
-layout. `signoff/pending` is empty. Open: no item of release 1.2.1. The
+layout. `signoff/pending` is empty. Release 1.2.1 carries the register
+bridge's fault that release 1.3.1 mends (review row L9). The
 margins below are thin, and the spare delay cells and diodes were not needed
 by this fix, so their repair rules are still untried.
 
@@ -351,17 +439,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on `vma-1_3`, the
-same without coverage on `vma_pair-1_3`, the mutants (the function and the
-design files of release 1.3 are those of release 1.2.1, so these judge
-both), the bench at `LANES` = 4 with
+It runs `signoff run --only lock,design,bench,coverage` on `vma-1_3_1`,
+the same without coverage on `vma_pair-1_3_1`, the mutants of `vma-1_3_1`,
+`lock,design,bench` on `vma-1_3` (whose design files are those of release
+1.2.1), the bridge's reset test on the release 1.3.1 bridge and its
+failing case on the release 1.3 bridge, the bench at `LANES` = 4 with
 the saturation tests, the formal proofs (accumulator, mutant miters), the
 flow of the base through placement, the floorplan and scan check, the
 synthesis of the release-1.2.1 RTL, the four-state reset simulation on the
 RTL and that netlist, the release 1.3 flow through placement and its early
 sign-off, the pins, outline and Liberty clock-tree path of the committed
-release 1.3 views against release 1.2.1's, the check that every pending
-row names a release 1.3 level, the
+release 1.3 and 1.3.1 views against release 1.2.1's, the check that every
+pending row names a release 1.3, 1.3.1 or derivative level, the
 damaged cases of that check and of `make signoff`'s verdict rule, the
 passing case of that rule (`make signoff-pass-good`), and
 `signoff run --early` on both levels. For the derivative it runs
@@ -394,17 +483,26 @@ Other targets are listed below.
 | `make compare-build COMPARE_WITH=folder` | the same comparison between `build/` and another build folder |
 | `make build-manifest RELEASE_RUN=name` | writes the release 1.2.1 fix rows of `runs/build_manifest.txt` from a release build, with its thread counts and tool versions; `make build-manifest-1.3` writes the release 1.3 rows |
 | `make check-build-bad` | shows the comparison passing on a clock-tree database written again unchanged, and failing on one flop moved by three sites and on GDS dates alone |
-| `make signoff` | release 1.3 and its row rebuilt to GDS, then the sign-off command, the own scripts and `make check-build` (`scripts/signoff_1_3.sh`) |
+| `make signoff` | release 1.3.1 and its row rebuilt to GDS, the release 1.3 layout under the fix first, then the sign-off command, the bridge's reset test, the own scripts, `make check-build COMPARE_LEVELS=vma_1_3` and `make check-build-1.3.1` (`scripts/signoff_1_3_1.sh`) |
 | `make signoff-1.2.1` | the same for release 1.2.1: the base and the fix, then the row, and `make check-build-1.2.1` (`scripts/signoff_all.sh`) |
 | `make signoff-pass-bad` | shows `make signoff` counting a SIGNOFF OPEN verdict as a failed step |
 | `make fix-patch-timing` | setup slack through every cell and net of metal revision 1 on the fix's extracted database, gate enables included |
 | `make power-breakdown` | idle and busy power of the checked layout by clock group, from the activity of the last `make check-power-idle` |
 | `make final-1.3` | release 1.3 from the release 1.2.1 RTL to the final database in `build/vma_1_3/` (`VMA_13_BUILD` names another folder) |
 | `make gds-1.3 views-1.3 spare-map-1.3 image-1.3` | release 1.3's GDS, views, spare-cell map and picture |
-| `make signoff-1.3` | as `make signoff`; `VMA_13_BUILD` may name a trial folder, which is then not compared with the manifest |
+| `make signoff-1.3` | release 1.3 and its row to GDS, sign-off, the own scripts and `make check-build` (`scripts/signoff_1_3.sh`); `VMA_13_BUILD` may name a trial folder, which is then not compared with the manifest |
 | `make checks-1.3`, `make checks-bad-1.3` | the own checks on release 1.3, and each failing on a damaged input |
 | `make release-views-1.3` | copies the release 1.3 views that a chip team reads into `views_1_3/` |
 | `make check-pins-1.3`, `make check-clock-tree-path-1.3` | release 1.3's pins, pin order and outline, and its Liberty clock-tree path, against the committed release 1.2.1 views |
+| `make synth-1.3.1` | synthesis of the release 1.3.1 RTL (`rtl_1_3_1/` over `rtl_rev1/` and `rtl/`) in `build/vma_1_3_1/`, the netlist that sign-off's `equiv` compares |
+| `make fix-1.3.1` | the metal fix of release 1.3.1 on release 1.3's `6_final.odb`, with its patch report `build/vma_1_3_1/reports/fix_patch.rpt` |
+| `make gds-1.3.1 views-1.3.1 spare-map-1.3.1 image-1.3.1` | release 1.3.1's GDS, views, spare-cell map and picture |
+| `make pair-1.3.1` | the row on the release 1.3.1 views in `build/vma_pair_1_3_1/` |
+| `make checks-1.3.1`, `make checks-bad-1.3.1` | the own checks on release 1.3.1, the layer comparison with release 1.3 among them, and each failing on a damaged input |
+| `make check-scan-1.3.1`, `check-reset-x-1.3.1`, `check-pins-1.3.1`, `check-clock-tree-path-1.3.1` | scan shift, reset to known outputs, pins and Liberty clock-tree path of release 1.3.1 |
+| `make check-bridge-reset`, `make check-bridge-reset-bad` | the register bridge alone under each reset, swept around the core's capture of an owned write, on the release 1.3.1 bridge and (failing, as it must) on release 1.3's |
+| `make release-views-1.3.1` | copies the release 1.3.1 views that a chip team reads into `views_1_3_1/` |
+| `make check-build-1.3.1`, `make build-manifest-1.3.1 RELEASE_RUN=name` | compares the release 1.3.1 stage outputs with their manifest rows, and writes those rows |
 | `make final-vmac` | the derivative `vmac` from the release 1.3 RTL to the final database in `build/vmac/` (`VMAC_BUILD` names another folder, `VMAC_TRIAL_DIR` a folder of trial scripts taken first) |
 | `make gds-vmac views-vmac spare-map-vmac image-vmac place-image-vmac` | the derivative's GDS, views, spare-cell map and pictures |
 | `make signoff-vmac` | the derivative and its row to GDS, sign-off of `vmac` and `vmac_pair`, the own checks with their damaged cases and `make check-build-vmac` (`scripts/signoff_vmac.sh`) |
@@ -422,13 +520,16 @@ make-content-stamps).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.2 (the base) |
 | `rtl_rev1/` | the four files changed for release 1.2.1 (metal revision 1), read in place of their `rtl/` twins; release 1.3 is synthesised from both folders in the same way |
+| `rtl_1_3_1/` | the register bridge of release 1.3.1, read in place of its `rtl/` twin |
 | `model/`, `tb/` | reference model and benches |
 | `formal/` | accumulator proof and mutant miter proofs |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis settings and the own OpenROAD stages (`flow/vma_1_3/` and `flow/vmac/` hold the scripts that release 1.3 and the derivative take in place of release 1.2's) |
+| `flow/` | synthesis settings and the own OpenROAD stages (`flow/vma_1_3/` and `flow/vmac/` hold the scripts that release 1.3 and the derivative take in place of release 1.2's, `flow/vma_1_3_1/` the fix of release 1.3.1) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | own checks and CI |
+| `tests/cases/` | benches of the own checks (the bridge reset test among them) and the scripts that make their damaged inputs |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, review, integration notes and release note |
+| `views_1_3_1/` | released views of `vma`, release 1.3.1, generated |
 | `views_1_3/` | released views of `vma`, release 1.3, generated |
 | `views/` | released views of `vma`, release 1.2.1, generated |
