@@ -46,7 +46,9 @@ The figures of this section come from run fix-1.3.1 (`runs/fix_1_3_1.rst`):
 the build made with `make` at 8 threads from the stage inputs of commit
 `4e1714d` (which committed its views and sign-off figures; its manifest
 rows followed at `f5a9444`), the sign-off runs on it with `--record`, and
-the own checks.
+the own checks. CI on a clean clone of `2ded2d2` with an empty HOME passed
+(32 passed, 0 failed, 4 skipped: the checks of `views_vmac/`, which is not
+committed).
 
 - `signoff run --record` on `vma-1_3_1` ended **SIGNOFF PASS**, 31 checks,
   with `[frozen]` against the release 1.3 database and the committed views
